@@ -1,0 +1,401 @@
+Naartjie-TL1 interface
+======================
+
+Naartjie-TL1 is the texture L1 cache of one texture processor. It takes quads from the
+address unit, looks up as many as four 128-byte lines for each, fetches missing lines or
+sectors from the L2, and returns 512 bits per quad to the filter in the order in which the
+quads arrived. Configuration, status and event counters are reached over AXI4-Lite. This
+document gives what is seen at the ports and in the registers. The design behind it is in
+the Naartjie-TL1 specification.
+
+All ports are synchronous to ``clk`` except the AXI4-Lite ports, which are synchronous to
+``aclk``. Outputs are driven from registers, gated only with the resets where this document
+says so. Bus bit 0 is the least significant. A transfer on a valid/ready port takes place at
+each rising ``clk`` edge at which both are high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 850 MHz (1.176 ns). In shift mode, 100 MHz.
+   * - ``aclk``
+     - in
+     - AXI4-Lite clock, 425 MHz, divided from ``clk`` outside the block. Every rising
+       ``aclk`` edge coincides with a rising ``clk`` edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, synchronous to ``clk``.
+   * - ``aresetn``
+     - in
+     - AXI4-Lite reset, active low, synchronous to ``aclk``.
+
+``rst_n`` is asserted and released only at ``clk`` edges that coincide with rising ``aclk``
+edges, and is held low for at least two ``aclk`` cycles (four ``clk`` cycles). ``aresetn``
+is held low for at least two ``aclk`` cycles. The two resets are independent and may
+overlap in any way.
+
+The core reset covers the core together with its partners on the address-unit, filter and
+L2 ports, which are reset with it. It clears every quad, lookup, request and fill in the
+cache, invalidates every line, restores the L2 request credits and returns every register
+and counter to its reset value. It does not reset the AXI4-Lite front end.
+
+The AXI4-Lite reset covers only the AXI4-Lite front end. Accesses held in the front end and
+responses not yet taken are dropped. The cache and its registers are not affected, and a
+write whose AW and W transfers both completed before the reset has taken effect.
+
+While ``rst_n`` is low, ``au_ready``, ``flt_valid``, ``l2_req_valid``, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low, and ``l2_fill_valid`` and ``l2_req_credit`` are
+ignored. While ``aresetn`` is low, every AXI4-Lite ready and valid output is low. An access
+that the front end accepted before a core reset waits in the front end and is performed on
+the reset values after the core reset ends. Its response follows then. A response that was
+already waiting before the core reset can be taken during it.
+
+After ``rst_n`` rises, ``au_ready`` rises within four ``clk`` cycles if the cache is
+enabled, and the first quad can be presented in the first cycle after the release.
+After ``aresetn`` rises (with ``rst_n`` high), ``axi_awready``, ``axi_wready`` and
+``axi_arready`` rise within two ``aclk`` cycles.
+
+Address unit
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``au_valid``
+     - in
+     - A quad is presented.
+   * - ``au_ready``
+     - out
+     - The cache accepts a quad at this edge.
+   * - ``au_quad[191:0]``
+     - in
+     - The quad: four slots and a tag.
+
+Once ``au_valid`` is high it stays high, with ``au_quad`` unchanged, until the quad is
+accepted. ``au_ready`` does not depend on ``au_valid`` in the same cycle.
+
+.. list-table:: Quad format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[45n+44]``
+     - Slot n valid (n = 0 to 3)
+   * - ``[45n+43:45n+3]``
+     - Slot n line address, bits 47 to 7 of the byte address
+   * - ``[45n+2:45n]``
+     - Slot n chunk, the 16-byte chunk of the line
+   * - ``[191:180]``
+     - Quad tag, returned with the quad on ``flt_tag``
+
+Any combination of valid slots is allowed, including none, and slots may name the same line
+and chunk. Each valid slot is one lookup. A line's bank is line address bits 1 to 0, its set
+is bits 6 to 2, and its tag is bits 40 to 7.
+
+``au_ready`` is low while the cache is disabled (``CTRL.ENABLE`` 0), while an invalidation
+is pending or running, while the window of 64 quads is full, and while the cache is
+otherwise unable to take a quad.
+
+Filter
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``flt_valid``
+     - out
+     - A quad's data is presented.
+   * - ``flt_ready``
+     - in
+     - The filter takes the data at this edge.
+   * - ``flt_data[511:0]``
+     - out
+     - Slot n's chunk in bits ``[128n+127:128n]``; zero for a slot that is not valid.
+   * - ``flt_tag[11:0]``
+     - out
+     - The quad's tag.
+
+Quads are returned in the order in which they were accepted, one transfer each. Once
+``flt_valid`` is high it stays high, with ``flt_data`` and ``flt_tag`` unchanged, until the
+transfer. Byte k of a chunk is in bits ``[8k+7:8k]`` of its slot's field, and chunk c of a
+line holds bytes 16c to 16c+15 of the line.
+
+The data of a valid slot is the content of its chunk in the L2 as last fetched by the cache.
+The L2's content may change only while the cache holds no line of it, which is after an
+invalidation or a core reset and before the line is fetched again.
+
+With ``flt_ready`` held high, the cache returns one quad per cycle when the valid slots of
+consecutive quads hit lines in distinct banks. A quad with k valid slots in one bank takes
+at least k cycles. A quad whose slots all hit, presented to an idle cache, is returned with
+``flt_valid`` high at most 14 ``clk`` edges after the edge at which it was accepted.
+
+L2 link
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``l2_req_valid``
+     - out
+     - A miss request is sent in this cycle.
+   * - ``l2_req_data[63:0]``
+     - out
+     - The request.
+   * - ``l2_req_credit``
+     - in
+     - The L2 returns one request credit.
+   * - ``l2_fill_valid``
+     - in
+     - A fill beat arrives. It is never refused.
+   * - ``l2_fill_id[8:0]``
+     - in
+     - The fill id of the request that the beat answers.
+   * - ``l2_fill_sector[1:0]``
+     - in
+     - The 32-byte sector of the line that the beat carries.
+   * - ``l2_fill_data[255:0]``
+     - in
+     - Byte j of the sector in bits ``[8j+7:8j]``.
+
+.. list-table:: Request format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[40:0]``
+     - Line address
+   * - ``[44:41]``
+     - Sector mask, bit k for sector k (bytes 32k to 32k+31 of the line)
+   * - ``[53:45]``
+     - Fill id: bank in ``[53:52]``, set in ``[51:47]``, way in ``[46:45]``
+   * - ``[63:54]``
+     - Zero
+
+The cache holds 16 request credits after a core reset, sends a request only while it holds
+a credit, and spends one on each request. The L2 returns each credit with a one-cycle pulse
+on ``l2_req_credit`` once it has taken the request from its buffer, at most one a cycle.
+
+The L2 answers each request with one beat for each sector in its mask, carrying the
+request's fill id and the beat's sector, at least one cycle after the request. Beats may
+come in any order, with any delay, and interleaved with beats of other requests. At most
+one beat arrives in a cycle.
+
+In the base revision every request asks for the whole line (mask ``1111``). In the final
+revision every request asks for exactly one sector, the one that holds the lookup's chunk
+(chunk div 2). The cache never has two requests outstanding for the same fill id and
+sector, so a beat is never ambiguous. A request is outstanding from its transfer until its
+last beat has arrived.
+
+AXI4-Lite
+---------
+
+The port is an AXI4-Lite subordinate with a 12-bit address and 32-bit data, on ``aclk``.
+``AWPROT`` and ``ARPROT`` are not present. Accesses are to whole 32-bit registers at
+addresses that are multiples of four, and ``axi_wstrb`` enables the bytes of a write.
+A write takes effect once both its AW and W transfers have completed, in either order.
+At most one write and one read are in progress at a time. A read and a write of the same
+register that are performed in the same cycle return the value from before the write.
+``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (``00``) for the addresses in the register
+table and ``SLVERR`` (``10``) for any other, whose reads return zero and whose writes have
+no effect.
+
+No AW, W or AR transfer completes in an ``aclk`` cycle in which ``rst_n`` or ``aresetn`` is
+low.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x000``
+     - ``CTRL``
+     - read-write
+     - ``0x1``
+     - Bit 0 ``ENABLE``: quads are accepted. Bit 1 ``INVALIDATE``: writing 1 starts an
+       invalidation, and the bit reads 1 until it is complete. Writing 0 has no effect.
+       Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Other bits read 0.
+   * - ``0x004``
+     - ``STATUS``
+     - read-only
+     - ``0x100``
+     - Bits 7 to 0 ``IN_FLIGHT``: quads accepted and not yet returned. Bit 8 ``IDLE``: no
+       quad is in flight, no request is waiting or outstanding and no invalidation is
+       running.
+   * - ``0x008``
+     - ``CONFIG``
+     - read-only
+     - see text
+     - Bits 5 to 0: the miss-queue depth of each bank. Bits 12 to 8: the L2 request
+       credits after reset. Bit 16 ``SECTORED``: 1 in the final revision.
+   * - ``0x100 + 8k``
+     - ``COUNTk_LO``
+     - read-write
+     - 0
+     - Counter k, bits 31 to 0. A read also copies bits 47 to 32 of the counter into the
+       read holding register. A write loads the counter with the write holding register in
+       bits 47 to 32 and the written data in bits 31 to 0.
+   * - ``0x104 + 8k``
+     - ``COUNTk_HI``
+     - read-write
+     - 0
+     - A read returns the read holding register in bits 15 to 0. A write stores bits 15 to
+       0 in the write holding register. Bits 31 to 16 read 0.
+
+A counter is read without tearing by reading ``COUNTk_LO`` and then ``COUNTk_HI``. The
+holding registers are shared by all counters and are cleared by the core reset. A write of
+``COUNTk_LO`` loads all 48 bits of the counter at once; a write of ``CTRL.CLEAR`` clears
+every counter at once. In a cycle in which a counter is written or cleared, its event in
+that cycle is not counted. Byte enables apply to the written register's bytes, and for a
+counter write to the written word, with the other bytes of that word taken as zero.
+
+.. list-table:: Counters (48 bits each, wrapping)
+   :header-rows: 1
+
+   * - k
+     - Name
+     - Counts
+   * - 0
+     - ``QUADS``
+     - Quads accepted on the address-unit port
+   * - 1
+     - ``LOOKUPS``
+     - Valid slots of the accepted quads
+   * - 2
+     - ``HITS``
+     - Lookups that found their line, and in the final revision their sector, present or
+       already requested
+   * - 3
+     - ``MISSES``
+     - Lookups that found no line with their tag and allocated one
+   * - 4
+     - ``SECTOR_MISSES``
+     - Final revision: lookups that found their line without their sector and requested
+       it. Zero in the base revision
+   * - 5
+     - ``FILL_BEATS``
+     - Beats received on the L2 fill port
+   * - 6
+     - ``STALL_WINDOW``
+     - Cycles in which a quad waits in the cache's input because the window already holds
+       64 quads
+   * - 7
+     - ``STALL_BANK``
+     - Cycles in which the hub holds a lookup for lack of room in its bank
+   * - 8
+     - ``STALL_LOCK``
+     - Cycles, summed over the banks, in which a lookup waits for an unlocked way
+   * - 9
+     - ``STALL_QUEUE``
+     - Cycles, summed over the banks, in which a lookup waits for room in the miss queue
+       or the retire queue
+   * - 10
+     - ``STALL_CREDIT``
+     - Cycles in which a request waits for an L2 request credit
+   * - 11
+     - ``STALL_FILTER``
+     - Cycles in which ``flt_valid`` is high and ``flt_ready`` is low
+
+For every lookup exactly one of ``HITS``, ``MISSES`` and ``SECTOR_MISSES`` counts, so once
+the cache is idle their sum equals ``LOOKUPS``. Events reach the counters within eight
+cycles, so a counter read while the cache is idle and no fill or AXI4-Lite access has
+occurred for eight cycles is exact.
+
+Invalidation
+------------
+
+A write of 1 to ``CTRL.INVALIDATE`` stops the cache from accepting quads from the next
+``clk`` cycle on. The quads already accepted are returned normally. Once no quad is in
+flight and no request is waiting or outstanding, every line is invalidated in one cycle and
+``CTRL.INVALIDATE`` returns to 0. From then on every lookup misses until its line is
+fetched again, and quads are accepted again if ``CTRL.ENABLE`` is 1. A write of 1 while an
+invalidation is running has no further effect. A write of 0 to ``CTRL.ENABLE`` stops the
+cache from accepting quads from the next cycle on, and has no other effect.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Slots of one quad, or of different quads, on the same line and chunk
+     - Each gets the chunk's data. The first lookup that misses fetches the line (base)
+       or the sector (final); the others wait for that fill and count as hits.
+   * - Lookups to one set, back to back
+     - Each sees the state left by the one before it, in arrival order: a line allocated by
+       one lookup is a hit for the next.
+   * - More lines wanted at once in one set than it has unlocked ways
+     - The later lookup waits until a way is unlocked. A way is unlocked once every quad
+       that used it has been returned. The wait is counted in ``STALL_LOCK``.
+   * - A lookup of a line whose fill is in flight
+     - The lookup is a hit and waits for the data. No second request is sent.
+   * - Final revision: a lookup of a present line whose sector is absent
+     - If a request for that sector is outstanding or waiting, the lookup waits for it and
+       is a hit. Otherwise it sends a request for the sector and counts as a sector miss.
+   * - A fill beat and a read of the same data memory in one cycle
+     - The fill is written first and the read follows. Only latency is affected.
+   * - Victim choice
+     - A miss replaces the least recently used unlocked way of its set. Every set's order
+       after reset is way 0 least recently used, then ways 1, 2 and 3. Hits and
+       allocations make their way the most recently used.
+   * - Invalidation against traffic
+     - As described under Invalidation: no quad accepted after the write is affected by
+       lines fetched before it.
+   * - AXI4-Lite against a core reset
+     - No AW, W or AR transfer in a reset cycle. An access accepted before the reset is
+       performed after it, on the reset values.
+   * - AXI4-Lite read and write of one register in one cycle
+     - The read returns the value from before the write.
+   * - Counter write or clear against its event
+     - The write or clear wins, and that cycle's event is not counted.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 0 in functional use. 1 in shift mode, in which ``clk`` also clocks the AXI4-Lite
+       front end.
+   * - ``scan_en``
+     - in
+     - 0 in functional use. 1 shifts every scan chain by one bit at each ``clk`` edge.
+   * - ``scan_in[23:0]``
+     - in
+     - Scan chain inputs.
+   * - ``scan_out[23:0]``
+     - out
+     - Scan chain outputs. Their value in functional use is not specified.
+
+The functional mode has ``test_mode`` and ``scan_en`` at 0, and the shift mode both at 1.
+Chains 0 to 3 belong to the hub, chains 4k+4 to 4k+7 to bank k, and chains 20 to 23 to the
+top level. Each chain holds at most 1,500 flip-flops, and the integration notes list each
+chain's length for the netlist that is handed over.
