@@ -1,0 +1,977 @@
+Naartjie-TL1 specification
+==========================
+
+Naartjie-TL1 is the texture L1 cache of one texture processor. It takes one quad per cycle
+from the address unit, looks up as many as four 128-byte lines for each quad in four
+set-interleaved banks, fetches what is missing from the L2 over a credit link, and returns
+512 bits per quad to the filter in the order in which the quads arrived. Configuration,
+status and event counters are reached over AXI4-Lite at half the core clock. The block is
+built in ASAP7 at 850 MHz as a top level that holds one hub partition and four copies of one
+bank partition.
+
+What is seen at the ports and in the registers is given in the Naartjie-TL1 interface, and
+is not repeated here. This document gives the design behind it, its floorplan and clocking,
+and its budgets. The findings of the design review and the changes that followed are in the
+Naartjie-TL1 design review.
+
+Levels and revisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells in the final drop
+     - Macros per copy
+   * - ``naartjie_tl1``
+     - the top
+     - 10,000 of its own
+     - none
+   * - ``tl1_hub``
+     - ``u_hub``
+     - 20,000
+     - 2 ``fakeregfile_64x64`` (window)
+   * - ``tl1_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 21,000 each
+     - 4 ``fakeram_32x46`` (tags), 4 ``fakeram_256x128`` (data)
+
+The block places about 114,000 cells and 34 SRAMs, of which 51,000 cells are unique. Each
+level has the same name as its module and signs off under that name. Bank b holds the lines
+whose address bits 1 to 0 equal b. It has 32 sets of four ways of 128 bytes, which is 16 KB,
+so the cache holds 64 KB.
+
+There are two revisions, ``base`` and ``final``, which ship in the same outlines with
+identical ports and pin positions. A project script compares the pin positions of every level
+across the two. The revision is selected by the package ``tl1_rev_pkg``, of which
+``rtl/rev_base`` and ``rtl/rev_final`` hold one each, through its constant ``SECTORED``. No
+RTL uses a conditional compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``SECTORED``
+     - A lookup is a hit when
+     - A miss request asks for
+   * - ``base``
+     - 0
+     - its line is present or allocated
+     - the whole line (mask ``1111``)
+   * - ``final``
+     - 1
+     - its line holds the lookup's sector, or a request for that sector waits
+     - the lookup's sector alone (one-hot mask)
+
+Both revisions keep four sector bits per line. The base revision uses them to know which
+beats of a line have arrived, and the final revision to know which sectors are present. The
+final revision adds the sector checks on the hit path, the sector miss and the search for a
+waiting request, which is about 8% more logic, mostly in the banks.
+
+Sizes are set in the package ``tl1_pkg``. The one meant to move is ``MISS_QUEUE_DEPTH``, the
+miss-queue depth of each bank. It is planned at 16, and any value from 8 to 32 is accepted.
+It is fixed after the first synthesis at the value that brings the final revision's bank
+nearest 21,000 cells. The peak rate does not depend on it, because it bounds only the misses
+that a bank holds at once. It is readable in ``CONFIG``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Set by
+   * - ``MISS_QUEUE_DEPTH``
+     - 16 (8 to 32)
+     - bank size, see above
+   * - ``RETIRE_QUEUE_DEPTH``
+     - 32
+     - how far one bank's lookups may run ahead of a miss
+   * - ``IN_FIFO_DEPTH``
+     - 4
+     - the lookup credit loop, see Partition interfaces
+   * - ``RET_FIFO_DEPTH``
+     - 5
+     - the return credit loop, see Partition interfaces
+   * - ``REQ_BUF_DEPTH``
+     - 2
+     - the request credit loop, see Partition interfaces
+   * - ``L2_REQ_CREDITS``
+     - 16
+     - the L2's request buffer
+   * - ``WINDOW_DEPTH``
+     - 64
+     - quads in flight
+   * - ``SEQ_W``
+     - 7
+     - a 6-bit window index and a wrap bit
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Clocks
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns (100 MHz)
+     - the hub, the banks, and the top's registers, counters and L2 link registers
+   * - ``aclk``
+     - 2.352 ns (425 MHz)
+     - not used
+     - the AXI4-Lite front end
+
+``aclk`` is divided from ``clk`` outside the block, and each rising ``aclk`` edge coincides
+with a rising ``clk`` edge at the pins. Both clocks are created on their ports with aligned
+waveforms, so every path between them is timed as a synchronous path with one ``clk`` period.
+There are no clock groups, no synchronizers and no asynchronous inputs. The front end is
+clocked through the clock mux wrapper ``tl1_clock_mux``, around a kit cell, which passes
+``aclk`` when ``test_mode`` is 0 and ``clk`` when it is 1, so one clock shifts every chain.
+
+Both resets are synchronous and active low. Each partition and the top register their
+``rst_n`` once on entry and reset their logic from that register, so a level's reset starts
+and ends one cycle after its pin's. The top passes its ``rst_n`` port to the partitions
+without a register, so every level enters and leaves reset at the same edge. The front end
+registers ``aresetn`` once on ``aclk`` in the same way. Only control state is reset (valid
+bits, pointers, counters, credits, lock and sector bits, LRU stacks). Wide data registers and
+the SRAMs are not reset, because flip-flop state qualifies every use of them, and no
+register that a reset clears sits behind a clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronous to
+     - Minimum length
+     - Covers
+   * - ``rst_n``
+     - ``clk``, changing only at edges that coincide with rising ``aclk`` edges
+     - two ``aclk`` cycles (four ``clk`` cycles)
+     - the hub, the banks, the top's ``clk`` logic, and the partners on the address-unit,
+       filter and L2 ports
+   * - ``aresetn``
+     - ``aclk``
+     - two ``aclk`` cycles
+     - the AXI4-Lite front end and the toggles of its handshake
+
+Every register that a reset clears is cleared at the first edge at which its level's reset
+register is low, and the SRAMs need no clearing, so a level is cleared by one edge of reset.
+A core reset must also keep the AXI4-Lite readies low over at least one ``aclk`` edge. A
+reset that is aligned with ``aclk`` and lasts one ``aclk`` cycle meets both, so the minimum
+of two ``aclk`` cycles leaves one ``aclk`` cycle of margin. For ``aresetn``, the front end's
+reset register must be low at one ``aclk`` edge, and two cycles again leave one of margin.
+The testbench applies both resets at their minimum length.
+
+A core reset alone clears every quad, lookup, request and fill in the cache, restores every
+credit counter to its initial count, returns every LRU stack to its reset order, clears every
+line's valid, lock and sector bits, and returns the registers and counters to their reset
+values. The partners on the address-unit, filter and L2 ports are reset with it, so no beat or
+credit is owed across it. The front end is not reset. The core side of the handshake does not
+perform an access while ``rst_n`` or the top's reset register is low, and the toggles are not
+reset by ``rst_n`` (see AXI4-Lite front end and registers). An access held in the front end
+therefore waits, and is performed on the reset values in the first cycle after the core reset
+ends. While ``rst_n`` is low, the ports
+are gated as the interface states, and these gates sit at the top, next to the pins.
+
+An AXI4-Lite reset alone clears the front end's holding registers and response state, and
+both toggles of each handshake. The acknowledge toggles are ``clk`` registers, reset from the
+front end's reset register. Accesses held in the front end and responses not yet taken are
+dropped. The cache, its registers and its counters are not affected. An access is posted at
+the ``aclk`` edge at which it becomes complete in the front end, and the core side performs it
+at the next ``clk`` edge unless the core is in reset. That edge comes before the front end's
+reset register can fall, so a write whose AW and W transfers both completed before
+``aresetn`` fell has taken effect. While the front end's reset register is low the core side
+performs nothing, because its acknowledge toggles may already be cleared while a request
+toggle is not. When both resets overlap, an access that the core has not yet performed is
+dropped with the front end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.176 ns, ``aclk`` at 2.352 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 10 ns, also clocking the front end
+
+Each mode has its own SDC, arranged by clock and interface, in which ``test_mode`` and
+``scan_en`` are held by case analysis.
+
+Pipeline
+--------
+
+Every partition output is driven by a register, and every partition input goes into a
+register or a FIFO write with at most one gate level in front of it. Flow control between
+partitions uses credits, so no ready signal crosses a partition boundary. The address-unit
+and filter ports are served by the hub's own registers, because a top-level stage with a
+credit loop would need three or four 525-bit entries to keep one quad a cycle.
+
+.. list-table:: Hit path, edge by edge
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+   * - 1
+     - Quad input skid of two entries, with ``au_ready`` from a register
+     - hub
+   * - 2
+     - Split: sequence number, window write, lookup output register ``bk_lk_*``
+     - hub
+   * - 3
+     - Lookup input register ``lk_*``
+     - bank
+   * - 4
+     - B1: tag read of all four ways, from the input register or the input FIFO
+     - bank
+   * - 5
+     - B2: the replacement loop, which writes the set's state
+     - bank
+   * - 6
+     - B3: tag write of an allocation, retire-queue push, miss-queue push
+     - bank
+   * - 7
+     - Data read of the oldest retire entry whose data is present
+     - bank
+   * - 8
+     - Return register ``ret_*``
+     - bank
+   * - 9
+     - Return FIFO write
+     - hub
+   * - 10
+     - Data stage and output register ``flt_*``, with one skid entry
+     - hub
+
+A quad is accepted at edge 1, and a hit quad in an idle cache is first seen with
+``flt_valid`` high at edge 11. Its latency is therefore 10 cycles against the limit of 14,
+which leaves four cycles for repeater registers on long wires. None is planned. Any that is
+added is entered in this table at its edge, and the latency figure is measured again.
+
+The split takes the oldest quad from the skid when the window has room for it. In the quad's
+first cycle it assigns the sequence number, which is the window tail (a 6-bit index and a
+wrap bit), and writes the window entry. In each cycle it issues, for each bank that holds a
+lookup credit, the lowest-numbered remaining slot of the quad that falls in that bank. The
+quad leaves the split when all its valid slots are issued. A quad with k valid slots in one
+bank therefore takes k cycles, and a quad with no valid slot takes one. ``au_ready`` is the
+hub's own room (two free skid entries), which the top gates as the interface states.
+
+In the bank, the stages from B1 to B3 run in lookup order. B3 pushes a retire entry for every
+lookup. The data read stage takes only the oldest retire entry, and only when its data is
+present, a return credit is held and no fill writes the same data SRAM in that cycle. It never
+waits on B2.
+
+The data stage holds the window entry of the head quad, and the next one, read ahead so that
+a quad can retire in every cycle. In each cycle it moves at most one entry from each bank's
+return FIFO into the lowest-numbered valid slot of the head quad in that bank that has not yet
+arrived. Because the split issues a quad's slots to a bank in slot order and the bank returns
+them in lookup order, each entry lands in its own slot. The quad is retired in the cycle in
+which its last slot arrives. It then goes to the output register or its skid entry with its
+invalid slots set to zero, and the head advances. ``flt_ready`` steers only the
+output register and the skid entry, and the data stage retires a quad only when the skid entry
+is free.
+
+With ``flt_ready`` held high, a stream of hit quads whose slots fall in distinct banks keeps
+every stage busy once a cycle, so one quad retires per cycle. At 64 bytes a quad and 850 MHz
+that is 54.4 GB/s.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro and count
+     - Rows
+     - Row address
+     - Word
+   * - Tags
+     - ``fakeram_32x46``, one per way
+     - 32
+     - set
+     - ``{12'b0, tag[33:0]}``
+   * - Data
+     - ``fakeram_256x128``, four per bank
+     - 256
+     - ``{set, way, chunk div 4}``
+     - one 128-bit chunk
+   * - Window
+     - ``fakeregfile_64x64``, two in the hub, as one 64 x 128 memory
+     - 64
+     - sequence number bits 5 to 0
+     - the entry in bits 23 to 0, zero above
+
+The SRAMs are reached only through wrappers in ``rtl/lib``. The fakeram macros have one port,
+give read data one cycle after the read, and are modelled for simulation with ``rd_out``
+unknown after a cycle that both reads and writes.
+
+The tag SRAMs are read together, one word per way. A tag write takes all four for its cycle,
+and B1 does not read in that cycle. Each tag wrapper asserts that no read is asked for in a
+write cycle.
+
+Chunk c of the line in set s and way w is stored in data SRAM (c mod 4) at row
+``{s, w, c div 4}``. A hit reads one SRAM. A fill beat carries sector k, which is chunks 2k
+and 2k+1, and writes them to SRAMs 0 and 1 for even k and to SRAMs 2 and 3 for odd k, at row
+``{s, w, k div 2}``. A beat is written in one cycle, so the banks keep up with one beat a
+cycle. In a cycle in which a fill writes the SRAM that the data read stage wants, the fill is
+written and the read waits one cycle.
+
+The window entry is ``{quad tag[11:0], slot valid[3:0], slot bank[7:0]}``, with two bank
+bits per slot. The data stage needs no line or chunk, because a slot's chunk comes back from
+its bank already selected. The requirements fix the window as two 64 x 64 register files, so
+the memory is 128 bits wide against an entry of 24, and the other bits are written as zero.
+Both ports are clocked by ``clk``. An entry is read no sooner than two cycles after it is
+written, so no read of an entry meets its write.
+
+The state that the replacement loop reads and writes is held in flip-flops, so that a reset
+clears it in one cycle and the next lookup sees it at once.
+
+.. list-table:: Bank state in flip-flops
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Count
+     - Flip-flops
+   * - Valid, lock, sequence number, sector bits
+     - 1 + 1 + 7 + 4 = 13
+     - 128 lines
+     - 1,664
+   * - LRU stack of four way numbers
+     - 4 x 2 = 8
+     - 32 sets
+     - 256
+
+Entry 0 of a stack is the most recently used way and entry 3 the least. Every stack resets to
+ways 3, 2, 1 and 0 in entries 0 to 3, so way 0 is the least recently used.
+
+Partition interfaces
+--------------------
+
+The hub and each bank are joined by the groups below. The names are the hub's, with bank b's
+field in bits ``[b*W +: W]``, and the bank's port names drop the ``bk_`` prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Hub signals
+     - Direction
+     - Bits a bank
+     - Flow control
+   * - Lookup
+     - ``bk_lk_valid``, ``bk_lk_set``, ``bk_lk_tag``, ``bk_lk_chunk``, ``bk_lk_seq``
+     - hub to bank
+     - 50
+     - lookup credit ``bk_lk_credit``
+   * - Head
+     - ``bk_head_seq``
+     - hub to bank
+     - 7
+     - none, sent every cycle
+   * - Return
+     - ``bk_ret_valid``, ``bk_ret_data``
+     - bank to hub
+     - 129
+     - return credit ``bk_ret_credit``
+   * - Request
+     - ``bk_req_valid``, ``bk_req_set``, ``bk_req_tag``, ``bk_req_way``,
+       ``bk_req_sector_mask``
+     - bank to hub
+     - 46
+     - request credit ``bk_req_credit``
+   * - Fill
+     - ``bk_fill_valid`` and the west bus ``fill_w_*`` (banks 0 and 1) or the east bus
+       ``fill_e_*`` (banks 2 and 3)
+     - hub to bank
+     - 1 + 265 a bus
+     - none, never refused
+   * - Invalidate
+     - ``bk_invalidate``
+     - hub to bank
+     - 1
+     - one pulse
+   * - Events
+     - the bank's ``ev_hit``, ``ev_miss``, ``ev_sector_miss``, ``ev_stall_lock``,
+       ``ev_stall_queue``
+     - bank to top
+     - 5
+     - one-cycle pulses
+
+A credit is spent in the cycle in which the sender loads a transfer into its output register.
+The receiver returns it, when the buffer entry is free again, as a one-cycle pulse from a
+register, and the sender takes the pulse into an input register. The sender may spend a
+credit whose pulse is in that input register in the same cycle. The credit loop is the number
+of cycles from one spend of a credit to the earliest next spend of it, and a link carries one
+transfer a cycle when its initial credit count is at least its loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Sender
+     - Buffer
+     - Initial count
+     - Loop
+     - Rate
+   * - Lookup
+     - hub split
+     - bank input FIFO
+     - ``IN_FIFO_DEPTH`` = 4
+     - 4 cycles
+     - one a cycle
+   * - Return
+     - bank data read stage
+     - hub return FIFO
+     - ``RET_FIFO_DEPTH`` = 5
+     - 5 cycles
+     - one a cycle
+   * - Request
+     - bank miss queue
+     - hub request buffer
+     - ``REQ_BUF_DEPTH`` = 2
+     - 4 cycles
+     - one every second cycle
+   * - L2 request
+     - hub link unit
+     - the L2's buffer
+     - ``L2_REQ_CREDITS`` = 16
+     - set by the L2
+     - see L2 link
+
+The lookup loop is four cycles. A lookup is loaded into ``bk_lk_*`` at edge E, reaches the
+bank's input register at E+1, has its tag read issued and its ``lk_credit`` pulse loaded at
+E+2, reaches the hub's input register at E+3, and the credit is spent again at E+4. A lookup
+in the input register moves on in every cycle, to the tag read or into the FIFO, so the FIFO
+of four holds every lookup for which a credit is out.
+
+The return loop is five cycles. A data read is issued and its credit spent at edge E, the
+return register is loaded at E+1, the hub's return FIFO is written at E+2, the entry is moved
+into the data stage and ``bk_ret_credit`` loaded at E+3, the pulse reaches the bank's input
+register at E+4, and the credit is spent again at E+5. With four credits a bank would return
+at most four chunks in five cycles, and the stream of hit quads would fall to 800 quads per
+1,000 cycles.
+
+The request loop is four cycles, from the bank's request register at edge E through the hub's
+request buffer at E+1 and its release to the L2 register with the pulse at E+2, to the bank's
+input register at E+3. Two credits let one bank send a request every second cycle, and the
+four banks together offer more requests than the one a cycle that the link can send.
+
+The head needs no credit. It is loaded into a register for each bank copy and into the bank's
+input register, so a bank sees the head two cycles late. The fill needs no credit, because
+the bank writes every beat in the cycle after its input register.
+
+The replacement loop and line locks
+-----------------------------------
+
+A lookup's tags come from its B1 read. A read is issued in a cycle only when a lookup is
+available, the hold stage H is empty, and no tag write takes the SRAMs. The lookup is then
+in stage R for the next cycle, with its tags on ``rd_out``. B2 takes its lookup from H if H is
+valid, and otherwise from R. A lookup that B2 takes from R and that must wait moves into H
+with its tags. A lookup in R that B2 does not take stays in R until H is free and then moves
+into H. While it stays, no read is issued and no allocation is made, so ``rd_out`` still holds
+its tags.
+
+Those tags may be older than an allocation. An allocation of set s, way w and tag t replaces
+way w's tag for every lookup of set s. The tags that a lookup takes from ``rd_out`` are
+corrected by the allocation in B3 in that cycle (decided in the cycle before and written in
+this one) and by the allocation that B2 decides in that cycle. The corrected tags are held in
+H while the lookup waits in B2, and no allocation is made while it waits, so the held copy
+stays right. Each correction is applied once, when the tags leave ``rd_out``.
+
+In B2 the bank reads the set's state, compares the four corrected tags (a way hits when it is
+valid and its tag is equal), picks the outcome and writes the new state at the end of the
+cycle, all in one cycle, so that the next lookup to the same set sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Condition
+     - State written in B2
+     - Work in B3
+     - Event
+   * - Hit
+     - base: a way hits. final: a way hits, and its sector bit is set or a retire entry or
+       the entry in B3 waits on the same set, way and sector
+     - the way becomes most recently used, takes the lookup's sequence number, and is
+       locked
+     - retire push
+     - ``ev_hit``
+   * - Sector miss (final)
+     - a way hits, its sector bit is clear, and no retire entry or entry in B3 waits on the
+       same set, way and sector
+     - as for a hit
+     - retire push, miss push with a one-hot mask
+     - ``ev_sector_miss``
+   * - Miss
+     - no way hits, and some way is unlocked
+     - the least recently used unlocked way is allocated: valid, locked, the lookup's
+       sequence number, sector bits clear, most recently used
+     - tag write, retire push, miss push (base ``1111``, final one-hot)
+     - ``ev_miss``
+   * - Wait for a way
+     - no way hits, and every way is locked
+     - none
+     - none
+     - ``ev_stall_lock``
+   * - Wait for a queue
+     - otherwise, the retire entry or miss entry that the outcome needs is not free,
+       counting the entry in B3
+     - none
+     - none
+     - ``ev_stall_queue``
+
+A lookup that waits keeps B2, and the bank stalls behind it. Each waiting cycle counts one
+event, and a lookup that has both causes counts as waiting for a way.
+
+The pick reads lock bits only. Whether the data stage has passed a line's sequence number is
+decided beside the loop, by a compare that clears lock bits, so the wraparound compare is not
+in the one-cycle path. A late unlock costs only a few cycles.
+
+Every cycle, for every locked line, the bank computes (head - seq) mod 128 from its copy of
+the head. When that value is between 1 and 64, the line's quad has retired and the lock is
+cleared. A B2 write to the same line in the same cycle wins. The range is safe because a
+locked line's number is never more than 63 ahead of the bank's head copy. The split assigns
+a number at most 63 ahead of the head of its cycle. The lock is first compared four cycles
+later, with a head copy that is two cycles old, so the copy is never older than the head from
+which the number was assigned. That margin is two cycles, so the head broadcast may take at
+most two repeater registers beyond any that the lookup path takes. The head advances one
+number at a time, so a passed line is seen at distance 1 and cleared before it could alias.
+
+A sequence number compared only in the loop would alias once a line had gone unreferenced
+for 128 quads, and the head quad could then wait for ever on a line that nothing holds. The
+lock bit removes that case.
+
+A way whose fill is still in flight is never picked as a victim. In the base revision a
+request asks for the whole line and the requesting lookup waits for all four sectors. In the
+final revision a request asks for the one sector that its lookup waits for. Either way the
+lookup holds the line's lock until the data it asked for has arrived.
+
+The head quad never waits on a younger quad. In each of its banks every earlier lookup
+belongs to an older quad, which has retired, so only its own other lookups (at most three)
+can hold ways in its set, and one way of four is always free. Fills are never blocked, the data
+read stage never waits on B2, and the front entry of a return FIFO always belongs to the
+oldest quad that uses that bank.
+
+In the final revision the search for a waiting request covers every retire entry and the
+entry in B3. Without the entry in B3, two back-to-back lookups of one absent sector would both
+request it, and a late second beat could land in the way after it had been reused.
+
+.. list-table:: Assertions
+   :header-rows: 1
+
+   * - Where
+     - Property
+   * - Bank
+     - Every LRU stack is a permutation of the four ways.
+   * - Tag wrapper
+     - No read is asked for in a write cycle.
+   * - Bank
+     - No set holds one tag in two valid ways.
+   * - Bank
+     - No fill beat arrives for a set, way and sector with no outstanding request, and no
+       way with an outstanding request is allocated.
+   * - Top
+     - No AW, W or AR transfer completes in an ``aclk`` cycle in which ``rst_n`` is low.
+
+L2 link
+-------
+
+Each bank holds ``MISS_QUEUE_DEPTH`` requests ``{set, tag, way, sector mask}``. The oldest is
+loaded into the bank's request register when a request credit is held. The hub holds
+``REQ_BUF_DEPTH`` requests for each bank, and its link unit takes them from the four banks in
+round-robin order. It loads one into its L2 request register when it holds an L2 credit, and
+frees that buffer entry. It starts with ``L2_REQ_CREDITS`` credits, spends one on each request
+and regains one for each ``l2_req_credit`` pulse, counted one cycle late, which only delays
+its use. The request's line address is ``{tag, set, bank}``, and its fill id is
+``{bank, set, way}``. The outstanding beat count rises by the number of sectors in the mask
+of each request sent and falls by one for each beat.
+
+The top holds one plain register stage on each path of the link: the request out, with its
+valid gated with ``rst_n`` at the port, the credit in, and the fill in, whose valid is ignored
+while the top's reset register is low.
+
+A fill beat goes into the hub's input register and then, with bank b = id[8:7], raises
+``bk_fill_valid[b]`` and loads the west fill bus (banks 0 and 1) or the east one (banks 2
+and 3). A bus leaves the hub on the side of the banks that it serves, which halves the wires
+of four separate buses, and a beat reaches every bank with the same latency. The bank takes
+the beat into its input register, writes its two chunks in the next cycle and sets the
+sector bit at the end of that cycle. In the base revision the line is present once all four
+sector bits are set, so beats may arrive in any order and interleaved with other lines.
+
+In the final revision every request asks for the sector that its lookup needs, on a tag miss
+too. A lookup that finds its line present without its sector requests that sector and keeps
+its way, unless a request for it already waits (see The replacement loop and line locks).
+
+AXI4-Lite front end and registers
+---------------------------------
+
+The front end runs on ``aclk`` and holds the channel handshakes and responses. AW and W are
+taken independently into holding registers, and AR into its own. The registers and counters
+run on ``clk`` and are read and written across the synchronous boundary. An access is passed
+to the core side by a request toggle in the front end and answered by an acknowledge toggle
+on the core side, one pair for writes and one for reads.
+
+The front end flips the write toggle at the ``aclk`` edge at which the later of the AW and W
+transfers completes, and the read toggle at the AR transfer. The core side performs the
+access at the first ``clk`` edge at which the toggles differ and neither the core nor the
+front end is in reset. For a read it captures the data in a register. It then flips its
+acknowledge toggle. The front end raises ``axi_bvalid``, or ``axi_rvalid`` with the data,
+at the ``aclk`` edge at which it sees the acknowledge. A read and a write performed at the
+same edge read the register's value from before the write. The AW, W and AR readies are gated
+at the ports with ``rst_n`` and ``aresetn``, and the other outputs with ``aresetn``.
+
+.. list-table:: Counter sources
+   :header-rows: 1
+
+   * - Counters
+     - Counted from
+   * - ``QUADS``, ``LOOKUPS``, ``STALL_FILTER``
+     - the top's address-unit and filter ports
+   * - ``HITS``, ``MISSES``, ``SECTOR_MISSES``, ``STALL_LOCK``, ``STALL_QUEUE``
+     - the sum of the four banks' events
+   * - ``STALL_WINDOW``, ``STALL_BANK``, ``STALL_CREDIT``
+     - the hub's events
+   * - ``FILL_BEATS``
+     - the top's fill input register
+
+Events are registered one-cycle pulses. ``STATUS.IN_FLIGHT`` is the hub's count of quads
+taken into its skid and not yet transferred to the filter, and ``STATUS.IDLE`` is the hub's
+idle signal, which is high when nothing is in flight, no request is buffered, no beat is
+outstanding and no invalidation is running.
+
+An invalidation is run by the hub while ``CTRL.INVALIDATE`` is set, and the top holds
+``au_ready`` low meanwhile. Once the hub is idle apart from the invalidation itself, it sends
+one ``bk_invalidate`` pulse to every bank and one ``inv_done`` pulse to the top, which clears
+``CTRL.INVALIDATE``. A bank clears every valid, lock and sector bit in that cycle and leaves
+the LRU stacks as they are.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the synthesized netlist after scan insertion,
+without fill or decap, over the core area less the macro footprints. The partition outlines
+are fixed at RTL freeze from the measured standard-cell area S of each partition's base
+revision, so that the base revision is at 52%. The final revision must then be at most 56% in
+the same outline, so its standard-cell area may be at most 56/52 = 1.077 times the base
+revision's at every level. Both revisions are synthesized with scan before the freeze, and
+the outlines are not frozen until every partition meets that ratio.
+
+.. list-table:: Outline formulas (µm and µm²)
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+   * - Bank macro footprint
+     - 4 x 16.72 x 84 + 4 x 6.08 x 11.2 = 5,890
+   * - Hub macro footprint
+     - 2 x 8.36 x 28 = 468
+   * - Bank core area
+     - A_bank = 5,890 + S_bank / 0.52
+   * - Hub core area
+     - A_hub = 468 + S_hub / 0.52
+   * - Bank outline
+     - W_bank = A_bank / H_bank, with H_bank at least the data SRAMs' 84
+   * - Hub outline
+     - H_hub = 2 H_bank + 10, W_hub = A_hub / H_hub
+   * - Die
+     - W_die = 10 + 2 W_bank + 2 x 5 + W_hub, H_die = 10 + 2 H_bank + 10 + 10
+
+H_bank is chosen so that W_die / H_die is nearest 4/3. From the first estimates of the bank
+(about 11,500 µm², or 118 x 97 µm) and the hub (about 6,900 µm² with its port registers,
+about 35 µm wide) the die is about 291 x 224 µm. These figures are replaced at the freeze.
+
+The hub is a vertical spine in the middle of the die, from the north strip to the south
+strip. Banks 0 and 1 stand west of it (north and south) in orientation R0, and banks 2 and 3
+east of it, placed MY, so that every bank's port pins face the hub. The east banks are in the
+same rows as the west ones, so the gap between banks 2 and 3 has the height of the west
+street.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Size
+     - Holds
+   * - West strip
+     - 10 µm wide
+     - the top's L2 link registers at the mouth of the west street, and the AXI4-Lite front
+       end, registers and counters at the north end
+   * - North strip
+     - 10 µm high
+     - the gate on ``au_ready`` and the wires from the registers to the hub
+   * - South strip
+     - 10 µm high
+     - the gate on ``flt_valid``
+   * - West street, between banks 0 and 1
+     - 10 µm high
+     - no cells, only the L2 link, clock and reset wires
+   * - Streets between the hub and each bank column
+     - about 5 µm wide
+     - the wires between the hub and the banks
+
+Every channel is at most 10 µm wide. The top's own cells are placed in the channels next to
+the pins and partition edges that they serve. The west street's horizontal tracks on M2
+(seven per 0.27 µm), M4 (0.048 µm pitch) and M6 (0.064 µm pitch) come to about 62 a µm, or
+620 in the street, for the 334 wires of the L2 link and the four clock and reset wires. A
+horizontal cut through the hub crosses about 880 wires, against about 48.6 vertical tracks a
+µm on M3 and M5, or 1,700 across 35 µm. The hub's global route is checked for overflow at its
+narrowest cut, and the top may carry return buses over the hub on M7.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - Top
+     - north, above the hub
+     - ``au_*`` (194)
+   * - Top
+     - south, below the hub
+     - ``flt_*`` (526), and beside them the test ports (50)
+   * - Top
+     - west, at mid-height on the west street
+     - ``l2_*`` (334), ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+   * - Top
+     - west, north end
+     - ``axi_*`` (106)
+   * - Bank
+     - the edge facing the hub
+     - every port
+   * - Hub
+     - west and east
+     - each bank's groups, level with that bank's pins, and on the west edge at the street
+       the L2 link
+   * - Hub
+     - north
+     - ``au_*``, and at the north-west corner the configuration, status and events
+   * - Hub
+     - south
+     - ``flt_*``
+
+Pins on the west and east edges are on M4 and M6. Pins on the north and south edges are on M3
+and M5, and at the top also on M7. The partitions route on M1 to M6. The top routes signals on
+M2 to M7, and M7, which is vertical, crosses the partitions, so every horizontal top-level
+wire stays in a channel. M8 and M9 carry power only.
+
+In a bank the four data SRAMs stand in a row along the edge away from the hub. They form
+facing pairs, SRAMs 0 and 1 and SRAMs 2 and 3, one placed MY and one R0, so that each pair's
+pins face a shared logic channel. A fill beat writes one pair, and its data arrives in that
+pair's channel. The tag SRAMs, the set state and the loop sit near the hub edge, beside the
+port pins. In the hub the quad input and the split are at the north end and the output
+register at the south end. The return FIFOs and the data stage sit where the four banks'
+return pins meet, and the window SRAMs and the link unit between them.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at mid-height. The top's tree drives its own registers and
+the partitions' ``clk`` pins, and each partition builds its own tree from its pin in its own
+run. All four banks are one layout and have the same insertion delay, and the top balances
+its tree against the insertion delays that the partitions' timing views give. Within a
+partition the SRAMs' clock pins are on the register tree, so that an SRAM and the registers
+around it are clocked together.
+
+``aclk`` enters beside ``clk`` and reaches the front end through the clock mux. Its tree is
+balanced with that of ``clk`` at the registers of the handshake, because every path between
+them has one ``clk`` period.
+
+Power grid
+----------
+
+Each partition has its own grid on M1 to M6, and its M6 straps are its supply pins. The top
+has M7 straps, which land on the partitions' pins and on its own rows, and an M8 and M9 mesh
+above them. Of the static IR-drop limit of 3% per rail, each partition takes 1%, measured from
+its own pins, and the top 2%, measured to the partitions' pins and its own cells. The two
+drops add, so a cell in a partition sees at most 3%.
+
+SRAM power for that analysis is 8 mW per ``fakeram_256x128``, 2 mW per ``fakeram_32x46`` and
+3 mW per ``fakeregfile_64x64``. A bank draws 4 x 8 + 4 x 2 = 40 mW in its SRAMs and the hub
+6 mW, so the top's grid carries 166 mW of SRAM power besides the cells of every level. Each
+partition's sign-off limits carry the power of its own SRAMs. At the top the sign-off command
+takes each hardened partition's power from that partition's own run by default, and counts
+every copy with it, so the partitions' power, SRAMs included, is counted at the top and the
+top's limits need no power table of their own.
+
+The top's drop figure rests on the following:
+
+- each partition's own run adds its SRAM power to its cells' power at the workload's activity
+- each partition's run passes on the same layout and RTL that the top holds, or the top
+  stays open
+- one named bank instance gives the power of all four copies, which holds because the
+  workload's slots fall evenly on the four banks
+
+Budgets
+-------
+
+The period is 1,176 ps. At SS, 0.63 V and 100 C, with 5% OCV derates and 35 ps of setup
+uncertainty, (1,176 - 35) / 1.05 = 1,087 ps of path remain in a cycle. Hold uses 8 ps of
+uncertainty and is also checked at FF. The SRAMs' clock-to-output is 218 ps, derated by 10%
+to 240 ps because their views are typical only, so every figure that rests on an SRAM path is
+an estimate. Their setup and hold at the pins are 50 ps.
+
+Each side of a partition boundary may use at most 40% of the period, or 470 ps. The
+partitions' SDCs take inputs as arriving 470 ps after the edge and give outputs 706 ps for
+the other side. The top's wire between two partitions therefore has 1,176 - 2 x 470 - 35 =
+201 ps. Every partition output is a register and every input has at most one gate level in
+front of a register, so each side uses far less than its share.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Left inside
+   * - ``au_*``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``flt_*``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``l2_*``
+     - ``clk``
+     - 650 ps
+     - 491 ps
+   * - ``axi_*``
+     - ``aclk``
+     - 1,180 ps
+     - 1,137 ps
+   * - ``rst_n``
+     - ``aclk``
+     - 294 ps input
+     - see below
+   * - ``aresetn``
+     - ``aclk``
+     - 588 ps input
+     - see below
+
+"Left inside" is the period less the port's delay and the setup uncertainty. ``rst_n`` is
+constrained against ``aclk`` because it changes only at ``aclk`` edges. It reaches every
+partition's ``rst_n`` pin, whose budget expects it by 470 ps, and it gates ``l2_req_valid``,
+which has 491 ps inside. An input delay of a quarter of the ``clk`` period, 294 ps, leaves
+176 ps for the wire to the farthest partition and 197 ps for the gate on the west edge.
+``aresetn`` gates every AXI4-Lite output, which has 1,137 ps inside, and an input delay of a
+quarter of the ``aclk`` period, 588 ps, leaves 549 ps for that gate beside the pins. In shift
+mode ``scan_in`` and ``scan_out`` take 40% of the 10 ns period, 4 ns, on either side.
+
+The replacement loop runs from the set-state flip-flops and the tag SRAMs' outputs through the
+tag correction, the four 34-bit compares, the selection of the set's state, the pick and the
+state write. The review estimated the planned loop, which held the wraparound compare, at
+about 830 ps at SS with the SRAM derate, OCV and uncertainty, against the period of 1,176 ps.
+The specified loop reads lock bits in place of that compare, so the estimate bounds it. The
+final revision's sector checks are in this path, and its measured slack is an open point.
+
+At most 28% of the cells of every level are SLVT, counted by a project script.
+
+The workload prints ``FIGURE hit_quads_per_kcycle N``, the quads returned over 1,000 cycles
+of hit quads whose slots fall in distinct banks with ``flt_ready`` held high (goal 1,000),
+and ``FIGURE hit_latency_cycles N``, the latency of one hit quad in an idle cache counted from
+the accepting edge to the first edge at which ``flt_valid`` is seen high (goal at most 14).
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The flip-flops are swapped by script after synthesis
+and stitched by location after the first global placement. Each partition has four chains,
+whose ports are declared in its RTL with ``scan_out`` tied low until the chains are stitched.
+The top connects the partitions' chains to ``scan_in`` and ``scan_out`` bits 19 to 0 (hub
+chains 0 to 3, bank k chains 4k+4 to 4k+7) and has four chains of its own, 20 to 23. Every
+chain holds at most 1,500 flip-flops.
+
+.. list-table:: Flip-flop estimate
+   :header-rows: 1
+
+   * - Level
+     - Main groups
+     - Flip-flops
+     - Per chain
+   * - Bank
+     - line state 1,664, miss queue 720, retire queue 320, LRU 256, fill register 266, hold
+       stage 186, input FIFO 196
+     - about 4,000
+     - about 1,000
+   * - Hub
+     - return FIFOs 2,560, output register and skid 1,050, fill registers 802, assembly
+       register 516, input skid 386, request buffers 360, lookup registers 200
+     - about 6,200
+     - about 1,550
+   * - Top
+     - counters 576, fill and request registers 333, front end and registers about 270
+     - about 1,200
+     - about 300
+
+The hub's estimate is over the chain limit, and the return FIFOs of five entries are what
+take it over. The count is settled at the first synthesis (see Open points). A miss-queue
+depth of 32 adds 720 flip-flops to a bank, which stays within the limit.
+
+Clock gates are instantiated only through the wrapper ``tl1_clock_gate``, with
+``test_enable`` on ``scan_en``, on wide register groups that load under an enable (FIFO and
+queue entries, the fill and return registers). Synthesis may infer more. In shift mode
+``scan_en`` opens every gate, so every chain shifts on every ``clk`` edge.
+
+Open points
+-----------
+
+These figures come only from later runs, and none has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - From
+     - Status
+   * - Cells and standard-cell area of every level, both revisions
+     - synthesis with scan
+     - not yet measured
+   * - ``MISS_QUEUE_DEPTH``
+     - the first synthesis of the bank
+     - not yet chosen
+   * - Final-to-base area ratio of every partition
+     - synthesis of both revisions
+     - not yet measured
+   * - Outlines and die size
+     - RTL freeze
+     - not yet fixed
+   * - Flip-flops in every chain, and whether a chain inverts
+     - the stitched netlist
+     - not yet measured
+   * - Replacement loop slack at SS
+     - the bank's routed layout
+     - not yet measured
+   * - Boundary and port slack, skew at port registers, skew between ``clk`` and ``aclk``
+       at the handshake
+     - routed layouts and the top's timing
+     - not yet measured
+   * - Overflow in the west street and at the hub's narrowest cut
+     - global routes of the top and the hub
+     - not yet measured
+   * - Power and static IR drop of every level
+     - sign-off of every level with the workload
+     - not yet measured
+   * - Where each partition's current enters the top's grid, which the sign-off command's
+       help does not state
+     - the top's per-segment currents from its IR-drop analysis
+     - not yet measured
+   * - SLVT share of every level
+     - the project's count on the final netlists
+     - not yet measured
+   * - ``hit_latency_cycles`` and ``hit_quads_per_kcycle``
+     - the testbench's workload
+     - not yet measured
