@@ -1,0 +1,79 @@
+# synthesis with gatesyn and equivalence with eqcheck, for every level and revision
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_THREADS ?= 4
+SYNTH_LEAK_PRICE ?= 0.04
+
+LEVELS := tl1_bank tl1_hub naartjie_tl1
+REVISIONS := base final
+
+# libraries
+cell_dir := $(PLATFORM_DIR)/lib/NLDM
+cell_libs := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(cell_dir)/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+macros_tl1_bank := fakeram_32x46 fakeram_256x128
+macros_tl1_hub := fakeregfile_64x64
+macros_naartjie_tl1 :=
+macro_libs = $(foreach macro,$(macros_$(1)),$(cell_dir)/$(macro).lib)
+
+# hardened blocks stay instances at the top
+blackboxes_tl1_bank :=
+blackboxes_tl1_hub :=
+blackboxes_naartjie_tl1 := tl1_bank tl1_hub
+
+# the RTL of a level is the file list of its design description
+design_json = designs/$(1)-$(2).json
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1),$(2)) 2>/dev/null)
+
+# build/LEVEL-REVISION/synth: netlist, the constraints it was built for, cell and timing reports
+define synth_rules
+build/$(1)-$(2)/synth/synth.v: $(call design_json,$(1),$(2)) $(call design_files,$(1),$(2)) constraints/$(1).func.sdc constraints/$(1).shift.sdc tools/synth.tcl tools/synth.mk
+	rm -rf build/$(1)-$(2)/synth
+	mkdir -p build/$(1)-$(2)/synth
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/$(1)-$(2)/synth/
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=build/$(1)-$(2)/synth \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SOURCES="$(call design_files,$(1),$(2))" \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
+	SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	gatesyn tools/synth.tcl > build/$(1)-$(2)/synth/synth.log 2>&1 || { tail -30 build/$(1)-$(2)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|ERROR' build/$(1)-$(2)/synth/synth.log
+
+synth-$(1)-$(2): build/$(1)-$(2)/synth/synth.v
+.PHONY: synth-$(1)-$(2)
+endef
+
+# build/LEVEL-REVISION/eqcheck: the RTL as reference and a netlist, both without scan
+# outputs; eqcheck refuses inputs through a link or in its own folder, so it runs in the
+# real build folder with its inputs one folder below
+define eqcheck_rules
+eqcheck-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
+	rm -rf build/$(1)-$(2)/eqcheck
+	mkdir -p build/$(1)-$(2)/eqcheck
+	gatesyn ref --top $(1) $(foreach lib,$(cell_libs) $(call macro_libs,$(1)),--lib $(lib)) \
+	  $(foreach module,$(blackboxes_$(1)),--blackbox $(module)) --hierarchical --remove-port scan_out \
+	  --findings build/$(1)-$(2)/eqcheck/findings.txt -o build/$(1)-$(2)/eqcheck/ref.v \
+	  $(call design_files,$(1),$(2)) > build/$(1)-$(2)/eqcheck/ref.log 2>&1 || { cat build/$(1)-$(2)/eqcheck/ref.log; exit 1; }
+	python3 tools/strip_ports.py $$< build/$(1)-$(2)/eqcheck/netlist.v --top $(1) --port scan_out
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(cell_libs) $(call macro_libs,$(1)),'$(lib)'))|" \
+	  tools/eqcheck/$(1).yaml > build/$(1)-$(2)/eqcheck/job.yaml
+	cd $$(realpath build/$(1)-$(2)) && eqcheck --config eqcheck/job.yaml > eqcheck/eqcheck.log 2>&1; \
+	  status=$$$$?; grep Verdict eqcheck/eqcheck.log; exit $$$$status
+
+.PHONY: eqcheck-$(1)-$(2)
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call synth_rules,$(level),$(revision)))))
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_rules,$(level),$(revision)))))
+
+synth: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),synth-$(level)-$(revision)))
+eqcheck: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),eqcheck-$(level)-$(revision)))
+.PHONY: synth eqcheck
