@@ -1,0 +1,209 @@
+Naartjie-TL1 design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it, and each finding below is
+one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D7
+are the departures from the plan and the faults found while the specification was written,
+each with the case that led to it. Sections named below are those of the Naartjie-TL1 specification.
+
+A testbench run is named by its plusargs (``test=directed``). A run that is not yet written
+is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A miss allocates way 2 of set 5 and writes its tag in B3, while the next lookup, to
+       set 9 with the same tag, reads all four tag SRAMs in that cycle. Its way-2 word is
+       not set 9's, so it can hit a wrong line or allocate a second copy.
+     - high
+     - A tag write takes all four tag SRAMs for its cycle, and B1 does not read in it.
+     - ``test=directed`` and ``test=random``, with SRAM models that give an unknown word
+       after a read in a write cycle, and the tag wrapper's assertion
+   * - O2
+     - A lookup reads way 2 of set 5 in the cycle in which the lookup ahead allocates way 2
+       to another line, and then waits in B2. A correction that covered only the last two
+       cycles was lost while it waited, and the lookup hit on the old tag.
+     - high
+     - The tags are corrected once, as they leave the SRAMs, by the allocation in B3 and the
+       one that B2 decides, and are held in stage H while the lookup waits. No allocation is
+       made meanwhile.
+     - ``test=directed`` (a fifth line waits for a way of a locked set), ``test=random``,
+       the assertion that no set holds one tag in two ways, and the pipeline model (planned)
+   * - O3
+     - Final revision. A tag miss requested all four sectors and waited for one. Once its
+       quad retired, the way was reused under the same fill id, and a late sector of the old
+       line was written into the new one and marked present.
+     - high
+     - Every final-revision request asks only for the sector that its lookup waits for, so
+       every requested sector is awaited by a lookup that holds the line's lock.
+     - ``test=sector`` (late, reordered sectors on a set-conflict stream), and the bank's
+       assertion on fill beats
+   * - O4
+     - The first plan counted ten stages where its own design needed eleven or more.
+     - medium
+     - The port registers moved into the hub. The specification counts ten edges (see D4).
+     - ``test=workload``, ``FIGURE hit_latency_cycles``
+   * - L1
+     - ``aclk`` registers see ``rst_n`` only at every second ``clk`` edge, so an AXI4-Lite
+       handshake could complete after the core had entered reset, and a reset of one cycle
+       could be missed. The dropped write was answered ``OKAY``.
+     - high
+     - ``rst_n`` changes only at edges that coincide with ``aclk`` edges, lasts at least two
+       ``aclk`` cycles, is constrained against ``aclk`` and gates the AW, W and AR readies.
+       The core side performs nothing while the core is in reset.
+     - ``test=reset_core`` and ``test=reset_both``, and the top's assertion
+   * - L2
+     - A quad with several slots in one bank never retired, because only one of them can be
+       at the front of that bank's return FIFO.
+     - high (hang)
+     - The data stage moves at most one entry from each bank per cycle into the head quad's
+       slots and retires the quad when its last slot arrives.
+     - ``test=directed`` (one line four times after a reset), ``test=random``,
+       ``test=workload``
+   * - L3
+     - Every LRU stack reset to zeros names way 0 four times, so a quad with two lines in one
+       set waits on its own lock.
+     - high (hang)
+     - Every stack resets to ways 3, 2, 1 and 0, and is asserted to be a permutation.
+     - ``test=directed`` (four lines of one set after a reset), and the four-state
+       simulation after reset (planned)
+   * - L4
+     - A 48-bit counter near 2^32 moved between the reads of its two words, and software
+       read a value 2^32 too high.
+     - medium
+     - A read of the low word copies the upper bits into a holding register, which the
+       next read of the high word returns.
+     - ``test=axi`` (counters loaded near a carry and read under traffic)
+   * - Lock aliasing
+     - A lock compared only by sequence number aliases once a line has gone 128 quads
+       without a reference, and the head quad then waits for ever on a line that nothing
+       holds.
+     - high (hang)
+     - A lock bit per line, cleared by the compare beside the loop. This was settled before
+       the review.
+     - ``test=directed`` (a set left alone for more than 128 quads, then missed by the head
+       quad)
+   * - B1
+     - About 450 horizontal wires (the L2 link, AXI4-Lite, clocks and resets) had to cross a
+       west street of 7.7 µm, which has about as many tracks.
+     - high
+     - The street is 10 µm high, holds no cells and carries only the L2 link, clocks and
+       resets. The AXI4-Lite pins moved to the north end of the west edge.
+     - planned: global route of the top on the partition abstracts, with no overflow in the
+       street
+   * - B2
+     - A bank at 52% may grow by 7.7% only. Four valid and four pending bits per line in
+       scan flip-flops (1,024 of them, about 373 µm²) put the final bank at 58.7% before any
+       logic.
+     - high
+     - No pending bits. A waiting request is found by searching the retire queue. Since C2
+       and C4 the sector bits are in both revisions, so the final revision adds logic only.
+     - planned: synthesis of ``tl1_bank`` in both revisions with scan, and the project's
+       utilization count
+   * - B3
+     - A credit loop to a filter stage in the top let a slot freed at edge E be refilled at
+       E+2 at the earliest, so one register gave 333 quads per 1,000 cycles.
+     - high
+     - The hub's own output register and skid entry drive ``flt_*``, and its input skid
+       takes ``au_*``.
+     - ``test=workload``, ``FIGURE hit_quads_per_kcycle``, and planned: the south strip's
+       congestion in the top's global route
+   * - B4
+     - A horizontal cut through a 29 µm hub crossed about 880 wires against about 1,400
+       vertical tracks on M3 and M5 before the hub's own wiring, with no street beside it.
+     - medium
+     - Streets of about 5 µm beside the hub, the data stage where the banks' return pins
+       meet, and return buses allowed over the hub on M7.
+     - planned: global route of the hub, with overflow per layer at its narrowest cut
+   * - C1
+     - Final revision. Slots 0 and 1 of a quad need one absent sector. Slot 0 misses in B2
+       and pushes its retire entry a cycle later, in B3, so slot 1 finds nothing waiting and
+       requests the sector again. The late second beat lands after the way has been reused
+       for another line with the same fill id and sector.
+     - high
+     - The search for a waiting request includes the entry in B3.
+     - ``test=sector`` (sectors of one line asked for back to back while earlier ones are in
+       flight, with late and reordered beats)
+   * - C2
+     - Base revision. Beats of lines A and B of one bank arrive as A0, B0, A1, B1. A single
+       beat counter marks B present with two sectors unwritten, and a lookup returns old
+       data.
+     - high
+     - Four sector bits per line in both revisions, cleared at allocation. A base line is
+       present when all four are set, so beats may arrive in any order and interleaved.
+     - ``test=random`` and ``test=limits`` in the base revision, with the L2 model's
+       reordering
+   * - C3
+     - The top's IR-drop analysis would see the hardened partitions with no power, and could
+       pass a grid that carries 166 mW of SRAM power and about 104,000 partition cells.
+     - high, as stated
+     - No change. The sign-off command takes each hardened partition's power from its own
+       run by default, and each partition's limits carry its SRAMs. What the top's figure
+       rests on is listed under Power grid.
+     - planned: sign-off of ``naartjie_tl1`` (power and static IR drop), after that of each
+       partition
+   * - C4
+     - About 8% more logic, mostly in the banks, takes a bank from 52% to about 57.2%, and
+       no remedy remains once the miss-queue depth is fixed.
+     - high
+     - The sector bits are in both revisions, and before the freeze every partition's
+       final-to-base standard-cell area must be at most 1.077.
+     - planned: synthesis of both revisions with scan, and the ratio for every partition
+   * - D1
+     - The plan's loop held the wraparound compare of the head against every way's sequence
+       number in its one-cycle path.
+     - low
+     - The loop reads lock bits only, and the compare clears locks beside it. A late unlock
+       costs a few cycles.
+     - ``test=directed``, ``test=random``, and planned: the loop's slack on the bank's
+       routed layout
+   * - D2
+     - The plan gave the window as a 64 x 128 memory without its contents.
+     - none
+     - The entry is 24 bits, because the data stage needs only each slot's bank. The other
+       bits are written as zero, since the requirements fix two register files.
+     - every run that returns data
+   * - D3
+     - The plan routed each fill beat to its bank without saying where.
+     - low
+     - Beats pass through the hub's input register onto two buses, west for banks 0 and 1
+       and east for banks 2 and 3. This halves the wires of four buses and gives every bank
+       the same fill latency.
+     - ``test=random``, ``test=sector``
+   * - D4
+     - The plan's tag read took the lookup straight from the bank's port, so the top's wire
+       was timed against an SRAM pin with typical-only views and 50 ps of hold.
+     - low
+     - A bank input register on ``lk_*``, one more edge. The hit latency is ten cycles
+       against the limit of 14.
+     - ``test=workload``, ``FIGURE hit_latency_cycles``
+   * - D5
+     - The return credit loop is five cycles, so with four return FIFO entries a bank
+       returns four chunks in five cycles, and the hit stream falls to 800 quads per 1,000
+       cycles.
+     - high
+     - ``RET_FIFO_DEPTH`` is 5, and a sender may spend a credit whose pulse is in its input
+       register in the same cycle.
+     - ``test=workload``, ``FIGURE hit_quads_per_kcycle``
+   * - D6
+     - With return FIFOs of five entries the hub is estimated at about 6,200 flip-flops, or
+       about 1,550 a chain against the limit of 1,500.
+     - medium
+     - Open. The count is taken from the first stitched netlist.
+     - planned: the project's chain count on the stitched hub
+   * - D7
+     - AXI4-Lite reset alone. If a request toggle flipped one ``aclk`` edge after the later
+       transfer, the core side would see it only once the front end's reset register had
+       fallen, and a write whose transfers both completed before the reset would be lost.
+     - medium
+     - The request toggle flips at the edge of the later transfer, the core side performs
+       at the next ``clk`` edge, and it performs nothing while either reset is active.
+     - ``test=reset_axi``
