@@ -1,0 +1,186 @@
+Naartjie-TL1 integration notes
+==============================
+
+Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1``, in two
+revisions, ``base`` and ``final``, which have the same outline, ports and pin positions. The
+ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
+floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
+provide and what it receives.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+     - Required of the chip
+   * - ``clk``
+     - 850 MHz
+     - up to 100 MHz
+     - the core clock
+   * - ``aclk``
+     - 425 MHz
+     - not used
+     - ``clk`` divided by two, with each rising edge at a rising ``clk`` edge at the pins
+
+The block times every path between ``clk`` and ``aclk`` as a synchronous path of one ``clk``
+period and has no synchronizer, so the chip's clock tree must deliver the two clocks with
+their rising edges aligned at the pins. Any skew between them at the pins comes out of those
+paths' slack. The block's timing allows 35 ps of setup uncertainty and 8 ps of hold
+uncertainty on each clock. No input of the block is asynchronous.
+
+Resets and sequencing
+---------------------
+
+``rst_n`` resets the core and ``aresetn`` the AXI4-Lite front end. Both are synchronous and
+active low, so the clocks must run while they are low. ``rst_n`` may change only at ``clk``
+edges at which ``aclk`` also rises, and ``aresetn`` only at ``aclk`` edges. Each must stay low
+for at least two ``aclk`` cycles. They are independent and may overlap in any way.
+
+The address unit, the filter and the L2 must be reset together with ``rst_n``, because a
+core reset drops every quad, request and fill in the cache and restores the L2 request
+credits. An AXI4-Lite reset alone leaves the cache running, and drops only the accesses and
+responses held in the front end.
+
+At power-up, both resets are held low for their minimum length with both clocks running, and
+may then be released in either order. After the release of ``rst_n``, ``au_ready`` rises within
+four ``clk`` cycles if the cache is enabled. After the release of ``aresetn`` with ``rst_n``
+high, the AXI4-Lite readies rise within two ``aclk`` cycles.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - every chain shifts one bit at each ``clk`` edge, and ``clk`` also clocks the front end
+
+``test_mode`` and ``scan_en`` are constants in each mode's constraints and are not timed. The
+chip changes them only between modes, with ``clk`` stopped, because ``test_mode`` selects the
+front end's clock through a plain gate. After shift mode, both resets are applied before
+functional use, since the chains leave every register in an arbitrary state.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Length of each chain
+     - Inverting
+   * - 0 to 3
+     - ``u_hub``
+     - not yet measured
+     - not yet measured
+   * - 4 to 7
+     - ``u_bank0``
+     - not yet measured
+     - not yet measured
+   * - 8 to 11
+     - ``u_bank1``
+     - not yet measured
+     - not yet measured
+   * - 12 to 15
+     - ``u_bank2``
+     - not yet measured
+     - not yet measured
+   * - 16 to 19
+     - ``u_bank3``
+     - not yet measured
+     - not yet measured
+   * - 20 to 23
+     - the top level
+     - not yet measured
+     - not yet measured
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every chain holds at most 1,500
+flip-flops. The lengths are filled in for the netlist that is handed over.
+
+Timing at the ports
+-------------------
+
+The port budgets are those of the specification's section Budgets, counted from the mean
+clock arrival at the block's registers. The constraints take every input as driven by a
+``BUFx2_ASAP7_75t_R``, load every output with 10 fF, and limit every slew to 200 ps. In
+functional mode the AXI4-Lite ports and both resets are timed against ``aclk``, and every
+other port against ``clk``. In shift mode every port is timed against ``clk``, with 40% of
+the period on either side of the pins.
+
+Power and physical
+------------------
+
+The block has one supply, VDD, and one ground, VSS. The chip connects to the block's M8 and
+M9 mesh. The block's static IR-drop budget is 3% per rail, counted from that mesh, of which
+the top level takes 2% and each partition 1%. The chip's drop up to the mesh is outside it.
+The feed points of the block's analysis are not yet set, and its power is not yet measured.
+
+The outline is about 4:3 and is fixed at RTL freeze. The block routes signals on M2 to M7 and
+power on M8 and M9, so no chip wire crosses it. The pin sides are those of the
+specification's section Floorplan. Both revisions keep every pin in the same place, which a
+project script checks at every level.
+
+Revisions
+---------
+
+The revision is read in ``CONFIG.SECTORED``. In the base revision every L2 request asks for a
+whole line, and in the final revision for exactly one sector, so the L2 that the chip pairs
+with the block must answer the revision that it receives.
+
+Hand-off views
+--------------
+
+Each revision is handed over with the views below, for the top level and, as abstracts, for
+the hub and bank partitions. The corners are SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Corners or modes
+     - Source
+   * - GDS
+     - the top level, partitions merged
+     - none
+     - planned
+   * - LEF
+     - the top level, the hub, the bank
+     - none
+     - planned
+   * - Liberty
+     - the top level, the hub, the bank
+     - SS, TT, FF
+     - planned
+   * - Synthesized netlist
+     - every level
+     - none
+     - is produced by ``make synth-LEVEL-REVISION`` in
+       ``build/LEVEL-REVISION/synth/synth.v``
+   * - Final netlist, with scan
+     - every level
+     - none
+     - planned
+   * - SPEF
+     - every level
+     - SS with maximum RC, TT, FF with minimum RC
+     - planned
+   * - SDC
+     - every level
+     - ``func``, ``shift``
+     - the files ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
+
+A make target that builds the views from the routed layouts is planned. Until it exists, no
+view but the synthesized netlist and the constraints is produced by the repository.
