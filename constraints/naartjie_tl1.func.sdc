@@ -32,11 +32,13 @@ set core [at_mean_arrival clk]
 set front [at_mean_arrival aclk]
 
 # resets
-# rst_n changes only at clk edges that are also aclk edges, and the AXI4-Lite readies
-# are gated with it, so it is timed against aclk; both resets come from registers of
-# the reset controller and get the core ports' 470 ps
-set_input_delay {*}$front -max 470 [get_ports {rst_n aresetn}]
-set_input_delay {*}$front -min 0 [get_ports {rst_n aresetn}]
+# rst_n changes only at aclk edges, so it is timed against aclk; a quarter of the clk
+# period leaves room for the wire to the farthest partition and the gate on l2_req_valid
+set_input_delay {*}$front -max 294 [get_ports rst_n]
+set_input_delay {*}$front -min 0 [get_ports rst_n]
+# aresetn gates every AXI4-Lite output and gets a quarter of the aclk period
+set_input_delay {*}$front -max 588 [get_ports aresetn]
+set_input_delay {*}$front -min 0 [get_ports aresetn]
 
 # address unit
 set_input_delay {*}$core -max 470 [get_ports {au_valid au_quad}]
