@@ -1,0 +1,49 @@
+# Naartjie-TL1: synthesis, equivalence, sign-off checks and the project's own checks
+
+all: synth
+
+include tools/synth.mk
+-include tools/layout.mk
+
+SIGNOFF ?= signoff
+
+netlist = build/$(1)-$(2)/synth/synth.v
+netlists := $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(call netlist,$(level),$(revision))))
+
+# protocol models
+model:
+	$(MAKE) -C model
+
+# the testbench on the RTL, both revisions
+bench:
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final
+
+# constraints of every mode held to the limits, on each synthesized netlist
+define early_rules
+early-$(1)-$(2): $(call netlist,$(1),$(2))
+	$(SIGNOFF) run signoff/$(1).toml --early $(call netlist,$(1),$(2)) -D variant=$(2)
+
+.PHONY: early-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call early_rules,$(level),$(revision)))))
+
+early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),early-$(level)-$(revision)))
+
+# own checks: SLVT share and cell counts of every synthesized netlist
+check-slvt: $(netlists)
+	status=0; for netlist in $(netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
+
+check-cells: $(netlists)
+	status=0; $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),python3 scripts/cell_count.py --level $(level) $(call netlist,$(level),$(revision)) || status=1;)) exit $$status
+
+# each own check fails on its bad input
+check-cases:
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
+	! python3 scripts/cell_count.py --level tl1_bank tests/cases/bank_short.v
+
+# what CI runs on every landing
+ci: bench synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final early
+
+.PHONY: all model bench early check-slvt check-cells check-cases ci

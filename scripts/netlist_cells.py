@@ -1,0 +1,24 @@
+"""Standard-cell instances of a structural Verilog netlist of ASAP7 cells."""
+
+import re
+from collections import Counter
+
+CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+
+
+def cells(path):
+    """Counter of cell name to instance count, standard cells only."""
+    with open(path) as netlist:
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", netlist.read(), flags=re.S)
+    found = Counter()
+    for cell, _ in INSTANCE.findall(text):
+        if cell not in KEYWORDS and CELL.search(cell):
+            found[cell] += 1
+    return found
+
+
+def threshold(cell):
+    """The threshold flavour of a cell name: R, L, SL or SRAM."""
+    return CELL.search(cell)[1]

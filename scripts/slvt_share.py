@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+"""Fail when SLVT cells exceed the specification's share of a level's standard cells."""
+
+import argparse
+import sys
+
+from netlist_cells import cells, threshold
+
+LIMIT_PERCENT = 28.0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    arguments = parser.parse_args()
+    found = cells(arguments.netlist)
+    total = sum(found.values())
+    if total == 0:
+        sys.exit(f"{arguments.netlist}: no standard cells")
+    slvt = sum(count for cell, count in found.items() if threshold(cell) == "SL")
+    share = 100.0 * slvt / total
+    verdict = "PASS" if share <= LIMIT_PERCENT else "FAIL"
+    print(f"{verdict} slvt_share {arguments.netlist}: {slvt} of {total} cells, {share:.1f}% (limit {LIMIT_PERCENT:.0f}%)")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

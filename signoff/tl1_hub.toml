@@ -1,0 +1,46 @@
+include = "signoff/tl1_hub.limits.toml"
+name = "tl1_hub-$variant"
+design = "designs/tl1_hub-$variant.json"
+
+[vars]
+variant = "base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_hub.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_hub.shift.sdc"]
+
+# boundary budgets: each side of a partition boundary takes at most 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.7056]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[files]
+synth = "build/tl1_hub-$variant/synth/synth.v"
+def = "build/tl1_hub-$variant/layout/final.def"
+gds = "build/tl1_hub-$variant/layout/final.gds"

@@ -1,0 +1,15 @@
+module tl1_bank(clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n1;
+  DFFHQNx1_ASAP7_75t_R u_stage (
+    .CLK(clk),
+    .D(d),
+    .QN(n1)
+  );
+  INVx1_ASAP7_75t_R u_invert (
+    .A(n1),
+    .Y(q)
+  );
+endmodule
