@@ -786,6 +786,8 @@ module tl1_registers_tb;
   endtask
 
   // a core reset of minimum length, started at each clk edge around a run of accesses
+  // Odd offsets start and end the reset between aclk edges, which the specification rules
+  // out; they are kept because the front end is built to tolerate them.
   task automatic test_core_reset_sweep();
     logic [31:0] data;
     logic [31:0] second_read;
