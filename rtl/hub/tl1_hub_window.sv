@@ -1,0 +1,89 @@
+module tl1_hub_window
+  import tl1_pkg::*;
+#(
+  parameter int ENTRY_W = 24
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  // tail, from the split
+  input  logic                   write_enable,
+  input  logic [ENTRY_W-1:0]     write_entry,
+  input  logic [SEQ_W-1:0]       tail_seq,
+
+  // head, to the data stage
+  output logic                   head_valid,
+  output logic [ENTRY_W-1:0]     head_entry,
+  output logic [SEQ_W-1:0]       head_seq,
+  input  logic                   retire,
+
+  output logic [BANKS*SEQ_W-1:0] bk_head_seq
+);
+
+  localparam int RAM_W = 128;
+
+  logic [RAM_W-1:0]   read_data;
+  logic               read_enable;
+  logic [SEQ_W-1:0]   read_seq_q;
+  logic               pending_q;
+  logic               next_valid_q;
+  logic [ENTRY_W-1:0] next_entry_q;
+  logic [ENTRY_W-1:0] incoming;
+  logic               keep_head;
+  logic [1:0]         held;
+
+  tl1_window_ram u_ram (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (tail_seq[SEQ_W-2:0]),
+    .write_data    (RAM_W'(write_entry)),
+    .read_enable   (read_enable),
+    .read_address  (read_seq_q[SEQ_W-2:0]),
+    .read_data     (read_data)
+  );
+
+  // prefetch queue: head entry, next entry, and the read in flight
+  // A read is issued only when at most one entry stays held, so the queue never overflows.
+  assign incoming = read_data[ENTRY_W-1:0];
+  assign keep_head = head_valid & ~retire;
+  assign held = 2'(keep_head) + 2'(next_valid_q) + 2'(pending_q);
+  assign read_enable = (read_seq_q != tail_seq) & (held <= 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_seq_q <= '0;
+      pending_q <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid_q <= 1'b0;
+      head_seq <= '0;
+      bk_head_seq <= '0;
+    end
+    else begin
+      read_seq_q <= read_seq_q + SEQ_W'(read_enable);
+      pending_q <= read_enable;
+      if (keep_head) begin
+        next_valid_q <= next_valid_q | pending_q;
+      end
+      else begin
+        head_valid <= next_valid_q | pending_q;
+        next_valid_q <= next_valid_q & pending_q;
+      end
+      head_seq <= head_seq + SEQ_W'(retire);
+      bk_head_seq <= {BANKS{head_seq}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!keep_head) begin
+      head_entry <= next_valid_q ? next_entry_q : incoming;
+    end
+    if (keep_head ? ~next_valid_q : next_valid_q) begin
+      next_entry_q <= incoming;
+    end
+  end
+
+  retire_only_head : assert property (
+    @(posedge clk) disable iff (!reset_n) !(retire && !head_valid)
+  );
+
+endmodule
