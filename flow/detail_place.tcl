@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$level/setup.tcl
+
+read_stage global_place
+estimate_parasitics -placement
+repair_design
+foreach tie [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
+  repair_tie_fanout -separation 2 $tie
+}
+detailed_placement
+optimize_mirroring
+check_placement
+
+save_stage detail_place
+report_stage detail_place
+
+# timing at the slow corner on estimated wires, and congestion by a global route
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set congestion $layout/detail_place.congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+set edges 0
+set overflow 0
+set report [open $congestion]
+foreach line [split [read $report] \n] {
+  if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+    incr edges
+    incr overflow $tracks
+  }
+}
+close $report
+puts "figure detail_place overflow_edges $edges"
+puts "figure detail_place overflow_tracks $overflow"

@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/$level/setup.tcl
+
+read_stage scan
+
+# a first placement by wire length alone gives the locations that the chains follow
+global_placement -density $place_density -skip_routability
+
+# chains by location, then the enable's buffer tree over the placed sinks
+scan_stitch $scan_inputs $scan_outputs $scan_clocks $scan_max_length $scan_lockup $scan_buffer
+scan_enable_tree scan_en $scan_buffer $scan_fanout
+
+# placement by timing and congestion, from there
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+save_stage global_place
+report_stage global_place
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns

@@ -1,0 +1,106 @@
+set platform $::env(PLATFORM_DIR)
+set layout $::env(LAYOUT_DIR)
+set level $::env(LEVEL)
+
+set_thread_count $::env(THREADS)
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value grid} {
+  return [expr {$grid * ceil($value / $grid - 1e-9)}]
+}
+
+proc read_libraries {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
+    read_lef $lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] {
+        if {![string match *250407* $lib]} {
+          read_liberty $lib
+        }
+      }
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $::macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    read_liberty $lib
+  }
+}
+
+# wire and layer settings that every stage after the floorplan repeats
+proc set_layer_settings {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+}
+
+proc read_stage {stage} {
+  global layout
+  read_libraries
+  read_db $layout/$stage.odb
+  read_sdc $::env(SDC)
+  set_layer_settings
+}
+
+proc save_stage {stage} {
+  global layout
+  write_db $layout/$stage.odb
+  write_def $layout/$stage.def
+}
+
+proc core_free_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area [expr {[um [$core dx]] * [um [$core dy]]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set area [expr {$area - [um [$box getDX]] * [um [$box getDY]]}]
+    }
+  }
+  return $area
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && ![$master isEndCap] && ![string match TAPCELL* [$master getName]]} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set cells [cell_area]
+  set free [core_free_area]
+  puts [format "figure %s die_um %.3f x %.3f" $stage [um [$die dx]] [um [$die dy]]]
+  puts [format "figure %s core_um %.3f x %.3f" $stage [um [$core dx]] [um [$core dy]]]
+  puts [format "figure %s cell_area_um2 %.1f" $stage $cells]
+  puts [format "figure %s utilization_pct %.2f" $stage [expr {100.0 * $cells / $free}]]
+}

@@ -1,0 +1,285 @@
+proc scan_twin {master} {
+  set name [$master getName]
+  if {[regexp {^DFF[HL]Qx[0-9]+_} $name]} {
+    error "scan: $name has no scan twin with the same output, so synthesis must not use it"
+  }
+  if {[regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> edge drive vt]} {
+    return [[ord::get_db] findMaster SDF${edge}x${drive}_$vt]
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_swap {enable} {
+  set block [ord::get_db_block]
+  set enable_net [port_net $enable]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable_net
+    incr swapped
+  }
+  global_connect
+  return $swapped
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# serpentine over horizontal bands, so that each chain covers one slab of the core
+proc scan_order {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_xy $inst] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc new_net {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findNet "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  return [odb::dbNet_create $block "${prefix}_$index"]
+}
+
+proc new_inst {master prefix near} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$index"]
+  $inst setLocation {*}$near
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# remove the cells that drove a scan output before stitching, once nothing reads them
+proc remove_dead_drivers {net} {
+  if {[llength [$net getITerms]] > 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set inputs {}
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          odb::dbInst_destroy $inst
+          foreach input $inputs {
+            remove_dead_drivers $input
+          }
+        }
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc clock_of {flops clocks} {
+  set domain {}
+  foreach clock $clocks {
+    foreach cell [all_registers -clock $clock -cells] {
+      set name [get_full_name $cell]
+      if {![dict exists $domain $name]} {
+        dict set domain $name $clock
+      }
+    }
+  }
+  # the timer names cells without the database's escapes
+  set result {}
+  foreach flop $flops {
+    set name [string map {\\ {}} [$flop getName]]
+    if {![dict exists $domain $name]} {
+      error "scan: $name is on none of the clocks $clocks"
+    }
+    dict set result [$flop getName] [dict get $domain $name]
+  }
+  return $result
+}
+
+proc scan_stitch {inputs outputs clocks max_length lockup buffer} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+  set count [llength $flops]
+  set chains [llength $inputs]
+  set core [$block getCoreArea]
+  set band [expr {max([dbu 2.16], int(2.0 * sqrt(double([$core dx]) * [$core dy] / max($count, 1))))}]
+
+  set domain [clock_of $flops $clocks]
+  set order {}
+  foreach clock $clocks {
+    set group {}
+    foreach flop $flops {
+      if {[dict get $domain [$flop getName]] eq $clock} {
+        lappend group $flop
+      }
+    }
+    lappend order {*}[scan_order $group $band]
+  }
+
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains)}]
+    if {$length > $max_length} {
+      error "scan: chain $chain would hold $length flops, over $max_length"
+    }
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set previous_net [port_net [lindex $inputs $chain]]
+    set previous_clock ""
+    set previous_flop ""
+    foreach flop $members {
+      set clock [dict get $domain [$flop getName]]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        # the launching clock holds the latch open for half a cycle, so skew between the trees cannot break hold
+        set latch [new_inst $lockup scan_lockup [lrange [inst_xy $flop] 0 1]]
+        [$latch findITerm D] connect $previous_net
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        set previous_net [new_net scan_lockup_net]
+        [$latch findITerm Q] connect $previous_net
+      }
+      [$flop findITerm SI] connect $previous_net
+      set previous_net [[$flop findITerm QN] getNet]
+      if {$previous_net eq "NULL"} {
+        set previous_net [new_net scan_net]
+        [$flop findITerm QN] connect $previous_net
+      }
+      set previous_clock $clock
+      set previous_flop $flop
+    }
+
+    set bterm [$block findBTerm [lindex $outputs $chain]]
+    set old [$bterm getNet]
+    set out_net [new_net scan_out_net]
+    $bterm connect $out_net
+    set driver [new_inst $buffer scan_out_buffer [inst_xy [lindex $members end]]]
+    [$driver findITerm A] connect $previous_net
+    [$driver findITerm Y] connect $out_net
+    if {$old ne "NULL"} {
+      remove_dead_drivers $old
+    }
+    puts "figure scan chain_[lindex $inputs $chain] $length"
+  }
+  global_connect
+}
+
+proc split_sinks {sinks max_fanout} {
+  if {[llength $sinks] <= $max_fanout} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+                 [split_sinks [lrange $sorted $half end] $max_fanout]]
+}
+
+# a buffer tree by recursive bisection of the sinks' locations, built level by level up to the port
+proc scan_enable_tree {enable buffer max_fanout} {
+  set root [port_net $enable]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [inst_xy [$iterm getInst]] x y
+      }
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set buffers 0
+  while {[llength $sinks] > $max_fanout} {
+    set drivers {}
+    foreach group [split_sinks $sinks $max_fanout] {
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set inst [new_inst $buffer scan_enable_buffer [list $x $y]]
+      set net [new_net scan_enable_net]
+      [$inst findITerm Y] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      set input [$inst findITerm A]
+      $input connect $root
+      lappend drivers [list $input $x $y]
+      incr buffers
+    }
+    set sinks $drivers
+  }
+  global_connect
+  puts "figure scan enable_buffers $buffers"
+}

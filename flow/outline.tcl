@@ -1,0 +1,98 @@
+# partition outlines from the base netlists' cell areas after scan, and the top around them
+source $::env(FLOW_DIR)/lib/common.tcl
+
+set utilization 0.52
+set core_margin 1.08
+set row 0.27
+set site 0.054
+
+# channels of the top: strips along the west, north and south edges, the street between banks 0 and 1,
+# and the streets between the hub and the bank columns
+set west_strip 10.0
+set north_strip 10.0
+set south_strip 10.032
+set street 10.008
+set hub_street 5.0
+
+proc level_area {file} {
+  source $file
+  return [list $cell_area $macro_area]
+}
+
+lassign [level_area $::env(BANK_AREA)] bank_cells bank_macros
+lassign [level_area $::env(HUB_AREA)] hub_cells hub_macros
+set bank_core_area [expr {$bank_macros + $bank_cells / $utilization}]
+set hub_core_area [expr {$hub_macros + $hub_cells / $utilization}]
+
+# a bank height of 0.024 um past a multiple of the M4 pitch keeps mirrored pins on the top's tracks
+set best ""
+for {set tracks 1800} {$tracks < 2400} {incr tracks} {
+  set bank_height [expr {0.048 * $tracks + 0.024}]
+  set bank_rows [expr {$row * floor(($bank_height - 2 * $core_margin) / $row)}]
+  set bank_width [snap_up [expr {$bank_core_area / $bank_rows + 2 * $core_margin}] $site]
+  set hub_height [expr {2 * $bank_height + $street}]
+  set hub_rows [expr {$row * floor(($hub_height - 2 * $core_margin) / $row)}]
+  set hub_width [snap_up [expr {$hub_core_area / $hub_rows + 2 * $core_margin}] $site]
+  set hub_x [snap_up [expr {$west_strip + $bank_width + $hub_street}] 0.144]
+  set east_x [expr {$hub_x + $hub_width + $hub_street}]
+  set width [expr {$east_x + $bank_width}]
+  set height [expr {$south_strip + $hub_height + $north_strip}]
+  set error [expr {abs($width / $height - 4.0 / 3.0)}]
+  if {$best eq "" || $error < [lindex $best 0]} {
+    set best [list $error $bank_height $bank_width $hub_height $hub_width $hub_x $east_x $width $height]
+  }
+}
+lassign $best error bank_height bank_width hub_height hub_width hub_x east_x width height
+
+proc round3 {values} {
+  set rounded {}
+  foreach value $values {
+    lappend rounded [format %.3f $value]
+  }
+  return $rounded
+}
+
+proc core_of {width height margin} {
+  return [round3 [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]]
+}
+
+proc predicted {cells macros width height margin} {
+  set rows [expr {$::row * floor(($height - 2 * $margin) / $::row)}]
+  set core [expr {($width - 2 * $margin) * $rows}]
+  return [expr {100.0 * $cells / ($core - $macros)}]
+}
+
+set bank_y0 $south_strip
+set bank_y1 [expr {$south_strip + $bank_height + $street}]
+set plan [dict create \
+  bank_die [round3 [list 0 0 $bank_width $bank_height]] \
+  bank_core [core_of $bank_width $bank_height $core_margin] \
+  hub_die [round3 [list 0 0 $hub_width $hub_height]] \
+  hub_core [core_of $hub_width $hub_height $core_margin] \
+  top_die [round3 [list 0 0 $width $height]] \
+  top_core [round3 [list 0 0 $width $height]] \
+  bank_height [round3 $bank_height] \
+  street $street \
+  west_strip $west_strip \
+  north_strip $north_strip \
+  south_strip $south_strip \
+  hub_origin [concat [round3 [list $hub_x $south_strip]] R0] \
+  bank_origins [list \
+    0 [concat [round3 [list $west_strip $bank_y1]] R0] \
+    1 [concat [round3 [list $west_strip $bank_y0]] MX] \
+    2 [concat [round3 [list $east_x $bank_y1]] MY] \
+    3 [concat [round3 [list $east_x $bank_y0]] R180]]]
+
+foreach file [split [string trim $::env(OUTPUTS)]] {
+  set out [open $file w]
+  puts $out "set plan {$plan}"
+  close $out
+}
+
+puts [format "figure outline tl1_bank die_um %.3f x %.3f core_um %.3f x %.3f predicted_utilization_pct %.2f" \
+  $bank_width $bank_height [expr {$bank_width - 2 * $core_margin}] [expr {$bank_height - 2 * $core_margin}] \
+  [predicted $bank_cells $bank_macros $bank_width $bank_height $core_margin]]
+puts [format "figure outline tl1_hub die_um %.3f x %.3f core_um %.3f x %.3f predicted_utilization_pct %.2f" \
+  $hub_width $hub_height [expr {$hub_width - 2 * $core_margin}] [expr {$hub_height - 2 * $core_margin}] \
+  [predicted $hub_cells $hub_macros $hub_width $hub_height $core_margin]]
+puts [format "figure outline naartjie_tl1 die_um %.3f x %.3f aspect %.3f" $width $height [expr {$width / $height}]]

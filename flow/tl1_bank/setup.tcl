@@ -1,0 +1,27 @@
+set macros {fakeram_32x46 fakeram_256x128}
+set outline bank
+
+# floorplan
+set macro_halo 2.0
+set data_channel 9.0
+set tag_inset 6.0
+set street_gap 8.0
+set end_gap 2.0
+set tap_distance 25
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set routing_adjustment 0.25
+
+# placement
+set place_density 0.75
+
+# scan
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_clocks {clk}
+set scan_max_length 1500
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+set scan_lockup DLLx1_ASAP7_75t_R

@@ -1,0 +1,1 @@
+set macros {fakeregfile_64x64}
