@@ -47,8 +47,10 @@ cache, invalidates every line, restores the L2 request credits and returns every
 and counter to its reset value. It does not reset the AXI4-Lite front end.
 
 The AXI4-Lite reset covers only the AXI4-Lite front end. Accesses held in the front end and
-responses not yet taken are dropped. The cache and its registers are not affected, and a
-write whose AW and W transfers both completed before the reset has taken effect.
+responses not yet taken are dropped. The cache and its registers are not affected. A write
+whose AW and W transfers both completed before the reset has taken effect, unless the core
+was in reset at the time and the write was still waiting for it, in which case it is
+dropped with the front end's other state.
 
 While ``rst_n`` is low, ``au_ready``, ``flt_valid``, ``l2_req_valid``, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are low, and ``l2_fill_valid`` and ``l2_req_credit`` are
@@ -267,8 +269,9 @@ A counter is read without tearing by reading ``COUNTk_LO`` and then ``COUNTk_HI`
 holding registers are shared by all counters and are cleared by the core reset. A write of
 ``COUNTk_LO`` loads all 48 bits of the counter at once; a write of ``CTRL.CLEAR`` clears
 every counter at once. In a cycle in which a counter is written or cleared, its event in
-that cycle is not counted. Byte enables apply to the written register's bytes, and for a
-counter write to the written word, with the other bytes of that word taken as zero.
+that cycle is not counted. Byte enables apply to the written register's bytes. A write of
+``COUNTk_LO`` takes its disabled bytes as zero, and a write of ``COUNTk_HI`` leaves the
+disabled bytes of the write holding register unchanged.
 
 .. list-table:: Counters (48 bits each, wrapping)
    :header-rows: 1
