@@ -116,8 +116,8 @@ The port budgets are those of the specification's section Budgets, counted from 
 clock arrival at the block's registers. The constraints take every input as driven by a
 ``BUFx2_ASAP7_75t_R``, load every output with 10 fF, and limit every slew to 200 ps. In
 functional mode the AXI4-Lite ports and both resets are timed against ``aclk``, and every
-other port against ``clk``. In shift mode every port is timed against ``clk``, with 40% of
-the period on either side of the pins.
+other port against ``clk``. In shift mode every port is timed against ``clk``, and the
+block takes at most 40% of the 10 ns period on each input and output path.
 
 Power and physical
 ------------------

@@ -173,9 +173,9 @@ values. The partners on the address-unit, filter and L2 ports are reset with it,
 credit is owed across it. The front end is not reset. The core side of the handshake does not
 perform an access while ``rst_n`` or the top's reset register is low, and the toggles are not
 reset by ``rst_n`` (see AXI4-Lite front end and registers). An access held in the front end
-therefore waits, and is performed on the reset values in the first cycle after the core reset
-ends. While ``rst_n`` is low, the ports
-are gated as the interface states, and these gates sit at the top, next to the pins.
+therefore waits, and is performed on the reset values in the first cycle in which the core is
+out of reset. While ``rst_n`` is low the ports are gated as the interface states, by gates
+at the top next to the pins.
 
 An AXI4-Lite reset alone clears the front end's holding registers and response state, and
 both toggles of each handshake. The acknowledge toggles are ``clk`` registers, reset from the
@@ -313,7 +313,8 @@ Memories
      - sequence number bits 5 to 0
      - the entry in bits 23 to 0, zero above
 
-The SRAMs are reached only through wrappers in ``rtl/lib``. The fakeram macros have one port,
+The SRAMs are reached only through the wrappers ``tl1_tag_sram``, ``tl1_data_sram`` and
+``tl1_window_ram`` in ``rtl/lib``. The fakeram macros have one port,
 give read data one cycle after the read, and are modelled for simulation with ``rd_out``
 unknown after a cycle that both reads and writes.
 
@@ -632,7 +633,8 @@ front end is in reset. For a read it captures the data in a register. It then fl
 acknowledge toggle. The front end raises ``axi_bvalid``, or ``axi_rvalid`` with the data,
 at the ``aclk`` edge at which it sees the acknowledge. A read and a write performed at the
 same edge read the register's value from before the write. The AW, W and AR readies are gated
-at the ports with ``rst_n`` and ``aresetn``, and the other outputs with ``aresetn``.
+at the ports with ``rst_n`` and ``aresetn``, and ``axi_bvalid`` and ``axi_rvalid`` with
+``aresetn`` alone, so a response that waits can be taken during a core reset.
 
 .. list-table:: Counter sources
    :header-rows: 1
@@ -690,9 +692,10 @@ the outlines are not frozen until every partition meets that ratio.
    * - Die
      - W_die = 10 + 2 W_bank + 2 x 5 + W_hub, H_die = 10 + 2 H_bank + 10 + 10
 
-H_bank is chosen so that W_die / H_die is nearest 4/3. From the first estimates of the bank
-(about 11,500 µm², or 118 x 97 µm) and the hub (about 6,900 µm² with its port registers,
-about 35 µm wide) the die is about 291 x 224 µm. These figures are replaced at the freeze.
+H_bank is chosen so that W_die / H_die is nearest 4/3, and each partition's outline adds its
+core margin on every side. From the first estimates of the bank (about 11,500 µm², or
+118 x 97 µm) and the hub (about 6,900 µm² with its port registers, about 35 µm wide) the die
+is about 291 x 224 µm, a ratio of 1.30. These figures are replaced at the freeze.
 
 The hub is a vertical spine in the middle of the die, from the north strip to the south
 strip. Banks 0 and 1 stand west of it (north and south) in orientation R0, and banks 2 and 3
@@ -763,8 +766,8 @@ narrowest cut, and the top may carry return buses over the hub on M7.
      - south
      - ``flt_*``
 
-Pins on the west and east edges are on M4 and M6. Pins on the north and south edges are on M3
-and M5, and at the top also on M7. The partitions route on M1 to M6. The top routes signals on
+Pins on west and east edges are on horizontal layers, and the bank's are all on M4. Pins on
+north and south edges are on vertical layers. The partitions route on M1 to M6. The top routes signals on
 M2 to M7, and M7, which is vertical, crosses the partitions, so every horizontal top-level
 wire stays in a channel. M8 and M9 carry power only.
 
@@ -869,14 +872,16 @@ which has 491 ps inside. An input delay of a quarter of the ``clk`` period, 294 
 176 ps for the wire to the farthest partition and 197 ps for the gate on the west edge.
 ``aresetn`` gates every AXI4-Lite output, which has 1,137 ps inside, and an input delay of a
 quarter of the ``aclk`` period, 588 ps, leaves 549 ps for that gate beside the pins. In shift
-mode ``scan_in`` and ``scan_out`` take 40% of the 10 ns period, 4 ns, on either side.
+mode every port keeps the boundary rule at the 10 ns period, so an input arrives 4 ns after
+the edge and an output leaves 6 ns for the other side.
 
 The replacement loop runs from the set-state flip-flops and the tag SRAMs' outputs through the
 tag correction, the four 34-bit compares, the selection of the set's state, the pick and the
 state write. The review estimated the planned loop, which held the wraparound compare, at
 about 830 ps at SS with the SRAM derate, OCV and uncertainty, against the period of 1,176 ps.
-The specified loop reads lock bits in place of that compare, so the estimate bounds it. The
-final revision's sector checks are in this path, and its measured slack is an open point.
+The specified loop reads lock bits in place of that compare, which shortens it, but the
+final revision adds its sector checks to the same path, so the estimate guides and does not
+bound it. Its slack is measured on the bank's routed layout.
 
 At most 28% of the cells of every level are SLVT, counted by a project script.
 
