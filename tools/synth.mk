@@ -3,7 +3,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 4
-SYNTH_LEAK_PRICE ?= 0.04
 
 LEVELS := tl1_bank tl1_hub naartjie_tl1
 REVISIONS := base final
@@ -38,7 +37,6 @@ build/$(1)-$(2)/synth/synth.v: $(call design_json,$(1),$(2)) $(call design_files
 	SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
 	SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > build/$(1)-$(2)/synth/synth.log 2>&1 || { tail -30 build/$(1)-$(2)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' build/$(1)-$(2)/synth/synth.log

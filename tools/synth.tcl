@@ -25,10 +25,6 @@ foreach file $macro_libs {
 # such a twin are barred; the platform bars its smallest sizes (xp, x1p) for pin access
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
-# thresholds
-# a higher price on the leakiest twin keeps SLVT under the specification's 28% of cells
-set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
-
 # registers
 # every register of the RTL keeps its name and its own flip-flop, and stores its own
 # value, so that the netlist checks pair each one with the RTL
