@@ -49,7 +49,8 @@ module tl1_bank_data_stage
 
   // a fill beat writes a pair of memories and wins over the read
   assign fill_busy = beat_valid && beat_sector[0] == head_chunk[1];
-  assign read = head_valid && present && credits != '0 && !fill_busy;
+  // a credit returned in this cycle can be spent at once, to keep the return loop short
+  assign read = head_valid && present && (credits != '0 || credit_q) && !fill_busy;
   assign pop = read;
 
   // chunk c of a line is in memory c mod 4

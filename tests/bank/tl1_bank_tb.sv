@@ -130,6 +130,10 @@ module tl1_bank_tb;
   int          stall_lock_cycles = 0;
   int          stall_queue_cycles = 0;
   int          ret_fifo_peak = 0;
+  int unsigned sent_cycles[$];
+  int unsigned last_latency = 0;
+  int unsigned first_return = 0;
+  int unsigned last_return = 0;
 
   function automatic logic [CHUNK_BITS-1:0] content(logic [TAG_W-1:0] tag, logic [SET_W-1:0] set,
                                                      logic [CHUNK_W-1:0] chunk, logic [7:0] ver);
@@ -178,6 +182,7 @@ module tl1_bank_tb;
         lk_seq <= l.seq;
         lk_credits--;
         expect_queue.push_back(l);
+        sent_cycles.push_back(cycle);
         lookups_sent++;
       end
 
@@ -188,6 +193,9 @@ module tl1_bank_tb;
         end else begin
           lookup_t e;
           e = expect_queue.pop_front();
+          last_latency = cycle - sent_cycles.pop_front() - 1;
+          if (returns == 0) first_return = cycle;
+          last_return = cycle;
           if (ret_data !== content(e.tag, e.set, e.chunk, e.version)) begin
             fail($sformatf("set %0d tag %h chunk %0d seq %0d returned wrong data", e.set, e.tag, e.chunk, e.seq));
           end
@@ -198,7 +206,7 @@ module tl1_bank_tb;
         end
       end
 
-      // data stage: takes the head quad's returns and retires it
+      // data stage: takes the head quad's returns, in the cycle they arrive when it can, and retires it
       ret_credit <= 1'b0;
       if (return_fifo.size() > 0 && return_fifo[0] == head && percent() < pop_percent) begin
         void'(return_fifo.pop_front());
@@ -285,6 +293,7 @@ module tl1_bank_tb;
     rst_n = 1'b0;
     send_queue.delete();
     expect_queue.delete();
+    sent_cycles.delete();
     return_fifo.delete();
     request_buffer.delete();
     request_log.delete();
@@ -430,6 +439,27 @@ module tl1_bank_tb;
     expect_count("lru: misses", misses, 7);
     expect_count("lru: sector misses", sector_misses, SECTORED ? 12 : 0);
     expect_count("lru: hits", hits, SECTORED ? 2 : 14);
+  endtask
+
+  // hits stream at one a cycle, with the bank's own latency
+  task automatic test_hit_rate();
+    reset_all();
+    delay_min = 1;
+    delay_max = 4;
+    for (int t = 0; t < WAYS; t++) begin
+      quad_begin();
+      for (int c = 0; c < 8; c += 2) quad_add(6, 64'hF0 + t, c);
+      quad_end();
+    end
+    wait_idle("rate fill");
+    lookup(6, 64'hF1, 3);
+    wait_idle("rate latency");
+    expect_count("rate: hit latency in cycles", last_latency, 7);
+    returns = 0;
+    for (int i = 0; i < 64; i++) lookup(6, 64'hF0 + i % WAYS, i % 8);
+    wait_idle("rate");
+    expect_count("rate: returns", returns, 64);
+    expect_count("rate: cycles from the first return to the last", last_return - first_return, 63);
   endtask
 
   // a miss waits while every way is locked, and takes the way that the head releases
@@ -659,6 +689,7 @@ module tl1_bank_tb;
     void'($urandom(seed));
     if (test == "all" || test == "fill") test_fill_and_hit();
     if (test == "all" || test == "lru") test_lru_order();
+    if (test == "all" || test == "rate") test_hit_rate();
     if (test == "all" || test == "lock") test_lock_wait();
     if (test == "all" || test == "window") test_lock_window();
     if (test == "all" || test == "order") test_fill_order();
