@@ -42,7 +42,8 @@ module tl1_hub_link
   logic [TAG_W-1:0]     send_tag;
   logic [WAY_W-1:0]     send_way;
   logic [SECTORS-1:0]   send_mask;
-  logic [2:0]           send_beats;
+  logic [SECTORS-1:0]   sent_mask;
+  logic [2:0]           sent_beats;
 
   // request buffer per bank
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
@@ -75,7 +76,10 @@ module tl1_hub_link
   assign send = |buffered & (credit_count_q != '0);
   assign grant = send ? BANKS'(1) << grant_bank : '0;
   assign {send_set, send_tag, send_way, send_mask} = request[grant_bank];
-  assign send_beats = 3'(send_mask[0]) + 3'(send_mask[1]) + 3'(send_mask[2]) + 3'(send_mask[3]);
+
+  // beats are counted from the request register, a cycle after the send
+  assign sent_mask = l2_req_data[LINE_W +: SECTORS];
+  assign sent_beats = 3'(sent_mask[0]) + 3'(sent_mask[1]) + 3'(sent_mask[2]) + 3'(sent_mask[3]);
 
   // credits and outstanding beats
   // A returned credit is counted one cycle after its registered pulse, which only delays a send.
@@ -95,9 +99,9 @@ module tl1_hub_link
       end
       credit_return_q <= l2_req_credit;
       credit_count_q <= credit_count_q + CREDIT_W'(credit_return_q) - CREDIT_W'(send);
-      beats_q <= beats_q + (send ? BEATS_W'(send_beats) : '0) - BEATS_W'(fill_beat);
+      beats_q <= beats_q + (l2_req_valid ? BEATS_W'(sent_beats) : '0) - BEATS_W'(fill_beat);
       l2_req_valid <= send;
-      quiet <= ~|buffered & (beats_q == '0) & ~send & ~fill_beat;
+      quiet <= ~|buffered & ~l2_req_valid & (beats_q == '0);
       ev_stall_credit <= |buffered & (credit_count_q == '0);
     end
   end
@@ -114,7 +118,7 @@ module tl1_hub_link
   );
 
   beats_never_negative : assert property (
-    @(posedge clk) disable iff (!reset_n) !(fill_beat && beats_q == '0 && !send)
+    @(posedge clk) disable iff (!reset_n) !(fill_beat && beats_q == '0)
   );
 
 endmodule

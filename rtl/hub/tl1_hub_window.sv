@@ -59,7 +59,9 @@ module tl1_hub_window
       bk_head_seq <= '0;
     end
     else begin
-      read_seq_q <= read_seq_q + SEQ_W'(read_enable);
+      if (read_enable) begin
+        read_seq_q <= read_seq_q + SEQ_W'(1);
+      end
       pending_q <= read_enable;
       if (keep_head) begin
         next_valid_q <= next_valid_q | pending_q;
@@ -68,7 +70,9 @@ module tl1_hub_window
         head_valid <= next_valid_q | pending_q;
         next_valid_q <= next_valid_q & pending_q;
       end
-      head_seq <= head_seq + SEQ_W'(retire);
+      if (retire) begin
+        head_seq <= head_seq + SEQ_W'(1);
+      end
       bk_head_seq <= {BANKS{head_seq}};
     end
   end
