@@ -16,8 +16,8 @@ module tl1_hub_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic rst_n_next = 1'b0;
-  logic rst_q1 = 1'b0;
-  logic rst_q2 = 1'b0;
+  logic rst_q1;
+  logic rst_q2;
   int   cycle = 0;
 
   initial begin
@@ -295,6 +295,19 @@ module tl1_hub_tb;
   logic              held_valid = 1'b0;
   logic [SLOTS*CHUNK_BITS-1:0] held_data;
   logic [QTAG_W-1:0] held_tag;
+
+  // control outputs are known from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_seen && $isunknown({au_ready, flt_valid, bk_lk_valid, bk_head_seq, bk_ret_credit, bk_req_credit, bk_fill_valid,
+                                  bk_invalidate, l2_req_valid, inv_done, status_in_flight, status_idle, ev_stall_window,
+                                  ev_stall_bank, ev_stall_credit, scan_out})) begin
+      $error("cycle %0d: a control output is unknown", cycle);
+      errors++;
+    end
+    reset_seen <= reset_seen | (rst_q1 === 1'b0);
+  end
 
   function automatic void fail(string message);
     $error("cycle %0d: %s", cycle, message);

@@ -111,7 +111,7 @@ module tl1_hub_tb_bank
   end
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n !== 1'b1) begin
       input_queue.delete();
       retire_queue.delete();
       miss_queue.delete();
