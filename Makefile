@@ -19,10 +19,13 @@ bench:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final
 
-# constraints of every mode held to the limits, on each synthesized netlist
+# constraints of every mode held to the limits, on the placed design where the layout
+# include names it in EARLY_INPUT_LEVEL_REVISION, else on the synthesized netlist
+early_input = $(or $(EARLY_INPUT_$(1)_$(2)),$(call netlist,$(1),$(2)))
+
 define early_rules
-early-$(1)-$(2): $(call netlist,$(1),$(2))
-	$(SIGNOFF) run signoff/$(1).toml --early $(call netlist,$(1),$(2)) -D variant=$(2)
+early-$(1)-$(2): $(call early_input,$(1),$(2))
+	$(SIGNOFF) run signoff/$(1).toml --early $(call early_input,$(1),$(2)) -D variant=$(2)
 
 .PHONY: early-$(1)-$(2)
 endef
@@ -43,7 +46,7 @@ check-cases:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 	! python3 scripts/cell_count.py --level tl1_bank tests/cases/bank_short.v
 
-# what CI runs on every landing
-ci: bench synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final early
+# what CI runs on every landing, before the layout steps and the early sign-off
+ci: bench synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
 
 .PHONY: all model bench early check-slvt check-cells check-cases ci
