@@ -22,8 +22,6 @@ module fakeram_32x46 (
       rd_out <= 'x;
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= 'x;
     end
   end
 

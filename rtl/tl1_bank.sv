@@ -60,13 +60,13 @@ module tl1_bank
   logic [SEQ_W-1:0]                        fifo_seq;
   logic                                    fifo_pop;
 
-  logic                                    e_valid;
-  logic [SET_W-1:0]                        e_set;
-  logic [SETS-1:0]                         e_set_onehot;
-  logic [TAG_W-1:0]                        e_tag;
-  logic [CHUNK_W-1:0]                      e_chunk;
-  logic [SEQ_W-1:0]                        e_seq;
-  logic [WAYS-1:0][TAG_W-1:0]              e_tags;
+  logic                                    b2_valid;
+  logic [SET_W-1:0]                        b2_set;
+  logic [SETS-1:0]                         b2_set_onehot;
+  logic [TAG_W-1:0]                        b2_tag;
+  logic [CHUNK_W-1:0]                      b2_chunk;
+  logic [SEQ_W-1:0]                        b2_seq;
+  logic [WAYS-1:0][TAG_W-1:0]              b2_tags;
   logic                                    decide;
 
   logic                                    b3_valid;
@@ -124,28 +124,28 @@ module tl1_bank
 
   // B1, tag read and correction
   tl1_bank_tag_stage u_tag (
-    .clk          (clk),
-    .rst_n        (rst_q),
-    .scan_en      (scan_en),
-    .head_valid   (fifo_valid),
-    .head_set     (fifo_set),
-    .head_tag     (fifo_tag),
-    .head_chunk   (fifo_chunk),
-    .head_seq     (fifo_seq),
-    .pop          (fifo_pop),
-    .lk_credit    (lk_credit),
-    .write        (b3_allocate),
-    .write_set    (b3_set),
-    .write_way    (b3_way),
-    .write_tag    (b3_tag),
-    .decide       (decide),
-    .e_valid      (e_valid),
-    .e_set        (e_set),
-    .e_set_onehot (e_set_onehot),
-    .e_tag        (e_tag),
-    .e_chunk      (e_chunk),
-    .e_seq        (e_seq),
-    .e_tags       (e_tags)
+    .clk           (clk),
+    .rst_n         (rst_q),
+    .scan_en       (scan_en),
+    .head_valid    (fifo_valid),
+    .head_set      (fifo_set),
+    .head_tag      (fifo_tag),
+    .head_chunk    (fifo_chunk),
+    .head_seq      (fifo_seq),
+    .pop           (fifo_pop),
+    .lk_credit     (lk_credit),
+    .write         (b3_allocate),
+    .write_set     (b3_set),
+    .write_way     (b3_way),
+    .write_tag     (b3_tag),
+    .decide        (decide),
+    .b2_valid      (b2_valid),
+    .b2_set        (b2_set),
+    .b2_set_onehot (b2_set_onehot),
+    .b2_tag        (b2_tag),
+    .b2_chunk      (b2_chunk),
+    .b2_seq        (b2_seq),
+    .b2_tags       (b2_tags)
   );
 
   // B2, replacement loop and set state
@@ -153,13 +153,13 @@ module tl1_bank
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .e_valid        (e_valid),
-    .e_set          (e_set),
-    .e_set_onehot   (e_set_onehot),
-    .e_tag          (e_tag),
-    .e_chunk        (e_chunk),
-    .e_seq          (e_seq),
-    .e_tags         (e_tags),
+    .b2_valid       (b2_valid),
+    .b2_set         (b2_set),
+    .b2_set_onehot  (b2_set_onehot),
+    .b2_tag         (b2_tag),
+    .b2_chunk       (b2_chunk),
+    .b2_seq         (b2_seq),
+    .b2_tags        (b2_tags),
     .decide         (decide),
     .retire_room    (retire_room),
     .miss_room      (miss_room),
@@ -211,8 +211,8 @@ module tl1_bank
     .head_way      (retire_way),
     .head_chunk    (retire_chunk),
     .pop           (retire_pop),
-    .search_set    (e_set),
-    .search_sector (e_chunk[CHUNK_W-1:1]),
+    .search_set    (b2_set),
+    .search_sector (b2_chunk[CHUNK_W-1:1]),
     .pending       (retire_pending)
   );
 

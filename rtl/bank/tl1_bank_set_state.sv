@@ -6,13 +6,13 @@ module tl1_bank_set_state
   input  logic                                     scan_en,
 
   // lookup in B2
-  input  logic                                     e_valid,
-  input  logic [SET_W-1:0]                         e_set,
-  input  logic [SETS-1:0]                          e_set_onehot,
-  input  logic [TAG_W-1:0]                         e_tag,
-  input  logic [CHUNK_W-1:0]                       e_chunk,
-  input  logic [SEQ_W-1:0]                         e_seq,
-  input  logic [WAYS-1:0][TAG_W-1:0]               e_tags,
+  input  logic                                     b2_valid,
+  input  logic [SET_W-1:0]                         b2_set,
+  input  logic [SETS-1:0]                          b2_set_onehot,
+  input  logic [TAG_W-1:0]                         b2_tag,
+  input  logic [CHUNK_W-1:0]                       b2_chunk,
+  input  logic [SEQ_W-1:0]                         b2_seq,
+  input  logic [WAYS-1:0][TAG_W-1:0]               b2_tags,
   output logic                                     decide,
 
   // queue room and requests already waiting
@@ -102,20 +102,20 @@ module tl1_bank_set_state
     way_sector = '0;
     stack = '0;
     for (int s = 0; s < SETS; s++) begin
-      way_valid |= line_valid[s] & {WAYS{e_set_onehot[s]}};
-      way_lock |= line_lock[s] & {WAYS{e_set_onehot[s]}};
-      way_sector |= line_sector[s] & {(WAYS * SECTORS){e_set_onehot[s]}};
-      stack |= lru[s] & {(WAYS * WAY_W){e_set_onehot[s]}};
+      way_valid |= line_valid[s] & {WAYS{b2_set_onehot[s]}};
+      way_lock |= line_lock[s] & {WAYS{b2_set_onehot[s]}};
+      way_sector |= line_sector[s] & {(WAYS * SECTORS){b2_set_onehot[s]}};
+      stack |= lru[s] & {(WAYS * WAY_W){b2_set_onehot[s]}};
     end
   end
 
   // tag compare, with the tag that B3 writes in this cycle
-  assign b3_tag_equal = (b3_tag == e_tag);
+  assign b3_tag_equal = (b3_tag == b2_tag);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      replaced[w] = b3_allocate && b3_set == e_set && b3_way == WAY_W'(w);
-      tag_equal[w] = replaced[w] ? b3_tag_equal : (e_tags[w] == e_tag);
+      replaced[w] = b3_allocate && b3_set == b2_set && b3_way == WAY_W'(w);
+      tag_equal[w] = replaced[w] ? b3_tag_equal : (b2_tags[w] == b2_tag);
       way_hit[w] = way_valid[w] && tag_equal[w];
     end
   end
@@ -128,13 +128,13 @@ module tl1_bank_set_state
   end
 
   // sector present, or requested by a lookup in B3 or in the retire queue
-  assign sector = e_chunk[CHUNK_W-1:1];
+  assign sector = b2_chunk[CHUNK_W-1:1];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_present[w] = way_sector[w][sector];
       way_pending[w] = retire_pending[w]
-                       || (b3_valid && b3_set == e_set && b3_way == WAY_W'(w) && b3_chunk[CHUNK_W-1:1] == sector);
+                       || (b3_valid && b3_set == b2_set && b3_way == WAY_W'(w) && b3_chunk[CHUNK_W-1:1] == sector);
     end
   end
 
@@ -172,7 +172,7 @@ module tl1_bank_set_state
   // stall decision
   assign stall_lock = lookup_miss && (&position_lock);
   assign stall_queue = !stall_lock && (!retire_room || (need_request && !miss_room));
-  assign decide = e_valid && !stall_lock && !stall_queue;
+  assign decide = b2_valid && !stall_lock && !stall_queue;
 
   // new order: the touched way becomes the most recently used
   assign touch_position = lookup_miss ? victim_position : hit_position;
@@ -192,7 +192,7 @@ module tl1_bank_set_state
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < WAYS; w++) begin
-        write_line[s][w] = decide && e_set_onehot[s] && touch_onehot[w];
+        write_line[s][w] = decide && b2_set_onehot[s] && touch_onehot[w];
         for (int k = 0; k < SECTORS; k++) begin
           fill_line[s][w][k] = fill_valid && fill_set == SET_W'(s) && fill_way == WAY_W'(w) && fill_sector == 2'(k);
         end
@@ -232,7 +232,7 @@ module tl1_bank_set_state
             line_sector[s][w] <= line_sector[s][w] | fill_line[s][w];
           end
         end
-        if (decide && e_set_onehot[s]) begin
+        if (decide && b2_set_onehot[s]) begin
           lru[s] <= stack_next;
         end
       end
@@ -243,7 +243,7 @@ module tl1_bank_set_state
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < WAYS; w++) begin
         if (write_line[s][w]) begin
-          line_seq[s][w] <= e_seq;
+          line_seq[s][w] <= b2_seq;
         end
       end
     end
@@ -252,15 +252,15 @@ module tl1_bank_set_state
   // stage B3
   tl1_clock_gate u_b3_gate (
     .clk         (clk),
-    .enable      (e_valid),
+    .enable      (b2_valid),
     .test_enable (scan_en),
     .gated_clk   (b3_clk)
   );
 
   always_ff @(posedge b3_clk) begin
-    b3_set <= e_set;
-    b3_tag <= e_tag;
-    b3_chunk <= e_chunk;
+    b3_set <= b2_set;
+    b3_tag <= b2_tag;
+    b3_chunk <= b2_chunk;
     b3_way <= touch_way;
   end
 
@@ -281,15 +281,15 @@ module tl1_bank_set_state
       ev_hit <= decide && lookup_hit;
       ev_miss <= decide && lookup_miss;
       ev_sector_miss <= decide && sector_miss;
-      ev_stall_lock <= e_valid && stall_lock;
-      ev_stall_queue <= e_valid && stall_queue;
+      ev_stall_lock <= b2_valid && stall_lock;
+      ev_stall_queue <= b2_valid && stall_queue;
     end
   end
 
   // checks
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      current_tags[w] = replaced[w] ? b3_tag : e_tags[w];
+      current_tags[w] = replaced[w] ? b3_tag : b2_tags[w];
     end
   end
 
@@ -305,7 +305,7 @@ module tl1_bank_set_state
       end
       for (int a = 0; a < WAYS; a++) begin
         for (int b = a + 1; b < WAYS; b++) begin
-          assert (!(e_valid && way_valid[a] && way_valid[b] && current_tags[a] == current_tags[b]));
+          assert (!(b2_valid && way_valid[a] && way_valid[b] && current_tags[a] == current_tags[b]));
         end
       end
     end

@@ -22,13 +22,13 @@ module tl1_bank_tag_stage
 
   // lookup in B2
   input  logic                           decide,
-  output logic                           e_valid,
-  output logic [SET_W-1:0]               e_set,
-  output logic [SETS-1:0]                e_set_onehot,
-  output logic [TAG_W-1:0]               e_tag,
-  output logic [CHUNK_W-1:0]             e_chunk,
-  output logic [SEQ_W-1:0]               e_seq,
-  output logic [WAYS-1:0][TAG_W-1:0]     e_tags
+  output logic                           b2_valid,
+  output logic [SET_W-1:0]               b2_set,
+  output logic [SETS-1:0]                b2_set_onehot,
+  output logic [TAG_W-1:0]               b2_tag,
+  output logic [CHUNK_W-1:0]             b2_chunk,
+  output logic [SEQ_W-1:0]               b2_seq,
+  output logic [WAYS-1:0][TAG_W-1:0]     b2_tags
 );
 
   localparam int LOOKUP_W = SET_W + TAG_W + CHUNK_W + SEQ_W;
@@ -53,13 +53,13 @@ module tl1_bank_tag_stage
   logic [HOLD-1:0][LOOKUP_W-1:0]         hold_lookup_next;
   logic [HOLD-1:0][WAYS-1:0][TAG_W-1:0]  hold_tags_next;
 
-  logic                                  e_open;
-  logic                                  e_load;
-  logic                                  e_replaced;
-  logic                                  e_lookup_clk;
-  logic                                  e_tags_clk;
-  logic [LOOKUP_W-1:0]                   e_lookup;
-  logic [WAYS-1:0][TAG_W-1:0]            e_tags_fixed;
+  logic                                  b2_open;
+  logic                                  b2_load;
+  logic                                  b2_replaced;
+  logic                                  b2_lookup_clk;
+  logic                                  b2_tags_clk;
+  logic [LOOKUP_W-1:0]                   b2_lookup;
+  logic [WAYS-1:0][TAG_W-1:0]            b2_tags_fixed;
   logic [LOOKUP_W-1:0]                   source_lookup;
   logic [WAYS-1:0][TAG_W-1:0]            source_tags;
   logic [SET_W-1:0]                      source_set;
@@ -69,7 +69,8 @@ module tl1_bank_tag_stage
   logic [1:0]                            hold_count;
   logic [1:0]                            hold_count_next;
 
-  // tag read, issued only with room to park the lookup behind a stalled B2
+  // tag read, issued only while H and R hold at most one lookup between them, so that a read
+  // issued as B2 starts to wait still finds an entry of H when it arrives
   assign issue = head_valid && !write && !hold_valid[1] && !(hold_valid[0] && r_valid);
   assign pop = issue;
 
@@ -115,11 +116,12 @@ module tl1_bank_tag_stage
 
   assign r_set = r_lookup[SET_W-1:0];
 
-  // correction by the allocation in B3, whose tag is written in this cycle
+  // correction by the allocation in B3, whose tag is written in this cycle; every held copy
+  // takes it, and B2 applies it to its own register in the compare
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       r_tags_fixed[w] = (write && write_set == r_set && write_way == WAY_W'(w)) ? write_tag : r_tags_read[w];
-      e_tags_fixed[w] = (write && write_set == e_set && write_way == WAY_W'(w)) ? write_tag : e_tags[w];
+      b2_tags_fixed[w] = (write && write_set == b2_set && write_way == WAY_W'(w)) ? write_tag : b2_tags[w];
       for (int h = 0; h < HOLD; h++) begin
         hold_tags_fixed[h][w] = (write && write_set == hold_lookup[h][SET_W-1:0] && write_way == WAY_W'(w))
                                 ? write_tag : hold_tags[h][w];
@@ -128,10 +130,10 @@ module tl1_bank_tag_stage
   end
 
   // movement between R, H and B2
-  assign e_open = !e_valid || decide;
-  assign e_load = e_open && (hold_valid[0] || r_valid);
-  assign take_hold = e_load && hold_valid[0];
-  assign park = r_valid && !(e_load && !hold_valid[0]);
+  assign b2_open = !b2_valid || decide;
+  assign b2_load = b2_open && (hold_valid[0] || r_valid);
+  assign take_hold = b2_load && hold_valid[0];
+  assign park = r_valid && !(b2_load && !hold_valid[0]);
 
   assign hold_count = {1'b0, hold_valid[0]} + {1'b0, hold_valid[1]};
   assign hold_count_next = hold_count - {1'b0, take_hold} + {1'b0, park};
@@ -189,40 +191,40 @@ module tl1_bank_tag_stage
   assign source_lookup = hold_valid[0] ? hold_lookup[0] : r_lookup;
   assign source_tags = hold_valid[0] ? hold_tags_fixed[0] : r_tags_fixed;
   assign source_set = source_lookup[SET_W-1:0];
-  assign e_replaced = write && write_set == e_set;
+  assign b2_replaced = write && write_set == b2_set;
 
-  tl1_clock_gate u_e_lookup_gate (
+  tl1_clock_gate u_b2_lookup_gate (
     .clk         (clk),
-    .enable      (e_load),
+    .enable      (b2_load),
     .test_enable (scan_en),
-    .gated_clk   (e_lookup_clk)
+    .gated_clk   (b2_lookup_clk)
   );
 
-  tl1_clock_gate u_e_tags_gate (
+  tl1_clock_gate u_b2_tags_gate (
     .clk         (clk),
-    .enable      (e_load || e_replaced),
+    .enable      (b2_load || b2_replaced),
     .test_enable (scan_en),
-    .gated_clk   (e_tags_clk)
+    .gated_clk   (b2_tags_clk)
   );
 
-  always_ff @(posedge e_lookup_clk) begin
-    e_lookup <= source_lookup;
-    e_set_onehot <= SETS'(1) << source_set;
+  always_ff @(posedge b2_lookup_clk) begin
+    b2_lookup <= source_lookup;
+    b2_set_onehot <= SETS'(1) << source_set;
   end
 
-  always_ff @(posedge e_tags_clk) begin
-    e_tags <= e_load ? source_tags : e_tags_fixed;
+  always_ff @(posedge b2_tags_clk) begin
+    b2_tags <= b2_load ? source_tags : b2_tags_fixed;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e_valid <= 1'b0;
+      b2_valid <= 1'b0;
     end else begin
-      e_valid <= e_load || (e_valid && !decide);
+      b2_valid <= b2_load || (b2_valid && !decide);
     end
   end
 
-  assign {e_seq, e_chunk, e_tag, e_set} = e_lookup;
+  assign {b2_seq, b2_chunk, b2_tag, b2_set} = b2_lookup;
 
   hold_order: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid[1] && !hold_valid[0]));
   hold_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid[1] && park && !take_hold));
