@@ -91,7 +91,9 @@ module tl1_hub
   logic                        window_write;
   logic [ENTRY_W-1:0]          window_entry;
   logic                        head_valid;
-  logic [ENTRY_W-1:0]          head_entry;
+  logic [QTAG_W-1:0]           head_tag;
+  logic [SLOTS-1:0]            head_slot_valid;
+  logic [SLOTS*BANKS-1:0]      head_slot_select;
   logic [BANKS-1:0]            front_valid;
   logic [BANKS*CHUNK_BITS-1:0] front_data;
   logic [BANKS-1:0]            front_pop;
@@ -152,16 +154,18 @@ module tl1_hub
   tl1_hub_window #(
     .ENTRY_W (ENTRY_W)
   ) u_window (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .write_enable (window_write),
-    .write_entry  (window_entry),
-    .tail_seq     (tail_seq),
-    .head_valid   (head_valid),
-    .head_entry   (head_entry),
-    .head_seq     (head_seq),
-    .retire       (retire),
-    .bk_head_seq  (bk_head_seq)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .write_enable     (window_write),
+    .write_entry      (window_entry),
+    .tail_seq         (tail_seq),
+    .head_valid       (head_valid),
+    .head_tag         (head_tag),
+    .head_slot_valid  (head_slot_valid),
+    .head_slot_select (head_slot_select),
+    .head_seq         (head_seq),
+    .retire           (retire),
+    .bk_head_seq      (bk_head_seq)
   );
 
   // return fifos
@@ -184,20 +188,20 @@ module tl1_hub
 
   // assembly and retirement
   tl1_hub_data_stage u_data (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .head_valid      (head_valid),
-    .head_tag        (head_entry[ENTRY_W-1 -: QTAG_W]),
-    .head_slot_valid (head_entry[2*SLOTS +: SLOTS]),
-    .head_slot_bank  (head_entry[2*SLOTS-1:0]),
-    .front_valid     (front_valid),
-    .front_data      (front_data),
-    .front_pop       (front_pop),
-    .retire          (retire),
-    .retire_ready    (retire_ready),
-    .quad_data       (quad_data),
-    .quad_tag        (quad_tag)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .head_valid       (head_valid),
+    .head_tag         (head_tag),
+    .head_slot_valid  (head_slot_valid),
+    .head_slot_select (head_slot_select),
+    .front_valid      (front_valid),
+    .front_data       (front_data),
+    .front_pop        (front_pop),
+    .retire           (retire),
+    .retire_ready     (retire_ready),
+    .quad_data        (quad_data),
+    .quad_tag         (quad_tag)
   );
 
   // filter output

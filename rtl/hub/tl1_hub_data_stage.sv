@@ -9,7 +9,7 @@ module tl1_hub_data_stage
   input  logic                          head_valid,
   input  logic [QTAG_W-1:0]             head_tag,
   input  logic [SLOTS-1:0]              head_slot_valid,
-  input  logic [2*SLOTS-1:0]            head_slot_bank,
+  input  logic [SLOTS*BANKS-1:0]        head_slot_select,
 
   // return fifo fronts
   input  logic [BANKS-1:0]              front_valid,
@@ -38,7 +38,7 @@ module tl1_hub_data_stage
     arriving = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int n = 0; n < SLOTS; n++) begin
-        target[b][n] = waiting[n] & (head_slot_bank[2*n +: 2] == b[1:0]);
+        target[b][n] = waiting[n] & head_slot_select[BANKS*n + b];
       end
       target[b] = target[b] & (~target[b] + SLOTS'(1));
       front_pop[b] = front_valid[b] & |target[b];
@@ -69,9 +69,7 @@ module tl1_hub_data_stage
     always_comb begin
       slot_front[n] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (head_slot_bank[2*n +: 2] == b[1:0]) begin
-          slot_front[n] = front_data[CHUNK_BITS*b +: CHUNK_BITS];
-        end
+        slot_front[n] = slot_front[n] | (front_data[CHUNK_BITS*b +: CHUNK_BITS] & {CHUNK_BITS{head_slot_select[BANKS*n + b]}});
       end
     end
 

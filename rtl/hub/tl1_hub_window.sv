@@ -13,7 +13,9 @@ module tl1_hub_window
 
   // head, to the data stage
   output logic                   head_valid,
-  output logic [ENTRY_W-1:0]     head_entry,
+  output logic [QTAG_W-1:0]      head_tag,
+  output logic [SLOTS-1:0]       head_slot_valid,
+  output logic [SLOTS*BANKS-1:0] head_slot_select,
   output logic [SEQ_W-1:0]       head_seq,
   input  logic                   retire,
 
@@ -31,6 +33,7 @@ module tl1_hub_window
   logic [ENTRY_W-1:0] incoming;
   logic               keep_head;
   logic [1:0]         held;
+  logic [ENTRY_W-1:0] head_next;
 
   tl1_window_ram u_ram (
     .clk           (clk),
@@ -77,9 +80,17 @@ module tl1_hub_window
     end
   end
 
+  // The head's slot banks are held decoded, one bit per slot and bank, because they select
+  // 512 bits of return data in the data stage.
+  assign head_next = next_valid_q ? next_entry_q : incoming;
+
   always_ff @(posedge clk) begin
     if (!keep_head) begin
-      head_entry <= next_valid_q ? next_entry_q : incoming;
+      head_tag <= head_next[ENTRY_W-1 -: QTAG_W];
+      head_slot_valid <= head_next[2*SLOTS +: SLOTS];
+      for (int n = 0; n < SLOTS; n++) begin
+        head_slot_select[BANKS*n +: BANKS] <= BANKS'(1) << head_next[2*n +: 2];
+      end
     end
     if (keep_head ? ~next_valid_q : next_valid_q) begin
       next_entry_q <= incoming;
