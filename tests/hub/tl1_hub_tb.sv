@@ -286,6 +286,7 @@ module tl1_hub_tb;
   int                stall_bank_cycles = 0;
   int                stall_credit_cycles = 0;
   int                invalidations = 0;
+  int                busy_while_invalidating = 0;
   int                first_delivery = 0;
   int                last_delivery = 0;
   int                last_accept = 0;
@@ -443,6 +444,9 @@ module tl1_hub_tb;
           fail("invalidated while quads or fills are in flight");
         end
         invalidations++;
+      end
+      if (cfg_invalidate && !status_idle) begin
+        busy_while_invalidating++;
       end
       stall_window_cycles += int'(ev_stall_window);
       stall_bank_cycles += int'(ev_stall_bank);
@@ -667,6 +671,7 @@ module tl1_hub_tb;
     invalidate_request = 1'b0;
     wait_cycles(8);
     check(invalidations == 1 && !cfg_invalidate, "idle invalidation did not complete");
+    check(busy_while_invalidating > 0, "status_idle stayed high during the invalidation");
     repeat (100) begin
       send_queue.push_back(random_quad());
     end
