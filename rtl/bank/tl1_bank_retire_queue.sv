@@ -37,12 +37,28 @@ module tl1_bank_retire_queue
   logic [PTR_W-1:0]              write_ptr;
   logic [PTR_W-1:0]              read_ptr;
   logic [COUNT_W-1:0]            count;
+  logic [PTR_W-1:0]              read_next;
+  logic [PTR_W-1:0]              read_after;
+  logic [ENTRY_W-1:0]            push_entry;
+  logic [ENTRY_W-1:0]            head;
+  logic [ENTRY_W-1:0]            head_next;
 
   // room for one more lookup behind the one in B3
   assign room = (count + COUNT_W'(push)) < COUNT_W'(DEPTH);
 
+  assign push_entry = {push_chunk, push_way, push_set};
+  assign read_next = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
+  // the oldest entry is kept in a register, so that the data read starts from a flip-flop
+  assign read_after = pop ? read_next : read_ptr;
+  assign head_next = (push && write_ptr == read_after) ? push_entry : (pop ? entry[read_next] : entry[read_ptr]);
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+  end
+
   assign head_valid = (count != '0);
-  assign {head_chunk, head_way, head_set} = entry[read_ptr];
+  assign {head_chunk, head_way, head_set} = head;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -56,7 +72,7 @@ module tl1_bank_retire_queue
     logic [ENTRY_W-1:0] value;
 
     always_ff @(posedge entry_clk[i]) begin
-      value <= {push_chunk, push_way, push_set};
+      value <= push_entry;
     end
 
     assign entry[i] = value;
@@ -73,9 +89,7 @@ module tl1_bank_retire_queue
       if (push) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
-      if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      end
+      read_ptr <= read_after;
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
       for (int i = 0; i < DEPTH; i++) begin
         if (push && write_ptr == PTR_W'(i)) begin

@@ -291,6 +291,7 @@ module tl1_bank_tb;
   task automatic reset_all();
     step();
     rst_n = 1'b0;
+    step(2);
     send_queue.delete();
     expect_queue.delete();
     sent_cycles.delete();
@@ -311,7 +312,7 @@ module tl1_bank_tb;
     stall_lock_cycles = 0;
     stall_queue_cycles = 0;
     head_stop = 1'b0;
-    step(4);
+    step(2);
     rst_n = 1'b1;
   endtask
 
@@ -653,6 +654,19 @@ module tl1_bank_tb;
     expect_count("invalidate: ways after", request_log[$].way, 1);
   endtask
 
+  // a reset in mid traffic leaves no line, lock, request or order behind
+  task automatic test_reset_in_traffic();
+    reset_all();
+    delay_min = 10;
+    delay_max = 60;
+    head_stop = 1'b1;
+    head_stop_seq = 7'd2;
+    for (int i = 0; i < 40; i++) lookup(i % 3, 64'h600 + i % 7, i % 8);
+    step(45);
+    if (request_log.size() == 0 || beats.size() == 0) fail("reset: no traffic in flight");
+    test_fill_and_hit();
+  endtask
+
   // random quads over a few sets and lines, checked by data
   task automatic test_random(input int quads);
     reset_all();
@@ -679,6 +693,8 @@ module tl1_bank_tb;
     wait_idle("random");
     expect_count("random: lookups", hits + misses + sector_misses, lookups_sent);
     expect_count("random: returns", returns, lookups_sent);
+    $display("random: %0d lookups, %0d hits, %0d misses, %0d sector misses, %0d lock stalls, %0d queue stalls",
+             lookups_sent, hits, misses, sector_misses, stall_lock_cycles, stall_queue_cycles);
   endtask
 
   initial begin
@@ -697,6 +713,7 @@ module tl1_bank_tb;
     if (test == "all" || test == "hazard") test_tag_hazards();
     if (test == "all" || test == "queue") test_queue_stall();
     if (test == "all" || test == "invalidate") test_invalidate();
+    if (test == "all" || test == "reset") test_reset_in_traffic();
     if (test == "all" || test == "random") test_random(3000);
     if (errors == 0) begin
       $display("FIGURE cycles %0d", cycle);
