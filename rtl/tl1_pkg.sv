@@ -28,8 +28,8 @@ package tl1_pkg;
   // queues, sized in the specification
   localparam int MISS_QUEUE_DEPTH = 16;
   localparam int RETIRE_QUEUE_DEPTH = 32;
-  localparam int IN_FIFO_DEPTH = 4;
-  localparam int RET_FIFO_DEPTH = 4;
+  localparam int IN_FIFO_DEPTH = 5;
+  localparam int RET_FIFO_DEPTH = 6;
   localparam int REQ_BUF_DEPTH = 2;
   localparam int L2_REQ_CREDITS = 16;
 
