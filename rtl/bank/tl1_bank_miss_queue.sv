@@ -65,8 +65,8 @@ module tl1_bank_miss_queue
 
   assign {head_sector, head_way, head_tag, head_set} = entry[read_ptr];
 
-  // a request leaves when the hub has room for it
-  assign send = (count != '0) && (credits != '0);
+  // a request leaves when the hub has room for it, counting a credit returned in this cycle
+  assign send = (count != '0) && (credits != '0 || credit_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
