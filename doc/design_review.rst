@@ -190,12 +190,13 @@ is marked planned.
        returns four chunks in five cycles, and the hit stream falls to 800 quads per 1,000
        cycles.
      - high
-     - ``RET_FIFO_DEPTH`` is 5, and a sender may spend a credit whose pulse is in its input
-       register in the same cycle.
+     - A sender may spend a credit whose pulse is in its input register in the same cycle.
+       ``RET_FIFO_DEPTH`` is 6 and ``IN_FIFO_DEPTH`` 5, one more than each loop, so that a
+       repeater register on a bank link keeps full rate.
      - ``test=workload``, ``FIGURE hit_quads_per_kcycle``
    * - D6
-     - With return FIFOs of five entries the hub is estimated at about 6,200 flip-flops, or
-       about 1,550 a chain against the limit of 1,500.
+     - With return FIFOs of six entries the hub is estimated at about 6,700 flip-flops, or
+       about 1,680 a chain against the limit of 1,500.
      - medium
      - Open. The count is taken from the first stitched netlist.
      - planned: the project's chain count on the stitched hub

@@ -88,10 +88,10 @@ that a bank holds at once. It is readable in ``CONFIG``.
      - 32
      - how far one bank's lookups may run ahead of a miss
    * - ``IN_FIFO_DEPTH``
-     - 4
+     - 5
      - the lookup credit loop, see Partition interfaces
    * - ``RET_FIFO_DEPTH``
-     - 5
+     - 6
      - the return credit loop, see Partition interfaces
    * - ``REQ_BUF_DEPTH``
      - 2
@@ -416,7 +416,9 @@ The receiver returns it, when the buffer entry is free again, as a one-cycle pul
 register, and the sender takes the pulse into an input register. The sender may spend a
 credit whose pulse is in that input register in the same cycle. The credit loop is the number
 of cycles from one spend of a credit to the earliest next spend of it, and a link carries one
-transfer a cycle when its initial credit count is at least its loop.
+transfer a cycle when its initial credit count is at least its loop. The lookup and return
+links hold one credit more than their loops, so that each still runs at full rate with a
+repeater register added on the wires between the hub and a bank.
 
 .. list-table::
    :header-rows: 1
@@ -430,13 +432,13 @@ transfer a cycle when its initial credit count is at least its loop.
    * - Lookup
      - hub split
      - bank input FIFO
-     - ``IN_FIFO_DEPTH`` = 4
+     - ``IN_FIFO_DEPTH`` = 5
      - 4 cycles
      - one a cycle
    * - Return
      - bank data read stage
      - hub return FIFO
-     - ``RET_FIFO_DEPTH`` = 5
+     - ``RET_FIFO_DEPTH`` = 6
      - 5 cycles
      - one a cycle
    * - Request
@@ -456,14 +458,15 @@ The lookup loop is four cycles. A lookup is loaded into ``bk_lk_*`` at edge E, r
 bank's input register at E+1, has its tag read issued and its ``lk_credit`` pulse loaded at
 E+2, reaches the hub's input register at E+3, and the credit is spent again at E+4. A lookup
 in the input register moves on in every cycle, to the tag read or into the FIFO, so the FIFO
-of four holds every lookup for which a credit is out.
+of five holds every lookup for which a credit is out.
 
 The return loop is five cycles. A data read is issued and its credit spent at edge E, the
 return register is loaded at E+1, the hub's return FIFO is written at E+2, the entry is moved
 into the data stage and ``bk_ret_credit`` loaded at E+3, the pulse reaches the bank's input
 register at E+4, and the credit is spent again at E+5. With four credits a bank would return
 at most four chunks in five cycles, and the stream of hit quads would fall to 800 quads per
-1,000 cycles.
+1,000 cycles. Five credits give full rate, and the sixth is the margin for a repeater
+register.
 
 The request loop is four cycles, from the bank's request register at edge E through the hub's
 request buffer at E+1 and its release to the L2 register with the pulse at E+2, to the bank's
@@ -764,7 +767,7 @@ narrowest cut, and the top may carry return buses over the hub on M7.
      - ``au_*``, and at the north-west corner the configuration, status and events
    * - Hub
      - south
-     - ``flt_*``
+     - ``flt_*``, and at the west end the scan ports
 
 Pins on west and east edges are on horizontal layers, and the bank's are all on M4. Pins on
 north and south edges are on vertical layers. The partitions route on M1 to M6. The top routes signals on
@@ -909,21 +912,21 @@ chain holds at most 1,500 flip-flops.
      - Per chain
    * - Bank
      - line state 1,664, miss queue 720, retire queue 320, LRU 256, fill register 266, hold
-       stage 186, input FIFO 196
+       stage 186, input FIFO 245
      - about 4,000
      - about 1,000
    * - Hub
-     - return FIFOs 2,560, output register and skid 1,050, fill registers 802, assembly
+     - return FIFOs 3,072, output register and skid 1,050, fill registers 802, assembly
        register 516, input skid 386, request buffers 360, lookup registers 200
-     - about 6,200
-     - about 1,550
+     - about 6,700
+     - about 1,680
    * - Top
      - counters 576, fill and request registers 333, front end and registers about 270
      - about 1,200
      - about 300
 
-The hub's estimate is over the chain limit, and the return FIFOs of five entries are what
-take it over. The count is settled at the first synthesis (see Open points). A miss-queue
+The hub's estimate is over the chain limit, and the return FIFOs, which full rate needs, are
+what take it over. The count is settled at the first synthesis (see Open points). A miss-queue
 depth of 32 adds 720 flip-flops to a bank, which stays within the limit.
 
 Clock gates are instantiated only through the wrapper ``tl1_clock_gate``, with
