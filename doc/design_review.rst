@@ -3,7 +3,7 @@ Naartjie-TL1 design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it, and each finding below is
-one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D7
+one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D8
 are the departures from the plan and the faults found while the specification was written,
 each with the case that led to it. Sections named below are those of the Naartjie-TL1 specification.
 
@@ -49,7 +49,8 @@ is marked planned.
    * - O4
      - The first plan counted ten stages where its own design needed eleven or more.
      - medium
-     - The port registers moved into the hub. The specification counts ten edges (see D4).
+     - The port registers moved into the hub. The specification counts eleven edges (see D4
+       and D8).
      - ``test=workload``, ``FIGURE hit_latency_cycles``
    * - L1
      - ``aclk`` registers see ``rst_n`` only at every second ``clk`` edge, so an AXI4-Lite
@@ -182,8 +183,7 @@ is marked planned.
      - The plan's tag read took the lookup straight from the bank's port, so the top's wire
        was timed against an SRAM pin with typical-only views and 50 ps of hold.
      - low
-     - A bank input register on ``lk_*``, one more edge. The hit latency is ten cycles
-       against the limit of 14.
+     - A bank input register on ``lk_*``, one more edge.
      - ``test=workload``, ``FIGURE hit_latency_cycles``
    * - D5
      - The return credit loop is five cycles, so with four return FIFO entries a bank
@@ -208,3 +208,14 @@ is marked planned.
      - The request toggle flips at the edge of the later transfer, the core side performs
        at the next ``clk`` edge, and it performs nothing while either reset is active.
      - ``test=reset_axi``
+   * - D8
+     - The plan's B2 compared the tags straight from the tag SRAMs' outputs, so the one-cycle
+       loop began with their clock-to-output of 240 ps derated, a figure from typical-only
+       views.
+     - low
+     - A B2 register holds the lookup and its tags, so the loop starts from flip-flops, and
+       every copy of a lookup's tags takes the tag written in B3 in each cycle. This adds one
+       edge, and a hit quad raises ``flt_valid`` ten cycles after it is accepted, against
+       the limit of 14.
+     - ``test=workload``, ``FIGURE hit_latency_cycles``, ``test=directed``, and planned: the
+       loop's slack on the bank's routed layout

@@ -236,27 +236,30 @@ credit loop would need three or four 525-bit entries to keep one quad a cycle.
      - B1: tag read of all four ways, from the input register or the input FIFO
      - bank
    * - 5
-     - B2: the replacement loop, which writes the set's state
+     - B2 register: the lookup and its tags, from stage R or H
      - bank
    * - 6
-     - B3: tag write of an allocation, retire-queue push, miss-queue push
+     - B2: the replacement loop, which writes the set's state
      - bank
    * - 7
-     - Data read of the oldest retire entry whose data is present
+     - B3: tag write of an allocation, retire-queue push, miss-queue push
      - bank
    * - 8
-     - Return register ``ret_*``
+     - Data read of the oldest retire entry whose data is present
      - bank
    * - 9
+     - Return register ``ret_*``
+     - bank
+   * - 10
      - Return FIFO write
      - hub
-   * - 10
+   * - 11
      - Data stage and output register ``flt_*``, with one skid entry
      - hub
 
-A quad is accepted at edge 1, and a hit quad in an idle cache is first seen with
-``flt_valid`` high at edge 11. Its latency is therefore 10 cycles against the limit of 14,
-which leaves four cycles for repeater registers on long wires. None is planned. Any that is
+A quad is accepted at edge 1, and a hit quad in an idle cache raises ``flt_valid`` at edge
+11, 10 cycles later, against the limit of 14. That leaves four cycles for repeater registers
+on long wires. None is planned. Any that is
 added is entered in this table at its edge, and the latency figure is measured again.
 
 The split takes the oldest quad from the skid when the window has room for it. In the quad's
@@ -481,23 +484,24 @@ The replacement loop and line locks
 -----------------------------------
 
 A lookup's tags come from its B1 read. A read is issued in a cycle only when a lookup is
-available, the hold stage H is empty, and no tag write takes the SRAMs. The lookup is then
-in stage R for the next cycle, with its tags on ``rd_out``. B2 takes its lookup from H if H is
-valid, and otherwise from R. A lookup that B2 takes from R and that must wait moves into H
-with its tags. A lookup in R that B2 does not take stays in R until H is free and then moves
-into H. While it stays, no read is issued and no allocation is made, so ``rd_out`` still holds
-its tags.
+available, no tag write takes the SRAMs, and stages R and H hold at most one lookup between
+them. The lookup is then in stage R for the next cycle, with its tags on ``rd_out``. The B2
+register takes a lookup and its tags from H if H holds one, and otherwise from R, whenever it
+is empty or its lookup leaves B2. A lookup in R that the B2 register does not take moves into
+H, which has two entries, so that a lookup read as B2 starts to wait still finds room there.
 
 Those tags may be older than an allocation. An allocation of set s, way w and tag t replaces
-way w's tag for every lookup of set s. The tags that a lookup takes from ``rd_out`` are
-corrected by the allocation in B3 in that cycle (decided in the cycle before and written in
-this one) and by the allocation that B2 decides in that cycle. The corrected tags are held in
-H while the lookup waits in B2, and no allocation is made while it waits, so the held copy
-stays right. Each correction is applied once, when the tags leave ``rd_out``.
+way w's tag for every lookup of set s, and is written in B3, the cycle after B2 decides it.
+Every copy of a lookup's tags, in R, in H or in the B2 register, takes the tag that B3 writes
+in that cycle. No read is issued in a cycle with a tag write, so every allocation made after
+a lookup's read reaches its tags exactly once. No allocation is made while a lookup waits in
+B2.
 
-In B2 the bank reads the set's state, compares the four corrected tags (a way hits when it is
-valid and its tag is equal), picks the outcome and writes the new state at the end of the
-cycle, all in one cycle, so that the next lookup to the same set sees it.
+In B2 the bank reads the set's state, compares the four tags of the B2 register, with the
+tag that B3 writes in that cycle (a way hits when it is valid and its tag is equal), picks the
+outcome and writes the new state at the end of the cycle, all in one cycle, so that the next
+lookup to the same set sees it. The B2 register keeps the tag SRAMs' output out of this
+path.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +553,10 @@ Every cycle, for every locked line, the bank computes (head - seq) mod 128 from 
 the head. When that value is between 1 and 64, the line's quad has retired and the lock is
 cleared. A B2 write to the same line in the same cycle wins. The range is safe because a
 locked line's number is never more than 63 ahead of the bank's head copy. The split assigns
-a number at most 63 ahead of the head of its cycle. The lock is first compared four cycles
+a number at most 63 ahead of the head of its cycle. The lock is first compared five cycles
 later, with a head copy that is two cycles old, so the copy is never older than the head from
-which the number was assigned. That margin is two cycles, so the head broadcast may take at
-most two repeater registers beyond any that the lookup path takes. The head advances one
+which the number was assigned. That margin is three cycles, so the head broadcast may take at
+most three repeater registers beyond any that the lookup path takes. The head advances one
 number at a time, so a passed line is seen at distance 1 and cleared before it could alias.
 
 A sequence number compared only in the loop would alias once a line had gone unreferenced
@@ -878,20 +882,21 @@ quarter of the ``aclk`` period, 588 ps, leaves 549 ps for that gate beside the p
 mode every port keeps the boundary rule at the 10 ns period, so an input arrives 4 ns after
 the edge and an output leaves 6 ns for the other side.
 
-The replacement loop runs from the set-state flip-flops and the tag SRAMs' outputs through the
-tag correction, the four 34-bit compares, the selection of the set's state, the pick and the
-state write. The review estimated the planned loop, which held the wraparound compare, at
-about 830 ps at SS with the SRAM derate, OCV and uncertainty, against the period of 1,176 ps.
-The specified loop reads lock bits in place of that compare, which shortens it, but the
-final revision adds its sector checks to the same path, so the estimate guides and does not
-bound it. Its slack is measured on the bank's routed layout.
+The replacement loop runs from the set-state flip-flops and the B2 register through the
+four 34-bit compares with the B3 correction, the selection of the set's state, the pick and
+the state write. The review estimated the planned loop, which began at the tag SRAMs' outputs
+and held the wraparound compare, at about 830 ps at SS with the SRAM derate, OCV and
+uncertainty, against the period of 1,176 ps. The specified loop has neither, which shortens
+it, but the final revision adds its sector checks to the same path, so the estimate guides
+and does not bound it. Its slack is measured on the bank's routed layout.
 
 At most 28% of the cells of every level are SLVT, counted by a project script.
 
 The workload prints ``FIGURE hit_quads_per_kcycle N``, the quads returned over 1,000 cycles
 of hit quads whose slots fall in distinct banks with ``flt_ready`` held high (goal 1,000),
-and ``FIGURE hit_latency_cycles N``, the latency of one hit quad in an idle cache counted from
-the accepting edge to the first edge at which ``flt_valid`` is seen high (goal at most 14).
+and ``FIGURE hit_latency_cycles N``, the latency of one hit quad in an idle cache, which is the
+number of cycles from the accepting edge to the edge that raises ``flt_valid`` (goal at most
+14).
 
 Scan and clock gating
 ---------------------
