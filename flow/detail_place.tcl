@@ -7,6 +7,8 @@ repair_design
 foreach tie [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
   repair_tie_fanout -separation 2 $tie
 }
+repair_timing -setup
+join_level_group
 detailed_placement
 optimize_mirroring
 check_placement

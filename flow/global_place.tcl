@@ -5,14 +5,16 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 read_stage scan
 
 # a first placement by wire length alone gives the locations that the chains follow
-global_placement -density $place_density -skip_routability
+global_placement -density $place_density -overflow $place_overflow -skip_routability
 
 # chains by location, then the enable's buffer tree over the placed sinks
 scan_stitch $scan_inputs $scan_outputs $scan_clocks $scan_max_length $scan_lockup $scan_buffer
 scan_enable_tree scan_en $scan_buffer $scan_fanout
 
+join_level_group
+
 # placement by timing and congestion, from there
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental {*}$place_options -density $place_density -overflow $place_overflow
 
 save_stage global_place
 report_stage global_place

@@ -6,13 +6,20 @@ set core_margin 1.08
 set row 0.27
 set site 0.054
 
-# channels of the top: strips along the west, north and south edges, the street between banks 0 and 1,
-# and the streets between the hub and the bank columns
+# channels of the top: strips along the west, north and south edges, the street between banks 0 and 1
 set west_strip 10.0
 set north_strip 10.0
 set south_strip 10.032
 set street 10.008
-set hub_street 5.0
+
+# the street west of the hub takes the west fill bus down to bank 1 and the L2 link's turns into the
+# hub, so it is as wide as a channel may be; the east street takes only the east fill bus
+set west_hub_street 10.0
+set east_hub_street 8.0
+
+# the bank's hub edge keeps its ends free: the hub's L2 pins face the street, and the corner
+set street_gap 8.0
+set end_gap 2.0
 
 proc level_area {file} {
   source $file
@@ -33,10 +40,12 @@ for {set tracks 1800} {$tracks < 2400} {incr tracks} {
   set hub_height [expr {2 * $bank_height + $street}]
   set hub_rows [expr {$row * floor(($hub_height - 2 * $core_margin) / $row)}]
   set hub_width [snap_up [expr {$hub_core_area / $hub_rows + 2 * $core_margin}] $site]
-  set hub_x [snap_up [expr {$west_strip + $bank_width + $hub_street}] 0.144]
-  set east_x [expr {$hub_x + $hub_width + $hub_street}]
-  set width [expr {$east_x + $bank_width}]
-  set height [expr {$south_strip + $hub_height + $north_strip}]
+  set hub_x [expr {$west_strip + $bank_width + $west_hub_street - 0.144}]
+  set hub_x [snap_up $hub_x 0.144]
+  # the top's core is whole sites and rows, the east banks flush with its east edge
+  set width [snap_up [expr {$hub_x + $hub_width + $east_hub_street + $bank_width}] $site]
+  set east_x [expr {$width - $bank_width}]
+  set height [snap_up [expr {$south_strip + $hub_height + $north_strip}] $row]
   set error [expr {abs($width / $height - 4.0 / 3.0)}]
   if {$best eq "" || $error < [lindex $best 0]} {
     set best [list $error $bank_height $bank_width $hub_height $hub_width $hub_x $east_x $width $height]
@@ -73,6 +82,8 @@ set plan [dict create \
   top_core [round3 [list 0 0 $width $height]] \
   bank_height [round3 $bank_height] \
   street $street \
+  street_gap $street_gap \
+  end_gap $end_gap \
   west_strip $west_strip \
   north_strip $north_strip \
   south_strip $south_strip \

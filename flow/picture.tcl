@@ -12,7 +12,9 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
 read_def $::env(DEF)
 
 # supply straps hide the cells, so the picture shows cells, macros, pins and signal layers only
-save_image -width 1600 \
+set die [[ord::get_db_block] getDieArea]
+set longest [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longest / 1600.0}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/*  false} \

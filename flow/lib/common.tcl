@@ -55,6 +55,21 @@ proc set_layer_settings {} {
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }
 
+# cells added since the floorplan join the group of the level's own cells, where it has one
+proc join_level_group {} {
+  set block [ord::get_db_block]
+  set groups [$block getGroups]
+  if {[llength $groups] == 0} {
+    return
+  }
+  foreach inst [$block getInsts] {
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] isCore] && !$fixed} {
+      [lindex $groups 0] addInst $inst
+    }
+  }
+}
+
 proc read_stage {stage} {
   global layout
   read_libraries

@@ -50,20 +50,28 @@ proc bank_port_groups {} {
     [concat invalidate ev_hit ev_miss ev_sector_miss ev_stall_lock ev_stall_queue rst_n clk scan_en [port_bits scan_in 4] [port_bits scan_out 4]]]
 }
 
-# each group gets a share of the edge by its pin count, with a gap of four pitches between groups
+# the fill group packs against the street end, where the top branches its bus to both banks of a
+# column; the other groups share the rest of the edge by their pin counts, with gaps between groups
 proc bank_port_plan {height street_gap end_gap} {
   set groups [bank_port_groups]
-  set total 0
-  foreach group $groups {
-    incr total [llength $group]
-  }
+  set layers {M4 M6}
   set gap 0.5
-  set span [expr {$height - $street_gap - $end_gap - $gap * ([llength $groups] - 1)}]
+  set fill [llength [lindex $groups 0]]
+  set fill_span [expr {1.25 * $fill / (1.0 / 0.096 + 1.0 / 0.128)}]
+  set rest 0
+  foreach group [lrange $groups 1 end] {
+    incr rest [llength $group]
+  }
+  set span [expr {$height - $street_gap - $end_gap - $fill_span - $gap * ([llength $groups] - 1)}]
   set lo $street_gap
   set plan {}
   foreach group $groups {
-    set hi [expr {$lo + $span * [llength $group] / $total}]
-    lappend plan {*}[spread_pins $group $lo $hi {M4}]
+    if {$group eq [lindex $groups 0]} {
+      set hi [expr {$lo + $fill_span}]
+    } else {
+      set hi [expr {$lo + $span * [llength $group] / $rest}]
+    }
+    lappend plan {*}[spread_pins $group $lo $hi $layers]
     set lo [expr {$hi + $gap}]
   }
   return $plan
@@ -98,12 +106,70 @@ proc place_edge_pins {plan edge} {
   set depth 0.24
   foreach pin $plan {
     lassign $pin name layer position
+    set width [um [[[ord::get_db_tech] findLayer $layer] getMinWidth]]
     switch $edge {
-      west {set location [list [um [$die xMin]] $position]; set size [list $depth 0.024]}
-      east {set location [list [um [$die xMax]] $position]; set size [list $depth 0.024]}
-      south {set location [list $position [um [$die yMin]]]; set size [list 0.024 $depth]}
-      north {set location [list $position [um [$die yMax]]]; set size [list 0.024 $depth]}
+      west {set location [list [um [$die xMin]] $position]; set size [list $depth $width]}
+      east {set location [list [um [$die xMax]] $position]; set size [list $depth $width]}
+      south {set location [list $position [um [$die yMin]]]; set size [list $width $depth]}
+      north {set location [list $position [um [$die yMax]]]; set size [list $width $depth]}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
+}
+
+# the hub's ports by edge: each bank's interface faces that bank's pins, the L2 link faces the
+# west street, the address unit's quads come in at the north end and the filter's data leave at the south
+proc hub_port_plan {plan} {
+  set bank_height [dict get $plan bank_height]
+  set street [dict get $plan street]
+  set gap [dict get $plan street_gap]
+  lassign [dict get $plan hub_die] x0 y0 width height
+  set bank_pins [bank_port_plan $bank_height $gap [dict get $plan end_gap]]
+
+  set result {}
+  foreach bank {0 1 2 3} {
+    set edge [expr {$bank < 2 ? "west" : "east"}]
+    foreach pin $bank_pins {
+      lassign $pin port layer position
+      set name [hub_port_of_bank $port $bank]
+      if {$name eq ""} {
+        continue
+      }
+      if {$bank % 2 == 0} {
+        set y [expr {$bank_height + $street + $position}]
+      } else {
+        set y [expr {$bank_height - $position}]
+      }
+      lappend result [list $edge $name $layer $y]
+    }
+  }
+
+  set link [concat l2_req_valid [port_bits l2_req_data 64] l2_req_credit clk rst_n \
+    l2_fill_valid [port_bits l2_fill_id 9] [port_bits l2_fill_sector 2] [port_bits l2_fill_data 256]]
+  foreach pin [spread_pins $link [expr {$bank_height - $gap}] [expr {$bank_height + $street + $gap}] {M4 M6}] {
+    lappend result [list west {*}$pin]
+  }
+
+  set control [concat cfg_invalidate inv_done [port_bits status_in_flight 8] status_idle \
+    ev_stall_window ev_stall_bank ev_stall_credit]
+  set quad [concat au_valid au_ready [port_bits au_quad 192]]
+  set margin 1.0
+  set split 6.0
+  foreach pin [spread_pins $control $margin $split {M5}] {
+    lappend result [list north {*}$pin]
+  }
+  foreach pin [spread_pins $quad [expr {$split + $margin}] [expr {$width - $margin}] {M5 M3}] {
+    lappend result [list north {*}$pin]
+  }
+
+  set test [concat scan_en [port_bits scan_in 4] [port_bits scan_out 4]]
+  set filter [concat flt_valid flt_ready [port_bits flt_tag 12] [port_bits flt_data 512]]
+  set split 4.0
+  foreach pin [spread_pins $test $margin $split {M5}] {
+    lappend result [list south {*}$pin]
+  }
+  foreach pin [spread_pins $filter [expr {$split + $margin}] [expr {$width - $margin}] {M5 M3}] {
+    lappend result [list south {*}$pin]
+  }
+  return $result
 }

@@ -23,6 +23,33 @@ proc port_net {name} {
   return $net
 }
 
+# nets that the flow keeps whole are released while scan edits their pins, then held again
+proc release_nets {nets} {
+  set held {}
+  foreach net $nets {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc hold_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
+proc attach {iterm net} {
+  set held [release_nets [list [$iterm getNet] $net]]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  hold_nets $held
+}
+
 proc scan_swap {enable} {
   set block [ord::get_db_block]
   set enable_net [port_net $enable]
@@ -37,11 +64,17 @@ proc scan_swap {enable} {
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
+    set held [release_nets [dict values $nets]]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict for {pin net} $nets {
       [$scan findITerm $pin] connect $net
     }
+    hold_nets $held
     [$scan findITerm SE] connect $enable_net
     incr swapped
   }
@@ -178,11 +211,22 @@ proc scan_stitch {inputs outputs clocks max_length lockup buffer} {
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$count / $chains + ($chain < $count % $chains)}]
+    # an over-long chain is still built, so that later stages can run; the floorplan check fails it
     if {$length > $max_length} {
-      error "scan: chain $chain would hold $length flops, over $max_length"
+      puts "warning: scan chain $chain holds $length flops, over $max_length"
     }
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
+
+    # each chain starts at its end nearer its scan input, to keep that port's path short
+    set box [[[ord::get_db_block] findBTerm [lindex $inputs $chain]] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [inst_xy [lindex $members 0]] fx fy
+    lassign [inst_xy [lindex $members end]] lx ly
+    if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
+      set members [lreverse $members]
+    }
 
     set previous_net [port_net [lindex $inputs $chain]]
     set previous_clock ""
@@ -192,12 +236,12 @@ proc scan_stitch {inputs outputs clocks max_length lockup buffer} {
       if {$previous_clock ne "" && $clock ne $previous_clock} {
         # the launching clock holds the latch open for half a cycle, so skew between the trees cannot break hold
         set latch [new_inst $lockup scan_lockup [lrange [inst_xy $flop] 0 1]]
-        [$latch findITerm D] connect $previous_net
+        attach [$latch findITerm D] $previous_net
         [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
         set previous_net [new_net scan_lockup_net]
         [$latch findITerm Q] connect $previous_net
       }
-      [$flop findITerm SI] connect $previous_net
+      attach [$flop findITerm SI] $previous_net
       set previous_net [[$flop findITerm QN] getNet]
       if {$previous_net eq "NULL"} {
         set previous_net [new_net scan_net]
@@ -212,7 +256,7 @@ proc scan_stitch {inputs outputs clocks max_length lockup buffer} {
     set out_net [new_net scan_out_net]
     $bterm connect $out_net
     set driver [new_inst $buffer scan_out_buffer [inst_xy [lindex $members end]]]
-    [$driver findITerm A] connect $previous_net
+    attach [$driver findITerm A] $previous_net
     [$driver findITerm Y] connect $out_net
     if {$old ne "NULL"} {
       remove_dead_drivers $old

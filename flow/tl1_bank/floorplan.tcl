@@ -30,7 +30,7 @@ foreach {facing_east facing_west} $data {
 }
 
 # port pins on the hub edge, the east edge as the bank stands at the north-west
-set ports [bank_port_plan [dict get $plan bank_height] $street_gap $end_gap]
+set ports [bank_port_plan [dict get $plan bank_height] [dict get $plan street_gap] [dict get $plan end_gap]]
 place_edge_pins $ports east
 
 # tag SRAMs in a column by the lookup pins, pins facing west to the replacement loop

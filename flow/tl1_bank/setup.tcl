@@ -5,8 +5,6 @@ set outline bank
 set macro_halo 2.0
 set data_channel 9.0
 set tag_inset 6.0
-set street_gap 8.0
-set end_gap 2.0
 set tap_distance 25
 
 # layers
@@ -16,6 +14,8 @@ set routing_adjustment 0.25
 
 # placement
 set place_density 0.75
+set place_overflow 0.1
+set place_options {-timing_driven -routability_driven}
 
 # scan
 set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}

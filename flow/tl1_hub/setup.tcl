@@ -1,1 +1,26 @@
 set macros {fakeregfile_64x64}
+set outline hub
+
+# floorplan
+set macro_halo 2.0
+set window_center 0.72
+set tap_distance 25
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set routing_adjustment 0.25
+
+# placement
+set place_density 0.75
+set place_overflow 0.1
+set place_options {-timing_driven -routability_driven}
+
+# scan
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_clocks {clk}
+set scan_max_length 1500
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+set scan_lockup DLLx1_ASAP7_75t_R

@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+lassign [dict get $plan top_die] die_x0 die_y0 die_x1 die_y1
+lassign [dict get $plan hub_origin] hub_x hub_y hub_orient
+lassign [dict get $plan hub_die] - - hub_width hub_height
+lassign [dict get $plan bank_die] - - bank_width bank_height
+set street [dict get $plan street]
+set west_strip [dict get $plan west_strip]
+set north_strip [dict get $plan north_strip]
+set south_strip [dict get $plan south_strip]
+
+# partitions: the hub as the spine, banks 0 and 1 west of it, 2 and 3 east, mirrored so that
+# every bank's port edge faces the hub and banks 0 and 1 (2 and 3) meet at the street
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "tl1_hub"} {
+    place_macro -macro_name [$inst getName] -location [list $hub_x $hub_y] -orientation $hub_orient -exact
+  } elseif {$master eq "tl1_bank"} {
+    regexp {([0-9]+)$} [$inst getName] -> bank
+    lassign [dict get $plan bank_origins $bank] x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
+}
+
+# the streets carry wires only: between banks 0 and 1 (2 and 3), and between the hub and each bank column
+proc keep_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set left [dbu $x0]
+  set right [dbu $x1]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1] || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set pieces [list [list [$box xMin] [expr {min([$box xMax], $left)}]] [list [expr {max([$box xMin], $right)}] [$box xMax]]]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece from to
+      set sites [expr {($to - $from) / $width}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $width
+      }
+      incr index
+    }
+  }
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+set street_y0 [expr {$south_strip + $bank_height}]
+set street_y1 [expr {$street_y0 + $street}]
+set west_x1 [expr {$west_strip + $bank_width}]
+set east_x0 [expr {$hub_x + $hub_width}]
+set east_x1 [lindex [dict get $plan bank_origins 2] 0]
+keep_out $west_strip $street_y0 $hub_x $street_y1
+keep_out $east_x0 $street_y0 $die_x1 $street_y1
+keep_out $west_x1 $south_strip $hub_x [expr {$die_y1 - $north_strip}]
+keep_out $east_x0 $south_strip $east_x1 [expr {$die_y1 - $north_strip}]
+
+# nets between partitions cross the streets straight, and no buffer could stand there
+foreach net [$block getNets] {
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set inner 0
+    }
+  }
+  if {$inner && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] > 1} {
+    $net setDoNotTouch 1
+  }
+}
+
+# the L2 link's wires cross the west street, where no buffer can stand either, so they stay whole
+# and their drivers in the west strip are sized for them
+foreach pin [get_pins u_hub/l2_*] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[regexp {^(INV|BUF)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind vt]} {
+      $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$vt]
+    } elseif {[regexp {^DFFHQNx[0-9]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+      $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_$vt]
+    }
+  }
+}
+
+# the top's own cells stay in the strips along the west, north and south edges; the strips hold
+# every row, so the cells that scan and repair add later may stand there too
+set strips [odb::dbRegion_create $block channels]
+$strips setRegionType INCLUSIVE
+odb::dbBox_create $strips 0 [dbu $south_strip] [dbu $west_strip] [dbu [expr {$die_y1 - $north_strip}]]
+odb::dbBox_create $strips 0 [dbu [expr {$die_y1 - $north_strip}]] [dbu $die_x1] [dbu $die_y1]
+odb::dbBox_create $strips 0 0 [dbu $die_x1] [dbu $south_strip]
+set cells [odb::dbGroup_create $strips top_cells]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $cells addInst $inst
+  }
+}
+
+# quads in at the north above the hub, filter data out at the south below it, each pin in line with the hub's
+set north {}
+set south {}
+foreach pin [hub_port_plan $plan] {
+  lassign $pin edge name layer position
+  if {$edge eq "north" && [string match au_* $name]} {
+    lappend north [list $name $layer [expr {$hub_x + $position}]]
+  } elseif {$edge eq "south" && [string match flt_* $name]} {
+    lappend south [list $name $layer [expr {$hub_x + $position}]]
+  }
+}
+place_edge_pins $north north
+place_edge_pins $south south
+
+# test pins at the south, below bank 1 beside the hub
+set test [concat test_mode scan_en [port_bits scan_in 24] [port_bits scan_out 24]]
+place_edge_pins [spread_pins $test [expr {$hub_x - 45.0}] [expr {$hub_x - 3.0}] {M5}] south
+
+# L2 link, clocks and resets at the west street; AXI4-Lite at the north end of the west edge
+set link [concat l2_req_valid [port_bits l2_req_data 64] l2_req_credit clk aclk rst_n aresetn \
+  l2_fill_valid [port_bits l2_fill_id 9] [port_bits l2_fill_sector 2] [port_bits l2_fill_data 256]]
+place_edge_pins [spread_pins $link [expr {$street_y0 - $link_spread}] [expr {$street_y1 + $link_spread}] {M4 M6}] west
+set axi {}
+foreach port [get_ports axi_*] {
+  lappend axi [get_full_name $port]
+}
+place_edge_pins [spread_pins [lsort -dictionary $axi] [expr {$die_y1 - $axi_span}] [expr {$die_y1 - 2.0}] {M4 M6}] west

@@ -1,0 +1,33 @@
+set macros {}
+set blocks {tl1_bank tl1_hub}
+set outline top
+
+# floorplan
+set macro_halo 1.0
+set tap_distance 25
+set link_spread 30.0
+set axi_span 60.0
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# placement
+# the top's cells are few against the area of the partitions, so spreading must end
+# with almost none left over a partition, where no row could take them
+set place_density 0.6
+set place_overflow 0.02
+
+# the placer's own repair adds buffers outside the strips' group, which it then cannot place,
+# so the top is placed by wire length and congestion, and repaired after
+set place_options {-routability_driven}
+
+# scan
+set scan_inputs {scan_in[20] scan_in[21] scan_in[22] scan_in[23]}
+set scan_outputs {scan_out[20] scan_out[21] scan_out[22] scan_out[23]}
+set scan_clocks {aclk clk}
+set scan_max_length 1500
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+set scan_lockup DLLx1_ASAP7_75t_R
