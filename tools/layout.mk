@@ -1,0 +1,143 @@
+# layout with laypnr: every stage of every level and revision, each redone only when the
+# content of its inputs changes, which a hash stamp beside its database records
+
+LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
+LAYOUT_REVISIONS := base final
+LAYOUT_STAGES := floorplan power scan global_place detail_place
+LAYOUT_PARTITIONS := tl1_bank tl1_hub
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# 8 threads for one run, 4 when make runs them side by side
+ifneq (,$(filter -j% j%,$(MAKEFLAGS)))
+LAYOUT_THREADS ?= 4
+else
+LAYOUT_THREADS ?= 8
+endif
+
+layout_dir = build/$(1)-$(2)/layout
+layout_netlist = build/$(1)-$(2)/synth/synth.v
+layout_sdc = constraints/$(1).func.sdc
+layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl tools/layout.mk
+
+# the top reads each partition's abstract and timing view of the same revision
+layout_block_lefs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lef))
+layout_block_libs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lib))
+
+# inputs of each stage beyond the common ones
+layout_previous_floorplan =
+layout_previous_power = floorplan
+layout_previous_scan = power
+layout_previous_global_place = scan
+layout_previous_detail_place = global_place
+layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
+  flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
+layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+  $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
+  $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)))
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1),$(2)) \
+  NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=$(call layout_dir,$(1),base)/plan.tcl \
+  THREADS=$(LAYOUT_THREADS) BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
+
+# a stamp holds the hash of its inputs' content, and is rewritten only when that changes
+define layout_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define layout_run
+	@echo "layout: $(1) $(2) $(3)"
+	@$(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(3).log 2>&1 \
+	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; exit 1; }
+	@grep -E '^(figure|worst slack|tns|warning:)' $(call layout_dir,$(1),$(2))/$(3).log || true
+endef
+
+define layout_stage_rules
+$(call layout_dir,$(1),$(2))/$(3).hash: $(call layout_inputs,$(1),$(2),$(3)) layout-force
+	$$(call layout_stamp,$$@,$(call layout_inputs,$(1),$(2),$(3)))
+
+$(call layout_dir,$(1),$(2))/$(3).odb $(call layout_dir,$(1),$(2))/$(3).def &: $(call layout_dir,$(1),$(2))/$(3).hash
+	$$(call layout_run,$(1),$(2),$(3))
+
+$(3)-$(1)-$(2): $(call layout_dir,$(1),$(2))/$(3).odb
+.PHONY: $(3)-$(1)-$(2)
+endef
+
+define layout_level_rules
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(1),$(2),$(stage))))
+
+place-$(1)-$(2): detail_place-$(1)-$(2)
+layout-$(1)-$(2): place-$(1)-$(2)
+
+picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call layout_block_lefs,$(1),$(2)))" \
+	  DEF=$$(abspath $$<) PICTURE=$$(abspath $(call layout_dir,$(1),$(2))/detail_place.png) \
+	  openroad -exit -no_init flow/picture.tcl > $(call layout_dir,$(1),$(2))/picture.log 2>&1 \
+	  || { tail -20 $(call layout_dir,$(1),$(2))/picture.log; exit 1; }
+	@echo "picture: $(call layout_dir,$(1),$(2))/detail_place.png"
+
+check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
+	python3 scripts/check_floorplan.py --level $(1) --revision $(2) --def $$<
+
+.PHONY: place-$(1)-$(2) layout-$(1)-$(2) picture-$(1)-$(2) check-floorplan-$(1)-$(2)
+endef
+
+# a partition's abstract and slow-corner timing view, from its placed database
+define layout_abstract_rules
+$(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+  $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
+	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
+
+$(call layout_dir,$(1),$(2))/$(1).lef $(call layout_dir,$(1),$(2))/$(1).lib &: $(call layout_dir,$(1),$(2))/abstract.hash
+	$$(call layout_run,$(1),$(2),abstract)
+endef
+
+# the cell area of each base netlist after scan, and the outlines of every level from it
+define layout_area_rules
+$(call layout_dir,$(1),base)/area.hash: flow/area.tcl flow/$(1)/setup.tcl $(call layout_netlist,$(1),base) $(layout_common) layout-force
+	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
+
+$(call layout_dir,$(1),base)/area.tcl: $(call layout_dir,$(1),base)/area.hash
+	$$(call layout_run,$(1),base,area)
+endef
+
+layout_outline_inputs := flow/outline.tcl flow/lib/common.tcl $(call layout_dir,tl1_bank,base)/area.tcl $(call layout_dir,tl1_hub,base)/area.tcl
+layout_plans := $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level),base)/plan.tcl)
+
+build/layout-outline.hash: $(layout_outline_inputs) layout-force
+	$(call layout_stamp,$@,$(layout_outline_inputs))
+
+$(layout_plans) &: build/layout-outline.hash
+	@mkdir -p $(dir $(layout_plans))
+	@echo "layout: outlines"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=naartjie_tl1 LAYOUT_DIR=$(call layout_dir,naartjie_tl1,base) \
+	  THREADS=1 BANK_AREA=$(call layout_dir,tl1_bank,base)/area.tcl HUB_AREA=$(call layout_dir,tl1_hub,base)/area.tcl \
+	  OUTPUTS="$(layout_plans)" laypnr -exit flow/outline.tcl > build/layout-outline.log 2>&1 \
+	  || { tail -20 build/layout-outline.log; exit 1; }
+	@grep '^figure' build/layout-outline.log
+
+outline: $(layout_plans)
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_level_rules,$(level),$(revision)))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_area_rules,$(level))))
+
+# the placed base revision of a level, as signoff run --early reads it
+$(foreach level,$(LAYOUT_LEVELS),$(eval early-$(level): $(call layout_dir,$(level),base)/global_place.def))
+
+# what CI runs: the bank through global placement, held to the floorplan and scan targets
+ci-layout: $(call layout_dir,tl1_bank,base)/global_place.def
+	python3 scripts/check_floorplan.py --level tl1_bank --revision base --def $<
+
+# the check fails on a floorplan that breaks its targets
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py --level tl1_bank --revision base --def tests/cases/floorplan_bad_bank.def; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),place-$(level)-$(revision)))
+
+layout-force:
+
+.PHONY: outline layout ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
