@@ -9,8 +9,8 @@ set site 0.054
 # channels of the top: strips along the west, north and south edges, the street between banks 0 and 1
 set west_strip 10.0
 set north_strip 10.0
-set south_strip 10.032
-set street 10.008
+set south_strip 9.984
+set street 9.96
 
 # the street west of the hub takes the west fill bus down to bank 1 and the L2 link's turns into the
 # hub, so it is as wide as a channel may be; the east street takes only the east fill bus
@@ -42,16 +42,18 @@ for {set tracks 1800} {$tracks < 2400} {incr tracks} {
   set hub_width [snap_up [expr {$hub_core_area / $hub_rows + 2 * $core_margin}] $site]
   set hub_x [expr {$west_strip + $bank_width + $west_hub_street - 0.144}]
   set hub_x [snap_up $hub_x 0.144]
-  # the top's core is whole sites and rows, the east banks flush with its east edge
+  # the top's core is whole sites and rows, the east banks flush with its east edge and the
+  # north strip no wider than its share
   set width [snap_up [expr {$hub_x + $hub_width + $east_hub_street + $bank_width}] $site]
   set east_x [expr {$width - $bank_width}]
-  set height [snap_up [expr {$south_strip + $hub_height + $north_strip}] $row]
+  set height [expr {$row * floor(($south_strip + $hub_height + $north_strip) / $row)}]
   set error [expr {abs($width / $height - 4.0 / 3.0)}]
   if {$best eq "" || $error < [lindex $best 0]} {
     set best [list $error $bank_height $bank_width $hub_height $hub_width $hub_x $east_x $width $height]
   }
 }
 lassign $best error bank_height bank_width hub_height hub_width hub_x east_x width height
+set north_strip [expr {$height - $south_strip - $hub_height}]
 
 proc round3 {values} {
   set rounded {}
@@ -85,7 +87,7 @@ set plan [dict create \
   street_gap $street_gap \
   end_gap $end_gap \
   west_strip $west_strip \
-  north_strip $north_strip \
+  north_strip [round3 $north_strip] \
   south_strip $south_strip \
   hub_origin [concat [round3 [list $hub_x $south_strip]] R0] \
   bank_origins [list \
