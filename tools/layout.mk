@@ -78,7 +78,7 @@ picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
 	  || { tail -20 $(call layout_dir,$(1),$(2))/picture.log; exit 1; }
 	@echo "picture: $(call layout_dir,$(1),$(2))/detail_place.png"
 
-check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
+check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(call layout_dir,$(1),$(2))/area.tcl)
 	python3 scripts/check_floorplan.py --level $(1) --revision $(2) --def $$<
 
 .PHONY: place-$(1)-$(2) layout-$(1)-$(2) picture-$(1)-$(2) check-floorplan-$(1)-$(2)
@@ -94,13 +94,13 @@ $(call layout_dir,$(1),$(2))/$(1).lef $(call layout_dir,$(1),$(2))/$(1).lib &: $
 	$$(call layout_run,$(1),$(2),abstract)
 endef
 
-# the cell area of each base netlist after scan, and the outlines of every level from it
+# the cell area of each partition's netlist after scan; the base revision's sets the outlines
 define layout_area_rules
-$(call layout_dir,$(1),base)/area.hash: flow/area.tcl flow/$(1)/setup.tcl $(call layout_netlist,$(1),base) $(layout_common) layout-force
+$(call layout_dir,$(1),$(2))/area.hash: flow/area.tcl flow/$(1)/setup.tcl $(call layout_netlist,$(1),$(2)) $(layout_common) layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
-$(call layout_dir,$(1),base)/area.tcl: $(call layout_dir,$(1),base)/area.hash
-	$$(call layout_run,$(1),base,area)
+$(call layout_dir,$(1),$(2))/area.tcl: $(call layout_dir,$(1),$(2))/area.hash
+	$$(call layout_run,$(1),$(2),area)
 endef
 
 layout_outline_inputs := flow/outline.tcl flow/lib/common.tcl $(call layout_dir,tl1_bank,base)/area.tcl $(call layout_dir,tl1_hub,base)/area.tcl
@@ -122,18 +122,23 @@ outline: $(layout_plans)
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_level_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_area_rules,$(level))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_area_rules,$(level),$(revision)))))
 
-# the placed base revision of a level, as signoff run --early reads it
+# the globally placed design of a level, as signoff run --early reads it
 $(foreach level,$(LAYOUT_LEVELS),$(eval early-$(level): $(call layout_dir,$(level),base)/global_place.def))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),\
+  $(eval EARLY_INPUT_$(level)_$(revision) := $(call layout_dir,$(level),$(revision))/global_place.def)))
 
-# what CI runs: the bank through global placement, held to the floorplan and scan targets
-ci-layout: $(call layout_dir,tl1_bank,base)/global_place.def
+# what CI runs: the bank through global placement, held to the floorplan and scan targets, and the
+# check seen to fail on a bad floorplan
+ci-layout: $(call layout_dir,tl1_bank,base)/global_place.def $(call layout_dir,tl1_bank,base)/area.tcl check-floorplan-fails
 	python3 scripts/check_floorplan.py --level tl1_bank --revision base --def $<
 
 # the check fails on a floorplan that breaks its targets
+floorplan_case := tests/cases/floorplan_bad_bank
 check-floorplan-fails:
-	@if python3 scripts/check_floorplan.py --level tl1_bank --revision base --def tests/cases/floorplan_bad_bank.def; then \
+	@if python3 scripts/check_floorplan.py --level tl1_bank --revision base --def $(floorplan_case).def \
+	  --area $(floorplan_case).area.tcl --plan $(floorplan_case).plan.tcl; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan failed the bad floorplan, as it must"; fi
 
 layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),place-$(level)-$(revision)))
