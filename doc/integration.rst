@@ -127,7 +127,7 @@ M9 mesh. The block's static IR-drop budget is 3% per rail, counted from that mes
 the top level takes 2% and each partition 1%. The chip's drop up to the mesh is outside it.
 The feed points of the block's analysis are not yet set, and its power is not yet measured.
 
-The outline is about 4:3 and is fixed at RTL freeze. The block routes signals on M2 to M7 and
+The outline is about 4:3 and is fixed at RTL freeze. The block routes signals on M1 to M7 and
 power on M8 and M9, so no chip wire crosses it. The pin sides are those of the
 specification's section Floorplan. Both revisions keep every pin in the same place, which a
 project script checks at every level.

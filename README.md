@@ -55,6 +55,7 @@ Closed:
 
 Open:
 
-- RTL of the hub and the bank, the testbench and the protocol models
+- RTL of every level, so far checked only by unit testbenches of the bank, the hub and the
+  top's registers; the top-level testbench and the protocol models
 - synthesis of both revisions, `MISS_QUEUE_DEPTH` and the outline freeze
-- floorplan, layout, hand-off views and sign-off of every level
+- layout of every level, hand-off views and sign-off
