@@ -56,6 +56,7 @@ Closed:
 Open:
 
 - RTL of every level, so far checked only by unit testbenches of the bank, the hub and the
-  top's registers; the top-level testbench and the protocol models
+  top's registers
+- the top-level testbench and the protocol models
 - synthesis of both revisions, `MISS_QUEUE_DEPTH` and the outline freeze
 - layout of every level, hand-off views and sign-off
