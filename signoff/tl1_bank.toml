@@ -36,6 +36,11 @@ name = "fakeram_32x46"
 [[macro]]
 name = "fakeram_256x128"
 
+# the top level's bench, in which the bank is tested, holds the hub's window too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,6 +34,13 @@ load_ff = 10
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# the top level's bench, in which the hub is tested, holds the banks' SRAMs too
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
