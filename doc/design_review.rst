@@ -198,7 +198,8 @@ is marked planned.
      - With return FIFOs of six entries the hub is estimated at about 6,700 flip-flops, or
        about 1,680 a chain against the limit of 1,500.
      - medium
-     - Open. The count is taken from the first stitched netlist.
+     - The hub has six chains in place of four, so about 1,120 flip-flops a chain, and the
+       top brings 26 chains to its ports.
      - planned: the project's chain count on the stitched hub
    * - D7
      - AXI4-Lite reset alone. If a request toggle flipped one ``aclk`` edge after the later

@@ -81,27 +81,27 @@ functional use, since the chains leave every register in an arbitrary state.
      - Level
      - Length of each chain
      - Inverting
-   * - 0 to 3
+   * - 0 to 5
      - ``u_hub``
      - not yet measured
      - not yet measured
-   * - 4 to 7
+   * - 6 to 9
      - ``u_bank0``
      - not yet measured
      - not yet measured
-   * - 8 to 11
+   * - 10 to 13
      - ``u_bank1``
      - not yet measured
      - not yet measured
-   * - 12 to 15
+   * - 14 to 17
      - ``u_bank2``
      - not yet measured
      - not yet measured
-   * - 16 to 19
+   * - 18 to 21
      - ``u_bank3``
      - not yet measured
      - not yet measured
-   * - 20 to 23
+   * - 22 to 25
      - the top level
      - not yet measured
      - not yet measured

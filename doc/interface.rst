@@ -391,14 +391,14 @@ Test
    * - ``scan_en``
      - in
      - 0 in functional use. 1 shifts every scan chain by one bit at each ``clk`` edge.
-   * - ``scan_in[23:0]``
+   * - ``scan_in[25:0]``
      - in
      - Scan chain inputs.
-   * - ``scan_out[23:0]``
+   * - ``scan_out[25:0]``
      - out
      - Scan chain outputs. Their value in functional use is not specified.
 
 The functional mode has ``test_mode`` and ``scan_en`` at 0, and the shift mode both at 1.
-Chains 0 to 3 belong to the hub, chains 4k+4 to 4k+7 to bank k, and chains 20 to 23 to the
+Chains 0 to 5 belong to the hub, chains 4k+6 to 4k+9 to bank k, and chains 22 to 25 to the
 top level. Each chain holds at most 1,500 flip-flops, and the integration notes list each
 chain's length for the netlist that is handed over.

@@ -902,11 +902,11 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop. The flip-flops are swapped by script after synthesis
-and stitched by location after the first global placement. Each partition has four chains,
-whose ports are declared in its RTL with ``scan_out`` tied low until the chains are stitched.
-The top connects the partitions' chains to ``scan_in`` and ``scan_out`` bits 19 to 0 (hub
-chains 0 to 3, bank k chains 4k+4 to 4k+7) and has four chains of its own, 20 to 23. Every
-chain holds at most 1,500 flip-flops.
+and stitched by location after the first global placement. The hub has six chains and each
+bank four, whose ports are declared in the partition's RTL with ``scan_out`` tied low until
+the chains are stitched. The top connects the partitions' chains to ``scan_in`` and
+``scan_out`` bits 21 to 0 (hub chains 0 to 5, bank k chains 4k+6 to 4k+9) and has four chains
+of its own, 22 to 25. Every chain holds at most 1,500 flip-flops.
 
 .. list-table:: Flip-flop estimate
    :header-rows: 1
@@ -924,15 +924,15 @@ chain holds at most 1,500 flip-flops.
      - return FIFOs 3,072, output register and skid 1,050, fill registers 802, assembly
        register 516, input skid 386, request buffers 360, lookup registers 200
      - about 6,700
-     - about 1,680
+     - about 1,120
    * - Top
      - counters 576, fill and request registers 333, front end and registers about 270
      - about 1,200
      - about 300
 
-The hub's estimate is over the chain limit, and the return FIFOs, which full rate needs, are
-what take it over. The count is settled at the first synthesis (see Open points). A miss-queue
-depth of 32 adds 720 flip-flops to a bank, which stays within the limit.
+Four chains would leave the hub at about 1,680 flip-flops a chain, over the limit, because
+of the return FIFOs that full rate needs. The hub therefore has six chains, and the top 26 in
+all. A miss-queue depth of 32 adds 720 flip-flops to a bank, which stays within the limit.
 
 Clock gates are instantiated only through the wrapper ``tl1_clock_gate``, with
 ``test_enable`` on ``scan_en``, on wide register groups that load under an enable (FIFO and

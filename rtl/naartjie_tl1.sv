@@ -10,8 +10,8 @@ module naartjie_tl1
   // test
   input  logic                          test_mode,
   input  logic                          scan_en,
-  input  logic [23:0]                   scan_in,
-  output logic [23:0]                   scan_out,
+  input  logic [25:0]                   scan_in,
+  output logic [25:0]                   scan_out,
 
   // address unit
   input  logic                          au_valid,
@@ -128,15 +128,15 @@ module naartjie_tl1
   logic                          read_error;
 
   // top scan chains are stitched after synthesis
-  assign scan_out[23:20] = 4'b0000;
+  assign scan_out[25:22] = 4'b0000;
 
   // hub
   tl1_hub u_hub (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:0]),
-    .scan_out           (scan_out[3:0]),
+    .scan_in            (scan_in[5:0]),
+    .scan_out           (scan_out[5:0]),
     .au_valid           (hub_au_valid),
     .au_ready           (hub_au_ready),
     .au_quad            (au_quad),
@@ -191,8 +191,8 @@ module naartjie_tl1
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4]),
+    .scan_in         (scan_in[9:6]),
+    .scan_out        (scan_out[9:6]),
     .lk_valid        (bk_lk_valid[0]),
     .lk_set          (bk_lk_set[0*SET_W +: SET_W]),
     .lk_tag          (bk_lk_tag[0*TAG_W +: TAG_W]),
@@ -226,8 +226,8 @@ module naartjie_tl1
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8]),
+    .scan_in         (scan_in[13:10]),
+    .scan_out        (scan_out[13:10]),
     .lk_valid        (bk_lk_valid[1]),
     .lk_set          (bk_lk_set[1*SET_W +: SET_W]),
     .lk_tag          (bk_lk_tag[1*TAG_W +: TAG_W]),
@@ -261,8 +261,8 @@ module naartjie_tl1
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12]),
+    .scan_in         (scan_in[17:14]),
+    .scan_out        (scan_out[17:14]),
     .lk_valid        (bk_lk_valid[2]),
     .lk_set          (bk_lk_set[2*SET_W +: SET_W]),
     .lk_tag          (bk_lk_tag[2*TAG_W +: TAG_W]),
@@ -296,8 +296,8 @@ module naartjie_tl1
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16]),
+    .scan_in         (scan_in[21:18]),
+    .scan_out        (scan_out[21:18]),
     .lk_valid        (bk_lk_valid[3]),
     .lk_set          (bk_lk_set[3*SET_W +: SET_W]),
     .lk_tag          (bk_lk_tag[3*TAG_W +: TAG_W]),

@@ -6,8 +6,8 @@ module tl1_hub
 
   // scan
   input  logic                          scan_en,
-  input  logic [3:0]                    scan_in,
-  output logic [3:0]                    scan_out,
+  input  logic [5:0]                    scan_in,
+  output logic [5:0]                    scan_out,
 
   // address unit
   input  logic                          au_valid,

@@ -83,13 +83,13 @@ module tl1_hub_tb;
   logic                        ev_stall_window;
   logic                        ev_stall_bank;
   logic                        ev_stall_credit;
-  logic [3:0]                  scan_out;
+  logic [5:0]                  scan_out;
 
   tl1_hub dut (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
-    .scan_in            (4'b0),
+    .scan_in            (6'b0),
     .scan_out           (scan_out),
     .au_valid           (au_valid),
     .au_ready           (au_ready),
