@@ -49,8 +49,10 @@ endef
 
 define layout_run
 	@echo "layout: $(1) $(2) $(3)"
-	@$(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(3).log 2>&1 \
-	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; exit 1; }
+	@start=$$(date +%s); \
+	  $(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(3).log 2>&1 \
+	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; exit 1; }; \
+	  echo "figure $(3) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1),$(2))/$(3).log
 	@grep -E '^(figure|worst slack|tns|warning:)' $(call layout_dir,$(1),$(2))/$(3).log || true
 endef
 
