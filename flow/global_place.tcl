@@ -8,7 +8,7 @@ read_stage scan
 global_placement -density $place_density -overflow $place_overflow -skip_routability
 
 # chains by location, then the enable's buffer tree over the placed sinks
-scan_stitch $scan_inputs $scan_outputs $scan_clocks $scan_max_length $scan_lockup $scan_buffer
+scan_stitch $scan_chains $scan_clocks $scan_max_length $scan_lockup $scan_buffer
 scan_enable_tree scan_en $scan_buffer $scan_fanout
 
 join_level_group

@@ -14,7 +14,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 UTILIZATION_BASE = (51.0, 53.0)
 UTILIZATION_FINAL = 56.0
 CHANNEL_MAX = 10.0
-CHAINS = 4
+# each level's own chains: the hub's six keep its chains under the limit
+CHAINS = {"tl1_bank": 4, "tl1_hub": 6, "naartjie_tl1": 4}
 CHAIN_MAX = 1500
 PARTITION_ORIENTATIONS = {"u_hub": "N", "u_bank0": "N", "u_bank1": "FS", "u_bank2": "FN", "u_bank3": "S"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -132,6 +133,28 @@ def passing_output(master):
         if master.startswith(prefix):
             return output
     return None
+
+
+def reaches_block(port, components, nets, blocks):
+    """A partition's chain: the port's net reaches a partition's pin, through buffers if any."""
+    net_of = {}
+    for net, terminals in nets.items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+    frontier = [net_of.get(("PIN", port))]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in nets.get(net, []):
+            if inst in blocks:
+                return True
+            output = passing_output(components.get(inst, ("",))[0])
+            if output and pin == "A":
+                frontier.append(net_of.get((inst, output)))
+    return False
 
 
 def trace_chains(components, nets, inputs):
@@ -322,14 +345,16 @@ def main():
     check.item(not misplaced, "pins:sides", f"{len(misplaced)} pins off their interface's side {misplaced[:5]}")
 
     # scan chains: count, balance and length, every scan flop on one chain
-    first = 20 if level == "naartjie_tl1" else 0
-    inputs = [f"scan_in[{index}]" for index in range(first, first + CHAINS)]
+    inputs = [name for name in pins if name.startswith("scan_in[") and not reaches_block(name, components, nets, macros)]
+    inputs.sort(key=lambda name: int(re.search(r"\d+", name).group(0)))
+    check.item(len(inputs) == CHAINS[level] and int(settings["scan_chains"]) == CHAINS[level], "scan:count",
+               f"{len(inputs)} own chains, flow sets {settings['scan_chains']}, {CHAINS[level]} wanted")
     chains = trace_chains(components, nets, inputs)
     flops = sum(1 for component in components.values() if component[0].startswith("SDF"))
-    lengths = [chains[port][0] for port in inputs]
+    lengths = [chains[port][0] for port in inputs] or [0]
     ends = [chains[port][1] for port in inputs]
-    check.item(ends == [port.replace("scan_in", "scan_out") for port in inputs], "scan:chains",
-               f"{CHAINS} chains from {inputs[0]}, ending at {ends}")
+    check.item(bool(inputs) and ends == [port.replace("scan_in", "scan_out") for port in inputs], "scan:chains",
+               f"chains from {inputs[:1]} on, ending at {ends}")
     check.item(max(lengths) <= CHAIN_MAX, "scan:length", f"chain lengths {lengths}, at most {CHAIN_MAX}")
     check.item(max(lengths) - min(lengths) <= 1, "scan:balance", f"chain lengths differ by {max(lengths) - min(lengths)}")
     check.item(sum(lengths) == flops, "scan:coverage", f"{sum(lengths)} of {flops} scan flip-flops on the chains")

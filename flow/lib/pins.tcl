@@ -162,7 +162,7 @@ proc hub_port_plan {plan} {
     lappend result [list north {*}$pin]
   }
 
-  set test [concat scan_en [port_bits scan_in 4] [port_bits scan_out 4]]
+  set test [concat scan_en [port_bits scan_in 6] [port_bits scan_out 6]]
   set filter [concat flt_valid flt_ready [port_bits flt_tag 12] [port_bits flt_data 512]]
   set split 4.0
   foreach pin [spread_pins $test $margin $split {M5}] {

@@ -188,8 +188,40 @@ proc clock_of {flops clocks} {
   return $result
 }
 
-proc scan_stitch {inputs outputs clocks max_length lockup buffer} {
+# the level's own scan ports: those that no partition's chain takes already
+proc free_scan_ports {count} {
   set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend inputs $bit
+    }
+  }
+  set inputs [lsort -integer $inputs]
+  if {[llength $inputs] != $count} {
+    error "scan: [llength $inputs] free scan inputs, $count chains wanted"
+  }
+  set ports {}
+  foreach bit $inputs {
+    lappend ports [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+  }
+  return $ports
+}
+
+proc scan_stitch {count clocks max_length lockup buffer} {
+  set block [ord::get_db_block]
+  set ports [free_scan_ports $count]
+  set inputs {}
+  set outputs {}
+  foreach pair $ports {
+    lappend inputs [lindex $pair 0]
+    lappend outputs [lindex $pair 1]
+  }
   set flops [scan_flops]
   set count [llength $flops]
   set chains [llength $inputs]

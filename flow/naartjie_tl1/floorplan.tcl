@@ -119,7 +119,11 @@ place_edge_pins $north north
 place_edge_pins $south south
 
 # test pins at the south, below bank 1 beside the hub
-set test [concat test_mode scan_en [port_bits scan_in 24] [port_bits scan_out 24]]
+set test [list test_mode scan_en]
+foreach port [get_ports {scan_in* scan_out*}] {
+  lappend test [get_full_name $port]
+}
+set test [lsort -dictionary $test]
 place_edge_pins [spread_pins $test [expr {$hub_x - 45.0}] [expr {$hub_x - 3.0}] {M5}] south
 
 # L2 link, clocks and resets at the west street; AXI4-Lite at the north end of the west edge

@@ -24,8 +24,7 @@ set place_overflow 0.02
 set place_options {-routability_driven}
 
 # scan
-set scan_inputs {scan_in[20] scan_in[21] scan_in[22] scan_in[23]}
-set scan_outputs {scan_out[20] scan_out[21] scan_out[22] scan_out[23]}
+set scan_chains 4
 set scan_clocks {aclk clk}
 set scan_max_length 1500
 set scan_buffer BUFx4_ASAP7_75t_R

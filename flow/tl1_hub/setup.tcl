@@ -17,8 +17,7 @@ set place_overflow 0.1
 set place_options {-timing_driven -routability_driven}
 
 # scan
-set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
-set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_chains 6
 set scan_clocks {clk}
 set scan_max_length 1500
 set scan_buffer BUFx4_ASAP7_75t_R
