@@ -16,7 +16,8 @@ LAYOUT_THREADS ?= 8
 endif
 
 layout_dir = build/$(1)-$(2)/layout
-layout_netlist = build/$(1)-$(2)/synth/synth.v
+# NETLIST_level_revision names another netlist for a trial
+layout_netlist = $(or $(NETLIST_$(1)_$(2)),build/$(1)-$(2)/synth/synth.v)
 layout_sdc = constraints/$(1).func.sdc
 layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl tools/layout.mk
 
