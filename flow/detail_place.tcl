@@ -23,7 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set congestion $layout/detail_place.congestion.rpt
-global_route -allow_congestion -congestion_report_file $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion
 set edges 0
 set overflow 0
 set report [open $congestion]
