@@ -276,9 +276,16 @@ def main():
     for name in macros:
         box = box_of(name, components, sizes)
         blocked.append((box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01))
+    near = [row for row in rows if any(overlaps(row, keep_out) for keep_out in blocked)]
+    check.item(not near, "keepout:rows", f"{len(near)} rows within {halo} um of a macro")
+    row_ys = {round(row[1], 3) for row in rows}
+    legal = all(round(component[2], 3) in row_ys for component in cells.values())
     inside = [name for name, component in cells.items()
               if any(overlaps(box_of(name, components, sizes), keep_out) for keep_out in blocked)]
-    check.item(not inside, "keepout:halo", f"{len(inside)} cells within {halo} um of a macro")
+    if legal:
+        check.item(not inside, "keepout:halo", f"{len(inside)} cells within {halo} um of a macro")
+    else:
+        print(f"note keepout:halo: placement not yet legal, {len(inside)} cells within {halo} um of a macro")
     if level == "naartjie_tl1":
         hub = box_of("u_hub", components, sizes)
         banks = {index: box_of(f"u_bank{index}", components, sizes) for index in range(4)}

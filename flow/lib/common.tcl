@@ -50,6 +50,7 @@ proc read_libraries {} {
 proc set_layer_settings {} {
   global platform
   source $platform/setRC.tcl
+  # clock wires are estimated on M5, where the tree will run, not by the platform's average
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
@@ -108,12 +109,23 @@ proc cell_area {} {
   return $area
 }
 
+proc row_area {} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  return $area
+}
+
+# utilization by the specification's measure, core less macros, and over the rows that cells can use
 proc report_stage {stage} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set cells [cell_area]
   set free [core_free_area]
+  puts [format "figure %s row_utilization_pct %.2f" $stage [expr {100.0 * $cells / [row_area]}]]
   puts [format "figure %s die_um %.3f x %.3f" $stage [um [$die dx]] [um [$die dy]]]
   puts [format "figure %s core_um %.3f x %.3f" $stage [um [$core dx]] [um [$core dy]]]
   puts [format "figure %s cell_area_um2 %.1f" $stage $cells]
