@@ -109,17 +109,17 @@ endef
 layout_outline_inputs := flow/outline.tcl flow/lib/common.tcl $(call layout_dir,tl1_bank,base)/area.tcl $(call layout_dir,tl1_hub,base)/area.tcl
 layout_plans := $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level),base)/plan.tcl)
 
-build/layout-outline.hash: $(layout_outline_inputs) layout-force
+$(call layout_dir,naartjie_tl1,base)/outline.hash: $(layout_outline_inputs) layout-force
 	$(call layout_stamp,$@,$(layout_outline_inputs))
 
-$(layout_plans) &: build/layout-outline.hash
+$(layout_plans) &: $(call layout_dir,naartjie_tl1,base)/outline.hash
 	@mkdir -p $(dir $(layout_plans))
 	@echo "layout: outlines"
 	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=naartjie_tl1 LAYOUT_DIR=$(call layout_dir,naartjie_tl1,base) \
 	  THREADS=1 BANK_AREA=$(call layout_dir,tl1_bank,base)/area.tcl HUB_AREA=$(call layout_dir,tl1_hub,base)/area.tcl \
-	  OUTPUTS="$(layout_plans)" laypnr -exit flow/outline.tcl > build/layout-outline.log 2>&1 \
-	  || { tail -20 build/layout-outline.log; exit 1; }
-	@grep '^figure' build/layout-outline.log
+	  OUTPUTS="$(layout_plans)" laypnr -exit flow/outline.tcl > $(call layout_dir,naartjie_tl1,base)/outline.log 2>&1 \
+	  || { tail -20 $(call layout_dir,naartjie_tl1,base)/outline.log; exit 1; }
+	@grep '^figure' $(call layout_dir,naartjie_tl1,base)/outline.log
 
 outline: $(layout_plans)
 
@@ -140,9 +140,13 @@ ci-layout: $(call layout_dir,tl1_bank,base)/global_place.def $(call layout_dir,t
 # the check fails on a floorplan that breaks its targets
 floorplan_case := tests/cases/floorplan_bad_bank
 check-floorplan-fails:
-	@if python3 scripts/check_floorplan.py --level tl1_bank --revision base --def $(floorplan_case).def \
-	  --area $(floorplan_case).area.tcl --plan $(floorplan_case).plan.tcl; then \
-	  echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan failed the bad floorplan, as it must"; fi
+	@mkdir -p $(call layout_dir,tl1_bank,base)
+	@python3 scripts/check_floorplan.py --level tl1_bank --revision base --def $(floorplan_case).def \
+	  --area $(floorplan_case).area.tcl --plan $(floorplan_case).plan.tcl > $(call layout_dir,tl1_bank,base)/check-floorplan-fails.log; \
+	  status=$$?; cat $(call layout_dir,tl1_bank,base)/check-floorplan-fails.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL check_floorplan' $(call layout_dir,tl1_bank,base)/check-floorplan-fails.log; then \
+	    echo "check_floorplan failed the bad floorplan, as it must"; \
+	  else echo "check_floorplan did not fail the bad floorplan by its checks"; exit 1; fi
 
 layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),place-$(level)-$(revision)))
 
