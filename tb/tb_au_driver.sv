@@ -41,7 +41,7 @@ module tb_au_driver
   endfunction
 
   function automatic int backlog();
-    return pending.size() + (au_valid && rst_n ? 1 : 0);
+    return after_reset.size() + pending.size() + (au_valid && rst_n ? 1 : 0);
   endfunction
 
   function automatic void fail(string message);

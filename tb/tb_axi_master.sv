@@ -350,13 +350,13 @@ module tb_axi_master
       end
       if (axi_arvalid && axi_arready) reads_owed++;
 
-      // readies within two aclk cycles of the release
-      if (since_release < 3) since_release++;
-      if (since_release <= 2) begin
+      // readies risen by the second aclk edge after the release, so seen high by the third
+      if (since_release < 4) since_release++;
+      if (since_release <= 3) begin
         ready_seen |= {axi_arready, axi_wready, axi_awready};
         if (!rst_n) core_low_since_release = 1;
       end
-      if (since_release == 2 && !core_low_since_release && ready_seen != 3'b111) begin
+      if (since_release == 3 && !core_low_since_release && ready_seen != 3'b111) begin
         fail($sformatf("readies not all high within two aclk cycles of aresetn rising (ar, w, aw seen %03b)", ready_seen));
       end
     end
