@@ -34,6 +34,20 @@ $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call early_ru
 
 early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),early-$(level)-$(revision)))
 
+# CI places only the base bank, so every other level and revision is judged on its netlist
+ci_early_input = $(if $(filter tl1_bank-base,$(1)-$(2)),$(call early_input,$(1),$(2)),$(call netlist,$(1),$(2)))
+
+define ci_early_rules
+ci-early-$(1)-$(2): $(call ci_early_input,$(1),$(2))
+	$(SIGNOFF) run signoff/$(1).toml --early $(call ci_early_input,$(1),$(2)) -D variant=$(2)
+
+.PHONY: ci-early-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call ci_early_rules,$(level),$(revision)))))
+
+ci-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),ci-early-$(level)-$(revision)))
+
 # own checks: SLVT share and cell counts of every synthesized netlist
 check-slvt: $(netlists)
 	status=0; for netlist in $(netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
@@ -49,4 +63,4 @@ check-cases:
 # what CI runs on every landing, before the layout steps and the early sign-off
 ci: bench synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
 
-.PHONY: all model bench early check-slvt check-cells check-cases ci
+.PHONY: all model bench early ci-early check-slvt check-cells check-cases ci

@@ -29,9 +29,58 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/lib/tl1_clock_mux.sv",
+      "rtl/lib/tl1_window_ram.sv",
+      "rtl/hub/tl1_hub_credit_fifo.sv",
+      "rtl/hub/tl1_hub_data_stage.sv",
+      "rtl/hub/tl1_hub_fill_router.sv",
+      "rtl/hub/tl1_hub_gated_register.sv",
+      "rtl/hub/tl1_hub_input_skid.sv",
+      "rtl/hub/tl1_hub_link.sv",
+      "rtl/hub/tl1_hub_output_skid.sv",
+      "rtl/hub/tl1_hub_split.sv",
+      "rtl/hub/tl1_hub_status.sv",
+      "rtl/hub/tl1_hub_window.sv",
+      "rtl/tl1_hub.sv",
+      "rtl/top/tl1_axi_frontend.sv",
+      "rtl/top/tl1_counter.sv",
+      "rtl/top/tl1_event_capture.sv",
+      "rtl/top/tl1_l2_link.sv",
+      "rtl/top/tl1_port_gate.sv",
+      "rtl/top/tl1_register_file.sv",
+      "rtl/naartjie_tl1.sv",
+      "tb/tb_pkg.sv",
+      "tb/tb_au_driver.sv",
+      "tb/tb_flt_monitor.sv",
+      "tb/tb_l2_model.sv",
+      "tb/tb_ref_model.sv",
+      "tb/tb_axi_master.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits +seed=3",
+      "+test=directed +seed=4",
+      "+test=sector +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=axi +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_axi +seed=9",
+      "+test=reset_both +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/tb_ref_model.sv",
   "macros": [
     "fakeram_32x46",
     "fakeram_256x128"

@@ -30,9 +30,57 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/lib/tl1_clock_mux.sv",
+      "rtl/lib/tl1_data_sram.sv",
+      "rtl/lib/tl1_tag_sram.sv",
+      "rtl/bank/tl1_bank_data_stage.sv",
+      "rtl/bank/tl1_bank_fill.sv",
+      "rtl/bank/tl1_bank_input_fifo.sv",
+      "rtl/bank/tl1_bank_lock_clear.sv",
+      "rtl/bank/tl1_bank_miss_queue.sv",
+      "rtl/bank/tl1_bank_retire_queue.sv",
+      "rtl/bank/tl1_bank_set_state.sv",
+      "rtl/bank/tl1_bank_tag_stage.sv",
+      "rtl/tl1_bank.sv",
+      "rtl/top/tl1_axi_frontend.sv",
+      "rtl/top/tl1_counter.sv",
+      "rtl/top/tl1_event_capture.sv",
+      "rtl/top/tl1_l2_link.sv",
+      "rtl/top/tl1_port_gate.sv",
+      "rtl/top/tl1_register_file.sv",
+      "rtl/naartjie_tl1.sv",
+      "tb/tb_pkg.sv",
+      "tb/tb_au_driver.sv",
+      "tb/tb_flt_monitor.sv",
+      "tb/tb_l2_model.sv",
+      "tb/tb_ref_model.sv",
+      "tb/tb_axi_master.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_hub",
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits +seed=3",
+      "+test=directed +seed=4",
+      "+test=sector +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=axi +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_axi +seed=9",
+      "+test=reset_both +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/tb_ref_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],
