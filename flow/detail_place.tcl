@@ -13,6 +13,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# supplies of the cells that repair added
+global_connect
+
 save_stage detail_place
 report_stage detail_place
 

@@ -16,6 +16,9 @@ join_level_group
 # placement by timing and congestion, from there
 global_placement -incremental {*}$place_options -density $place_density -overflow $place_overflow
 
+# supplies of the cells that repair added
+global_connect
+
 save_stage global_place
 report_stage global_place
 estimate_parasitics -placement

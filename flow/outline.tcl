@@ -31,7 +31,8 @@ lassign [level_area $::env(HUB_AREA)] hub_cells hub_macros
 set bank_core_area [expr {$bank_macros + $bank_cells / $utilization}]
 set hub_core_area [expr {$hub_macros + $hub_cells / $utilization}]
 
-# a bank height of 0.024 um past a multiple of the M4 pitch keeps mirrored pins on the top's tracks
+# a bank height of 0.024 um past a multiple of the M4 pitch keeps the pins of mirrored banks on the top's
+# tracks
 set best ""
 for {set tracks 1800} {$tracks < 2400} {incr tracks} {
   set bank_height [expr {0.048 * $tracks + 0.024}]

@@ -50,14 +50,16 @@ proc bank_port_groups {} {
     [concat invalidate ev_hit ev_miss ev_sector_miss ev_stall_lock ev_stall_queue rst_n clk scan_en [port_bits scan_in 4] [port_bits scan_out 4]]]
 }
 
-# the fill group packs against the street end, where the top branches its bus to both banks of a
-# column; the other groups share the rest of the edge by their pin counts, with gaps between groups
+# the fill group packs against the street end, two tracks a pin, where the top branches its bus to both
+# banks of a column; the other groups share the rest of the edge by their pin counts, with gaps between.
+# Every pin is on M4: the bank's height keeps mirrored M4 pins on the top's tracks, which no height can do
+# for M6 as well.
 proc bank_port_plan {height street_gap end_gap} {
   set groups [bank_port_groups]
-  set layers {M4 M6}
+  set layers {M4}
   set gap 0.5
   set fill [llength [lindex $groups 0]]
-  set fill_span [expr {1.25 * $fill / (1.0 / 0.096 + 1.0 / 0.128)}]
+  set fill_span [expr {1.1 * $fill * 0.096}]
   set rest 0
   foreach group [lrange $groups 1 end] {
     incr rest [llength $group]
