@@ -202,6 +202,12 @@ module tb;
   logic [31:0] core_reset_cycle = 0;
   logic [31:0] core_release_cycle = 0;
 
+  // shortest reset seen, in clk cycles
+  int core_low = 0;
+  int core_shortest = 0;
+  int axi_low = 0;
+  int axi_shortest = 0;
+
   // acceptance monitor
   logic [31:0] last_accept_cycle = 0;
   int core_release_age = 99;
@@ -270,6 +276,19 @@ module tb;
     aresetn <= aresetn_plan;
   end
 
+  always @(posedge clk) begin
+    if (!rst_n) core_low++;
+    else if (core_low > 0) begin
+      if (core_shortest == 0 || core_low < core_shortest) core_shortest = core_low;
+      core_low = 0;
+    end
+    if (!aresetn) axi_low++;
+    else if (axi_low > 0) begin
+      if (axi_shortest == 0 || axi_low < axi_shortest) axi_shortest = axi_low;
+      axi_low = 0;
+    end
+  end
+
   // core reset edges and au_ready after the release
   always @(posedge clk) begin
     if (rst_n_plan !== rst_n) begin
@@ -335,6 +354,12 @@ module tb;
     $display("run %s seed %0d: %0d cycles, %0d quads checked, %0d L2 requests, %0d fill beats, %0d AXI4-Lite accesses, %s revision",
              test_name, seed, cycle, u_ref.transfers_checked, u_l2.requests_total, u_l2.beats_total,
              u_axi.reads + u_axi.writes, revision());
+    $display("shortest resets: rst_n %0d clk cycles, aresetn %0d clk cycles; %0d lookups checked against the victim order",
+             core_shortest, axi_shortest, u_ref.order_checked);
+    if ((core_shortest != 0 && core_shortest < 4) || (axi_shortest != 0 && axi_shortest < 4)) begin
+      $display("BENCH FAIL: %s: bench error: a reset shorter than two aclk cycles", test_name);
+      total++;
+    end
     if (u_ref.transfers_checked < min_transfers) begin
       $display("BENCH FAIL: %s: only %0d quads returned, at least %0d expected", test_name, u_ref.transfers_checked,
                min_transfers);
@@ -1299,10 +1324,15 @@ module tb;
       background_traffic(weights);
     join_none
     repeat (50) @(posedge clk);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int k;
       k = round % 2 == 0 ? CNT_QUADS : CNT_LOOKUPS;
-      loaded = round < 2 ? 48'h0000_ffff_fff0 : 48'hffff_ffff_fff0;
+      case (round)
+        0, 1: loaded = 48'h0000_ffff_fff0;
+        2, 3: loaded = 48'hffff_ffff_fff0;
+        4: loaded = 48'h0000_ffff_ffc0;
+        default: loaded = 48'h0002_ffff_ff60;
+      endcase
       axi_write(ADDR_COUNT + 12'(8 * k + 4), {16'b0, loaded[47:32]}, 4'b1111, RESP_OKAY);
       u_axi.write(ADDR_COUNT + 12'(8 * k), loaded[31:0], 4'b1111, write_result);
       previous = loaded;
@@ -1523,6 +1553,7 @@ module tb;
         0: begin
           u_axi.read(ADDR_CONFIG, result);
           if (result.ok && (result.resp != RESP_OKAY || result.data != config_value)) fail($sformatf("CONFIG read returned %08h", result.data));
+          if (!result.ok) u_axi.prompt_read = 1;
         end
         1: begin
           u_axi.read(ADDR_CTRL, result);
@@ -1531,6 +1562,7 @@ module tb;
         default: begin
           u_axi.write(ADDR_CTRL, CTRL_ENABLE, 4'b1111, result);
           if (result.ok && result.resp != RESP_OKAY) fail("write of CTRL failed");
+          if (!result.ok) u_axi.prompt_write = 1;
         end
       endcase
     end
