@@ -25,17 +25,21 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# the report is written only where some gcell edge overflows
 set congestion $layout/detail_place.congestion.rpt
+file delete -force $congestion
 global_route -allow_congestion -verbose -congestion_report_file $congestion
 set edges 0
 set overflow 0
-set report [open $congestion]
-foreach line [split [read $report] \n] {
-  if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
-    incr edges
-    incr overflow $tracks
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  foreach line [split [read $report] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+      incr edges
+      incr overflow $tracks
+    }
   }
+  close $report
 }
-close $report
 puts "figure detail_place overflow_edges $edges"
 puts "figure detail_place overflow_tracks $overflow"
