@@ -41,7 +41,8 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(
   NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=$(call layout_dir,$(1),base)/plan.tcl \
   THREADS=$(LAYOUT_THREADS) BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
 
-# a stamp holds the hash of its inputs' content, and is rewritten only when that changes
+# a stamp holds the hash of its inputs' content, and is rewritten only when that changes; a failed
+# stage removes its stamp, so that the next run redoes it
 define layout_stamp
 	@mkdir -p $(dir $(1))
 	@sha256sum $(2) | sha256sum > $(1).new
@@ -52,7 +53,7 @@ define layout_run
 	@echo "layout: $(1) $(2) $(3)"
 	@start=$$(date +%s); \
 	  $(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(3).log 2>&1 \
-	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; exit 1; }; \
+	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; rm -f $<; exit 1; }; \
 	  echo "figure $(3) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1),$(2))/$(3).log
 	@grep -E '^(figure|worst slack|tns|warning:)' $(call layout_dir,$(1),$(2))/$(3).log || true
 endef
