@@ -195,6 +195,7 @@ module tb;
   logic [LINE_W-1:0] hot [BANKS][64];
   int hot_count [BANKS];
   logic [LINE_W-1:0] conflict [8][8];
+  logic [LINE_W-1:0] sweep [BANKS][SETS][6];
   int conflict_groups = 0;
   int conflict_size = 0;
 
@@ -463,6 +464,10 @@ module tb;
 
   // waits until nothing is in flight, then lets events reach the counters
   task automatic wait_idle(int timeout, string where);
+    wait_drained(timeout, where, 2 * CONTRACT_EVENT_DELAY);
+  endtask
+
+  task automatic wait_drained(int timeout, string where, int tail);
     int waited;
     waited = 0;
     while (u_au.backlog() > 0 || u_ref.in_flight() > 0 || !u_l2.idle()) begin
@@ -474,7 +479,7 @@ module tb;
         return;
       end
     end
-    repeat (2 * CONTRACT_EVENT_DELAY) @(posedge clk);
+    repeat (tail) @(posedge clk);
   endtask
 
   task automatic wait_backlog(int timeout);
@@ -927,6 +932,29 @@ module tb;
     end
   endtask
 
+  // every set of every bank: one lookup per bank in each quad, each in its own set, the cache idle in between
+  task automatic victim_sweep(int rounds);
+    logic [SLOTS-1:0][LINE_W-1:0] lines;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    int set;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 0; t < SETS; t++) begin
+        for (int i = 0; i < 6; i++) sweep[b][t][i] = fresh_line(b, t);
+      end
+    end
+    for (int r = 0; r < rounds; r++) begin
+      for (int t = 0; t < SETS; t++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          set = (t + 5 * b) % SETS;
+          lines[b] = sweep[b][set][r < 4 ? r : random_below(6)];
+          chunks[b] = 3'(random_below(8));
+        end
+        send(4'b1111, lines, chunks);
+        wait_drained(2000, "victim sweep", CONTRACT_EVENT_DELAY);
+      end
+    end
+  endtask
+
   task automatic invalidate_idle();
     logic [31:0] value;
     int polls;
@@ -1005,10 +1033,11 @@ module tb;
     u_ref.order_mode = 1;
     victim_order(1, 7, 16);
     victim_order(2, 30, 10);
+    victim_sweep(6);
     invalidate_idle();
     victim_order(1, 7, 8);
     u_ref.order_mode = 0;
-    if (u_ref.order_checked < 12 || u_ref.order_requests.size() != 0) begin
+    if (u_ref.order_checked < 500 || u_ref.order_requests.size() != 0) begin
       fail($sformatf("victim order: %0d requests checked, %0d predicted requests not seen", u_ref.order_checked,
                      u_ref.order_requests.size()));
     end
@@ -1017,10 +1046,16 @@ module tb;
     clear_counters();
     set_l2(120, 1, 0, 0, 4);
     u_l2.beat_delay_min = 80;
-    for (int i = 0; i < 5; i++) set_lines[i] = fresh_line(2, 11);
-    send(4'b1111, {set_lines[3], set_lines[2], set_lines[1], set_lines[0]}, {3'd0, 3'd3, 3'd5, 3'd7});
-    send_one(set_lines[4], 3'd2);
-    send(4'b0011, {82'b0, set_lines[0], set_lines[4]}, {6'b0, 3'd0, 3'd2});
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 5; i++) set_lines[i] = fresh_line(b, 11 + b);
+      if (b % 2 == 0) begin
+        send(4'b1111, {set_lines[3], set_lines[2], set_lines[1], set_lines[0]}, {3'd0, 3'd3, 3'd5, 3'd7});
+      end else begin
+        for (int i = 0; i < 4; i++) send_one(set_lines[i], 3'(2 * i));
+      end
+      send_one(set_lines[4], 3'd2);
+      send(4'b0011, {82'b0, set_lines[0], set_lines[4]}, {6'b0, 3'd0, 3'd2});
+    end
     wait_idle(4000, "locked set");
     read_counter(CNT_STALL_LOCK, count);
     if (count == 0) fail("STALL_LOCK is zero after a fifth line waited on a locked set");
@@ -1370,6 +1405,48 @@ module tb;
     traffic_stop = 1;
     while (traffic_on) @(posedge clk);
     wait_idle(10000, "traffic under counter reads");
+
+    // every counter counts on from a loaded value, across carries into its upper bits
+    build_conflict(4, 6);
+    for (int round = 0; round < 2; round++) begin
+      logic [47:0] start_value [COUNTERS];
+      logic [47:0] delta;
+      logic [47:0] counts [COUNTERS];
+      longint start_cycle;
+      longint bound;
+      start_cycle = cycle;
+      for (int k = 0; k < COUNTERS; k++) begin
+        start_value[k] = {16'(random_below(65536)), 32'hffff_ffff - 32'(random_below(3000))};
+        load_counter(k, start_value[k]);
+      end
+      @(negedge clk);
+      u_ref.clear_tallies();
+      u_l2.clear_counts();
+      u_flt.clear_counts();
+      set_filter(40, 10, 60);
+      set_l2(30, 1, 10, 200, 100);
+      traffic(300, '{2, 2, 2, 3, 1, 2});
+      wait_idle(20000, "counters counting on");
+      for (int k = 0; k < COUNTERS; k++) read_counter(k, counts[k]);
+      bound = 4 * (longint'(cycle) - start_cycle);
+      expect_count("loaded counters", "QUADS", counts[CNT_QUADS] - start_value[CNT_QUADS], u_ref.quads);
+      expect_count("loaded counters", "LOOKUPS", counts[CNT_LOOKUPS] - start_value[CNT_LOOKUPS], u_ref.lookups);
+      expect_count("loaded counters", "FILL_BEATS", counts[CNT_FILL_BEATS] - start_value[CNT_FILL_BEATS], u_l2.beats_sent);
+      expect_count("loaded counters", "STALL_FILTER", counts[CNT_STALL_FILTER] - start_value[CNT_STALL_FILTER], u_flt.stall_cycles);
+      expect_count("loaded counters", "HITS + MISSES + SECTOR_MISSES",
+                   counts[CNT_HITS] - start_value[CNT_HITS] + counts[CNT_MISSES] - start_value[CNT_MISSES]
+                   + counts[CNT_SECTOR_MISSES] - start_value[CNT_SECTOR_MISSES], u_ref.lookups);
+      for (int k = 0; k < COUNTERS; k++) begin
+        delta = counts[k] - start_value[k];
+        if (longint'(delta) > bound) fail($sformatf("counter %0d loaded with %012h reads %012h after %0d cycles", k, start_value[k], counts[k], longint'(cycle) - start_cycle));
+      end
+      $display("loaded counters: stalls WINDOW +%0d BANK +%0d LOCK +%0d QUEUE +%0d CREDIT +%0d FILTER +%0d",
+               48'(counts[CNT_STALL_WINDOW] - start_value[CNT_STALL_WINDOW]), 48'(counts[CNT_STALL_BANK] - start_value[CNT_STALL_BANK]),
+               48'(counts[CNT_STALL_LOCK] - start_value[CNT_STALL_LOCK]), 48'(counts[CNT_STALL_QUEUE] - start_value[CNT_STALL_QUEUE]),
+               48'(counts[CNT_STALL_CREDIT] - start_value[CNT_STALL_CREDIT]), 48'(counts[CNT_STALL_FILTER] - start_value[CNT_STALL_FILTER]));
+    end
+    set_filter(100, 0, 0);
+    set_l2(3, 1, 0, 0, 2);
     clear_counters();
     traffic(200, '{2, 2, 2, 0, 1, 1});
     wait_idle(10000, "traffic after CLEAR");
