@@ -1057,6 +1057,18 @@ module tb;
       send(4'b0011, {82'b0, set_lines[0], set_lines[4]}, {6'b0, 3'd0, 3'd2});
     end
     wait_idle(4000, "locked set");
+
+    // the same in every set of every bank, while the quad holding the four lines is the oldest
+    set_l2(20, 1, 0, 0, 4);
+    u_l2.beat_delay_min = 12;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 0; t < SETS; t++) begin
+        for (int i = 0; i < 5; i++) set_lines[i] = fresh_line(b, t);
+        send(4'b1111, {set_lines[3], set_lines[2], set_lines[1], set_lines[0]}, {3'd1, 3'd2, 3'd4, 3'd6});
+        send_one(set_lines[4], 3'(random_below(8)));
+        wait_drained(2000, "locked sets", CONTRACT_EVENT_DELAY);
+      end
+    end
     read_counter(CNT_STALL_LOCK, count);
     if (count == 0) fail("STALL_LOCK is zero after a fifth line waited on a locked set");
     check_counters("locked set");
