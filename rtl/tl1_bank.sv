@@ -52,6 +52,7 @@ module tl1_bank
 );
 
   logic                                    rst_q;
+  logic                                    checks_n;
 
   logic                                    fifo_valid;
   logic [SET_W-1:0]                        fifo_set;
@@ -101,6 +102,9 @@ module tl1_bank
     rst_q <= rst_n;
   end
 
+  // checks wait for the port's reset too, because rst_q itself holds no known value before the first edge
+  assign checks_n = rst_n & rst_q;
+
   // the chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -108,6 +112,7 @@ module tl1_bank
   tl1_bank_input_fifo u_input (
     .clk        (clk),
     .rst_n      (rst_q),
+    .checks_n   (checks_n),
     .scan_en    (scan_en),
     .lk_valid   (lk_valid),
     .lk_set     (lk_set),
@@ -126,6 +131,7 @@ module tl1_bank
   tl1_bank_tag_stage u_tag (
     .clk           (clk),
     .rst_n         (rst_q),
+    .checks_n      (checks_n),
     .scan_en       (scan_en),
     .head_valid    (fifo_valid),
     .head_set      (fifo_set),
@@ -152,6 +158,7 @@ module tl1_bank
   tl1_bank_set_state u_set_state (
     .clk            (clk),
     .rst_n          (rst_q),
+    .checks_n       (checks_n),
     .scan_en        (scan_en),
     .b2_valid       (b2_valid),
     .b2_set         (b2_set),
@@ -199,6 +206,7 @@ module tl1_bank
   tl1_bank_retire_queue u_retire (
     .clk           (clk),
     .rst_n         (rst_q),
+    .checks_n      (checks_n),
     .scan_en       (scan_en),
     .push          (b3_valid),
     .push_allocate (b3_allocate),
@@ -220,6 +228,7 @@ module tl1_bank
   tl1_bank_miss_queue u_miss (
     .clk             (clk),
     .rst_n           (rst_q),
+    .checks_n        (checks_n),
     .scan_en         (scan_en),
     .push            (b3_request),
     .push_set        (b3_set),
@@ -256,6 +265,7 @@ module tl1_bank
   tl1_bank_data_stage u_data (
     .clk         (clk),
     .rst_n       (rst_q),
+    .checks_n    (checks_n),
     .scan_en     (scan_en),
     .head_valid  (retire_valid),
     .head_set    (retire_set),

@@ -3,6 +3,7 @@ module tl1_bank_data_stage
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    checks_n,
   input  logic                                    scan_en,
 
   // oldest retire-queue entry
@@ -62,7 +63,7 @@ module tl1_bank_data_stage
 
     tl1_data_sram u_data (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (checks_n),
       .read       (memory_read[i]),
       .write      (memory_write[i]),
       .address    (memory_address[i]),
@@ -101,6 +102,6 @@ module tl1_bank_data_stage
     ret_data <= memory_data[read_memory];
   end
 
-  credit_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(credit_q && !read && credits == CREDIT_W'(RET_FIFO_DEPTH)));
+  credit_overflow: assert property (@(posedge clk) disable iff (!checks_n) !(credit_q && !read && credits == CREDIT_W'(RET_FIFO_DEPTH)));
 
 endmodule

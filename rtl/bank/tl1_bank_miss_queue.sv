@@ -3,6 +3,7 @@ module tl1_bank_miss_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                checks_n,
   input  logic                scan_en,
 
   // push from B3
@@ -106,7 +107,7 @@ module tl1_bank_miss_queue
     req_sector_mask <= tl1_rev_pkg::SECTORED ? SECTORS'(1) << head_sector : '1;
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !send && count == COUNT_W'(DEPTH)));
-  credit_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(credit_q && !send && credits == CREDIT_W'(REQ_BUF_DEPTH)));
+  queue_overflow: assert property (@(posedge clk) disable iff (!checks_n) !(push && !send && count == COUNT_W'(DEPTH)));
+  credit_overflow: assert property (@(posedge clk) disable iff (!checks_n) !(credit_q && !send && credits == CREDIT_W'(REQ_BUF_DEPTH)));
 
 endmodule

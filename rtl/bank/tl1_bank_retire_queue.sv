@@ -3,6 +3,7 @@ module tl1_bank_retire_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                checks_n,
   input  logic                scan_en,
 
   // push from B3
@@ -119,12 +120,12 @@ module tl1_bank_retire_queue
   end
 
   // checks
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_W'(DEPTH)));
-  queue_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  queue_overflow: assert property (@(posedge clk) disable iff (!checks_n) !(push && !pop && count == COUNT_W'(DEPTH)));
+  queue_underflow: assert property (@(posedge clk) disable iff (!checks_n) !(pop && count == '0));
 
   // no lookup still waits on a line that is being replaced
   always_ff @(posedge clk) begin
-    if (rst_n && push && push_allocate) begin
+    if (checks_n && push && push_allocate) begin
       for (int i = 0; i < DEPTH; i++) begin
         assert (!(entry_valid[i] && entry[i][SET_W+WAY_W-1:0] == {push_way, push_set}));
       end

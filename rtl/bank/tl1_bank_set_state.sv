@@ -3,6 +3,7 @@ module tl1_bank_set_state
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     checks_n,
   input  logic                                     scan_en,
 
   // lookup in B2
@@ -295,7 +296,7 @@ module tl1_bank_set_state
 
   // every stack is a permutation, and no set holds one tag in two valid ways
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_n) begin
       for (int s = 0; s < SETS; s++) begin
         for (int a = 0; a < WAYS; a++) begin
           for (int b = a + 1; b < WAYS; b++) begin
@@ -312,7 +313,7 @@ module tl1_bank_set_state
   end
 
   // a fill beat lands only in a locked line that waits for that sector
-  fill_awaited: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_awaited: assert property (@(posedge clk) disable iff (!checks_n)
     !fill_valid || (line_valid[fill_set][fill_way] && line_lock[fill_set][fill_way] && !line_sector[fill_set][fill_way][fill_sector]));
 
 endmodule

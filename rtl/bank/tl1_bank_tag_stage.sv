@@ -3,6 +3,7 @@ module tl1_bank_tag_stage
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           checks_n,
   input  logic                           scan_en,
 
   // lookups from the input fifo
@@ -77,7 +78,7 @@ module tl1_bank_tag_stage
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     tl1_tag_sram u_tag (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (checks_n),
       .read      (issue),
       .write     (write && write_way == WAY_W'(w)),
       .address   (write ? write_set : head_set),
@@ -226,7 +227,7 @@ module tl1_bank_tag_stage
 
   assign {b2_seq, b2_chunk, b2_tag, b2_set} = b2_lookup;
 
-  hold_order: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid[1] && !hold_valid[0]));
-  hold_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid[1] && park && !take_hold));
+  hold_order: assert property (@(posedge clk) disable iff (!checks_n) !(hold_valid[1] && !hold_valid[0]));
+  hold_overflow: assert property (@(posedge clk) disable iff (!checks_n) !(hold_valid[1] && park && !take_hold));
 
 endmodule
