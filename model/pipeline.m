@@ -364,6 +364,7 @@ begin
   end;
   lines[s][w].lock := false;
   undefine lines[s][w].seq;
+  cover "a lock is cleared by the head" true;
 end;
 
 function down(s: seq_t): seq_t;
@@ -547,6 +548,30 @@ begin
   ready := data_ready();
   pop := pop_ok();
 
+  -- cases that the run must reach
+  cover "a tag write holds off the tag read"
+    hold_count = 0 & (fifo_count > 0 | now_lk_in.valid) & now_b3.alloc.valid;
+  cover "a read is corrected by the allocation in B3"
+    now_r.valid & now_b3.alloc.valid & now_b3.alloc.set = now_r.lookup.set;
+  cover "a read is corrected by the allocation in B2"
+    now_r.valid & alloc.valid & alloc.set = now_r.lookup.set;
+  cover "a held lookup is corrected"
+    hold_count > 0 & alloc.valid & alloc.set = hold[0].lookup.set;
+  cover "a miss waits for an unlocked way"
+    o = STALL & hit_way(b2_tags(), b2.lookup) = WAYS & victim(b2.lookup.set) = WAYS;
+  cover "a lookup waits for a queue entry" o = STALL & (retire_full() | miss_full());
+  cover "a way is reused" o = MISS & lines[l.set][w].valid;
+  cover "a fill write holds off the data read"
+    retire_count > 0 & ret_credits > 0 & now_fill.valid & now_fill.sector = retire[0].sector
+    & line_present(retire[0].set, retire[0].way, retire[0].sector);
+  cover "the data read waits for a return credit"
+    retire_count > 0 & ret_credits = 0 & line_present(retire[0].set, retire[0].way, retire[0].sector);
+  cover "a sector miss" !SECTORED | o = SECTOR_MISS;
+  cover "the entry in B3 holds back a second request"
+    !SECTORED | (o = HIT & !lines[l.set][w].present[l.sector]
+    & !exists i: 0..RETIRE_DEPTH-1 do i < retire_count & retire[i].set = l.set & retire[i].way = w
+      & retire[i].sector = l.sector end);
+
   -- lock clear against the head; a write by the loop to the same line wins
   if FAULT != 5 then
     for s: set_t do
@@ -689,6 +714,7 @@ begin
     assert "hold register overflow" hold_count < HOLD_DEPTH;
     hold[hold_count] := now_r;
     hold_count := hold_count + 1;
+    cover "the hold register fills" hold_count = HOLD_DEPTH;
   end;
 
   -- tag read and input fifo

@@ -417,6 +417,7 @@ var
   w: way_t;
 begin
   l := lookups[0];
+  cover "a sector miss" !SECTORED | outcome(l) = SECTOR_MISS;
   switch outcome(l)
   case HIT:
     w := hit_way(l.tag);
@@ -632,6 +633,7 @@ begin
   end;
   lines[w].lock := false;
   undefine lines[w].seq;
+  cover "a lock is cleared by the head" true;
 end;
 
 rule "head compare"
@@ -686,6 +688,7 @@ rule "bank invalidate"
 ==>
 begin
   assert "invalidate while the bank is busy" retire_count = 0 & miss_count = 0;
+  cover "an invalidate clears a valid line" exists w: way_t do lines[w].valid end;
   for w: way_t do
     lines[w].valid := false;
     lines[w].lock := false;
@@ -703,6 +706,15 @@ invariant "no set holds one tag twice"
   forall a: way_t do forall b: way_t do
     (a != b & lines[a].valid & lines[b].valid) -> lines[a].tag != lines[b].tag
   end end;
+
+cover "a lookup waits for an unlocked way"
+  lookup_count > 0 & hit_way(lookups[0].tag) = WAYS & victim() = WAYS;
+
+cover "a lookup waits for the head broadcast"
+  lookup_count > 0 & lookups[0].ahead > 0;
+
+cover "the link waits for an l2 credit"
+  req_count > 0 & l2_credits = 0;
 
 invariant "lru stack is a permutation"
   forall a: way_t do forall b: way_t do a != b -> lru[a] != lru[b] end end;
