@@ -26,7 +26,7 @@ package tl1_pkg;
   localparam int SEQ_W = 7;
 
   // queues, sized in the specification
-  localparam int MISS_QUEUE_DEPTH = 16;
+  localparam int MISS_QUEUE_DEPTH = 32;
   localparam int RETIRE_QUEUE_DEPTH = 32;
   localparam int IN_FIFO_DEPTH = 5;
   localparam int RET_FIFO_DEPTH = 6;
