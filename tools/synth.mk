@@ -47,7 +47,8 @@ endef
 
 # build/LEVEL-REVISION/eqcheck: the RTL as reference and a netlist, both without scan
 # outputs; eqcheck refuses inputs through a link or in its own folder, so it runs in the
-# real build folder with its inputs one folder below
+# real build folder with its inputs one folder below. Where the reference holds x (a read
+# past the end of an array that is not a power of two deep, say), any value matches it.
 define eqcheck_rules
 eqcheck-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
 	rm -rf build/$(1)-$(2)/eqcheck
@@ -57,8 +58,10 @@ eqcheck-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
 	  --findings build/$(1)-$(2)/eqcheck/findings.txt -o build/$(1)-$(2)/eqcheck/ref.v \
 	  $(call design_files,$(1),$(2)) > build/$(1)-$(2)/eqcheck/ref.log 2>&1 || { cat build/$(1)-$(2)/eqcheck/ref.log; exit 1; }
 	python3 tools/strip_ports.py $$< build/$(1)-$(2)/eqcheck/netlist.v --top $(1) --port scan_out
-	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(cell_libs) $(call macro_libs,$(1)),'$(lib)'))|" \
-	  tools/eqcheck/$(1).yaml > build/$(1)-$(2)/eqcheck/job.yaml
+	golden_x=free; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)-$(2)/eqcheck/findings.txt; then golden_x=dont_care; fi; \
+	  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(cell_libs) $(call macro_libs,$(1)),'$(lib)'))|" \
+	  -e "s|@GOLDEN_X@|$$$$golden_x|" tools/eqcheck/$(1).yaml > build/$(1)-$(2)/eqcheck/job.yaml
 	cd $$(realpath build/$(1)-$(2)) && eqcheck --config eqcheck/job.yaml > eqcheck/eqcheck.log 2>&1; \
 	  status=$$$$?; grep Verdict eqcheck/eqcheck.log; exit $$$$status
 
