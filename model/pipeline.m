@@ -1,6 +1,6 @@
 -- FAULT selects a broken rule for the failure runs: 1, the tag read is issued in a tag
--- write cycle; 2, the tag correction is not held but redone in every B2 cycle from the
--- allocations of the two cycles before; 3, a final-revision tag miss asks for the whole
+-- write cycle; 2, a lookup that waits in the B2 register does not take the tag written
+-- in B3; 3, a final-revision tag miss asks for the whole
 -- line; 4, the LRU stacks reset to zeros; 5, no lock bits, the loop compares the head
 -- with each line's number; 6, the final-revision sector search leaves out B3.
 -- HOLD_DEPTH 1 is the single hold register, which overflows.
@@ -116,7 +116,6 @@ var
   hold_count: 0..HOLD_DEPTH;
   b2: stage_t;
   b3: b3_t;
-  b4: alloc_t;
   tag_sram: array[set_t] of tags_t;
   lines: array[set_t] of array[way_t] of line_t;
   lru: array[set_t] of array[way_t] of way_t;
@@ -255,15 +254,13 @@ begin
   end;
 end;
 
+-- the compare takes the tag that B3 writes in this cycle
 function b2_tags(): tags_t;
 var
   t: tags_t;
 begin
   t := b2.tags;
-  if FAULT = 2 then
-    correct(t, b2.lookup.set, b4);
-    correct(t, b2.lookup.set, b3.alloc);
-  end;
+  correct(t, b2.lookup.set, b3.alloc);
   return t;
 end;
 
@@ -448,7 +445,7 @@ end;
 
 function lookup_ok(n: 0..SLOTS+1): boolean;
 begin
-  if hub_credits = 0 then
+  if hub_credits = 0 & !hub_credit_in then
     return false;
   end;
   if n > 1 then
@@ -501,6 +498,20 @@ begin
   now_lk_credit := lk_credit;
   now_ret_credit := ret_credit_out;
 
+  -- a credit is spent in the cycle in which its pulse is in the input register
+  if ret_credit_in then
+    assert "return credit not expected" ret_credits < RET_CREDITS;
+    ret_credits := ret_credits + 1;
+  end;
+  if req_credit_in then
+    assert "request credit not expected" req_credits < REQ_CREDITS;
+    req_credits := req_credits + 1;
+  end;
+  if hub_credit_in then
+    assert "lookup credit not expected" hub_credits < IN_FIFO_DEPTH;
+    hub_credits := hub_credits + 1;
+  end;
+
   -- replacement loop decision
   o := outcome();
   undefine alloc;
@@ -529,7 +540,8 @@ begin
   end;
 
   -- tag read decision
-  read := hold_count = 0 & (fifo_count > 0 | now_lk_in.valid) & (!now_b3.alloc.valid | FAULT = 1);
+  read := hold_count + (now_r.valid ? 1 : 0) <= 1 & (fifo_count > 0 | now_lk_in.valid)
+    & (!now_b3.alloc.valid | FAULT = 1);
   from_fifo := fifo_count > 0;
   if read then
     if from_fifo then
@@ -550,13 +562,13 @@ begin
 
   -- cases that the run must reach
   cover "a tag write holds off the tag read"
-    hold_count = 0 & (fifo_count > 0 | now_lk_in.valid) & now_b3.alloc.valid;
-  cover "a read is corrected by the allocation in B3"
+    hold_count + (now_r.valid ? 1 : 0) <= 1 & (fifo_count > 0 | now_lk_in.valid) & now_b3.alloc.valid;
+  cover "a lookup in R takes the tag written in B3"
     now_r.valid & now_b3.alloc.valid & now_b3.alloc.set = now_r.lookup.set;
-  cover "a read is corrected by the allocation in B2"
-    now_r.valid & alloc.valid & alloc.set = now_r.lookup.set;
-  cover "a held lookup is corrected"
-    hold_count > 0 & alloc.valid & alloc.set = hold[0].lookup.set;
+  cover "a lookup in H takes the tag written in B3"
+    hold_count > 0 & now_b3.alloc.valid & now_b3.alloc.set = hold[0].lookup.set;
+  cover "a waiting lookup takes the tag written in B3"
+    o = STALL & now_b3.alloc.valid & now_b3.alloc.set = b2.lookup.set;
   cover "a miss waits for an unlocked way"
     o = STALL & hit_way(b2_tags(), b2.lookup) = WAYS & victim(b2.lookup.set) = WAYS;
   cover "a lookup waits for a queue entry" o = STALL & (retire_full() | miss_full());
@@ -675,21 +687,18 @@ begin
     b3.retire.tag := l.tag;
     b3.retire.seq := l.seq;
   end;
-  if FAULT = 2 then
-    b4 := now_b3.alloc;
-  end;
 
-  -- hold register and B2 intake, with the tag correction
-  if FAULT != 2 then
-    for i := 0 to HOLD_DEPTH-1 do
-      if i < hold_count then
-        correct(hold[i].tags, hold[i].lookup.set, alloc);
-      end;
+  -- every copy of a lookup's tags takes the tag written in B3
+  for i := 0 to HOLD_DEPTH-1 do
+    if i < hold_count then
+      correct(hold[i].tags, hold[i].lookup.set, now_b3.alloc);
     end;
-    if now_r.valid then
-      correct(now_r.tags, now_r.lookup.set, now_b3.alloc);
-      correct(now_r.tags, now_r.lookup.set, alloc);
-    end;
+  end;
+  if now_r.valid then
+    correct(now_r.tags, now_r.lookup.set, now_b3.alloc);
+  end;
+  if o = STALL & FAULT != 2 then
+    correct(b2.tags, b2.lookup.set, now_b3.alloc);
   end;
   taken := false;
   if o != STALL then
@@ -743,23 +752,11 @@ begin
   undefine lk_in;
   lk_in.valid := false;
 
-  -- credits
-  if ret_credit_in then
-    assert "return credit not expected" ret_credits < RET_CREDITS;
-    ret_credits := ret_credits + 1;
-  end;
+  -- credit pulses
   ret_credit_in := now_ret_credit;
-  if req_credit_in then
-    assert "request credit not expected" req_credits < REQ_CREDITS;
-    req_credits := req_credits + 1;
-  end;
   req_credit_in := credit;
   if credit then
     req_owed := req_owed - 1;
-  end;
-  if hub_credit_in then
-    assert "lookup credit not expected" hub_credits < IN_FIFO_DEPTH;
-    hub_credits := hub_credits + 1;
   end;
   hub_credit_in := now_lk_credit;
 
@@ -859,8 +856,6 @@ begin
   b3.alloc.valid := false;
   b3.retire_valid := false;
   b3.miss_valid := false;
-  undefine b4;
-  b4.valid := false;
   for s: set_t do
     for w: way_t do
       tag_sram[s][w] := power_up;
