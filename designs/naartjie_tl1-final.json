@@ -100,7 +100,12 @@
     "tl1_hub"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/naartjie_tl1/setup.tcl",
+    "sdc": [
+      "constraints/naartjie_tl1.func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tl1_bank/setup.tcl",
     "sdc": [
       "constraints/tl1_bank.func.sdc"
     ]

@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tl1_hub/setup.tcl",
     "sdc": [
       "constraints/tl1_hub.func.sdc"
     ]
