@@ -207,7 +207,7 @@ takes two; the shorter path is the harder case for the lock compare, which passe
 Results
 -------
 
-Runs of ``make -C model`` on 4 threads of the development machine:
+Runs of ``make -C model`` on 4 threads of the development machine, about six minutes in all:
 
 .. list-table::
    :header-rows: 1
@@ -222,32 +222,33 @@ Runs of ``make -C model`` on 4 threads of the development machine:
      - no error
      - 35,121,792
      - 154,483,656
-     - 187 s
+     - 180 s
      - 2.7 GB
    * - ``protocol-final``
      - no error
      - 7,746,336
      - 29,404,592
-     - 38 s
+     - 35 s
      - 0.6 GB
    * - ``pipeline-base``
      - no error
      - 1,570,018
      - 7,540,600
-     - 37 s
+     - 36 s
      - 0.1 GB
    * - ``pipeline-final``
      - no error
      - 4,427,926
      - 18,071,800
-     - 93 s
+     - 90 s
      - 0.4 GB
 
-Every cover was reached in every run. Larger sizes did not finish within the limit and were
-cut down: the link model in the final revision with three quads in flight (more than 125
-million states after 600 s), the pipeline model in the base revision with three quads in
-flight (more than 45 million after 1,090 s), and the pipeline model with two sets (more than
-34 million after 1,090 s).
+Every cover was reached in every run. Larger sizes did not finish within the limit of 300 s
+and were cut down to the sizes above. After 300 s on 4 threads, with the three runs side by
+side, the link model in the final revision with three quads in flight had explored more than
+52 million states, the pipeline model in the base revision with three quads in flight more
+than 16 million, and the pipeline model with two sets more than 9 million, each with states
+still waiting.
 
 What the models found
 ---------------------
@@ -299,6 +300,9 @@ Choices made in the models
 Broken variants and directed tests
 ----------------------------------
 
+A broken variant is checked on one thread, so that its counterexample is the same in every
+run. The checker searches breadth first, so each is a shortest one.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,39 +313,39 @@ Broken variants and directed tests
    * - ``protocol-fault-o3``
      - final: a tag miss asks for the whole line
      - second request for one fill id and sector
-     - 80
+     - 329
    * - ``protocol-fault-head``
      - a lookup reaches the loop before the bank has seen earlier head advances
      - line unlocked while a request for it is outstanding
-     - 34,165
+     - 22,933
    * - ``pipeline-fault-o1``
      - the tag read is issued in a tag write cycle
      - read of an unknown tag in the B2 compare
-     - 1,382
+     - 9,784
    * - ``pipeline-fault-o2``
      - a lookup waiting in the B2 register does not take the tag written in B3
-     - no set holds one tag twice
-     - 1,269,941
+     - return data is not the line's data
+     - 1,197,994
    * - ``pipeline-fault-o3``
      - final: a tag miss asks for the whole line
      - second request for one fill id and sector
-     - 484
+     - 1,498
    * - ``pipeline-fault-l3``
      - the LRU stacks reset to zeros
      - deadlock
-     - 21,580
+     - 320,024
    * - ``pipeline-fault-alias``
      - no lock bits: the loop compares the head with each line's number
      - deadlock
-     - 1,140,632
+     - 1,886,450
    * - ``pipeline-fault-search``
      - final: the sector search leaves out the entry in B3
      - second request for one fill id and sector
-     - 821
+     - 1,488
    * - ``pipeline-fault-hold``
      - H has one entry
      - hold register overflow
-     - 787,304
+     - 1,067,565
 
 The tests below give each counterexample as the bank saw it. Lines X, Y and Z map to one set
 of one bank, edge n is the n-th clock edge after reset, and "at edge n" names the register
@@ -356,58 +360,64 @@ cycle later. At full size: after reset, a missing lookup followed at the bank's 
 two and three cycles later by lookups of the same line and of a line with the same tag in
 another set, with every fill held for 20 cycles.
 
-**Waiting lookup loses its correction (O2).** Quad 0 is {X sector 0, Y sector 0} and quad
-1 is {Y sector 0}. X misses at B2 (edge 3) and is given way 0. Y is in the input register
-at edge 5 and misses in B2, so B3 allocates way 1 to Y at edge 8. The second Y reaches R at
-edge 7, with tags read before that write, and enters the B2 register at edge 8. It hits way 1 through the
-compare's bypass, but waits, because the retire queue is full with X and Y waiting for
-their fills. The beats of X and Y are in the fill register at edges 10 to 13. Once quad 0 retires and way 0 is
-unlocked, a second Y that did not keep the written tag misses and takes way 0, so Y is in
-two ways. At full size: hold fills for 20 cycles, fill the retire queue to one entry short
-with lookups to other lines, then send a missing line and the same line again in the next
-two cycles. Run it also in the design review's form, with four locked ways in place of the
-full queue and a fifth line looked up behind the allocation.
+**Waiting lookup loses its correction (O2).** Both tag words of the set hold X's tag from
+reset, with both ways invalid. Quad 0 is {Z}, which misses and takes way 0 (B3 at edge 4).
+Quad 1 is {Y, X}, in the input register at edges 5 and 6. Y misses in B2 and B3 allocates
+way 1 to Y at edge 8. X reaches R at edge 7 with way 1 still reading X's tag, and enters the
+B2 register at edge 8. Its compare takes Y's tag from B3, so X misses, and it waits because
+both ways are locked and the retire queue is full. Z's beats are in the fill register at
+edges 9 and 10, Y's at 12 and 13. A copy that did not take Y's tag still reads X in way 1,
+so X hits way 1 at edge 13 and returns Y's data. At full size: load X into a way and let it
+become the least recently used, lock the set's other three ways with a quad of three other
+lines whose fills are held for 20 cycles or more, then send a quad {Y, X} in which Y evicts
+X. X must miss and wait for an unlocked way, and then fetch X.
 
-**Whole-line request in the final revision (O3).** Final revision. Quad 0 is {X sector 1,
-X sector 0}, in the input register at edges 1 and 2. The first misses and asks for X. The
-second finds X's tag and no retire entry on sector 0, and asks for sector 0 again. At full
-size: one quad with two to four lookups of different sectors of one missing line, then the
-same with the lookups spread over consecutive quads, with the L2 model returning each sector
-late, out of order and interleaved with other ids. The L2 model flags a second request for an
-id and sector that is still outstanding.
+**Whole-line request in the final revision (O3).** Final revision. Quad 0 is {X sector 0}
+and quad 1 is {X sector 1}, in the input register at edges 1 and 2. The first misses and
+asks for X. The second finds X's tag and no retire entry on sector 1, and asks for sector 1
+again. At full size: lookups of two to four different sectors of one missing line, in one
+quad and spread over consecutive quads, with the L2 model returning each sector late, out of
+order and interleaved with other ids. The L2 model flags a second request for an id and
+sector that is still outstanding.
 
 **Second lookup of an absent sector (second review, case 1).** Final revision. Quads 0 and 1
-are each {X sector 1}, in the input register at edges 1 and 2. The first misses and its
+are each {X sector 0}, in the input register at edges 1 and 2. The first misses and its
 allocation is in B3 at edge 4 while the second is in B2. The second must see the entry in
-B3, count as a hit and send no request. At full size: two back-to-back lookups of one absent
-sector of a present line, and of a missing line, with the second one, two and three cycles
-behind the first.
+B3, count as a hit and send no request. At full size: two lookups of one absent sector, of a
+present line and of a missing line, with the second one, two and three cycles behind the
+first.
 
-**LRU stacks after reset (L3).** Quad 0 is {X, Y}, in the input register at edges 1 and 3,
-with beats of X at edges 8 and 9. X takes way 0. Y must take way 1, the next in the reset
-order, and quad 0 must retire. At full size: a quad with four distinct lines of one set in
-the first cycle after reset, in every bank, and the stacks' values in the four-state run.
+**LRU stacks after reset (L3).** Quad 0 is {X, Y}, with X in the input register at edge 1
+and Y at edge 12, and X's beats at edges 8 and 9. X takes way 0. Y must take way 1, the next
+in the reset order, and quad 0 must retire. At full size: a quad with four distinct lines of
+one set in the first cycle after reset, in every bank, and the stacks' values in the
+four-state run.
 
-**Line left unreferenced (aliasing).** Quad 0 is {X, Y}. X and Y fill both ways, their beats
-arrive at edges 9 to 12, and quad 0 retires. Quads 1 to 4 have no lookup in the bank. Quad 5
-is {Z}, in the input register at edge 20. With a number compared only in the loop, X and Y
-look locked five quads after their last use (one more than the window) and Z waits for ever.
-With lock bits, Z takes the least recently used way. At full size: quad 0 with four lines of
-one set, then n quads with no lookup in that set, then a quad with a fifth line of the set,
-for every n from 64 to 130.
+**Line left unreferenced (aliasing).** Quads 0 and 1 are {X} and {Y}, in the input register
+at edges 1 and 3. X and Y take both ways, their beats arrive at edges 9 to 12, and both quads
+retire. Quads 2 to 5 have no lookup in the bank. Quad 6 is {Z}, in the input register at
+edge 20. With a number compared only in the loop, X and Y look locked five and six quads
+after their last use, one and two more than the window, and Z waits for ever. With lock bits,
+Z takes the least recently used way. At full size: a quad with four lines of one set, then n
+quads with no lookup in that set, then a quad with a fifth line of the set, for every n from
+64 to 130.
 
-**H of one entry.** Quad 0 is {X}, quad 1 is {Y, X} and quad 2 is {Z, X}, with quad 3 {X}
-after it. X and Y lock both ways. Z (input register at edge 16) waits in B2 for an unlocked
-way from edge 18. The X of quad 2 reaches R at edge 19 and moves to H at edge 20, when the X
-of quad 3 reaches R. At edge 21 that lookup must move to the second entry of H. At full size:
-a lookup that waits in B2 for an unlocked way, followed by lookups in each of the next four
-cycles, with the wait held for 20 cycles.
+**H of one entry.** Quad 0 is {X, Y} (edges 1 and 3), and X and Y lock both ways. Quad 1 is
+{Z, X}, with Z in the input register at edge 14 and in B2 at edge 16, where it waits for an
+unlocked way. The X of quad 1 (edge 16) reaches R at edge 17, and the X of quad 2 (edge 17)
+reaches R at edge 18, when the first moves to H. At edge 19 the second must move to H's
+second entry. At full size: a lookup that waits in B2 for an unlocked way, followed by
+lookups in each of the next four cycles, with the wait held for 20 cycles.
 
 **Lookup overtaking the head (link model).** Quads 0 to 3 have no lookup. Quads 0 and 1
 retire, and the bank has not yet seen either advance. Quad 4 is {X}, four numbers ahead of
-the bank's head copy. If its lookup reaches the loop first,
-X's lock lies at distance 4 and is cleared at once, while its request is outstanding. At
-full size: fill the window with quads that have no lookup in bank 0 and retire one per cycle,
-then a quad that misses in bank 0 while the window is full, with its fill held for 20 cycles.
-The line's way must stay locked until the data arrives. The test must be run again whenever a
-register is added to the head broadcast or the lookup path.
+the bank's head copy. If its lookup reaches the loop first, X's lock lies at distance 4 and
+is cleared at once, while its request is outstanding. At full size: fill the window with
+quads that have no lookup in bank 0 and retire one per cycle, then a quad that misses in
+bank 0 while the window is full, with its fill held for 20 cycles. The line's way must stay
+locked until the data arrives. The test must be run again whenever a register is added to
+the head broadcast or the lookup path.
+
+**Whole-line request (link model).** Final revision. Quad 0 is {X sector 0, X sector 1}.
+The first lookup misses and asks for the whole line. The second finds X's tag without
+sector 1 and no retire entry on it, and asks for sector 1 again. This is the O3 test above.

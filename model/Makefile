@@ -2,7 +2,7 @@ BUILD := $(abspath ../build/model)
 RUMUR := rumur
 THREADS := 4
 LIMIT := 300
-RUMUR_FLAGS := --threads $(THREADS) --pack-state off --set-capacity 2147483648 --counterexample-trace full
+RUMUR_FLAGS := --pack-state off --set-capacity 2147483648 --counterexample-trace full
 CC := cc
 CFLAGS := -O2 -mcx16
 
@@ -26,7 +26,7 @@ protocol-fault-head.expect := line unlocked while a request for it is outstandin
 pipeline-fault-o1 := pipeline SECTORED=false QUADS=2 FAULT=1
 pipeline-fault-o1.expect := read of undefined value
 pipeline-fault-o2 := pipeline SECTORED=false QUADS=2 FAULT=2
-pipeline-fault-o2.expect := no set holds one tag twice
+pipeline-fault-o2.expect := return data is not the line's data
 pipeline-fault-o3 := pipeline SECTORED=true QUADS=2 FAULT=3
 pipeline-fault-o3.expect := second request for one fill id and sector
 pipeline-fault-l3 := pipeline SECTORED=false QUADS=2 FAULT=4
@@ -47,18 +47,21 @@ faults: $(FAULTS)
 $(BUILD):
 	mkdir -p $@
 
-# a variant is the model with some of its constants replaced
+# A variant is the model with some of its constants replaced. A broken variant is checked on
+# one thread, because the first error that several threads find, and its trace, can differ
+# from run to run.
 define variant
 $(BUILD)/$(1).m: $(word 1,$($(1))).m Makefile | $(BUILD)
 	sed $(foreach c,$(wordlist 2,9,$($(1))),-e 's/^  $(word 1,$(subst =, ,$(c))):.*/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/') $$< > $$@
 
 $(BUILD)/$(1): $(BUILD)/$(1).m
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found: install the rumur package"; exit 1; }
-	$(RUMUR) $(RUMUR_FLAGS) --output $$@.c $$<
+	$(RUMUR) --threads $(2) $(RUMUR_FLAGS) --output $$@.c $$<
 	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
 endef
 
-$(foreach m,$(MODELS) $(FAULTS),$(eval $(call variant,$(m))))
+$(foreach m,$(MODELS),$(eval $(call variant,$(m),$(THREADS))))
+$(foreach m,$(FAULTS),$(eval $(call variant,$(m),1)))
 
 # a model passes only when the checker ends in time and reports no error
 $(MODELS): %: $(BUILD)/%
@@ -70,7 +73,7 @@ $(MODELS): %: $(BUILD)/%
 $(FAULTS): %: $(BUILD)/%
 	@status=0; timeout $(LIMIT) $< > $<.log 2>&1 || status=$$?; \
 	echo "$@: exit $$status, $$(grep -h -A 2 'error trace for the error' $<.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
-	test $$status -eq 1 && grep -q '$($@.expect)' $<.log
+	test $$status -eq 1 && grep -qF "$($@.expect)" $<.log
 
 clean:
 	rm -rf $(BUILD)
