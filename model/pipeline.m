@@ -1,9 +1,8 @@
 -- FAULT selects a broken rule for the failure runs: 1, the tag read is issued in a tag
--- write cycle; 2, a lookup that waits in the B2 register does not take the tag written
--- in B3; 3, a final-revision tag miss asks for the whole
--- line; 4, the LRU stacks reset to zeros; 5, no lock bits, the loop compares the head
--- with each line's number; 6, the final-revision sector search leaves out B3.
--- HOLD_DEPTH 1 is the single hold register, which overflows.
+-- write cycle; 2, a lookup that waits in the B2 register does not take the tag written in
+-- B3; 3, a final-revision tag miss asks for the whole line; 4, the LRU stacks reset to
+-- zeros; 5, no lock bits, the loop compares the head with each line's number; 6, the
+-- final-revision sector search leaves out B3. HOLD_DEPTH 1 is a hold stage of one entry.
 const
   SECTORED: false;
   FAULT: 0;
