@@ -19,6 +19,11 @@ bench:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final
 
+# the bench and its mutants, both revisions
+bench-mutants:
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,mutants -D variant=final
+
 # constraints of every mode held to the limits, on the placed design where the layout
 # include names it in EARLY_INPUT_LEVEL_REVISION, else on the synthesized netlist
 early_input = $(or $(EARLY_INPUT_$(1)_$(2)),$(call netlist,$(1),$(2)))
@@ -61,6 +66,6 @@ check-cases:
 	! python3 scripts/cell_count.py --level tl1_bank tests/cases/bank_short.v
 
 # what CI runs on every landing, before the layout steps and the early sign-off
-ci: bench synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
+ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
 
-.PHONY: all model bench early ci-early check-slvt check-cells check-cases ci
+.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci
