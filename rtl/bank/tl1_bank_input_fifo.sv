@@ -36,6 +36,7 @@ module tl1_bank_input_fifo
   logic                               push;
   logic                               fifo_pop;
   logic [LOOKUP_W-1:0]                head;
+  logic [LOOKUP_W-1:0]                entry_at_read;
 
   // input register
   tl1_clock_gate u_input_gate (
@@ -60,11 +61,21 @@ module tl1_bank_input_fifo
   // the fifo is bypassed while it is empty
   assign empty = (count == '0);
   assign head_valid = input_valid | !empty;
-  assign head = empty ? input_lookup : entry[read_ptr];
+  assign head = empty ? input_lookup : entry_at_read;
   assign push = input_valid & !(empty & pop);
   assign fifo_pop = pop & !empty;
 
   assign {head_seq, head_chunk, head_tag, head_set} = head;
+
+  // five entries leave pointer codes 5 to 7 unused, so the read mux names only real entries
+  always_comb begin
+    entry_at_read = '0;
+    for (int i = 0; i < IN_FIFO_DEPTH; i++) begin
+      if (read_ptr == PTR_W'(i)) begin
+        entry_at_read = entry[i];
+      end
+    end
+  end
 
   // entries
   for (genvar i = 0; i < IN_FIFO_DEPTH; i++) begin : g_entry
