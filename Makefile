@@ -4,6 +4,7 @@ all: synth
 
 include tools/synth.mk
 -include tools/layout.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 
