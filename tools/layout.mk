@@ -23,7 +23,7 @@ layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/li
 
 # the top reads each partition's abstract and timing view of the same revision
 layout_block_lefs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lef))
-layout_block_libs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lib))
+layout_block_libs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part)_slow.lib))
 
 # inputs of each stage beyond the common ones
 layout_previous_floorplan =
@@ -94,7 +94,7 @@ $(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tc
   $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
-$(call layout_dir,$(1),$(2))/$(1).lef $(call layout_dir,$(1),$(2))/$(1).lib &: $(call layout_dir,$(1),$(2))/abstract.hash
+$(call layout_dir,$(1),$(2))/$(1).lef $(call layout_dir,$(1),$(2))/$(1)_slow.lib &: $(call layout_dir,$(1),$(2))/abstract.hash
 	$$(call layout_run,$(1),$(2),abstract)
 endef
 
