@@ -229,6 +229,9 @@ module tb;
 
   bit traffic_on = 0;
   bit traffic_stop = 0;
+  string named_test = "";
+  int named_errors = 0;
+  logic [47:0] counter_base [COUNTERS];
   bit axi_background_on = 0;
   bit axi_background_stop = 0;
 
@@ -524,6 +527,93 @@ module tb;
              count[CNT_STALL_FILTER]);
   endtask
 
+  // named tests, each with its own verdict line
+  task automatic named_start(string name);
+    named_test = name;
+    named_errors = total_errors();
+  endtask
+
+  task automatic named_end();
+    string verdict;
+    verdict = total_errors() == named_errors ? "PASS" : "FAIL";
+    $display("directed: %s: %s", named_test, verdict);
+    named_test = "";
+  endtask
+
+  // counters against a snapshot taken with the cache idle
+  task automatic snapshot_counters();
+    for (int k = 0; k < COUNTERS; k++) read_counter(k, counter_base[k]);
+  endtask
+
+  task automatic counter_rise(int k, output longint rise);
+    logic [47:0] value;
+    read_counter(k, value);
+    rise = longint'(48'(value - counter_base[k]));
+  endtask
+
+  task automatic expect_outcomes(string where, longint hits, longint misses, longint sector_misses);
+    longint rise;
+    counter_rise(CNT_HITS, rise);
+    if (rise != hits) fail($sformatf("%s: HITS rose by %0d, expected %0d", where, rise, hits));
+    counter_rise(CNT_MISSES, rise);
+    if (rise != misses) fail($sformatf("%s: MISSES rose by %0d, expected %0d", where, rise, misses));
+    counter_rise(CNT_SECTOR_MISSES, rise);
+    if (rise != sector_misses) fail($sformatf("%s: SECTOR_MISSES rose by %0d, expected %0d", where, rise, sector_misses));
+  endtask
+
+  // requests for a line since entry first of the request log, and the way and cycle of the last one
+  function automatic int requests_for(logic [LINE_W-1:0] line, int first, logic [3:0] mask = 4'b1111);
+    int count;
+    count = 0;
+    for (int r = first; r < u_ref.request_log.size(); r++) begin
+      if (u_ref.request_log[r][40:0] == line && (u_ref.request_log[r][44:41] & mask) != 4'b0) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int request_way(logic [LINE_W-1:0] line, int first);
+    int way;
+    way = -1;
+    for (int r = first; r < u_ref.request_log.size(); r++) begin
+      if (u_ref.request_log[r][40:0] == line) way = int'(u_ref.request_log[r][46:45]);
+    end
+    return way;
+  endfunction
+
+  function automatic longint request_cycle(logic [LINE_W-1:0] line, int first);
+    longint when;
+    when = -1;
+    for (int r = first; r < u_ref.request_log.size(); r++) begin
+      if (u_ref.request_log[r][40:0] == line) when = u_ref.request_cycle_log[r];
+    end
+    return when;
+  endfunction
+
+  function automatic void expect_requests(string where, logic [LINE_W-1:0] line, int first, int want,
+                                          logic [3:0] mask = 4'b1111);
+    int seen;
+    seen = requests_for(line, first, mask);
+    if (seen != want) fail($sformatf("%s: %0d requests for line %011h mask %04b, expected %0d", where, seen, line, mask, want));
+  endfunction
+
+  // the split takes each quad in the cycle after its acceptance at the earliest and spends split_cycles
+  // on it; from a first quad that finds the split idle, every later one must be accepted while the
+  // split is still busy with those ahead, so that the lookups reach the banks as the quads space them
+  function automatic void expect_no_gap(logic [QTAG_W-1:0] first, logic [QTAG_W-1:0] last, string where);
+    logic [QTAG_W-1:0] tag;
+    longint split_free;
+    tag = first;
+    split_free = longint'(u_ref.accept_cycle_of[tag]) + 1 + split_cycles(u_ref.quad_of[tag]);
+    while (tag != last) begin
+      tag++;
+      if (longint'(u_ref.accept_cycle_of[tag]) + 1 > split_free) begin
+        fail($sformatf("bench error: %s: quad %03h accepted at cycle %0d, after the split had finished the quads ahead at %0d",
+                       where, tag, u_ref.accept_cycle_of[tag], split_free));
+      end
+      split_free = split_free + split_cycles(u_ref.quad_of[tag]);
+    end
+  endfunction
+
   // both resets from time zero, then the revision from CONFIG
   task automatic start_run();
     logic [31:0] value;
@@ -559,15 +649,24 @@ module tb;
     return quad;
   endfunction
 
-  function automatic void send(logic [SLOTS-1:0] valid, logic [SLOTS-1:0][LINE_W-1:0] lines,
-                               logic [SLOTS-1:0][CHUNK_W-1:0] chunks);
+  function automatic logic [QUAD_W-1:0] junk_quad(logic [SLOTS-1:0] valid, logic [SLOTS-1:0][LINE_W-1:0] lines,
+                                                  logic [SLOTS-1:0][CHUNK_W-1:0] chunks);
     logic [QUAD_W-1:0] quad;
     quad = next_quad(valid, lines, chunks);
     // slots that are not valid carry junk
     for (int s = 0; s < SLOTS; s++) begin
       if (!valid[s]) quad[SLOT_W*s +: SLOT_W-1] = (SLOT_W-1)'({random_below(32'hffff_ffff), random_below(32'hffff_ffff)});
     end
-    u_au.push(quad);
+    return quad;
+  endfunction
+
+  function automatic void send(logic [SLOTS-1:0] valid, logic [SLOTS-1:0][LINE_W-1:0] lines,
+                               logic [SLOTS-1:0][CHUNK_W-1:0] chunks);
+    u_au.push(junk_quad(valid, lines, chunks));
+  endfunction
+
+  function automatic void send_empty(int count);
+    for (int q = 0; q < count; q++) send(4'b0000, '0, '0);
   endfunction
 
   function automatic void send_one(logic [LINE_W-1:0] line, logic [2:0] chunk);
@@ -781,6 +880,7 @@ module tb;
     wait_idle(20000, "warm-up");
 
     // 1,000 cycles measured from the first quad of the stream
+    named_start("B3 D5 hits in distinct banks at one quad a cycle");
     rate_tag = next_tag;
     rate_armed = 1;
     for (int q = 0; q < 1100; q++) begin
@@ -792,8 +892,12 @@ module tb;
     end
     wait_idle(20000, "sustained hits");
     if (!rate_started) fail("the measured stream never reached the filter");
+    $display("FIGURE hit_quads_per_kcycle %0d", rate_count);
+    if (rate_count < 1000) fail($sformatf("%0d quads returned in 1,000 cycles of hits in distinct banks, expected 1,000", rate_count));
+    named_end();
 
     // one hit quad in an idle cache
+    named_start("O4 D4 D8 hit latency at most 14 cycles");
     repeat (20) @(posedge clk);
     latency_tag = next_tag;
     latency_armed = 1;
@@ -804,12 +908,11 @@ module tb;
     wait_idle(2000, "latency quad");
     if (!latency_done) fail("the latency quad was not returned");
 
-    $display("FIGURE hit_quads_per_kcycle %0d", rate_count);
     $display("FIGURE hit_latency_cycles %0d", latency_cycles);
-    if (rate_count < 1000) fail($sformatf("%0d quads returned in 1,000 cycles of hits in distinct banks, expected 1,000", rate_count));
     if (latency_cycles > CONTRACT_LATENCY || latency_cycles < 1) begin
       fail($sformatf("hit latency %0d cycles, at most %0d allowed", latency_cycles, CONTRACT_LATENCY));
     end
+    named_end();
     check_counters("workload");
   endtask
 
@@ -832,6 +935,98 @@ module tb;
     check_counters("random traffic");
   endtask
 
+  // beats held back until every request of the lines is out, then sent interleaved in consecutive cycles
+  task automatic interleaved_fill(int requests, int log_start, string where);
+    int waited;
+    int have;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      have = u_ref.request_log.size() - log_start;
+    end while (have < requests && waited < 2000);
+    if (have != requests) fail($sformatf("%s: %0d requests with the beats held back, expected %0d", where, have, requests));
+    repeat (10) @(posedge clk);
+    u_l2.start_interleave();
+    u_l2.hold_fills = 0;
+    wait_idle(4000, where);
+    u_l2.interleave = 0;
+  endtask
+
+  // C2 and D3: beats of several lines of one bank and of every bank, interleaved beat by beat
+  task automatic directed_interleaved_beats();
+    logic [SLOTS-1:0][LINE_W-1:0] lines;
+    logic [SLOTS-1:0][LINE_W-1:0] more;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    int log_start;
+    int beat_start;
+    int beats;
+    bit same_bus;
+    bit other_bus;
+    logic [3:0] banks_seen;
+    int bank;
+    int previous;
+    string where;
+    set_filter(100, 0, 0);
+    set_l2(0, 0, 0, 0, 2);
+
+    named_start("C2 beats of two lines of one bank interleaved");
+    for (int trial = 0; trial < 4; trial++) begin
+      where = $sformatf("C2 bank %0d", trial);
+      lines = '0;
+      lines[0] = fresh_line(trial, 6);
+      lines[1] = fresh_line(trial, trial % 2 == 0 ? 6 : 7);
+      log_start = u_ref.request_log.size();
+      beat_start = u_l2.beat_log_id.size();
+      u_l2.hold_fills = 1;
+      send(4'b1111, {lines[1], lines[0], lines[1], lines[0]}, {3'd4, 3'd5, 3'd6, 3'd7});
+      send(4'b1111, {lines[0], lines[1], lines[0], lines[1]}, {3'd2, 3'd3, 3'd1, 3'd0});
+      interleaved_fill(sectored ? 8 : 2, log_start, where);
+      beats = u_l2.beat_log_id.size() - beat_start;
+      if (beats != 8) fail($sformatf("%s: %0d beats, expected 8", where, beats));
+      for (int i = beat_start + 1; i < u_l2.beat_log_id.size(); i++) begin
+        if (u_l2.beat_log_id[i] == u_l2.beat_log_id[i-1] || u_l2.beat_log_cycle[i] != u_l2.beat_log_cycle[i-1] + 1) begin
+          fail($sformatf("bench error: %s: beats %0d and %0d not interleaved in consecutive cycles", where, i - 1, i));
+        end
+      end
+    end
+    named_end();
+
+    named_start("D3 beats for every bank in consecutive cycles");
+    for (int trial = 0; trial < 2; trial++) begin
+      where = $sformatf("D3 trial %0d", trial);
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b] = fresh_line(b, random_below(SETS));
+        more[b] = fresh_line(b, random_below(SETS));
+      end
+      random_chunks(chunks);
+      log_start = u_ref.request_log.size();
+      beat_start = u_l2.beat_log_id.size();
+      u_l2.hold_fills = 1;
+      send(4'b1111, lines, chunks);
+      send(4'b1111, more, chunks);
+      interleaved_fill(2 * BANKS, log_start, where);
+      same_bus = 0;
+      other_bus = 0;
+      banks_seen = 4'b0;
+      previous = -1;
+      for (int i = beat_start; i < u_l2.beat_log_id.size(); i++) begin
+        bank = u_l2.beat_log_id[i] >> 7;
+        banks_seen[bank] = 1'b1;
+        if (i > beat_start && u_l2.beat_log_cycle[i] == u_l2.beat_log_cycle[i-1] + 1) begin
+          if (bank != previous && bank / 2 == previous / 2) same_bus = 1;
+          if (bank / 2 != previous / 2) other_bus = 1;
+        end
+        previous = bank;
+      end
+      if (banks_seen != 4'b1111 || !same_bus || !other_bus) begin
+        fail($sformatf("bench error: %s: beats reached banks %04b, consecutive on one bus %0d, across buses %0d", where,
+                       banks_seen, same_bus, other_bus));
+      end
+    end
+    named_end();
+  endtask
+
   // full window, queues and credits
   task automatic run_limits();
     int weights [6];
@@ -852,6 +1047,7 @@ module tb;
     warm_hot();
     traffic(150, weights);
     wait_idle(20000, "warm-up");
+    directed_interleaved_beats();
 
     // the filter stops while quads of one lookup or none keep coming: the window fills
     u_flt.force_low = 1;
@@ -968,35 +1164,283 @@ module tb;
     new_epoch();
   endtask
 
+  // O1: after a reset, lookups one to four cycles behind a miss at the bank's input, of the same
+  // line and of a line with the same tag in another set, with every fill held back
+  task automatic directed_tag_write();
+    logic [SLOTS-1:0][LINE_W-1:0] first;
+    logic [SLOTS-1:0][LINE_W-1:0] same_tag;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    logic [QTAG_W-1:0] first_tag;
+    string where;
+    named_start("O1 lookups next to a tag write");
+    set_l2(25, 1, 0, 0, 2);
+    u_l2.beat_delay_min = 20;
+    for (int gap = 1; gap <= 4; gap++) begin
+      where = $sformatf("O1 lookups %0d cycles behind a miss", gap);
+      for (int b = 0; b < BANKS; b++) begin
+        first[b] = fresh_line(b, (5 + 7 * gap + 3 * b) % SETS);
+        same_tag[b] = make_line(b, (line_set(first[b]) + 4) % SETS, first[b][40:7]);
+        chunks[b] = 3'(random_below(8));
+      end
+      first_tag = next_tag;
+      u_au.push_after_reset(junk_quad(4'b1111, first, chunks));
+      for (int q = 1; q < gap; q++) u_au.push_after_reset(junk_quad(4'b0000, '0, '0));
+      // banks 0 and 2 see the same line first, banks 1 and 3 the other set first
+      u_au.push_after_reset(junk_quad(4'b1111, {same_tag[3], first[2], same_tag[1], first[0]}, chunks));
+      u_au.push_after_reset(junk_quad(4'b1111, {first[3], same_tag[2], first[1], same_tag[0]}, chunks));
+      core_reset(2);
+      wait_idle(2000, where);
+      expect_no_gap(first_tag, QTAG_W'(next_tag - 1), where);
+      for (int b = 0; b < BANKS; b++) begin
+        expect_requests(where, first[b], 0, 1);
+        expect_requests(where, same_tag[b], 0, 1);
+        if (request_way(first[b], 0) != 0 || request_way(same_tag[b], 0) != 0) begin
+          fail($sformatf("%s: bank %0d allocated ways %0d and %0d after a reset, expected way 0 in both sets", where, b,
+                         request_way(first[b], 0), request_way(same_tag[b], 0)));
+        end
+      end
+      for (int k = 0; k < COUNTERS; k++) counter_base[k] = '0;
+      expect_outcomes(where, 4, 8, 0);
+    end
+    named_end();
+  endtask
+
+  // O2: X is present and least recently used, the set's other three ways are locked by fills held
+  // back, and Y evicts X one to four cycles ahead of X's own lookup, which must miss, wait for a
+  // way and fetch X again
+  task automatic directed_waiting_correction();
+    logic [LINE_W-1:0] x;
+    logic [LINE_W-1:0] y;
+    logic [SLOTS-1:0][LINE_W-1:0] locking;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    logic [2:0] chunk_x;
+    logic [2:0] chunk_y;
+    logic [QTAG_W-1:0] first_tag;
+    int log_start;
+    int first_way;
+    int set;
+    longint stalled;
+    string where;
+    named_start("O2 waiting lookup keeps its tag correction");
+    for (int form = 0; form <= 4; form++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        where = form == 0 ? $sformatf("O2 bank %0d, Y and X in one quad", b)
+                          : $sformatf("O2 bank %0d, X %0d cycles behind Y", b, form);
+        set = (11 * form + 7 * b + 1) % SETS;
+        x = fresh_line(b, set);
+        y = fresh_line(b, set);
+        locking = '0;
+        for (int i = 0; i < 3; i++) locking[i] = fresh_line(b, set);
+        random_chunks(chunks);
+        chunk_x = 3'(random_below(8));
+        chunk_y = 3'(random_below(8));
+
+        // X alone, then the cache idle
+        set_l2(3, 1, 0, 0, 2);
+        send_one(x, chunk_x);
+        wait_idle(2000, where);
+        first_way = request_way(x, 0);
+        snapshot_counters();
+        log_start = u_ref.request_log.size();
+
+        // three ways locked for 30 cycles or more, then Y and X
+        set_l2(40, 1, 0, 0, 4);
+        u_l2.beat_delay_min = 30;
+        first_tag = next_tag;
+        send(4'b0111, locking, chunks);
+        if (form == 0) begin
+          send(4'b0011, {82'b0, x, y}, {6'b0, chunk_x, chunk_y});
+        end else begin
+          send_one(y, chunk_y);
+          send_empty(form - 1);
+          send_one(x, chunk_x);
+        end
+        wait_idle(4000, where);
+
+        expect_no_gap(first_tag, QTAG_W'(next_tag - 1), where);
+        expect_requests(where, y, log_start, 1);
+        expect_requests(where, x, log_start, 1);
+        if (request_way(y, log_start) != first_way) begin
+          fail($sformatf("%s: Y took way %0d, expected X's way %0d, the only one unlocked", where, request_way(y, log_start), first_way));
+        end
+        expect_outcomes(where, 0, 5, 0);
+        counter_rise(CNT_STALL_LOCK, stalled);
+        if (stalled == 0) fail($sformatf("%s: X never waited for a way", where));
+      end
+    end
+    named_end();
+  endtask
+
+  // H: a lookup waits in B2 for a way for 30 cycles or more while lookups reach the bank in each of
+  // the next cycles, hits on the locked lines and misses in another set; the fifth line takes the
+  // first line's way, so the hits name the other three
+  task automatic directed_hold_stage();
+    logic [SLOTS-1:0][LINE_W-1:0] locking;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    logic [LINE_W-1:0] z;
+    logic [LINE_W-1:0] others [3];
+    logic [QTAG_W-1:0] first_tag;
+    int log_start;
+    int set;
+    longint stalled;
+    string where;
+    named_start("H lookups arriving behind a waiting lookup");
+    for (int b = 0; b < BANKS; b++) begin
+      where = $sformatf("H bank %0d", b);
+      set = (3 + 9 * b) % SETS;
+      for (int i = 0; i < SLOTS; i++) locking[i] = fresh_line(b, set);
+      z = fresh_line(b, set);
+      for (int i = 0; i < 3; i++) others[i] = fresh_line(b, (set + 16) % SETS);
+      random_chunks(chunks);
+      set_l2(45, 1, 0, 0, 4);
+      u_l2.beat_delay_min = 30;
+      snapshot_counters();
+      log_start = u_ref.request_log.size();
+
+      // the quad that locks the set, and room for the lookup credits to come back
+      first_tag = next_tag;
+      send(4'b1111, locking, chunks);
+      send_empty(6);
+      send(4'b0011, {82'b0, locking[1], z}, {6'b0, chunks[1], 3'(random_below(8))});
+      send_one(others[0], 3'(random_below(8)));
+      send_one(locking[2], chunks[2]);
+      send_one(others[1], 3'(random_below(8)));
+      send_one(locking[3], chunks[3]);
+      send_one(others[2], 3'(random_below(8)));
+      wait_idle(4000, where);
+
+      expect_no_gap(first_tag, QTAG_W'(next_tag - 1), where);
+      expect_requests(where, z, log_start, 1);
+      for (int i = 0; i < SLOTS; i++) expect_requests(where, locking[i], log_start, 1);
+      expect_outcomes(where, 3, 8, 0);
+      counter_rise(CNT_STALL_LOCK, stalled);
+      if (stalled < 20) fail($sformatf("%s: the fifth line waited %0d cycles, at least 20 intended", where, stalled));
+    end
+    named_end();
+  endtask
+
+  // quads for a full window, with no lookup in one bank
+  function automatic void send_filler(int bank, int count);
+    for (int q = 0; q < count; q++) begin
+      if (q % 4 == 3) send_one(hot_line((bank + 1 + (q / 4) % 3) % BANKS), 3'(random_below(8)));
+      else send_empty(1);
+    end
+  endfunction
+
+  // a quad that misses enters a full window while the head advances every cycle, and its set's
+  // other ways are taken at once, so a lock cleared too early would give its way to a fifth line
+  // while its fill is in flight
+  task automatic directed_head_race();
+    logic [LINE_W-1:0] x;
+    logic [LINE_W-1:0] fifth;
+    logic [SLOTS-1:0][LINE_W-1:0] others;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    logic [QTAG_W-1:0] miss_tag;
+    int log_start;
+    int bank;
+    int set;
+    int fill_id;
+    int beats;
+    longint stalled;
+    string where;
+    named_start("lookup into a full window ahead of the head broadcast");
+    for (int trial = 0; trial < 8; trial++) begin
+      bank = trial % BANKS;
+      set = (2 + 5 * trial) % SETS;
+      where = $sformatf("full window, bank %0d set %0d", bank, set);
+      x = fresh_line(bank, set);
+      fifth = fresh_line(bank, set);
+      others = '0;
+      for (int i = 0; i < 3; i++) others[i] = fresh_line(bank, set);
+      random_chunks(chunks);
+      set_l2(25, 1, 0, 0, 2);
+      u_l2.beat_delay_min = 20;
+      set_filter(100, 0, 0);
+      snapshot_counters();
+      log_start = u_ref.request_log.size();
+
+      // the window fills while the filter is stopped
+      u_flt.force_low = 1;
+      send_filler(bank, 72 + trial);
+      repeat (300) @(posedge clk);
+      miss_tag = next_tag;
+      send_one(x, chunks[3]);
+      send(4'b0111, others, chunks);
+      send_one(fifth, 3'(random_below(8)));
+      send_filler(bank, 8);
+      u_flt.force_low = 0;
+      wait_idle(4000, where);
+
+      if (u_ref.ahead_of[miss_tag] < CONTRACT_WINDOW) begin
+        fail($sformatf("bench error: %s: %0d quads ahead of the missing quad, a full window intended", where, u_ref.ahead_of[miss_tag]));
+      end
+      expect_requests(where, x, log_start, 1);
+      expect_requests(where, fifth, log_start, 1);
+      if (request_cycle(fifth, log_start) <= longint'(u_ref.return_cycle_of[miss_tag])) begin
+        fail($sformatf("%s: fifth line requested at cycle %0d, before the quad that missed was returned at %0d", where,
+                       request_cycle(fifth, log_start), u_ref.return_cycle_of[miss_tag]));
+      end
+      others[3] = x;
+      foreach (others[i]) begin
+        if (request_way(others[i], log_start) != request_way(fifth, log_start)) continue;
+        fill_id = int'({2'(bank), 5'(set), 2'(request_way(fifth, log_start))});
+        beats = u_l2.beats_between(fill_id, request_cycle(others[i], log_start), request_cycle(fifth, log_start));
+        if (beats != (sectored ? 1 : SECTORS)) begin
+          fail($sformatf("%s: fifth line given the way of line %011h at cycle %0d, after %0d of its beats", where,
+                         others[i], request_cycle(fifth, log_start), beats));
+        end
+      end
+      counter_rise(CNT_STALL_LOCK, stalled);
+      if (stalled == 0) fail($sformatf("%s: the fifth line never waited for a way", where));
+    end
+    named_end();
+  endtask
+
   // directed cases: slots meeting in one bank, set or line, victim order, locked sets, idle-set aliasing
   task automatic run_directed();
     logic [SLOTS-1:0][LINE_W-1:0] lines;
     logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
     logic [LINE_W-1:0] line;
     logic [LINE_W-1:0] set_lines [8];
-    logic [3:0] ways;
+    logic [SLOTS-1:0][LINE_W-1:0] reset_lines [BANKS];
     logic [47:0] count;
     int order [SLOTS];
-    int distances [12];
+    int distances[$];
     min_transfers = 1500;
     start_run();
     set_filter(100, 0, 0);
     set_l2(3, 1, 0, 0, 2);
 
-    // four lines of one set in the first cycle after a reset
-    for (int s = 0; s < SLOTS; s++) lines[s] = fresh_line(0, 3);
-    random_chunks(chunks);
-    u_au.push_after_reset(next_quad(4'b1111, lines, chunks));
+    // L3: four lines of one set in the first cycle after a reset, in every bank
+    named_start("L3 four lines of one set after a reset, every bank");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) reset_lines[b][s] = fresh_line(b, 3 + 8 * b);
+      random_chunks(chunks);
+      u_au.push_after_reset(next_quad(4'b1111, reset_lines[b], chunks));
+    end
     core_reset(2);
     wait_idle(2000, "four lines in one set after reset");
-    ways = 4'b0;
-    foreach (u_ref.request_log[r]) ways[u_ref.request_log[r][46:45]] = 1'b1;
-    if (u_ref.request_log.size() != 4 || ways != 4'b1111) begin
-      fail($sformatf("four misses in one set after reset made %0d requests to ways %04b, expected one to each way",
-                     u_ref.request_log.size(), ways));
+    if (u_ref.request_log.size() != BANKS * WAYS) begin
+      fail($sformatf("four misses in one set of each bank after reset made %0d requests, expected %0d",
+                     u_ref.request_log.size(), BANKS * WAYS));
     end
+    for (int b = 0; b < BANKS; b++) begin
+      int slot;
+      slot = 0;
+      foreach (u_ref.request_log[r]) begin
+        if (int'(u_ref.request_log[r][53:52]) != b) continue;
+        if (slot < SLOTS && (u_ref.request_log[r][40:0] != reset_lines[b][slot] || int'(u_ref.request_log[r][46:45]) != slot)) begin
+          fail($sformatf("after reset, bank %0d request %0d is line %011h way %0d, expected line %011h way %0d", b, slot,
+                         u_ref.request_log[r][40:0], u_ref.request_log[r][46:45], reset_lines[b][slot], slot));
+        end
+        slot++;
+      end
+    end
+    named_end();
 
-    // the same lines again, then slots meeting in one line or bank
+    // L2: slots of one quad in one bank or one line, after a reset, alone and back to back
+    named_start("L2 slots of one quad in one bank or one line");
+    lines = reset_lines[0];
     send(4'b1111, lines, chunks);
     line = fresh_line(1, 9);
     send(4'b1111, {line, line, line, line}, {3'd5, 3'd5, 3'd5, 3'd5});
@@ -1007,12 +1451,27 @@ module tb;
     send(4'b0000, '0, '0);
     send(4'b1001, {line, 41'b0, 41'b0, line}, {3'd7, 3'd0, 3'd0, 3'd0});
     wait_idle(4000, "slots in one bank or line");
+    for (int count = 2; count <= SLOTS; count++) begin
+      logic [SLOTS-1:0] valid;
+      valid = 4'((1 << count) - 1);
+      line = fresh_line(count - 2, 20);
+      u_au.push_after_reset(next_quad(valid, {line, line, line, line}, {3'd3, 3'd3, 3'd6, 3'd0}));
+      core_reset(2);
+      wait_idle(2000, $sformatf("one line %0d times after reset", count));
+      for (int s = 0; s < SLOTS; s++) lines[s] = fresh_line(count - 1, 21 + s);
+      u_au.push_after_reset(next_quad(valid, lines, {3'd1, 3'd2, 3'd5, 3'd7}));
+      core_reset(2);
+      wait_idle(2000, $sformatf("%0d lines of one bank after reset", count));
+      line = fresh_line(count % BANKS, 25);
+      send(valid, {line, line, line, line}, {3'd6, 3'd1, 3'd6, 3'd4});
+      wait_idle(2000, $sformatf("one line %0d times alone", count));
+      for (int s = 0; s < SLOTS; s++) lines[s] = fresh_line((count + 1) % BANKS, 26 + s);
+      send(valid, lines, {3'd0, 3'd3, 3'd4, 3'd7});
+      wait_idle(2000, $sformatf("%0d lines of one bank alone", count));
+    end
+    named_end();
 
-    // one line four times in the first cycle after a reset
-    line = fresh_line(2, 20);
-    u_au.push_after_reset(next_quad(4'b1111, {line, line, line, line}, {3'd3, 3'd3, 3'd6, 3'd0}));
-    core_reset(2);
-    wait_idle(2000, "one line four times after reset");
+    directed_tag_write();
 
     // back-to-back lookups to one set while its fills are in flight
     set_l2(60, 1, 0, 0, 10);
@@ -1073,12 +1532,17 @@ module tb;
     if (count == 0) fail("STALL_LOCK is zero after a fifth line waited on a locked set");
     check_counters("locked set");
 
-    // a set left alone for more than 128 quads, then missed by the head quad
+    directed_waiting_correction();
+    directed_hold_stage();
+
+    // a set left alone for 64 to 130 quads and more, then missed by the head quad
+    named_start("lock aliasing, a set left alone for 64 to 130 quads");
     set_l2(3, 1, 0, 0, 2);
     build_hot(8, 1);
     warm_hot();
     wait_idle(4000, "hot lines");
-    distances = '{127, 128, 129, 130, 191, 192, 193, 255, 256, 257, 300, 64};
+    for (int n = 64; n <= 130; n++) distances.push_back(n);
+    distances = {distances, 191, 192, 255, 256, 257, 300};
     for (int i = 0; i < 4; i++) set_lines[i] = fresh_line(3, 9);
     send(4'b1111, {set_lines[3], set_lines[2], set_lines[1], set_lines[0]}, {3'd0, 3'd2, 3'd4, 3'd6});
     wait_idle(2000, "idle set");
@@ -1099,7 +1563,114 @@ module tb;
       end
       wait_idle(4000, $sformatf("head quad missing a set left alone for %0d quads", distances[d]));
     end
+    named_end();
+
+    directed_head_race();
     check_counters("directed");
+  endtask
+
+  // O3: two to four sectors of one missing line, in one quad and in consecutive quads, between
+  // misses of other lines, with beats late, reordered and interleaved with other ids
+  task automatic directed_line_sectors();
+    logic [SLOTS-1:0][LINE_W-1:0] lines;
+    logic [SLOTS-1:0][CHUNK_W-1:0] chunks;
+    logic [LINE_W-1:0] together [SLOTS+1];
+    logic [LINE_W-1:0] apart [SLOTS+1];
+    logic [3:0] wanted [SLOTS+1];
+    int order [SLOTS];
+    int log_start;
+    longint hits;
+    longint misses;
+    longint sector_misses;
+    named_start("O3 one request for each sector of a missing line");
+    set_l2(40, 1, 30, 300, 50);
+    set_filter(100, 0, 0);
+    snapshot_counters();
+    log_start = u_ref.request_log.size();
+    hits = 0;
+    misses = 0;
+    sector_misses = 0;
+    for (int n = 2; n <= SLOTS; n++) begin
+      together[n] = fresh_line(random_below(BANKS), random_below(SETS));
+      apart[n] = fresh_line(random_below(BANKS), random_below(SETS));
+      permutation(order);
+      wanted[n] = 4'b0;
+      for (int s = 0; s < n; s++) wanted[n][order[s]] = 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        lines[s] = together[n];
+        chunks[s] = 3'(2 * order[s] + int'(random_below(2)));
+      end
+      send(4'((1 << n) - 1), lines, chunks);
+      for (int s = 0; s < n; s++) send_one(apart[n], 3'(2 * order[s] + int'(random_below(2))));
+      for (int s = 0; s < SLOTS; s++) lines[s] = fresh_line(s, random_below(SETS));
+      random_chunks(chunks);
+      send(4'b1111, lines, chunks);
+      misses += 2 + SLOTS;
+      if (sectored) sector_misses += 2 * (n - 1);
+      else hits += 2 * (n - 1);
+    end
+    wait_idle(20000, "O3 sectors of one line");
+    for (int n = 2; n <= SLOTS; n++) begin
+      for (int k = 0; k < SECTORS; k++) begin
+        if (sectored) begin
+          expect_requests("O3 one quad", together[n], log_start, int'(wanted[n][k]), 4'b1 << k);
+          expect_requests("O3 consecutive quads", apart[n], log_start, int'(wanted[n][k]), 4'b1 << k);
+        end
+      end
+      expect_requests("O3 one quad", together[n], log_start, sectored ? n : 1);
+      expect_requests("O3 consecutive quads", apart[n], log_start, sectored ? n : 1);
+    end
+    expect_outcomes("O3 sectors of one line", hits, misses, sector_misses);
+    named_end();
+  endtask
+
+  // C1: two lookups of one absent sector one to three cycles apart at the bank's input, of a
+  // missing line and of a present line, with the beats held back
+  task automatic directed_sector_twice();
+    logic [SLOTS-1:0][LINE_W-1:0] lines;
+    logic [SLOTS-1:0][CHUNK_W-1:0] present;
+    logic [SLOTS-1:0][CHUNK_W-1:0] first;
+    logic [SLOTS-1:0][CHUNK_W-1:0] second;
+    logic [QTAG_W-1:0] first_tag;
+    logic [1:0] sector;
+    int log_start;
+    string where;
+    named_start("C1 second lookup of an absent sector");
+    set_filter(100, 0, 0);
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        where = $sformatf("C1 %s line, second lookup %0d cycles behind", kind == 0 ? "missing" : "present", gap);
+        for (int b = 0; b < BANKS; b++) begin
+          lines[b] = fresh_line(b, random_below(SETS));
+          sector = 2'(random_below(SECTORS));
+          present[b] = {sector + 2'd1, 1'(random_below(2))};
+          first[b] = {sector, 1'(random_below(2))};
+          second[b] = {sector, 1'(random_below(2))};
+        end
+        if (kind == 1) begin
+          set_l2(3, 1, 0, 0, 2);
+          send(4'b1111, lines, present);
+          wait_idle(2000, where);
+        end
+        snapshot_counters();
+        log_start = u_ref.request_log.size();
+        set_l2(30, 1, 0, 0, 4);
+        u_l2.beat_delay_min = 20;
+        first_tag = next_tag;
+        send(4'b1111, lines, first);
+        send_empty(gap - 1);
+        send(4'b1111, lines, second);
+        wait_idle(2000, where);
+        expect_no_gap(first_tag, QTAG_W'(next_tag - 1), where);
+        for (int b = 0; b < BANKS; b++) begin
+          expect_requests(where, lines[b], log_start, kind == 1 && !sectored ? 0 : 1);
+        end
+        if (kind == 0) expect_outcomes(where, 4, 4, 0);
+        else if (sectored) expect_outcomes(where, 4, 0, 4);
+        else expect_outcomes(where, 8, 0, 0);
+      end
+    end
+    named_end();
   endtask
 
   // sectors returned late and out of order, on a set-conflict stream
@@ -1115,6 +1686,7 @@ module tb;
     weights = '{1, 2, 3, 6, 1, 1};
     set_filter(85, 5, 40);
     set_l2(40, 1, 30, 300, 50);
+    named_start("O3 C1 sectors of one line on a set-conflict stream");
     traffic(900, weights);
 
     // one line's sectors asked for one after another while earlier sectors are still in flight
@@ -1127,6 +1699,10 @@ module tb;
     end
     traffic(300, weights);
     wait_idle(40000, "late sectors");
+    named_end();
+
+    directed_line_sectors();
+    directed_sector_twice();
     check_counters("late sectors");
   endtask
 
@@ -1360,6 +1936,7 @@ module tb;
     u_axi.max_delay = 2;
 
     // counters loaded near a carry, read under traffic
+    named_start("L4 counters read across a carry under traffic");
     build_hot(16, 1);
     set_filter(100, 0, 0);
     set_l2(3, 1, 0, 0, 2);
@@ -1417,6 +1994,7 @@ module tb;
     traffic_stop = 1;
     while (traffic_on) @(posedge clk);
     wait_idle(10000, "traffic under counter reads");
+    named_end();
 
     // every counter counts on from a loaded value, across carries into its upper bits
     build_conflict(4, 6);
@@ -1485,6 +2063,7 @@ module tb;
     build_hot(16, 1);
     build_conflict(4, 6);
     weights = '{3, 2, 2, 2, 1, 1};
+    named_start("L1 core resets of minimum length against AXI4-Lite accesses");
     for (int i = 0; i < 20; i++) begin
       random_conditions();
       traffic(random_between(20, 120), weights);
@@ -1553,6 +2132,7 @@ module tb;
       wait_idle(30000, "after a core reset");
       check_counters($sformatf("core reset %0d", i));
     end
+    named_end();
   endtask
 
   // AXI4-Lite resets in mid-traffic; the cache goes on
@@ -1580,6 +2160,7 @@ module tb;
     fork
       background_traffic(weights);
     join_none
+    named_start("D7 write completed before an AXI4-Lite reset");
     for (int i = 0; i < 24; i++) begin
       if (i % 6 == 0) random_conditions();
       repeat (random_between(20, 120)) @(posedge clk);
@@ -1630,6 +2211,7 @@ module tb;
     traffic_stop = 1;
     while (traffic_on) @(posedge clk);
     wait_idle(30000, "AXI4-Lite resets");
+    named_end();
     check_counters("AXI4-Lite resets");
   endtask
 
@@ -1673,6 +2255,7 @@ module tb;
     build_hot(16, 1);
     build_conflict(4, 6);
     weights = '{3, 2, 2, 2, 1, 1};
+    named_start("L1 both resets in every overlap under AXI4-Lite traffic");
     for (int i = 0; i < 18; i++) begin
       random_conditions();
       traffic(random_between(20, 150), weights);
@@ -1713,6 +2296,7 @@ module tb;
       wait_idle(30000, "after both resets");
       check_counters($sformatf("both resets %0d", i));
     end
+    named_end();
   endtask
 
   // run selection
@@ -1727,7 +2311,7 @@ module tb;
       "workload": begin max_cycles = 12000; run_workload(); end
       "random": begin max_cycles = 40000; run_random(); end
       "limits": begin max_cycles = 40000; run_limits(); end
-      "directed": begin max_cycles = 40000; run_directed(); end
+      "directed": begin max_cycles = 80000; run_directed(); end
       "sector": begin max_cycles = 40000; run_sector(); end
       "invalidate": begin max_cycles = 40000; run_invalidate(); end
       "axi": begin max_cycles = 40000; run_axi(); end

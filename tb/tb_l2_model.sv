@@ -30,6 +30,7 @@ module tb_l2_model
   int credit_delay_min = 0;
   int credit_delay_max = 4;
   bit reorder = 0;
+  bit interleave = 0;
   bit hold_credits = 0;
   bit hold_fills = 0;
 
@@ -61,6 +62,11 @@ module tb_l2_model
   bit driving = 0;
   int driving_id;
   logic [1:0] driving_sector;
+  longint id_served [IDS];
+
+  // beats as the cache received them
+  int beat_log_id[$];
+  longint beat_log_cycle[$];
 
   logic [63:0] rng_state = 64'h0;
   bit rng_seeded = 0;
@@ -95,6 +101,21 @@ module tb_l2_model
     beats_sent = 0;
   endfunction
 
+  // beats from here on alternate between requests, oldest request first
+  function automatic void start_interleave();
+    for (int i = 0; i < IDS; i++) id_served[i] = -1;
+    interleave = 1;
+  endfunction
+
+  function automatic int beats_between(int id, longint from, longint to);
+    int count;
+    count = 0;
+    foreach (beat_log_id[b]) begin
+      if (beat_log_id[b] == id && beat_log_cycle[b] > from && beat_log_cycle[b] < to) count++;
+    end
+    return count;
+  endfunction
+
   function automatic void forget_all();
     credit_due.delete();
     beat_id.delete();
@@ -104,6 +125,7 @@ module tb_l2_model
     for (int i = 0; i < IDS; i++) begin
       id_remaining[i] = 4'b0;
       id_line[i] = '0;
+      id_served[i] = -1;
     end
     outstanding = 0;
     driving = 0;
@@ -184,6 +206,8 @@ module tb_l2_model
     line = id_line[driving_id];
     beats_sent++;
     beats_total++;
+    beat_log_id.push_back(driving_id);
+    beat_log_cycle.push_back(longint'(cycle));
     id_remaining[driving_id][driving_sector] = 1'b0;
     if (id_remaining[driving_id] == 4'b0) outstanding--;
     if (line_remaining.exists(line)) begin
@@ -193,16 +217,24 @@ module tb_l2_model
     driving = 0;
   endfunction
 
+  // interleaving sends the due beat of the id served longest ago, so beats of different
+  // requests alternate in consecutive cycles
   function automatic int pick_beat();
     int ready[$];
+    int pick;
     foreach (beat_due[b]) begin
       if (beat_due[b] <= longint'(cycle)) begin
         ready.push_back(b);
-        if (!reorder) break;
+        if (!reorder && !interleave) break;
       end
     end
     if (ready.size() == 0) return -1;
-    return ready[random_below(ready.size())];
+    if (!interleave) return ready[random_below(ready.size())];
+    pick = ready[0];
+    foreach (ready[r]) begin
+      if (id_served[beat_id[ready[r]]] < id_served[beat_id[pick]]) pick = ready[r];
+    end
+    return pick;
   endfunction
 
   initial begin
@@ -251,6 +283,7 @@ module tb_l2_model
         driving = 1;
         driving_id = beat_id[pick];
         driving_sector = beat_sector[pick];
+        id_served[driving_id] = longint'(cycle);
         beat_id.delete(pick);
         beat_sector.delete(pick);
         beat_due.delete(pick);

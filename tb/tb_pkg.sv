@@ -148,6 +148,21 @@ package tb_pkg;
     return quad;
   endfunction
 
+  // cycles that the split spends on a quad: one for each of its lookups in its busiest bank, at least one
+  function automatic int split_cycles(logic [QUAD_W-1:0] quad);
+    int per_bank [BANKS];
+    int most;
+    most = 1;
+    for (int b = 0; b < BANKS; b++) per_bank[b] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid(quad, s)) per_bank[line_bank(slot_line(quad, s))]++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (per_bank[b] > most) most = per_bank[b];
+    end
+    return most;
+  endfunction
+
   // expected filter data of a quad
   function automatic logic [SLOTS*CHUNK_BITS-1:0] quad_data(logic [QUAD_W-1:0] quad, logic [7:0] epoch);
     logic [SLOTS*CHUNK_BITS-1:0] data;

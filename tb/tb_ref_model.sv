@@ -59,7 +59,14 @@ module tb_ref_model
 
   // requests since the last core reset, and an invalidation whose completion the next accepted quad proves
   logic [63:0] request_log[$];
+  longint request_cycle_log[$];
   bit invalidate_pending = 0;
+
+  // acceptance of each quad tag: its cycle, the quad, and the quads in flight ahead of it
+  logic [31:0] accept_cycle_of [1 << QTAG_W];
+  logic [QUAD_W-1:0] quad_of [1 << QTAG_W];
+  int ahead_of [1 << QTAG_W];
+  logic [31:0] return_cycle_of [1 << QTAG_W];
 
   longint transfers_checked = 0;
   int max_in_flight = 0;
@@ -219,6 +226,7 @@ module tb_ref_model
       return;
     end
     entry = expected.pop_front();
+    return_cycle_of[quad_tag(entry.quad)] = cycle;
     want = quad_data(entry.quad, entry.epoch);
     transfers_checked++;
     returned++;
@@ -249,6 +257,7 @@ module tb_ref_model
     mask = l2_req_data[44:41];
     requests++;
     request_log.push_back(l2_req_data);
+    request_cycle_log.push_back(longint'(cycle));
     wanted = 0;
     foreach (expected[q]) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -298,6 +307,9 @@ module tb_ref_model
           invalidated();
           invalidate_pending = 0;
         end
+        accept_cycle_of[quad_tag(au_quad)] = cycle;
+        quad_of[quad_tag(au_quad)] = au_quad;
+        ahead_of[quad_tag(au_quad)] = expected.size();
         entry.quad = au_quad;
         entry.epoch = epoch;
         entry.accept_cycle = cycle;
@@ -318,6 +330,7 @@ module tb_ref_model
       expected.delete();
       order_requests.delete();
       request_log.delete();
+      request_cycle_log.delete();
       invalidate_pending = 0;
       invalidated();
       clear_tallies();
