@@ -16,8 +16,11 @@ proc snap_up {value grid} {
   return [expr {$grid * ceil($value / $grid - 1e-9)}]
 }
 
+# SS unless a stage names another corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
 proc read_libraries {} {
-  global platform
+  global platform corner
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -30,14 +33,15 @@ proc read_libraries {} {
   }
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] {
         if {![string match *250407* $lib]} {
           read_liberty $lib
         }
       }
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
+  # the SRAMs have a typical view only, read at every corner
   foreach macro $::macros {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
