@@ -24,6 +24,8 @@ layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/li
 # the top reads each partition's abstract and timing view of the same revision
 layout_block_lefs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lef))
 layout_block_libs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part)_slow.lib))
+layout_block_views = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),\
+  $(call layout_dir,$(part),$(2))/$(part)_typical.lib $(call layout_dir,$(part),$(2))/$(part)_fast.lib))
 
 # inputs of each stage beyond the common ones
 layout_previous_floorplan =
@@ -49,13 +51,14 @@ define layout_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# level, revision, stage script, and a name for its log where one script serves several runs
 define layout_run
-	@echo "layout: $(1) $(2) $(3)"
+	@echo "layout: $(1) $(2) $(or $(4),$(3))"
 	@start=$$(date +%s); \
-	  $(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(3).log 2>&1 \
-	  || { tail -30 $(call layout_dir,$(1),$(2))/$(3).log; rm -f $<; exit 1; }; \
-	  echo "figure $(3) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1),$(2))/$(3).log
-	@grep -E '^(figure|worst slack|tns|warning:)' $(call layout_dir,$(1),$(2))/$(3).log || true
+	  $(5) $(call layout_env,$(1),$(2)) laypnr -exit flow/$(3).tcl > $(call layout_dir,$(1),$(2))/$(or $(4),$(3)).log 2>&1 \
+	  || { tail -30 $(call layout_dir,$(1),$(2))/$(or $(4),$(3)).log; rm -f $<; exit 1; }; \
+	  echo "figure $(or $(4),$(3)) wall_s $$(( $$(date +%s) - start ))" >> $(call layout_dir,$(1),$(2))/$(or $(4),$(3)).log
+	@grep -E '^(figure|worst slack|tns|warning:)' $(call layout_dir,$(1),$(2))/$(or $(4),$(3)).log || true
 endef
 
 define layout_stage_rules
@@ -88,14 +91,33 @@ check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def $(if $(
 .PHONY: place-$(1)-$(2) layout-$(1)-$(2) picture-$(1)-$(2) check-floorplan-$(1)-$(2)
 endef
 
-# a partition's abstract and slow-corner timing view, from its placed database
+# a partition's abstract, and its timing view at each corner, from its placed database
+layout_corners := SS TT FF
+layout_view_SS := slow
+layout_view_TT := typical
+layout_view_FF := fast
+
+define layout_view_rules
+$(call layout_dir,$(1),$(2))/view_$(3).hash: flow/view.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+  $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
+	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
+
+$(call layout_dir,$(1),$(2))/$(1)_$(layout_view_$(3)).lib: $(call layout_dir,$(1),$(2))/view_$(3).hash
+	$$(call layout_run,$(1),$(2),view,view_$(3),CORNER=$(3))
+endef
+
 define layout_abstract_rules
 $(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
   $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
-$(call layout_dir,$(1),$(2))/$(1).lef $(call layout_dir,$(1),$(2))/$(1)_slow.lib &: $(call layout_dir,$(1),$(2))/abstract.hash
+$(call layout_dir,$(1),$(2))/$(1).lef: $(call layout_dir,$(1),$(2))/abstract.hash
 	$$(call layout_run,$(1),$(2),abstract)
+
+$(foreach corner,$(layout_corners),$(eval $(call layout_view_rules,$(1),$(2),$(corner))))
+
+views-$(1)-$(2): $(call layout_dir,$(1),$(2))/$(1).lef $(foreach corner,$(layout_corners),$(call layout_dir,$(1),$(2))/$(1)_$(layout_view_$(corner)).lib)
+.PHONY: views-$(1)-$(2)
 endef
 
 # the cell area of each partition's netlist after scan; the base revision's sets the outlines
@@ -128,10 +150,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_area_rules,$(level),$(revision)))))
 
-# the globally placed design of a level, as signoff run --early reads it
-$(foreach level,$(LAYOUT_LEVELS),$(eval early-$(level): $(call layout_dir,$(level),base)/global_place.def))
+# the globally placed design of a level, as signoff run --early reads it; at the top, with the
+# partitions' views at every corner, which the top's sign-off reads beside it
+$(foreach level,$(LAYOUT_LEVELS),$(eval early-$(level): $(call layout_dir,$(level),base)/global_place.def $(call layout_block_views,$(level),base)))
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),\
-  $(eval EARLY_INPUT_$(level)_$(revision) := $(call layout_dir,$(level),$(revision))/global_place.def)))
+  $(eval EARLY_INPUT_$(level)_$(revision) := $(call layout_dir,$(level),$(revision))/global_place.def)\
+  $(eval $(call layout_dir,$(level),$(revision))/global_place.def: $(call layout_block_views,$(level),$(revision)))))
 
 # what CI runs: the bank through global placement, held to the floorplan and scan targets, and the
 # check seen to fail on a bad floorplan
