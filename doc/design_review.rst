@@ -121,9 +121,12 @@ is marked planned.
      - A horizontal cut through a 29 µm hub crossed about 880 wires against about 1,400
        vertical tracks on M3 and M5 before the hub's own wiring, with no street beside it.
      - medium
-     - Streets of about 5 µm beside the hub, the data stage where the banks' return pins
-       meet, and return buses allowed over the hub on M7.
-     - planned: global route of the hub, with overflow per layer at its narrowest cut
+     - Streets beside the hub, the data stage where the banks' return pins meet, and return
+       buses allowed over the hub on M7. The plan's 5 µm streets overflowed by about 7,000
+       tracks at the top's first placement, so the streets are 10 µm on the west and 8 µm on
+       the east.
+     - the top-level placement run (overflow by layer); the hub's own global route at its
+       narrowest cut is planned
    * - C1
      - Final revision. Slots 0 and 1 of a quad need one absent sector. Slot 0 misses in B2
        and pushes its retire entry a cycle later, in B3, so slot 1 finds nothing waiting and

@@ -699,7 +699,7 @@ the outlines are not frozen until every partition meets that ratio.
    * - Hub outline
      - H_hub = 2 H_bank + 10, W_hub = A_hub / H_hub
    * - Die
-     - W_die = 10 + 2 W_bank + 2 x 5 + W_hub, H_die = 10 + 2 H_bank + 10 + 10
+     - W_die = 10 + 2 W_bank + 10 + 8 + W_hub, H_die = 10 + 2 H_bank + 10 + 10
 
 H_bank is chosen so that W_die / H_die is nearest 4/3, and each partition's outline adds its
 core margin on every side. From the first estimates of the bank (about 11,500 µm², or
@@ -731,12 +731,20 @@ street.
    * - West street, between banks 0 and 1
      - 10 µm high
      - no cells, only the L2 link, clock and reset wires
-   * - Streets between the hub and each bank column
-     - about 5 µm wide
-     - the wires between the hub and the banks
+   * - Street between the hub and the west bank column
+     - 10 µm wide
+     - no cells, the wires between the hub and banks 0 and 1, the west fill bus and the L2
+       link's turns into the hub
+   * - Street between the hub and the east bank column
+     - 8 µm wide
+     - no cells, the wires between the hub and banks 2 and 3
 
-Every channel is at most 10 µm wide. The top's own cells are placed in the channels next to
-the pins and partition edges that they serve. The west street's horizontal tracks on M2
+Every channel is at most 10 µm wide. The top's own cells are placed in the west, north and
+south strips next to the pins and partition edges that they serve, and no street holds cells.
+The plan's streets of about 5 µm beside the hub overflowed by about 7,000 tracks at the top's
+first placement, on the west side, where the west fill bus turns down to bank 1 and the L2
+link turns into the hub. At 10 µm on the west and 8 µm on the east the overflow fell to a few
+tracks (runs, top-level placement). The west street's horizontal tracks on M2
 (seven per 0.27 µm), M4 (0.048 µm pitch) and M6 (0.064 µm pitch) come to about 62 a µm, or
 620 in the street, for the 334 wires of the L2 link and the four clock and reset wires. A
 horizontal cut through the hub crosses about 880 wires, against about 48.6 vertical tracks a
