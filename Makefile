@@ -69,4 +69,8 @@ check-cases:
 # what CI runs on every landing, before the layout steps and the early sign-off
 ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
 
-.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci
+# the project's test command: CI's checks, the bank placed and held to its floorplan, every
+# level's constraints judged early, and the own checks' failing cases
+check: ci ci-layout ci-early check-cases
+
+.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check
