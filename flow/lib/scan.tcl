@@ -82,6 +82,35 @@ proc scan_swap {enable} {
   return $swapped
 }
 
+# synthesis ties the test enable of the gates that it infers low: each gate takes the scan enable
+# instead, so that every gate is open in shift and its registers see each shift clock
+proc scan_open_gates {enable} {
+  set enable_net [port_net $enable]
+  set gates 0
+  set moved 0
+  set old_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getId] == [$enable_net getId]} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      lappend old_nets $net
+    }
+    attach $pin $enable_net
+    incr moved
+  }
+  foreach net [lsort -unique $old_nets] {
+    remove_dead_drivers $net
+  }
+  return [list $gates $moved]
+}
+
 proc inst_xy {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
