@@ -157,6 +157,31 @@ def reaches_block(port, components, nets, blocks):
     return False
 
 
+def enable_sinks(port, components, nets):
+    """The pins that a port drives true, through buffers and pairs of inverters that repair may add."""
+    net_of = {}
+    for net, terminals in nets.items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+    sinks = set()
+    frontier = [(net_of.get(("PIN", port)), False)]
+    seen = set()
+    while frontier:
+        net, inverted = frontier.pop()
+        if net is None or (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        for inst, pin in nets.get(net, []):
+            master = components.get(inst, ("",))[0]
+            if pin == "A" and master.startswith(("BUF", "HB")):
+                frontier.append((net_of.get((inst, "Y")), inverted))
+            elif pin == "A" and master.startswith("INV"):
+                frontier.append((net_of.get((inst, "Y")), not inverted))
+            elif inst != "PIN" and not inverted:
+                sinks.add((inst, pin))
+    return sinks
+
+
 def trace_chains(components, nets, inputs):
     loads = {}
     net_of = {}
@@ -367,6 +392,12 @@ def main():
     check.item(sum(lengths) == flops, "scan:coverage", f"{sum(lengths)} of {flops} scan flip-flops on the chains")
     check.item(not any(component[0].startswith("DFF") for component in components.values()), "scan:swap",
                 "no flip-flop without scan")
+    # every clock gate opens in shift: its test enable is the scan enable
+    enabled = enable_sinks("scan_en", components, nets)
+    gates = [name for name, component in components.items() if component[0].startswith("ICG")]
+    closed = [name for name in gates if (name, "SE") not in enabled]
+    check.item(not closed, "scan:gates", f"{len(gates) - len(closed)} of {len(gates)} clock gates enabled by scan_en "
+               f"{closed[:3]}")
     check.item(int(settings["scan_max_length"]) <= CHAIN_MAX, "scan:setting",
                f"flow's chain limit {settings['scan_max_length']}")
 
