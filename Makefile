@@ -71,6 +71,12 @@ ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base
 
 # the project's test command: CI's checks, the bank placed and held to its floorplan, every
 # level's constraints judged early, and the own checks' failing cases
-check: ci ci-layout ci-early check-cases
+check: ci ci-layout ci-placed-eqcheck ci-early check-cases
 
-.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check
+# the last netlist of CI's layout steps, scan flip-flops and all, against the RTL
+ci-placed-eqcheck:
+	$(MAKE) place-tl1_bank-base
+	$(MAKE) placed-netlist-tl1_bank-base
+	$(MAKE) eqcheck-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
+
+.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check ci-placed-eqcheck
