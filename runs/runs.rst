@@ -1,0 +1,148 @@
+Runs
+====
+
+Each row is one run of one level. Slack is at the slow corner with 5% derates and 35 ps of
+setup uncertainty; before the clock tree, clocks are ideal and wires estimated. Area is the
+standard-cell area after scan insertion, macros excluded. A dash marks a figure that the
+stage does not give. The records beside this table describe the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - Trial synthesis, depth 16
+     - ``tl1_bank`` final
+     - synthesis
+     - +1
+     - 0
+     - −
+     - −
+     - −
+     - 15,381 cells
+   * - Trial synthesis, depth 32
+     - ``tl1_bank`` final
+     - synthesis
+     - +1
+     - 0
+     - −
+     - −
+     - −
+     - 16,599 cells
+   * - Hub unit bench, four return entries
+     - ``tl1_hub``
+     - RTL simulation
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 800 quads per 1,000 cycles
+   * - Layout, hub streets of 5 µm
+     - ``naartjie_tl1`` base
+     - detailed placement
+     - −
+     - −
+     - −
+     - about 7,000 tracks
+     - −
+     - −
+   * - Layout at commit 9de5866
+     - ``tl1_bank`` base
+     - detailed placement
+     - +151.6
+     - 0
+     - −6.7
+     - 22 tracks
+     - −
+     - 2,982.8
+   * - Layout at commit 9de5866
+     - ``tl1_bank`` final
+     - detailed placement
+     - +90.2
+     - 0
+     - −
+     - 61 tracks
+     - −
+     - 3,143.5
+   * - Layout at commit 9de5866
+     - ``tl1_hub`` base
+     - detailed placement
+     - +101.0
+     - 0
+     - −5.5
+     - 171 tracks
+     - −
+     - 3,270.1
+   * - Layout at commit 9de5866
+     - ``naartjie_tl1`` final
+     - detailed placement
+     - −40.1
+     - −153.9
+     - −
+     - 0
+     - −
+     - −
+   * - Layout at commit c85c5c9
+     - ``tl1_bank`` base
+     - detailed placement
+     - +120.6
+     - 0
+     - −6.1
+     - 15 edges
+     - −
+     - 2,982.8
+   * - Layout at commit c85c5c9
+     - ``tl1_bank`` final
+     - detailed placement
+     - +141.6
+     - 0
+     - −9.0
+     - 74 edges
+     - −
+     - 3,143.5
+   * - Layout at commit c85c5c9
+     - ``tl1_hub`` base and final
+     - detailed placement
+     - +103.6
+     - 0
+     - −5.4
+     - 159 edges
+     - −
+     - 3,270.1
+   * - Layout at commit c85c5c9
+     - ``naartjie_tl1`` base
+     - detailed placement
+     - −1.4
+     - −1.4
+     - −7.3
+     - 1 edge
+     - −
+     - −
+   * - Layout at commit c85c5c9
+     - ``naartjie_tl1`` final
+     - detailed placement
+     - −42.6
+     - −153.6
+     - −7.7
+     - 0
+     - −
+     - −
+
+Records
+-------
+
+- Trial synthesis and the miss-queue depth
+- Return credit loop and FIFO depths
+- Layout through placement
+- Scan shift through inferred clock gates
+- Random start and the bank's checks
+
+No run has reached the clock tree, routing or sign-off of the layout yet.
