@@ -21,8 +21,8 @@ stage does not give. The records beside this table describe the runs that decide
    * - Trial synthesis, depth 16
      - ``tl1_bank`` final
      - synthesis
-     - +1
-     - 0
+     - −
+     - −
      - −
      - −
      - −
