@@ -4,59 +4,86 @@ Naartjie-TL1 is the texture L1 cache of one GPU texture processor, built in ASAP
 It takes one quad a cycle from the address unit, looks up as many as four 128-byte lines in
 four set-interleaved banks of 16 KB, fetches misses from the L2 over a credit link, and
 returns 512 bits per quad to the filter in order. It ships in two revisions, `base` (whole-line
-fill) and `final` (sectored fill), in the same outlines and pin positions.
+fill) and `final` (sectored fill), in the same outlines and pin positions. The top level holds
+one hub partition and four copies of one bank partition, with 34 SRAMs.
 
-A picture of the top level's layout will stand here once the first routed layout exists.
+![The top level of the base revision after detailed placement](doc/images/naartjie_tl1-base-placed.png)
 
-The design is not signed off.
+The picture shows the base revision's top level after detailed placement: the hub in the
+middle, banks 0 and 1 west of it and banks 2 and 3 east of it, with the top's own cells in the
+west, north and south strips. It was drawn by `make picture-naartjie_tl1-base`.
+
+**The design is not signed off.** Every level is placed; no level has a clock tree, routing,
+GDS or a whole sign-off run yet.
 
 ## Targets and results
 
+Figures come from the runs at commit c85c5c9 (layout) and the bench runs named in `runs/`.
+Layout slack is at SS with 5% derates and 35 ps of uncertainty, on estimated wires with ideal
+clocks, so it is an estimate until the clock tree and extraction exist.
+
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz | not yet measured | not yet measured |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | not yet measured | not yet measured |
-| Hit latency, port to port | at most 14 cycles | not yet measured | not yet measured |
-| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | not yet measured | not yet measured |
-| Placed cells, SRAMs | about 114,000, 34 | not yet measured | not yet measured |
-| Partition utilization | 52% base, at most 56% final | not yet measured | not yet measured |
-| SLVT cells | at most 28% | not yet measured | not yet measured |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz | placed: bank +120.6 ps, hub +103.6 ps, top −1.4 ps | placed: bank +141.6 ps, hub +103.6 ps, top −42.6 ps |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | constrained, not yet timed on a layout | constrained, not yet timed on a layout |
+| Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles |
+| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 |
+| Cells (synthesized), SRAMs | about 114,000, 34 | 80,695, 34 | 85,763, 34 |
+| Partition utilization after scan | 52% base, at most 56% final | bank 52.00%, hub 51.93% | bank 54.80%, hub 51.93% |
+| SLVT cells | at most 28% | 1.0% to 9.3% | 2.8% to 9.3% |
 | Static IR drop per rail | 3% (top 2%, each partition 1%) | not yet measured | not yet measured |
-| Channels between partitions | at most 10 µm | not yet measured | not yet measured |
-| Scan chain length | at most 1,500 flip-flops | not yet measured | not yet measured |
-| Sign-off at every level | SIGNOFF PASS | not yet measured | not yet measured |
+| Channels between partitions | at most 10 µm | 8 to 10 µm | 8 to 10 µm |
+| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 283 | bank 1,287, hub 1,122, top 283 |
+| Pin positions, base against final | identical | identical at every level | identical at every level |
+| Sign-off at every level | SIGNOFF PASS | not yet run | not yet run |
+
+The cell counts fall short of the estimate although every unit is built at full size: the
+miss-queue depth, the one sizing parameter, is at its largest accepted value (32). The
+project's cell-count check therefore fails, and the miss is listed in `signoff/pending`.
+
+## Tests
+
+```
+make check
+```
+
+`make check` is what CI runs (`.ci/run` installs the packages first): the testbench and its
+mutants in both revisions through the sign-off command, synthesis and equivalence of the bank,
+the bank placed and held to its floorplan and scan targets, its placed netlist proved equal to
+the RTL, every level's constraints judged early, and the own checks on their failing inputs.
+`make layout` places every level, `make scan-shift`, `make fourstate` and `make pin-check` run
+the project's own checks, and `make model` runs the protocol models (outside CI).
 
 ## Documents
 
 - `doc/interface.rst`: ports, registers and ordering rules
 - `doc/specification.rst`: the design, floorplan, clocking and budgets
+- `doc/protocol_models.rst`: the protocol models, what they cover and what they found
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: clocks, resets, modes, scan and hand-off views for chip integration
-
-## Tests
-
-```
-bash .ci/run
-```
+- `runs/runs.rst`: the table of runs, with a record of each run that decided something
 
 ## Tools
 
 Sign-off is the installed command `signoff`, configured in `signoff/` for each partition and
-the top level. The team's synthesis, layout, simulation and equivalence tools, their versions
-and the step that each runs are listed in `tools/README.rst`. The protocol models need the
-apt package `rumur` (`make model`).
+the top level; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout,
+simulation and equivalence tools, their versions and the step that each runs are listed in
+`tools/README.rst`. The protocol models need the Debian package `rumur`.
 
 ## Status
 
 Closed:
 
-- port contract, specification, design review table and integration notes
-- constraints of both modes for every level
+- port contract, specification, protocol models, design review table and integration notes
+- RTL of every level in both revisions, at full size, with the testbench passing every run in
+  both revisions, 100% line and branch coverage and the mutant bars met
+- constraints of both modes for every level, synthesis and equivalence of every level
+- floorplan, power grid, scan stitching and placement of every level in both revisions, within
+  5% of the period at the slow corner; scan shift, pin check and floorplan check pass
 
 Open:
 
-- RTL of every level, so far checked only by unit testbenches of the bank, the hub and the
-  top's registers
-- the top-level testbench and the protocol models
-- synthesis of both revisions, `MISS_QUEUE_DEPTH` and the outline freeze
-- layout of every level, hand-off views and sign-off
+- the top's margin at placement (−42.6 ps in the final revision, on the counters' carry)
+- clock trees, routing, GDS, partition abstracts from routed layouts, hand-off views
+- sign-off of every level, flat timing across the hierarchy, IR drop, RTL freeze
+- cell counts under the estimate (listed in `signoff/pending`)
