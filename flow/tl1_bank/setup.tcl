@@ -12,6 +12,11 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
 
+# global route
+# at 0.25 the overflow lay on M3, M5 and M6 while M2 and M4 stayed under a third used, so
+# those three get more of their tracks; M2 keeps its share for pin access
+set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.15}
+
 # placement
 set place_density 0.75
 set place_overflow 0.1
@@ -24,3 +29,7 @@ set scan_max_length 1500
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 set scan_lockup DLLx1_ASAP7_75t_R
+
+# clock tree
+# hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
+set hold_margin 5

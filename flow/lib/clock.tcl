@@ -1,0 +1,166 @@
+proc macro_clock_pins {pin_names} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# the tree builder gives macros a tree of their own, balanced apart from the registers, which
+# clocked the SRAMs well before their flops; their clock pins are taken off before the tree
+# and put on the register tree after it
+proc detach_macro_clocks {pins} {
+  set detached {}
+  foreach iterm $pins {
+    lappend detached [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# true where the net is reached from the clock port through buffers and inverters alone
+proc ungated_clock_net {net root} {
+  while {$net ne $root} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 1
+}
+
+# leaf nets of the tree: driven by a tree buffer, ungated, with register clock pins on them
+proc register_leaf_nets {root} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {$net eq $root} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [ungated_clock_net $net $root]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest
+# register leaf: its 25 fF on a leaf delayed that leaf's registers and the SRAM by 70 to 90 ps
+proc hang_macro_clocks {detached buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set hung {}
+  set index 0
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [iterm_center $iterm] x y
+    set best NULL
+    set best_distance 0
+    foreach net [register_leaf_nets $root] {
+      lassign [iterm_center [net_driver $net]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "clock: no register leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    set feed ""
+    foreach input [[[net_driver $best] getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set feed [$input getNet]
+      }
+    }
+    set inst [odb::dbInst_create $block $master clock_macro_buffer_$index]
+    set net [odb::dbNet_create $block clock_macro_$index]
+    $net setSigType CLOCK
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $feed
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
+    }
+    $iterm connect $net
+    set macro [[$iterm getInst] getBBox]
+    if {$x - [$macro xMin] < [$macro xMax] - $x} {
+      set x [expr {[$macro xMin] - [dbu 3.0]}]
+    } else {
+      set x [expr {[$macro xMax] + [dbu 3.0]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend hung [list $iterm $net [expr {abs($x - [lindex [iterm_center $iterm] 0])}]]
+    incr index
+  }
+  return $hung
+}
+
+# latency of every register clock pin, midway between early and late, from the constraints' helper
+# the helper counts the SRAMs as registers here, so they are taken out
+proc register_latencies {clock} {
+  set found [::clock_arrival::sinks $clock]
+  set latencies {}
+  dict for {pin latency} [dict get $found [lindex [dict keys $found] 0]] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set latencies $pin $latency
+    }
+  }
+  return $latencies
+}
+
+proc pin_latency {pin clock} {
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2 - $rise}]
+}
