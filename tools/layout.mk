@@ -5,6 +5,8 @@ LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
 LAYOUT_REVISIONS := base final
 LAYOUT_STAGES := floorplan power scan global_place detail_place
 LAYOUT_PARTITIONS := tl1_bank tl1_hub
+# clock tree and global route, on the partitions only
+LAYOUT_PARTITION_STAGES := cts global_route
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -33,9 +35,13 @@ layout_previous_power = floorplan
 layout_previous_scan = power
 layout_previous_global_place = scan
 layout_previous_detail_place = global_place
+layout_previous_cts = detail_place
+layout_previous_global_route = cts
+layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
+layout_extra_global_route = flow/lib/route.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
-layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)))
 
@@ -106,6 +112,13 @@ $(call layout_dir,$(1),$(2))/$(1)_$(layout_view_$(3)).lib: $(call layout_dir,$(1
 	$$(call layout_run,$(1),$(2),view,view_$(3),CORNER=$(3))
 endef
 
+define layout_partition_rules
+$(foreach stage,$(LAYOUT_PARTITION_STAGES),$(eval $(call layout_stage_rules,$(1),$(2),$(stage))))
+
+route-$(1)-$(2): global_route-$(1)-$(2)
+.PHONY: route-$(1)-$(2)
+endef
+
 define layout_abstract_rules
 $(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
   $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
@@ -147,6 +160,7 @@ $(layout_plans) &: $(call layout_dir,naartjie_tl1,base)/outline.hash
 outline: $(layout_plans)
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_level_rules,$(level),$(revision)))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_partition_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_area_rules,$(level),$(revision)))))
 
@@ -175,6 +189,8 @@ check-floorplan-fails:
 
 layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),place-$(level)-$(revision)))
 
+route: $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),route-$(level)-$(revision)))
+
 layout-force:
 
-.PHONY: outline layout ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
+.PHONY: outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
