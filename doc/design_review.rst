@@ -75,7 +75,7 @@ is marked planned.
      - high (hang)
      - Every stack resets to ways 3, 2, 1 and 0, and is asserted to be a permutation.
      - ``test=directed`` (four lines of one set after a reset), and the four-state
-       simulation after reset (planned)
+       simulation after reset (``make fourstate``)
    * - L4
      - A 48-bit counter near 2^32 moved between the reads of its two words, and software
        read a value 2^32 too high.
@@ -107,8 +107,8 @@ is marked planned.
      - high
      - No pending bits. A waiting request is found by searching the retire queue. Since C2
        and C4 the sector bits are in both revisions, so the final revision adds logic only.
-     - planned: synthesis of ``tl1_bank`` in both revisions with scan, and the project's
-       utilization count
+     - trial synthesis and placement of ``tl1_bank`` in both revisions with scan: the
+       final bank is at 54.8% in the base outline (runs, Layout through placement)
    * - B3
      - A credit loop to a filter stage in the top let a slot freed at edge E be refilled at
        E+2 at the earliest, so one register gave 333 quads per 1,000 cycles.
@@ -160,7 +160,8 @@ is marked planned.
      - high
      - The sector bits are in both revisions, and before the freeze every partition's
        final-to-base standard-cell area must be at most 1.077.
-     - planned: synthesis of both revisions with scan, and the ratio for every partition
+     - trial synthesis with scan: final-to-base standard-cell area 1.054 in the bank and
+       1.000 in the hub (runs, Trial synthesis and the miss-queue depth)
    * - D1
      - The plan's loop held the wraparound compare of the head against every way's sequence
        number in its one-cycle path.
@@ -203,7 +204,8 @@ is marked planned.
      - medium
      - The hub has six chains in place of four, so about 1,120 flip-flops a chain, and the
        top brings 26 chains to its ports.
-     - planned: the project's chain count on the stitched hub
+     - the stitched hub has six chains of 1,121 or 1,122 flip-flops (runs, Layout through
+       placement)
    * - D7
      - AXI4-Lite reset alone. If a request toggle flipped one ``aclk`` edge after the later
        transfer, the core side would see it only once the front end's reset register had
