@@ -135,6 +135,33 @@ stage does not give. The records beside this table describe the runs that decide
      - 0
      - −
      - −
+   * - Clock tree and global route at commit 1721b74
+     - ``tl1_bank`` base
+     - global route
+     - +67.9
+     - 0
+     - +8.3
+     - 1 track (M6)
+     - −
+     - 2,982.8 before the tree
+   * - Clock tree and global route at commit 1721b74
+     - ``tl1_bank`` final
+     - global route
+     - +73.8
+     - 0
+     - +1.0
+     - 1 track (M6)
+     - −
+     - 3,143.5 before the tree
+   * - Clock tree and global route at commit 1721b74
+     - ``tl1_hub`` base and final
+     - global route
+     - −11.1
+     - −17.7
+     - −5.5
+     - 8 tracks
+     - −
+     - 3,270.1 before the tree
 
 Records
 -------
@@ -144,5 +171,6 @@ Records
 - Layout through placement
 - Scan shift through inferred clock gates
 - Random start and the bank's checks
+- Clock tree and global route of the partitions
 
-No run has reached the clock tree, routing or sign-off of the layout yet.
+No run has reached detailed routing or sign-off of the layout yet.
