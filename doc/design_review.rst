@@ -125,8 +125,8 @@ is marked planned.
        buses allowed over the hub on M7. The plan's 5 µm streets overflowed by about 7,000
        tracks at the top's first placement, so the streets are 10 µm on the west and 8 µm on
        the east.
-     - the top-level placement run (overflow by layer); the hub's own global route at its
-       narrowest cut is planned
+     - the top-level placement run (overflow by layer), and the hub's global route at its
+       narrowest cut (runs, Clock tree and global route of the partitions)
    * - C1
      - Final revision. Slots 0 and 1 of a quad need one absent sector. Slot 0 misses in B2
        and pushes its retire entry a cycle later, in B3, so slot 1 finds nothing waiting and

@@ -13,8 +13,8 @@ The picture shows the base revision's top level after detailed placement: the hu
 middle, banks 0 and 1 west of it and banks 2 and 3 east of it, with the top's own cells in the
 west, north and south strips. It was drawn by `make picture-naartjie_tl1-base`.
 
-**The design is not signed off.** Every level is placed; no level has a clock tree, routing,
-GDS or a whole sign-off run yet.
+**The design is not signed off.** Every level is placed, and the partitions have clock trees
+and global routes; no level has detailed routing, GDS or a whole sign-off run yet.
 
 ## Targets and results
 
@@ -84,6 +84,8 @@ Closed:
 Open:
 
 - the top's margin at placement (−42.6 ps in the final revision, on the counters' carry)
-- clock trees, routing, GDS, partition abstracts from routed layouts, hand-off views
+- the hub's slack after global routing (setup −11.1 ps, hold −5.5 ps, no repair in that
+  stage yet), the top's clock tree, detailed routing, GDS, partition abstracts from routed
+  layouts, hand-off views
 - sign-off of every level, flat timing across the hierarchy, IR drop, RTL freeze
 - cell counts under the estimate (listed in `signoff/pending`)
