@@ -36,7 +36,7 @@ is marked planned.
        one that B2 decides, and are held in stage H while the lookup waits. No allocation is
        made meanwhile.
      - ``test=directed`` (a fifth line waits for a way of a locked set), ``test=random``,
-       the assertion that no set holds one tag in two ways, and the pipeline model (planned)
+       the assertion that no set holds one tag in two ways, and the pipeline model
    * - O3
      - Final revision. A tag miss requested all four sectors and waited for one. Once its
        quad retired, the way was reused under the same fill id, and a late sector of the old
@@ -225,3 +225,66 @@ is marked planned.
        the limit of 14.
      - ``test=workload``, ``FIGURE hit_latency_cycles``, ``test=directed``, and planned: the
        loop's slack on the bank's routed layout
+
+Directed tests
+--------------
+
+Each directed test of the testbench prints its name and verdict as ``directed: NAME: PASS``.
+The rows above and the protocol models' counterexamples are covered by these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Test name
+   * - O1, and the pipeline model's O1 counterexample
+     - ``test=directed``
+     - ``O1 lookups next to a tag write``
+   * - O2, and the pipeline model's O2 counterexample
+     - ``test=directed``
+     - ``O2 waiting lookup keeps its tag correction``
+   * - O3, and both models' O3 counterexamples
+     - ``test=sector``
+     - ``O3 one request for each sector of a missing line``, ``O3 C1 sectors of one line on
+       a set-conflict stream``
+   * - C1, and the pipeline model's search counterexample
+     - ``test=sector``
+     - ``C1 second lookup of an absent sector``
+   * - L3, and the pipeline model's L3 counterexample
+     - ``test=directed``
+     - ``L3 four lines of one set after a reset, every bank``
+   * - Lock aliasing, and the pipeline model's aliasing counterexample
+     - ``test=directed``
+     - ``lock aliasing, a set left alone for 64 to 130 quads``
+   * - The pipeline model's one-entry hold stage
+     - ``test=directed``
+     - ``H lookups arriving behind a waiting lookup``
+   * - The protocol model's lookup ahead of the head broadcast, and D1
+     - ``test=directed``
+     - ``lookup into a full window ahead of the head broadcast``
+   * - O4, D4, D8
+     - ``test=workload``
+     - ``O4 D4 D8 hit latency at most 14 cycles``
+   * - B3, D5
+     - ``test=workload``
+     - ``B3 D5 hits in distinct banks at one quad a cycle``
+   * - L1
+     - ``test=reset_core``, ``test=reset_both``
+     - ``L1 core resets of minimum length against AXI4-Lite accesses``, ``L1 both resets in
+       every overlap under AXI4-Lite traffic``
+   * - L2
+     - ``test=directed``
+     - ``L2 slots of one quad in one bank or one line``
+   * - L4
+     - ``test=axi``
+     - ``L4 counters read across a carry under traffic``
+   * - C2
+     - ``test=limits``
+     - ``C2 beats of two lines of one bank interleaved``
+   * - D3
+     - ``test=limits``
+     - ``D3 beats for every bank in consecutive cycles``
+   * - D7
+     - ``test=reset_axi``
+     - ``D7 write completed before an AXI4-Lite reset``

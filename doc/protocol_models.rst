@@ -92,7 +92,7 @@ a full buffer, or an invalidate while the bank still holds work.
      - 64
    * - Lookup credits, retire queue, miss queue
      - 2, 2, 2
-     - 5, 32, 16
+     - 5, 32, 32
    * - Request credits, L2 credits, return credits
      - 1, 2, 2
      - 2, 16, 6
@@ -180,7 +180,7 @@ whose beat was written there, and every data read is checked against the lookup'
      - 5, 2
    * - Retire queue, miss queue
      - 2, 2
-     - 32, 16
+     - 32, 32
    * - Request credits, return credits
      - 1, 2
      - 2, 6
