@@ -11,11 +11,17 @@ module tl1_counter
   output logic [COUNTER_W-1:0] count
 );
 
+  logic [2:0]           increment_q;
   logic                 update;
   logic                 gated_clk;
   logic [COUNTER_W-1:0] count_q;
 
-  assign update = ~reset_n | clear | load | (increment != 3'd0);
+  // the events arrive from across the die, so they are registered beside the counter first
+  always_ff @(posedge clk) begin
+    increment_q <= increment;
+  end
+
+  assign update = ~reset_n | clear | load | (increment_q != 3'd0);
 
   tl1_clock_gate u_clock_gate (
     .clk         (clk),
@@ -33,7 +39,7 @@ module tl1_counter
     end else if (load) begin
       count_q <= load_value;
     end else begin
-      count_q <= count_q + COUNTER_W'(increment);
+      count_q <= count_q + COUNTER_W'(increment_q);
     end
   end
 
