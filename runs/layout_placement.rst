@@ -75,9 +75,25 @@ top's worst paths all end in the upper bits of counter 11 (``STALL_FILTER``). It
 register stands at the south edge beside the filter port, and the counter at the north end
 of the west strip beside the register file, so the path carries about 210 µm of wire (about
 225 ps with its repeaters) ahead of a 48-bit increment whose carry synthesis built as a chain
-of about 30 gates. Counters 5 to 7 follow at +21 to +40 ps. A second event register near the
-register file, or a counter split into a low part with a registered carry, would remove this
-path; neither is made yet, and the top's margin is listed as open.
+of about 30 gates. Counters 5 to 7 follow at +21 to +40 ps.
+
+At commit f424bf6 each counter registers its increment beside itself, so the long wire and
+the increment fall in different cycles. The top then placed at +48.3 ps in the base revision
+and +77.0 ps in the final, with no negative slack left, and its scan shift, floorplan and pin
+checks passed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top level
+     - WNS before (ps)
+     - WNS after (ps)
+   * - base
+     - −1.4
+     - +48.3
+   * - final
+     - −42.6
+     - +77.0
 
 Streets beside the hub
 ----------------------

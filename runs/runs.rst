@@ -162,6 +162,24 @@ stage does not give. The records beside this table describe the runs that decide
      - 8 tracks
      - −
      - 3,270.1 before the tree
+   * - Layout at commit f424bf6, event increments registered
+     - ``naartjie_tl1`` base
+     - detailed placement
+     - +48.3
+     - 0
+     - −7.4
+     - 0
+     - −
+     - −
+   * - Layout at commit f424bf6, event increments registered
+     - ``naartjie_tl1`` final
+     - detailed placement
+     - +77.0
+     - 0
+     - −7.7
+     - 1 edge
+     - −
+     - −
 
 Records
 -------

@@ -18,13 +18,14 @@ and global routes; no level has detailed routing, GDS or a whole sign-off run ye
 
 ## Targets and results
 
-Figures come from the runs at commit c85c5c9 (layout) and the bench runs named in `runs/`.
+Figures come from the layout runs at commits c85c5c9 (partitions) and f424bf6 (top), and the
+bench runs named in `runs/`.
 Layout slack is at SS with 5% derates and 35 ps of uncertainty, on estimated wires with ideal
 clocks, so it is an estimate until the clock tree and extraction exist.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz | placed: bank +120.6 ps, hub +103.6 ps, top −1.4 ps | placed: bank +141.6 ps, hub +103.6 ps, top −42.6 ps |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz | placed: bank +120.6 ps, hub +103.6 ps, top +48.3 ps | placed: bank +141.6 ps, hub +103.6 ps, top +77.0 ps |
 | AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | constrained, not yet timed on a layout | constrained, not yet timed on a layout |
 | Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 |
@@ -83,7 +84,6 @@ Closed:
 
 Open:
 
-- the top's margin at placement (−42.6 ps in the final revision, on the counters' carry)
 - the hub's slack after global routing (setup −11.1 ps, hold −5.5 ps, no repair in that
   stage yet), the top's clock tree, detailed routing, GDS, partition abstracts from routed
   layouts, hand-off views
