@@ -659,7 +659,11 @@ at the ports with ``rst_n`` and ``aresetn``, and ``axi_bvalid`` and ``axi_rvalid
    * - ``FILL_BEATS``
      - the top's fill input register
 
-Events are registered one-cycle pulses. ``STATUS.IN_FLIGHT`` is the hub's count of quads
+Events are registered one-cycle pulses, captured in the top beside their source and
+registered again beside each counter, because the event registers stand at the port edges
+and the counters at the north end of the west strip, about 210 µm away. A counter's carry
+and that wire then fall in different cycles (runs, Layout through placement). An event
+reaches its counter four cycles or fewer after it occurs. ``STATUS.IN_FLIGHT`` is the hub's count of quads
 taken into its skid and not yet transferred to the filter, and ``STATUS.IDLE`` is the hub's
 idle signal, which is high when nothing is in flight, no request is buffered, no beat is
 outstanding and no invalidation is running.
