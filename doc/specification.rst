@@ -663,7 +663,7 @@ Events are registered one-cycle pulses, captured in the top beside their source 
 registered again beside each counter, because the event registers stand at the port edges
 and the counters at the north end of the west strip, about 210 µm away. A counter's carry
 and that wire then fall in different cycles (runs, Layout through placement). An event
-reaches its counter four cycles or fewer after it occurs. ``STATUS.IN_FLIGHT`` is the hub's count of quads
+reaches its counter well within the eight cycles that the interface allows. ``STATUS.IN_FLIGHT`` is the hub's count of quads
 taken into its skid and not yet transferred to the filter, and ``STATUS.IDLE`` is the hub's
 idle signal, which is high when nothing is in flight, no request is buffered, no beat is
 outstanding and no invalidation is running.
