@@ -659,14 +659,14 @@ at the ports with ``rst_n`` and ``aresetn``, and ``axi_bvalid`` and ``axi_rvalid
    * - ``FILL_BEATS``
      - the top's fill input register
 
-Events are registered one-cycle pulses, captured in the top beside their source and
-registered again beside each counter, because the event registers stand at the port edges
-and the counters at the north end of the west strip, about 210 µm away. A counter's carry
-and that wire then fall in different cycles (runs, Layout through placement). An event
-reaches its counter well within the eight cycles that the interface allows. ``STATUS.IN_FLIGHT`` is the hub's count of quads
-taken into its skid and not yet transferred to the filter, and ``STATUS.IDLE`` is the hub's
-idle signal, which is high when nothing is in flight, no request is buffered, no beat is
-outstanding and no invalidation is running.
+Events are registered one-cycle pulses, captured in the top beside their source and registered
+again beside each counter, because the event registers stand at the port edges and the
+counters at the north end of the west strip, about 210 µm away. A counter's carry and that
+wire then fall in different cycles (runs, Layout through placement). An event reaches its
+counter well within the eight cycles that the interface allows. ``STATUS.IN_FLIGHT`` is the
+hub's count of quads taken into its skid and not yet transferred to the filter, and
+``STATUS.IDLE`` is the hub's idle signal, which is high when nothing is in flight, no request
+is buffered, no beat is outstanding and no invalidation is running.
 
 An invalidation is run by the hub while ``CTRL.INVALIDATE`` is set, and the top holds
 ``au_ready`` low meanwhile. Once the hub is idle apart from the invalidation itself, it sends
