@@ -50,7 +50,7 @@ endef
 # real build folder with its inputs one folder below. Where the reference holds x (a read
 # past the end of an array that is not a power of two deep, say), any value matches it.
 define eqcheck_rules
-eqcheck-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
+equiv-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
 	rm -rf build/$(1)-$(2)/eqcheck
 	mkdir -p build/$(1)-$(2)/eqcheck
 	gatesyn ref --top $(1) $(foreach lib,$(cell_libs) $(call macro_libs,$(1)),--lib $(lib)) \
@@ -65,7 +65,7 @@ eqcheck-$(1)-$(2): $$(or $$(NETLIST),build/$(1)-$(2)/synth/synth.v)
 	cd $$(realpath build/$(1)-$(2)) && eqcheck --config eqcheck/job.yaml > eqcheck/eqcheck.log 2>&1; \
 	  status=$$$$?; grep Verdict eqcheck/eqcheck.log; exit $$$$status
 
-.PHONY: eqcheck-$(1)-$(2)
+.PHONY: equiv-$(1)-$(2)
 endef
 
 comma := ,
@@ -76,5 +76,5 @@ $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call synth_ru
 $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_rules,$(level),$(revision)))))
 
 synth: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),synth-$(level)-$(revision)))
-eqcheck: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),eqcheck-$(level)-$(revision)))
-.PHONY: synth eqcheck
+equiv: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),equiv-$(level)-$(revision)))
+.PHONY: synth equiv
