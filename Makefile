@@ -67,16 +67,16 @@ check-cases:
 	! python3 scripts/cell_count.py --level tl1_bank tests/cases/bank_short.v
 
 # what CI runs on every landing, before the layout steps and the early sign-off
-ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final eqcheck-tl1_bank-base eqcheck-tl1_bank-final
+ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final
 
 # the project's test command: CI's checks, the bank placed and held to its floorplan, every
 # level's constraints judged early, and the own checks' failing cases
-check: ci ci-layout ci-placed-eqcheck ci-early check-cases
+check: ci ci-layout ci-placed-equiv ci-early check-cases
 
 # the last netlist of CI's layout steps, scan flip-flops and all, against the RTL
-ci-placed-eqcheck:
+ci-placed-equiv:
 	$(MAKE) place-tl1_bank-base
 	$(MAKE) placed-netlist-tl1_bank-base
-	$(MAKE) eqcheck-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
+	$(MAKE) equiv-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
 
-.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check ci-placed-eqcheck
+.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check ci-placed-equiv
