@@ -1,3 +1,5 @@
+# setup is repaired at SS and hold at FF, both loaded
+set ::repair_corners {SS FF}
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
@@ -16,8 +18,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_constraints
+estimate_parasitics -placement
 
 # setup, then hold; the SRAMs' 50 ps of hold is in their views, so the margin stays small
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 join_level_group
@@ -32,7 +37,7 @@ save_stage cts
 report_stage cts
 puts [format "figure cts cells_added %d" [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]]
 
-# timing at the slow corner with propagated clocks on estimated wires
+# timing with propagated clocks on estimated wires: setup at SS, hold at FF
 estimate_parasitics -placement
 
 # the tree as built

@@ -5,6 +5,13 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 # constraints leave out the input drivers for timing views, which would count them into every arc
 set view [dict get {SS slow TT typical FF fast} $corner]
 set ::block_views 1
-read_stage detail_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_stage final
+set_propagated_clock [all_clocks]
+read_spef $layout/final.spef
+# the loads that the constraints set are timed rightly only once the parasitics are read after them
+reread_constraints
+read_spef $layout/final.spef
+# the view carries the tree's insertion delay in its arcs, not a source latency
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view $layout/${level}_$view.lib

@@ -156,7 +156,12 @@ proc register_latencies {clock} {
 
 proc pin_latency {pin clock} {
   set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  # with several corners loaded, the first (the slow one) is read
+  set scene {}
+  if {[info exists ::repair_corners]} {
+    set scene [list -scene [lindex $::repair_corners 0]]
+  }
+  with_output_to_variable text [list report_arrival -digits 6 {*}$scene $pin]
   set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {

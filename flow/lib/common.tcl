@@ -16,8 +16,36 @@ proc snap_up {value grid} {
   return [expr {$grid * ceil($value / $grid - 1e-9)}]
 }
 
-# SS unless a stage names another corner
+# SS unless a stage names another corner; a stage that repairs hold loads SS and FF together
+# (set ::repair_corners before sourcing this file), setup being judged at the first and hold at
+# the second
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+proc corner_libraries {corner} {
+  global platform
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] {
+        if {![string match *250407* $lib]} {
+          lappend libs $lib
+        }
+      }
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # the SRAMs have a typical view only, read at every corner
+  foreach macro $::macros {
+    lappend libs $platform/lib/NLDM/$macro.lib
+  }
+  # a partition's view of the same corner where one exists, else the slow one
+  set views [dict create SS slow TT typical FF fast]
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    set view [string map [list _slow.lib _[dict get $views $corner].lib] $lib]
+    lappend libs [expr {[file exists $view] ? $view : $lib}]
+  }
+  return $libs
+}
 
 proc read_libraries {} {
   global platform corner
@@ -31,22 +59,17 @@ proc read_libraries {} {
   foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
     read_lef $lef
   }
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] {
-        if {![string match *250407* $lib]} {
-          read_liberty $lib
-        }
+  if {[info exists ::repair_corners]} {
+    define_corners {*}$::repair_corners
+    foreach name $::repair_corners {
+      foreach lib [corner_libraries $name] {
+        read_liberty -corner $name $lib
       }
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  # the SRAMs have a typical view only, read at every corner
-  foreach macro $::macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
-  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
-    read_liberty $lib
+  } else {
+    foreach lib [corner_libraries $corner] {
+      read_liberty $lib
+    }
   }
 }
 
@@ -83,6 +106,14 @@ proc read_stage {stage} {
   set_layer_settings
 }
 
+# the port budgets count from a register whose clock arrival is the mean, which the constraints'
+# helper picks when they are read; once the tree and wires are in place they are read again, so
+# that the pick sees the wires' delay
+proc reread_constraints {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
   global layout
   write_db $layout/$stage.odb
@@ -106,7 +137,7 @@ proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore] && ![$master isEndCap] && ![string match TAPCELL* [$master getName]]} {
+    if {[$master isCore] && ![$master isEndCap] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }

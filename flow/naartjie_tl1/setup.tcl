@@ -30,3 +30,11 @@ set scan_max_length 1500
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 set scan_lockup DLLx1_ASAP7_75t_R
+
+# global route
+set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set route_cut_direction vertical
+
+# clock tree
+# hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
+set hold_margin 5

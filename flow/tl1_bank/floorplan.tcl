@@ -26,7 +26,7 @@ foreach {facing_east facing_west} $data {
   place_macro -macro_name $facing_east -location [list $x $data_y] -orientation MY
   set x [snap_up [expr {$x + $data_width + $data_channel}] 0.054]
   place_macro -macro_name $facing_west -location [list $x $data_y] -orientation R0
-  set x [snap_up [expr {$x + $data_width}] 0.054]
+  set x [snap_up [expr {$x + $data_width + $data_gap}] 0.054]
 }
 
 # port pins on the hub edge, the east edge as the bank stands at the north-west

@@ -4,6 +4,9 @@ set outline bank
 # floorplan
 set macro_halo 2.0
 set data_channel 9.0
+# the backs of two pairs' SRAMs stand apart: 20 nm apart, their M4 edges broke the spacing rule
+# in detailed routing
+set data_gap 1.0
 set tag_inset 6.0
 set tap_distance 25
 

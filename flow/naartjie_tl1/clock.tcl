@@ -1,0 +1,12 @@
+# the top has no SRAMs of its own; the partitions' clock pins are sinks whose insertion delay the
+# tree builder reads from their views (min and max clock tree path), so that the strips' registers
+# are clocked about as late as the partitions' own
+set macro_clocks {}
+
+# trees for clk and aclk; the strips are long and narrow, so leaves take about 25 flops within 30 um
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 \
+  -max_skew 40
