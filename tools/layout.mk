@@ -3,10 +3,8 @@
 
 LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
 LAYOUT_REVISIONS := base final
-LAYOUT_STAGES := floorplan power scan global_place detail_place
+LAYOUT_STAGES := floorplan power scan global_place detail_place cts global_route detail_route final
 LAYOUT_PARTITIONS := tl1_bank tl1_hub
-# clock tree and global route, on the partitions only
-LAYOUT_PARTITION_STAGES := cts global_route
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -37,13 +35,16 @@ layout_previous_global_place = scan
 layout_previous_detail_place = global_place
 layout_previous_cts = detail_place
 layout_previous_global_route = cts
+layout_previous_detail_route = global_route
+layout_previous_final = detail_route
 layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
 layout_extra_global_route = flow/lib/route.tcl
+layout_extra_detail_route = flow/lib/route.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
 layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
-  $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)))
+  $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1),$(2)) \
   NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=$(call layout_dir,$(1),base)/plan.tcl \
@@ -82,7 +83,9 @@ define layout_level_rules
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(1),$(2),$(stage))))
 
 place-$(1)-$(2): detail_place-$(1)-$(2)
-layout-$(1)-$(2): place-$(1)-$(2)
+route-$(1)-$(2): final-$(1)-$(2)
+$(call layout_dir,$(1),$(2))/final.spef $(call layout_dir,$(1),$(2))/final.v: $(call layout_dir,$(1),$(2))/final.odb ;
+layout-$(1)-$(2): gds-$(1)-$(2)
 
 picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call layout_block_lefs,$(1),$(2)))" \
@@ -94,7 +97,7 @@ picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
 check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(call layout_dir,$(1),$(2))/area.tcl)
 	python3 scripts/check_floorplan.py --level $(1) --revision $(2) --def $$<
 
-.PHONY: place-$(1)-$(2) layout-$(1)-$(2) picture-$(1)-$(2) check-floorplan-$(1)-$(2)
+.PHONY: place-$(1)-$(2) route-$(1)-$(2) layout-$(1)-$(2) picture-$(1)-$(2) check-floorplan-$(1)-$(2)
 endef
 
 # a partition's abstract, and its timing view at each corner, from its placed database
@@ -105,23 +108,49 @@ layout_view_FF := fast
 
 define layout_view_rules
 $(call layout_dir,$(1),$(2))/view_$(3).hash: flow/view.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
-  $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
+  $(call layout_dir,$(1),$(2))/final.odb $(call layout_dir,$(1),$(2))/final.spef layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
 $(call layout_dir,$(1),$(2))/$(1)_$(layout_view_$(3)).lib: $(call layout_dir,$(1),$(2))/view_$(3).hash
 	$$(call layout_run,$(1),$(2),view,view_$(3),CORNER=$(3))
 endef
 
-define layout_partition_rules
-$(foreach stage,$(LAYOUT_PARTITION_STAGES),$(eval $(call layout_stage_rules,$(1),$(2),$(stage))))
+# the GDS: the routed DEF streamed by KLayout with the cells' layouts, and the partitions' at the
+# top; the fakeram and fakeregfile macros have no layout and stay empty cells
+layout_gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_32x46 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(abspath $(call layout_block_lefs,$(1),$(2)))
+layout_block_gds = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).gds))
+layout_cell_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-route-$(1)-$(2): global_route-$(1)-$(2)
-.PHONY: route-$(1)-$(2)
+define layout_gds_rules
+$(call layout_dir,$(1),$(2))/final.gds: $(call layout_dir,$(1),$(2))/final.def $(call layout_block_gds,$(1),$(2))
+	@echo "layout: $(1) $(2) gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(call layout_dir,$(1),$(2))/klayout.lyt --lef-files $(call layout_gds_lefs,$(1),$(2)) \
+	  --reference-dir $(call layout_dir,$(1),$(2)) > $(call layout_dir,$(1),$(2))/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(call layout_dir,$(1),$(2))/final.def \
+	  -rd in_files="$(layout_cell_gds) $(call layout_block_gds,$(1),$(2))" -rd seal_file="" \
+	  -rd out_file=$(call layout_dir,$(1),$(2))/final.tmp.gds -rd tech_file=$(call layout_dir,$(1),$(2))/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(call layout_dir,$(1),$(2))/gds.log 2>&1 \
+	  || { tail -20 $(call layout_dir,$(1),$(2))/gds.log; exit 1; }
+	@mv $(call layout_dir,$(1),$(2))/final.tmp.gds $$@
+	@grep -E 'ERROR|WARNING' $(call layout_dir,$(1),$(2))/gds.log || true
+
+gds-$(1)-$(2): $(call layout_dir,$(1),$(2))/final.gds
+.PHONY: gds-$(1)-$(2)
+endef
+
+define layout_partition_rules
+# the partition's layout under the name that the top's configuration gives it
+$(call layout_dir,$(1),$(2))/$(1).gds: $(call layout_dir,$(1),$(2))/final.gds
+	cp $$< $$@
 endef
 
 define layout_abstract_rules
 $(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
-  $(call layout_dir,$(1),$(2))/detail_place.odb layout-force
+  $(call layout_dir,$(1),$(2))/final.odb $(call layout_dir,$(1),$(2))/final.spef layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
 $(call layout_dir,$(1),$(2))/$(1).lef: $(call layout_dir,$(1),$(2))/abstract.hash
@@ -160,6 +189,7 @@ $(layout_plans) &: $(call layout_dir,naartjie_tl1,base)/outline.hash
 outline: $(layout_plans)
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_level_rules,$(level),$(revision)))))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_gds_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_partition_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_area_rules,$(level),$(revision)))))
@@ -187,9 +217,9 @@ check-floorplan-fails:
 	    echo "check_floorplan failed the bad floorplan, as it must"; \
 	  else echo "check_floorplan did not fail the bad floorplan by its checks"; exit 1; fi
 
-layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),place-$(level)-$(revision)))
+layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),layout-$(level)-$(revision)))
 
-route: $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),route-$(level)-$(revision)))
+route: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),route-$(level)-$(revision)))
 
 layout-force:
 
