@@ -15,7 +15,7 @@ detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 reread_constraints

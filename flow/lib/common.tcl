@@ -98,11 +98,20 @@ proc join_level_group {} {
   }
 }
 
+# the functional constraints hold scan_en at 0, which hides its buffer tree from repair (sign-off
+# then found 0.6 ns slews on it) and the shift paths from hold repair; the layout leaves it free
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  foreach port [get_ports -quiet scan_en] {
+    unset_case_analysis $port
+  }
+}
+
 proc read_stage {stage} {
   global layout
   read_libraries
   read_db $layout/$stage.odb
-  read_sdc $::env(SDC)
+  read_constraints
   set_layer_settings
 }
 
@@ -110,7 +119,7 @@ proc read_stage {stage} {
 # helper picks when they are read; once the tree and wires are in place they are read again, so
 # that the pick sees the wires' delay
 proc reread_constraints {} {
-  read_sdc $::env(SDC)
+  read_constraints
   set_propagated_clock [all_clocks]
 }
 

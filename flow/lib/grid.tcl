@@ -17,10 +17,13 @@ proc partition_grid {macros halo} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # the SRAMs' supply pins are M4 bars, met by the M5 straps that cross them
+  # the SRAMs' supply pins are M4 bars; the core's M5 straps alone, one a net across a tag SRAM,
+  # dropped 2.1% of the supply at its pins, so each SRAM gets M5 straps five times as dense
   define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
   pdngen
 }
 
