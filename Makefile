@@ -20,10 +20,10 @@ bench:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final
 
-# the bench and its mutants, both revisions
+# the bench, its line and branch coverage, and its mutants, both revisions
 bench-mutants:
-	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,mutants -D variant=final
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants -D variant=final
 
 # constraints of every mode held to the limits, on the placed design where the layout
 # include names it in EARLY_INPUT_LEVEL_REVISION, else on the synthesized netlist
