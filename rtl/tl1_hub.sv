@@ -82,6 +82,7 @@ module tl1_hub
   localparam int ENTRY_W = QTAG_W + SLOTS + 2 * SLOTS;
 
   logic                        reset_n;
+  logic                        checks_n;
   logic                        quad_valid;
   logic [QUAD_W-1:0]           quad;
   logic                        quad_pop;
@@ -110,12 +111,16 @@ module tl1_hub
     reset_n <= rst_n;
   end
 
+  // checks wait for the port's reset too, because reset_n itself holds no known value before the first edge
+  assign checks_n = rst_n & reset_n;
+
   assign scan_out = '0;
 
   // quad input
   tl1_hub_input_skid u_input (
     .clk        (clk),
     .reset_n    (reset_n),
+    .checks_n   (checks_n),
     .scan_en    (scan_en),
     .au_valid   (au_valid),
     .au_ready   (au_ready),
@@ -156,6 +161,7 @@ module tl1_hub
   ) u_window (
     .clk              (clk),
     .reset_n          (reset_n),
+    .checks_n         (checks_n),
     .write_enable     (window_write),
     .write_entry      (window_entry),
     .tail_seq         (tail_seq),
@@ -176,6 +182,7 @@ module tl1_hub
     ) u_return (
       .clk         (clk),
       .reset_n     (reset_n),
+      .checks_n    (checks_n),
       .scan_en     (scan_en),
       .write_valid (bk_ret_valid[b]),
       .write_data  (bk_ret_data[CHUNK_BITS*b +: CHUNK_BITS]),
@@ -208,6 +215,7 @@ module tl1_hub
   tl1_hub_output_skid u_output (
     .clk       (clk),
     .reset_n   (reset_n),
+    .checks_n  (checks_n),
     .scan_en   (scan_en),
     .in_valid  (retire),
     .in_ready  (retire_ready),
@@ -224,6 +232,7 @@ module tl1_hub
   tl1_hub_link u_link (
     .clk                (clk),
     .reset_n            (reset_n),
+    .checks_n           (checks_n),
     .scan_en            (scan_en),
     .bk_req_valid       (bk_req_valid),
     .bk_req_set         (bk_req_set),

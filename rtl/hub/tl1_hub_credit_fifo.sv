@@ -4,6 +4,7 @@ module tl1_hub_credit_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic            checks_n,
   input  logic             scan_en,
 
   input  logic             write_valid,
@@ -65,11 +66,11 @@ module tl1_hub_credit_fifo #(
   assign front_valid = |entry_valid_q;
 
   no_write_to_full_entry : assert property (
-    @(posedge clk) disable iff (!reset_n) !(write_valid && |(write_select_q & entry_valid_q))
+    @(posedge clk) disable iff (!checks_n) !(write_valid && |(write_select_q & entry_valid_q))
   );
 
   no_pop_when_empty : assert property (
-    @(posedge clk) disable iff (!reset_n) !(pop && !front_valid)
+    @(posedge clk) disable iff (!checks_n) !(pop && !front_valid)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module tl1_hub_input_skid
 (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic             checks_n,
   input  logic              scan_en,
 
   // address unit
@@ -84,7 +85,7 @@ module tl1_hub_input_skid
   end
 
   no_pop_when_empty : assert property (
-    @(posedge clk) disable iff (!reset_n) !(quad_pop && !quad_valid)
+    @(posedge clk) disable iff (!checks_n) !(quad_pop && !quad_valid)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module tl1_hub_link
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                      checks_n,
   input  logic                       scan_en,
 
   // miss requests from the banks
@@ -53,6 +54,7 @@ module tl1_hub_link
     ) u_buffer (
       .clk         (clk),
       .reset_n     (reset_n),
+      .checks_n    (checks_n),
       .scan_en     (scan_en),
       .write_valid (bk_req_valid[b]),
       .write_data  ({bk_req_set[SET_W*b +: SET_W], bk_req_tag[TAG_W*b +: TAG_W], bk_req_way[WAY_W*b +: WAY_W], bk_req_sector_mask[SECTORS*b +: SECTORS]}),
@@ -118,7 +120,7 @@ module tl1_hub_link
   );
 
   beats_never_negative : assert property (
-    @(posedge clk) disable iff (!reset_n) !(fill_beat && beats_q == '0)
+    @(posedge clk) disable iff (!checks_n) !(fill_beat && beats_q == '0)
   );
 
 endmodule

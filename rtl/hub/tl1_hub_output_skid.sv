@@ -3,6 +3,7 @@ module tl1_hub_output_skid
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                       checks_n,
   input  logic                        scan_en,
 
   // retired quads
@@ -88,7 +89,7 @@ module tl1_hub_output_skid
   );
 
   no_input_when_full : assert property (
-    @(posedge clk) disable iff (!reset_n) !(in_valid && skid_valid_q)
+    @(posedge clk) disable iff (!checks_n) !(in_valid && skid_valid_q)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module tl1_hub_window
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                  checks_n,
 
   // tail, from the split
   input  logic                   write_enable,
@@ -98,7 +99,7 @@ module tl1_hub_window
   end
 
   retire_only_head : assert property (
-    @(posedge clk) disable iff (!reset_n) !(retire && !head_valid)
+    @(posedge clk) disable iff (!checks_n) !(retire && !head_valid)
   );
 
 endmodule
