@@ -98,6 +98,18 @@ endef
 
 $(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),$(eval $(call scan_shift_rules,$(level),$(revision)))))
 
+# the same run on the routed netlists that the layout's final stage writes
+routed_netlist = build/$(1)-$(2)/layout/final.v
+
+define scan_shift_routed_rules
+scan-shift-routed-$(1)-$(2): $(foreach part,$(scan_parts_$(1)),$(call routed_netlist,$(part),$(2))) $(scan_cells)
+	@$$(call scan_shift_command,$(1),$(checks_dir)/scan_shift/$(1)-$(2)-routed,$$(filter-out $(scan_cells),$$^),$(scan_macros_$(1)))
+
+.PHONY: scan-shift-routed-$(1)-$(2)
+endef
+
+$(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),$(eval $(call scan_shift_routed_rules,$(level),$(revision)))))
+
 scan-shift: $(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),scan-shift-$(level)-$(revision)))
 
 # pin check: every level's placed DEF, and each partition's abstract, of base against another
