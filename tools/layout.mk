@@ -19,7 +19,7 @@ layout_dir = build/$(1)-$(2)/layout
 # NETLIST_level_revision names another netlist for a trial
 layout_netlist = $(or $(NETLIST_$(1)_$(2)),build/$(1)-$(2)/synth/synth.v)
 layout_sdc = constraints/$(1).func.sdc
-layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl tools/layout.mk
+layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl
 
 # the top reads each partition's abstract and timing view of the same revision
 layout_block_lefs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lef))
@@ -191,7 +191,7 @@ outline: $(layout_plans)
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_level_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_gds_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_partition_rules,$(level),$(revision)))))
-$(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_abstract_rules,$(level),$(revision)))))
 $(foreach level,$(LAYOUT_PARTITIONS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_area_rules,$(level),$(revision)))))
 
 # the globally placed design of a level, as signoff run --early reads it; at the top, with the
@@ -221,6 +221,27 @@ layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),
 
 route: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),route-$(level)-$(revision)))
 
+# hand-off views of a level: layout, abstract, timing views at three corners, routed netlist,
+# parasitics and the constraints of both modes
+define layout_handoff_rules
+handoff-$(1)-$(2): $(call layout_dir,$(1),$(2))/final.gds views-$(1)-$(2) $(call layout_dir,$(1),$(2))/final.v \
+  $(call layout_dir,$(1),$(2))/final.spef
+	@rm -rf build/handoff/$(1)-$(2)
+	@mkdir -p build/handoff/$(1)-$(2)
+	cp $(call layout_dir,$(1),$(2))/final.gds build/handoff/$(1)-$(2)/$(1).gds
+	cp $(call layout_dir,$(1),$(2))/$(1).lef build/handoff/$(1)-$(2)/
+	cp $(foreach view,slow typical fast,$(call layout_dir,$(1),$(2))/$(1)_$(view).lib) build/handoff/$(1)-$(2)/
+	cp $(call layout_dir,$(1),$(2))/final.v build/handoff/$(1)-$(2)/$(1).v
+	cp $(call layout_dir,$(1),$(2))/final.spef build/handoff/$(1)-$(2)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/handoff/$(1)-$(2)/
+
+.PHONY: handoff-$(1)-$(2)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_handoff_rules,$(level),$(revision)))))
+
+handoff: $(foreach level,$(LAYOUT_LEVELS),handoff-$(level)-base)
+
 layout-force:
 
-.PHONY: outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
+.PHONY: handoff outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
