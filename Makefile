@@ -80,3 +80,35 @@ ci-placed-equiv:
 	$(MAKE) equiv-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
 
 .PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check ci-placed-equiv
+
+# sign-off of one revision: every level from a clean checkout to GDS, the sign-off command on each
+# with its row in runs/signoff.csv (partitions first, since the top's run reads their reports), then
+# the project's own checks on the routed layouts and each own check's failing case
+SIGNOFF_REVISION ?= base
+SIGNOFF_PIN_AGAINST ?= final
+
+define signoff_level_rules
+signoff-$(1): layout-$(1)-$(SIGNOFF_REVISION) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(SIGNOFF_REVISION))
+	$(SIGNOFF) run signoff/$(1).toml -D variant=$(SIGNOFF_REVISION) --record
+
+.PHONY: signoff-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
+
+signoff-naartjie_tl1: | signoff-tl1_bank signoff-tl1_hub
+
+own-checks: signoff-naartjie_tl1
+	$(MAKE) fourstate-$(SIGNOFF_REVISION)
+	$(MAKE) scan-shift-routed-naartjie_tl1-$(SIGNOFF_REVISION)
+	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)-$(SIGNOFF_REVISION))
+	$(MAKE) check-slvt
+	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=$(SIGNOFF_PIN_AGAINST)
+	$(MAKE) flat-timing
+
+own-cases:
+	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails
+
+signoff: signoff-tl1_bank signoff-tl1_hub signoff-naartjie_tl1 own-checks own-cases
+
+.PHONY: signoff own-checks own-cases
