@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 set ::clock_tree_built 1
-read_stage detail_route
+read_stage eco
 set_propagated_clock [all_clocks]
 
 # every free site of every row gets a filler; decap cells could break spacing to the routed wires,

@@ -51,6 +51,13 @@ report_layer_overflow global_route
 if {[info exists route_cut_direction]} {
   report_cut_overflow global_route $route_cut_direction
 }
+# and inside the regions that the level names, such as the top's streets and strips
+if {[info procs route_regions] ne ""} {
+  source $::env(PLAN)
+  foreach {name box} [route_regions $plan] {
+    report_box_overflow global_route $name {*}$box
+  }
+}
 
 # timing on global routes: setup at SS, hold at FF
 report_clock_skew -digits 1

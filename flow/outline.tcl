@@ -74,6 +74,10 @@ proc predicted {cells macros width height margin} {
   return [expr {100.0 * $cells / ($core - $macros)}]
 }
 
+# the top's rows stop four rows short of the north and south edges: from the edge, the first rail's
+# via stacks stood beside the edge pins on M3 and broke its end-of-line and corner spacing
+set top_inset [expr {4 * $::row}]
+
 set bank_y0 $south_strip
 set bank_y1 [expr {$south_strip + $bank_height + $street}]
 set plan [dict create \
@@ -82,7 +86,7 @@ set plan [dict create \
   hub_die [round3 [list 0 0 $hub_width $hub_height]] \
   hub_core [core_of $hub_width $hub_height $core_margin] \
   top_die [round3 [list 0 0 $width $height]] \
-  top_core [round3 [list 0 0 $width $height]] \
+  top_core [round3 [list 0 $top_inset $width [expr {$height - $top_inset}]]] \
   bank_height [round3 $bank_height] \
   street $street \
   street_gap $street_gap \

@@ -169,3 +169,101 @@ proc pin_latency {pin clock} {
   }
   return [expr {($early + $late) / 2 - $rise}]
 }
+
+proc mean_latency {clock} {
+  set values [dict values [register_latencies $clock]]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# a chain of buffers, named PREFIX_0 upwards, between a clock mux's output and the tree behind it
+proc chain_buffers {prefix} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> index]} {
+      lappend buffers [list $index $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $buffers] {lindex $entry 1}]
+}
+
+proc chain_end {root prefix} {
+  set buffers [chain_buffers $prefix]
+  if {[llength $buffers] == 0} {
+    return [[[ord::get_db_block] findInst $root] findITerm Y]
+  }
+  return [[lindex $buffers end] findITerm Y]
+}
+
+proc lengthen_chain {root prefix master count} {
+  set block [ord::get_db_block]
+  set driver [chain_end $root $prefix]
+  set net [$driver getNet]
+  lassign [iterm_center $driver] x y
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set first [llength [chain_buffers $prefix]]
+  set previous $net
+  for {set i $first} {$i < $first + $count} {incr i} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$i]
+    set out [odb::dbNet_create $block ${prefix}_net_$i]
+    $out setSigType CLOCK
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $previous
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $out
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set previous $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+proc shorten_chain {prefix count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set last [lindex [chain_buffers $prefix] end]
+    if {$last eq ""} {
+      return
+    }
+    set input ""
+    foreach pin [$last getITerms] {
+      if {[$pin isInputSignal]} {
+        set input [$pin getNet]
+      }
+    }
+    set out [[$last findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$out getITerms] [$last findITerm Y]]
+    odb::dbInst_destroy $last
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $out
+  }
+}
+
+# the chain grows or shrinks until the delayed clock's mean register arrival is within 15 ps of the
+# other clock's; each step takes the buffers that the gap calls for at 30 ps a buffer, which a BUFx4
+# with short wires does not quite reach at SS, so the gap closes from one side
+proc balance_clock_chain {delayed reference root prefix master} {
+  for {set round 0} {$round < 10} {incr round} {
+    set gap [expr {[mean_latency $reference] - [mean_latency $delayed]}]
+    puts [format "clock: %s %.1f ps before %s with %d chain buffers" $delayed $gap $reference [llength [chain_buffers $prefix]]]
+    set count [expr {int(abs($gap) / 30.0)}]
+    if {abs($gap) <= 15.0 || $count < 1} {
+      break
+    }
+    if {$gap > 0} {
+      lengthen_chain $root $prefix $master $count
+    } else {
+      shorten_chain $prefix $count
+    }
+  }
+  puts [format "figure clock_chain %s buffers %d" $delayed [llength [chain_buffers $prefix]]]
+  puts [format "figure clock_chain %s insertion_mean_ps %.1f" $delayed [mean_latency $delayed]]
+  puts [format "figure clock_chain %s insertion_mean_ps %.1f" $reference [mean_latency $reference]]
+}

@@ -77,8 +77,8 @@ proc read_libraries {} {
 proc set_layer_settings {} {
   global platform
   source $platform/setRC.tcl
-  # clock wires are estimated on M5, where the tree will run, not by the platform's average
-  set_wire_rc -clock -layer M5
+  # clock wires are estimated on the layer where the tree will mostly run, not by the platform's average
+  set_wire_rc -clock -layer $::clock_rc_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }

@@ -125,3 +125,34 @@ proc report_cut_overflow {stage direction} {
     }
   }
 }
+
+# overflow and use of each layer over the gcells inside a box, such as a street or strip
+proc report_box_overflow {stage name x0 y0 x1 y1} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set columns {}
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set center [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2}]
+    if {$center >= [dbu $x0] && $center <= [dbu $x1]} {
+      lappend columns $i
+    }
+  }
+  set rows {}
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set center [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2}]
+    if {$center >= [dbu $y0] && $center <= [dbu $y1]} {
+      lappend rows $j
+    }
+  }
+  if {[llength $columns] == 0 || [llength $rows] == 0} {
+    error "report_box_overflow: no gcell inside $name"
+  }
+  foreach layer [routing_layers ""] {
+    lassign [gcell_sum $layer $columns $rows] capacity usage overflow
+    if {$capacity > 0} {
+      puts [format "figure %s region %s %s capacity %d used %d overflow %d" $stage $name [$layer getName] \
+        [expr {round($capacity)}] [expr {round($usage)}] [expr {round($overflow)}]]
+    }
+  }
+}

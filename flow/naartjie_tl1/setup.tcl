@@ -11,6 +11,9 @@ set axi_span 60.0
 # layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+# the top's long clock wires route mostly on M6 and M7; estimated on M5 they came out 60 to 100 ps
+# later than extracted at some registers, which unbalanced the tree after routing
+set clock_rc_layer M6
 set routing_adjustment 0.25
 
 # placement
@@ -34,6 +37,18 @@ set scan_lockup DLLx1_ASAP7_75t_R
 # global route
 set route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set route_cut_direction vertical
+
+# the street between banks 0 and 1, which the L2 link crosses to the hub, and the south strip
+# below the hub, where the filter's data leave
+proc route_regions {plan} {
+  lassign [dict get $plan top_die] - - die_x1 -
+  lassign [dict get $plan hub_origin] hub_x
+  set street_y0 [expr {[dict get $plan south_strip] + [dict get $plan bank_height]}]
+  set street_y1 [expr {$street_y0 + [dict get $plan street]}]
+  return [list \
+    west_street [list [dict get $plan west_strip] $street_y0 $hub_x $street_y1] \
+    south_strip [list 0 0 $die_x1 [dict get $plan south_strip]]]
+}
 
 # clock tree
 # hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off

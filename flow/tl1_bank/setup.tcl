@@ -13,6 +13,7 @@ set tap_distance 25
 # layers
 set signal_layers M2-M6
 set clock_layers M4-M6
+set clock_rc_layer M5
 set routing_adjustment 0.25
 
 # global route

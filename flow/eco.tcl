@@ -1,0 +1,76 @@
+# setup is repaired at SS and hold at FF, both loaded
+set ::repair_corners {SS FF}
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/$level/setup.tcl
+
+# the routed layout, timed on its own extracted wires
+set ::clock_tree_built 1
+read_stage detail_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+proc extracted {} {
+  global layout platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout/eco.spef
+  foreach name $::repair_corners {
+    read_spef -corner $name $layout/eco.spef
+  }
+}
+extracted
+reread_constraints
+extracted
+puts [format "figure eco before setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "figure eco before hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# the level's own clock fixes, where it has any
+if {[file exists $::env(FLOW_DIR)/$level/eco.tcl]} {
+  source $::env(FLOW_DIR)/$level/eco.tcl
+}
+
+# repair on the extracted wires; the cells that it adds are legalised and every signal net is
+# routed again, which the router does in a few minutes at this size
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_level_group
+detailed_placement
+check_placement
+global_connect
+puts [format "figure eco cells_added %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $layout/eco.congestion.rpt
+lassign [split $signal_layers -] bottom top
+detailed_route \
+  -bottom_routing_layer $bottom \
+  -top_routing_layer $top \
+  -output_drc $layout/eco.drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -verbose 1
+check_antennas -report_file $layout/eco.antenna.rpt
+
+save_stage eco
+report_stage eco
+
+set markers 0
+if {[file exists $layout/eco.drc.rpt]} {
+  set report [open $layout/eco.drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "figure eco router_markers $markers"
