@@ -3,7 +3,7 @@
 
 LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
 LAYOUT_REVISIONS := base final
-LAYOUT_STAGES := floorplan power scan global_place detail_place cts global_route detail_route final
+LAYOUT_STAGES := floorplan power scan global_place detail_place cts global_route detail_route eco final
 LAYOUT_PARTITIONS := tl1_bank tl1_hub
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,10 +36,12 @@ layout_previous_detail_place = global_place
 layout_previous_cts = detail_place
 layout_previous_global_route = cts
 layout_previous_detail_route = global_route
-layout_previous_final = detail_route
+layout_previous_eco = detail_route
+layout_previous_final = eco
 layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
+layout_extra_eco = flow/lib/clock.tcl $(wildcard flow/$(1)/eco.tcl)
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
 layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
