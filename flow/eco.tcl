@@ -2,6 +2,7 @@
 set ::repair_corners {SS FF}
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 # the routed layout, timed on its own extracted wires
@@ -35,6 +36,9 @@ if {[file exists $::env(FLOW_DIR)/$level/eco.tcl]} {
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+foreach port $port_paths {
+  fit_port_path $port 0
+}
 join_level_group
 detailed_placement
 check_placement

@@ -1,4 +1,7 @@
+# setup at SS and hold at FF, both loaded
+set ::repair_corners {SS FF}
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 set ::clock_tree_built 1
@@ -11,22 +14,34 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement
 global_connect
 
-save_stage final
-report_stage final
-
-# the netlist without fillers and taps, and the parasitics at the kit's one extraction corner
-write_verilog -remove_cells {FILLER* TAPCELL*} $layout/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout/final.spef
+# the parasitics at the kit's one extraction corner, read for both corners
+proc extracted {} {
+  global layout platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout/final.spef
+  foreach name $::repair_corners {
+    read_spef -corner $name $layout/final.spef
+  }
+}
+extracted
 # the loads that the constraints set are timed rightly only once the parasitics are read after them
 reread_constraints
-read_spef $layout/final.spef
+extracted
 
-# timing at the slow corner on the extracted wires
+# the paths between ports that were fitted by hand get their last thresholds on the extracted wires
+foreach port $port_paths {
+  fit_port_path $port 1
+}
+
+save_stage final
+report_stage final
+write_verilog -remove_cells {FILLER* TAPCELL*} $layout/final.v
+
+# timing on the extracted wires: setup at SS, hold at FF
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5
 report_check_types -max_slew -max_capacitance -violators
 puts [format "figure final setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts [format "figure final setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts [format "figure final slow_hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "figure final hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -175,6 +175,22 @@ proc mean_latency {clock} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# mean register arrival of a clock at each loaded corner
+proc corner_mean_latencies {clock} {
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set values {}
+    dict for {pin latency} $pins {
+      set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {![[$inst getMaster] isBlock]} {
+        lappend values $latency
+      }
+    }
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
 # a chain of buffers, named PREFIX_0 upwards, between a clock mux's output and the tree behind it
 proc chain_buffers {prefix} {
   set buffers {}
@@ -194,14 +210,22 @@ proc chain_end {root prefix} {
   return [[lindex $buffers end] findITerm Y]
 }
 
-proc lengthen_chain {root prefix master count} {
+# new buffers stand step um apart, alternately above and below the chain's end, so that wire
+# carries part of each one's delay as it does in the tree: a chain of lone buffers ran slower than
+# the tree at SS and faster at FF, and cost 40 ps of the window on paths between the two clocks
+proc lengthen_chain {root prefix master count step} {
   set block [ord::get_db_block]
   set driver [chain_end $root $prefix]
   set net [$driver getNet]
   lassign [iterm_center $driver] x y
+  set die [$block getDieArea]
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
   set first [llength [chain_buffers $prefix]]
   set previous $net
+  set offset [dbu $step]
+  if {$y + $offset > [$die yMax]} {
+    set offset [expr {-$offset}]
+  }
   for {set i $first} {$i < $first + $count} {incr i} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$i]
     set out [odb::dbNet_create $block ${prefix}_net_$i]
@@ -213,6 +237,8 @@ proc lengthen_chain {root prefix master count} {
         $pin connect $out
       }
     }
+    set y [expr {$y + $offset}]
+    set offset [expr {-$offset}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set previous $out
@@ -247,23 +273,58 @@ proc shorten_chain {prefix count} {
 }
 
 # the chain grows or shrinks until the delayed clock's mean register arrival is within 15 ps of the
-# other clock's; each step takes the buffers that the gap calls for at 30 ps a buffer, which a BUFx4
-# with short wires does not quite reach at SS, so the gap closes from one side
-proc balance_clock_chain {delayed reference root prefix master} {
+# other clock's; the delay of a buffer is taken as 30 ps at first, and then as each step measured it
+proc balance_clock_chain {delayed reference root prefix master step} {
+  set per_buffer 30.0
+  set gap [expr {[mean_latency $reference] - [mean_latency $delayed]}]
   for {set round 0} {$round < 10} {incr round} {
-    set gap [expr {[mean_latency $reference] - [mean_latency $delayed]}]
     puts [format "clock: %s %.1f ps before %s with %d chain buffers" $delayed $gap $reference [llength [chain_buffers $prefix]]]
-    set count [expr {int(abs($gap) / 30.0)}]
+    set count [expr {int(abs($gap) / $per_buffer)}]
     if {abs($gap) <= 15.0 || $count < 1} {
       break
     }
     if {$gap > 0} {
-      lengthen_chain $root $prefix $master $count
+      lengthen_chain $root $prefix $master $count $step
     } else {
       shorten_chain $prefix $count
     }
+    set previous $gap
+    set gap [expr {[mean_latency $reference] - [mean_latency $delayed]}]
+    set per_buffer [expr {max(10.0, abs($previous - $gap) / $count)}]
   }
   puts [format "figure clock_chain %s buffers %d" $delayed [llength [chain_buffers $prefix]]]
   puts [format "figure clock_chain %s insertion_mean_ps %.1f" $delayed [mean_latency $delayed]]
   puts [format "figure clock_chain %s insertion_mean_ps %.1f" $reference [mean_latency $reference]]
+}
+
+# the chain's buffers come in steps of 40 ps or so; the last two then take the size and threshold
+# that bring the two clocks' mean arrivals closest at every loaded corner together
+proc tune_clock_chain {delayed reference prefix} {
+  set masters {}
+  foreach name {BUFx2 BUFx4 BUFx8} {
+    foreach vt {R L SL} {
+      lappend masters [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
+    }
+  }
+  set targets [dict values [corner_mean_latencies $reference]]
+  foreach inst [lrange [chain_buffers $prefix] end-1 end] {
+    set best [$inst getMaster]
+    set best_cost ""
+    foreach master [concat [list $best] $masters] {
+      $inst swapMaster $master
+      set cost 0.0
+      foreach target $targets mean [dict values [corner_mean_latencies $delayed]] {
+        set cost [expr {$cost + abs($target - $mean)}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $master
+        set best_cost $cost
+      }
+    }
+    $inst swapMaster $best
+  }
+  dict for {corner mean} [corner_mean_latencies $delayed] {
+    puts [format "figure clock_chain %s %s insertion_mean_ps %.1f %s %.1f" $delayed $corner $mean $reference \
+      [dict get [corner_mean_latencies $reference] $corner]]
+  }
 }

@@ -50,6 +50,10 @@ proc route_regions {plan} {
     south_strip [list 0 0 $die_x1 [dict get $plan south_strip]]]
 }
 
+# rst_n gates l2_req_valid in the same cycle, as the interface asks, so this path runs from an
+# aclk-timed input to a clk-timed output and is fitted between hold and setup by hand
+set port_paths {l2_req_valid}
+
 # clock tree
 # hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
 set hold_margin 5

@@ -31,6 +31,9 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 set scan_lockup DLLx1_ASAP7_75t_R
 
+# paths from an input port to an output port that repair cannot fit
+set port_paths {}
+
 # clock tree
 # hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
 set hold_margin 5
