@@ -41,7 +41,8 @@ layout_previous_final = eco
 layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
-layout_extra_eco = flow/lib/clock.tcl $(wildcard flow/$(1)/eco.tcl)
+layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl)
+layout_extra_final = flow/lib/repair.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
 layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
@@ -89,12 +90,12 @@ route-$(1)-$(2): final-$(1)-$(2)
 $(call layout_dir,$(1),$(2))/final.spef $(call layout_dir,$(1),$(2))/final.v: $(call layout_dir,$(1),$(2))/final.odb ;
 layout-$(1)-$(2): gds-$(1)-$(2)
 
-picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def
+picture-$(1)-$(2): $(call layout_dir,$(1),$(2))/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call layout_block_lefs,$(1),$(2)))" \
-	  DEF=$$(abspath $$<) PICTURE=$$(abspath $(call layout_dir,$(1),$(2))/detail_place.png) \
+	  DEF=$$(abspath $$<) PICTURE=$$(abspath $(call layout_dir,$(1),$(2))/final.png) \
 	  openroad -exit -no_init flow/picture.tcl > $(call layout_dir,$(1),$(2))/picture.log 2>&1 \
 	  || { tail -20 $(call layout_dir,$(1),$(2))/picture.log; exit 1; }
-	@echo "picture: $(call layout_dir,$(1),$(2))/detail_place.png"
+	@echo "picture: $(call layout_dir,$(1),$(2))/final.png"
 
 check-floorplan-$(1)-$(2): $(call layout_dir,$(1),$(2))/detail_place.def $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(call layout_dir,$(1),$(2))/area.tcl)
 	python3 scripts/check_floorplan.py --level $(1) --revision $(2) --def $$<
