@@ -337,7 +337,9 @@ written and the read waits one cycle.
 The window entry is ``{quad tag[11:0], slot valid[3:0], slot bank[7:0]}``, with two bank
 bits per slot. The data stage needs no line or chunk, because a slot's chunk comes back from
 its bank already selected. The requirements fix the window as two 64 x 64 register files, so
-the memory is 128 bits wide against an entry of 24, and the other bits are written as zero.
+the memory is 128 bits wide against an entry of 24. The entry is split between them, its low
+12 bits in the first and its high 12 bits in the second, so that both hold live data, and the
+other bits are written as zero.
 Both ports are clocked by ``clk``. An entry is read no sooner than two cycles after it is
 written, so no read of an entry meets its write.
 

@@ -24,7 +24,10 @@ module tl1_hub_window
 );
 
   localparam int RAM_W = 128;
+  localparam int HALF_W = RAM_W / 2;
+  localparam int LOW_W = ENTRY_W / 2;
 
+  logic [RAM_W-1:0]   write_data;
   logic [RAM_W-1:0]   read_data;
   logic               read_enable;
   logic [SEQ_W-1:0]   read_seq_q;
@@ -36,11 +39,15 @@ module tl1_hub_window
   logic [1:0]         held;
   logic [ENTRY_W-1:0] head_next;
 
+  // the entry is split between the two register files, its low half in the first and its high half
+  // in the second, so that both hold live data
+  assign write_data = {HALF_W'(write_entry[ENTRY_W-1:LOW_W]), HALF_W'(write_entry[LOW_W-1:0])};
+
   tl1_window_ram u_ram (
     .clk           (clk),
     .write_enable  (write_enable),
     .write_address (tail_seq[SEQ_W-2:0]),
-    .write_data    (RAM_W'(write_entry)),
+    .write_data    (write_data),
     .read_enable   (read_enable),
     .read_address  (read_seq_q[SEQ_W-2:0]),
     .read_data     (read_data)
@@ -48,7 +55,7 @@ module tl1_hub_window
 
   // prefetch queue: head entry, next entry, and the read in flight
   // A read is issued only when at most one entry stays held, so the queue never overflows.
-  assign incoming = read_data[ENTRY_W-1:0];
+  assign incoming = {read_data[HALF_W +: ENTRY_W - LOW_W], read_data[LOW_W-1:0]};
   assign keep_head = head_valid & ~retire;
   assign held = 2'(keep_head) + 2'(next_valid_q) + 2'(pending_q);
   assign read_enable = (read_seq_q != tail_seq) & (held <= 2'd1);
