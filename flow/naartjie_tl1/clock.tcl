@@ -3,6 +3,12 @@
 # are clocked about as late as the partitions' own
 set macro_clocks {}
 
+# the test clock mux takes clk at the root, not as a leaf of clk's tree: as a leaf it was balanced
+# with the registers, and in shift mode the front end's tree then came 400 ps after clk's
+set test_input [[[ord::get_db_block] findInst u_aclk_mux.u_mux] findITerm A1]
+set test_net [$test_input getNet]
+$test_input disconnect
+
 # trees for clk and aclk; the strips are long and narrow, so leaves take about 25 flops within 30 um
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
@@ -10,6 +16,8 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 \
   -max_skew 40
+
+$test_input connect $test_net
 
 # aclk and clk are synchronous, and aclk's tree is shallow: it serves the front end alone, while
 # clk's registers wait for the partitions' insertion delay. A chain of buffers after the test clock
