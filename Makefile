@@ -5,6 +5,7 @@ all: synth
 include tools/synth.mk
 -include tools/layout.mk
 include tools/checks.mk
+include scripts/flat_timing/rules.mk
 
 SIGNOFF ?= signoff
 
