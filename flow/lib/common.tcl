@@ -100,11 +100,14 @@ proc join_level_group {} {
 
 # the functional constraints hold scan_en at 0, which hides its buffer tree from repair (sign-off
 # then found 0.6 ns slews on it) and the shift paths from hold repair; the layout leaves it free
+# the layout also works to slews of 180 ps, against the constraints' 200: sign-off derates slews by
+# 5%, and read 207 ps on a hub net that this flow had left at 197
 proc read_constraints {} {
   read_sdc $::env(SDC)
   foreach port [get_ports -quiet scan_en] {
     unset_case_analysis $port
   }
+  set_max_transition 180 [current_design]
 }
 
 proc read_stage {stage} {
