@@ -1,3 +1,7 @@
 # the tree's arrivals shift once its wires are extracted, so the aclk chain is balanced again
 balance_clock_chain aclk clk u_aclk_mux.u_mux aclk_delay BUFx4_ASAP7_75t_R 30.0
 tune_clock_chain aclk clk aclk_delay
+
+# the routed wires that follow the ECO move the top's slack by 5 to 15 ps, against a few ps in the
+# partitions, so setup is repaired here with 15 ps in hand before the stage's own repair
+repair_timing -setup -setup_margin 15
