@@ -1,0 +1,31 @@
+# flat timing of the top with every partition copy's routed netlist and parasitics, in both modes
+# at the slow and fast corners, and the driver on its failing inputs
+
+flat_timing_dir := build/flat
+flat_timing_cases := tests/cases/flat_timing
+flat_timing = python3 scripts/flat_timing/flat_timing.py
+
+flat-timing:
+	$(flat_timing) --revision base --out $(flat_timing_dir)
+
+# the functional constraints with the period cut to 600 ps must fail on setup, and the top's
+# netlist without u_bank3 on the missing partition
+flat-timing-fails:
+	@rm -rf $(flat_timing_dir)/cases
+	@mkdir -p $(flat_timing_dir)/cases/no_bank3
+	@sed -f $(flat_timing_cases)/drop_bank3.sed build/naartjie_tl1-base/layout/final.v \
+	  > $(flat_timing_dir)/cases/no_bank3/final.v
+	@$(flat_timing) --modes func --corners SS --top-netlist $(flat_timing_dir)/cases/no_bank3/final.v \
+	  --out $(flat_timing_dir)/cases/no_bank3 > /dev/null; status=$$?; \
+	  grep '^FAIL' $(flat_timing_dir)/cases/no_bank3/summary.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL: partition instance u_bank3 (tl1_bank) missing' $(flat_timing_dir)/cases/no_bank3/summary.txt; then \
+	    echo "flat timing failed the netlist without u_bank3, as it must"; \
+	  else echo "flat timing did not fail the netlist without u_bank3"; exit 1; fi
+	@$(flat_timing) --modes func --corners SS --sdc func=$(flat_timing_cases)/naartjie_tl1.func_short_period.sdc \
+	  --out $(flat_timing_dir)/cases/short_period > /dev/null; status=$$?; \
+	  grep '^FAIL' $(flat_timing_dir)/cases/short_period/summary.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL func SS: setup slack negative on clk' $(flat_timing_dir)/cases/short_period/summary.txt; then \
+	    echo "flat timing failed the constraints with the period cut to 600 ps, as it must"; \
+	  else echo "flat timing did not fail the constraints with the period cut to 600 ps"; exit 1; fi
+
+.PHONY: flat-timing flat-timing-fails
