@@ -142,45 +142,44 @@ with the block must answer the revision that it receives.
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, for the top level and, as abstracts, for
-the hub and bank partitions. The corners are SS, TT and FF.
+``make handoff-LEVEL-REVISION`` copies the views of one level, built from its routed layout,
+into ``build/handoff/LEVEL-REVISION/``; ``make handoff`` does so for every level of the base
+revision. The corners are SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - File
      - Corners or modes
      - Source
    * - GDS
-     - the top level, partitions merged
+     - ``LEVEL.gds``
      - none
-     - planned
+     - the final DEF streamed by KLayout with the cells' layouts; the top's holds the
+       partitions' layouts; the SRAM macros have no layout in the kit and stay empty cells
    * - LEF
-     - the top level, the hub, the bank
+     - ``LEVEL.lef``
      - none
-     - planned
+     - the abstract of the final database, occupied layers obstructed
    * - Liberty
-     - the top level, the hub, the bank
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS, TT, FF
-     - planned
-   * - Synthesized netlist
-     - every level
+     - the timing model of the final database on its extracted wires, one corner a session,
+       from constraints without the input drivers
+   * - Netlist, with scan
+     - ``LEVEL.v``
      - none
-     - is produced by ``make synth-LEVEL-REVISION`` in
-       ``build/LEVEL-REVISION/synth/synth.v``
-   * - Final netlist, with scan
-     - every level
-     - none
-     - planned
+     - the final database without fill and tap cells
    * - SPEF
-     - every level
-     - SS with maximum RC, TT, FF with minimum RC
-     - planned
+     - ``LEVEL.spef``
+     - the kit's one set of extraction rules, which serves every corner
+     - extraction of the final database
    * - SDC
-     - every level
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``func``, ``shift``
-     - the files ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
+     - the files in ``constraints/``
 
-A make target that builds the views from the routed layouts is planned. Until it exists, no
-view but the synthesized netlist and the constraints is produced by the repository.
+The synthesized netlist of each level is ``build/LEVEL-REVISION/synth/synth.v``, from
+``make synth-LEVEL-REVISION``. Only the base revision has routed layouts; the final
+revision's views are not built.

@@ -955,49 +955,58 @@ Clock gates are instantiated only through the wrapper ``tl1_clock_gate``, with
 queue entries, the fill and return registers). Synthesis may infer more. In shift mode
 ``scan_en`` opens every gate, so every chain shifts on every ``clk`` edge.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the project's README names under RTL freeze. Later RTL
+changes need a reason from a report, a review or a failing test. The outlines below follow from
+the formulas above and the base revision's standard-cell area after scan, and are fixed with
+it.
+
+.. list-table:: Outlines at RTL freeze (µm)
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Standard-cell area after scan, base / final (µm²)
+     - Utilization, base / final
+   * - ``tl1_bank``
+     - 121.446 x 99.672
+     - 119.286 x 97.512, from (1.080, 1.080)
+     - 2,982.8 / 3,143.5
+     - 51.95% / 54.75%
+   * - ``tl1_hub``
+     - 34.830 x 209.304
+     - 32.670 x 207.144, from (1.080, 1.080)
+     - 3,269.6 / 3,269.6
+     - 51.93% / 51.93%
+   * - ``naartjie_tl1``
+     - 305.694 x 229.230
+     - 305.694 x 227.070, from (0, 1.080)
+     - −
+     - −
+
+The top's die is 70,074 µm² with an aspect ratio of 1.334. Its rows stop four rows short of
+the north and south edges, where the edge pins meet the first rails. The final revision's
+bank has 1.054 times the base's standard-cell area, within the 1.077 that the floorplan
+allows; the hub is the same in both revisions.
+
 Open points
 -----------
-
-These figures come only from later runs, and none has been measured yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - From
      - Status
-   * - Cells and standard-cell area of every level, both revisions
-     - synthesis with scan
-     - not yet measured
-   * - Final-to-base area ratio of every partition
-     - synthesis of both revisions
-     - not yet measured
-   * - Outlines and die size
-     - RTL freeze
-     - not yet fixed
-   * - Flip-flops in every chain, and whether a chain inverts
-     - the stitched netlist
-     - not yet measured
-   * - Replacement loop slack at SS
-     - the bank's routed layout
-     - not yet measured
-   * - Boundary and port slack, skew at port registers, skew between ``clk`` and ``aclk``
-       at the handshake
-     - routed layouts and the top's timing
-     - not yet measured
-   * - Overflow in the west street and at the hub's narrowest cut
-     - global routes of the top and the hub
-     - not yet measured
-   * - Power and static IR drop of every level
-     - sign-off of every level with the workload
-     - not yet measured
-   * - Where each partition's current enters the top's grid, which the sign-off command's
-       help does not state
-     - the top's per-segment currents from its IR-drop analysis
-     - not yet measured
-   * - SLVT share of every level
-     - the project's count on the final netlists
-     - not yet measured
-   * - ``hit_latency_cycles`` and ``hit_quads_per_kcycle``
-     - the testbench's workload
-     - not yet measured
+   * - Cells of every level, both revisions
+     - synthesized: bank 15,667 / 16,518, hub 15,178, top 4,229 / 4,226 (base / final); below
+       the plan's estimates, listed in the sign-off pending list
+   * - Flip-flops in every chain
+     - bank 1,263 (final 1,287), hub 1,121 or 1,122, top 291 or 292; the scan shift run
+       flushes every chain of the routed netlists
+   * - Slack, skew, overflow, power and IR drop of every level
+     - in the runs' records, from the routed layouts and the sign-off runs
+   * - The final revision's routed layout
+     - not built; the final revision is placed only

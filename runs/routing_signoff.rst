@@ -1,0 +1,89 @@
+Routing to GDS and the first sign-off runs
+=========================================
+
+Every level of the base revision was taken from its netlist through the clock tree, global
+route, detailed route, an ECO stage on the routed layout and fill to GDS (``make signoff``
+runs the same steps), and then through the sign-off command. This record gives what each run
+found and what changed because of it, in the order of the runs. Figures are at SS for setup
+and FF for hold, with 5% derates and 35 ps (setup) and 8 ps (hold) of uncertainty.
+
+Stages
+------
+
+After the clock tree, the flow loads SS and FF together, so that setup is repaired at SS and
+hold at FF. Global routing repairs slews, setup and hold on its own parasitics and routes the
+moved nets again. The ECO stage extracts the routed wires, repairs on them, legalises the new
+cells and routes every signal net again, then extracts once more and repairs the slews of the
+new wires in a second round. The final stage fills every row, extracts, and writes the
+database, the DEF, the netlist and the SPEF; KLayout streams the GDS. Each partition's
+abstract and its timing view at each corner come from the final database, one corner a
+session, from constraints without the input drivers.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Found
+     - Change
+   * - Bank, first detailed route
+     - One spacing marker on M4 between two data SRAMs whose backs stood 20 nm apart
+     - The pairs stand 1 µm apart
+   * - Partitions, first final stage
+     - Hold −31.6 ps (hub) and −48.2 ps (bank) at input ports: the port budgets' reference
+       register had been picked with no wires loaded
+     - The constraints are read again once the tree and wires are in place
+   * - Bank, first sign-off
+     - Slews of 0.61 ns on the scan-enable tree, hidden from repair by the functional case
+       analysis; eleven ports met logic with no buffer
+     - The layout leaves ``scan_en`` free; every port gets a buffer
+   * - Bank, first sign-off
+     - Static drop 2.1% at a tag SRAM, with one M5 strap of each net across it (limit 1%)
+     - SRAMs get M5 straps at 1.08 µm; the drop fell to 0.77%
+   * - Bank, first sign-off
+     - Gate-level runs from all ones and from a random start failed at the first edge: the
+       hub's assertions judged the bank's outputs before reset had acted
+     - The hub's checks wait for the port's reset as the bank's do (RTL, assertions only)
+   * - Hub, first sign-off
+     - The RTL check found the second window register file only in the netlist: its outputs
+       were unread, so the RTL's own elaboration dropped it
+     - The window entry is split between the two register files (RTL)
+   * - Hub, second sign-off
+     - Two slews of 207 ps against 200 on a port's hold cell and the cell that it drives;
+       sign-off derates slews by 5%
+     - The layout works to 180 ps
+   * - Hub, third sign-off
+     - Two slews of 270 ps on a hold cell that the ECO stage had added with no wire on it yet
+     - The ECO stage repairs slews again on the new wires and routes again where it changed
+       a cell
+   * - Top, first clock tree
+     - The strips' registers balanced to the partitions' insertion delay (about 600 ps), and
+       the front end's ``aclk`` registers 420 ps earlier
+     - A buffer chain after the test clock mux delays the front end's tree; it is balanced at
+       the tree and again in the ECO stage, within 3 ps of ``clk`` at SS and at FF
+   * - Top, first detailed route
+     - 59 markers: end-of-line spacing between the west edge pins on M4 and the via stacks of
+       an M5 strap 0.3 µm from the edge, and shorts where channel M6 straps ended on the hub's
+       edge beside its pins
+     - The first M5 strap stands 1.5 µm in; channel straps stop 1 µm short of a partition
+   * - Top, second detailed route
+     - 11 markers between the south edge pins on M3 and the first rail's via stacks
+     - The top's rows stop four rows short of the north and south edges; no marker since
+   * - Top, first final stage
+     - Registers up to 100 ps off their estimated arrival after routing: the tree had been
+       built against clock wires estimated on M5, while its long wires route on M6 and M7
+     - The top estimates clock wires on M6; an ECO stage balances and repairs on extracted
+       wires
+   * - Top, flat timing
+     - In shift mode the front end's tree came 400 ps after ``clk``'s: the mux's test input
+       had been balanced as a leaf of ``clk``'s tree
+     - The mux takes ``clk`` at the root
+   * - Top, final stages
+     - ``rst_n`` gates ``l2_req_valid`` in the same cycle, as the interface asks, so that path
+       runs from an ``aclk``-timed input (294 ps) to a ``clk``-timed output (650 ps); with
+       600 ps of insertion derated 5% on each side it must fit between FF hold and SS setup
+       in a window of a few ps
+     - The ECO stage fits the path's cells by size and threshold, and the final stage by
+       threshold alone
