@@ -25,11 +25,13 @@ set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
 # port budgets
-# every port is timed against the shift clock, each side taking at most 40% of the period
+# every port is timed against the shift clock: inputs arrive 40% of the period after the edge and
+# outputs leave half of it to the tester, so that the resets' gates between an input and an
+# output keep a tenth of the period
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set arrive [expr {0.4 * $period}]
-set leave [expr {0.6 * $period}]
+set leave [expr {0.5 * $period}]
 
 # resets
 set_input_delay {*}$core -max $arrive [get_ports {rst_n aresetn}]

@@ -22,11 +22,13 @@ output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# in shift mode outputs leave half the period to the tester, so that the resets' gates between an
+# input and an output keep a tenth of it
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
