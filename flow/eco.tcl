@@ -45,23 +45,49 @@ check_placement
 global_connect
 puts [format "figure eco cells_added %d" [expr {[llength [$block getInsts]] - $cells_before}]]
 
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_again {} {
+  global layout route_adjustments signal_layers
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_report_file $layout/eco.congestion.rpt
+  lassign [split $signal_layers -] bottom top
+  detailed_route \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer $top \
+    -output_drc $layout/eco.drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+
+proc cell_masters {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
 }
-global_route -allow_congestion -congestion_report_file $layout/eco.congestion.rpt
-lassign [split $signal_layers -] bottom top
-detailed_route \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
-  -output_drc $layout/eco.drc.rpt \
-  -droute_end_iter 64 \
-  -or_seed 1 \
-  -verbose 1
+
+route_again
+
+# the cells that repair added had no wires when it judged their slews: a second round on the new
+# wires mends any slew or load that they broke, and routes again where it changed a cell
+extracted
+set masters [cell_masters]
+repair_design
+if {[cell_masters] ne $masters} {
+  join_level_group
+  detailed_placement
+  check_placement
+  global_connect
+  route_again
+  puts "figure eco second_round 1"
+} else {
+  puts "figure eco second_round 0"
+}
 check_antennas -report_file $layout/eco.antenna.rpt
 
 save_stage eco
