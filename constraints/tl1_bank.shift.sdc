@@ -21,7 +21,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_32x46 */faker
 if {![info exists ::block_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# each output drives a wire of the top across a channel, up to 130 um from the hub to the L2 link's
+# registers: flat timing found 330 ps slews at 10 fF
+set_load 30 [all_outputs]
 
 # design rules
 # 200 ps keeps slews well inside the slow corner's tables, which end at 320 ps

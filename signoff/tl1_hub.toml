@@ -20,7 +20,7 @@ modes = ["func"]
 input_ns = [0.0, 0.4704]
 output_ns = [0.0, 0.7056]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
+load_ff = 30
 
 [[timing.port]]
 name = "*"
@@ -28,7 +28,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
+load_ff = 30
 
 [[macro]]
 name = "fakeregfile_64x64"
