@@ -110,12 +110,20 @@ proc read_constraints {} {
   set_max_transition 180 [current_design]
 }
 
+# repair keeps to the cells that synthesis may use: the platform bars its smallest sizes for pin
+# access, and hold repair had turned port buffers into HB1xp67 delay cells whose 210 ps slews
+# no later repair mended
+proc bar_cells {} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7*}]
+}
+
 proc read_stage {stage} {
   global layout
   read_libraries
   read_db $layout/$stage.odb
   read_constraints
   set_layer_settings
+  bar_cells
 }
 
 # the port budgets count from a register whose clock arrival is the mean, which the constraints'

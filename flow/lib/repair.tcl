@@ -25,7 +25,7 @@ proc fit_port_path {port same_footprint} {
     set masters {}
     regexp {^([A-Za-z0-9]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> own
     set buffer [regexp {^(BUF|HB)} $own]
-    set names [expr {$same_footprint || !$buffer ? [list $own] : {HB1xp67 BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}}]
+    set names [expr {$same_footprint || !$buffer ? [list $own] : {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}}]
     foreach name $names {
       foreach vt {R L SL} {
         set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
