@@ -833,6 +833,10 @@ takes each hardened partition's power from that partition's own run by default, 
 every copy with it, so the partitions' power, SRAMs included, is counted at the top and the
 top's limits need no power table of their own.
 
+The top is fed from the package's bumps, one for each rail on every M9 strap, 43.2 µm apart
+along the strap, with the rails' rows staggered by half that: 35 bumps for each rail. The
+top's sign-off configuration names them as the supply's sources.
+
 The top's drop figure rests on the following:
 
 - each partition's own run adds its SRAM power to its cells' power at the workload's activity

@@ -87,3 +87,34 @@ Findings
        in a window of a few ps
      - The ECO stage fits the path's cells by size and threshold, and the final stage by
        threshold alone
+
+Design-review runs
+------------------
+
+From the global routes of the layouts at commit de07fe3 (partitions) and the top built on them.
+Use is in gcell tracks summed over the region or cut, before the detailed route, which left no
+marker at any level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review item
+     - Region
+     - Tracks used of those available
+     - Overflow
+   * - West street, which the L2 link crosses (B1)
+     - ``naartjie_tl1``, between banks 0 and 1, west strip to hub
+     - M2 44,558 of 61,180; M4 35,910 of 49,237; M6 27,209 of 37,075; M3, M5, M7 under 37%
+     - none on any layer
+   * - South strip, where the filter's data leave (B3)
+     - ``naartjie_tl1``, the whole die below the partitions
+     - at most 42% on every layer (M2 58,781 of 141,510)
+     - none on any layer
+   * - The hub's narrowest horizontal cut (B4)
+     - ``tl1_hub`` at y = 149.9 µm, 16.0 µm free beside the window register files
+     - M3 763 of 969; M5 450 of 727
+     - none
+   * - The hub's busiest horizontal cut
+     - ``tl1_hub`` at y = 121.4 µm
+     - M3 884 of 969; M5 637 of 727
+     - 4 tracks on M3 and 3 on M5, cleared by the detailed route

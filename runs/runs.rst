@@ -180,6 +180,33 @@ stage does not give. The records beside this table describe the runs that decide
      - 1 edge
      - −
      - −
+   * - Routed at commit de07fe3, final stage
+     - ``tl1_bank`` base
+     - GDS
+     - +35.3
+     - 0
+     - +8.1 (FF)
+     - 18 tracks at global route
+     - 0 markers
+     - 3,458.6 routed
+   * - Routed at commit de07fe3, final stage
+     - ``tl1_hub`` base
+     - GDS
+     - +68.7
+     - 0
+     - +5.6 (FF)
+     - 30 tracks at global route
+     - 0 markers
+     - 4,141.3 routed
+   * - Routed at commit de07fe3, final stage
+     - ``naartjie_tl1`` base
+     - GDS
+     - +13.2
+     - 0
+     - +10.2 (FF)
+     - 1 track at global route
+     - 0 markers
+     - 1,313.3 routed
 
 Records
 -------
@@ -190,5 +217,4 @@ Records
 - Scan shift through inferred clock gates
 - Random start and the bank's checks
 - Clock tree and global route of the partitions
-
-No run has reached detailed routing or sign-off of the layout yet.
+- Routing to GDS and the first sign-off runs

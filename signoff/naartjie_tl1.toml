@@ -60,6 +60,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+# the package's bumps: one each rail on every M9 strap, 43.2 um apart along it, the rails' rows
+# staggered by half that, as the specification's power grid section gives them
+[power]
+sources.VDD = [
+  ["M9", 6.6, 20.0], ["M9", 49.8, 20.0], ["M9", 93.0, 20.0], ["M9", 136.2, 20.0],
+  ["M9", 179.4, 20.0], ["M9", 222.6, 20.0], ["M9", 265.8, 20.0], ["M9", 6.6, 63.2],
+  ["M9", 49.8, 63.2], ["M9", 93.0, 63.2], ["M9", 136.2, 63.2], ["M9", 179.4, 63.2],
+  ["M9", 222.6, 63.2], ["M9", 265.8, 63.2], ["M9", 6.6, 106.4], ["M9", 49.8, 106.4],
+  ["M9", 93.0, 106.4], ["M9", 136.2, 106.4], ["M9", 179.4, 106.4], ["M9", 222.6, 106.4],
+  ["M9", 265.8, 106.4], ["M9", 6.6, 149.6], ["M9", 49.8, 149.6], ["M9", 93.0, 149.6],
+  ["M9", 136.2, 149.6], ["M9", 179.4, 149.6], ["M9", 222.6, 149.6], ["M9", 265.8, 149.6],
+  ["M9", 6.6, 192.8], ["M9", 49.8, 192.8], ["M9", 93.0, 192.8], ["M9", 136.2, 192.8],
+  ["M9", 179.4, 192.8], ["M9", 222.6, 192.8], ["M9", 265.8, 192.8],
+]
+sources.VSS = [
+  ["M9", 4.0, 41.6], ["M9", 47.2, 41.6], ["M9", 90.4, 41.6], ["M9", 133.6, 41.6],
+  ["M9", 176.8, 41.6], ["M9", 220.0, 41.6], ["M9", 263.2, 41.6], ["M9", 4.0, 84.8],
+  ["M9", 47.2, 84.8], ["M9", 90.4, 84.8], ["M9", 133.6, 84.8], ["M9", 176.8, 84.8],
+  ["M9", 220.0, 84.8], ["M9", 263.2, 84.8], ["M9", 4.0, 128.0], ["M9", 47.2, 128.0],
+  ["M9", 90.4, 128.0], ["M9", 133.6, 128.0], ["M9", 176.8, 128.0], ["M9", 220.0, 128.0],
+  ["M9", 263.2, 128.0], ["M9", 4.0, 171.2], ["M9", 47.2, 171.2], ["M9", 90.4, 171.2],
+  ["M9", 133.6, 171.2], ["M9", 176.8, 171.2], ["M9", 220.0, 171.2], ["M9", 263.2, 171.2],
+  ["M9", 4.0, 214.4], ["M9", 47.2, 214.4], ["M9", 90.4, 214.4], ["M9", 133.6, 214.4],
+  ["M9", 176.8, 214.4], ["M9", 220.0, 214.4], ["M9", 263.2, 214.4],
+]
+
 [files]
 synth = "build/naartjie_tl1-$variant/synth/synth.v"
 def = "build/naartjie_tl1-$variant/layout/final.def"
