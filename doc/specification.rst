@@ -976,24 +976,24 @@ it.
      - Standard-cell area after scan, base / final (µm²)
      - Utilization, base / final
    * - ``tl1_bank``
-     - 121.446 x 99.672
-     - 119.286 x 97.512, from (1.080, 1.080)
-     - 2,982.8 / 3,143.5
-     - 51.95% / 54.75%
+     - 121.284 x 99.528
+     - 119.124 x 97.368, from (1.080, 1.080)
+     - 2,956.5 / 3,155.7
+     - 51.79% / 55.28%
    * - ``tl1_hub``
-     - 34.830 x 209.304
-     - 32.670 x 207.144, from (1.080, 1.080)
-     - 3,269.6 / 3,269.6
-     - 51.93% / 51.93%
+     - 34.884 x 209.016
+     - 32.724 x 206.856, from (1.080, 1.080)
+     - 3,270.7 / 3,270.7
+     - 51.91% / 51.91%
    * - ``naartjie_tl1``
-     - 305.694 x 229.230
-     - 305.694 x 227.070, from (0, 1.080)
+     - 305.478 x 228.960
+     - 305.478 x 226.800, from (0, 1.080)
      - −
      - −
 
-The top's die is 70,074 µm² with an aspect ratio of 1.334. Its rows stop four rows short of
+The top's die is 69,942 µm² with an aspect ratio of 1.334. Its rows stop four rows short of
 the north and south edges, where the edge pins meet the first rails. The final revision's
-bank has 1.054 times the base's standard-cell area, within the 1.077 that the floorplan
+bank has 1.067 times the base's standard-cell area, within the 1.077 that the floorplan
 allows; the hub is the same in both revisions.
 
 Open points
@@ -1005,8 +1005,8 @@ Open points
    * - Figure
      - Status
    * - Cells of every level, both revisions
-     - synthesized: bank 15,667 / 16,518, hub 15,178, top 4,229 / 4,226 (base / final); below
-       the plan's estimates, listed in the sign-off pending list
+     - synthesized: bank 15,076 / 16,807, hub 15,173, top 4,229 / 4,226 (base / final), or
+       79,706 / 86,627 in all; below the plan's estimates, listed in the sign-off pending list
    * - Flip-flops in every chain
      - bank 1,263 (final 1,287), hub 1,121 or 1,122, top 291 or 292; the scan shift run
        flushes every chain of the routed netlists
