@@ -24,6 +24,9 @@ if {![info exists ::block_views]} {
 # each output drives a wire of the top across a channel, up to 130 um from the hub to the L2 link's
 # registers: flat timing found 330 ps slews at 10 fF
 set_load 30 [all_outputs]
+# the L2 link's requests cross the west street, where no buffer stands, to the top's registers at
+# the west edge, about 130 um away: at 30 fF their slews there came to 220 ps
+set_load 60 [get_ports {l2_req_valid l2_req_data*}]
 
 # design rules
 # 200 ps keeps slews well inside the slow corner's tables, which end at 320 ps
