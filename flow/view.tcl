@@ -9,8 +9,11 @@ set ::clock_tree_built 1
 read_stage final
 set_propagated_clock [all_clocks]
 read_spef $layout/final.spef
-# the loads that the constraints set are timed rightly only once the parasitics are read after them
-reread_constraints
+# the constraints as they stand, without the layout's tighter slew limit and free scan enable, since
+# the view carries the pins' limits to the top; the loads that they set are timed rightly only
+# once the parasitics are read after them
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 read_spef $layout/final.spef
 # the view carries the tree's insertion delay in its arcs, not a source latency
 set_clock_latency -source 0 [all_clocks]
