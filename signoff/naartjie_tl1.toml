@@ -1,6 +1,9 @@
 include = "signoff/naartjie_tl1.limits.toml"
 name = "naartjie_tl1-$variant"
 design = "designs/naartjie_tl1-$variant.json"
+# aclk is divided from clk outside the block, every aclk edge falls on a clk edge, and the two are
+# timed together as synchronous clocks (the interface, clocks and resets)
+related_clocks = [["aclk", "clk"]]
 
 [vars]
 variant = "base"
@@ -53,6 +56,12 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# the scan chains change clock domain through lockup latches, which the scan stage adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where a scan chain passes between the front end's registers on aclk and those on clk"
 
 [[inserted]]
 hold = { scan_en = 0 }
