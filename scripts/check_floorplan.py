@@ -229,12 +229,12 @@ def main():
     parser.add_argument("--revision", required=True, choices=["base", "final"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--area", help="cell area after scan; default: the flow's figure for the level")
-    parser.add_argument("--plan", help="outlines; default: the flow's plan of the base revision")
+    parser.add_argument("--plan", help="outlines; default: the outlines frozen in flow/plan.tcl")
     arguments = parser.parse_args()
 
     level = arguments.level
     build = f"build/{level}-{arguments.revision}/layout"
-    plan = read_plan(arguments.plan or f"build/{level}-base/layout/plan.tcl")
+    plan = read_plan(arguments.plan or "flow/plan.tcl")
     settings = read_settings(f"flow/{level}/setup.tcl")
     limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
     die, rows, components, pins, nets, special = read_def(arguments.def_file)
