@@ -43,14 +43,14 @@ layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
 layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl)
 layout_extra_final = flow/lib/repair.tcl
-layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) $(call layout_dir,$(1),base)/plan.tcl \
+layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
 layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1),$(2)) \
-  NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=$(call layout_dir,$(1),base)/plan.tcl \
+  NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=flow/plan.tcl \
   THREADS=$(LAYOUT_THREADS) BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
 
 # a stamp holds the hash of its inputs' content, and is rewritten only when that changes; a failed
