@@ -814,7 +814,14 @@ around it are clocked together.
 
 ``aclk`` enters beside ``clk`` and reaches the front end through the clock mux. Its tree is
 balanced with that of ``clk`` at the registers of the handshake, because every path between
-them has one ``clk`` period.
+them has one ``clk`` period. The strips' registers are clocked as late as the partitions' own,
+about 540 ps at SS, while the front end's tree alone is about 120 ps deep, so a chain of
+buffers after the mux delays the front end's whole tree in both modes. The chain's buffers
+stand 30 µm apart, so that wire carries part of their delay as it does in the tree, and the
+last two are sized so that the two clocks' mean register arrivals meet within a few ps at SS
+and at FF. The layout balances the chain at the clock tree and again on the extracted wires.
+The mux takes ``clk`` at the root of its tree, not as a leaf, so that in shift mode the front
+end's tree stays level with ``clk``'s.
 
 Power grid
 ----------
