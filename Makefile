@@ -59,6 +59,11 @@ ci-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),ci-early-$(l
 check-slvt: $(netlists)
 	status=0; for netlist in $(netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
 
+routed_netlists := $(foreach level,$(LEVELS),build/$(level)-base/layout/final.v)
+
+check-slvt-routed: $(routed_netlists)
+	status=0; for netlist in $(routed_netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
+
 check-cells: $(netlists)
 	status=0; $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),python3 scripts/cell_count.py --level $(level) $(call netlist,$(level),$(revision)) || status=1;)) exit $$status
 
@@ -80,7 +85,7 @@ ci-placed-equiv:
 	$(MAKE) placed-netlist-tl1_bank-base
 	$(MAKE) equiv-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
 
-.PHONY: all model bench bench-mutants early ci-early check-slvt check-cells check-cases ci check ci-placed-equiv
+.PHONY: all model bench bench-mutants early ci-early check-slvt check-slvt-routed check-cells check-cases ci check ci-placed-equiv
 
 # sign-off of one revision: every level from a clean checkout to GDS, the sign-off command on each
 # with its row in runs/signoff.csv (partitions first, since the top's run reads their reports), then
@@ -103,7 +108,7 @@ own-checks: signoff-naartjie_tl1
 	$(MAKE) fourstate-$(SIGNOFF_REVISION)
 	$(MAKE) scan-shift-routed-naartjie_tl1-$(SIGNOFF_REVISION)
 	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)-$(SIGNOFF_REVISION))
-	$(MAKE) check-slvt
+	$(MAKE) check-slvt check-slvt-routed
 	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=$(SIGNOFF_PIN_AGAINST)
 	$(MAKE) flat-timing
 
