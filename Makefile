@@ -109,6 +109,7 @@ own-checks: signoff-naartjie_tl1
 	$(MAKE) scan-shift-routed-naartjie_tl1-$(SIGNOFF_REVISION)
 	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)-$(SIGNOFF_REVISION))
 	$(MAKE) check-slvt check-slvt-routed
+	$(MAKE) $(foreach level,$(LEVELS),layout-$(level)-$(SIGNOFF_PIN_AGAINST)) views-tl1_bank-$(SIGNOFF_PIN_AGAINST) views-tl1_hub-$(SIGNOFF_PIN_AGAINST)
 	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=$(SIGNOFF_PIN_AGAINST)
 	$(MAKE) flat-timing
 
