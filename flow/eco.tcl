@@ -73,21 +73,25 @@ proc cell_masters {} {
 
 route_again
 
-# the cells that repair added had no wires when it judged their slews: a second round on the new
-# wires mends any slew or load that they broke, and routes again where it changed a cell
-extracted
-set masters [cell_masters]
-repair_design
-if {[cell_masters] ne $masters} {
+# the cells that repair added had no wires when it judged their slews: further rounds on the new
+# wires mend any slew or load that they broke, and route again where they changed a cell; at the
+# top a buffer can be legalised far from its net, into another strip, so up to three rounds run
+set rounds 0
+while {$rounds < 3} {
+  extracted
+  set masters [cell_masters]
+  repair_design
+  if {[cell_masters] eq $masters} {
+    break
+  }
   join_level_group
   detailed_placement
   check_placement
   global_connect
   route_again
-  puts "figure eco second_round 1"
-} else {
-  puts "figure eco second_round 0"
+  incr rounds
 }
+puts "figure eco slew_rounds $rounds"
 check_antennas -report_file $layout/eco.antenna.rpt
 
 save_stage eco
