@@ -840,9 +840,12 @@ takes each hardened partition's power from that partition's own run by default, 
 every copy with it, so the partitions' power, SRAMs included, is counted at the top and the
 top's limits need no power table of their own.
 
-The top is fed from the package's bumps, one for each rail on every M9 strap, 43.2 µm apart
-along the strap, with the rails' rows staggered by half that: 35 bumps for each rail. The
-top's sign-off configuration names them as the supply's sources.
+The top's straps stand 5.4 µm apart on M7 and M8 and 10.8 µm apart on M9, for each net: M7
+to M9 have 0.4 ohm a square in this kit, and the partitions draw about 4 W/mm² with their
+SRAMs. The top is fed from the package's bumps, one for each rail on every fourth M9 strap of
+its net (43.2 µm apart), 43.2 µm apart along the strap, with the rails' rows staggered by half
+that: 35 bumps for each rail. Each bump's 16 µm pad lands on its strap; the top's sign-off
+configuration names four points of each pad, 4 µm apart, as the supply's sources.
 
 The top's drop figure rests on the following:
 
