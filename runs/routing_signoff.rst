@@ -80,6 +80,25 @@ Findings
      - In shift mode the front end's tree came 400 ps after ``clk``'s: the mux's test input
        had been balanced as a leaf of ``clk``'s tree
      - The mux takes ``clk`` at the root
+   * - Flat timing of the routed top
+     - Slews up to 362 ps at the banks' inputs from the hub and 333 ps at the hub's outputs:
+       the partitions' output drivers had been sized for 10 fF. In shift mode, setup missed by
+       up to 337 ps on paths from ``rst_n`` and ``aresetn`` through gates to the ready outputs,
+       since inputs took 40% and outputs 60% of the shift period
+     - Partition outputs drive 30 fF; the top's outputs leave half the shift period
+   * - Hub, sign-off after that
+     - Slews of 203 ps at a port's hold cell: hold repair had turned port buffers into
+       HB1xp67 delay cells, which no later repair mended
+     - Layout repair keeps to the cells that synthesis may use, without the platform's
+       smallest sizes
+   * - Top, first sign-off
+     - A lockup latch not allowed; 11,777 crossings between ``aclk`` and ``clk`` unlisted;
+       slews of up to 279 ps on the L2 link's wires across the west street, and the hub's pins
+       held to 180 ps by its views; static drop 11.0% (VDD) and 10.2% (VSS) at the east banks,
+       against 2%
+     - The latch is allowed and the clocks declared related; the L2 fill registers take
+       SDFHx4 and the hub's L2 request outputs drive 60 fF; views carry the constraints' own
+       200 ps; the top's M7 straps stand twice and its M8 and M9 straps four times as dense
    * - Top, final stages
      - ``rst_n`` gates ``l2_req_valid`` in the same cycle, as the interface asks, so that path
        runs from an ``aclk``-timed input (294 ps) to a ``clk``-timed output (650 ps); with
@@ -118,3 +137,82 @@ marker at any level.
      - ``tl1_hub`` at y = 121.4 µm
      - M3 884 of 969; M5 637 of 727
      - 4 tracks on M3 and 3 on M5, cleared by the detailed route
+
+Sign-off runs of the partitions
+-------------------------------
+
+The last whole runs of the sign-off command on the partitions, both modes and three corners,
+on the layouts of commit c6d9c6a (``make signoff`` steps; the partitions' layouts are the same
+as at commit de07fe3 for the bank and a75daff for the hub). Excerpts of the command's report:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=15076 die_area_um2=12071 core_area_um2=11579 cell_area_um2=3458.6
+     wire_length_um=1.9592e+05 power_mw=64.08 period_ns=1.176 setup_slack_ns=0.04535
+     hold_slack_ns=0.007622 timed_endpoints=22558
+
+   SIGNOFF PASS tl1_hub-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=15173 die_area_um2=7291.3 core_area_um2=6768 cell_area_um2=4150.4
+     wire_length_um=2.0999e+05 power_mw=24.27 period_ns=1.176 setup_slack_ns=0.1374
+     hold_slack_ns=0.009378 timed_endpoints=29898
+
+.. list-table:: Further figures from the reports
+   :header-rows: 1
+
+   * - Figure
+     - ``tl1_bank``
+     - ``tl1_hub``
+   * - Setup slack, shift mode at SS (ns)
+     - 3.609
+     - 3.667
+   * - Clock insertion at SS, skew, slew at the pins
+     - 272 ps, 51 ps, 27 ps
+     - 242 ps, 24 ps, 32 ps
+   * - Skew at the port registers
+     - 29 ps
+     - 14 ps
+   * - Static drop (limit 1%)
+     - 0.74%
+     - 0.59%
+   * - Power, of which the SRAMs'
+     - 64.1 mW, 59.4 mW
+     - 24.3 mW, 15.4 mW
+   * - Router markers, DRC markers judged
+     - 0, 0
+     - 0, 0
+   * - Utilization as the command counts it (cells, taps and macros over the core)
+     - 81.4%
+     - 69.2%
+
+Sign-off run of the top
+-----------------------
+
+The whole run of the sign-off command on the top, on the layouts and configuration of commit
+fa3801f, with the partitions' reports of the runs above. Excerpt:
+
+.. code-block:: text
+
+   SIGNOFF FAIL naartjie_tl1-base (not signed off): 27 passed; failed: ir, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.9016 % (at most 2), 20.3 mV at u_bank0 (70.642, 167.436)
+           fail drop/VSS: 2.6526 % (at most 2), 18.6 mV at u_bank3 (245.528, 59.372)
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 3 pins over; worst u_l2_link.fill_data_q[22]$_DFF_P_/SI 0.3549 ns
+   PASS  drc          3 of 3 items passed (the deck ran on 143 of the die's 713 windows)
+   PASS  lvs          7 of 7 items passed
+   PASS  levels       2 of 2 items passed
+   figures: synth_cells=4229 die_area_um2=69942 core_area_um2=69282 cell_area_um2=1437.8
+     wire_length_um=1.7967e+05 power_mw=283.45 period_ns=1.176 setup_slack_ns=0.014664
+     hold_slack_ns=0.013883 timed_endpoints=10988
+
+The top's clock insertion is 556 ps at SS, with 49 ps of skew, 29.6 ps at the port registers
+and 29 ps of slew at the pins; shift mode has 642 ps of setup slack. Its power, 283.4 mW,
+counts each bank with the 64.08 mW and the hub with the 24.27 mW of their own runs. The two
+failures stand in the sign-off pending list: the drop needs a finer bump pitch or wider M8
+and M9 straps on this kit's 0.4 ohm a square, and the one long net comes from the top's cells
+being placed in three strips, which put a counter register's repeater in the south strip and
+its adder in the north strip; the ECO stage's slew repair left that net unchanged. The
+earlier runs of the top (the findings above) failed also structure, crossings and a wider
+electrical list, which the changes in the findings table cleared.

@@ -7,40 +7,63 @@ returns 512 bits per quad to the filter in order. It ships in two revisions, `ba
 fill) and `final` (sectored fill), in the same outlines and pin positions. The top level holds
 one hub partition and four copies of one bank partition, with 34 SRAMs.
 
-![The top level of the base revision after detailed placement](doc/images/naartjie_tl1-base-placed.png)
+![The routed top level of the base revision](doc/images/naartjie_tl1-base-routed.png)
 
-The picture shows the base revision's top level after detailed placement: the hub in the
-middle, banks 0 and 1 west of it and banks 2 and 3 east of it, with the top's own cells in the
-west, north and south strips. It was drawn by `make picture-naartjie_tl1-base`.
+The picture shows the base revision's routed top level: the hub in the middle, banks 0 and 1
+west of it and banks 2 and 3 east of it, with the top's own cells in the west, north and south
+strips and the L2 link crossing the west street. It was drawn by
+`make picture-naartjie_tl1-base`; `doc/images/` also holds the routed bank and hub.
 
-**The design is not signed off.** Every level is placed, and the partitions have clock trees
-and global routes; no level has detailed routing, GDS or a whole sign-off run yet.
+**Sign-off:** both partitions are signed off (`SIGNOFF PASS tl1_bank-base`, `SIGNOFF PASS
+tl1_hub-base`). The top level is not: its whole run fails only `ir` (static drop 2.90% against
+2%) and `electrical` (one net's slew, 355 ps against 200), both listed in `signoff/pending`;
+every other check passes, timing in both modes at SS, TT and FF, DRC, LVS and the levels
+check among them. The final revision is routed but not run through sign-off.
 
 ## Targets and results
 
-Figures come from the layout runs at commits c85c5c9 (partitions) and f424bf6 (top), and the
-bench runs named in `runs/`.
-Layout slack is at SS with 5% derates and 35 ps of uncertainty, on estimated wires with ideal
-clocks, so it is an estimate until the clock tree and extraction exist.
+Figures come from the runs in the run record "Routing to GDS and the first sign-off runs" and
+the runs table, on the layouts and configuration of commit fa3801f. Slack is at SS for setup and FF for hold, with 5% derates,
+35 ps of setup and 8 ps of hold uncertainty, on extracted wires with propagated clocks.
 
-| Target | Limit | Base | Final |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz | placed: bank +120.6 ps, hub +103.6 ps, top +48.3 ps | placed: bank +141.6 ps, hub +103.6 ps, top +77.0 ps |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | constrained, not yet timed on a layout | constrained, not yet timed on a layout |
-| Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles |
-| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 |
-| Cells (synthesized), SRAMs | about 114,000, 34 | 80,695, 34 | 85,763, 34 |
-| Partition utilization after scan | 52% base, at most 56% final | bank 52.00%, hub 51.93% | bank 54.80%, hub 51.93% |
-| SLVT cells | at most 28% | 1.0% to 9.3% | 2.8% to 9.3% |
-| Static IR drop per rail | 3% (top 2%, each partition 1%) | not yet measured | not yet measured |
-| Channels between partitions | at most 10 µm | 8 to 10 µm | 8 to 10 µm |
-| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 283 | bank 1,287, hub 1,122, top 283 |
-| Pin positions, base against final | identical | identical at every level | identical at every level |
-| Sign-off at every level | SIGNOFF PASS | not yet run | not yet run |
+| Target | Limit | Base, routed and signed off |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +45.4 ps, hub +137.4 ps, top +14.7 ps |
+| Hold at FF | met | bank +7.6 ps, hub +9.4 ps, top +13.9 ps |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level; shift setup slack top +642 ps, partitions over 3.6 ns |
+| Flat timing across the hierarchy (own check) | met | see the run record; it covers both modes at SS and FF |
+| Hit latency, port to port | at most 14 cycles | 10 cycles |
+| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 |
+| Cells (synthesized), SRAMs | about 114,000, 34 | 79,706, 34 (final revision 86,627) |
+| Partition utilization after scan | 52% base, at most 56% final | bank 51.79% / 55.28%, hub 51.91% |
+| SLVT cells | at most 28% | 0.9% to 9.3% (synthesized and routed netlists) |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.59%, top 2.90% (missed) |
+| Power at the workload, TT | − | bank 64.1 mW, hub 24.3 mW, top 283.4 mW with the partitions |
+| Clock at the top | port registers within 30 ps of the mean | insertion 556 ps, skew 49 ps, port skew 29.6 ps, clock slew 29 ps |
+| Channels between partitions | at most 10 µm | 8 to 10 µm |
+| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; the shift run flushes all 26 chains of the routed netlists |
+| Router and DRC markers | none | none at any level (the top's DRC deck ran on 143 of its 713 windows) |
+| Pin positions, base against final | identical | identical at every level, routed layouts and abstracts |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top FAIL (two pending items) |
 
 The cell counts fall short of the estimate although every unit is built at full size: the
 miss-queue depth, the one sizing parameter, is at its largest accepted value (32). The
 project's cell-count check therefore fails, and the miss is listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit c414712, the last change of `rtl/` (the window entry split between
+the hub's two register files). Later RTL changes need a reason from a report, a review or a
+failing test. The outlines at the freeze, in `flow/plan.tcl` and the specification's section
+RTL freeze:
+
+| Level | Die (µm) | Core (µm) | Utilization base / final |
+|---|---|---|---|
+| `tl1_bank` | 121.284 x 99.528 | 119.124 x 97.368 | 51.79% / 55.28% |
+| `tl1_hub` | 34.884 x 209.016 | 32.724 x 206.856 | 51.91% / 51.91% |
+| `naartjie_tl1` | 305.478 x 228.960 (69,942 µm²) | 305.478 x 226.800 | − |
+
+Utilization is the synthesized standard-cell area after scan over the core less the macros.
 
 ## Tests
 
@@ -48,17 +71,25 @@ project's cell-count check therefore fails, and the miss is listed in `signoff/p
 make check
 ```
 
-`make check` is what CI runs (`.ci/run` installs the packages first): the testbench and its
-mutants in both revisions through the sign-off command, synthesis and equivalence of the bank,
-the bank placed and held to its floorplan and scan targets, its placed netlist proved equal to
-the RTL, every level's constraints judged early, and the own checks on their failing inputs.
-`make layout` places every level, `make scan-shift`, `make fourstate` and `make pin-check` run
-the project's own checks, and `make model` runs the protocol models (outside CI).
+`make check` is what CI runs (`.ci/run` installs the packages first): the testbench, its line
+and branch coverage and its mutants in both revisions through the sign-off command, synthesis
+and equivalence of the bank, the bank placed and held to its floorplan and scan targets, its
+placed netlist proved equal to the RTL, every level's constraints judged early, and the own
+checks on their failing inputs.
+
+`make signoff` rebuilds every level of the base revision from the netlists to GDS, runs the
+sign-off command on each level (partitions first) with a row in `runs/signoff.csv`, and then
+the project's own checks on the routed layouts: the four-state run, the scan shift through
+every chain of the routed netlists, the floorplan and utilization check, the SLVT share, the
+pin check against the final revision, and flat timing across the hierarchy at SS and FF in
+both modes; each own check is then shown failing on a bad input. `make handoff` gathers the
+hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) of every level, and
+`make model` runs the protocol models.
 
 ## Documents
 
 - `doc/interface.rst`: ports, registers and ordering rules
-- `doc/specification.rst`: the design, floorplan, clocking and budgets
+- `doc/specification.rst`: the design, floorplan, clocking, budgets and RTL freeze
 - `doc/protocol_models.rst`: the protocol models, what they cover and what they found
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: clocks, resets, modes, scan and hand-off views for chip integration
@@ -69,23 +100,32 @@ the project's own checks, and `make model` runs the protocol models (outside CI)
 Sign-off is the installed command `signoff`, configured in `signoff/` for each partition and
 the top level; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout,
 simulation and equivalence tools, their versions and the step that each runs are listed in
-`tools/README.rst`. The protocol models need the Debian package `rumur`.
+`tools/README.rst`. KLayout streams the GDS, OpenSTA runs the flat timing, and the protocol
+models need the Debian package `rumur`.
 
 ## Status
 
 Closed:
 
 - port contract, specification, protocol models, design review table and integration notes
-- RTL of every level in both revisions, at full size, with the testbench passing every run in
-  both revisions, 100% line and branch coverage and the mutant bars met
+- RTL of every level in both revisions at full size, frozen at commit c414712; the testbench
+  passes every run in both revisions with 100% line and branch coverage and the mutant bars
+  met, and CI runs coverage
 - constraints of both modes for every level, synthesis and equivalence of every level
-- floorplan, power grid, scan stitching and placement of every level in both revisions, within
-  5% of the period at the slow corner; scan shift, pin check and floorplan check pass
+- layout of every level of the base revision to GDS from `make`: clock trees, global and
+  detailed routes with no router marker, an ECO stage on the extracted wires, fill, GDS,
+  abstracts and timing views per corner from the routed partitions, hand-off views
+- sign-off of both partitions (PASS), and of the top except the two pending items
+- the design-review routes: no overflow in the west street or the south strip at the top, none
+  at the hub's narrowest cut
+- own checks on the routed layouts: four-state run, scan shift through every chain, floorplan
+  and utilization, SLVT share, pin check against the final revision, flat timing
 
 Open:
 
-- the hub's slack after global routing (setup −11.1 ps, hold −5.5 ps, no repair in that
-  stage yet), the top's clock tree, detailed routing, GDS, partition abstracts from routed
-  layouts, hand-off views
-- sign-off of every level, flat timing across the hierarchy, IR drop, RTL freeze
+- the top's static drop, 2.90% (VDD) and 2.65% (VSS) against 2%, with the bump plan of the
+  specification's power grid section
+- one net of the top with a 355 ps slew, from a counter register's repeater across the strips
 - cell counts under the estimate (listed in `signoff/pending`)
+- the final revision is routed (layouts built on 4 threads at an earlier commit of the flow)
+  but has no sign-off run
