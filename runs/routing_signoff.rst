@@ -216,3 +216,64 @@ being placed in three strips, which put a counter register's repeater in the sou
 its adder in the north strip; the ECO stage's slew repair left that net unchanged. The
 earlier runs of the top (the findings above) failed also structure, crossings and a wider
 electrical list, which the changes in the findings table cleared.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads the routed netlists and parasitics of the top and of every
+partition copy into OpenSTA, and times the whole design in both modes at SS and FF. On the
+layouts of commit fa3801f (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Setup WNS
+     - Hold WNS
+     - Insertion min / mean / max
+     - Port skew (bound 58.8)
+   * - func SS
+     - clk
+     - +27.7
+     - +12.1
+     - 465.7 / 514.1 / 563.0
+     - 65.1
+   * - func SS
+     - aclk
+     - +275.9
+     - +47.5
+     - 539.0 / 540.4 / 542.0
+     - 1.6
+   * - func FF
+     - clk
+     - +116.1
+     - +0.2
+     - 246.0 / 280.1 / 317.5
+     - 45.5
+   * - func FF
+     - aclk
+     - +416.5
+     - +17.1
+     - 288.2 / 289.5 / 290.8
+     - 1.4
+   * - shift SS
+     - clk
+     - +649.5
+     - +14.7
+     - 465.7 / 514.2 / 563.0
+     - 65.0
+   * - shift FF
+     - clk
+     - +804.0
+     - +0.3
+     - 246.0 / 279.9 / 317.5
+     - 45.5
+
+Slack across every partition boundary is at least +73.0 ps for setup and +22.1 ps for hold.
+The check fails on port skew: at SS one of the 1,952 port registers of ``clk``, counted with
+the partitions' registers, lies 65.1 ps from their mean, against 5% of the period. The
+sign-off command counts the top's own registers only and reads 29.6 ps. Two pins exceed the
+slew limit, the net of the sign-off run's electrical failure; 330 of the drivers have no
+parasitics in the flat run. The miss stands in the sign-off pending list as a row of the
+project's own.

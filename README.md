@@ -31,7 +31,7 @@ the runs table, on the layouts and configuration of commit fa3801f. Slack is at 
 | Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +45.4 ps, hub +137.4 ps, top +14.7 ps |
 | Hold at FF | met | bank +7.6 ps, hub +9.4 ps, top +13.9 ps |
 | AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level; shift setup slack top +642 ps, partitions over 3.6 ns |
-| Flat timing across the hierarchy (own check) | met | see the run record; it covers both modes at SS and FF |
+| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean | setup +27.7 ps (SS), hold +0.2 ps (FF), shift met; one port register 65.1 ps from the mean at SS (missed, listed) |
 | Hit latency, port to port | at most 14 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 |
 | Cells (synthesized), SRAMs | about 114,000, 34 | 79,706, 34 (final revision 86,627) |
@@ -126,6 +126,8 @@ Open:
 - the top's static drop, 2.90% (VDD) and 2.65% (VSS) against 2%, with the bump plan of the
   specification's power grid section
 - one net of the top with a 355 ps slew, from a counter register's repeater across the strips
+- the own flat timing check fails on port skew: one port register 65.1 ps from the mean of
+  `clk` at SS, counted with the partitions' registers, against 58.8 ps
 - cell counts under the estimate (listed in `signoff/pending`)
 - the final revision is routed (layouts built on 4 threads at an earlier commit of the flow)
   but has no sign-off run
