@@ -98,8 +98,9 @@ is marked planned.
      - high
      - The street is 10 µm high, holds no cells and carries only the L2 link, clocks and
        resets. The AXI4-Lite pins moved to the north end of the west edge.
-     - planned: global route of the top on the partition abstracts, with no overflow in the
-       street
+     - global route of the top on the routed partitions' abstracts: no overflow on any layer
+       in the street, M2, M4 and M6 at most 73% used (runs, Routing to GDS and the first
+       sign-off runs, Design-review runs)
    * - B2
      - A bank at 52% may grow by 7.7% only. Four valid and four pending bits per line in
        scan flip-flops (1,024 of them, about 373 µm²) put the final bank at 58.7% before any
@@ -115,8 +116,9 @@ is marked planned.
      - high
      - The hub's own output register and skid entry drive ``flt_*``, and its input skid
        takes ``au_*``.
-     - ``test=workload``, ``FIGURE hit_quads_per_kcycle``, and planned: the south strip's
-       congestion in the top's global route
+     - ``test=workload``, ``FIGURE hit_quads_per_kcycle``, and the south strip's global route:
+       no overflow, at most 42% of any layer used (runs, Routing to GDS and the first sign-off
+       runs, Design-review runs)
    * - B4
      - A horizontal cut through a 29 µm hub crossed about 880 wires against about 1,400
        vertical tracks on M3 and M5 before the hub's own wiring, with no street beside it.
@@ -126,7 +128,9 @@ is marked planned.
        tracks at the top's first placement, so the streets are 10 µm on the west and 8 µm on
        the east.
      - the top-level placement run (overflow by layer), and the hub's global route at its
-       narrowest cut (runs, Clock tree and global route of the partitions)
+       narrowest cut: none over at y = 149.9 µm (M3 763 of 969, M5 450 of 727 tracks), and
+       the detailed route left no marker (runs, Routing to GDS and the first sign-off runs,
+       Design-review runs)
    * - C1
      - Final revision. Slots 0 and 1 of a quad need one absent sector. Slot 0 misses in B2
        and pushes its retire entry a cycle later, in B3, so slot 1 finds nothing waiting and
