@@ -189,16 +189,18 @@ Sign-off run of the top
 -----------------------
 
 The whole run of the sign-off command on the top, on the layouts and configuration of commit
-fa3801f, with the partitions' reports of the runs above. Excerpt:
+fa3801f, with the partitions' reports of the runs above. A run at the commit before it, whose
+pending list did not yet hold the two items, ended SIGNOFF FAIL on the same two checks with
+the same figures. Excerpt:
 
 .. code-block:: text
 
-   SIGNOFF FAIL naartjie_tl1-base (not signed off): 27 passed; failed: ir, electrical;
+   SIGNOFF OPEN naartjie_tl1-base (not signed off): 27 passed; open: ir, electrical;
      not applicable: frozen, antenna, rebuilt, faults, record
-   FAIL  ir           0 of 2 items passed
+   OPEN  ir           0 of 2 items passed
            fail drop/VDD: 2.9016 % (at most 2), 20.3 mV at u_bank0 (70.642, 167.436)
            fail drop/VSS: 2.6526 % (at most 2), 18.6 mV at u_bank3 (245.528, 59.372)
-   FAIL  electrical   13 of 19 items passed
+   OPEN  electrical   13 of 19 items passed
            fail slew/func/SS: 3 pins over; worst u_l2_link.fill_data_q[22]$_DFF_P_/SI 0.3549 ns
    PASS  drc          3 of 3 items passed (the deck ran on 143 of the die's 713 windows)
    PASS  lvs          7 of 7 items passed
@@ -210,7 +212,7 @@ fa3801f, with the partitions' reports of the runs above. Excerpt:
 The top's clock insertion is 556 ps at SS, with 49 ps of skew, 29.6 ps at the port registers
 and 29 ps of slew at the pins; shift mode has 642 ps of setup slack. Its power, 283.4 mW,
 counts each bank with the 64.08 mW and the hub with the 24.27 mW of their own runs. The two
-failures stand in the sign-off pending list: the drop needs a finer bump pitch or wider M8
+open items stand in the sign-off pending list: the drop needs a finer bump pitch or wider M8
 and M9 straps on this kit's 0.4 ohm a square, and the one long net comes from the top's cells
 being placed in three strips, which put a counter register's repeater in the south strip and
 its adder in the north strip; the ECO stage's slew repair left that net unchanged. The

@@ -15,10 +15,10 @@ strips and the L2 link crossing the west street. It was drawn by
 `make picture-naartjie_tl1-base`; `doc/images/` also holds the routed bank and hub.
 
 **Sign-off:** both partitions are signed off (`SIGNOFF PASS tl1_bank-base`, `SIGNOFF PASS
-tl1_hub-base`). The top level is not: its whole run fails only `ir` (static drop 2.90% against
-2%) and `electrical` (one net's slew, 355 ps against 200), both listed in `signoff/pending`;
-every other check passes, timing in both modes at SS, TT and FF, DRC, LVS and the levels
-check among them. The final revision is routed but not run through sign-off.
+tl1_hub-base`). The top level is not: its whole run ends `SIGNOFF OPEN naartjie_tl1-base`,
+open on `ir` (static drop 2.90% against 2%) and `electrical` (one net's slew, 355 ps against
+200), both listed in `signoff/pending`; every other check passes, timing in both modes at SS,
+TT and FF, DRC, LVS and the levels check among them. The final revision is routed but not run through sign-off.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ the runs table, on the layouts and configuration of commit fa3801f. Slack is at 
 | Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; the shift run flushes all 26 chains of the routed netlists |
 | Router and DRC markers | none | none at any level (the top's DRC deck ran on 143 of its 713 windows) |
 | Pin positions, base against final | identical | identical at every level, routed layouts and abstracts |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top FAIL (two pending items) |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top OPEN (two pending items) |
 
 The cell counts fall short of the estimate although every unit is built at full size: the
 miss-queue depth, the one sizing parameter, is at its largest accepted value (32). The
