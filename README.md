@@ -26,7 +26,7 @@ Figures come from the runs in the run record "Routing to GDS and the first sign-
 the runs table, on the layouts and configuration of commit fa3801f. Slack is at SS for setup and FF for hold, with 5% derates,
 35 ps of setup and 8 ps of hold uncertainty, on extracted wires with propagated clocks.
 
-| Target | Limit | Base, routed and signed off |
+| Target | Limit | Base revision, routed |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +45.4 ps, hub +137.4 ps, top +14.7 ps |
 | Hold at FF | met | bank +7.6 ps, hub +9.4 ps, top +13.9 ps |
@@ -39,7 +39,7 @@ the runs table, on the layouts and configuration of commit fa3801f. Slack is at 
 | SLVT cells | at most 28% | 0.9% to 9.3% (synthesized and routed netlists) |
 | Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.59%, top 2.90% (missed) |
 | Power at the workload, TT | − | bank 64.1 mW, hub 24.3 mW, top 283.4 mW with the partitions |
-| Clock at the top | port registers within 30 ps of the mean | insertion 556 ps, skew 49 ps, port skew 29.6 ps, clock slew 29 ps |
+| Clocks at every level | the sign-off command's clocks check | passed; top insertion 556 ps, skew 49 ps, port skew 29.6 ps, clock slew 29 ps |
 | Channels between partitions | at most 10 µm | 8 to 10 µm |
 | Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; the shift run flushes all 26 chains of the routed netlists |
 | Router and DRC markers | none | none at any level (the top's DRC deck ran on 143 of its 713 windows) |
@@ -131,3 +131,6 @@ Open:
 - cell counts under the estimate (listed in `signoff/pending`)
 - the final revision is routed (layouts built on 4 threads at an earlier commit of the flow)
   but has no sign-off run
+- `make signoff` has not been run end to end from a clean checkout; its steps (layouts, the
+  three sign-off runs, the own checks and their bad cases) were run one by one with the same
+  rules, and the figures above come from those runs
