@@ -180,9 +180,9 @@ stage does not give. The records beside this table describe the runs that decide
      - 1 edge
      - −
      - −
-   * - Routed at commit de07fe3, final stage
+   * - Routed at commit de07fe3, final stage (the same layout at fa3801f)
      - ``tl1_bank`` base
-     - GDS
+     - GDS, SIGNOFF PASS
      - +35.3
      - 0
      - +8.1 (FF)
@@ -207,6 +207,24 @@ stage does not give. The records beside this table describe the runs that decide
      - 1 track at global route
      - 0 markers
      - 1,313.3 routed
+   * - Routed at commit fa3801f, final stage (hub L2 loads of 60 fF, denser top grid)
+     - ``tl1_hub`` base
+     - GDS, SIGNOFF PASS
+     - +104.1
+     - 0
+     - +10.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,150.4 routed
+   * - Routed at commit fa3801f, final stage
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF OPEN
+     - +7.1
+     - 0
+     - +4.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,437.8 routed
 
 Records
 -------
