@@ -58,3 +58,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 305.478 x 228.960 um, about 4:3, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 69942.3

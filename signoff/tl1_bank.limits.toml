@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 121.284 x 99.528 um, the base netlist at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 12071.2

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 34.884 x 209.016 um, the base netlist at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 7291.4
