@@ -1,29 +1,51 @@
 #!/usr/bin/env python3
-"""Hold a level's standard-cell count to the specification's final-drop estimate."""
+"""Hold a level's synthesized standard-cell count to the specification's plan."""
 
 import argparse
+import re
 import sys
 
 from netlist_cells import cells
 
-# cells of each level's own netlist; the top's exclude its partitions
+# synthesized cells of each level's own netlist at the RTL freeze; the top's exclude its partitions
+PLAN = {
+    ("tl1_bank", "base"): 15076,
+    ("tl1_bank", "final"): 16807,
+    ("tl1_hub", "base"): 15173,
+    ("tl1_hub", "final"): 15173,
+    ("naartjie_tl1", "base"): 4229,
+    ("naartjie_tl1", "final"): 4226,
+}
+
+# final-drop estimates, in placed cells
 ESTIMATES = {"tl1_bank": 21000, "tl1_hub": 20000, "naartjie_tl1": 10000}
 
-# an estimate is met within this share either way
-TOLERANCE = 0.20
+# a count is held to its plan within this share either way
+TOLERANCE = 0.005
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--level", required=True, choices=sorted(ESTIMATES))
+    parser.add_argument("--revision", required=True, choices=["base", "final"])
     arguments = parser.parse_args()
+
+    with open(arguments.netlist) as netlist:
+        modules = re.findall(r"^\s*module\s+(\w+)", netlist.read(), re.M)
+    if arguments.level not in modules:
+        print(f"FAIL cell_count {arguments.level} {arguments.revision} {arguments.netlist}: "
+              f"no module {arguments.level} (modules: {' '.join(modules) or 'none'})")
+        return 1
+
     count = sum(cells(arguments.netlist).values())
-    estimate = ESTIMATES[arguments.level]
-    ratio = count / estimate
-    verdict = "PASS" if abs(ratio - 1.0) <= TOLERANCE else "FAIL"
-    print(f"{verdict} cell_count {arguments.level} {arguments.netlist}: {count} cells, "
-          f"{100.0 * (ratio - 1.0):+.1f}% against the estimate of {estimate} (within {100 * TOLERANCE:.0f}%)")
+    plan = PLAN[arguments.level, arguments.revision]
+    low = round(plan * (1.0 - TOLERANCE))
+    high = round(plan * (1.0 + TOLERANCE))
+    verdict = "PASS" if low <= count <= high else "FAIL"
+    print(f"{verdict} cell_count {arguments.level} {arguments.revision} {arguments.netlist}: "
+          f"{count} cells, plan {plan} ({low} to {high}), {100.0 * (count / plan - 1.0):+.1f}%; "
+          f"estimate {ESTIMATES[arguments.level]} placed")
     return 0 if verdict == "PASS" else 1
 
 
