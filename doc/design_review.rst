@@ -3,12 +3,12 @@ Naartjie-TL1 design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it, and each finding below is
-one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D8
+one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D9
 are the departures from the plan and the faults found while the specification was written,
 each with the case that led to it. Sections named below are those of the Naartjie-TL1 specification.
 
-A testbench run is named by its plusargs (``test=directed``). A run that is not yet written
-is marked planned.
+A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
+the title and section of its run record. Where a row's run does not exist, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,11 @@ is marked planned.
      - No change. The sign-off command takes each hardened partition's power from its own
        run by default, and each partition's limits carry its SRAMs. What the top's figure
        rests on is listed under Power grid.
-     - planned: sign-off of ``naartjie_tl1`` (power and static IR drop), after that of each
-       partition
+     - sign-off of ``naartjie_tl1`` base after that of each partition (runs, Routing to GDS
+       and the first sign-off runs, Sign-off run of the top): its 283.4 mW counts each bank's
+       64.08 mW and the hub's 24.27 mW from their own runs, and its static drop of 2.90%
+       misses the top's 2%, which stands in the sign-off pending list. The final revision has
+       no sign-off run.
    * - C4
      - About 8% more logic, mostly in the banks, takes a bank from 52% to about 57.2%, and
        no remedy remains once the miss-queue depth is fixed.
@@ -172,8 +175,11 @@ is marked planned.
      - low
      - The loop reads lock bits only, and the compare clears locks beside it. A late unlock
        costs a few cycles.
-     - ``test=directed``, ``test=random``, and planned: the loop's slack on the bank's
-       routed layout
+     - ``test=directed``, ``test=random``, and the sign-off run of the routed base bank (runs,
+       Routing to GDS and the first sign-off runs, Sign-off runs of the partitions). In its
+       timing at SS every set-state register has at least +69.4 ps of setup slack, the least
+       on a lock bit from the head number through the compare beside the loop. The final
+       bank has no sign-off run, so its loop's slack is not measured.
    * - D2
      - The plan gave the window as a 64 x 128 memory without its contents.
      - none
@@ -227,8 +233,25 @@ is marked planned.
        every copy of a lookup's tags takes the tag written in B3 in each cycle. This adds one
        edge, and a hit quad raises ``flt_valid`` ten cycles after it is accepted, against
        the limit of 14.
-     - ``test=workload``, ``FIGURE hit_latency_cycles``, ``test=directed``, and planned: the
-       loop's slack on the bank's routed layout
+     - ``test=workload``, ``FIGURE hit_latency_cycles``, ``test=directed``, and the sign-off
+       run of the routed base bank: at SS every path into the set state, the loop's from the
+       B2 register among them, has at least +69.4 ps of setup slack (see D1). The final bank,
+       whose sector checks lie on the loop, has no sign-off run.
+   * - D9
+     - The plan gave the final drop about 21,000 cells per bank, 20,000 in the hub and 10,000
+       of the top's own, about 114,000 placed in all. Built at full size with
+       ``MISS_QUEUE_DEPTH`` at 32, its largest accepted value, the final revision synthesizes
+       to 16,807 cells per bank, 15,173 in the hub and 4,226 in the top, so a check that held
+       the synthesized netlists to the estimates failed on every level with no unit missing.
+     - low
+     - The plan takes the synthesized count of each level and revision, with the estimate
+       kept beside it (see Levels and revisions). The estimate counts placed cells, and the
+       layout adds the clock trees, port buffers and repair buffers: the routed base revision
+       places 119,848 cells, 5% above 114,000. Nothing was added to the design.
+     - ``make check-cells``, which holds every synthesized netlist within 0.5% of its planned
+       count, and its failing case in ``make check-cases`` (a bank of two cells). The
+       placed counts are those of the sign-off runs of the routed base revision. The final
+       revision's placed count is not measured.
 
 Directed tests
 --------------

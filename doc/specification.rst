@@ -22,25 +22,48 @@ Levels and revisions
 
    * - Level
      - Instances
-     - Cells in the final drop
+     - Planned cells, synthesized, base / final
+     - First estimate, placed, final drop
      - Macros per copy
    * - ``naartjie_tl1``
      - the top
+     - 4,229 / 4,226 of its own
      - 10,000 of its own
      - none
    * - ``tl1_hub``
      - ``u_hub``
+     - 15,173 / 15,173
      - 20,000
      - 2 ``fakeregfile_64x64`` (window)
    * - ``tl1_bank``
      - ``u_bank0`` to ``u_bank3``
+     - 15,076 / 16,807 each
      - 21,000 each
      - 4 ``fakeram_32x46`` (tags), 4 ``fakeram_256x128`` (data)
 
-The block places about 114,000 cells and 34 SRAMs, of which 51,000 cells are unique. Each
-level has the same name as its module and signs off under that name. Bank b holds the lines
-whose address bits 1 to 0 equal b. It has 32 sets of four ways of 128 bytes, which is 16 KB,
-so the cache holds 64 KB.
+The planned cell counts are the standard cells of each level's synthesized netlist, macros
+excluded, as ``make check-cells`` counted them at commit c9af327, whose RTL is the frozen RTL.
+The check holds each level and revision within 0.5% of its count either way (75 cells in a
+bank, 21 in the top), so a netlist that loses logic fails. The whole design synthesizes to
+79,706 cells in the base revision and 86,627 in the final, of which 34,478 and 36,206 are
+unique, with 34 SRAMs.
+
+The first estimate, about 114,000 placed cells in the final drop with 51,000 of them unique,
+is kept beside the plan. It counts placed cells, which the synthesized netlist does not yet
+hold. Synthesis leaves the clock trees, the port buffers and the buffering of high-fanout nets
+to the layout, and the layout's repair of slew, capacitance and hold adds more. The scan swap
+replaces each flip-flop by one scan flip-flop, so it adds no cells. The sign-off runs of the
+routed base revision (Runs, Routing to GDS and the first sign-off runs) count 20,750 placed
+cells in the bank, 24,852 in the hub and 11,996 of the top's own, fill and tap cells aside,
+or 119,848 in all, 5% above the estimate. Of the 5,674 cells that the layout adds to the
+bank, 4,243 are buffers and 1,366 inverters, and the hub and the top gain 8,187 and 7,751
+buffers. The flip-flops agree with the flip-flop estimate under Scan and clock gating in the
+hub (6,728) and the top (1,167), and the bank has more than estimated (5,051 base, 5,147
+final), so no register group is missing from the counts.
+
+Each level has the same name as its module and signs off under that name. Bank b holds the
+lines whose address bits 1 to 0 equal b. It has 32 sets of four ways of 128 bytes, which is
+16 KB, so the cache holds 64 KB.
 
 There are two revisions, ``base`` and ``final``, which ship in the same outlines with
 identical ports and pin positions. A project script compares the pin positions of every level
@@ -73,7 +96,8 @@ Sizes are set in the package ``tl1_pkg``. The one meant to move is ``MISS_QUEUE_
 miss-queue depth of each bank. It was planned at 16, with any value from 8 to 32 accepted,
 and is set to 32, the value that brings the final revision's bank nearest 21,000 cells. At the
 first synthesis of the final bank a depth of 8 gave 15,172 cells, 16 gave 15,318 and 32 gave
-16,243, so even the deepest queue leaves the bank about 23% under its estimate. The peak rate
+16,243, so even the deepest queue leaves the synthesized bank about 23% under an estimate
+that counts placed cells (see Levels and revisions). The peak rate
 does not depend on the depth, because it bounds only the misses that a bank holds at once. It
 is readable in ``CONFIG``.
 
@@ -1014,9 +1038,9 @@ Open points
 
    * - Figure
      - Status
-   * - Cells of every level, both revisions
-     - synthesized: bank 15,076 / 16,807, hub 15,173, top 4,229 / 4,226 (base / final), or
-       79,706 / 86,627 in all; below the plan's estimates, listed in the sign-off pending list
+   * - Placed cells of the final revision
+     - not recorded, since the final revision's routed layouts have no sign-off run; the
+       synthesized counts of both revisions are the plan (see Levels and revisions)
    * - Flip-flops in every chain
      - bank 1,263 (final 1,287), hub 1,121 or 1,122, top 291 or 292; the scan shift run
        flushes every chain of the routed netlists
