@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 
 read_stage floorplan
 if {$outline eq "top"} {
-  top_grid $blocks
+  source $::env(FLOW_DIR)/$level/grid.tcl
 } else {
   partition_grid $macros $macro_halo
 }
