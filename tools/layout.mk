@@ -38,6 +38,7 @@ layout_previous_global_route = cts
 layout_previous_detail_route = global_route
 layout_previous_eco = detail_route
 layout_previous_final = eco
+layout_extra_power = $(wildcard flow/$(1)/grid.tcl)
 layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
