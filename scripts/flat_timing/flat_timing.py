@@ -23,12 +23,14 @@ THREADS = 4
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
 
-# nets that the router joins by abutment carry no wire and are left out of the extraction, about
-# 50 in each partition; a copy read without its parasitics leaves a sixth of all nets bare
-UNANNOTATED_SHARE = 0.01
+# the specification's clock uncertainty, which the worst paths must carry
+UNCERTAINTY_PS = {"setup": 35.0, "hold": 8.0}
 
 FIGURE = re.compile(r"^figure (\S+) (\S+) (\S+)$")
+BARE = re.compile(r"^driver without parasitics: (\S+)$")
+WIRELESS = re.compile(r"^driver without wire: +(\d+) +(\S+)$")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+GROUP_FIGURES = ("registers", "min_ps", "mean_ps", "max_ps", "spread_ps", "offset_ps", "port_offset_ps")
 
 
 def layout_file(level, revision, name):
@@ -88,6 +90,8 @@ class Run:
         self.notes = []
         self.seconds = None
         self.clocks = []
+        self.bare = []
+        self.wireless = []
 
     @property
     def name(self):
@@ -141,6 +145,12 @@ def run_sta(run, netlists, top_spef, copies, timeout):
         match = FIGURE.match(line)
         if match:
             run.figures[(match.group(1), match.group(2))] = match.group(3)
+        match = BARE.match(line)
+        if match:
+            run.bare.append(match.group(1))
+        match = WIRELESS.match(line)
+        if match:
+            run.wireless.append((int(match.group(1)), match.group(2)))
 
 
 def judge(run, clocks, partitions):
@@ -155,11 +165,27 @@ def judge(run, clocks, partitions):
         if run.figures.get(("partition", instance)) != module:
             run.fail(f"partition {instance} ({module}) not linked")
 
+    # every driver is annotated, or has no wire by the rule that the script applies
+    warnings = run.value("spef_warnings", "all")
+    if warnings:
+        run.fail(f"{int(warnings)} warnings while reading the parasitics")
     unannotated = run.value("unannotated_drivers", "all")
-    nets = run.value("nets", "all")
-    if unannotated is not None and nets:
-        if unannotated > UNANNOTATED_SHARE * nets:
-            run.fail(f"{int(unannotated)} drivers without parasitics among {int(nets)} nets")
+    listed = run.value("unannotated_listed", "all")
+    wireless = run.value("unannotated_without_wire", "all")
+    unexplained = run.value("unannotated_unexplained", "all")
+    partial = run.value("partially_unannotated_drivers", "all")
+    if None not in (unannotated, listed, wireless, unexplained):
+        if listed != unannotated or wireless + unexplained != unannotated:
+            run.fail(f"{int(unannotated)} unannotated drivers counted, {int(listed)} listed, "
+                     f"{int(wireless)} without wire and {int(unexplained)} unexplained")
+        if unexplained:
+            shown = ", ".join(run.bare[:3])
+            drivers = "driver" if unexplained == 1 else "drivers"
+            run.fail(f"{int(unexplained)} {drivers} without parasitics that have a wire: {shown}")
+    if partial:
+        run.fail(f"{int(partial)} drivers with parasitics on part of their net only")
+    if wireless and sum(count for count, _ in run.wireless) != wireless:
+        run.fail("the drivers without wire are not listed by kind")
 
     if not clocks:
         run.fail("the constraints create no clock")
@@ -171,6 +197,10 @@ def judge(run, clocks, partitions):
             total = run.value(f"{check}_tns_ps", clock)
             if slack is not None and slack < 0:
                 run.fail(f"{check} slack negative on {clock}: worst {slack:.1f} ps, total {total} ps")
+            uncertainty = run.value(f"{check}_uncertainty_ps", clock)
+            if uncertainty is not None and uncertainty < UNCERTAINTY_PS[check]:
+                run.fail(f"{check} paths of {clock} carry {uncertainty:.1f} ps of uncertainty, "
+                         f"{UNCERTAINTY_PS[check]:.0f} ps required")
     for name, subject in list(run.figures):
         if subject in clocks or name not in ("setup_wns_ps", "hold_wns_ps"):
             continue
@@ -206,10 +236,27 @@ def judge(run, clocks, partitions):
         for figure in ("port_insertion_min_ps", "port_insertion_mean_ps", "port_insertion_max_ps"):
             run.value(figure, clock)
         skew = run.value("port_skew_ps", clock)
+        run.value("port_skew_from_port_mean_ps", clock)
         if skew is not None and period is not None:
             bound = max(PORT_SKEW_SHARE * period, PORT_SKEW_FLOOR_PS)
             if skew > bound:
                 run.fail(f"port register {skew:.1f} ps from the mean of {clock}, bound {bound:.1f} ps")
+        for statistic in GROUP_FIGURES:
+            run.value(f"group_{statistic}", f"{clock}:all")
+
+    # every partition's clock pin is found, and its port registers measured from it
+    run.value("partition_pins", "all")
+    for instance in partitions:
+        if not run.value("partition_clock_loads", instance):
+            run.fail(f"no clock pin found on {instance}")
+        clocked = [clock for clock in clocks if ("partition_clock_pin_ps", f"{clock}:{instance}") in run.figures]
+        if not clocked:
+            run.fail(f"no clock arrival at the clock pin of {instance}")
+        for clock in clocked:
+            for statistic in GROUP_FIGURES:
+                run.value(f"group_{statistic}", f"{clock}:{instance}")
+            for figure in ("partition_insertion_min_ps", "partition_insertion_mean_ps", "partition_insertion_max_ps"):
+                run.value(figure, f"{clock}:{instance}")
 
 
 def cell(run, name, subject):
@@ -228,14 +275,54 @@ def summary(runs, partitions, sources, copied, problems, notes):
             lines.append(f"  {'not copied':<33}{path}")
     lines.append("")
     lines.append(f"{'run':<11}{'clock':<7}{'setup wns':>11}{'setup tns':>11}{'hold wns':>10}{'hold tns':>10}"
-                 f"{'port regs':>11}{'insertion min/mean/max':>25}{'port skew':>11}")
+                 f"{'uncertainty':>13}")
+    for run in runs:
+        for clock in run.clocks:
+            uncertainty = "/".join(cell(run, f"{check}_uncertainty_ps", clock) for check in ("setup", "hold"))
+            lines.append(f"{run.name:<11}{clock:<7}{cell(run, 'setup_wns_ps', clock):>11}"
+                         f"{cell(run, 'setup_tns_ps', clock):>11}{cell(run, 'hold_wns_ps', clock):>10}"
+                         f"{cell(run, 'hold_tns_ps', clock):>10}{uncertainty:>13}")
+    lines.append("")
+    lines.append("registers at the top's ports, held to the mean arrival at every register of their clock:")
+    lines.append(f"{'run':<11}{'clock':<7}{'registers':>10}{'clock mean':>12}{'insertion min/mean/max':>25}"
+                 f"{'port skew':>11}{'bound':>8}{'from their own mean':>21}")
     for run in runs:
         for clock in run.clocks:
             insertion = "/".join(cell(run, f"port_insertion_{which}_ps", clock) for which in ("min", "mean", "max"))
-            lines.append(f"{run.name:<11}{clock:<7}{cell(run, 'setup_wns_ps', clock):>11}"
-                         f"{cell(run, 'setup_tns_ps', clock):>11}{cell(run, 'hold_wns_ps', clock):>10}"
-                         f"{cell(run, 'hold_tns_ps', clock):>10}{cell(run, 'port_registers', clock):>11}"
-                         f"{insertion:>25}{cell(run, 'port_skew_ps', clock):>11}")
+            period = run.figures.get(("period_ps", clock))
+            bound = f"{max(PORT_SKEW_SHARE * float(period), PORT_SKEW_FLOOR_PS):.1f}" if period and NUMBER.match(period) else "-"
+            lines.append(f"{run.name:<11}{clock:<7}{cell(run, 'port_registers', clock):>10}"
+                         f"{cell(run, 'clock_mean_ps', clock):>12}{insertion:>25}{cell(run, 'port_skew_ps', clock):>11}"
+                         f"{bound:>8}{cell(run, 'port_skew_from_port_mean_ps', clock):>21}")
+    lines.append("")
+    lines.append("registers at the top's and the partitions' ports by group, arrival in ps; offsets from the mean of")
+    lines.append("every register of the clock and from the mean of these registers:")
+    lines.append(f"{'run':<11}{'clock':<7}{'group':<9}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'spread':>8}"
+                 f"{'offset':>8}{'from port mean':>16}")
+    groups = ["top", *partitions, "all"]
+    for run in runs:
+        for clock in run.clocks:
+            for group in groups:
+                subject = f"{clock}:{group}"
+                if ("group_registers", subject) not in run.figures:
+                    continue
+                lines.append(f"{run.name:<11}{clock:<7}{group:<9}{cell(run, 'group_registers', subject):>10}"
+                             f"{cell(run, 'group_min_ps', subject):>8}{cell(run, 'group_mean_ps', subject):>8}"
+                             f"{cell(run, 'group_max_ps', subject):>8}{cell(run, 'group_spread_ps', subject):>8}"
+                             f"{cell(run, 'group_offset_ps', subject):>8}{cell(run, 'group_port_offset_ps', subject):>16}")
+    lines.append("")
+    lines.append("insertion inside each partition, from the clock's arrival at its clock pin to its port registers:")
+    lines.append(f"{'run':<11}{'clock':<7}{'partition':<10}{'pin arrival':>12}{'min':>8}{'mean':>8}{'max':>8}")
+    for run in runs:
+        for clock in run.clocks:
+            for instance in partitions:
+                subject = f"{clock}:{instance}"
+                if ("partition_clock_pin_ps", subject) not in run.figures:
+                    continue
+                lines.append(f"{run.name:<11}{clock:<7}{instance:<10}{cell(run, 'partition_clock_pin_ps', subject):>12}"
+                             f"{cell(run, 'partition_insertion_min_ps', subject):>8}"
+                             f"{cell(run, 'partition_insertion_mean_ps', subject):>8}"
+                             f"{cell(run, 'partition_insertion_max_ps', subject):>8}")
     lines.append("")
     lines.append(f"{'run':<11}{'partition':<10}{'boundary setup wns':>20}{'boundary hold wns':>19}")
     for run in runs:
@@ -243,12 +330,29 @@ def summary(runs, partitions, sources, copied, problems, notes):
             lines.append(f"{run.name:<11}{instance:<10}{cell(run, 'boundary_setup_wns_ps', instance):>20}"
                          f"{cell(run, 'boundary_hold_wns_ps', instance):>19}")
     lines.append("")
-    lines.append(f"{'run':<11}{'max slew':>10}{'max cap':>10}{'max fanout':>12}{'unannotated':>13}{'seconds':>9}")
+    lines.append(f"{'run':<11}{'max slew':>10}{'max cap':>10}{'max fanout':>12}{'seconds':>9}")
     for run in runs:
         seconds = f"{run.seconds:.0f}" if run.seconds is not None else "-"
         lines.append(f"{run.name:<11}{cell(run, 'max_slew_violators', 'all'):>10}"
                      f"{cell(run, 'max_capacitance_violators', 'all'):>10}{cell(run, 'max_fanout_violators', 'all'):>12}"
-                     f"{cell(run, 'unannotated_drivers', 'all'):>13}{seconds:>9}")
+                     f"{seconds:>9}")
+    lines.append("")
+    lines.append("drivers without parasitics; a driver without wire is on no net, or on a net with no other pin, port")
+    lines.append("or partition pin:")
+    lines.append(f"{'run':<11}{'nets':>8}{'drivers':>9}{'without wire':>14}{'unexplained':>13}{'partial':>9}{'read warnings':>15}")
+    for run in runs:
+        lines.append(f"{run.name:<11}{cell(run, 'nets', 'all'):>8}{cell(run, 'unannotated_drivers', 'all'):>9}"
+                     f"{cell(run, 'unannotated_without_wire', 'all'):>14}{cell(run, 'unannotated_unexplained', 'all'):>13}"
+                     f"{cell(run, 'partially_unannotated_drivers', 'all'):>9}{cell(run, 'spef_warnings', 'all'):>15}")
+    kinds = {}
+    for run in runs:
+        for count, kind in run.wireless:
+            kinds.setdefault(kind, {})[run.name] = count
+    for kind, counts in kinds.items():
+        lines.append(f"  without wire in {', '.join(counts)}: {max(counts.values())} {kind}")
+    for run in runs:
+        for name in run.bare:
+            lines.append(f"  {run.name} without parasitics: {name}")
     lines.append("")
     failed = bool(problems)
     for note in notes:
@@ -273,6 +377,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=PATH",
                         help="constraints of a mode in place of constraints/naartjie_tl1.MODE.sdc")
     parser.add_argument("--top-netlist", help="the top's netlist in place of its routed one")
+    parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
+                        help=f"parasitics of {TOP} or a partition in place of its routed ones")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--jobs", type=int, choices=(1, 2), default=2, help="sta runs at once")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each sta run")
@@ -294,6 +400,11 @@ def main():
     sources[f"{TOP}.spef"] = layout_file(TOP, arguments.revision, "final.spef")
     for module in PARTITIONS:
         sources[f"{module}.spef"] = layout_file(module, arguments.revision, "final.spef")
+    for entry in arguments.spef:
+        level, _, path = entry.partition("=")
+        if f"{level}.spef" not in sources or not path:
+            parser.error(f"--spef {entry}: give LEVEL=PATH for one of {TOP}, {', '.join(PARTITIONS)}")
+        sources[f"{level}.spef"] = Path(path).absolute()
     for mode, path in sdcs.items():
         sources[f"{TOP}.{mode}.sdc"] = path
 

@@ -11,6 +11,19 @@ proc picoseconds {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
 
+# report text
+# The timer's with_output_to_variable runs its body in a scope of its own and drops its errors.
+# Here the body runs in the caller's scope, and an error stops the run.
+proc captured {body} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $body} result options]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    return -options $options $result
+  }
+  return $text
+}
+
 # cell views of one corner
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -52,10 +65,20 @@ foreach cell [get_cells -quiet *] {
 }
 figure partitions all [dict size $copies]
 
+# a name in the parasitics that the netlists lack draws a warning and leaves its net bare, so the
+# warnings are kept and counted
+set spef_warnings {}
 proc read_parasitics {} {
-  read_spef $::env(FLAT_SPEF)
-  dict for {instance spef} $::copies {
-    read_spef -path $instance $spef
+  set messages [captured {
+    read_spef $::env(FLAT_SPEF)
+    dict for {instance spef} $::copies {
+      read_spef -path $instance $spef
+    }
+  }]
+  foreach line [split $messages \n] {
+    if {[string match Warning* $line] && $line ni $::spef_warnings} {
+      lappend ::spef_warnings $line
+    }
   }
 }
 
@@ -111,12 +134,83 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells [lmap memory $memories 
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells [lmap memory $memories { string cat */ $memory }]]
 
 # parasitic annotation
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "parasitic annotation not reported"
+# A driver left bare by the parasitics is explained only when it is on no net, or when no other
+# pin, port or partition pin is on its net across the hierarchy, since the router draws no wire for
+# it. Unused SRAM read bits and adder outputs are such drivers. Every other bare or partly bare
+# driver fails the check.
+foreach line $spef_warnings {
+  puts $line
 }
-figure unannotated_drivers all $unannotated
+figure spef_warnings all [llength $spef_warnings]
+
+proc wireless {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+    return 0
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+    return 0
+  }
+  set others 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[$pins next] ne $pin} {
+      incr others
+    }
+  }
+  $pins finish
+  set terms [$net term_iterator]
+  if {[$terms has_next]} {
+    incr others
+  }
+  $terms finish
+  return [expr {$others == 0}]
+}
+
+set annotation [captured { report_parasitic_annotation -report_unannotated }]
+set bare {}
+set partial {}
+set section none
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section bare
+    figure unannotated_drivers all $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    figure partially_unannotated_drivers all $count
+  } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend bare $name
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  }
+}
+figure unannotated_listed all [llength $bare]
+set explained {}
+set unexplained {}
+foreach name $bare {
+  if {[wireless $name]} {
+    set pin [get_pins $name]
+    set kind [get_property [get_cells -of_objects $pin] ref_name]/[regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
+    dict incr explained $kind
+  } else {
+    lappend unexplained $name
+  }
+}
+dict for {kind count} $explained {
+  puts [format "driver without wire: %5d  %s" $count $kind]
+}
+figure unannotated_without_wire all [tcl::mathop::+ 0 {*}[dict values $explained]]
+figure unannotated_unexplained all [llength $unexplained]
+foreach name [lrange $unexplained 0 [expr {$path_count - 1}]] {
+  puts "driver without parasitics: $name"
+}
+foreach name [lrange $partial 0 [expr {$path_count - 1}]] {
+  puts "driver with partial parasitics: $name"
+}
 figure nets all [llength [get_nets -hierarchical *]]
 
 # clocks and overall slack
@@ -135,47 +229,123 @@ foreach port [all_inputs -no_clocks] {
     lappend inputs $port
   }
 }
-set port_registers {}
+set top_port_registers {}
 foreach cell [get_fanout -from $inputs -flat -only_cells -endpoints_only -trace_arcs enabled] {
-  dict set port_registers [get_full_name $cell] 1
+  dict set top_port_registers [get_full_name $cell] 1
 }
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only -trace_arcs enabled] {
+  dict set top_port_registers [get_full_name $cell] 1
+}
+
+# partition pins
+# A pin beside a clock network pin is a partition's clock pin, and the loads just inside it give
+# the clock's arrival at the partition. A pin beside a held pin carries no path.
+set partition_pins {}
+set clock_entries {}
+foreach instance [dict keys $copies] {
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    set inside [get_fanout -from $pin -flat -levels 1]
+    set neighbours [concat [get_fanin -to $pin -flat -levels 1] $inside]
+    if {1 in [lmap leaf $neighbours { sta::is_clock $leaf }]} {
+      foreach leaf $inside {
+        if {[get_property $leaf direction] eq "input" && [string match $instance/* [get_full_name $leaf]]} {
+          dict lappend clock_entries $instance $leaf
+        }
+      }
+    } elseif {[lsearch -regexp [lmap leaf $neighbours { sta::pin_sim_logic_value $leaf }] {^[01]$}] < 0} {
+      lappend partition_pins $pin
+    }
+  }
+}
+figure partition_pins all [llength $partition_pins]
+foreach instance [dict keys $copies] {
+  figure partition_clock_loads $instance [expr {[dict exists $clock_entries $instance] ? [llength [dict get $clock_entries $instance]] : 0}]
+}
+
+# a register is at a partition's ports when a path that it launches or captures passes one of
+# the partition's pins
+set port_registers $top_port_registers
+foreach cell [get_fanout -from $partition_pins -flat -only_cells -endpoints_only -trace_arcs enabled] {
+  dict set port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to $partition_pins -flat -only_cells -startpoints_only -trace_arcs enabled] {
   dict set port_registers [get_full_name $cell] 1
 }
 
 # clock latency of every register
-# a register's latency is midway between its early and late arrival of a clock's rising edge; a
-# register that no clock's rising edge reaches is counted apart
+# a clock's latency at a pin is midway between its early and late arrival of the clock's rising
+# edge, and a register that no clock's rising edge reaches is counted apart
 set edges {}
 foreach clock [all_clocks] {
   dict set edges [get_name $clock] [$clock time rise]
 }
-set latencies {}
-set unclocked 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
+proc clock_latencies {pin} {
   set vertex [lindex [$pin vertices] 0]
   set arrivals {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && [dict exists $edges $source]} {
-        dict lappend arrivals $source [expr {[$path arrival] - [dict get $edges $source]}]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && [dict exists $::edges $source]} {
+        dict lappend arrivals $source [expr {[$path arrival] - [dict get $::edges $source]}]
       }
     }
     $paths finish
   }
-  if {[dict size $arrivals] == 0} {
+  set latencies {}
+  dict for {source times} $arrivals {
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    dict set latencies $source [sta::time_sta_ui $middle]
+  }
+  return $latencies
+}
+
+set latencies {}
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocked [clock_latencies $pin]
+  if {[dict size $clocked] == 0} {
     incr unclocked
     continue
   }
   set register [get_full_name [$pin instance]]
-  dict for {source times} $arrivals {
-    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    dict set latencies $source $register [sta::time_sta_ui $middle]
+  dict for {source latency} $clocked {
+    dict set latencies $source $register $latency
   }
 }
 figure unclocked_registers all $unclocked
+
+set entries {}
+dict for {instance leaves} $clock_entries {
+  foreach leaf $leaves {
+    dict for {source latency} [clock_latencies $leaf] {
+      dict lappend entries $source $instance $latency
+    }
+  }
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc group_of {register} {
+  if {[regexp {^([^/]+)/} $register -> instance] && [dict exists $::copies $instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc report_group {subject values mean port_mean} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  figure group_registers $subject [llength $values]
+  figure group_min_ps $subject [format %.1f $low]
+  figure group_mean_ps $subject [format %.1f [average $values]]
+  figure group_max_ps $subject [format %.1f $high]
+  figure group_spread_ps $subject [format %.1f [expr {$high - $low}]]
+  figure group_offset_ps $subject [format %.1f [expr {max($high - $mean, $mean - $low)}]]
+  figure group_port_offset_ps $subject [format %.1f [expr {max($high - $port_mean, $port_mean - $low)}]]
+}
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -184,29 +354,70 @@ foreach clock [all_clocks] {
     continue
   }
   set clocked [dict get $latencies $name]
-  set mean [expr {[tcl::mathop::+ {*}[dict values $clocked]] / [dict size $clocked]}]
+  set mean [average [dict values $clocked]]
+  figure clock_registers $name [dict size $clocked]
+  figure clock_mean_ps $name [format %.1f $mean]
+
+  # registers at the top's ports
+  # the port budgets count from the mean arrival at every register of the clock, so the check
+  # holds these registers to that mean
   set ports {}
   dict for {register latency} $clocked {
-    if {[dict exists $port_registers $register]} {
+    if {[dict exists $top_port_registers $register]} {
       lappend ports [list $register $latency [expr {$latency - $mean}]]
     }
   }
-  figure clock_registers $name [dict size $clocked]
-  figure clock_mean_ps $name [format %.1f $mean]
   figure port_registers $name [llength $ports]
-  if {[llength $ports] == 0} {
+  if {[llength $ports] > 0} {
+    set values [lmap entry $ports { lindex $entry 1 }]
+    figure port_insertion_min_ps $name [format %.1f [tcl::mathfunc::min {*}$values]]
+    figure port_insertion_mean_ps $name [format %.1f [average $values]]
+    figure port_insertion_max_ps $name [format %.1f [tcl::mathfunc::max {*}$values]]
+    set ranked [lsort -real -decreasing -index 0 [lmap entry $ports { list [expr {abs([lindex $entry 2])}] {*}$entry }]]
+    figure port_skew_ps $name [format %.1f [lindex $ranked 0 0]]
+    set port_mean [average $values]
+    set farthest [expr {max([tcl::mathfunc::max {*}$values] - $port_mean, $port_mean - [tcl::mathfunc::min {*}$values])}]
+    figure port_skew_from_port_mean_ps $name [format %.1f $farthest]
+    puts "port registers of $name farthest from the mean of $name's [dict size $clocked] registers ([format %.1f $mean] ps):"
+    foreach entry [lrange $ranked 0 [expr {$path_count - 1}]] {
+      lassign $entry distance register latency offset
+      puts [format "  %8.1f ps  %+8.1f ps  %s" $latency $offset $register]
+    }
+  }
+
+  # registers at the top's and the partitions' ports by group
+  set groups {}
+  dict for {register latency} $clocked {
+    if {[dict exists $port_registers $register]} {
+      dict lappend groups [group_of $register] $latency
+    }
+  }
+  set everything [concat {*}[dict values $groups]]
+  figure group_registers $name:all [llength $everything]
+  if {[llength $everything] == 0} {
     continue
   }
-  set values [lmap entry $ports { lindex $entry 1 }]
-  figure port_insertion_min_ps $name [format %.1f [tcl::mathfunc::min {*}$values]]
-  figure port_insertion_mean_ps $name [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-  figure port_insertion_max_ps $name [format %.1f [tcl::mathfunc::max {*}$values]]
-  set ranked [lsort -real -decreasing -index 0 [lmap entry $ports { list [expr {abs([lindex $entry 2])}] {*}$entry }]]
-  figure port_skew_ps $name [format %.1f [lindex $ranked 0 0]]
-  puts "port registers of $name farthest from the mean of $name's [dict size $clocked] registers ([format %.1f $mean] ps):"
-  foreach entry [lrange $ranked 0 [expr {$path_count - 1}]] {
-    lassign $entry distance register latency offset
-    puts [format "  %8.1f ps  %+8.1f ps  %s" $latency $offset $register]
+  set port_mean [average $everything]
+  foreach group [concat top [dict keys $copies]] {
+    if {[dict exists $groups $group]} {
+      report_group $name:$group [dict get $groups $group] $mean $port_mean
+    }
+  }
+  report_group $name:all $everything $mean $port_mean
+
+  # insertion inside each partition, from its clock pin to its port registers
+  if {![dict exists $entries $name]} {
+    continue
+  }
+  dict for {instance arrivals} [dict get $entries $name] {
+    set pin [average $arrivals]
+    figure partition_clock_pin_ps $name:$instance [format %.1f $pin]
+    if {[dict exists $groups $instance]} {
+      set inside [lmap latency [dict get $groups $instance] { expr {$latency - $pin} }]
+      figure partition_insertion_min_ps $name:$instance [format %.1f [tcl::mathfunc::min {*}$inside]]
+      figure partition_insertion_mean_ps $name:$instance [format %.1f [average $inside]]
+      figure partition_insertion_max_ps $name:$instance [format %.1f [tcl::mathfunc::max {*}$inside]]
+    }
   }
 }
 
@@ -241,7 +452,11 @@ foreach group [sta::path_group_names] {
     figure ${check}_wns_ps $subject [picoseconds [lindex $worst 0]]
     figure ${check}_tns_ps $subject [picoseconds $total]
     figure ${check}_failing_endpoints $subject $count
-    report_checks -path_delay $side -path_group [list $group] -group_path_count 2 -format full_clock_expanded
+    set paths [captured { report_checks -path_delay $side -path_group [list $group] -group_path_count 2 -format full_clock_expanded }]
+    puts $paths
+    if {[regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock uncertainty$} $paths -> uncertainty]} {
+      figure ${check}_uncertainty_ps $subject [format %.1f [expr {abs($uncertainty)}]]
+    }
   }
 }
 

@@ -8,11 +8,12 @@ flat_timing = python3 scripts/flat_timing/flat_timing.py
 flat-timing:
 	$(flat_timing) --revision base --out $(flat_timing_dir)
 
-# the functional constraints with the period cut to 600 ps must fail on setup, and the top's
-# netlist without u_bank3 on the missing partition
+# the functional constraints with the period cut to 600 ps must fail on setup, the top's netlist
+# without u_bank3 on the missing partition, and the top's parasitics without the net of flt_ready
+# on its bare driver
 flat-timing-fails:
 	@rm -rf $(flat_timing_dir)/cases
-	@mkdir -p $(flat_timing_dir)/cases/no_bank3
+	@mkdir -p $(flat_timing_dir)/cases/no_bank3 $(flat_timing_dir)/cases/no_net
 	@sed -f $(flat_timing_cases)/drop_bank3.sed build/naartjie_tl1-base/layout/final.v \
 	  > $(flat_timing_dir)/cases/no_bank3/final.v
 	@$(flat_timing) --modes func --corners SS --top-netlist $(flat_timing_dir)/cases/no_bank3/final.v \
@@ -27,5 +28,13 @@ flat-timing-fails:
 	  if [ $$status -eq 1 ] && grep -q '^FAIL func SS: setup slack negative on clk' $(flat_timing_dir)/cases/short_period/summary.txt; then \
 	    echo "flat timing failed the constraints with the period cut to 600 ps, as it must"; \
 	  else echo "flat timing did not fail the constraints with the period cut to 600 ps"; exit 1; fi
+	@awk -v net=flt_ready -f $(flat_timing_cases)/drop_net.awk build/naartjie_tl1-base/layout/final.spef \
+	  > $(flat_timing_dir)/cases/no_net/naartjie_tl1.spef
+	@$(flat_timing) --modes func --corners SS --spef naartjie_tl1=$(flat_timing_dir)/cases/no_net/naartjie_tl1.spef \
+	  --out $(flat_timing_dir)/cases/no_net > /dev/null; status=$$?; \
+	  grep '^FAIL' $(flat_timing_dir)/cases/no_net/summary.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL func SS: 1 driver without parasitics that have a wire: flt_ready$$' $(flat_timing_dir)/cases/no_net/summary.txt; then \
+	    echo "flat timing failed the parasitics without the net of flt_ready, as it must"; \
+	  else echo "flat timing did not fail the parasitics without the net of flt_ready"; exit 1; fi
 
 .PHONY: flat-timing flat-timing-fails
