@@ -31,11 +31,22 @@ if {[file exists $::env(FLOW_DIR)/$level/eco.tcl]} {
   source $::env(FLOW_DIR)/$level/eco.tcl
 }
 
+# shift mode clocks the front end through the test clock mux, which the functional constraints
+# hold on aclk, so hold is repaired once more with the shift constraints loaded
+proc repair_shift_hold {} {
+  global hold_margin
+  read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin
+  reread_constraints
+}
+
 # repair on the extracted wires; the cells that it adds are legalised and every signal net is
 # routed again, which the router does in a few minutes at this size
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 foreach port $port_paths {
   fit_port_path $port 0
 }
@@ -73,14 +84,24 @@ proc cell_masters {} {
 
 route_again
 
-# the cells that repair added had no wires when it judged their slews: further rounds on the new
-# wires mend any slew or load that they broke, and route again where they changed a cell; at the
-# top a buffer can be legalised far from its net, into another strip, so up to three rounds run
+# the cells that repair added had no wires when it judged them: further rounds on the new wires
+# mend any slew, load, setup or hold miss that they left, and route again where they changed a
+# cell; at the top a buffer can be legalised far from its net, into another strip, so up to three
+# rounds run
 set rounds 0
 while {$rounds < 3} {
   extracted
   set masters [cell_masters]
+  if {[info procs level_eco_round] ne ""} {
+    level_eco_round
+  }
   repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  repair_shift_hold
+  foreach port $port_paths {
+    fit_port_path $port 1
+  }
   if {[cell_masters] eq $masters} {
     break
   }

@@ -18,3 +18,52 @@ read_spef $layout/final.spef
 # the view carries the tree's insertion delay in its arcs, not a source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view $layout/${level}_$view.lib
+
+# mean insertion delay to the registers at the signal ports, beside the view, which the top
+# balances its tree to; clocks, the reset and the scan ports reach nearly every register and are
+# left out
+source $::env(FLOW_DIR)/lib/clock.tcl
+set skipped {rst_n scan_en test_mode}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped [get_full_name $source]
+  }
+}
+set clock_pins {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $skipped || [string match scan_* $name]} {
+    continue
+  }
+  foreach cell [get_fanout -from $port -only_cells] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend clock_pins [get_full_name $cell]/CLK
+    }
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} {
+    continue
+  }
+  foreach cell [get_fanin -to $port -only_cells] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend clock_pins [get_full_name $cell]/CLK
+    }
+  }
+}
+set latencies {}
+foreach name [lsort -unique $clock_pins] {
+  set latency [pin_latency [get_pins $name] [get_name [lindex [all_clocks] 0]]]
+  if {$latency eq ""} {
+    error "view: no clock arrival at $name"
+  }
+  lappend latencies $latency
+}
+if {[llength $latencies] == 0} {
+  error "view: no register at the signal ports"
+}
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set file [open $layout/${level}_$view.latency w]
+puts $file [format "%s %.1f %d" $level $mean [llength $latencies]]
+close $file
+puts [format "figure view_%s port_register_latency_ps %.1f registers %d" $corner $mean [llength $latencies]]

@@ -328,3 +328,45 @@ proc tune_clock_chain {delayed reference prefix} {
       [dict get [corner_mean_latencies $reference] $corner]]
   }
 }
+
+# the tree builder balances a partition's clock pin to the insertion delay in its view, which runs
+# to its slowest registers; on the routed and extracted layout each partition's pin is delayed by
+# buffers in front of it until its port registers, at the latency that the partition's view stage
+# measured, meet the mean of the level's own registers at the slow corner. The wires that follow
+# are routed by the caller; with adjust at 0 the arrivals are only reported
+proc balance_partition_clocks {clock tolerance adjust} {
+  set block [ord::get_db_block]
+  set internal [dict create]
+  foreach lib $::env(BLOCK_LIBS) {
+    set file [open [file rootname $lib].latency]
+    lassign [gets $file] master latency
+    close $file
+    dict set internal $master $latency
+  }
+  set target [mean_latency $clock]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $internal $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins $name/$clock]
+    set added 0
+    while 1 {
+      set arrival [expr {[pin_latency $pin $clock] + [dict get $internal $master]}]
+      if {!$adjust || $arrival >= $target - $tolerance || $added == 4} {
+        break
+      }
+      # each buffer stands beside the one that drives the pin and takes its size, so that the long
+      # wire to the pin keeps a driver of its strength and the new wire is short
+      set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      set location [lmap value [$driver getLocation] {um $value}]
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
+        -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+      incr added
+    }
+    puts [format "figure clock_balance %s buffers %d port_registers_ps %.1f target_ps %.1f" \
+      $name $added $arrival $target]
+  }
+}

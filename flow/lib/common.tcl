@@ -83,19 +83,157 @@ proc set_layer_settings {} {
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }
 
-# cells added since the floorplan join the group of the level's own cells, where it has one
-proc join_level_group {} {
-  set block [ord::get_db_block]
-  set groups [$block getGroups]
-  if {[llength $groups] == 0} {
-    return
-  }
-  foreach inst [$block getInsts] {
-    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] isCore] && !$fixed} {
-      [lindex $groups 0] addInst $inst
+# cells without a group join the group that most of their neighbours on small nets are in, over
+# as many rounds as a chain of them needs; those left over join the fallback group
+proc join_groups_by_neighbours {insts fallback {largest 64}} {
+  set waiting {}
+  foreach inst $insts {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend waiting $inst
     }
   }
+  while {[llength $waiting] > 0} {
+    set decided {}
+    set left {}
+    foreach inst $waiting {
+      array unset votes
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $largest} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            incr votes([$group getName])
+          }
+        }
+      }
+      set best ""
+      set most 0
+      foreach {name count} [array get votes] {
+        if {$count > $most || ($count == $most && $name < $best)} {
+          set best $name
+          set most $count
+        }
+      }
+      if {$best eq ""} {
+        lappend left $inst
+      } else {
+        lappend decided $inst $best
+      }
+    }
+    if {[llength $decided] == 0} {
+      break
+    }
+    set block [ord::get_db_block]
+    foreach {inst name} $decided {
+      [$block findGroup $name] addInst $inst
+    }
+    set waiting $left
+  }
+  foreach inst $waiting {
+    $fallback addInst $inst
+  }
+}
+
+# a cell that repair or the tree put over a partition or a keep-out, where no row stands, is moved
+# to the middle of the pins that it connects before it is legalised: from where it was put, the
+# nearest row could lie in another strip than its loads, 300 um of wire away
+proc off_row_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  return $boxes
+}
+
+proc pin_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lassign [$other getAvgXY] ok px py
+        if {$ok} {
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+          incr count
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# cells added since the floorplan (buffers of repair, the tree and scan) join the group whose
+# region lies nearest to where they stand, so that legalizing moves them as little as it can
+proc join_level_group {} {
+  if {![info exists ::level_group]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set off_row [off_row_boxes]
+  set added {}
+  foreach inst [$block getInsts] {
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || $fixed} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      lappend added $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $off_row {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set centre [pin_centre $inst]
+        if {[llength $centre] == 2} {
+          lassign $centre x y
+          $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        }
+        break
+      }
+    }
+    set nearest ""
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        set distance [expr {$dx + $dy}]
+        if {$nearest eq "" || $distance < $shortest} {
+          set nearest $group
+          set shortest $distance
+        }
+      }
+    }
+    $nearest addInst $inst
+  }
+  join_groups_by_neighbours $added [$block findGroup $::level_group]
 }
 
 # the functional constraints hold scan_en at 0, which hides its buffer tree from repair (sign-off

@@ -27,3 +27,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_chain aclk clk u_aclk_mux.u_mux aclk_delay BUFx4_ASAP7_75t_R 30.0
 tune_clock_chain aclk clk aclk_delay
+
+# the partitions' port registers against the strips' registers, before the wires are extracted
+balance_partition_clocks clk 10.0 0

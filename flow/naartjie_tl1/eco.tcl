@@ -1,6 +1,14 @@
-# the tree's arrivals shift once its wires are extracted, so the aclk chain is balanced again
-balance_clock_chain aclk clk u_aclk_mux.u_mux aclk_delay BUFx4_ASAP7_75t_R 30.0
-tune_clock_chain aclk clk aclk_delay
+# the tree's arrivals shift once its wires are extracted, so the aclk chain is balanced again, and
+# in every later round on the wires routed after the changes
+proc level_eco_round {} {
+  balance_clock_chain aclk clk u_aclk_mux.u_mux aclk_delay BUFx4_ASAP7_75t_R 30.0
+  tune_clock_chain aclk clk aclk_delay
+}
+level_eco_round
+
+# the partitions' port registers meet the strips' registers; the tree builder balanced the
+# partitions' pins to their views' slowest registers
+balance_partition_clocks clk 10.0 0
 
 # the L2 link's fill registers drive the hub's pins across the west street, 130 um of wire that no
 # buffer can break: as SDFHx2 they gave 224 ps slews at the hub, so they take the strongest scan

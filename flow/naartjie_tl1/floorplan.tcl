@@ -75,9 +75,21 @@ foreach net [$block getNets] {
 }
 
 # the L2 link's wires cross the west street, where no buffer can stand either, so they stay whole
-# and their drivers in the west strip are sized for them
+# and their drivers in the west strip are sized for them; other loads on such a net (the event
+# capture's fill count) get a buffer of their own beside the driver, so that their wire can be
+# repaired
 foreach pin [get_pins u_hub/l2_*] {
   set net [[sta::sta_to_db_pin $pin] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend others [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {[llength $others] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others -buffer_name link_branch \
+      -net_name link_branch
+  }
   $net setDoNotTouch 1
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -90,18 +102,67 @@ foreach pin [get_pins u_hub/l2_*] {
   }
 }
 
-# the top's own cells stay in the strips along the west, north and south edges; the strips hold
-# every row, so the cells that scan and repair add later may stand there too
-set strips [odb::dbRegion_create $block channels]
-$strips setRegionType INCLUSIVE
-odb::dbBox_create $strips 0 [dbu $south_strip] [dbu $west_strip] [dbu [expr {$die_y1 - $north_strip}]]
-odb::dbBox_create $strips 0 [dbu [expr {$die_y1 - $north_strip}]] [dbu $die_x1] [dbu $die_y1]
-odb::dbBox_create $strips 0 0 [dbu $die_x1] [dbu $south_strip]
-set cells [odb::dbGroup_create $strips top_cells]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $cells addInst $inst
+# the top's own cells stay in the strips: the AXI4-Lite front end, the registers and the counters
+# together at the north end of the west edge, beside the AXI4-Lite pins, and the L2 link, the
+# event capture and the quad and filter gating in the rest of the strips, beside the hub's and
+# the partitions' pins that they serve
+proc strip_group {name boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   }
+  return [odb::dbGroup_create $region ${name}_cells]
+}
+
+set north_y0 [expr {$die_y1 - $north_strip}]
+set control_y0 [expr {$street_y1 + $link_spread}]
+set groups [dict create]
+dict set groups control [strip_group control [list \
+  [list 0 $control_y0 $west_strip $north_y0] [list 0 $north_y0 $control_span $die_y1]]]
+set others [strip_group top [list [list 0 $south_strip $west_strip $control_y0] \
+  [list $control_span $north_y0 $die_x1 $die_y1] [list 0 0 $die_x1 $south_strip]]]
+dict set groups top $others
+
+# the branch buffers of the wires that cross the street stay with the L2 link
+foreach inst [$block getInsts] {
+  if {[string match link_branch* [$inst getName]]} {
+    $others addInst $inst
+  }
+}
+
+# registers by their module, cells on a port by the port's interface, the rest by their neighbours
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend cells $inst
+  foreach {prefix name} $module_groups {
+    if {[$inst getGroup] eq "NULL" && [string match $prefix [$inst getName]]} {
+      [dict get $groups $name] addInst $inst
+      break
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  foreach {pattern name} $port_groups {
+    if {[string match $pattern [$port getName]]} {
+      foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+          [dict get $groups $name] addInst $inst
+        }
+      }
+      break
+    }
+  }
+}
+join_groups_by_neighbours $cells $others 16
+foreach group [$block getGroups] {
+  puts "figure floorplan group_[$group getName] [llength [$group getInsts]]"
 }
 
 # quads in at the north above the hub, filter data out at the south below it, each pin in line with the hub's

@@ -8,6 +8,13 @@ set tap_distance 25
 set link_spread 30.0
 set axi_span 60.0
 
+# the top's own cells by function
+set module_groups {u_axi_frontend.* control u_register_file.* control u_aclk_mux.* control
+  u_event_capture.* top u_l2_link.* top u_port_gate.* top}
+set port_groups {axi_* control l2_* top au_* top flt_* top}
+set control_span 80.0
+set level_group top_cells
+
 # layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -50,9 +57,10 @@ proc route_regions {plan} {
     south_strip [list 0 0 $die_x1 [dict get $plan south_strip]]]
 }
 
-# rst_n gates l2_req_valid in the same cycle, as the interface asks, so this path runs from an
-# aclk-timed input to a clk-timed output and is fitted between hold and setup by hand
-set port_paths {l2_req_valid}
+# rst_n gates l2_req_valid, au_ready and flt_valid in the same cycle, as the interface asks, so
+# these paths run from an aclk-timed input to clk-timed outputs and are fitted between hold and
+# setup by hand
+set port_paths {l2_req_valid au_ready flt_valid}
 
 # clock tree
 # hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
