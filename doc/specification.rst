@@ -864,12 +864,32 @@ takes each hardened partition's power from that partition's own run by default, 
 every copy with it, so the partitions' power, SRAMs included, is counted at the top and the
 top's limits need no power table of their own.
 
-The top's straps stand 5.4 µm apart on M7 and M8 and 10.8 µm apart on M9, for each net: M7
-to M9 have 0.4 ohm a square in this kit, and the partitions draw about 4 W/mm² with their
-SRAMs. The top is fed from the package's bumps, one for each rail on every fourth M9 strap of
-its net (43.2 µm apart), 43.2 µm apart along the strap, with the rails' rows staggered by half
-that: 35 bumps for each rail. Each bump's 16 µm pad lands on its strap; the top's sign-off
-configuration names four points of each pad, 4 µm apart, as the supply's sources.
+M7 to M9 have 0.4 ohm a square in this kit, and the partitions draw about 4 W/mm² with their
+SRAMs, so the top's straps are dense:
+
+=====  =========================  ==========  ================================================
+Layer  Width and spacing (µm)     Pitch (µm)  Placement
+=====  =========================  ==========  ================================================
+M7     0.544, 0.128               5.44        a VDD and a VSS strap on either side of each
+                                              bank column's centre line, edges on the 32 nm grid
+M8     2.0, 1.0                   6.0         the widest strap and the least spacing allowed
+M9     1.7, 1.0                   5.4         divides the bump pitch
+=====  =========================  ==========  ================================================
+
+The drop analysis of the sign-off command draws each hardened partition's current from the
+midpoint of each of its M6 pin straps, which for a bank lies on its centre line. With the M7
+pitch of 5.4 µm those points lay up to 1.2 µm along the 0.288 µm pin straps from the nearest
+M7 strap, and that step alone cost several mV at each bank. At 5.44 µm, 32 pitches span the
+two bank columns' centres, so every bank has a strap of each net within 0.44 µm of its
+centre line.
+
+The top is fed from the package's bumps, one for each rail on every eighth M9 strap of its
+net (43.2 µm apart), 43.2 µm apart along the strap, with the rails' rows staggered by half
+that: 35 bumps for each rail, about 12 mA a bump on average (283 mW at 0.7 V). Each bump's
+16 µm pad lands on every M9 strap of its net beneath it (two or three), and the top's sign-off
+configuration names four points on each of those straps, 4 µm apart, as the supply's sources.
+scripts/bump_sources.py writes them from the grid script. The pitch is an integration
+assumption and is repeated in the integration notes.
 
 The top's drop figure rests on the following:
 

@@ -6,8 +6,7 @@ proc level_eco_round {} {
 }
 level_eco_round
 
-# the partitions' port registers meet the strips' registers; the tree builder balanced the
-# partitions' pins to their views' slowest registers
+# the partitions' port registers against the strips' registers on the extracted wires
 balance_partition_clocks clk 10.0 0
 
 # the L2 link's fill registers drive the hub's pins across the west street, 130 um of wire that no
