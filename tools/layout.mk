@@ -45,7 +45,7 @@ layout_extra_detail_route = flow/lib/route.tcl
 layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl)
 layout_extra_final = flow/lib/repair.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
-  flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2))
+  flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2)) $(call layout_block_libs,$(1),$(2))
 layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
