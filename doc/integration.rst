@@ -125,7 +125,14 @@ Power and physical
 The block has one supply, VDD, and one ground, VSS. The chip connects to the block's M8 and
 M9 mesh. The block's static IR-drop budget is 3% per rail, counted from that mesh, of which
 the top level takes 2% and each partition 1%. The chip's drop up to the mesh is outside it.
-The feed points of the block's analysis are not yet set, and its power is not yet measured.
+
+The top's drop analysis assumes the package's bumps of the specification's section Power
+grid: one bump for each rail every 43.2 µm along every eighth M9 strap of its net (M9 straps
+1.7 µm wide at a 5.4 µm pitch, the first VSS strap at x = 3.2 µm), the rails' rows 21.6 µm
+apart (VDD rows from y = 20.0 µm, VSS rows from y = 41.6 µm), 35 bumps a rail, each with a
+16 µm pad that lands on every M9 strap of its net beneath it. At the workload's 283 mW
+(TT, commit fa3801f) that is about 12 mA a bump on average. A chip whose bumps fall elsewhere
+must repeat the analysis.
 
 The outline is about 4:3 and is fixed at RTL freeze. The block routes signals on M1 to M7 and
 power on M8 and M9, so no chip wire crosses it. The pin sides are those of the

@@ -225,6 +225,60 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,437.8 routed
+   * - Scratch drop analysis of the partitions' power on candidate top grids
+     - ``naartjie_tl1`` base
+     - drop analysis
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 2.90% to 1.52% (VDD)
+   * - Routed at commit d1dbbd2 (top cells by function, new grid), clean ``make signoff``
+     - ``tl1_bank`` base
+     - GDS, SIGNOFF PASS
+     - +49.7
+     - 0
+     - +7.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,464.3 routed
+   * - Routed at commit d1dbbd2, clean ``make signoff``
+     - ``tl1_hub`` base
+     - GDS, SIGNOFF PASS
+     - +137.1
+     - 0
+     - +9.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,253.0 routed
+   * - Routed at commit d1dbbd2, clean ``make signoff``
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF OPEN (two slews)
+     - +54.9
+     - 0
+     - +4.5 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,469.5 routed
+   * - Routed at commit d1dbbd2
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS
+     - +102.5
+     - 0
+     - +7.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,716.9 routed
+   * - Routed at commit d1dbbd2
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS
+     - +137.1
+     - 0
+     - +9.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,253.0 routed
 
 Records
 -------
@@ -236,3 +290,4 @@ Records
 - Random start and the bank's checks
 - Clock tree and global route of the partitions
 - Routing to GDS and the first sign-off runs
+- Top-level closure of the base revision

@@ -14,37 +14,42 @@ west of it and banks 2 and 3 east of it, with the top's own cells in the west, n
 strips and the L2 link crossing the west street. It was drawn by
 `make picture-naartjie_tl1-base`; `doc/images/` also holds the routed bank and hub.
 
-**Sign-off:** both partitions are signed off (`SIGNOFF PASS tl1_bank-base`, `SIGNOFF PASS
-tl1_hub-base`). The top level is not: its whole run ends `SIGNOFF OPEN naartjie_tl1-base`,
-open on `ir` (static drop 2.90% against 2%) and `electrical` (one net's slew, 355 ps against
-200), both listed in `signoff/pending`; every other check passes, timing in both modes at SS,
-TT and FF, DRC, LVS and the levels check among them. The final revision is routed but not run through sign-off.
+**Sign-off:** one unattended `make signoff` of a clean checkout at commit d1dbbd2 gave
+`SIGNOFF PASS tl1_bank-base` and `SIGNOFF PASS tl1_hub-base`; the top level ends `SIGNOFF OPEN
+naartjie_tl1-base`, open on `electrical` alone (two of the hub's L2 fill pins at 220 and
+205 ps against 200, listed in `signoff/pending`); timing in both modes at SS, TT and FF, the
+static drop (1.52% VDD, 1.93% VSS), clocks, DRC, LVS and the rest pass. The run stopped in its
+own checks on a make-rule fault, since mended, so the pin check and flat timing were run
+afterwards in the working copy; the flat check fails on port skew and hold (listed). The
+design is therefore not signed off. The final revision's partitions give `SIGNOFF PASS` as
+well; its top level is routed and not yet signed off.
 
 ## Targets and results
 
-Figures come from the runs in the run record "Routing to GDS and the first sign-off runs" and
-the runs table, on the layouts and configuration of commit fa3801f. Slack is at SS for setup and FF for hold, with 5% derates,
-35 ps of setup and 8 ps of hold uncertainty, on extracted wires with propagated clocks.
+Figures come from the clean `make signoff` at commit d1dbbd2 (run record "Top-level closure
+of the base revision", runs table, `runs/signoff.csv`) unless a row says otherwise. Slack is at
+SS for setup and FF for hold, with 5% derates, 35 ps of setup and 8 ps of hold uncertainty, on
+extracted wires with propagated clocks.
 
 | Target | Limit | Base revision, routed |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +45.4 ps, hub +137.4 ps, top +14.7 ps |
-| Hold at FF | met | bank +7.6 ps, hub +9.4 ps, top +13.9 ps |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +49.7 ps, hub +137.1 ps, top +54.9 ps |
+| Hold at FF | met | bank +7.0 ps, hub +9.4 ps, top +4.5 ps |
 | AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level; shift setup slack top +642 ps, partitions over 3.6 ns |
-| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean | setup +27.7 ps (SS), hold +0.2 ps (FF), shift met; one port register 65.1 ps from the mean at SS (missed, listed) |
+| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean | setup met, hold −16.6 ps (SS) and −11.1 ps (FF), top's port registers 65.7 ps from the mean at SS (missed, listed); every driver annotated or without wire |
 | Hit latency, port to port | at most 14 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 |
 | Cells, SRAMs | planned 79,706 synthesized (final revision 86,627), each level within 0.5%, from a first estimate of about 114,000 placed, and 34 SRAMs | 79,706 synthesized (final revision 86,627), 119,848 placed, 34 SRAMs |
 | Partition utilization after scan | 52% base, at most 56% final | bank 51.79% / 55.28%, hub 51.91% |
 | SLVT cells | at most 28% | 0.9% to 9.3% (synthesized and routed netlists) |
-| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.59%, top 2.90% (missed) |
-| Power at the workload, TT | − | bank 64.1 mW, hub 24.3 mW, top 283.4 mW with the partitions |
-| Clocks at every level | the sign-off command's clocks check | passed; top insertion 556 ps, skew 49 ps, port skew 29.6 ps, clock slew 29 ps |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.52% (VDD) / 1.93% (VSS) |
+| Power at the workload, TT | − | bank 64.1 mW, hub 24.4 mW, top 283.9 mW with the partitions |
+| Clocks at every level | the sign-off command's clocks check | passed; top insertion 612 ps, skew 58 ps, port skew 41.1 ps, clock slew 30 ps |
 | Channels between partitions | at most 10 µm | 8 to 10 µm |
 | Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; the shift run flushes all 26 chains of the routed netlists |
 | Router and DRC markers | none | none at any level (the top's DRC deck ran on 143 of its 713 windows) |
 | Pin positions, base against final | identical | identical at every level, routed layouts and abstracts |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top OPEN (two pending items) |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top OPEN (two slews); final revision: bank PASS, hub PASS, top not run |
 
 The planned cell counts were corrected to the synthesized counts of each level and revision,
 with every unit at full size and the miss-queue depth at its largest accepted value (32).
@@ -108,32 +113,35 @@ models need the Debian package `rumur`.
 
 ## Status
 
+Figures and verdicts below come from commit d1dbbd2 (clean `make signoff`) and the runs
+after it that the run record "Top-level closure of the base revision" lists.
+
 Closed:
 
 - port contract, specification, protocol models, design review table and integration notes
 - RTL of every level in both revisions at full size, frozen at commit c414712; the testbench
   passes every run in both revisions with 100% line and branch coverage and the mutant bars
-  met, and CI runs coverage
-- constraints of both modes for every level, synthesis and equivalence of every level
-- layout of every level of the base revision to GDS from `make`: clock trees, global and
-  detailed routes with no router marker, an ECO stage on the extracted wires, fill, GDS,
-  abstracts and timing views per corner from the routed partitions, hand-off views
-- sign-off of both partitions (PASS), and of the top except the two pending items
-- the design-review routes: no overflow in the west street or the south strip at the top, none
-  at the hub's narrowest cut
-- own checks on the routed layouts: four-state run, scan shift through every chain, floorplan
-  and utilization, SLVT share, pin check against the final revision, flat timing
+  met, and CI runs coverage; cell counts held to the corrected plan by `make check-cells`
+- layout of every level of both revisions to GDS from `make`, with no router marker
+- sign-off: `tl1_bank` and `tl1_hub` PASS in both revisions; the top's static drop now passes
+  (1.52% / 1.93%) with the denser M7 to M9 grid
+- own checks: four-state run, scan shift through every chain of the routed netlists, floorplan
+  and utilization, SLVT share, pin check of every level, base against final (routed DEF and
+  LEF, 0 differences)
 
 Open:
 
-- the top's static drop, 2.90% (VDD) and 2.65% (VSS) against 2%, with the bump plan of the
-  specification's power grid section
-- one net of the top with a 355 ps slew, from a counter register's repeater across the strips
-- the own flat timing check fails on port skew: one port register 65.1 ps from the mean of
-  `clk` at SS, counted with the partitions' registers, against 58.8 ps
-- cell counts under the estimate (listed in `signoff/pending`)
-- the final revision is routed (layouts built on 4 threads at an earlier commit of the flow)
-  but has no sign-off run
-- `make signoff` has not been run end to end from a clean checkout; its steps (layouts, the
-  three sign-off runs, the own checks and their bad cases) were run one by one with the same
-  rules, and the figures above come from those runs
+- top, base revision: `SIGNOFF OPEN` on two slews at the hub's L2 fill pins (220 and 205 ps
+  against 200); the flow's own timing reads 147 ps there and the difference is not explained
+- flat timing (own check): the top's port registers 65.7 ps from the mean at SS against
+  58.8 ps, and hold −16.6 ps (SS) / −11.1 ps (FF) in functional mode; three attempts at the
+  partitions' clock balance are recorded
+- top, final revision: routed, sign-off run without `--record`: FAIL on two hub slews
+  (264 ps at a branch buffer, 255 ps at `u_hub/l2_fill_valid`) and on port skew (76.0 ps at
+  SS), 27 checks passed
+- `make signoff` stopped in its own checks on a make-rule fault, mended by commit 4b2878f and
+  not yet rerun end to end
+- the two surviving mutants (the window write clock inverted, a counter's clock gate held
+  open) change nothing at the ports, so no bench check was added; the mutant bars are met
+- `scripts/ir_split.py` does not yet read the new grid's via arrays, so the drop split after
+  the change is missing
