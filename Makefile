@@ -71,6 +71,9 @@ check-cells: $(netlists)
 check-cases:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 	python3 scripts/cell_count.py --level tl1_bank --revision base tests/cases/bank_short.v | grep '^FAIL cell_count'
+	python3 scripts/ir_split.py --run tests/cases/ir_split_missing_via --net VDD \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 >/dev/null \
+	  | grep -F 'via cuts that match no resistor: none, and resistors without a value: V7 1 (first at 14.000 10.000)'
 
 # what CI runs on every landing, before the layout steps and the early sign-off
 ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final

@@ -592,11 +592,18 @@ class Locator:
             grid = self.rects.setdefault(layer, Grid(2 * layout.dbu))
             for rect in rects:
                 grid.add_rect(rect, rect)
+        self.pieces = {layer: pieces(layer, rects, layout.dbu) for layer, rects in layout.rects.items()}
+        self.piece_of = {}
         self.centre_line = set()
         for node, (layer, x, y) in enumerate(network.nodes):
-            if any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
-                   and (2 * x == rect[0] + rect[2] or 2 * y == rect[1] + rect[3])
-                   for rect in self.shapes(layer, (x, y))):
+            grid = self.pieces.get(layer)
+            holding = [rect for rect in grid.near((x, y), 0) if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]] \
+                if grid else []
+            if not holding:
+                continue
+            piece = holding[0]
+            self.piece_of[node] = piece
+            if x == middle(piece[0], piece[2]) or y == middle(piece[1], piece[3]):
                 self.centre_line.add(node)
 
     def shapes(self, layer, point):
@@ -611,12 +618,72 @@ class Locator:
         return [node for node in grid.near(point, reach)
                 if abs(nodes[node][1] - point[0]) <= reach and abs(nodes[node][2] - point[1]) <= reach]
 
-    # The analysis merges the nodes within half the node pitch of a node into it, visiting the nodes on the
-    # centre line of their shape first and the rest after, each group by x and then y.
-    def keepers(self, layer, point):
+    # The analysis merges every node into the first node of its shape within half the node pitch, visiting the
+    # nodes on the centre line of the merged shape first and the rest after, each group by x and then y. A via
+    # enclosure inside a strap has a centre line of its own in the DEF, but not in the merged shape.
+    def keeper(self, layer, point):
         nodes = self.network.nodes
-        found = self.near(layer, (math.floor(point[0]), math.floor(point[1])), self.layout.node_pitch(layer) // 2)
-        return sorted(found, key=lambda node: (node not in self.centre_line, nodes[node][1], nodes[node][2]))
+        point = (math.floor(point[0]), math.floor(point[1]))
+        exact = self.network.index.get((layer, point[0], point[1]))
+        if exact is not None:
+            return exact
+        grid = self.pieces.get(layer)
+        holding = [rect for rect in grid.near(point, 0)
+                   if rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]] if grid else []
+        if not holding:
+            return None
+        found = [node for node in self.near(layer, point, self.layout.node_pitch(layer) // 2)
+                 if self.piece_of.get(node) == holding[0]]
+        return min(found, key=lambda node: (node not in self.centre_line, nodes[node][1], nodes[node][2]),
+                   default=None)
+
+
+def middle(low, high):
+    return int((low + high) / 2)
+
+
+def pieces(layer, rects, dbu):
+    grid = Grid(2 * dbu)
+    for rect in rects:
+        grid.add_rect(rect, rect)
+
+    # a shape inside another leaves the merged outline as it is
+    outer = set()
+    for rect in set(rects):
+        if not any(other != rect and contains(other, rect) for other in grid.near(rect[:2], 0)):
+            outer.add(rect)
+
+    # The analysis cuts a merged polygon into rectangles. Only outlines that are rectangles are read, so shapes
+    # that touch and do not line up stop the split.
+    merged = Grid(2 * dbu)
+    placed = set()
+    pending = sorted(outer)
+    while pending:
+        rect = pending.pop()
+        touching = next((other for key in merged.keys(rect) for other in merged.cells.get(key, ())
+                         if other in placed and rect[0] <= other[2] and other[0] <= rect[2]
+                         and rect[1] <= other[3] and other[1] <= rect[3]), None)
+        if touching is None:
+            placed.add(rect)
+            merged.add_rect(rect, rect)
+        elif contains(touching, rect):
+            continue
+        elif contains(rect, touching) or rect[1::2] == touching[1::2] or rect[0::2] == touching[0::2]:
+            placed.discard(touching)
+            pending.append((min(rect[0], touching[0]), min(rect[1], touching[1]),
+                            max(rect[2], touching[2]), max(rect[3], touching[3])))
+        else:
+            raise InputError(f"{layer}: the shapes {touching} and {rect} merge into a polygon that is not a "
+                             f"rectangle, which is not read")
+
+    result = Grid(2 * dbu)
+    for rect in placed:
+        result.add_rect(rect, rect)
+    return result
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
 def rebuild_resistances(network, layout, locator, ohms):
@@ -631,20 +698,16 @@ def rebuild_resistances(network, layout, locator, ohms):
             via_edges[(second, first)] = position
 
     cuts = [0] * len(network.edges)
-    lost_cuts = 0
+    lost_cuts = defaultdict(list)
     for bottom, top, centre, count in layout.cuts:
-        lower = locator.keepers(bottom, centre)
-        upper = locator.keepers(top, centre)
-        pair = next(((a, b) for rank in range(len(lower) + len(upper))
-                     for i, a in enumerate(lower) for j, b in enumerate(upper)
-                     if i + j == rank and (a, b) in via_edges), None)
-        if pair:
+        pair = (locator.keeper(bottom, centre), locator.keeper(top, centre))
+        if pair in via_edges:
             cuts[via_edges[pair]] += count
         else:
-            lost_cuts += count
+            lost_cuts[library.cut_between[(bottom, top)]].append(centre)
 
     resistances = []
-    unresolved = defaultdict(int)
+    unresolved = defaultdict(list)
     widened = defaultdict(int)
     for position, (first, second, _) in enumerate(network.edges):
         layer_a, xa, ya = network.nodes[first]
@@ -657,7 +720,7 @@ def rebuild_resistances(network, layout, locator, ohms):
             if cut_layer not in ohms:
                 raise InputError(f"no resistance for {cut_layer} in the ohms list")
             if cuts[position] == 0:
-                unresolved[cut_layer] += 1
+                unresolved[cut_layer].append((xa, ya))
                 resistances.append(None)
             else:
                 resistances.append(ohms[cut_layer] / cuts[position])
@@ -674,7 +737,7 @@ def rebuild_resistances(network, layout, locator, ohms):
                     if (rect[0] <= xa <= rect[2] and rect[1] <= ya <= rect[3])
                     or (rect[0] <= xb <= rect[2] and rect[1] <= yb <= rect[3])]
             if not both:
-                unresolved[layer_a] += 1
+                unresolved[layer_a].append((xa, ya))
                 resistances.append(None)
                 continue
             widened[layer_a] += 1
@@ -852,9 +915,11 @@ def analyse(run, net, layout, output):
     locator = Locator(network, layout)
     resistances, lost_cuts, unresolved, widened = rebuild_resistances(network, layout, locator, ohms)
     if lost_cuts or unresolved:
-        text = ", ".join(f"{layer} {count}" for layer, count in sorted(unresolved.items())) or "none"
-        raise InputError(f"{net}: {lost_cuts} via cuts match no resistor, and resistors without a value: {text} "
-                         f"(the DEF may not be the layout that the run analysed)")
+        def listed(found):
+            return ", ".join(f"{layer} {len(points)} (first at {points[0][0] / layout.dbu:.3f} "
+                             f"{points[0][1] / layout.dbu:.3f})" for layer, points in sorted(found.items())) or "none"
+        raise InputError(f"{net}: via cuts that match no resistor: {listed(lost_cuts)}, and resistors without "
+                         f"a value: {listed(unresolved)} (the DEF may not be the layout that the run analysed)")
     drop, adjacency, source_nodes = solve(network, locator, resistances, sources)
     upstream, drawn = currents(network, drop)
     segments = Segments(network, layout, source_nodes)
@@ -877,10 +942,10 @@ def analyse(run, net, layout, output):
     for name, block in layout.blocks.items():
         terminals = set()
         for layer, rect in block["pins"]:
-            found = locator.keepers(layer, ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2))
-            if not found:
+            found = locator.keeper(layer, (middle(rect[0], rect[2]), middle(rect[1], rect[3])))
+            if found is None:
                 raise InputError(f"{name}: no node takes the pin shape {rect} on {layer}")
-            terminals.add(found[0])
+            terminals.add(found)
         starts = [(drawn[node], node) for node in sorted(terminals) if drawn[node] > 0]
         if not starts:
             raise InputError(f"{name}: no current enters its pins")
@@ -907,12 +972,12 @@ def analyse(run, net, layout, output):
                 else:
                     point = (number(row[3], f"{voltage_path}:{line}") * layout.dbu,
                              number(row[4], f"{voltage_path}:{line}") * layout.dbu)
-                    found = locator.keepers(row[2], (round(point[0]), round(point[1])))
-                    if not found:
+                    found = locator.keeper(row[2], (round(point[0]), round(point[1])))
+                    if found is None:
                         raise InputError(f"{voltage_path}:{line}: no {row[2]} node takes the terminal of {name}")
-                    rebuilt = drop[found[0]]
+                    rebuilt = drop[found]
                     if worst_cell is None or rebuilt > worst_cell[0]:
-                        worst_cell = (rebuilt, name, found[0])
+                        worst_cell = (rebuilt, name, found)
                 if abs(reported - rebuilt) > largest_error[0]:
                     largest_error = (abs(reported - rebuilt), name)
                 count += 1
