@@ -1,14 +1,78 @@
 Naartjie-TL1 integration notes
 ==============================
 
-Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1``, in two
-revisions, ``base`` and ``final``, which have the same outline, ports and pin positions. The
-ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
-floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
-provide and what it receives.
+Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1``, which holds
+one hub partition (``u_hub``) and four copies of one bank partition (``u_bank0`` to
+``u_bank3``). It ships in two revisions, ``base`` and ``final``, with the same outline, ports
+and pin positions. The ports, registers and ordering rules are given in the Naartjie-TL1
+interface, and the design, floorplan and budgets in the Naartjie-TL1 specification. These
+notes give what the chip must provide, what it receives, and the measured figures behind
+both.
+
+Neither revision is signed off at the top level. The base revision's top ends SIGNOFF OPEN on
+two slews, and the final revision's top has not passed. Every known limit is listed under
+Known limits and open items.
+
+Runs behind the figures
+-----------------------
+
+Every figure in these notes comes from one of the runs below and names it. Commit 4b2878f
+changed only a make rule, so the layout that it built follows the layout scripts of commit
+d1dbbd2. The run record "Top-level closure of the base revision" describes the clean run,
+the flat run and the final partition runs, and the README's section Status lists the final
+top run among the open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Commit
+     - Levels and revision
+     - Outcome
+   * - Clean run
+     - ``make signoff`` of a clean checkout with an empty build folder, with the sign-off
+       command on each level
+     - d1dbbd2
+     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base
+     - bank and hub SIGNOFF PASS, top SIGNOFF OPEN on ``electrical``
+   * - Final partition runs
+     - the sign-off command in the working copy, recorded in the runs table
+     - d1dbbd2
+     - ``tl1_bank`` and ``tl1_hub``, final
+     - SIGNOFF PASS at both
+   * - Final top run
+     - the sign-off command in the working copy, without a record
+     - 4b2878f
+     - ``naartjie_tl1``, final
+     - SIGNOFF FAIL on ``clocks``, ``electrical`` and ``record``
+   * - Flat run
+     - the project's flat timing of every level's routed netlist and parasitics, at SS and FF
+       in both modes
+     - d1dbbd2
+     - the whole design, base
+     - fails on port skew and hold
+   * - Shift run
+     - the project's scan shift simulation of the routed netlists, within the clean run
+     - d1dbbd2
+     - ``naartjie_tl1`` with every partition, base
+     - PASS, 26 chains
+   * - Pin check
+     - the project's pin check of the routed layouts in the working copy
+     - d1dbbd2 for the base revision and the final partitions, 4b2878f for the final top
+     - every level, base against final
+     - 0 differences
+
+The flat run read the very netlists and parasitics that the clean run made, and the pin check
+read the clean run's routed DEF of the base revision. Slack is quoted at SS (0.63 V, 100 C)
+for setup and at FF for hold, the worst corners, with 5% early and late derates, on extracted
+wires with propagated clocks. Power and static drop are at TT.
 
 Clocks
 ------
+
+The block has two clock inputs and no other. Both are created on their ports with the rising
+edge at time zero and a 50% duty cycle.
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +80,292 @@ Clocks
    * - Port
      - Functional mode
      - Shift mode
-     - Required of the chip
+     - Clocks
    * - ``clk``
-     - 850 MHz
-     - up to 100 MHz
-     - the core clock
+     - 1,176 ps (850 MHz)
+     - 10 ns (100 MHz)
+     - the hub, the banks, and the top's registers, counters and L2 link registers, and in
+       shift mode also the AXI4-Lite front end
    * - ``aclk``
-     - 425 MHz
+     - 2,352 ps (425 MHz)
      - not used
-     - ``clk`` divided by two, with each rising edge at a rising ``clk`` edge at the pins
+     - the AXI4-Lite front end
 
-The block times every path between ``clk`` and ``aclk`` as a synchronous path of one ``clk``
-period and has no synchronizer, so the chip's clock tree must deliver the two clocks with
-their rising edges aligned at the pins. Any skew between them at the pins comes out of those
-paths' slack. The block's timing allows 35 ps of setup uncertainty and 8 ps of hold
-uncertainty on each clock. No input of the block is asynchronous.
+``aclk`` is ``clk`` divided by two outside the block. Each rising ``aclk`` edge must coincide
+with a rising ``clk`` edge at the pins, and ``aclk`` is high for one ``clk`` period. Every
+path between the two clocks is timed as a synchronous path of one ``clk`` period, and the
+block has no synchronizer and no asynchronous input. The sign-off runs take the two pins as
+having no skew between them. The constraints carry 35 ps of setup and 8 ps of hold
+uncertainty on each clock. Skew between the two pins, and jitter beyond that uncertainty,
+come out of the slack of the paths between the clocks, which the sign-off reports do not give
+separately, so the margin for pin skew is not measured.
+
+In shift mode the shift clock enters on ``clk``. There is no separate test clock port. With
+``test_mode`` at 1, the front end's clock mux, a kit AND-OR cell at the root of the front
+end's tree, passes ``clk`` in place of ``aclk``, so one clock shifts all 26 chains. ``aclk``
+is then unused, and the shift run held it low. The mux is not glitch-free, so ``test_mode``
+may change only while both clocks are held low.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The table gives the mean clock arrival at the top level's own registers, midway between early
+and late arrival, counted from the edge at the port. This is what the sign-off command
+measures, and what the port budgets of its runs count from.
+
+.. list-table:: Mean clock arrival at the top's registers (ps)
+   :header-rows: 1
+
+   * - Clock and mode
+     - Base, SS
+     - Base, TT
+     - Base, FF
+     - Final, SS
+     - Final, TT
+     - Final, FF
+   * - ``clk``, functional
+     - 612.5
+     - 433.0
+     - 330.2
+     - 585.0
+     - 402.5
+     - 300.4
+   * - ``aclk``, functional
+     - 610.4
+     - 419.9
+     - 311.5
+     - 584.5
+     - 398.5
+     - 293.2
+   * - ``clk``, shift
+     - 608.4
+     - 429.2
+     - 326.7
+     - 581.5
+     - 399.8
+     - 298.1
+
+The base columns come from the clean run at d1dbbd2 and the final columns from the final top
+run at 4b2878f, both on ``naartjie_tl1``. In the clean run the top's 1,060 ``clk`` registers
+lie between 588.1 and 625.4 ps at SS, and its 108 ``aclk`` registers between 609.2 and
+611.5 ps. In shift mode its 1,168 registers lie between 567.3 and 625.4 ps, the 58.1 ps that
+the report gives as the tree's skew. The slew at the clock pins is at most 29.6 ps at TT,
+against a limit of 60 ps.
+
+In the sign-off runs the partitions are timed through their timing views, so their registers
+are not sinks of the top's tree. The flat run at d1dbbd2 times every register of the base
+revision. Over all of them the mean ``clk`` arrival is 545.2 ps at SS and 292.0 ps at FF, and
+the mean ``aclk`` arrival 599.9 and 305.6 ps. At SS ``clk`` reaches the hub's clock pin at
+277.7 ps and the banks' clock pins between 260.8 and 298.0 ps. The flat run does not cover TT.
+
+Each partition's own sign-off measures its tree from its own clock pin. The last column gives
+the mean arrival at the partition's port registers, which the flow's view stage writes beside
+each timing view and which the top's tree is balanced to.
+
+.. list-table:: Partitions, from their own clock pin (ps)
+   :header-rows: 1
+
+   * - Level and revision
+     - All registers, SS / TT / FF
+     - Port registers, SS / TT / FF
+     - Run
+   * - ``tl1_bank``, base
+     - 273.0 / 193.8 / 148.9
+     - 275.8 / 194.8 / 149.2
+     - clean run, d1dbbd2
+   * - ``tl1_hub``, base
+     - 242.2 / 169.2 / 128.4
+     - 220.4 / 155.6 / 119.4
+     - clean run, d1dbbd2
+   * - ``tl1_bank``, final
+     - 271.7 / 191.1 / 146.5
+     - 259.9 / 183.4 / 141.1
+     - final partition runs, d1dbbd2
+   * - ``tl1_hub``, final
+     - 242.2 / 169.2 / 128.4
+     - 220.4 / 155.6 / 119.4
+     - final partition runs, d1dbbd2
+
+How the budgets count
+^^^^^^^^^^^^^^^^^^^^^
+
+Each port budget is an input or output delay that counts from the mean clock arrival at the
+block's registers, not from the edge at the clock pin. The constraints give every delay a
+reference register, the one whose arrival lies nearest the mean of all registers of that
+clock at that corner. An input budget of 470 ps therefore lets the chip's path reach the pin
+470 ps after the clock edge reaches that reference register. A chip whose registers on the
+other side of an interface are clocked at the block's mean arrival gets the whole budget. A
+chip register clocked earlier or later than that mean gains or loses the difference. Before
+the block's clock tree is built, the delays count from the ideal edge at the port.
+
+In the sign-off runs the mean is taken over the top's own registers (612.5 ps for ``clk`` at
+SS in the clean run). The flat run takes it over every register, partitions included, which
+puts it 67.3 ps earlier at SS on the same layout (545.2 ps). The timing views carry each
+level's insertion delay in their arcs and no source latency, so a chip that times the block
+through its views needs no figure from this section. The figures serve a chip that balances
+its tree by hand.
+
+The sign-off command holds the top's port registers within 5% of the period (58.8 ps) of the
+mean at every corner in functional mode. The clean run reads 19.0 ps for ``clk`` and 1.2 ps
+for ``aclk`` at SS, and 41.1 ps for ``clk`` in shift mode, whose limit is 500 ps. The final
+top run reads 76.0 ps at SS and 62.8 ps at TT, which fails (see Known limits and open items).
 
 Resets and sequencing
 ---------------------
 
-``rst_n`` resets the core and ``aresetn`` the AXI4-Lite front end. Both are synchronous and
-active low, so the clocks must run while they are low. ``rst_n`` may change only at ``clk``
-edges at which ``aclk`` also rises, and ``aresetn`` only at ``aclk`` edges. Each must stay low
-for at least two ``aclk`` cycles. They are independent and may overlap in any way.
+Both resets are synchronous and active low, so both clocks must run while either is low. Each
+level registers its reset once on entry, so its logic enters and leaves reset one cycle after
+the pin. The top passes ``rst_n`` to the partitions without a register, so every level enters
+and leaves reset at the same edge.
 
-The address unit, the filter and the L2 must be reset together with ``rst_n``, because a
-core reset drops every quad, request and fill in the cache and restores the L2 request
-credits. An AXI4-Lite reset alone leaves the cache running, and drops only the accesses and
-responses held in the front end.
+.. list-table::
+   :header-rows: 1
 
-At power-up, both resets are held low for their minimum length with both clocks running, and
-may then be released in either order. After the release of ``rst_n``, ``au_ready`` rises within
-four ``clk`` cycles if the cache is enabled. After the release of ``aresetn`` with ``rst_n``
-high, the AXI4-Lite readies rise within two ``aclk`` cycles.
+   * - Reset
+     - Synchronous to
+     - Changes only at
+     - Minimum length
+     - Covers
+   * - ``rst_n``
+     - ``clk``
+     - ``clk`` edges that coincide with rising ``aclk`` edges
+     - two ``aclk`` cycles (four ``clk`` cycles)
+     - the hub, the banks and the top's ``clk`` logic
+   * - ``aresetn``
+     - ``aclk``
+     - ``aclk`` edges
+     - two ``aclk`` cycles
+     - the AXI4-Lite front end and the toggles of its handshake
 
-Modes and test
---------------
+The minimum lengths leave one ``aclk`` cycle of margin over what the logic needs, as the
+specification's section Clocks, resets and modes derives. The two resets are independent and
+may overlap in any way. The state of every port during each reset is given in the interface's
+section Clocks and resets.
+
+The chip must keep to the following sequence:
+
+- At power-up, start both clocks, hold both resets low with the clocks running for at least
+  their minimum length, and release them in either order.
+- Reset the address unit, the filter and the L2 together with ``rst_n``. A core reset drops
+  every quad, request and fill in the cache and restores the 16 L2 request credits, so no beat
+  or credit may be owed across it.
+- After ``rst_n`` rises, ``au_ready`` rises within four ``clk`` cycles if ``CTRL.ENABLE`` is 1,
+  and a quad may be presented in the first cycle after the release.
+- After ``aresetn`` rises with ``rst_n`` high, ``axi_awready``, ``axi_wready`` and
+  ``axi_arready`` rise within two ``aclk`` cycles.
+- An AXI4-Lite reset alone leaves the cache running and drops only the accesses and responses
+  held in the front end.
+- After shift mode, apply both resets before functional use, because the chains leave every
+  register in an arbitrary state.
+
+``rst_n`` gates ``l2_req_valid`` in the same cycle, as the interface requires, so a path runs
+through the block from an ``aclk``-timed input to a ``clk``-timed output. In the clean run at
+d1dbbd2 it has +93.6 ps of setup slack at SS and +32.5 ps of hold slack at FF.
+
+Port budgets
+------------
+
+The budgets below are those of the specification's section Budgets, as the top's functional
+constraints set them. A budget is the part of the period that the chip takes outside the
+block. For an input it is the latest arrival at the pin after the reference edge, and for an
+output the time that the chip needs before the next edge. The specification's section Budgets
+gives what each budget leaves inside.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction
+     - Budget
+     - Reference
+   * - Address unit
+     - ``au_valid``, ``au_quad``
+     - in
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Address unit
+     - ``au_ready``
+     - out
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Filter
+     - ``flt_ready``
+     - in
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Filter
+     - ``flt_valid``, ``flt_data``, ``flt_tag``
+     - out
+     - 470 ps
+     - ``clk``, mean arrival
+   * - L2 link
+     - ``l2_req_credit``, ``l2_fill_valid``, ``l2_fill_id``, ``l2_fill_sector``,
+       ``l2_fill_data``
+     - in
+     - 650 ps
+     - ``clk``, mean arrival
+   * - L2 link
+     - ``l2_req_valid``, ``l2_req_data``
+     - out
+     - 650 ps
+     - ``clk``, mean arrival
+   * - AXI4-Lite
+     - ``axi_awvalid``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``,
+       ``axi_bready``, ``axi_arvalid``, ``axi_araddr``, ``axi_rready``
+     - in
+     - 1,180 ps
+     - ``aclk``, mean arrival
+   * - AXI4-Lite
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``,
+       ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - out
+     - 1,180 ps
+     - ``aclk``, mean arrival
+   * - Resets
+     - ``rst_n``
+     - in
+     - 294 ps
+     - ``aclk``, mean arrival
+   * - Resets
+     - ``aresetn``
+     - in
+     - 588 ps
+     - ``aclk``, mean arrival
+   * - Scan
+     - ``scan_in``
+     - in
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Scan
+     - ``scan_out``
+     - out
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Test
+     - ``test_mode``, ``scan_en``
+     - in
+     - not timed
+     - constant in each mode
+
+Every minimum delay is zero. The chip must therefore not change an input before the clock
+edge reaches the reference register, and its capturing registers may need no hold time after
+that edge. ``rst_n`` is timed against ``aclk`` because it changes only at ``aclk`` edges.
+
+The block was signed off with every input driven by a ``BUFx2_ASAP7_75t_R`` and every output
+loaded with 10 fF, with slews limited to 200 ps and fanout to 32. A chip that drives an input
+more weakly or loads an output more must time that port again.
+
+In shift mode every port is timed against ``clk`` at the 10 ns period. Every input, the
+resets included, arrives 4,000 ps after the reference edge, and every output leaves
+5,000 ps to the tester.
+
+In the clean run at d1dbbd2 the top met these budgets with +54.9 ps of setup slack at SS and
++4.5 ps of hold slack at FF in functional mode, and +587.1 ps of setup slack at SS in shift
+mode.
+
+Test mode and scan chains
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -67,126 +381,370 @@ Modes and test
    * - ``shift``
      - 1
      - 1
-     - every chain shifts one bit at each ``clk`` edge, and ``clk`` also clocks the front end
+     - every chain shifts one bit at each rising ``clk`` edge, and ``clk`` also clocks the
+       front end
 
-``test_mode`` and ``scan_en`` are constants in each mode's constraints and are not timed. The
-chip changes them only between modes, with ``clk`` stopped, because ``test_mode`` selects the
-front end's clock through a plain gate. After shift mode, both resets are applied before
-functional use, since the chains leave every register in an arbitrary state.
+``test_mode`` and ``scan_en`` are held constant by case analysis in each mode's constraints
+and are not timed. ``scan_en`` also drives the test enable of every clock gate, so every gate
+is open in shift mode. The chip changes either input only between modes, with both clocks
+held low. No capture mode is constrained, and a capture cycle (``test_mode`` 1 and
+``scan_en`` 0) was neither timed nor simulated.
 
-.. list-table:: Scan chains
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flip-flop is a scan flip-flop, and
+the chains were stitched by location after the first global placement. Each chain holds at
+most 1,500 flip-flops. Some chains invert, since the stitching takes each flip-flop's
+inverted output, and the test patterns must allow for it. The lengths and inversions below
+were traced from the routed netlists in the shift run at d1dbbd2 (base revision).
+
+.. list-table:: Scan chains, base revision
    :header-rows: 1
 
    * - Chains
      - Level
-     - Length of each chain
+     - Flip-flops a chain
      - Inverting
-   * - 0 to 5
+   * - 0 and 1
      - ``u_hub``
-     - not yet measured
-     - not yet measured
-   * - 6 to 9
-     - ``u_bank0``
-     - not yet measured
-     - not yet measured
-   * - 10 to 13
-     - ``u_bank1``
-     - not yet measured
-     - not yet measured
-   * - 14 to 17
-     - ``u_bank2``
-     - not yet measured
-     - not yet measured
-   * - 18 to 21
-     - ``u_bank3``
-     - not yet measured
-     - not yet measured
-   * - 22 to 25
+     - 1,122
+     - no
+   * - 2 to 5
+     - ``u_hub``
+     - 1,121
+     - yes
+   * - 4k+6 to 4k+8
+     - bank k, ``u_bank0`` to ``u_bank3``
+     - 1,263
+     - yes
+   * - 4k+9
+     - bank k, ``u_bank0`` to ``u_bank3``
+     - 1,262
+     - no
+   * - 22 to 24
      - the top level
-     - not yet measured
-     - not yet measured
+     - 292
+     - no
+   * - 25
+     - the top level
+     - 291
+     - yes
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every chain holds at most 1,500
-flip-flops. The lengths are filled in for the netlist that is handed over.
+The partitions' chains have no lockup latch. The top has one, ``scan_lockup_0`` (a
+``DLLx1_ASAP7_75t_R``), where one of its chains passes between the front end's ``aclk``
+registers and the ``clk`` registers. In shift mode both are clocked by ``clk``, and the latch
+keeps the chain safe against the skew between the two trees.
 
-Timing at the ports
--------------------
+The final revision's routed netlists have not been through the shift run, so their chain
+lengths are not measured. Its bank holds 5,147 flip-flops (final partition runs at d1dbbd2),
+which the stitching splits into three chains of 1,287 and one of 1,286. The hub is the same in
+both revisions.
 
-The port budgets are those of the specification's section Budgets, counted from the mean
-clock arrival at the block's registers. The constraints take every input as driven by a
-``BUFx2_ASAP7_75t_R``, load every output with 10 fF, and limit every slew to 200 ps. In
-functional mode the AXI4-Lite ports and both resets are timed against ``aclk``, and every
-other port against ``clk``. In shift mode every port is timed against ``clk``, and the
-block takes at most 40% of the 10 ns period on each input and output path.
+The shift run simulated the top's routed netlist with every partition's routed netlist, zero
+delay, with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It drove a
+pseudo-random bit stream into every ``scan_in`` and compared every ``scan_out`` with the
+stream sent one chain length earlier, with the traced inversion, for 256 to 1,228 bits a
+chain. All 26 chains gave 0 wrong bits. This proves that every chain is connected from its
+input to its output in the traced length and inversion, that every clock gate opens in shift
+mode, and that the mux clocks the front end from ``clk``. It does not prove shift timing.
+Shift timing rests on the sign-off command, which met setup and hold in shift mode at every
+level in the clean run (top setup +587.1 ps at SS, partitions over +3,600 ps), and on the
+flat run, which misses hold in shift mode by 8.9 ps at SS and 9.9 ps at FF.
 
-Power and physical
-------------------
+Power
+-----
 
-The block has one supply, VDD, and one ground, VSS. The chip connects to the block's M8 and
-M9 mesh. The block's static IR-drop budget is 3% per rail, counted from that mesh, of which
-the top level takes 2% and each partition 1%. The chip's drop up to the mesh is outside it.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The power and drop analyses run
+at TT and 0.7 V, while timing is signed off at SS (0.63 V), TT and FF.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ``tl1_bank``, ``tl1_hub``
+     - rails on M1 and M2, M5 straps 0.12 µm wide at a 5.4 µm pitch (1.08 µm over the
+       SRAMs), M6 straps 0.288 µm wide at a 5.4 µm pitch
+     - the M6 straps, 18 ``VDD`` and 19 ``VSS`` shapes in the bank, 39 of each in the hub
+   * - ``naartjie_tl1``
+     - rails on M1 and M2 in the strips, M5 and M6 straps in the channels, M7 straps
+       0.544 µm wide and 0.128 µm apart at a 5.44 µm pitch, M8 straps 2.0 µm wide at a
+       6.0 µm pitch, M9 straps 1.7 µm wide at a 5.4 µm pitch
+     - the M9 straps, which the bumps land on
+
+The top's M7 straps stand in pairs astride each bank column's centre line and land on the
+partitions' M6 pins. M8 and M9 carry power only. The first M9 strap is ``VSS`` and stands
+3.2 µm from the west edge, and the straps alternate between the nets. The specification's
+section Power grid gives the reasons for each width and pitch.
+
+Bump plan
+^^^^^^^^^
 
 The top's drop analysis assumes the package's bumps of the specification's section Power
-grid: one bump for each rail every 43.2 µm along every eighth M9 strap of its net (M9 straps
-1.7 µm wide at a 5.4 µm pitch, the first VSS strap at x = 3.2 µm), the rails' rows 21.6 µm
-apart (VDD rows from y = 20.0 µm, VSS rows from y = 41.6 µm), 35 bumps a rail, each with a
-16 µm pad that lands on every M9 strap of its net beneath it. At the workload's 283 mW
-(TT, commit fa3801f) that is about 12 mA a bump on average. A chip whose bumps fall elsewhere
-must repeat the analysis.
+grid:
 
-The outline is about 4:3 and is fixed at RTL freeze. The block routes signals on M1 to M7 and
-power on M8 and M9, so no chip wire crosses it. The pin sides are those of the
-specification's section Floorplan. Both revisions keep every pin in the same place, which a
-project script checks at every level.
+- one bump for each rail on every eighth M9 strap of its net, 43.2 µm apart along the strap
+- seven columns and five rows for each rail, 35 bumps a rail
+- ``VSS`` bumps centred on x = 4.05 + 43.2 k µm, ``VDD`` bumps on x = 6.75 + 43.2 k µm
+- ``VDD`` rows at y = 20.0 + 43.2 r µm and ``VSS`` rows at y = 41.6 + 43.2 r µm, staggered by
+  half the pitch
+- a 16 µm pad on each bump that lands on every M9 strap of its net beneath it, two or three
+
+The sign-off configuration names four points on each such strap, 4 µm apart, as ideal
+sources, 400 points a rail. The analysis therefore leaves out the package, the bumps and the
+chip's grid, and their drop comes on top of the block's. At the clean run's 283.9 mW and
+0.7 V a bump carries about 11.6 mA on average. A chip whose bumps fall elsewhere must repeat
+the analysis.
+
+Power of each level
+^^^^^^^^^^^^^^^^^^^
+
+Power is measured at TT in functional mode on the testbench's workload run. The activity
+comes from a run without cell delays, so glitch power is left out. The SRAMs' power is what
+their views and the specification's figures state, so every power and drop figure is an
+estimate. At the top each partition copy counts with the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base (mW)
+     - Final (mW)
+   * - ``tl1_bank``, each copy
+     - 64.1
+     - 64.5
+   * - ``tl1_hub``
+     - 24.4
+     - 24.9
+   * - ``naartjie_tl1``, with its partitions
+     - 283.9
+     - 285.9
+   * - ``naartjie_tl1``, its own cells
+     - 3.2
+     - not given separately
+
+The base column comes from the clean run at d1dbbd2. The final column comes from the final
+partition runs at d1dbbd2 and the final top run at 4b2878f, whose verdict is FAIL.
+
+IR drop between levels
+^^^^^^^^^^^^^^^^^^^^^^
+
+The static drop limit of 3% per rail is shared out between the levels, because their drops
+add. The top takes 2%, measured from the bumps to the partitions' pins and its own cells, and
+each partition 1%, measured from its own M6 pins.
+
+.. list-table:: Static drop, worst point
+   :header-rows: 1
+
+   * - Level and revision
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``naartjie_tl1``, base
+     - 2%
+     - 1.52% (10.6 mV at ``u_bank0``)
+     - 1.93% (13.5 mV at ``u_bank3``)
+     - clean run, d1dbbd2
+   * - ``tl1_bank``, base
+     - 1%
+     - 0.73%
+     - 0.74%
+     - clean run, d1dbbd2
+   * - ``tl1_hub``, base
+     - 1%
+     - 0.65%
+     - 0.58%
+     - clean run, d1dbbd2
+   * - ``naartjie_tl1``, final
+     - 2%
+     - 1.53% (10.7 mV at ``u_bank0``)
+     - 1.94% (13.6 mV at ``u_bank3``)
+     - final top run, 4b2878f
+   * - ``tl1_bank``, final
+     - 1%
+     - 0.73%
+     - 0.74%
+     - final partition runs, d1dbbd2
+   * - ``tl1_hub``, final
+     - 1%
+     - 0.66%
+     - 0.59%
+     - final partition runs, d1dbbd2
+
+A cell in a bank of the base revision sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and
+1.93% + 0.74% = 2.67% on ``VSS``, inside the 3%. The top's drop is not split by layer for the
+present grid, because the project's split script does not yet read its via arrays.
+
+Pins and outline
+----------------
+
+The die is 305.478 µm by 228.960 µm, fixed at RTL freeze (the specification's section RTL
+freeze). The top routes signals on M2 to M7 and power on M8 and M9, so the chip routes no
+wire across the block. The positions below are the pin centres in the routed DEF of the clean
+run at d1dbbd2, measured from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Position (µm)
+   * - ``au_*`` (194)
+     - north
+     - M3, M5
+     - x from 149.6 to 173.8
+   * - ``flt_*`` (526)
+     - south
+     - M3, M5
+     - x from 146.6 to 174.9
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (54)
+     - south
+     - M5
+     - x from 96.9 to 137.6
+   * - ``l2_*`` (334)
+     - west
+     - M4, M6
+     - y from 82.2 to 146.8
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - y 94.9 and 95.3
+   * - ``aclk``, ``aresetn``
+     - west
+     - M6
+     - y 94.9 and 95.3
+   * - ``axi_*`` (106)
+     - west
+     - M4, M6
+     - y from 169.7 to 226.3
+
+The routed DEF declares ``VDD`` and ``VSS`` only as short stubs at the die edge, on M1, M2, M6
+and M8, where the grid's straps end. The M9 straps that the bumps land on are special wires of
+the nets and are not declared as pins.
+
+Both revisions must keep every pin in the same place. The project's pin check compares two
+layouts of a level and fails on any difference in the outline or in any pin's shapes, layers
+or positions. It compares the routed DEF of every level, base against final, and the LEF
+abstracts of both partitions. The pin check found 0 differences in each, over 520 pins in the
+bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the check.
 
 Revisions
 ---------
 
 The revision is read in ``CONFIG.SECTORED``. In the base revision every L2 request asks for a
 whole line, and in the final revision for exactly one sector, so the L2 that the chip pairs
-with the block must answer the revision that it receives.
+with the block must answer the revision that it receives. The miss port carries the sector
+mask in both revisions.
 
 Hand-off views
 --------------
 
-``make handoff-LEVEL-REVISION`` copies the views of one level, built from its routed layout,
-into ``build/handoff/LEVEL-REVISION/``; ``make handoff`` does so for every level of the base
-revision. The corners are SS, TT and FF.
+``make handoff-LEVEL-REVISION`` copies one level's views, built from its routed layout, into
+``build/handoff/LEVEL-REVISION/``, and ``make handoff`` does so for every level of the base
+revision. The top's netlist and SPEF hold its own cells and wires only, so a flat use of the
+block also needs the partitions' netlist and SPEF of the same revision.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Corners or modes
-     - Source
+     - Made from
    * - GDS
      - ``LEVEL.gds``
-     - none
-     - the final DEF streamed by KLayout with the cells' layouts; the top's holds the
-       partitions' layouts; the SRAM macros have no layout in the kit and stay empty cells
-   * - LEF
+     - the final DEF streamed with the standard cells' layouts, and at the top the
+       partitions' GDS. The SRAM macros have no layout in the kit and stay empty cells.
+   * - LEF abstract
      - ``LEVEL.lef``
-     - none
-     - the abstract of the final database, occupied layers obstructed
+     - the final database, with the occupied layers obstructed
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - SS, TT, FF
-     - the timing model of the final database on its extracted wires, one corner a session,
-       from constraints without the input drivers
+     - the final database on its extracted wires, one corner (SS, TT, FF) a session, with the
+       tree's insertion delay in the arcs
    * - Netlist, with scan
      - ``LEVEL.v``
-     - none
-     - the final database without fill and tap cells
+     - the final database without filler and tap cells, with the scan chains stitched
    * - SPEF
      - ``LEVEL.spef``
-     - the kit's one set of extraction rules, which serves every corner
-     - extraction of the final database
+     - extraction of the final database with the kit's one set of rules, which serves every
+       corner
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``func``, ``shift``
-     - the files in ``constraints/``
+     - the project's constraints as committed, one file a mode
 
-The synthesized netlist of each level is ``build/LEVEL-REVISION/synth/synth.v``, from
-``make synth-LEVEL-REVISION``. Only the base revision has routed layouts; the final
-revision's views are not built.
+The constraints read a helper of the sign-off installation to set the port budgets at the
+mean clock arrival, so they do not stand alone. The partitions' constraints leave out the
+input drivers when the timing views are written, and the top's constraints do not, so the
+top's views count the clock port's driving cell into their arcs. That error was not measured.
+The views in the build folder were gathered before commit d1dbbd2, so no hand-off set of the
+clean run's layouts exists yet.
+
+Known limits and open items
+---------------------------
+
+Each item below stands in the sign-off pending list, the README's open list, or a sign-off
+report. None is waived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - The base revision's top ends SIGNOFF OPEN on ``electrical``, with two slews over the
+       limit at the hub's L2 fill pins, at the end of 130 µm of street wire. The flow's own
+       extracted timing reads 147 ps there, and the cause of the difference is not known.
+     - ``u_hub/l2_fill_data[142]`` 219.7 ps at SS and 203.5 ps at TT,
+       ``u_hub/l2_fill_data[189]`` 204.7 ps at SS, against 200 ps
+     - clean run, d1dbbd2, ``naartjie_tl1``, base
+   * - Flat timing misses port skew. The top's own port registers lie far from the mean of
+       every ``clk`` register, which the hub's 5,515 port registers at 516.8 ps pull early.
+     - 65.7 ps at SS against 58.8 ps, 38.1 ps at FF
+     - flat run, d1dbbd2, base
+   * - Flat timing misses hold in both modes.
+     - −16.6 ps at SS and −11.1 ps at FF in functional mode, −8.9 ps and −9.9 ps in shift
+       mode
+     - flat run, d1dbbd2, base
+   * - The final revision's top is not signed off. It ends SIGNOFF FAIL on ``electrical``
+       (nine pins over the slew limit at SS), on ``clocks`` (port skew) and on ``record``
+       (no row in the runs table).
+     - ``link_branch1/A`` 263.8 ps and ``u_hub/l2_fill_valid`` 254.9 ps at SS against
+       200 ps, port skew 76.0 ps at SS and 62.8 ps at TT against 58.8 ps, setup slack
+       +5.2 ps at SS, hold slack +2.2 ps at FF
+     - final top run, 4b2878f, ``naartjie_tl1``, final
+   * - ``make signoff`` stopped in its own checks on a make-rule fault, which commit 4b2878f
+       mends. It has not been run end to end since, so the pin check and the flat run were
+       made in the working copy.
+     - stopped after 2,971 s, after the three levels' verdicts
+     - clean run, d1dbbd2
+   * - The top's DRC deck ran on part of the die, and layout against schematic was checked
+       by tracing metal to the cells' pins, since the kit has no deck for it. The partitions
+       were traced to their pins only.
+     - 143 of 713 windows
+     - clean run, d1dbbd2, ``naartjie_tl1``, base
+   * - The SRAMs have no layout in the kit, timing views at the typical corner only (derated
+       10%), and the power that the specification assigns. Every figure that rests on them
+       is an estimate.
+     - not measured
+     - every run
+   * - The top's drop is not split by layer for the present grid.
+     - not measured
+     - clean run, d1dbbd2
+   * - Mutants survive within the bars of 85% of the full draw and 70% of the control draw.
+       The top's one survivor inverts the window register file's write clock, which the run
+       record "Top-level closure of the base revision" shows changes nothing at the ports.
+     - caught, top 29 of 30 and 20 of 20, bank 27 of 30 and 19 of 20, hub 29 of 30 and
+       18 of 20
+     - clean run, d1dbbd2, every level, base
+   * - No capture cycle was timed or simulated, and the final revision's routed netlists
+       have not been through the shift run.
+     - not measured
+     - none
+   * - The skew allowed between the ``clk`` and ``aclk`` pins is not known.
+     - not measured, taken as zero in sign-off
+     - none
+   * - The top's supply pins are stubs at the die edge, and the M9 straps are not declared
+       as pins.
+     - 0 pin shapes on M9
+     - clean run, d1dbbd2, ``naartjie_tl1``, base
