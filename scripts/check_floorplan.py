@@ -124,6 +124,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def within(a, b):
+    return b[0] <= a[0] and a[2] <= b[2] and b[1] <= a[1] and a[3] <= b[3]
+
+
 # cells that pass a chain on: buffers and inverters that repair may add, and lockup latches
 PASSING = {"BUF": "Y", "HB": "Y", "INV": "Y", "DLL": "Q"}
 
@@ -327,8 +331,17 @@ def main():
         check.item(not wide, "keepout:channels", f"channels over {CHANNEL_MAX} um: {wide}")
         streets = [(banks[0][2], banks[1][1], hub[0], banks[0][3]), (hub[2], banks[3][1], banks[2][0], banks[2][3]),
                    (banks[0][0], banks[1][3], hub[0], banks[0][1]), (hub[2], banks[3][3], die[2], banks[2][1])]
-        in_street = [name for name in cells if any(overlaps(box_of(name, components, sizes), street) for street in streets)]
-        check.item(not in_street, "keepout:streets", f"{len(in_street)} cells in the streets")
+        # the west street's repeater bay, at its middle and on the site grid, takes cells
+        site = 0.054
+        width = site * round(float(settings["repeater_bay_width"]) / site)
+        bay_x0 = site * round((banks[0][0] + (hub[0] - banks[0][0] - float(settings["repeater_bay_width"])) / 2) / site)
+        bay = (bay_x0 - 0.001, banks[1][3] - 0.001, bay_x0 + width + 0.001, banks[0][1] + 0.001)
+        bay_rows = [row for row in rows if overlaps(row, bay)]
+        check.item(bool(bay_rows), "keepout:bay", f"{len(bay_rows)} rows in the repeater bay at x {bay_x0:.3f} to {bay_x0 + width:.3f} um")
+        in_bay = [name for name in cells if within(box_of(name, components, sizes), bay)]
+        in_street = [name for name in cells if name not in in_bay
+                     and any(overlaps(box_of(name, components, sizes), street) for street in streets)]
+        check.item(not in_street, "keepout:streets", f"{len(in_street)} cells in the streets outside the repeater bay, {len(in_bay)} in it")
 
     # utilization: cell area after scan over the core less macros, in the outline of the base revision
     if level != "naartjie_tl1":

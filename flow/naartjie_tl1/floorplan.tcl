@@ -56,7 +56,14 @@ set street_y1 [expr {$street_y0 + $street}]
 set west_x1 [expr {$west_strip + $bank_width}]
 set east_x0 [expr {$hub_x + $hub_width}]
 set east_x1 [lindex [dict get $plan bank_origins 2] 0]
-keep_out $west_strip $street_y0 $hub_x $street_y1
+# the west street keeps rows in a bay at its middle, for one repeater on each of the L2 link's
+# wires into the hub: unbroken, those wires ran 130 um, and sign-off read up to 220 ps of slew at
+# the hub's pins against 200
+set site [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set bay_x0 [expr {$site * round(($west_strip + ($hub_x - $west_strip - $repeater_bay_width) / 2) / $site)}]
+set bay_x1 [expr {$bay_x0 + $site * round($repeater_bay_width / $site)}]
+keep_out $west_strip $street_y0 $bay_x0 $street_y1
+keep_out $bay_x1 $street_y0 $hub_x $street_y1
 keep_out $east_x0 $street_y0 $die_x1 $street_y1
 keep_out $west_x1 $south_strip $hub_x [expr {$die_y1 - $north_strip}]
 keep_out $east_x0 $south_strip $east_x1 [expr {$die_y1 - $north_strip}]
@@ -74,15 +81,26 @@ foreach net [$block getNets] {
   }
 }
 
-# the L2 link's wires cross the west street, where no buffer can stand either, so they stay whole
-# and their drivers in the west strip are sized for them; other loads on such a net (the event
-# capture's fill count) get a buffer of their own beside the driver, so that their wire can be
-# repaired
-foreach pin [get_pins u_hub/l2_*] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
+proc size_link_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(INV|BUF)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind vt]} {
+    $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$vt]
+  } elseif {[regexp {^DFFHQNx[0-9]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+    $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_$vt]
+  }
+}
+
+# other loads on a wire of the street (the event capture's fill count) get a buffer of their own
+# beside the driver, so that their wire can be repaired
+proc branch_link_loads {net} {
   set others {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![string match bay_repeater* [$inst getName]]} {
       lappend others [sta::db_to_sta_pin $iterm]
     }
   }
@@ -90,22 +108,45 @@ foreach pin [get_pins u_hub/l2_*] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others -buffer_name link_branch \
       -net_name link_branch
   }
-  $net setDoNotTouch 1
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[regexp {^(INV|BUF)x[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind vt]} {
-      $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$vt]
-    } elseif {[regexp {^DFFHQNx[0-9]+_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
-      $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_$vt]
-    }
+}
+
+# each L2 link wire into the hub takes a repeater in the bay, in a group of its own; both halves
+# stay whole, and the drivers in the west strip are sized for them
+set bay_region [odb::dbRegion_create $block repeater_bay]
+$bay_region setRegionType INCLUSIVE
+odb::dbBox_create $bay_region [dbu $bay_x0] [dbu $street_y0] [dbu $bay_x1] [dbu $street_y1]
+set bay_group [odb::dbGroup_create $bay_region repeater_bay_cells]
+set bay_repeaters {}
+set bay_centre [list [expr {($bay_x0 + $bay_x1) / 2}] [expr {($street_y0 + $street_y1) / 2}]]
+foreach pin [get_pins u_hub/l2_*] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
   }
+  set input [[sta::sta_to_db_pin $pin] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $bay_centre \
+    -buffer_name bay_repeater -net_name bay_wire
+  set output [[sta::sta_to_db_pin $pin] getNet]
+  lappend bay_repeaters [[$output getFirstOutput] getInst]
+  $output setDoNotTouch 1
+  branch_link_loads $input
+  $input setDoNotTouch 1
+  size_link_driver $input
+}
+
+# the hub's L2 outputs cross the street whole, and drive the west strip's registers directly
+foreach pin [get_pins u_hub/l2_*] {
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  branch_link_loads $net
+  $net setDoNotTouch 1
 }
 
 # the top's own cells stay in the strips: the AXI4-Lite front end, the registers and the counters
-# together at the north end of the west edge, beside the AXI4-Lite pins, and the L2 link, the
-# event capture and the quad and filter gating in the rest of the strips, beside the hub's and
-# the partitions' pins that they serve
+# together at the north end of the west edge, beside the AXI4-Lite pins, the L2 link in the west
+# strip at the mouth of the street, beside its pins, and the event capture and the quad and filter
+# gating in the rest of the strips, beside the hub's and the partitions' pins that they serve
 proc strip_group {name boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -118,25 +159,28 @@ proc strip_group {name boxes} {
 }
 
 set north_y0 [expr {$die_y1 - $north_strip}]
+set link_y0 [expr {$street_y0 - $link_spread}]
 set control_y0 [expr {$street_y1 + $link_spread}]
 set groups [dict create]
 dict set groups control [strip_group control [list \
   [list 0 $control_y0 $west_strip $north_y0] [list 0 $north_y0 $control_span $die_y1]]]
-set others [strip_group top [list [list 0 $south_strip $west_strip $control_y0] \
+set link [strip_group link [list [list 0 $link_y0 $west_strip $control_y0]]]
+dict set groups link $link
+set others [strip_group top [list [list 0 $south_strip $west_strip $link_y0] \
   [list $control_span $north_y0 $die_x1 $die_y1] [list 0 0 $die_x1 $south_strip]]]
 dict set groups top $others
 
 # the branch buffers of the wires that cross the street stay with the L2 link
 foreach inst [$block getInsts] {
   if {[string match link_branch* [$inst getName]]} {
-    $others addInst $inst
+    $link addInst $inst
   }
 }
 
 # registers by their module, cells on a port by the port's interface, the rest by their neighbours
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || $inst in $bay_repeaters} {
     continue
   }
   lappend cells $inst
@@ -161,6 +205,10 @@ foreach port [$block getBTerms] {
   }
 }
 join_groups_by_neighbours $cells $others 16
+# the repeaters join their group only now, since as neighbours they would draw their drivers into the bay
+foreach repeater $bay_repeaters {
+  $bay_group addInst $repeater
+}
 foreach group [$block getGroups] {
   puts "figure floorplan group_[$group getName] [llength [$group getInsts]]"
 }

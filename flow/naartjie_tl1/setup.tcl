@@ -7,11 +7,13 @@ set macro_halo 1.0
 set tap_distance 25
 set link_spread 30.0
 set axi_span 60.0
+# the repeaters of the L2 link's wires into the hub, one on each, in the middle of the west street
+set repeater_bay_width 16.0
 
 # the top's own cells by function
 set module_groups {u_axi_frontend.* control u_register_file.* control u_aclk_mux.* control
-  u_event_capture.* top u_l2_link.* top u_port_gate.* top}
-set port_groups {axi_* control l2_* top au_* top flt_* top}
+  u_event_capture.* top u_l2_link.* link u_port_gate.* top}
+set port_groups {axi_* control l2_* link au_* top flt_* top}
 set control_span 80.0
 set level_group top_cells
 
