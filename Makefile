@@ -4,8 +4,10 @@ all: synth
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/handoff.mk
 include tools/checks.mk
 include scripts/flat_timing/rules.mk
+include scripts/handoff/rules.mk
 
 SIGNOFF ?= signoff
 
@@ -117,7 +119,7 @@ own-checks: signoff-naartjie_tl1
 	$(MAKE) flat-timing
 
 own-cases:
-	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails
+	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails
 
 signoff: signoff-tl1_bank signoff-tl1_hub signoff-naartjie_tl1 own-checks own-cases
 
