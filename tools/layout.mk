@@ -225,27 +225,6 @@ layout: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),
 
 route: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),route-$(level)-$(revision)))
 
-# hand-off views of a level: layout, abstract, timing views at three corners, routed netlist,
-# parasitics and the constraints of both modes
-define layout_handoff_rules
-handoff-$(1)-$(2): $(call layout_dir,$(1),$(2))/final.gds views-$(1)-$(2) $(call layout_dir,$(1),$(2))/final.v \
-  $(call layout_dir,$(1),$(2))/final.spef
-	@rm -rf build/handoff/$(1)-$(2)
-	@mkdir -p build/handoff/$(1)-$(2)
-	cp $(call layout_dir,$(1),$(2))/final.gds build/handoff/$(1)-$(2)/$(1).gds
-	cp $(call layout_dir,$(1),$(2))/$(1).lef build/handoff/$(1)-$(2)/
-	cp $(foreach view,slow typical fast,$(call layout_dir,$(1),$(2))/$(1)_$(view).lib) build/handoff/$(1)-$(2)/
-	cp $(call layout_dir,$(1),$(2))/final.v build/handoff/$(1)-$(2)/$(1).v
-	cp $(call layout_dir,$(1),$(2))/final.spef build/handoff/$(1)-$(2)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/handoff/$(1)-$(2)/
-
-.PHONY: handoff-$(1)-$(2)
-endef
-
-$(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_handoff_rules,$(level),$(revision)))))
-
-handoff: $(foreach level,$(LAYOUT_LEVELS),handoff-$(level)-base)
-
 layout-force:
 
-.PHONY: handoff outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
+.PHONY: outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
