@@ -365,8 +365,9 @@ module tb;
   );
 
   // A counter event follows a quad, a lookup, a request, a fill beat or a filter stall, and reaches
-  // its counter within CONTRACT_EVENT_DELAY cycles. Twice that after the last of them, the last
-  // AXI4-Lite write and the core reset, no counter has an event, write, clear or reset due.
+  // its counter within CONTRACT_EVENT_DELAY cycles (Naartjie-TL1 interface, Registers). Twice that
+  // after the last of them, the last AXI4-Lite write and the core reset, no counter has an event,
+  // write, clear or reset due.
   int quiet_cycles = 0;
 
   always @(posedge clk) begin

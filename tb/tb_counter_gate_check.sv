@@ -34,9 +34,9 @@ module tb_counter_gate_check (
   end
 
   // A counter is a wide register group that loads under an enable, so it sits behind a clock gate
-  // (specification, Scan and clock gating), and it loads only when it counts, is written, is
-  // cleared or is reset (specification, AXI4-Lite front end and registers). With no event due, no
-  // write and no reset, its gate must stay closed. The enable is sampled as the cell latches it.
+  // (Naartjie-TL1 specification, Scan and clock gating), and it loads only when it counts, is
+  // written, is cleared or is reset (same, AXI4-Lite front end and registers). With no event due,
+  // no write and no reset, its gate must stay closed. The enable is sampled as the cell latches it.
   always @(posedge clk) begin
     if (counter_gate && counters_quiet) begin
       counter_gate_checks++;

@@ -5,10 +5,10 @@ module tb_memory_clock_check (
 
   import tb_pkg::*;
 
-  // Every memory port is clocked by clk (specification, Memories), and the window write and the
-  // bank memories' reads and writes fall at numbered clk edges (specification, Pipeline), which
-  // are rising edges (interface, introduction). An access must take effect exactly at a rising
-  // clk edge, whose time the bench records before it raises clk.
+  // Every memory port is clocked by clk (Naartjie-TL1 specification, Memories), and the window
+  // write and the bank memories' accesses fall at numbered clk edges (same, Pipeline), which are
+  // rising edges (Naartjie-TL1 interface, opening section). An access must take effect exactly
+  // at a rising clk edge, whose time the bench records before it raises clk.
   always @(posedge port_clock) begin
     if (port_enable === 1'b1) begin
       memory_clock_checks++;
