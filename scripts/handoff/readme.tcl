@@ -4,7 +4,7 @@ set views {slow SS typical TT fast FF}
 
 if {$kind eq "top"} {
   set abstract "abstract, written from the routed database for the hand-off by the layout's abstract script"
-  set timing "timing view at %s, written from the routed database and its parasitics for the hand-off by the layout's view script"
+  set timing "timing view at %s, written for the hand-off from the routed database and its parasitics, as the layout's view script writes a partition's"
 } else {
   set abstract "abstract, as the layout's abstract script wrote it from the routed database, and as the top level read it"
   set timing "timing view at %s, as the layout's view script wrote it from the routed database and its parasitics, and as the top level read it"
