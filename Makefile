@@ -61,10 +61,18 @@ ci-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),ci-early-$(l
 check-slvt: $(netlists)
 	status=0; for netlist in $(netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
 
-routed_netlists := $(foreach level,$(LEVELS),build/$(level)-base/layout/final.v)
+routed_netlists = $(foreach level,$(LEVELS),build/$(level)-$(1)/layout/final.v)
 
-check-slvt-routed: $(routed_netlists)
-	status=0; for netlist in $(routed_netlists); do python3 scripts/slvt_share.py $$netlist || status=1; done; exit $$status
+define slvt_routed_rules
+check-slvt-routed-$(1): $(call routed_netlists,$(1))
+	status=0; for netlist in $(call routed_netlists,$(1)); do python3 scripts/slvt_share.py $$$$netlist || status=1; done; exit $$$$status
+
+.PHONY: check-slvt-routed-$(1)
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call slvt_routed_rules,$(revision))))
+
+check-slvt-routed: check-slvt-routed-base
 
 check-cells: $(netlists)
 	status=0; $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),python3 scripts/cell_count.py --level $(level) --revision $(revision) $(call netlist,$(level),$(revision)) || status=1;)) exit $$status
@@ -92,35 +100,56 @@ ci-placed-equiv:
 
 .PHONY: all model bench bench-mutants early ci-early check-slvt check-slvt-routed check-cells check-cases ci check ci-placed-equiv
 
-# sign-off of one revision: every level from a clean checkout to GDS, the sign-off command on each
-# with its row in runs/signoff.csv (partitions first, since the top's run reads their reports), then
-# the project's own checks on the routed layouts and each own check's failing case
-SIGNOFF_REVISION ?= base
-SIGNOFF_PIN_AGAINST ?= final
+# sign-off of both revisions: every level from a clean checkout to GDS, the sign-off command on
+# each (partitions first, since the top's run reads their reports), then the project's own checks
+# on each revision's routed layouts, the pin check of the final revision against the base, and
+# each own check's failing case; every step runs whatever an earlier one gave, each failure is
+# listed in build/signoff.failed, and make fails at the end if any is; SIGNOFF_FLAGS = "--record
+# --release" makes the release runs
+SIGNOFF_FLAGS ?= --record
+signoff_failed := build/signoff.failed
 
 define signoff_level_rules
-signoff-$(1): layout-$(1)-$(SIGNOFF_REVISION) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(SIGNOFF_REVISION))
-	$(SIGNOFF) run signoff/$(1).toml -D variant=$(SIGNOFF_REVISION) --record
+signoff-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
+	$(SIGNOFF) run signoff/$(1).toml -D variant=$(2) $(SIGNOFF_FLAGS) || echo "sign-off of $(1)-$(2)" >> $(signoff_failed)
 
-.PHONY: signoff-$(1)
+.PHONY: signoff-$(1)-$(2)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
+define signoff_revision_rules
+signoff-naartjie_tl1-$(1): | signoff-tl1_bank-$(1) signoff-tl1_hub-$(1)
 
-signoff-naartjie_tl1: | signoff-tl1_bank signoff-tl1_hub
+own-checks-$(1): signoff-naartjie_tl1-$(1)
+	$(MAKE) fourstate-$(1) || echo "four-state run of $(1)" >> $(signoff_failed)
+	$(MAKE) scan-shift-routed-naartjie_tl1-$(1) || echo "scan shift of the routed $(1) netlists" >> $(signoff_failed)
+	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)-$(1)) || echo "floorplan check of $(1)" >> $(signoff_failed)
+	$(MAKE) check-slvt-routed-$(1) || echo "SLVT share of the routed $(1) netlists" >> $(signoff_failed)
+	$(MAKE) flat-timing-$(1) || echo "flat timing of $(1)" >> $(signoff_failed)
 
-own-checks: signoff-naartjie_tl1
-	$(MAKE) fourstate-$(SIGNOFF_REVISION)
-	$(MAKE) scan-shift-routed-naartjie_tl1-$(SIGNOFF_REVISION)
-	$(MAKE) $(foreach level,$(LEVELS),check-floorplan-$(level)-$(SIGNOFF_REVISION))
-	$(MAKE) check-slvt check-slvt-routed
-	$(MAKE) $(foreach level,$(LEVELS),layout-$(level)-$(SIGNOFF_PIN_AGAINST)) views-tl1_bank-$(SIGNOFF_PIN_AGAINST) views-tl1_hub-$(SIGNOFF_PIN_AGAINST)
-	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=$(SIGNOFF_PIN_AGAINST)
-	$(MAKE) flat-timing
+signoff-$(1): signoff-tl1_bank-$(1) signoff-tl1_hub-$(1) signoff-naartjie_tl1-$(1) own-checks-$(1)
+
+.PHONY: signoff-$(1) own-checks-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call signoff_level_rules,$(level),$(revision)))))
+$(foreach revision,$(REVISIONS),$(eval $(call signoff_revision_rules,$(revision))))
+
+own-checks: own-checks-base own-checks-final
+	$(MAKE) check-slvt || echo "SLVT share of the synthesized netlists" >> $(signoff_failed)
+	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=final || echo "pin check" >> $(signoff_failed)
+	$(MAKE) handoff || echo "hand-off views" >> $(signoff_failed)
+	$(MAKE) check-handoff-sdc || echo "hand-off constraints against the flow's" >> $(signoff_failed)
 
 own-cases:
-	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails
+	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails \
+	  || echo "an own check's failing case" >> $(signoff_failed)
 
-signoff: signoff-tl1_bank signoff-tl1_hub signoff-naartjie_tl1 own-checks own-cases
+signoff-start:
+	@mkdir -p build
+	@rm -f $(signoff_failed)
 
-.PHONY: signoff own-checks own-cases
+signoff: signoff-start signoff-base signoff-final own-checks own-cases
+	@if [ -s $(signoff_failed) ]; then echo "failed:"; cat $(signoff_failed); exit 1; fi
+	@echo "make signoff: every sign-off run and own check passed"
+
+.PHONY: signoff signoff-start own-checks own-cases

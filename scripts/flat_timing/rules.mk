@@ -5,8 +5,13 @@ flat_timing_dir := build/flat
 flat_timing_cases := tests/cases/flat_timing
 flat_timing = python3 scripts/flat_timing/flat_timing.py
 
-flat-timing:
+flat-timing-base:
 	$(flat_timing) --revision base --out $(flat_timing_dir)
+
+flat-timing-final:
+	$(flat_timing) --revision final --out $(flat_timing_dir)-final
+
+flat-timing: flat-timing-base
 
 # the functional constraints with the period cut to 600 ps must fail on setup, the top's netlist
 # without u_bank3 on the missing partition, and the top's parasitics without the net of flt_ready
@@ -37,4 +42,4 @@ flat-timing-fails:
 	    echo "flat timing failed the parasitics without the net of flt_ready, as it must"; \
 	  else echo "flat timing did not fail the parasitics without the net of flt_ready"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-fails
+.PHONY: flat-timing flat-timing-base flat-timing-final flat-timing-fails
