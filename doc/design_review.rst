@@ -252,6 +252,18 @@ the title and section of its run record. Where a row's run does not exist, the r
        count, and its failing case in ``make check-cases`` (a bank of two cells). The
        placed counts are those of the sign-off runs of the routed base revision. The final
        revision's placed count is not measured.
+   * - D10
+     - The plan left every street free of cells. The L2 link's 269 wires into the hub then
+       ran 130 µm across the west street with no buffer, and sign-off read slews of 220 and
+       205 ps at two of the hub's fill pins against 200, at the end of a single 2.1 kΩ M4
+       segment whose coupling the extraction puts at one end.
+     - medium
+     - The west street keeps rows in a bay of 16 µm at its middle, and each wire into the
+       hub takes one repeater there (see Floorplan). The L2 link's cells stand in a group of
+       their own in the west strip at the mouth of the street.
+     - The top's sign-off (Top-level closure of the base revision, section Repeater bay)
+       and ``make check-floorplan-naartjie_tl1-base``, which fails a top with no rows in the
+       bay or any cell in a street outside it.
 
 Directed tests
 --------------

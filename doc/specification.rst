@@ -760,7 +760,8 @@ street.
      - the gate on ``flt_valid``
    * - West street, between banks 0 and 1
      - 10 µm high
-     - no cells, only the L2 link, clock and reset wires
+     - the L2 link, clock and reset wires, and in a bay of 16 µm at its middle one repeater
+       on each of the L2 link's 269 wires into the hub
    * - Street between the hub and the west bank column
      - 10 µm wide
      - no cells, the wires between the hub and banks 0 and 1, the west fill bus and the L2
@@ -770,7 +771,12 @@ street.
      - no cells, the wires between the hub and banks 2 and 3
 
 Every channel is at most 10 µm wide. The top's own cells are placed in the west, north and
-south strips next to the pins and partition edges that they serve, and no street holds cells.
+south strips next to the pins and partition edges that they serve. No street holds cells but
+the west street's repeater bay. Unbroken, the wires into the hub were a single segment of about
+2.1 kΩ on M4, and sign-off read up to 220 ps of slew at the hub's pins against 200 (design
+review, D10). The L2 link's registers and their drivers stand in the west strip at the mouth of
+the street, in a group of their own, between the AXI4-Lite group to the north and the rest of
+the top's cells to the south.
 The plan's streets of about 5 µm beside the hub overflowed by about 7,000 tracks at the top's
 first placement, on the west side, where the west fill bus turns down to bank 1 and the L2
 link turns into the hub. At 10 µm on the west and 8 µm on the east the overflow fell to a few

@@ -181,19 +181,96 @@ mode, −8.9 and −9.9 ps in shift mode, with 8 ps of uncertainty. Every one of
 without parasitics is on a net with no other pin (unused SRAM and register-file outputs, full
 adders' unused outputs), so annotation no longer fails it.
 
+Repeater bay
+------------
+
+The clean run at d1dbbd2 left the top open on two slews at the hub's L2 fill pins,
+``u_hub/l2_fill_data[142]`` at 219.7 ps and ``[189]`` at 204.7 ps against 200 ps, where the
+flow read 147 ps. The two extractions of that net agree in total (2,591 and 2,585 Ω, 35.6 and
+33.9 fF) but not in shape: the sign-off run's extraction makes the 116 µm M4 run along the west
+street one resistor of 2,094.7 Ω and puts 28 fF of its coupling on the node at its hub end, while
+the flow's own splits the same wire into 56 pieces of 50 Ω or less. Every one of the 269 wires
+into the hub ran unbroken from the west strip to the hub, so any of them could meet the limit
+under the sign-off model. The layer mattered less than the length: wires with over 90 µm on M2,
+M4 and M6 read a mean of 115, 127 and 118 ps and a worst of 205, 220 and 180 ps at sign-off.
+
+The west street now keeps rows in a bay of 16 µm at its middle (x 67.6 to 83.6 µm), and each L2
+link wire into the hub takes one BUFx4 repeater there, in a group of its own. The L2 link's
+registers, branch buffers and drivers stand in a group of their own in the west strip, from
+30 µm south to 30 µm north of the street, where the pins are. Runs, each from the floorplan
+stage of the top with the committed partitions of d1dbbd2 (flow figures at the final stage,
+sign-off figures from ``--only slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - bay 1
+     - the bay's rows
+     - legalisation stopped: the bay's rows started off the site grid (56 cells)
+   * - bay 2
+     - bay edges on the site grid
+     - the repeaters drew their 268 drivers into the bay by the neighbour vote, which a tie
+       gave to the bay's group; flow setup −86.5 ps
+   * - bay 3
+     - repeaters join their group after the vote
+     - the L2 link's branch buffers went to the north and south strips, and the gate of
+       ``l2_req_valid`` to the south strip at x 138 µm; flow setup −245.4 ps on that path
+   * - bay 4
+     - the L2 link in its own group at the mouth of the street
+     - base: sign-off slack, clocks and electrical pass (setup +21.3 ps, hold +0.6 ps, port
+       skew 36.2 ps, worst slew 171.8 ps at ``u_bank3/fill_data[217]`` against 182.2 ps);
+       final: slack and clocks pass, one slew fails, 176.9 ps at ``u_bank3/fill_data[226]``
+       against 174.7 ps
+
+Flat timing on the base layout of bay 4 (``make flat-timing``) passes: the top's port
+registers stand 45.6 ps from the mean of every clk register at SS (bound 58.8 ps) and 20.5 ps
+at FF, with hold +8.0 and +5.6 ps in functional mode and +5.8 and +5.1 ps in shift mode. The
+partitions' port registers now lie within 45 ps of one another (535.8 to 578.6 ps mean by
+group at SS) against 517 to 581 ps before; the top's registers moved to the street's mouth and
+the hub's clock pin is now reached later.
+
+The final revision's miss has its cause in the final bank. Its view gives
+``fill_data[226]`` 13.8 fF of pin capacitance against 0.8 fF in the base bank: the bank's
+timing-driven placement rebuffered that input and stood the new buffer 56 µm inside the
+partition, so the pin drives the bank's own wire, and the view allows less slew there.
+Attempts on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - every port's wire held whole after the port buffers are put in (detailed placement)
+     - no change: the buffer is moved at global placement, before that stage
+   * - held whole from global placement on, freed for the port buffers and held again
+     - the scan enable lost its port buffer (58.8 fF at the bank's pin), since the port buffer
+       pass skips inputs under case analysis; fixed by holding only wires that meet one cell
+   * - the same, with single-cell wires only
+     - every partition pin at or under 2.5 fF but the scan enable (5.7 to 10.4 fF); the final
+       top passes slack, clocks and electrical; the base top's clock tree then came out with
+       a 17-level path through the south and north strips and back, its registers 626 to 790
+       ps at the tree stage, and sign-off failed port skew (94.9 ps) and hold (−7.9 ps)
+   * - the tree evened out after legalisation (the router's tree repair, 3 rounds)
+     - no cell changed; skew 217 ps by its own estimate
+   * - each clock buffer moved to the middle of its pins before legalisation
+     - no change at the tree stage (spread 160.4 ps)
+
+The partition change was taken back, so the committed flow gives the layouts of bay 4. The
+final revision stays open on that one pin.
+
 Mutants
 -------
 
 The two surviving mutants, the window register file's write clock inverted and counter 9's
-clock-gate enable held at 1, were worked through by hand on scratch copies of the RTL. Every
-write pin of the window register file comes from a register on the rising edge, so an inverted
-write clock writes the same values half a cycle earlier, and the specification's memories
-section never reads an entry within two cycles of its write. A counter whose gate is always
-open adds an increment of zero, so its value never changes. The counter mutant was proved
-equal to the design at every port after reset; the window mutant was proved equal for four rows
-and one data bit, and not at full size. No bench check at the ports can tell either from the
-design, and none was added. The mutant check passes (29 of 30 in the full draw, 20 of 20 in the
-control draw).
+clock-gate enable held at 1, change nothing at the ports. The bench now checks two stated
+properties inside the design: every memory access falls on a rising ``clk`` edge, and every
+counter's clock gate stays closed in a cycle where nothing is due. The first catches the window
+mutant, and the second a counter gate held open. The top's mutant check then catches 30 of 30
+in the full draw and 20 of 20 in the control draw in both revisions (run record Bench checks
+for the surviving mutants).
 
 Clean run
 ---------
@@ -246,10 +323,52 @@ flat check was run on the same layout in the working copy (figures above).
      - 41.1
 
 At the top the drop at the banks' pins is 10.6 to 10.7 mV on VDD and 12.3 to 13.5 mV on VSS,
-against 20.3 and 18.6 mV before; at the hub it is 2.7 and 3.0 mV. ``scripts/ir_split.py`` stops
-on this run: 1,825 V7 and 6,362 V8 resistors have no matching via array in the DEF, since the
-script does not yet read the denser via arrays of the new M7 to M9 grid, so the split after the
-change is not given.
+against 20.3 and 18.6 mV before; at the hub it is 2.7 and 3.0 mV.
+
+On the clean sign-off run of the base revision, ``scripts/ir_split.py`` rebuilds the run's
+terminal voltages within 0.001 mV on VDD and 0.002 mV on VSS over 193,110 terminals, and its
+worst drops of 10.639 and 13.528 mV agree with the run's 1.06e-02 and 1.35e-02 V. It gives the
+split after the grid change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - VDD at ``u_bank0``, steepest path (mV)
+     - VDD at ``u_bank0``, current-weighted (mV)
+     - VSS at ``u_bank3``, current-weighted (mV)
+   * - source point and M9
+     - 0.0
+     - 0.8
+     - 1.3
+   * - V8, M8
+     - 0.0
+     - 5.8
+     - 4.9
+   * - V7, M7, V6
+     - 0.0
+     - 2.3
+     - 2.0
+   * - partition M6 pin straps
+     - 10.6
+     - 1.7
+     - 5.3
+   * - total
+     - 10.6
+     - 10.6
+     - 13.5
+
+On VDD the M8 straps and their V8 arrays now carry the largest share, 5.8 of the 10.6 mV. The step
+onto the pin straps fell from 8.5 to 1.7 mV because every bank's VDD pin straps now meet an M7
+strap at their midpoints, where they were 1.23 µm away before. On VSS the pin straps still hold
+slightly more than M8 and V8 (5.3 against 4.9 mV), since the midpoints of the banks' VSS pin
+straps stand 0.69 to 2.13 µm from the nearest V6 array.
+
+The script had stopped on this run because it took the centre line of a via's enclosure for the
+centre line of the strap around it. The analysis merges nodes on the strap's own centre line first,
+so the script gave the cuts of the new arrays to the wrong resistors. The script now merges each
+layer's shapes into rectangles as the analysis does. On the run before the grid change it gives the
+same figures as before.
 
 The final revision's partitions were built through the same flow and signed off in the working
 copy with ``--record``: ``SIGNOFF PASS tl1_bank-final`` (setup +102.5 ps, hold +7.0 ps, drop
