@@ -65,8 +65,6 @@
     "top": "tb",
     "files": [
       "tb/tb_pkg.sv",
-      "tb/tb_counter_gate_check.sv",
-      "tb/tb_memory_clock_check.sv",
       "tb/tb_au_driver.sv",
       "tb/tb_flt_monitor.sv",
       "tb/tb_l2_model.sv",

@@ -53,8 +53,6 @@
       "rtl/top/tl1_register_file.sv",
       "rtl/naartjie_tl1.sv",
       "tb/tb_pkg.sv",
-      "tb/tb_counter_gate_check.sv",
-      "tb/tb_memory_clock_check.sv",
       "tb/tb_au_driver.sv",
       "tb/tb_flt_monitor.sv",
       "tb/tb_l2_model.sv",

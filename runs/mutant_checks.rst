@@ -160,3 +160,14 @@ Commands
    signoff run signoff/tl1_hub.toml -D variant=final --only mutants --out /tmp/naartjie/mut/hub_final_mutants
    signoff run signoff/tl1_bank.toml -D variant=base --only mutants --out /tmp/naartjie/mut/bank_base_mutants
    signoff run signoff/tl1_bank.toml -D variant=final --only mutants --out /tmp/naartjie/mut/bank_final_mutants
+
+Checks taken out
+----------------
+
+The sign-off command's design check fails a bench that reaches inside the design, and it
+failed these checks (``bench/inside``: the five ``bind`` statements of ``tb/tb.sv`` on the
+clock-gate cells and the memory models). The runs above read the bench, coverage and mutant
+checks alone and so did not see it. The two checks and their binds were taken out again, and
+the bench is again the one of commit 449033a. The two mutants survive as before: no check
+at the ports can tell them from the design, and a check inside the design is not allowed in
+the bench. The mutant bars are met without them (29 of 30 and 20 of 20 at the top).

@@ -265,12 +265,16 @@ Mutants
 -------
 
 The two surviving mutants, the window register file's write clock inverted and counter 9's
-clock-gate enable held at 1, change nothing at the ports. The bench now checks two stated
-properties inside the design: every memory access falls on a rising ``clk`` edge, and every
-counter's clock gate stays closed in a cycle where nothing is due. The first catches the window
-mutant, and the second a counter gate held open. The top's mutant check then catches 30 of 30
-in the full draw and 20 of 20 in the control draw in both revisions (run record Bench checks
-for the surviving mutants).
+clock-gate enable held at 1, change nothing at the ports. Every write pin of the window
+register file comes from a register on the rising edge, so an inverted write clock writes the
+same values half a cycle earlier, and the specification's memories section never reads an entry
+within two cycles of its write. A counter whose gate is always open adds an increment of zero.
+The counter mutant was proved equal to the design at every port after reset; the window mutant
+was proved equal for four rows and one data bit, and not at full size. Bench checks inside the
+design caught both (memory accesses on a rising clock edge, counter gates closed while nothing
+is due), and were taken out again because the sign-off command's design check does not allow a
+bench to reach inside the design (run record Bench checks for the surviving mutants). The
+mutant check passes without them (29 of 30 in the full draw, 20 of 20 in the control draw).
 
 Clean run
 ---------

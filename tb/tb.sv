@@ -253,8 +253,7 @@ module tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_au.errors + u_flt.errors + u_l2.errors + u_ref.errors + u_axi.errors + counter_gate_faults +
-           memory_clock_faults;
+    return errors + u_au.errors + u_flt.errors + u_l2.errors + u_ref.errors + u_axi.errors;
   endfunction
 
   // clocks
@@ -265,7 +264,6 @@ module tb;
     forever begin
       #(period_ns / 2.0);
       aclk = ~aclk;
-      clock_rise_time = $realtime;
       clk = 1'b1;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -337,50 +335,6 @@ module tb;
     end
   end
 
-  // checkers bound into the design
-  bind ICGx1_ASAP7_75t_R tb_counter_gate_check u_counter_gate_check (
-    .clk         (CLK),
-    .enable      (ENA),
-    .test_enable (SE)
-  );
-
-  bind fakeregfile_64x64 tb_memory_clock_check u_write_clock_check (
-    .port_clock  (wclk),
-    .port_enable (wen_in)
-  );
-
-  bind fakeregfile_64x64 tb_memory_clock_check u_read_clock_check (
-    .port_clock  (rclk),
-    .port_enable (ren_in)
-  );
-
-  bind fakeram_32x46 tb_memory_clock_check u_clock_check (
-    .port_clock  (clk),
-    .port_enable (ce_in)
-  );
-
-  bind fakeram_256x128 tb_memory_clock_check u_clock_check (
-    .port_clock  (clk),
-    .port_enable (ce_in)
-  );
-
-  // A counter event follows a quad, a lookup, a request, a fill beat or a filter stall, and reaches
-  // its counter within CONTRACT_EVENT_DELAY cycles (Naartjie-TL1 interface, Registers). Twice that
-  // after the last of them, the last AXI4-Lite write and the core reset, no counter has an event,
-  // write, clear or reset due.
-  int quiet_cycles = 0;
-
-  always @(posedge clk) begin
-    if (!rst_n || au_valid || flt_valid || l2_req_valid || l2_fill_valid || axi_awvalid || axi_wvalid || axi_bvalid ||
-        u_au.backlog() > 0 || u_ref.in_flight() > 0 || !u_l2.idle()) begin
-      quiet_cycles <= 0;
-      counters_quiet <= 1'b0;
-    end else begin
-      if (quiet_cycles < 2 * CONTRACT_EVENT_DELAY) quiet_cycles <= quiet_cycles + 1;
-      counters_quiet <= quiet_cycles >= 2 * CONTRACT_EVENT_DELAY;
-    end
-  end
-
   // watchdog
   always @(posedge clk) begin
     if (int'(cycle) > max_cycles) begin
@@ -406,8 +360,6 @@ module tb;
              u_axi.reads + u_axi.writes, revision());
     $display("shortest resets: rst_n %0d clk cycles, aresetn %0d clk cycles; %0d lookups checked against the victim order",
              core_shortest, axi_shortest, u_ref.order_checked);
-    $display("clock checks: %0d memory accesses at rising clk edges; %0d cycles of %0d counter gates with no event due",
-             memory_clock_checks, counter_gate_checks, counter_gates_found);
     if ((core_shortest != 0 && core_shortest < 4) || (axi_shortest != 0 && axi_shortest < 4)) begin
       $display("BENCH FAIL: %s: bench error: a reset shorter than two aclk cycles", test_name);
       total++;

@@ -37,15 +37,6 @@ package tb_pkg;
   localparam int CONTRACT_LATENCY = 14;
   localparam int CONTRACT_EVENT_DELAY = 8;
 
-  // shared with the checkers bound into the design
-  realtime clock_rise_time = 0.0;
-  bit counters_quiet = 0;
-  int counter_gates_found = 0;
-  longint counter_gate_checks = 0;
-  int counter_gate_faults = 0;
-  longint memory_clock_checks = 0;
-  int memory_clock_faults = 0;
-
   typedef struct packed {
     logic [QUAD_W-1:0] quad;
     logic [7:0] epoch;
