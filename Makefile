@@ -104,8 +104,7 @@ ci-placed-equiv:
 # each (partitions first, since the top's run reads their reports), then the project's own checks
 # on each revision's routed layouts, the pin check of the final revision against the base, and
 # each own check's failing case; every step runs whatever an earlier one gave, each failure is
-# listed in build/signoff.failed, and make fails at the end if any is; SIGNOFF_FLAGS = "--record
-# --release" makes the release runs
+# listed in build/signoff.failed, and make fails at the end if any is
 SIGNOFF_FLAGS ?= --record
 signoff_failed := build/signoff.failed
 
@@ -152,4 +151,25 @@ signoff: signoff-start signoff-base signoff-final own-checks own-cases
 	@if [ -s $(signoff_failed) ]; then echo "failed:"; cat $(signoff_failed); exit 1; fi
 	@echo "make signoff: every sign-off run and own check passed"
 
-.PHONY: signoff signoff-start own-checks own-cases
+# the release runs: every level of both revisions held to the release bars and to the figures
+# that make signoff recorded in runs/signoff.csv, partitions first
+release_failed := build/release.failed
+
+define release_level_rules
+release-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
+	$(SIGNOFF) run signoff/$(1).toml -D variant=$(2) --release || echo "release run of $(1)-$(2)" >> $(release_failed)
+
+.PHONY: release-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call release_level_rules,$(level),$(revision)))))
+
+release-start:
+	@mkdir -p build
+	@rm -f $(release_failed)
+
+release: release-start $(foreach revision,$(REVISIONS),release-tl1_bank-$(revision) release-tl1_hub-$(revision) release-naartjie_tl1-$(revision))
+	@if [ -s $(release_failed) ]; then echo "failed:"; cat $(release_failed); exit 1; fi
+	@echo "make release: every level of both revisions passed the release bars"
+
+.PHONY: signoff signoff-start own-checks own-cases release release-start
