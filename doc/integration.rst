@@ -9,9 +9,8 @@ interface, and the design, floorplan and budgets in the Naartjie-TL1 specificati
 notes give what the chip must provide, what it receives, and the measured figures behind
 both.
 
-Neither revision is signed off at the top level. The base revision's top ends SIGNOFF OPEN on
-two slews, and the final revision's top has not passed. Every known limit is listed under
-Known limits and open items.
+Neither revision is signed off at the top level yet. Every known limit is listed under Known
+limits and open items.
 
 Runs behind the figures
 -----------------------
@@ -20,7 +19,11 @@ Every figure in these notes comes from one of the runs below and names it. Commi
 changed only a make rule, so the layout that it built follows the layout scripts of commit
 d1dbbd2. The run record "Top-level closure of the base revision" describes the clean run,
 the flat run and the final partition runs, and the README's section Status lists the final
-top run among the open items.
+top run among the open items. The same record's section Repeater bay describes the runs that
+rebuilt the top on the clean run's partitions with a repeater bay in the west street.
+
+A new clean run of both revisions is under way, and its figures replace those of the clean run
+at d1dbbd2 once it ends.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +65,19 @@ top run among the open items.
      - d1dbbd2 for the base revision and the final partitions, 4b2878f for the final top
      - every level, base against final
      - 0 differences
+   * - Bay 4 run
+     - the top rebuilt from its floorplan stage with the repeater bay, on the clean run's
+       partitions, then the sign-off command's slack, clock and electrical checks and, for the
+       base revision, the project's flat timing
+     - the working copy, whose layouts the committed flow gives
+     - ``naartjie_tl1``, base and final
+     - base passes every check that ran, final misses one slew
+   * - Final flat run
+     - the project's flat timing of the final revision's layouts with the repeater bay, at SS
+       and FF in both modes
+     - the working copy, as for the bay 4 run
+     - the whole design, final
+     - fails on hold at SS in functional mode
 
 The flat run read the very netlists and parasitics that the clean run made, and the pin check
 read the clean run's routed DEF of the base revision. Slack is quoted at SS (0.63 V, 100 C)
@@ -208,7 +224,9 @@ its tree by hand.
 The sign-off command holds the top's port registers within 5% of the period (58.8 ps) of the
 mean at every corner in functional mode. The clean run reads 19.0 ps for ``clk`` and 1.2 ps
 for ``aclk`` at SS, and 41.1 ps for ``clk`` in shift mode, whose limit is 500 ps. The final
-top run reads 76.0 ps at SS and 62.8 ps at TT, which fails (see Known limits and open items).
+top run at 4b2878f read 76.0 ps at SS and 62.8 ps at TT, over the limit. With the repeater bay
+the top's port skew passes in both revisions, at 36.2 ps at SS in the base revision (bay 4
+run).
 
 Resets and sequencing
 ---------------------
@@ -447,7 +465,9 @@ input to its output in the traced length and inversion, that every clock gate op
 mode, and that the mux clocks the front end from ``clk``. It does not prove shift timing.
 Shift timing rests on the sign-off command, which met setup and hold in shift mode at every
 level in the clean run (top setup +587.1 ps at SS, partitions over +3,600 ps), and on the
-flat run, which misses hold in shift mode by 8.9 ps at SS and 9.9 ps at FF.
+flat run at d1dbbd2, which missed hold in shift mode by 8.9 ps at SS and 9.9 ps at FF. On the
+base layout of the bay 4 run the flat timing meets hold in shift mode, with +5.8 ps at SS and
+with +5.1 ps at FF.
 
 Power
 -----
@@ -572,8 +592,45 @@ each partition 1%, measured from its own M6 pins.
      - final partition runs, d1dbbd2
 
 A cell in a bank of the base revision sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and
-1.93% + 0.74% = 2.67% on ``VSS``, inside the 3%. The top's drop is not split by layer for the
-present grid, because the project's split script does not yet read its via arrays.
+1.93% + 0.74% = 2.67% on ``VSS``, inside the 3%.
+
+The project's split script divides the top's worst drop by layer. On the clean run at d1dbbd2
+it rebuilds the run's terminal voltages within 0.002 mV over 193,110 terminals and gives the
+split below. The steepest path walks from the worst point back to a source, taking the
+largest step of drop at each node. The current-weighted split averages, at each node, the
+splits of the nodes that feed it by the current that each branch carries.
+
+.. list-table:: Top's worst drop by layer, clean run at d1dbbd2 (mV)
+   :header-rows: 1
+
+   * - Segment
+     - ``VDD`` at ``u_bank0``, steepest path
+     - ``VDD`` at ``u_bank0``, current-weighted
+     - ``VSS`` at ``u_bank3``, current-weighted
+   * - source points and M9
+     - 0.0
+     - 0.8
+     - 1.3
+   * - V8 and M8
+     - 0.0
+     - 5.8
+     - 4.9
+   * - V7, M7 and V6
+     - 0.0
+     - 2.3
+     - 2.0
+   * - the partitions' M6 pin straps
+     - 10.6
+     - 1.7
+     - 5.3
+   * - total
+     - 10.6
+     - 10.6
+     - 13.5
+
+On ``VDD`` the M8 straps and their vias carry the largest share. On ``VSS`` the partitions' pin
+straps carry slightly more, since the midpoints of the banks' ``VSS`` pin straps stand 0.69 to
+2.13 µm from the nearest V6 array.
 
 Pins and outline
 ----------------
@@ -629,6 +686,13 @@ or positions. It compares the routed DEF of every level, base against final, and
 abstracts of both partitions. The pin check found 0 differences in each, over 520 pins in the
 bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the check.
 
+The west street between banks 0 and 1 holds a repeater bay of 16 µm at its middle, from x 67.6
+to 83.6 µm, with one repeater on each of the L2 link's 269 wires into the hub. The L2 link's
+registers and drivers stand in the west strip at the mouth of the street, beside the ``l2_*``
+pins. The bay lies inside the outline and changes nothing at the pins. The pin positions above
+are unchanged, and the pin check still compares the final revision's layouts with the base
+revision's. The specification's section Floorplan gives the channels and what each holds.
+
 Revisions
 ---------
 
@@ -640,10 +704,12 @@ mask in both revisions.
 Hand-off views
 --------------
 
-``make handoff-LEVEL-REVISION`` copies one level's views, built from its routed layout, into
-``build/handoff/LEVEL-REVISION/``, and ``make handoff`` does so for every level of the base
-revision. The top's netlist and SPEF hold its own cells and wires only, so a flat use of the
-block also needs the partitions' netlist and SPEF of the same revision.
+``make handoff`` gathers the views of every level in both revisions into
+``build/handoff/LEVEL-REVISION/``, and ``make handoff-LEVEL-REVISION`` gathers one level. The
+rules depend on the layout's own rules, so a missing layout or partition view is built first,
+and a view that cannot be built stops the run. Each folder also holds a ``README``, which lists
+its files, and ``SHA256SUMS``. The top's netlist and SPEF hold its own cells and wires only, so
+a flat use of the block also needs the partitions' netlists and SPEF of the same revision.
 
 .. list-table::
    :header-rows: 1
@@ -657,28 +723,67 @@ block also needs the partitions' netlist and SPEF of the same revision.
        partitions' GDS. The SRAM macros have no layout in the kit and stay empty cells.
    * - LEF abstract
      - ``LEVEL.lef``
-     - the final database, with the occupied layers obstructed
+     - the final database, with the occupied layers obstructed. A partition's abstract is the
+       one that the top level was built with. The top's abstract is written for the hand-off
+       by the same script.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - the final database on its extracted wires, one corner (SS, TT, FF) a session, with the
-       tree's insertion delay in the arcs
+       tree's insertion delay in the arcs. A partition's views are those that the top level
+       was built with. No layout step reads the top's views, so the hand-off writes them from
+       the top's final database as the layout writes a partition's, without the last step,
+       which measures the clock at a partition's port registers.
    * - Netlist, with scan
      - ``LEVEL.v``
-     - the final database without filler and tap cells, with the scan chains stitched
+     - the final database without filler and tap cells. The top's netlist instantiates the
+       partitions, whose netlists are their own views.
    * - SPEF
      - ``LEVEL.spef``
-     - extraction of the final database with the kit's one set of rules, which serves every
-       corner
+     - one extraction of the final database. The kit's extraction rules hold a single
+       corner, so the same parasitics are read at SS, TT and FF, and the file is handed over
+       once rather than under three corner names.
    * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the project's constraints as committed, one file a mode
+     - ``LEVEL.MODE.VIEW.sdc`` for the modes ``func`` and ``shift`` and the views ``slow``,
+       ``typical`` and ``fast``
+     - the project's constraints of the mode, with the port budgets' reference register
+       written out for that corner
 
-The constraints read a helper of the sign-off installation to set the port budgets at the
-mean clock arrival, so they do not stand alone. The partitions' constraints leave out the
-input drivers when the timing views are written, and the top's constraints do not, so the
-top's views count the clock port's driving cell into their arcs. That error was not measured.
-The views in the build folder were gathered before commit d1dbbd2, so no hand-off set of the
-clean run's layouts exists yet.
+Every level's constraints leave out the input drivers when its timing views are written, so
+no view counts the clock port's driving cell into its arcs. The standalone constraints keep
+the driving cell and the output load with which the block was signed off.
+
+The committed constraints take the port budgets from the mean clock arrival through a helper
+of the sign-off installation, so they do not stand alone. For each clock the helper picks the
+register whose propagated clock arrival lies nearest the mean, and the port delays count from
+that register's clock pin (``-reference_pin``). A timing session of each level, mode and
+corner reads the committed constraints on the handed-off netlist and parasitics, with the
+kit's libraries of that corner and at the top the partitions' views, and records the register
+that the helper picked. The constraints are then replayed with that register named in the
+port delays and every variable and expression resolved to a number. The written file sources
+nothing and names no path or procedure of the build machine. The delays stay relative to the
+register's clock arrival, early and late, as the project's own timing has them. The register
+nearest the mean changes with the corner and the mode, so each mode has one file per corner,
+which is read with the views of that corner. Each file names its source and its reference
+registers in its first lines.
+
+``make check-handoff-sdc`` compares every level, revision and mode at SS and FF. It times each
+case twice on the handed-off netlist and parasitics, once with the committed constraints and
+once with the standalone file. A case passes when the worst setup and hold slacks agree within
+0.01 ps, the constraints as the timer holds them are equal line for line, no warning appears
+after the libraries are read, and the file holds no ``source``, path or helper call. A missing
+file, a failed session or a missing figure fails the case. ``make check-handoff-sdc-fails``
+moves the bank's reset input delay 50 ps later in one standalone file, and the comparison must
+fail on that line.
+
+``make signoff`` builds the hand-off views and runs both checks, so the clean sign-off run will
+give the first hand-off set of the present layouts and the figures of the comparison. The views
+that the build folder held before were gathered from layouts that have been rebuilt since.
+
+To regenerate the views and check them::
+
+    make handoff
+    make check-handoff-sdc
+    make check-handoff-sdc-fails
 
 Known limits and open items
 ---------------------------
@@ -692,30 +797,32 @@ report. None is waived.
    * - Item
      - Figure
      - Run
-   * - The base revision's top ends SIGNOFF OPEN on ``electrical``, with two slews over the
-       limit at the hub's L2 fill pins, at the end of 130 µm of street wire. The flow's own
-       extracted timing reads 147 ps there, and the cause of the difference is not known.
-     - ``u_hub/l2_fill_data[142]`` 219.7 ps at SS and 203.5 ps at TT,
-       ``u_hub/l2_fill_data[189]`` 204.7 ps at SS, against 200 ps
-     - clean run, d1dbbd2, ``naartjie_tl1``, base
-   * - Flat timing misses port skew. The top's own port registers lie far from the mean of
-       every ``clk`` register, which the hub's 5,515 port registers at 516.8 ps pull early.
-     - 65.7 ps at SS against 58.8 ps, 38.1 ps at FF
-     - flat run, d1dbbd2, base
-   * - Flat timing misses hold in both modes.
-     - −16.6 ps at SS and −11.1 ps at FF in functional mode, −8.9 ps and −9.9 ps in shift
-       mode
-     - flat run, d1dbbd2, base
-   * - The final revision's top is not signed off. It ends SIGNOFF FAIL on ``electrical``
-       (nine pins over the slew limit at SS), on ``clocks`` (port skew) and on ``record``
-       (no row in the runs table).
+   * - The final revision's top misses one slew. The final bank's placement moved the first
+       buffer of ``fill_data[226]`` 56 µm inside the partition, so the pin carries 13.8 fF of
+       the bank's own wire, and the final bank's timing view allows less slew there than the
+       base bank's. Keeping every port's wire whole in the partitions mended the pin, but the
+       base top's clock tree then failed port skew, and the change was taken back.
+     - ``u_bank3/fill_data[226]`` 176.9 ps at SS against 174.7 ps
+     - bay 4 run, ``naartjie_tl1``, final
+   * - The final revision's top has had no full sign-off run with the repeater bay. Before
+       the bay it ended SIGNOFF FAIL on ``electrical`` (nine pins over the slew limit at SS),
+       on ``clocks`` (port skew) and on ``record`` (no row in the runs table). The bay 4 run
+       passes its slack and clock checks.
      - ``link_branch1/A`` 263.8 ps and ``u_hub/l2_fill_valid`` 254.9 ps at SS against
        200 ps, port skew 76.0 ps at SS and 62.8 ps at TT against 58.8 ps, setup slack
        +5.2 ps at SS, hold slack +2.2 ps at FF
      - final top run, 4b2878f, ``naartjie_tl1``, final
+   * - Flat timing of the final revision misses hold at SS in functional mode, from
+       ``l2_fill_valid`` to the L2 link's fill clock gate, whose clock arrives 42 ps after the
+       flat reference register in ``u_bank2``. It passes at FF and in shift mode.
+     - −3.0 ps at SS, +1.8 ps at FF, +2.3 and +1.5 ps in shift mode, port skew 50.2 ps at SS
+       against 58.8 ps
+     - final flat run, the whole design, final
    * - ``make signoff`` stopped in its own checks on a make-rule fault, which commit 4b2878f
-       mends. It has not been run end to end since, so the pin check and the flat run were
-       made in the working copy.
+       mends, so the pin check and the flat run were made in the working copy. It now signs
+       off both revisions, runs each revision's own checks, the pin check, the hand-off views
+       and the check of their constraints, and lists every failure at its end instead of
+       stopping. The new clean run is its first run end to end.
      - stopped after 2,971 s, after the three levels' verdicts
      - clean run, d1dbbd2
    * - The top's DRC deck ran on part of the die, and layout against schematic was checked
@@ -728,12 +835,13 @@ report. None is waived.
        is an estimate.
      - not measured
      - every run
-   * - The top's drop is not split by layer for the present grid.
-     - not measured
-     - clean run, d1dbbd2
    * - Mutants survive within the bars of 85% of the full draw and 70% of the control draw.
-       The top's one survivor inverts the window register file's write clock, which the run
-       record "Top-level closure of the base revision" shows changes nothing at the ports.
+       The top's survivor in the draw inverts the window register file's write
+       clock, and an earlier draw of the final revision also left counter 9's clock-gate
+       enable held at 1. Neither changes anything at the ports. Bench checks inside the design
+       caught both, but the sign-off command's design check does not allow a bench to reach
+       inside the design, so they were taken out again (run record Bench checks for the
+       surviving mutants).
      - caught, top 29 of 30 and 20 of 20, bank 27 of 30 and 19 of 20, hub 29 of 30 and
        18 of 20
      - clean run, d1dbbd2, every level, base
@@ -748,3 +856,14 @@ report. None is waived.
        as pins.
      - 0 pin shapes on M9
      - clean run, d1dbbd2, ``naartjie_tl1``, base
+
+Three items of the clean run at d1dbbd2 have been closed since. The two slews at the hub's L2
+fill pins, 219.7 and 204.7 ps against 200 ps, were closed by the repeater bay, and in the bay 4
+run the base top's worst slew is 171.8 ps at ``u_bank3/fill_data[217]`` against 182.2 ps (run
+record Top-level closure of the base revision, section Repeater bay). The flat run's port skew
+(65.7 ps at SS) and hold misses (−16.6 ps at SS and −11.1 ps at FF in functional mode) were
+closed by the same layout, on which the flat timing puts the top's port registers 45.6 ps from
+the mean at SS and meets hold with +8.0 ps at SS and +5.6 ps at FF (same record and section).
+The split of the top's drop by layer, given under IR drop between levels, became possible once
+the split script merged each layer's shapes into rectangles as the drop analysis does (same
+record, section Clean run).
