@@ -1,18 +1,32 @@
 name,figure,value
 naartjie_tl1-base,bench_hit_latency_cycles,10
 naartjie_tl1-base,bench_hit_quads_per_kcycle,1000
-naartjie_tl1-base,cell_area_um2,1469.46
+naartjie_tl1-base,cell_area_um2,1323.51
 naartjie_tl1-base,core_area_um2,69282.4
 naartjie_tl1-base,die_area_um2,69942.2
 naartjie_tl1-base,excepted_endpoints,0
 naartjie_tl1-base,exceptions,4
-naartjie_tl1-base,hold_slack_ns,0.004456
+naartjie_tl1-base,hold_slack_ns,0.000588
 naartjie_tl1-base,period_ns,1.176
-naartjie_tl1-base,power_mw,283.931
-naartjie_tl1-base,setup_slack_ns,0.054911
+naartjie_tl1-base,power_mw,283.544
+naartjie_tl1-base,setup_slack_ns,0.02134
 naartjie_tl1-base,synth_cells,4229
 naartjie_tl1-base,timed_endpoints,10988
-naartjie_tl1-base,wire_length_um,174541
+naartjie_tl1-base,wire_length_um,167183
+naartjie_tl1-final,bench_hit_latency_cycles,10
+naartjie_tl1-final,bench_hit_quads_per_kcycle,1000
+naartjie_tl1-final,cell_area_um2,1273.99
+naartjie_tl1-final,core_area_um2,69282.4
+naartjie_tl1-final,die_area_um2,69942.2
+naartjie_tl1-final,excepted_endpoints,0
+naartjie_tl1-final,exceptions,4
+naartjie_tl1-final,hold_slack_ns,0.004951
+naartjie_tl1-final,period_ns,1.176
+naartjie_tl1-final,power_mw,285.738
+naartjie_tl1-final,setup_slack_ns,0.024088
+naartjie_tl1-final,synth_cells,4226
+naartjie_tl1-final,timed_endpoints,10988
+naartjie_tl1-final,wire_length_um,164031
 tl1_bank-base,bench_hit_latency_cycles,10
 tl1_bank-base,bench_hit_quads_per_kcycle,1000
 tl1_bank-base,cell_area_um2,3464.31
