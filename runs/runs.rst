@@ -279,6 +279,51 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 4,253.0 routed
+   * - Top floorplan runs bay 1 to bay 4 (repeater bay, L2 link group), scratch
+     - ``naartjie_tl1`` base and final
+     - GDS, sign-off of slack, clocks and electrical only
+     - +21.3 (base)
+     - 0
+     - +0.6 (base)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Partitions with every port's wire held whole, scratch
+     - all levels, base and final
+     - GDS, sign-off of slack, clocks and electrical at the top
+     - +23.4 (top base)
+     - −
+     - −7.9 (top base)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``tl1_bank`` base
+     - GDS, SIGNOFF PASS
+     - +49.7
+     - 0
+     - +7.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,464.3 routed
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``tl1_hub`` base
+     - GDS, SIGNOFF PASS
+     - +137.1
+     - 0
+     - +9.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,253.0 routed
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +0.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,323.5 routed
 
 Records
 -------
@@ -291,3 +336,4 @@ Records
 - Clock tree and global route of the partitions
 - Routing to GDS and the first sign-off runs
 - Top-level closure of the base revision
+- Bench checks for the surviving mutants
