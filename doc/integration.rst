@@ -9,80 +9,65 @@ interface, and the design, floorplan and budgets in the Naartjie-TL1 specificati
 notes give what the chip must provide, what it receives, and the measured figures behind
 both.
 
-Neither revision is signed off at the top level yet. Every known limit is listed under Known
-limits and open items.
+In the clean run at commit 50769e1 the base revision passed sign-off at every level and every
+check of the project's own. The final revision is not signed off, because its top misses one
+slew and its flat timing misses hold by 3.0 ps. Every known limit is listed under Known limits
+and open items.
 
 Runs behind the figures
 -----------------------
 
-Every figure in these notes comes from one of the runs below and names it. Commit 4b2878f
-changed only a make rule, so the layout that it built follows the layout scripts of commit
-d1dbbd2. The run record "Top-level closure of the base revision" describes the clean run,
-the flat run and the final partition runs, and the README's section Status lists the final
-top run among the open items. The same record's section Repeater bay describes the runs that
-rebuilt the top on the clean run's partitions with a repeater bay in the west street.
-
-A new clean run of both revisions is under way, and its figures replace those of the clean run
-at d1dbbd2 once it ends.
+Every figure in these notes comes from the clean run at commit 50769e1 unless it names another
+run. That run was ``make signoff`` of a clean checkout with an empty build folder. It built every
+level of both revisions to GDS, ran the sign-off command on each, ran the project's own checks of
+each revision, the pin check and the hand-off, and ended after 7,171 s. The run record
+"Top-level closure of the base revision" gives its verdicts and the runs that led to it.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What ran
-     - Commit
      - Levels and revision
      - Outcome
-   * - Clean run
-     - ``make signoff`` of a clean checkout with an empty build folder, with the sign-off
-       command on each level
-     - d1dbbd2
-     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base
-     - bank and hub SIGNOFF PASS, top SIGNOFF OPEN on ``electrical``
-   * - Final partition runs
-     - the sign-off command in the working copy, recorded in the runs table
-     - d1dbbd2
-     - ``tl1_bank`` and ``tl1_hub``, final
-     - SIGNOFF PASS at both
-   * - Final top run
-     - the sign-off command in the working copy, without a record
-     - 4b2878f
-     - ``naartjie_tl1``, final
-     - SIGNOFF FAIL on ``clocks``, ``electrical`` and ``record``
-   * - Flat run
+   * - Clean run at 50769e1
+     - the sign-off command on each level
+     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base and final
+     - SIGNOFF PASS at every level of the base revision and at ``tl1_bank`` and ``tl1_hub`` of
+       the final revision, SIGNOFF OPEN at ``naartjie_tl1`` of the final revision on one
+       listed slew
+   * - Flat timing, within the clean run
      - the project's flat timing of every level's routed netlist and parasitics, at SS and FF
        in both modes
-     - d1dbbd2
-     - the whole design, base
-     - fails on port skew and hold
-   * - Shift run
-     - the project's scan shift simulation of the routed netlists, within the clean run
-     - d1dbbd2
-     - ``naartjie_tl1`` with every partition, base
-     - PASS, 26 chains
-   * - Pin check
-     - the project's pin check of the routed layouts in the working copy
-     - d1dbbd2 for the base revision and the final partitions, 4b2878f for the final top
+     - the whole design, base and final
+     - base passes, final fails on hold at SS in functional mode
+   * - Shift run, within the clean run
+     - the project's scan shift simulation of the routed netlists
+     - ``naartjie_tl1`` with every partition, base and final
+     - PASS, 26 chains in each revision
+   * - Four-state run, within the clean run
+     - the project's four-state simulation of each revision
+     - ``naartjie_tl1``, base and final
+     - PASS, 0 unknown outputs
+   * - Pin check, within the clean run
+     - the project's pin check of the routed layouts and the partitions' abstracts
      - every level, base against final
      - 0 differences
-   * - Bay 4 run
-     - the top rebuilt from its floorplan stage with the repeater bay, on the clean run's
-       partitions, then the sign-off command's slack, clock and electrical checks and, for the
-       base revision, the project's flat timing
-     - the working copy, whose layouts the committed flow gives
-     - ``naartjie_tl1``, base and final
-     - base passes every check that ran, final misses one slew
-   * - Final flat run
-     - the project's flat timing of the final revision's layouts with the repeater bay, at SS
-       and FF in both modes
-     - the working copy, as for the bay 4 run
-     - the whole design, final
-     - fails on hold at SS in functional mode
+   * - Hand-off, within the clean run
+     - the hand-off views of both revisions and the comparison of their standalone
+       constraints
+     - every level, base and final
+     - PASS, 24 cases
+   * - Clean run at d1dbbd2
+     - the earlier ``make signoff`` of the base revision
+     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base
+     - top SIGNOFF OPEN on ``electrical``, since closed
 
-The flat run read the very netlists and parasitics that the clean run made, and the pin check
-read the clean run's routed DEF of the base revision. Slack is quoted at SS (0.63 V, 100 C)
-for setup and at FF for hold, the worst corners, with 5% early and late derates, on extracted
-wires with propagated clocks. Power and static drop are at TT.
+The sign-off folders of the clean run at 50769e1 are rewritten by ``make release``, which runs
+the sign-off command again on the same layouts. Where a figure below could only be read from
+such a rerun, it says so. Slack is quoted at SS (0.63 V, 100 C) for setup and at FF for hold,
+the worst corners, with 5% early and late derates, on extracted wires with propagated clocks.
+Power and static drop are at TT.
 
 Clocks
 ------
@@ -140,43 +125,48 @@ measures, and what the port budgets of its runs count from.
      - Final, TT
      - Final, FF
    * - ``clk``, functional
-     - 612.5
-     - 433.0
-     - 330.2
-     - 585.0
-     - 402.5
-     - 300.4
+     - 583.4
+     - 406.8
+     - 306.8
+     - 590.2
+     - 407.5
+     - 304.8
    * - ``aclk``, functional
-     - 610.4
-     - 419.9
-     - 311.5
-     - 584.5
-     - 398.5
-     - 293.2
+     - 578.5
+     - 397.1
+     - 293.9
+     - 585.9
+     - 400.1
+     - 294.8
    * - ``clk``, shift
-     - 608.4
-     - 429.2
-     - 326.7
-     - 581.5
-     - 399.8
-     - 298.1
+     - 579.0
+     - 403.3
+     - 303.8
+     - 586.0
+     - 404.4
+     - 302.2
 
-The base columns come from the clean run at d1dbbd2 and the final columns from the final top
-run at 4b2878f, both on ``naartjie_tl1``. In the clean run the top's 1,060 ``clk`` registers
-lie between 588.1 and 625.4 ps at SS, and its 108 ``aclk`` registers between 609.2 and
-611.5 ps. In shift mode its 1,168 registers lie between 567.3 and 625.4 ps, the 58.1 ps that
-the report gives as the tree's skew. The slew at the clock pins is at most 29.6 ps at TT,
-against a limit of 60 ps.
+In the base revision the top's 1,060 ``clk`` registers lie between 560.2 and 619.6 ps at SS,
+and its 108 ``aclk`` registers between 577.7 and 579.8 ps. In shift mode its 1,168 registers lie
+between 535.4 and 619.6 ps, the 84.2 ps that the report gives as the tree's skew. In the final
+revision the ``clk`` registers lie between 545.3 and 618.2 ps at SS, the ``aclk`` registers
+between 585.3 and 586.6 ps, and in shift mode all 1,168 between 544.4 and 618.2 ps (73.8 ps).
+The slew at the clock pins is at most 27.2 ps at TT in the base revision and 22.8 ps in the
+final revision, against a limit of 60 ps.
 
 In the sign-off runs the partitions are timed through their timing views, so their registers
-are not sinks of the top's tree. The flat run at d1dbbd2 times every register of the base
-revision. Over all of them the mean ``clk`` arrival is 545.2 ps at SS and 292.0 ps at FF, and
-the mean ``aclk`` arrival 599.9 and 305.6 ps. At SS ``clk`` reaches the hub's clock pin at
-277.7 ps and the banks' clock pins between 260.8 and 298.0 ps. The flat run does not cover TT.
+are not sinks of the top's tree. The flat timing times every register. Over all of them the
+mean ``clk`` arrival is 562.3 ps at SS and 299.5 ps at FF in the base revision, and 551.3 and
+292.1 ps in the final revision. The mean ``aclk`` arrival is 571.5 and 289.6 ps in the base
+revision, and 577.5 and 289.7 ps in the final revision. At SS ``clk`` reaches the hub's clock pin
+at 326.1 ps and the banks' clock pins between 285.6 and 299.0 ps in the base revision, and at
+314.0 ps and between 281.0 and 290.6 ps in the final revision. The flat timing does not cover
+TT.
 
 Each partition's own sign-off measures its tree from its own clock pin. The last column gives
 the mean arrival at the partition's port registers, which the flow's view stage writes beside
-each timing view and which the top's tree is balanced to.
+each timing view and which the top's tree is balanced to. The hub is the same in both
+revisions.
 
 .. list-table:: Partitions, from their own clock pin (ps)
    :header-rows: 1
@@ -184,23 +174,21 @@ each timing view and which the top's tree is balanced to.
    * - Level and revision
      - All registers, SS / TT / FF
      - Port registers, SS / TT / FF
-     - Run
    * - ``tl1_bank``, base
      - 273.0 / 193.8 / 148.9
      - 275.8 / 194.8 / 149.2
-     - clean run, d1dbbd2
    * - ``tl1_hub``, base
      - 242.2 / 169.2 / 128.4
      - 220.4 / 155.6 / 119.4
-     - clean run, d1dbbd2
    * - ``tl1_bank``, final
      - 271.7 / 191.1 / 146.5
      - 259.9 / 183.4 / 141.1
-     - final partition runs, d1dbbd2
    * - ``tl1_hub``, final
      - 242.2 / 169.2 / 128.4
      - 220.4 / 155.6 / 119.4
-     - final partition runs, d1dbbd2
+
+The register figures of the base partitions were read from the rerun of ``make release`` on
+the same layouts. Every figure in this table equals that of the clean run at d1dbbd2.
 
 How the budgets count
 ^^^^^^^^^^^^^^^^^^^^^
@@ -214,19 +202,19 @@ other side of an interface are clocked at the block's mean arrival gets the whol
 chip register clocked earlier or later than that mean gains or loses the difference. Before
 the block's clock tree is built, the delays count from the ideal edge at the port.
 
-In the sign-off runs the mean is taken over the top's own registers (612.5 ps for ``clk`` at
-SS in the clean run). The flat run takes it over every register, partitions included, which
-puts it 67.3 ps earlier at SS on the same layout (545.2 ps). The timing views carry each
-level's insertion delay in their arcs and no source latency, so a chip that times the block
-through its views needs no figure from this section. The figures serve a chip that balances
-its tree by hand.
+In the sign-off runs the mean is taken over the top's own registers (583.4 ps for ``clk`` at
+SS in the base revision). The flat timing takes it over every register, partitions included,
+which puts it 21.1 ps earlier at SS on the same layout (562.3 ps), and 38.9 ps earlier in the
+final revision (551.3 against 590.2 ps). The timing views carry each level's insertion delay in
+their arcs and no source latency, so a chip that times the block through its views needs no
+figure from this section. The figures serve a chip that balances its tree by hand.
 
 The sign-off command holds the top's port registers within 5% of the period (58.8 ps) of the
-mean at every corner in functional mode. The clean run reads 19.0 ps for ``clk`` and 1.2 ps
-for ``aclk`` at SS, and 41.1 ps for ``clk`` in shift mode, whose limit is 500 ps. The final
-top run at 4b2878f read 76.0 ps at SS and 62.8 ps at TT, over the limit. With the repeater bay
-the top's port skew passes in both revisions, at 36.2 ps at SS in the base revision (bay 4
-run).
+mean at every corner in functional mode. In the base revision it reads 36.2 ps for ``clk`` and
+1.3 ps for ``aclk`` at SS, and 43.7 ps for ``clk`` in shift mode, whose limit is 500 ps. In the
+final revision it reads 38.7, 0.7 and 41.7 ps. The flat timing holds the same registers to the
+mean of every register and reads 45.5 ps at SS in the base revision and 50.2 ps in the final
+revision.
 
 Resets and sequencing
 ---------------------
@@ -277,8 +265,9 @@ The chip must keep to the following sequence:
   register in an arbitrary state.
 
 ``rst_n`` gates ``l2_req_valid`` in the same cycle, as the interface requires, so a path runs
-through the block from an ``aclk``-timed input to a ``clk``-timed output. In the clean run at
-d1dbbd2 it has +93.6 ps of setup slack at SS and +32.5 ps of hold slack at FF.
+through the block from an ``aclk``-timed input to a ``clk``-timed output. It has +84.8 ps of
+setup slack at SS and +38.0 ps of hold slack at FF in the base revision, and +86.7 and +42.9 ps
+in the final revision.
 
 Port budgets
 ------------
@@ -378,9 +367,10 @@ In shift mode every port is timed against ``clk`` at the 10 ns period. Every inp
 resets included, arrives 4,000 ps after the reference edge, and every output leaves
 5,000 ps to the tester.
 
-In the clean run at d1dbbd2 the top met these budgets with +54.9 ps of setup slack at SS and
-+4.5 ps of hold slack at FF in functional mode, and +587.1 ps of setup slack at SS in shift
-mode.
+The top met these budgets in both revisions. In functional mode the base revision has +21.3 ps
+of setup slack at SS and +3.3 ps of hold slack at FF, and the final revision +24.1 and +5.0 ps.
+In shift mode the setup slack at SS is +634.2 ps in the base revision and +624.1 ps in the final
+revision. The base revision's least hold slack, +0.6 ps, is in shift mode at FF.
 
 Test mode and scan chains
 -------------------------
@@ -412,37 +402,44 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flip-flop is a scan f
 the chains were stitched by location after the first global placement. Each chain holds at
 most 1,500 flip-flops. Some chains invert, since the stitching takes each flip-flop's
 inverted output, and the test patterns must allow for it. The lengths and inversions below
-were traced from the routed netlists in the shift run at d1dbbd2 (base revision).
+were traced from the routed netlists of both revisions in the shift run.
 
-.. list-table:: Scan chains, base revision
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chains
      - Level
-     - Flip-flops a chain
+     - Flip-flops a chain, base
+     - Flip-flops a chain, final
      - Inverting
    * - 0 and 1
      - ``u_hub``
+     - 1,122
      - 1,122
      - no
    * - 2 to 5
      - ``u_hub``
      - 1,121
+     - 1,121
      - yes
    * - 4k+6 to 4k+8
      - bank k, ``u_bank0`` to ``u_bank3``
      - 1,263
+     - 1,287
      - yes
    * - 4k+9
      - bank k, ``u_bank0`` to ``u_bank3``
      - 1,262
+     - 1,286
      - no
    * - 22 to 24
      - the top level
      - 292
+     - 292
      - no
    * - 25
      - the top level
+     - 291
      - 291
      - yes
 
@@ -451,23 +448,18 @@ The partitions' chains have no lockup latch. The top has one, ``scan_lockup_0`` 
 registers and the ``clk`` registers. In shift mode both are clocked by ``clk``, and the latch
 keeps the chain safe against the skew between the two trees.
 
-The final revision's routed netlists have not been through the shift run, so their chain
-lengths are not measured. Its bank holds 5,147 flip-flops (final partition runs at d1dbbd2),
-which the stitching splits into three chains of 1,287 and one of 1,286. The hub is the same in
-both revisions.
-
-The shift run simulated the top's routed netlist with every partition's routed netlist, zero
-delay, with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It drove a
-pseudo-random bit stream into every ``scan_in`` and compared every ``scan_out`` with the
-stream sent one chain length earlier, with the traced inversion, for 256 to 1,228 bits a
-chain. All 26 chains gave 0 wrong bits. This proves that every chain is connected from its
-input to its output in the traced length and inversion, that every clock gate opens in shift
-mode, and that the mux clocks the front end from ``clk``. It does not prove shift timing.
-Shift timing rests on the sign-off command, which met setup and hold in shift mode at every
-level in the clean run (top setup +587.1 ps at SS, partitions over +3,600 ps), and on the
-flat run at d1dbbd2, which missed hold in shift mode by 8.9 ps at SS and 9.9 ps at FF. On the
-base layout of the bay 4 run the flat timing meets hold in shift mode, with +5.8 ps at SS and
-with +5.1 ps at FF.
+The shift run simulated the top's routed netlist with every partition's routed netlist of the
+same revision, zero delay, with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It
+drove a pseudo-random bit stream into every ``scan_in`` and compared every ``scan_out`` with the
+stream sent one chain length earlier, with the traced inversion, for 256 to 1,228 bits a chain
+in the base revision and 256 to 1,252 in the final revision. All 26 chains of each revision gave
+0 wrong bits. This proves that every chain is connected from its input to its output in the
+traced length and inversion, that every clock gate opens in shift mode, and that the mux clocks
+the front end from ``clk``. It does not prove shift timing. Shift timing rests on the sign-off
+command, which met setup and hold in shift mode at every level of both revisions (top setup
++634.2 ps at SS in the base revision and +624.1 ps in the final, partitions over +3,600 ps),
+and on the flat timing, which meets hold in shift mode with +5.8 ps at SS and +5.1 ps at FF in
+the base revision and +2.3 and +1.5 ps in the final revision.
 
 Power
 -----
@@ -511,7 +503,7 @@ grid:
 
 The sign-off configuration names four points on each such strap, 4 µm apart, as ideal
 sources, 400 points a rail. The analysis therefore leaves out the package, the bumps and the
-chip's grid, and their drop comes on top of the block's. At the clean run's 283.9 mW and
+chip's grid, and their drop comes on top of the block's. At the base revision's 283.5 mW and
 0.7 V a bump carries about 11.6 mA on average. A chip whose bumps fall elsewhere must repeat
 the analysis.
 
@@ -536,14 +528,13 @@ estimate. At the top each partition copy counts with the power of its own run.
      - 24.4
      - 24.9
    * - ``naartjie_tl1``, with its partitions
-     - 283.9
-     - 285.9
+     - 283.5
+     - 285.7
    * - ``naartjie_tl1``, its own cells
-     - 3.2
-     - not given separately
+     - 2.8
+     - 2.9
 
-The base column comes from the clean run at d1dbbd2. The final column comes from the final
-partition runs at d1dbbd2 and the final top run at 4b2878f, whose verdict is FAIL.
+The top's own cells are the total less the partitions' power.
 
 IR drop between levels
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -559,43 +550,38 @@ each partition 1%, measured from its own M6 pins.
      - Limit
      - ``VDD``
      - ``VSS``
-     - Run
    * - ``naartjie_tl1``, base
      - 2%
      - 1.52% (10.6 mV at ``u_bank0``)
      - 1.93% (13.5 mV at ``u_bank3``)
-     - clean run, d1dbbd2
    * - ``tl1_bank``, base
      - 1%
      - 0.73%
      - 0.74%
-     - clean run, d1dbbd2
    * - ``tl1_hub``, base
      - 1%
      - 0.65%
      - 0.58%
-     - clean run, d1dbbd2
    * - ``naartjie_tl1``, final
      - 2%
      - 1.53% (10.7 mV at ``u_bank0``)
      - 1.94% (13.6 mV at ``u_bank3``)
-     - final top run, 4b2878f
    * - ``tl1_bank``, final
      - 1%
      - 0.73%
      - 0.74%
-     - final partition runs, d1dbbd2
    * - ``tl1_hub``, final
      - 1%
      - 0.66%
      - 0.59%
-     - final partition runs, d1dbbd2
 
-A cell in a bank of the base revision sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and
-1.93% + 0.74% = 2.67% on ``VSS``, inside the 3%.
+The drops of the two base partitions were read from the rerun of ``make release`` on the same
+layouts. A cell in a bank sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and 1.93% + 0.74% =
+2.67% on ``VSS`` in the base revision, and 2.26% and 2.68% in the final revision, inside the 3%.
 
-The project's split script divides the top's worst drop by layer. On the clean run at d1dbbd2
-it rebuilds the run's terminal voltages within 0.002 mV over 193,110 terminals and gives the
+The project's split script divides the top's worst drop by layer. It was not run on the clean
+run at 50769e1, so the split below is that of the clean run at d1dbbd2, whose worst drops were
+the same to 0.1 mV at the same points. On that run it rebuilds the run's terminal voltages within 0.002 mV over 193,110 terminals and gives the
 split below. The steepest path walks from the worst point back to a source, taking the
 largest step of drop at each node. The current-weighted split averages, at each node, the
 splits of the nodes that feed it by the current that each branch carries.
@@ -637,8 +623,8 @@ Pins and outline
 
 The die is 305.478 µm by 228.960 µm, fixed at RTL freeze (the specification's section RTL
 freeze). The top routes signals on M2 to M7 and power on M8 and M9, so the chip routes no
-wire across the block. The positions below are the pin centres in the routed DEF of the clean
-run at d1dbbd2, measured from the die's lower left corner.
+wire across the block. The positions below are the pin centres in the routed DEF of the base
+revision, measured from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -775,9 +761,143 @@ file, a failed session or a missing figure fails the case. ``make check-handoff-
 moves the bank's reset input delay 50 ps later in one standalone file, and the comparison must
 fail on that line.
 
-``make signoff`` builds the hand-off views and runs both checks, so the clean sign-off run will
-give the first hand-off set of the present layouts and the figures of the comparison. The views
-that the build folder held before were gathered from layouts that have been rebuilt since.
+``make signoff`` builds the hand-off views and runs both checks. In the clean run at 50769e1
+it built the views of every level of both revisions, all 24 cases passed, and the comparison
+failed the moved reset delay, as it must. The table gives the slacks of each case. The
+committed and the standalone constraints gave the same figures to 0.01 ps in every case.
+
+.. list-table:: Comparison of the standalone constraints, clean run at 50769e1
+   :header-rows: 1
+
+   * - Level and revision
+     - Mode and corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Constraint lines compared
+   * - ``tl1_bank``, base
+     - func, SS
+     - +38.64
+     - +33.47
+     - 1,564
+   * - ``tl1_bank``, base
+     - func, FF
+     - +271.00
+     - +7.37
+     - 1,564
+   * - ``tl1_bank``, base
+     - shift, SS
+     - +3,606.79
+     - +39.52
+     - 1,564
+   * - ``tl1_bank``, base
+     - shift, FF
+     - +3,801.48
+     - +14.58
+     - 1,564
+   * - ``tl1_bank``, final
+     - func, SS
+     - +98.93
+     - +26.45
+     - 1,564
+   * - ``tl1_bank``, final
+     - func, FF
+     - +273.45
+     - +6.46
+     - 1,564
+   * - ``tl1_bank``, final
+     - shift, SS
+     - +3,715.47
+     - +33.03
+     - 1,564
+   * - ``tl1_bank``, final
+     - shift, FF
+     - +3,856.14
+     - +6.31
+     - 1,564
+   * - ``tl1_hub``, base
+     - func, SS
+     - +135.00
+     - +25.69
+     - 7,691
+   * - ``tl1_hub``, base
+     - func, FF
+     - +263.06
+     - +10.03
+     - 7,691
+   * - ``tl1_hub``, base
+     - shift, SS
+     - +3,681.76
+     - +51.48
+     - 7,691
+   * - ``tl1_hub``, base
+     - shift, FF
+     - +3,820.34
+     - +17.42
+     - 7,691
+   * - ``tl1_hub``, final
+     - func, SS
+     - +135.00
+     - +25.69
+     - 7,691
+   * - ``tl1_hub``, final
+     - func, FF
+     - +263.06
+     - +10.03
+     - 7,691
+   * - ``tl1_hub``, final
+     - shift, SS
+     - +3,681.76
+     - +51.48
+     - 7,691
+   * - ``tl1_hub``, final
+     - shift, FF
+     - +3,820.34
+     - +17.42
+     - 7,691
+   * - ``naartjie_tl1``, base
+     - func, SS
+     - +31.29
+     - +17.50
+     - 3,661
+   * - ``naartjie_tl1``, base
+     - func, FF
+     - +145.27
+     - +5.57
+     - 3,661
+   * - ``naartjie_tl1``, base
+     - shift, SS
+     - +637.33
+     - +5.32
+     - 3,657
+   * - ``naartjie_tl1``, base
+     - shift, FF
+     - +749.08
+     - −4.48
+     - 3,657
+   * - ``naartjie_tl1``, final
+     - func, SS
+     - +11.90
+     - +22.18
+     - 3,661
+   * - ``naartjie_tl1``, final
+     - func, FF
+     - +139.91
+     - +5.44
+     - 3,661
+   * - ``naartjie_tl1``, final
+     - shift, SS
+     - +623.94
+     - +12.61
+     - 3,657
+   * - ``naartjie_tl1``, final
+     - shift, FF
+     - +786.58
+     - +2.46
+     - 3,657
+
+These sessions read the flow's own extraction, not the sign-off command's, so their slacks differ
+from the sign-off figures. The base top's hold in shift mode at FF is −4.48 ps here against
++0.6 ps at sign-off, so the margin of that check depends on the extraction.
 
 To regenerate the views and check them::
 
@@ -801,52 +921,55 @@ report. None is waived.
        buffer of ``fill_data[226]`` 56 µm inside the partition, so the pin carries 13.8 fF of
        the bank's own wire, and the final bank's timing view allows less slew there than the
        base bank's. Keeping every port's wire whole in the partitions mended the pin, but the
-       base top's clock tree then failed port skew, and the change was taken back.
-     - ``u_bank3/fill_data[226]`` 176.9 ps at SS against 174.7 ps
-     - bay 4 run, ``naartjie_tl1``, final
-   * - The final revision's top has had no full sign-off run with the repeater bay. Before
-       the bay it ended SIGNOFF FAIL on ``electrical`` (nine pins over the slew limit at SS),
-       on ``clocks`` (port skew) and on ``record`` (no row in the runs table). The bay 4 run
-       passes its slack and clock checks.
-     - ``link_branch1/A`` 263.8 ps and ``u_hub/l2_fill_valid`` 254.9 ps at SS against
-       200 ps, port skew 76.0 ps at SS and 62.8 ps at TT against 58.8 ps, setup slack
-       +5.2 ps at SS, hold slack +2.2 ps at FF
-     - final top run, 4b2878f, ``naartjie_tl1``, final
+       base top's clock tree then failed port skew, and the change was taken back (run record
+       Top-level closure of the base revision, section Repeater bay).
+     - ``u_bank3/fill_data[226]`` 176.9 ps at SS against 174.7 ps, in both modes
+     - clean run at 50769e1, ``naartjie_tl1``, final
    * - Flat timing of the final revision misses hold at SS in functional mode, from
        ``l2_fill_valid`` to the L2 link's fill clock gate, whose clock arrives 42 ps after the
-       flat reference register in ``u_bank2``. It passes at FF and in shift mode.
+       flat reference register in ``u_bank2``. It passes at FF and in shift mode. The flat
+       timing also notes four pins over the 200 ps slew limit at SS, the data inputs of
+       ``u_fill.beat_data[254]`` in each bank.
      - −3.0 ps at SS, +1.8 ps at FF, +2.3 and +1.5 ps in shift mode, port skew 50.2 ps at SS
-       against 58.8 ps
-     - final flat run, the whole design, final
-   * - ``make signoff`` stopped in its own checks on a make-rule fault, which commit 4b2878f
-       mends, so the pin check and the flat run were made in the working copy. It now signs
-       off both revisions, runs each revision's own checks, the pin check, the hand-off views
-       and the check of their constraints, and lists every failure at its end instead of
-       stopping. The new clean run is its first run end to end.
-     - stopped after 2,971 s, after the three levels' verdicts
-     - clean run, d1dbbd2
-   * - The top's DRC deck ran on part of the die, and layout against schematic was checked
-       by tracing metal to the cells' pins, since the kit has no deck for it. The partitions
-       were traced to their pins only.
-     - 143 of 713 windows
-     - clean run, d1dbbd2, ``naartjie_tl1``, base
-   * - The SRAMs have no layout in the kit, timing views at the typical corner only (derated
-       10%), and the power that the specification assigns. Every figure that rests on them
-       is an estimate.
-     - not measured
-     - every run
-   * - Mutants survive within the bars of 85% of the full draw and 70% of the control draw.
-       The top's survivor in the draw inverts the window register file's write
+       against 58.8 ps, slew 204.3 ps at the four pins
+     - clean run at 50769e1, flat timing, final
+   * - The top's clock tree moves with the partitions' views. Its registers stand in an L in
+       the north-west corner, so the tree's branch points fall over the partitions, and the
+       padding for the partitions' insertion delay runs inside the same tree for up to 17
+       levels. A tree built from a placed trunk closed the final top in trial runs, but left
+       the base top one slew over. It is kept on the branch ``top-clock-trunk`` and was not
+       run end to end (run record Top-level closure of the base revision, section Clock tree
+       of the top).
+     - base top port skew 94.9 ps and hold −7.9 ps with the partitions' port wires held
+       whole, and with the trunk port skew 26.8 ps and 202 ps at ``link_branch337/A`` against
+       200 ps
+     - trial runs of the same record
+   * - The base top's hold margin in shift mode at FF rests on the extraction. The hand-off's
+       timing session, on the flow's own extraction, reads a negative slack where the
+       sign-off command passes.
+     - +0.6 ps at sign-off, −4.48 ps in the hand-off's session
+     - clean run at 50769e1, ``naartjie_tl1``, base
+   * - Two mutants survive at the top within the bars of 85% of the full draw and 70% of the
+       control draw. The survivor in the draw inverts the window register file's write
        clock, and an earlier draw of the final revision also left counter 9's clock-gate
        enable held at 1. Neither changes anything at the ports. Bench checks inside the design
        caught both, but the sign-off command's design check does not allow a bench to reach
        inside the design, so they were taken out again (run record Bench checks for the
        surviving mutants).
-     - caught, top 29 of 30 and 20 of 20, bank 27 of 30 and 19 of 20, hub 29 of 30 and
-       18 of 20
-     - clean run, d1dbbd2, every level, base
-   * - No capture cycle was timed or simulated, and the final revision's routed netlists
-       have not been through the shift run.
+     - caught, top 29 of 30 and 20 of 20 in both revisions, bank 27 of 30 and 19 of 20 (base)
+       and 28 of 30 and 19 of 20 (final), hub 29 of 30 and 18 of 20
+     - clean run at 50769e1, every level
+   * - The top's DRC deck ran on part of the die, and layout against schematic was checked
+       by tracing metal to the cells' pins, since the kit has no deck for it. The partitions
+       were traced to their pins only.
+     - 143 of 713 windows in each revision
+     - clean run at 50769e1, ``naartjie_tl1``
+   * - The SRAMs have no layout in the kit, timing views at the typical corner only (derated
+       10%), and the power that the specification assigns. Every figure that rests on them
+       is an estimate.
+     - not measured
+     - every run
+   * - No capture cycle was timed or simulated.
      - not measured
      - none
    * - The skew allowed between the ``clk`` and ``aclk`` pins is not known.
@@ -855,15 +978,14 @@ report. None is waived.
    * - The top's supply pins are stubs at the die edge, and the M9 straps are not declared
        as pins.
      - 0 pin shapes on M9
-     - clean run, d1dbbd2, ``naartjie_tl1``, base
+     - clean run at 50769e1, ``naartjie_tl1``, base
 
 Three items of the clean run at d1dbbd2 have been closed since. The two slews at the hub's L2
-fill pins, 219.7 and 204.7 ps against 200 ps, were closed by the repeater bay, and in the bay 4
-run the base top's worst slew is 171.8 ps at ``u_bank3/fill_data[217]`` against 182.2 ps (run
-record Top-level closure of the base revision, section Repeater bay). The flat run's port skew
-(65.7 ps at SS) and hold misses (−16.6 ps at SS and −11.1 ps at FF in functional mode) were
-closed by the same layout, on which the flat timing puts the top's port registers 45.6 ps from
-the mean at SS and meets hold with +8.0 ps at SS and +5.6 ps at FF (same record and section).
-The split of the top's drop by layer, given under IR drop between levels, became possible once
-the split script merged each layer's shapes into rectangles as the drop analysis does (same
-record, section Clean run).
+fill pins, 219.7 and 204.7 ps against 200 ps, were closed by the repeater bay. In the clean run
+at 50769e1 the base top's worst slew is 171.8 ps at ``u_bank3/fill_data[217]`` against
+182.2 ps. The flat timing's port skew (65.7 ps at SS) and hold misses (−16.6 ps at SS and
+−11.1 ps at FF in functional mode) were closed by the same layout, on which the flat timing
+puts the top's port registers 45.5 ps from the mean at SS and meets hold with +8.0 ps at SS and
++5.6 ps at FF (run record Top-level closure of the base revision, section Repeater bay). The
+fault of a make rule that stopped ``make signoff`` in its own checks at d1dbbd2 was mended, and
+the clean run at 50769e1 ran every step to its end.
