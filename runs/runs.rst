@@ -236,7 +236,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 2.90% to 1.52% (VDD)
    * - Routed at commit d1dbbd2 (top cells by function, new grid), clean ``make signoff``
      - ``tl1_bank`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +49.7
      - 0
      - +7.0 (FF)
@@ -299,7 +299,7 @@ stage does not give. The records beside this table describe the runs that decide
      - −
    * - Routed at commit 50769e1, clean ``make signoff``
      - ``tl1_bank`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +49.7
      - 0
      - +7.0 (FF)
@@ -308,7 +308,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 3,464.3 routed
    * - Routed at commit 50769e1, clean ``make signoff``
      - ``tl1_hub`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +137.1
      - 0
      - +9.4 (FF)
@@ -317,13 +317,40 @@ stage does not give. The records beside this table describe the runs that decide
      - 4,253.0 routed
    * - Routed at commit 50769e1, clean ``make signoff``
      - ``naartjie_tl1`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +21.3
      - 0
      - +0.6 (FF)
      - 0 markers after the detailed route
      - 0 markers
      - 1,323.5 routed
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS; release PASS
+     - +102.5
+     - 0
+     - +7.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,716.9 routed
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS; release PASS
+     - +137.1
+     - 0
+     - +9.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,253.0 routed
+   * - Routed at commit 50769e1, clean ``make signoff``
+     - ``naartjie_tl1`` final
+     - GDS, SIGNOFF OPEN (one slew); release FAIL
+     - +24.1
+     - 0
+     - +5.0 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,274.0 routed
 
 Records
 -------

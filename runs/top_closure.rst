@@ -261,6 +261,71 @@ Attempts on it:
 The partition change was taken back, so the committed flow gives the layouts of bay 4. The
 final revision stays open on that one pin.
 
+Clock tree of the top
+---------------------
+
+The third attempt above showed how much the top's tree moves with the partitions' views. The
+registers stand in an L in the north-west corner (747 in the west strip, 412 in the north strip,
+a few near the hub and along the south strip), so the sinks' bounding box is the whole die, and
+the tree builder's upper branch points fall over the partitions, where there are no rows. The
+padding for the partitions' insertion delay (228 to 281 ps) ran inside the same tree, along the
+south strip and back, for up to 17 levels. Which strip a legalised buffer came to decided tens
+of ps.
+
+A tree from a placed trunk was built in scratch runs on the partitions of the third attempt: a
+root beside the ``clk`` port, a tap at the centroid of each strip's registers, taps of their own
+for the clock gates by strip and fanout, the builder growing trees only from the taps
+(``-clk_nets``), and delay chains at the root that bring every tap and each partition branch to
+the latest of the register mean and the partitions' port registers. Sign-off figures from
+``--only slack,clocks,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision
+     - Registers at the tree stage (ps)
+     - Port skew (ps)
+     - Setup / hold (ps)
+     - Slack, clocks, electrical
+   * - one tree (the flow)
+     - base
+     - 626 to 790
+     - 94.9
+     - +23.4 / −7.9
+     - fail, fail, pass
+   * - one tree (the flow)
+     - final
+     - 649 to 693
+     - 41.5
+     - +40.3 / +5.2
+     - pass, pass, pass
+   * - trunk, gate taps by fanout, one bay buffer for all partitions
+     - base
+     - 595 to 632
+     - 43.1
+     - +12.4 / −3.0
+     - fail (hold), pass, fail (221 ps at the north tap, driven by the chain's last BUFx4)
+   * - trunk, each branch fed by a BUFx12 after its chain, bank pairs along the strips
+     - base
+     - 602 to 632
+     - 26.8
+     - +17.9 / +8.3
+     - pass, pass, fail (202 ps at ``link_branch337/A``, a hub L2 output that crosses the
+       street whole)
+   * - the same
+     - final
+     - 589 to 640
+     - 43.8
+     - +60.7 / +1.0
+     - pass, pass, pass
+
+The trunk closes the final revision's top in these runs and keeps the base revision's port
+skew at 26.8 ps, but the base revision then misses one slew by 2 ps on a wire from the hub that
+the bay does not yet break, and the partitions stand 25 to 55 ps before the registers' mean on
+the extracted wires. It was not run end to end, so it is kept on the branch ``top-clock-trunk``
+and the clean run below uses the flow of the repeater bay.
+
 Mutants
 -------
 
@@ -276,8 +341,429 @@ is due), and were taken out again because the sign-off command's design check do
 bench to reach inside the design (run record Bench checks for the surviving mutants). The
 mutant check passes without them (29 of 30 in the full draw, 20 of 20 in the control draw).
 
-Clean run
----------
+Clean run of both revisions
+---------------------------
+
+``make signoff``, which now signs off both revisions, ran unattended in a fresh clone of commit
+50769e1 beside the project's folder, with an empty build folder and 8 layout threads, and ended
+after 7,171 s. Its verdict lines and the end of its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tl1_hub-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS naartjie_tl1-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tl1_bank-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tl1_hub-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN naartjie_tl1-final (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   failed:
+   flat timing of final
+   make: *** [Makefile:152: signoff] Error 2
+   make signoff exit 2 after 7171 s
+
+Every own check of the base revision passed: the four-state run, the scan shift through all 26
+chains of the routed netlists, the floorplan and utilization checks, the SLVT share (0.8% to
+9.5% routed) and flat timing (setup +31.2 ps, hold +8.0 ps at SS and +5.6 ps at FF, port skew
+45.6 ps at SS against 58.8 ps). For the final revision, the four-state run, the scan shift, the
+floorplan checks and the SLVT share passed, and flat timing failed on one hold path at SS
+(−3.0 ps, listed). The SLVT share of the synthesized netlists, the pin check of every level
+(routed DEF and LEF, final against base, 0 differences over 520, 2,563 and 1,220 pins), the
+hand-off of both revisions and the comparison of its standalone constraints with the project's
+(24 cases, equal slacks and constraints) passed, and every own check failed its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Drop VDD / VSS
+     - Power (mW)
+     - Port skew at SS (ps)
+     - Verdict
+   * - ``tl1_bank`` base
+     - +49.7
+     - +7.0
+     - 0.74%
+     - 64.1
+     - 28.0
+     - PASS
+   * - ``tl1_hub`` base
+     - +137.1
+     - +9.4
+     - 0.65%
+     - 24.4
+     - 15.3
+     - PASS
+   * - ``naartjie_tl1`` base
+     - +21.3
+     - +0.6
+     - 1.52% / 1.93%
+     - 283.5
+     - 36.2
+     - PASS
+   * - ``tl1_bank`` final
+     - +102.5
+     - +7.0
+     - 0.74%
+     - 64.5
+     - 20.2
+     - PASS
+   * - ``tl1_hub`` final
+     - +137.1
+     - +9.4
+     - 0.66%
+     - 24.9
+     - 15.3
+     - PASS
+   * - ``naartjie_tl1`` final
+     - +24.1
+     - +5.0
+     - 1.53% / 1.94%
+     - 285.7
+     - 38.7
+     - OPEN (176.9 ps at ``u_bank3/fill_data[226]``)
+
+``scripts/ir_split.py`` on this run's base top gives the same split as the run at d1dbbd2 to
+0.01 mV (10.648 mV on VDD at ``u_bank0``, 13.525 mV on VSS at ``u_bank3``, 12.5 mV of the
+latter on the steepest path along a bank's M6 pin strap), since the grid and the partitions'
+pins did not change.
+
+The base top's hold slack of +0.6 ps is in shift mode at FF. The hand-off's timing session,
+which reads the flow's own extraction rather than the sign-off command's, puts the same check
+at −4.5 ps (the comparison of the standalone constraints gives that figure with both files),
+so the margin there depends on the extraction and is thin.
+
+The worst five paths of each level, in functional mode, setup at SS and hold at FF, from the
+sign-off runs' reports (written by ``scripts/worst_paths.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+   * - ``tl1_bank-base``
+     - setup at SS
+     - +49.7
+     - ``u_retire.head[1]$_DFF_P_``
+     - ``u_retire.head[0]$_DFF_P_/D``
+   * - ``tl1_bank-base``
+     - setup at SS
+     - +55.0
+     - ``u_retire.head[1]$_DFF_P_``
+     - ``u_retire.head[5]$_DFF_P_/D``
+   * - ``tl1_bank-base``
+     - setup at SS
+     - +57.3
+     - ``u_retire.head[1]$_DFF_P_``
+     - ``u_retire.head[6]$_DFF_P_/D``
+   * - ``tl1_bank-base``
+     - setup at SS
+     - +63.0
+     - ``u_retire.head[1]$_DFF_P_``
+     - ``u_retire.head[9]$_DFF_P_/D``
+   * - ``tl1_bank-base``
+     - setup at SS
+     - +66.6
+     - ``u_retire.head[1]$_DFF_P_``
+     - ``u_retire.head[8]$_DFF_P_/D``
+   * - ``tl1_bank-base``
+     - hold at FF
+     - +7.0
+     - ``u_miss.g_entry[6].value[19]$_DFF_P_``
+     - ``u_miss.g_entry[5].value[19]$_DFF_P_/SI``
+   * - ``tl1_bank-base``
+     - hold at FF
+     - +9.8
+     - ``u_miss.g_entry[31].value[19]$_DFF_P_``
+     - ``u_miss.g_entry[24].value[33]$_DFF_P_/SI``
+   * - ``tl1_bank-base``
+     - hold at FF
+     - +9.9
+     - ``u_miss.g_entry[0].value[39]$_DFF_P_``
+     - ``u_miss.g_entry[2].value[39]$_DFF_P_/SI``
+   * - ``tl1_bank-base``
+     - hold at FF
+     - +9.9
+     - ``u_miss.g_entry[6].value[33]$_DFF_P_``
+     - ``u_miss.g_entry[7].value[33]$_DFF_P_/SI``
+   * - ``tl1_bank-base``
+     - hold at FF
+     - +10.3
+     - ``u_input.g_entry[4].value[43]$_DFF_P_``
+     - ``u_input.g_entry[0].value[43]$_DFF_P_/SI``
+   * - ``tl1_hub-base``
+     - setup at SS
+     - +137.1
+     - ``g_return[0].u_return.g_entry[5].u_entry.q[22]$_DFF_P_``
+     - ``scan_out[2]``
+   * - ``tl1_hub-base``
+     - setup at SS
+     - +143.5
+     - ``u_split.g_lookup[3].u_lookup.q[11]$_DFF_P_``
+     - ``bk_lk_tag[103]``
+   * - ``tl1_hub-base``
+     - setup at SS
+     - +144.0
+     - ``u_split.g_lookup[1].u_lookup.q[37]$_DFF_P_``
+     - ``bk_lk_tag[61]``
+   * - ``tl1_hub-base``
+     - setup at SS
+     - +144.0
+     - ``u_split.g_lookup[1].u_lookup.q[48]$_DFF_P_``
+     - ``bk_lk_set[9]``
+   * - ``tl1_hub-base``
+     - setup at SS
+     - +145.1
+     - ``u_split.g_lookup[3].u_lookup.q[33]$_DFF_P_``
+     - ``bk_lk_tag[125]``
+   * - ``tl1_hub-base``
+     - hold at FF
+     - +9.4
+     - ``u_input.u_head.q[31]$_DFF_P_``
+     - ``u_input.u_spare.q[34]$_DFF_P_/SI``
+   * - ``tl1_hub-base``
+     - hold at FF
+     - +9.9
+     - ``u_input.u_head.q[18]$_DFF_P_``
+     - ``u_input.u_spare.q[29]$_DFF_P_/SI``
+   * - ``tl1_hub-base``
+     - hold at FF
+     - +9.9
+     - ``u_input.u_spare.q[149]$_DFF_P_``
+     - ``u_input.u_head.q[155]$_DFF_P_/SI``
+   * - ``tl1_hub-base``
+     - hold at FF
+     - +9.9
+     - ``u_split.g_lookup[1].u_lookup.q[45]$_DFF_P_``
+     - ``u_split.g_lookup[1].u_lookup.q[42]$_DFF_P_/SI``
+   * - ``tl1_hub-base``
+     - hold at FF
+     - +10.1
+     - ``u_input.u_spare.q[159]$_DFF_P_``
+     - ``u_input.u_head.q[178]$_DFF_P_/SI``
+   * - ``naartjie_tl1-base``
+     - setup at SS
+     - +21.3
+     - ``rst_n``
+     - ``u_bank3/rst_n``
+   * - ``naartjie_tl1-base``
+     - setup at SS
+     - +48.0
+     - ``rst_n``
+     - ``au_ready``
+   * - ``naartjie_tl1-base``
+     - setup at SS
+     - +50.6
+     - ``u_register_file.g_counter[8].u_counter.increment_q[0]$_DFF_P_``
+     - ``u_register_file.g_counter[8].u_counter.count_q[24]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-base``
+     - setup at SS
+     - +55.5
+     - ``u_register_file.g_counter[5].u_counter.increment_q[0]$_DFF_P_``
+     - ``u_register_file.g_counter[5].u_counter.count_q[47]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-base``
+     - setup at SS
+     - +59.8
+     - ``u_register_file.g_counter[0].u_counter.count_q[0]$_SDFF_PP0_``
+     - ``u_register_file.g_counter[0].u_counter.count_q[47]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-base``
+     - hold at FF
+     - +3.3
+     - ``au_quad[38]``
+     - ``u_hub/au_quad[38]``
+   * - ``naartjie_tl1-base``
+     - hold at FF
+     - +3.3
+     - ``au_quad[97]``
+     - ``u_hub/au_quad[97]``
+   * - ``naartjie_tl1-base``
+     - hold at FF
+     - +3.7
+     - ``au_quad[63]``
+     - ``u_hub/au_quad[63]``
+   * - ``naartjie_tl1-base``
+     - hold at FF
+     - +4.1
+     - ``au_quad[82]``
+     - ``u_hub/au_quad[82]``
+   * - ``naartjie_tl1-base``
+     - hold at FF
+     - +4.2
+     - ``au_quad[88]``
+     - ``u_hub/au_quad[88]``
+   * - ``tl1_bank-final``
+     - setup at SS
+     - +102.5
+     - ``u_set_state.line_seq[731]$_DFFE_PP_``
+     - ``scan_out[0]``
+   * - ``tl1_bank-final``
+     - setup at SS
+     - +111.1
+     - ``u_retire.head[0]$_DFF_P_``
+     - ``u_data.credits[2]$_SDFF_PP1_/D``
+   * - ``tl1_bank-final``
+     - setup at SS
+     - +111.9
+     - ``u_data.ret_data[113]$_DFF_P_``
+     - ``ret_data[113]``
+   * - ``tl1_bank-final``
+     - setup at SS
+     - +113.1
+     - ``u_retire.head[0]$_DFF_P_``
+     - ``u_data.g_memory[0].u_data.u_ram/ce_in``
+   * - ``tl1_bank-final``
+     - setup at SS
+     - +116.2
+     - ``u_data.ret_data[123]$_DFF_P_``
+     - ``ret_data[123]``
+   * - ``tl1_bank-final``
+     - hold at FF
+     - +7.0
+     - ``head_seq[5]``
+     - ``u_lock_clear.head_q[5]$_SDFF_PP0_/D``
+   * - ``tl1_bank-final``
+     - hold at FF
+     - +7.1
+     - ``head_seq[0]``
+     - ``u_lock_clear.head_q[0]$_SDFF_PP0_/D``
+   * - ``tl1_bank-final``
+     - hold at FF
+     - +10.5
+     - ``u_miss.g_entry[11].value[22]$_DFF_P_``
+     - ``u_miss.g_entry[10].value[37]$_DFF_P_/SI``
+   * - ``tl1_bank-final``
+     - hold at FF
+     - +10.6
+     - ``u_tag.g_hold[0].tags[129]$_DFFE_PP_``
+     - ``u_tag.g_hold[1].tags[135]$_DFFE_PP_/SI``
+   * - ``tl1_bank-final``
+     - hold at FF
+     - +11.0
+     - ``u_input.g_entry[0].value[27]$_DFF_P_``
+     - ``u_input.input_lookup[41]$_DFF_P_/SI``
+   * - ``tl1_hub-final``
+     - setup at SS
+     - +137.1
+     - ``g_return[0].u_return.g_entry[5].u_entry.q[22]$_DFF_P_``
+     - ``scan_out[2]``
+   * - ``tl1_hub-final``
+     - setup at SS
+     - +143.5
+     - ``u_split.g_lookup[3].u_lookup.q[11]$_DFF_P_``
+     - ``bk_lk_tag[103]``
+   * - ``tl1_hub-final``
+     - setup at SS
+     - +144.0
+     - ``u_split.g_lookup[1].u_lookup.q[37]$_DFF_P_``
+     - ``bk_lk_tag[61]``
+   * - ``tl1_hub-final``
+     - setup at SS
+     - +144.0
+     - ``u_split.g_lookup[1].u_lookup.q[48]$_DFF_P_``
+     - ``bk_lk_set[9]``
+   * - ``tl1_hub-final``
+     - setup at SS
+     - +145.1
+     - ``u_split.g_lookup[3].u_lookup.q[33]$_DFF_P_``
+     - ``bk_lk_tag[125]``
+   * - ``tl1_hub-final``
+     - hold at FF
+     - +9.4
+     - ``u_input.u_head.q[31]$_DFF_P_``
+     - ``u_input.u_spare.q[34]$_DFF_P_/SI``
+   * - ``tl1_hub-final``
+     - hold at FF
+     - +9.9
+     - ``u_input.u_head.q[18]$_DFF_P_``
+     - ``u_input.u_spare.q[29]$_DFF_P_/SI``
+   * - ``tl1_hub-final``
+     - hold at FF
+     - +9.9
+     - ``u_input.u_spare.q[149]$_DFF_P_``
+     - ``u_input.u_head.q[155]$_DFF_P_/SI``
+   * - ``tl1_hub-final``
+     - hold at FF
+     - +9.9
+     - ``u_split.g_lookup[1].u_lookup.q[45]$_DFF_P_``
+     - ``u_split.g_lookup[1].u_lookup.q[42]$_DFF_P_/SI``
+   * - ``tl1_hub-final``
+     - hold at FF
+     - +10.1
+     - ``u_input.u_spare.q[159]$_DFF_P_``
+     - ``u_input.u_head.q[178]$_DFF_P_/SI``
+   * - ``naartjie_tl1-final``
+     - setup at SS
+     - +24.1
+     - ``rst_n``
+     - ``u_register_file.g_counter[0].u_counter.count_q[16]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - setup at SS
+     - +24.6
+     - ``rst_n``
+     - ``u_register_file.g_counter[0].u_counter.count_q[15]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - setup at SS
+     - +43.7
+     - ``rst_n``
+     - ``u_register_file.g_counter[0].u_counter.count_q[6]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - setup at SS
+     - +44.0
+     - ``rst_n``
+     - ``u_register_file.g_counter[0].u_counter.count_q[8]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - setup at SS
+     - +44.5
+     - ``rst_n``
+     - ``u_register_file.g_counter[0].u_counter.count_q[9]$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - hold at FF
+     - +5.0
+     - ``u_register_file.read_hold_q[12]$_SDFFE_PP0P_``
+     - ``u_register_file.g_counter[11].u_counter.count_q[38]$_SDFF_PP0_/SI``
+   * - ``naartjie_tl1-final``
+     - hold at FF
+     - +5.5
+     - ``axi_bready``
+     - ``u_axi_frontend.awready_q$_SDFF_PP0_/D``
+   * - ``naartjie_tl1-final``
+     - hold at FF
+     - +5.6
+     - ``u_register_file.read_hold_q[15]$_SDFFE_PP0P_``
+     - ``u_register_file.g_counter[5].u_counter.count_q[38]$_SDFF_PP0_/SI``
+   * - ``naartjie_tl1-final``
+     - hold at FF
+     - +5.7
+     - ``u_register_file.g_counter[8].u_counter.count_q[0]$_SDFF_PP0_``
+     - ``u_register_file.g_counter[3].u_counter.count_q[43]$_SDFF_PP0_/SI``
+   * - ``naartjie_tl1-final``
+     - hold at FF
+     - +6.0
+     - ``u_register_file.read_data_q[25]$_DFFE_PP_``
+     - ``u_register_file.g_counter[5].u_counter.count_q[21]$_SDFF_PP0_/SI``
+
+The release runs (``make release``, ``--release`` on each level of both revisions, against the
+figures recorded above, 3,594 s in the same clone at commit ab03606, whose flow and RTL are
+those of 50769e1) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naartjie_tl1-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tl1_bank-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL naartjie_tl1-final (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The final top fails at release on the one slew that its pending row lists, since the release
+bars allow nothing open.
+
+Clean run at d1dbbd2
+--------------------
 
 ``make signoff`` ran unattended in a fresh clone of commit d1dbbd2 with an empty build folder,
 on 8 layout threads, and stopped after 2,971 s. Its verdict lines:
