@@ -57,8 +57,8 @@ $(call handoff_dir,$(1),$(2))/$(1)_$(3).lib: $(call layout_dir,$(1),$(2))/$(1)_$
 endef
 
 # the top's abstract and timing views are read by no later layout step, so the hand-off writes
-# them itself from the routed database in a folder of its own: the abstract with the layout's
-# script, the timing views with that script's first part, since its last step serves partitions
+# them itself from the routed database in a folder of its own, with the layout's abstract and view
+# scripts
 handoff_top_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call handoff_work,$(1),$(2)) \
   SDC=$(call layout_sdc,$(1)) THREADS=$(HANDOFF_THREADS) \
   BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
@@ -88,9 +88,9 @@ $(foreach view,$(handoff_views),$(eval $(call handoff_top_view_rules,$(1),$(2),$
 endef
 
 define handoff_top_view_rules
-$(call handoff_dir,$(1),$(2))/$(1)_$(3).lib: scripts/handoff/top_view.tcl $(call handoff_top_inputs,$(1),$(2))
+$(call handoff_dir,$(1),$(2))/$(1)_$(3).lib: flow/view.tcl flow/lib/clock.tcl $(call handoff_top_inputs,$(1),$(2))
 	@mkdir -p $$(@D)
-	$$(call handoff_top_run,$(1),$(2),scripts/handoff/top_view.tcl,view_$(handoff_corner_$(3)),CORNER=$(handoff_corner_$(3)))
+	$$(call handoff_top_run,$(1),$(2),flow/view.tcl,view_$(handoff_corner_$(3)),CORNER=$(handoff_corner_$(3)))
 	cp $(call handoff_work,$(1),$(2))/$(1)_$(3).lib $$@
 endef
 

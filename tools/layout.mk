@@ -39,10 +39,10 @@ layout_previous_detail_route = global_route
 layout_previous_eco = detail_route
 layout_previous_final = eco
 layout_extra_power = $(wildcard flow/$(1)/grid.tcl)
-layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl
+layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/trunk.tcl)
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
-layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl)
+layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl) $(wildcard flow/$(1)/trunk.tcl)
 layout_extra_final = flow/lib/repair.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2)) $(call layout_block_libs,$(1),$(2))
