@@ -4,8 +4,12 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 read_stage global_place
 estimate_parasitics -placement
 
-# a buffer at every port, so that no port's wire meets logic inside
-buffer_ports -inputs -outputs
+# a buffer at every port, so that no port's wire meets logic inside; held inputs have theirs
+if {$hold_input_buffers} {
+  buffer_ports -outputs
+} else {
+  buffer_ports -inputs -outputs
+}
 repair_design
 foreach tie [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {
   repair_tie_fanout -separation 2 $tie

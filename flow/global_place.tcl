@@ -13,6 +13,15 @@ scan_enable_tree scan_en $scan_buffer $scan_fanout
 
 join_level_group
 
+# the partitions' inputs, each through a buffer held at its pin
+if {$hold_input_buffers} {
+  set held [buffer_inputs_at_pins $input_buffer]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # placement by timing and congestion, from there
 global_placement -incremental {*}$place_options -density $place_density -overflow $place_overflow
 

@@ -128,8 +128,9 @@ def within(a, b):
     return b[0] <= a[0] and a[2] <= b[2] and b[1] <= a[1] and a[3] <= b[3]
 
 
-# cells that pass a chain on: buffers and inverters that repair may add, and lockup latches
-PASSING = {"BUF": "Y", "HB": "Y", "INV": "Y", "DLL": "Q"}
+# cells that pass a chain on: buffers and inverters that repair may add (the placer's rebuffering
+# also takes the clock inverters), and lockup latches
+PASSING = {"BUF": "Y", "HB": "Y", "INV": "Y", "CKINV": "Y", "DLL": "Q"}
 
 
 def passing_output(master):
@@ -179,7 +180,7 @@ def enable_sinks(port, components, nets):
             master = components.get(inst, ("",))[0]
             if pin == "A" and master.startswith(("BUF", "HB")):
                 frontier.append((net_of.get((inst, "Y")), inverted))
-            elif pin == "A" and master.startswith("INV"):
+            elif pin == "A" and master.startswith(("INV", "CKINV")):
                 frontier.append((net_of.get((inst, "Y")), not inverted))
             elif inst != "PIN" and not inverted:
                 sinks.add((inst, pin))

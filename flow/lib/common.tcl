@@ -324,3 +324,45 @@ proc report_stage {stage} {
   puts [format "figure %s cell_area_um2 %.1f" $stage $cells]
   puts [format "figure %s utilization_pct %.2f" $stage [expr {100.0 * $cells / $free}]]
 }
+
+# every input but the clocks drives one buffer at its pin, held there for the rest of the flow, so
+# that a partition's view shows that buffer's pin alone: timing-driven placement had moved the first
+# buffer of a fill data input 56 um inside, and the view then gave the top 13.8 fF and a tighter slew
+# limit at that pin. The port's wire stays whole, and the scan enable and test mode, which the
+# port-buffer pass skips under case analysis, get theirs the same way
+proc buffer_inputs_at_pins {buffer} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [dbu 0.5]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set held {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clocks || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [um $x] [um $y]] \
+      -buffer_name port_buffer -net_name port_wire
+    lappend held [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    $net setDoNotTouch 1
+  }
+  puts "figure input_buffers held [llength $held]"
+  return $held
+}

@@ -26,6 +26,10 @@ set place_density 0.75
 set place_overflow 0.1
 set place_options {-timing_driven -routability_driven}
 
+# input buffers at the pins, held before placement by timing
+set hold_input_buffers 1
+set input_buffer BUFx2_ASAP7_75t_R
+
 # scan
 set scan_chains 4
 set scan_clocks {clk}
