@@ -45,3 +45,12 @@ report_check_types -max_slew -max_capacitance -violators
 puts [format "figure final setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts [format "figure final setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts [format "figure final hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# shift mode on the same wires, for comparison with sign-off's extraction
+read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+set_propagated_clock [all_clocks]
+foreach name $::repair_corners {
+  read_spef -corner $name $layout/final.spef
+}
+puts [format "figure final shift_setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "figure final shift_hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

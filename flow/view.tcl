@@ -19,9 +19,9 @@ read_spef $layout/final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view $layout/${level}_$view.lib
 
-# mean insertion delay to the registers at the signal ports, beside the view, which the top
-# balances its tree to; clocks, the reset and the scan ports reach nearly every register and are
-# left out
+# mean insertion delay of the first clock to the registers at the signal ports, beside the view,
+# which the top balances its tree to; clocks, the reset and the scan ports reach nearly every
+# register and are left out
 source $::env(FLOW_DIR)/lib/clock.tcl
 set skipped {rst_n scan_en test_mode}
 foreach clock [all_clocks] {
@@ -51,11 +51,17 @@ foreach port [all_outputs] {
     }
   }
 }
+# registers of other clocks at the ports (the top's AXI4-Lite front end on aclk) are left out
+set clock [get_name [lindex [all_clocks] 0]]
 set latencies {}
 foreach name [lsort -unique $clock_pins] {
-  set latency [pin_latency [get_pins $name] [get_name [lindex [all_clocks] 0]]]
+  with_output_to_variable arrival {report_arrival [get_pins $name]}
+  if {[string first "($clock ^)" $arrival] < 0 && [string first "($clock v)" $arrival] < 0} {
+    continue
+  }
+  set latency [pin_latency [get_pins $name] $clock]
   if {$latency eq ""} {
-    error "view: no clock arrival at $name"
+    error "view: no arrival of $clock read at $name"
   }
   lappend latencies $latency
 }

@@ -154,11 +154,13 @@ proc register_latencies {clock} {
   return $latencies
 }
 
-proc pin_latency {pin clock} {
+proc pin_latency {pin clock {corner ""}} {
   set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-  # with several corners loaded, the first (the slow one) is read
+  # with several corners loaded, the first (the slow one) is read unless another is named
   set scene {}
-  if {[info exists ::repair_corners]} {
+  if {$corner ne ""} {
+    set scene [list -scene $corner]
+  } elseif {[info exists ::repair_corners]} {
     set scene [list -scene [lindex $::repair_corners 0]]
   }
   with_output_to_variable text [list report_arrival -digits 6 {*}$scene $pin]

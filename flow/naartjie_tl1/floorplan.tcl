@@ -133,14 +133,25 @@ foreach pin [get_pins u_hub/l2_*] {
   size_link_driver $input
 }
 
-# the hub's L2 outputs cross the street whole, and drive the west strip's registers directly
+# the hub's L2 outputs take a repeater in the bay too: whole, one read 202 ps at the west end
 foreach pin [get_pins u_hub/l2_*] {
   if {[get_property $pin direction] ne "output"} {
     continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
-  branch_link_loads $net
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $bay_centre \
+    -buffer_name bay_repeater -net_name bay_wire
+  set output [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  lappend bay_repeaters [[$output getFirstOutput] getInst]
   $net setDoNotTouch 1
+  branch_link_loads $output
+  $output setDoNotTouch 1
 }
 
 # the top's own cells stay in the strips: the AXI4-Lite front end, the registers and the counters

@@ -35,6 +35,9 @@ set place_overflow 0.02
 # so the top is placed by wire length and congestion, and repaired after
 set place_options {-routability_driven}
 
+# the top's inputs are buffered at detailed placement, like its outputs
+set hold_input_buffers 0
+
 # scan
 set scan_chains 4
 set scan_clocks {aclk clk}
@@ -65,5 +68,7 @@ proc route_regions {plan} {
 set port_paths {l2_req_valid au_ready flt_valid}
 
 # clock tree
-# hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
-set hold_margin 5
+# hold is repaired to 10 ps over the limit: the shift-mode hold of the base revision read 5.1 ps
+# better at sign-off than on the layout's own extraction (+0.6 against -4.5 ps at FF), and the two
+# extractions disagree in either direction by about that much
+set hold_margin 10
