@@ -18,6 +18,7 @@ PARTITIONS = ("tl1_bank", "tl1_hub")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 THREADS = 4
+VIOLATORS_SHOWN = 10
 
 # the specification's bound on port registers in ASAP7: 5% of the period or 30 ps, whichever is larger
 PORT_SKEW_SHARE = 0.05
@@ -29,7 +30,9 @@ UNCERTAINTY_PS = {"setup": 35.0, "hold": 8.0}
 FIGURE = re.compile(r"^figure (\S+) (\S+) (\S+)$")
 BARE = re.compile(r"^driver without parasitics: (\S+)$")
 WIRELESS = re.compile(r"^driver without wire: +(\d+) +(\S+)$")
+VIOLATOR = re.compile(r"^violator (\S+) (\S+) (\S+) (\S+) (\S+)$")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+RULES = {"max_slew": "slew", "max_capacitance": "capacitance", "max_fanout": "fanout"}
 GROUP_FIGURES = ("registers", "min_ps", "mean_ps", "max_ps", "spread_ps", "offset_ps", "port_offset_ps")
 
 
@@ -92,6 +95,7 @@ class Run:
         self.clocks = []
         self.bare = []
         self.wireless = []
+        self.violators = []
 
     @property
     def name(self):
@@ -151,9 +155,16 @@ def run_sta(run, netlists, top_spef, copies, timeout):
         match = WIRELESS.match(line)
         if match:
             run.wireless.append((int(match.group(1)), match.group(2)))
+        match = VIOLATOR.match(line)
+        if match:
+            run.violators.append(match.groups())
 
 
-def judge(run, clocks, partitions):
+def sdc_fanout_limited(path):
+    return re.search(r"^\s*set_max_fanout\s", Path(path).read_text(), re.M) is not None
+
+
+def judge(run, clocks, partitions, fanout_limited):
     run.clocks = clocks
     if run.figures.get(("complete", "all")) != "1":
         run.fail("the script did not reach its end")
@@ -214,10 +225,28 @@ def judge(run, clocks, partitions):
             if slack is not None and slack < 0:
                 run.fail(f"{check} slack negative across {instance}: {slack:.1f}")
 
-    for check in ("max_slew", "max_capacitance", "max_fanout"):
-        violators = run.value(f"{check}_violators", "all")
-        if violators:
-            run.notes.append(f"{int(violators)} {check.replace('_', ' ')} violators")
+    # slew and capacitance fail on any pin over its limit, fanout only where the constraints set one
+    for rule, label in RULES.items():
+        count = run.value(f"{rule}_violators", "all")
+        listed = run.value(f"{rule}_listed", "all")
+        pins = [entry for entry in run.violators if entry[0] == rule]
+        if None in (count, listed):
+            continue
+        if listed != count or len(pins) != count:
+            run.fail(f"{int(count)} {label} violators counted, {int(listed)} listed in the report "
+                     f"and {len(pins)} read from it")
+        if not pins:
+            continue
+        if rule == "max_fanout" and not fanout_limited:
+            run.notes.append(f"{len(pins)} max fanout violators, with no fanout limit in the constraints")
+            continue
+        pins.sort(key=lambda entry: float(entry[3]) - float(entry[2]))
+        for _, pin, value, limit, unit in pins[:VIOLATORS_SHOWN]:
+            unit = "" if unit == "-" else f" {unit}"
+            run.fail(f"{label} {value}{unit} at {pin}, limit {limit}{unit}")
+        if len(pins) > VIOLATORS_SHOWN:
+            run.fail(f"{len(pins)} pins over their {label} limit, the worst {VIOLATORS_SHOWN} above "
+                     f"and every one in {run.log.name}")
 
     for name, subject in list(run.figures):
         if name == "clock_gates_opened":
@@ -434,8 +463,9 @@ def main():
             for job in jobs:
                 job.result()
         clocks_by_mode = {mode: sdc_clocks(inputs / f"{TOP}.{mode}.sdc") for mode in arguments.modes}
+        fanout_by_mode = {mode: sdc_fanout_limited(inputs / f"{TOP}.{mode}.sdc") for mode in arguments.modes}
         for run in runs:
-            judge(run, clocks_by_mode[run.mode], partitions)
+            judge(run, clocks_by_mode[run.mode], partitions, fanout_by_mode[run.mode])
         if file_states(sources) != {name: state for name, (state, digest) in copied.items()}:
             notes.append("the layout was rewritten after it was copied; the figures are for the copy listed above")
 

@@ -486,9 +486,38 @@ if {[llength $boundary]} {
 }
 
 # slew, capacitance and fanout
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count $path_count
-figure max_slew_violators all [sta::max_slew_violation_count]
-figure max_capacitance_violators all [sta::max_capacitance_violation_count]
-figure max_fanout_violators all [sta::max_fanout_violation_count]
+# Every violator is listed with its figure and limit, and any other line of the report that
+# is not a title or a heading stops the run. The report leaves a fanout slack of -1 blank.
+set report [captured { report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 1000000 }]
+puts $report
+
+# the counts come after the report, because the timer crashes on a fanout count taken before
+# any fanout check has run
+set rules {max_slew {max slew} max_capacitance {max capacitance} max_fanout {max fanout}}
+foreach rule [dict keys $rules] {
+  figure ${rule}_violators all [sta::${rule}_violation_count]
+}
+
+set units [dict create max_slew [sta::unit_scale_abbrev_suffix time] \
+  max_capacitance [sta::unit_scale_abbrev_suffix capacitance] max_fanout -]
+set rule none
+set listed {max_slew 0 max_capacitance 0 max_fanout 0}
+foreach line [split $report \n] {
+  set titled [lsearch -exact [dict values $rules] $line]
+  if {$titled >= 0} {
+    set rule [lindex [dict keys $rules] $titled]
+  } elseif {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(?:-?[\d.]+ )?\(VIOLATED\)$} $line -> pin limit value]} {
+    if {$rule eq "none"} {
+      error "design rule violator before any title: $line"
+    }
+    puts "violator $rule $pin $value $limit [dict get $units $rule]"
+    dict incr listed $rule
+  } elseif {[string trim $line] ne "" && ![regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] && ![regexp {^-+$} $line]} {
+    error "unread line in the design rule report: $line"
+  }
+}
+dict for {rule count} $listed {
+  figure ${rule}_listed all $count
+}
 
 figure complete all 1

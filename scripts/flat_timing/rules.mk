@@ -14,11 +14,12 @@ flat-timing-final:
 flat-timing: flat-timing-base
 
 # the functional constraints with the period cut to 600 ps must fail on setup, the top's netlist
-# without u_bank3 on the missing partition, and the top's parasitics without the net of flt_ready
-# on its bare driver
+# without u_bank3 on the missing partition, the top's parasitics without the net of flt_ready
+# on its bare driver, and the top's parasitics with 200 fF added to flt_tag[9] on the port's slew
+# and its driver's load
 flat-timing-fails:
 	@rm -rf $(flat_timing_dir)/cases
-	@mkdir -p $(flat_timing_dir)/cases/no_bank3 $(flat_timing_dir)/cases/no_net
+	@mkdir -p $(flat_timing_dir)/cases/no_bank3 $(flat_timing_dir)/cases/no_net $(flat_timing_dir)/cases/loaded_net
 	@sed -f $(flat_timing_cases)/drop_bank3.sed build/naartjie_tl1-base/layout/final.v \
 	  > $(flat_timing_dir)/cases/no_bank3/final.v
 	@$(flat_timing) --modes func --corners SS --top-netlist $(flat_timing_dir)/cases/no_bank3/final.v \
@@ -41,5 +42,15 @@ flat-timing-fails:
 	  if [ $$status -eq 1 ] && grep -q '^FAIL func SS: 1 driver without parasitics that have a wire: flt_ready$$' $(flat_timing_dir)/cases/no_net/summary.txt; then \
 	    echo "flat timing failed the parasitics without the net of flt_ready, as it must"; \
 	  else echo "flat timing did not fail the parasitics without the net of flt_ready"; exit 1; fi
+	@awk -v 'net=flt_tag[9]' -v load=0.2 -f $(flat_timing_cases)/load_net.awk build/naartjie_tl1-base/layout/final.spef \
+	  > $(flat_timing_dir)/cases/loaded_net/naartjie_tl1.spef
+	@$(flat_timing) --modes func --corners SS --spef naartjie_tl1=$(flat_timing_dir)/cases/loaded_net/naartjie_tl1.spef \
+	  --out $(flat_timing_dir)/cases/loaded_net > /dev/null; status=$$?; \
+	  grep '^FAIL' $(flat_timing_dir)/cases/loaded_net/summary.txt; \
+	  if [ $$status -eq 1 ] \
+	    && grep -Eq '^FAIL func SS: slew [0-9.]+ ps at flt_tag\[9\], limit 200\.00 ps$$' $(flat_timing_dir)/cases/loaded_net/summary.txt \
+	    && grep -Eq '^FAIL func SS: capacitance [0-9.]+ fF at [^ ]+/Y, limit [0-9.]+ fF$$' $(flat_timing_dir)/cases/loaded_net/summary.txt; then \
+	    echo "flat timing failed the parasitics with flt_tag[9] loaded, as it must"; \
+	  else echo "flat timing did not fail the parasitics with flt_tag[9] loaded"; exit 1; fi
 
 .PHONY: flat-timing flat-timing-base flat-timing-final flat-timing-fails
