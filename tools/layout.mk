@@ -228,3 +228,16 @@ route: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(LAYOUT_REVISIONS),r
 layout-force:
 
 .PHONY: outline layout route ci-layout check-floorplan-fails layout-force $(foreach level,$(LAYOUT_LEVELS),early-$(level))
+
+# the worst slews at SS on the top's nets that cross a street, from the routed layout
+define street_slew_rules
+street-slews-$(1): $(call layout_dir,naartjie_tl1,$(1))/final.odb $(call layout_dir,naartjie_tl1,$(1))/final.spef
+	@$(call layout_env,naartjie_tl1,$(1)) laypnr -exit scripts/street/street_slews.tcl \
+	  > $(call layout_dir,naartjie_tl1,$(1))/street_slews.log 2>&1 \
+	  || { tail -20 $(call layout_dir,naartjie_tl1,$(1))/street_slews.log; exit 1; }
+	@grep '^figure' $(call layout_dir,naartjie_tl1,$(1))/street_slews.log
+
+.PHONY: street-slews-$(1)
+endef
+
+$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call street_slew_rules,$(revision))))
