@@ -84,15 +84,51 @@ proc cell_masters {} {
 
 route_again
 
-# the cells that repair added had no wires when it judged them: further rounds on the new wires
-# mend any slew, load, setup or hold miss that they left, and route again where they changed a
-# cell; at the top a buffer can be legalised far from its net, into another strip, so up to three
-# rounds run
+# the cells that repair added had no wires when it judged them: two further rounds on the new
+# wires mend any slew, load, setup or hold miss that they left, to the flow's margins, and route
+# again where they changed a cell; at the top a buffer can be legalised far from its net, into
+# another strip. After those, rounds go on only while the last routing misses a limit itself,
+# so that the stage never ends on a routing that it has not judged: with three rounds and no
+# judgement the final bank's last routing left a 204 ps slew inside it. Each routing moves hold
+# by a few ps, so rounds to the margins alone would never end
+proc failing_endpoints {delay} {
+  set names {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    # a lockup latch that borrows time ends at exactly zero
+    if {$name ni $::port_paths && [get_property $path slack] < 0} {
+      lappend names $name
+    }
+  }
+  return [llength [lsort -unique $names]]
+}
+
+# the paths between ports that are fitted by hand are left to sign-off: with SS and FF loaded
+# together the flow counts their budgets from another reference register than sign-off does at
+# each corner, and reads them up to 25 ps apart
+proc routing_misses {} {
+  set misses [expr {[failing_endpoints max] + [failing_endpoints min]}]
+  # sign-off derates slews by 5%, so the constraints' 200 ps is judged as 190
+  set_max_transition 190 [current_design]
+  incr misses [sta::max_slew_violation_count]
+  incr misses [sta::max_capacitance_violation_count]
+  read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  incr misses [failing_endpoints min]
+  reread_constraints
+  return $misses
+}
+
 set rounds 0
-while {$rounds < 3} {
+set settled 0
+while {$rounds < 5} {
   extracted
+  if {$rounds >= 2 && [routing_misses] == 0} {
+    set settled 1
+    break
+  }
   set masters [cell_masters]
-  if {[info procs level_eco_round] ne ""} {
+  if {[info procs level_eco_round] ne "" && $rounds < 2} {
     level_eco_round
   }
   repair_design
@@ -103,6 +139,7 @@ while {$rounds < 3} {
     fit_port_path $port 1
   }
   if {[cell_masters] eq $masters} {
+    set settled 1
     break
   }
   join_level_group
@@ -112,7 +149,12 @@ while {$rounds < 3} {
   route_again
   incr rounds
 }
+if {!$settled} {
+  extracted
+  set settled [expr {[routing_misses] == 0}]
+}
 puts "figure eco slew_rounds $rounds"
+puts "figure eco settled $settled"
 check_antennas -report_file $layout/eco.antenna.rpt
 
 save_stage eco
