@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it, and each finding below is
 one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D9
 are the departures from the plan and the faults found while the specification was written,
-each with the case that led to it. Sections named below are those of the Naartjie-TL1 specification.
+each with the case that led to it, and rows D10 to D12 are faults that layout runs showed. Sections named below are those of the Naartjie-TL1 specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
 the title and section of its run record. Where a row's run does not exist, the row says so.
@@ -263,7 +263,37 @@ the title and section of its run record. Where a row's run does not exist, the r
        their own in the west strip at the mouth of the street.
      - The top's sign-off (Top-level closure of the base revision, section Repeater bay)
        and ``make check-floorplan-naartjie_tl1-base``, which fails a top with no rows in the
-       bay or any cell in a street outside it.
+       bay or any cell in a street outside it. The hub's L2 request outputs, which still
+       crossed the street whole, read 202 ps at the west end in a trial run; they take bay
+       repeaters too (Clock trunk of the top and closure of the final revision, section
+       Street wires).
+   * - D11
+     - A partition's timing view gives the top the load and the slew limit of whatever its
+       input pin meets inside. In the final bank, timing-driven placement moved the first
+       buffer of ``fill_data[226]`` 56 µm inside, so the view gave 13.8 fF and a limit of
+       174.7 ps at that pin, and the top, which drives it from the bay across a street, read
+       176.9 ps there.
+     - medium
+     - Every partition input but the clock drives one buffer placed at its pin before the
+       timing-driven placement and held there, the scan enable and test mode included, and
+       the wire from the pin to it is never buffered again (see Floorplan). The worst input
+       pin of any partition view is then 1.4 fF.
+     - The views' input capacitance before and after, and the final top's electrical check
+       (Clock trunk of the top and closure of the final revision, section Partition inputs).
+   * - D12
+     - The top's registers stand in an L along three strips and its partitions' clock pins
+       lie in the channels, so one tree built by the tree builder over the whole die put its
+       branch points over the partitions. Which strip a legalised buffer came to moved the
+       port skew by tens of ps: with the same RTL and floorplan, the base top read 41.5 ps
+       and then 94.9 ps after only the partitions' views changed.
+     - high
+     - The top's tree is built from a placed trunk with one branch for each strip's
+       registers, each strip's gates of one fanout and each partition pin, balanced by
+       delay chains at the root against the partitions' measured port-register latency
+       (see Clocking).
+     - The top's clocks check in ``make signoff`` for both revisions and the flat timing's
+       port skew (Clock trunk of the top and closure of the final revision, sections Clock
+       trunk and Clean run).
 
 Directed tests
 --------------

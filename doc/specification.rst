@@ -761,7 +761,8 @@ street.
    * - West street, between banks 0 and 1
      - 10 µm high
      - the L2 link, clock and reset wires, and in a bay of 16 µm at its middle one repeater
-       on each of the L2 link's 269 wires into the hub
+       on each of the L2 link's 334 wires between the west strip and the hub, in both
+       directions, and the tap of the hub's clock branch
    * - Street between the hub and the west bank column
      - 10 µm wide
      - no cells, the wires between the hub and banks 0 and 1, the west fill bus and the L2
@@ -774,7 +775,15 @@ Every channel is at most 10 µm wide. The top's own cells are placed in the west
 south strips next to the pins and partition edges that they serve. No street holds cells but
 the west street's repeater bay. Unbroken, the wires into the hub were a single segment of about
 2.1 kΩ on M4, and sign-off read up to 220 ps of slew at the hub's pins against 200 (design
-review, D10). The L2 link's registers and their drivers stand in the west strip at the mouth of
+review, D10); the hub's L2 request outputs, whole, read 202 ps at the west end. Every L2 link
+wire that crosses the street therefore has a repeater in the bay, in either direction.
+
+Each partition input but the clock drives one buffer that stands at its pin, from before the
+timing-driven placement to the end of the flow, and the wire from the pin to it is never
+buffered again. A partition's timing view then shows that buffer's pin alone at each input
+(at most 1.4 fF), and the limit that it gives the top is that of the buffer's input. Where the
+placement had moved an input's first buffer inside the partition, the view gave the top
+13.8 fF and a slew limit of 174.7 ps at the pin (design review, D11). The L2 link's registers and their drivers stand in the west strip at the mouth of
 the street, in a group of their own, between the AXI4-Lite group to the north and the rest of
 the top's cells to the south.
 The plan's streets of about 5 µm beside the hub overflowed by about 7,000 tracks at the top's
@@ -835,17 +844,40 @@ return pins meet, and the window SRAMs and the link unit between them.
 Clocking
 --------
 
-``clk`` enters on the west edge at mid-height. The top's tree drives its own registers and
-the partitions' ``clk`` pins, and each partition builds its own tree from its pin in its own
-run. All four banks are one layout and have the same insertion delay, and the top balances
-its tree against the insertion delays that the partitions' timing views give. Within a
-partition the SRAMs' clock pins are on the register tree, so that an SRAM and the registers
+``clk`` enters on the west edge at mid-height. Each partition builds its own tree from its
+``clk`` pin in its own run, and all four banks are one layout with one insertion delay. Within
+a partition the SRAMs' clock pins are on the register tree, so that an SRAM and the registers
 around it are clocked together.
+
+The top's registers stand in an L along the west, north and south strips, and its partitions'
+clock pins lie in the channels beside the hub, so a tree built by the tree builder over the
+whole die puts its branch points over the partitions, where no rows stand. The top's tree is
+therefore built from a placed trunk:
+
+* a root buffer beside the ``clk`` port, in the west strip;
+* one branch for the registers of each strip, one for each strip's clock gates of one fanout
+  (the counters' gates, the L2 link's fill gate, its request gate), and one for each
+  partition's clock pin;
+* on each branch a head buffer at the root, the branch's delay chain, a driver, repeaters at
+  most 90 µm apart along the strips, and a tap at the centroid of the branch's registers or
+  gates, or in the row nearest the partition's pin (the hub's in the repeater bay);
+* the tree builder grows trees only below the taps and the clock gates, and behind the test
+  clock mux.
+
+The delay chains at the root bring every branch to the latest one at SS: a register branch's
+mean arrival, a gate branch's registers behind the gates, and a partition branch's pin
+arrival plus the latency of the partition's port registers that its routed timing view gives.
+The last buffer of each chain is sized to bring its branch closest at SS and FF together. The
+layout measures the branches again on the extracted wires and corrects a branch only where it
+is out by more than 25 ps, since each routing moves the branches by 10 to 20 ps. On the
+layouts of the clean run, every branch lies within about 20 ps of the others at SS, the top's
+port skew is about 30 to 40 ps at sign-off against the 58.8 ps bound, and the deepest
+register is 17 cells from the port.
 
 ``aclk`` enters beside ``clk`` and reaches the front end through the clock mux. Its tree is
 balanced with that of ``clk`` at the registers of the handshake, because every path between
 them has one ``clk`` period. The strips' registers are clocked as late as the partitions' own,
-about 540 ps at SS, while the front end's tree alone is about 120 ps deep, so a chain of
+about 630 ps at SS, while the front end's tree alone is about 120 ps deep, so a chain of
 buffers after the mux delays the front end's whole tree in both modes. The chain's buffers
 stand 30 µm apart, so that wire carries part of their delay as it does in the tree, and the
 last two are sized so that the two clocks' mean register arrivals meet within a few ps at SS
