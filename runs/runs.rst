@@ -351,6 +351,78 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,274.0 routed
+   * - Trunk run 1, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` base
+     - GDS, slack, clocks, electrical pass
+     - +30.7
+     - 0
+     - +8.8 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 1, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` final
+     - GDS, slack, clocks, electrical pass
+     - +44.8
+     - 0
+     - +14.3 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 2, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` base
+     - GDS, slack, clocks, electrical pass
+     - +0.5
+     - 0
+     - +7.2 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 2, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` final
+     - GDS, slack, clocks, electrical pass
+     - +60.0
+     - 0
+     - +4.6 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 3, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` base
+     - GDS, slack, clocks, electrical pass; flat timing pass
+     - +24.4
+     - 0
+     - +14.2 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 3, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` final
+     - GDS, slack, clocks, electrical pass; flat timing fails on four 201.2 ps slews in the banks
+     - +10.3
+     - 0
+     - +15.7 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 4, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` base
+     - GDS, slack, clocks, electrical pass; flat timing pass
+     - +19.2
+     - 0
+     - +15.5 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Trunk run 4, ``--only slack,clocks,electrical``
+     - ``naartjie_tl1`` final
+     - GDS, slack, clocks, electrical pass; flat timing pass
+     - 0.0 (a lockup latch borrowing time)
+     - 0
+     - +15.4 (FF)
+     - 0 markers after the detailed route
+     - −
+     - −
 
 Records
 -------
@@ -364,3 +436,4 @@ Records
 - Routing to GDS and the first sign-off runs
 - Top-level closure of the base revision
 - Bench checks for the surviving mutants
+- Clock trunk of the top and closure of the final revision

@@ -323,8 +323,10 @@ the latest of the register mean and the partitions' port registers. Sign-off fig
 The trunk closes the final revision's top in these runs and keeps the base revision's port
 skew at 26.8 ps, but the base revision then misses one slew by 2 ps on a wire from the hub that
 the bay does not yet break, and the partitions stand 25 to 55 ps before the registers' mean on
-the extracted wires. It was not run end to end, so it is kept on the branch ``top-clock-trunk``
-and the clean run below uses the flow of the repeater bay.
+the extracted wires. It was not run end to end, and the clean run below uses the flow of the
+repeater bay. The scratch scripts of these runs were not kept; the trunk was built again on
+the project's flow, as the record "Clock trunk of the top and closure of the final revision"
+describes.
 
 Mutants
 -------
