@@ -423,6 +423,60 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - −
      - −
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``tl1_bank`` base
+     - GDS, SIGNOFF PASS
+     - +109.1
+     - 0
+     - +8.3 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,563.8 routed
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``tl1_hub`` base
+     - GDS, SIGNOFF PASS
+     - +102.1
+     - 0
+     - +6.7 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,284.4 routed
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF PASS
+     - +19.2
+     - 0
+     - +15.5 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,507.7 routed
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS
+     - +105.7
+     - 0
+     - +6.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,703.7 routed
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS
+     - +102.1
+     - 0
+     - +6.7 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,284.4 routed
+   * - Routed at commit 7bd481a, clean ``make signoff``
+     - ``naartjie_tl1`` final
+     - GDS, SIGNOFF PASS
+     - 0.0 (a lockup latch borrowing time; +36.7 on flip-flops)
+     - 0
+     - +15.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,542.0 routed
 
 Records
 -------
