@@ -277,7 +277,7 @@ the title and section of its run record. Where a row's run does not exist, the r
      - Every partition input but the clock drives one buffer placed at its pin before the
        timing-driven placement and held there, the scan enable and test mode included, and
        the wire from the pin to it is never buffered again (see Floorplan). The worst input
-       pin of any partition view is then 1.4 fF.
+       pin of any partition view is then 1.3 fF.
      - The views' input capacitance before and after, and the final top's electrical check
        (Clock trunk of the top and closure of the final revision, section Partition inputs).
    * - D12

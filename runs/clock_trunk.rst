@@ -22,29 +22,31 @@ Every partition input but the clock now drives one buffer (``BUFx2``) that is in
 pin after the first placement, legalised, set ``FIRM`` before the timing-driven placement and
 left there for the rest of the flow; the wire from the pin to it is marked so that no repair
 buffers it again. The scan enable's buffer drives the roots of its buffer tree. The worst input
-capacitance of each partition view at SS, from the views' Liberty:
+capacitance of each partition view at SS, from the views' Liberty (before: the release 1.0
+flow, working-copy build of this session; after: the clean run below):
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Before (release 1.0 flow)
+     - Before
      - After
      - ``scan_en`` after
    * - ``tl1_bank`` base
      - 14.0 fF (``fill_data[217]``)
-     - 0.97 fF (``fill_data[253]``)
+     - 0.98 fF (``fill_data[243]``)
      - 0.70 fF
    * - ``tl1_bank`` final
      - 13.8 fF (``fill_data[192]``), 13.8 fF at ``fill_data[226]``
-     - 1.01 fF (``fill_data[249]``)
-     - 0.72 fF
+     - 0.99 fF (``fill_data[29]``)
+     - 0.73 fF
    * - ``tl1_hub`` base and final
      - 18.3 fF (``bk_ret_data[10]``)
-     - 1.32 fF (``l2_fill_data[218]``)
+     - 1.30 fF (``l2_fill_data[255]``)
      - 0.67 fF
 
-The clock pins read 1.6 fF (bank) and 2.1 fF (hub). The floorplan check traced the scan
+The clock pins read 1.6 fF (bank) and 2.2 fF (hub), and the pin check found every pin where
+it was. The floorplan check traced the scan
 enable only through buffers and ``INV`` cells, and the timing-driven placement had put a
 ``CKINVDCx20`` pair on the hub's enable; the check now follows clock inverters too.
 
@@ -59,7 +61,7 @@ buffer of its other loads follows the repeater.
 ``make street-slews-REVISION`` reads the slew at SS at every load pin of a top net that has a
 partition pin or a bay repeater on it, on the layout's own extraction, against the limit that
 the timer applies there (the constraints' 200 ps, or a partition view's own pin limit where it
-is lower). On the layouts of run 4 below:
+is lower). On the layouts of run 4 below and of the clean run, which gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +83,8 @@ is lower). On the layouts of run 4 below:
      - ``link_branch286/A``, 99.4 / 200.0
 
 Sign-off's electrical check, on its own extraction, passed both tops of run 4 and of the clean
-run, so no pin of these nets was over its limit there either.
+run. It reads the base top's ``u_bank0/scan_in[3]`` at 186.2 ps against 199.9, 11 ps above the
+layout's own extraction, and that pin is the base top's worst slew at sign-off.
 
 Clock trunk
 -----------
