@@ -9,65 +9,66 @@ interface, and the design, floorplan and budgets in the Naartjie-TL1 specificati
 notes give what the chip must provide, what it receives, and the measured figures behind
 both.
 
-In the clean run at commit 50769e1 the base revision passed sign-off at every level and every
-check of the project's own. The final revision is not signed off, because its top misses one
-slew and its flat timing misses hold by 3.0 ps. Every known limit is listed under Known limits
-and open items.
+Both revisions are signed off. In the clean run at 7bd481a every level of both revisions gave
+SIGNOFF PASS, every check of the project's own passed, and ``make signoff`` ended with exit
+status 0. The limits that remain are listed under Known limits and open items.
 
 Runs behind the figures
 -----------------------
 
-Every figure in these notes comes from the clean run at commit 50769e1 unless it names another
-run. That run was ``make signoff`` of a clean checkout with an empty build folder. It built every
-level of both revisions to GDS, ran the sign-off command on each, ran the project's own checks of
-each revision, the pin check and the hand-off, and ended after 7,171 s. The run record
-"Top-level closure of the base revision" gives its verdicts and the runs that led to it.
+The figures in these notes come from the clean run at 7bd481a, which was ``make signoff`` of a
+clean checkout of commit 7bd481a with an empty build folder. It built every level of both
+revisions to GDS, ran the sign-off command on each, ran the project's own checks of each
+revision, the pin check and the hand-off, and ended after 7,789 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Part of the clean run at 7bd481a
      - What ran
      - Levels and revision
      - Outcome
-   * - Clean run at 50769e1
+   * - Sign-off
      - the sign-off command on each level
      - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base and final
-     - SIGNOFF PASS at every level of the base revision and at ``tl1_bank`` and ``tl1_hub`` of
-       the final revision, SIGNOFF OPEN at ``naartjie_tl1`` of the final revision on one
-       listed slew
-   * - Flat timing, within the clean run
+     - SIGNOFF PASS at all six
+   * - Flat timing
      - the project's flat timing of every level's routed netlist and parasitics, at SS and FF
        in both modes
      - the whole design, base and final
-     - base passes, final fails on hold at SS in functional mode
-   * - Shift run, within the clean run
+     - PASS in both, no pin over a slew, capacitance or fanout limit
+   * - Shift run
      - the project's scan shift simulation of the routed netlists
      - ``naartjie_tl1`` with every partition, base and final
      - PASS, 26 chains in each revision
-   * - Four-state run, within the clean run
+   * - Four-state run
      - the project's four-state simulation of each revision
      - ``naartjie_tl1``, base and final
      - PASS, 0 unknown outputs
-   * - Pin check, within the clean run
+   * - Floorplan and SLVT checks
+     - the project's check of the placed layouts against the floorplan and scan targets, and
+       the SLVT share of the synthesized and routed netlists
+     - every level, base and final
+     - PASS, SLVT at most 9.3% of a level's cells
+   * - Pin check
      - the project's pin check of the routed layouts and the partitions' abstracts
      - every level, base against final
-     - 0 differences
-   * - Hand-off, within the clean run
+     - PASS, 0 differences
+   * - Hand-off
      - the hand-off views of both revisions and the comparison of their standalone
        constraints
      - every level, base and final
      - PASS, 24 cases
-   * - Clean run at d1dbbd2
-     - the earlier ``make signoff`` of the base revision
-     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base
-     - top SIGNOFF OPEN on ``electrical``, since closed
+   * - Failing cases
+     - each own check on its failing input
+     - one case for each check
+     - PASS, every check failed on its bad input
 
-The sign-off folders of the clean run at 50769e1 are rewritten by ``make release``, which runs
-the sign-off command again on the same layouts. Where a figure below could only be read from
-such a rerun, it says so. Slack is quoted at SS (0.63 V, 100 C) for setup and at FF for hold,
-the worst corners, with 5% early and late derates, on extracted wires with propagated clocks.
-Power and static drop are at TT.
+Slack is quoted at SS (0.63 V, 100 C) for setup and at FF for hold, the worst corners, with 5%
+early and late derates, on extracted wires with propagated clocks. Power and static drop are at
+TT. A figure from the sign-off command rests on its own extraction. A figure read from the
+layout's logs or from the hand-off's timing sessions rests on the flow's own extraction, and
+says so, because the two extractions differ by a few ps on the top's paths.
 
 Clocks
 ------
@@ -107,14 +108,136 @@ end's tree, passes ``clk`` in place of ``aclk``, so one clock shifts all 26 chai
 is then unused, and the shift run held it low. The mux is not glitch-free, so ``test_mode``
 may change only while both clocks are held low.
 
+Clock tree of the top
+^^^^^^^^^^^^^^^^^^^^^
+
+The top's ``clk`` tree is built from a placed trunk, as the specification's section Clocking
+describes. A root buffer stands beside the ``clk`` port in the west strip. One branch leaves it
+for the registers of each strip, one for each strip's clock gates of one fanout, and one for
+each partition's clock pin, with repeaters at most 90 µm apart along the strips. The tree
+builder grows trees only below the branches' taps and the clock gates.
+
+A delay chain at the root of every branch brings it to the latest branch at SS. A register
+branch counts the mean arrival at its registers and a gate branch that at the registers behind
+its gates. A partition branch counts the arrival at the partition's clock pin plus the mean
+latency of the partition's port registers, which the partition's view stage writes beside each
+timing view. The partitions' port registers are therefore clocked together with the top's own
+registers. The ECO stage measures every branch again on the flow's extraction and corrects a
+branch only where it is more than 25 ps out, since each routing moves the branches by 10 to
+20 ps. ``aclk`` reaches the front end through the test clock mux and a chain of buffers after
+it, which brings the mean arrival at the front end's registers close to that of ``clk``. In the
+clean run at 7bd481a the two means at the top's registers lie within 1 ps of each other at SS,
+and ``aclk``'s is 9 to 11 ps earlier at FF (section Insertion delay).
+
+.. list-table:: Trunk branches, clean run at 7bd481a, flow's extraction (mean arrival, ps)
+   :header-rows: 1
+
+   * - Branch
+     - Registers, base / final
+     - Base, SS
+     - Base, FF
+     - Final, SS
+     - Final, FF
+   * - ``north``
+     - 74 / 78
+     - 631.0
+     - 329.3
+     - 642.2
+     - 333.4
+   * - ``north_gates_48``
+     - 576 / 288
+     - 653.2
+     - 339.4
+     - 635.1
+     - 331.1
+   * - ``south``
+     - 9 / 12
+     - 638.3
+     - 330.1
+     - 640.5
+     - 332.0
+   * - ``west``
+     - 69 / 62
+     - 631.0
+     - 323.1
+     - 633.4
+     - 337.1
+   * - ``west_gates_267``
+     - 267 / 267
+     - 653.5
+     - 333.0
+     - 657.3
+     - 333.0
+   * - ``west_gates_48``
+     - − / 288
+     - −
+     - −
+     - 638.8
+     - 327.7
+   * - ``west_gates_64``
+     - 64 / 64
+     - 636.9
+     - 323.0
+     - 643.3
+     - 325.3
+   * - ``u_bank0``
+     - pin / pin
+     - 629.3
+     - 342.2
+     - 635.5
+     - 340.7
+   * - ``u_bank1``
+     - pin / pin
+     - 634.9
+     - 339.5
+     - 636.7
+     - 337.1
+   * - ``u_bank2``
+     - pin / pin
+     - 630.7
+     - 340.6
+     - 634.4
+     - 338.5
+   * - ``u_bank3``
+     - pin / pin
+     - 626.7
+     - 336.4
+     - 633.1
+     - 334.3
+   * - ``u_hub``
+     - pin / pin
+     - 636.2
+     - 333.8
+     - 636.4
+     - 334.3
+   * - ``aclk`` chain
+     - 108 / 108
+     - 648.5
+     - 323.8
+     - 646.7
+     - 322.9
+
+A branch is named after its strip, a gate branch also after its gates' fanout, and a partition
+branch after the partition, whose figure is its pin arrival plus its port registers' latency.
+The figures are the ECO stage's last measurement of the branches. The strips' registers and
+gates fall into branches by where they are placed, so the counts differ between the revisions.
+At SS the branches lie within 26.8 ps of each other in the base revision (626.7 to 653.5 ps) and
+within 24.2 ps in the final revision (633.1 to 657.3 ps), and at FF within 19.2 and 15.4 ps. The
+deepest register is 17 cells from the port in both revisions, and the ``aclk`` chain holds 10
+buffers.
+
 Insertion delay
 ^^^^^^^^^^^^^^^
 
-The table gives the mean clock arrival at the top level's own registers, midway between early
-and late arrival, counted from the edge at the port. This is what the sign-off command
-measures, and what the port budgets of its runs count from.
+A chip that times the block through its timing views needs no figure from this section, since
+the views carry each level's insertion delay in their arcs and no source latency. A chip that
+balances its tree by hand must clock its registers on the other side of each interface at the
+block's mean arrival, which the table gives. The sign-off command measures it over the top's
+own registers, midway between early and late arrival and counted from the edge at the port,
+and the port budgets of its runs count from it. The figures include the ``BUFx2_ASAP7_75t_R``
+with which the sign-off runs drive ``clk``.
 
-.. list-table:: Mean clock arrival at the top's registers (ps)
+.. list-table:: Mean clock arrival at the top's registers, clean run at 7bd481a, sign-off (ps)
    :header-rows: 1
 
    * - Clock and mode
@@ -125,70 +248,75 @@ measures, and what the port budgets of its runs count from.
      - Final, TT
      - Final, FF
    * - ``clk``, functional
-     - 583.4
-     - 406.8
-     - 306.8
-     - 590.2
-     - 407.5
-     - 304.8
+     - 651.3
+     - 451.3
+     - 337.4
+     - 648.4
+     - 448.6
+     - 334.6
    * - ``aclk``, functional
-     - 578.5
-     - 397.1
-     - 293.9
-     - 585.9
-     - 400.1
-     - 294.8
+     - 652.3
+     - 444.8
+     - 326.9
+     - 647.9
+     - 442.1
+     - 325.3
    * - ``clk``, shift
-     - 579.0
-     - 403.3
-     - 303.8
-     - 586.0
-     - 404.4
-     - 302.2
+     - 651.8
+     - 451.0
+     - 336.7
+     - 649.2
+     - 448.6
+     - 334.2
 
-In the base revision the top's 1,060 ``clk`` registers lie between 560.2 and 619.6 ps at SS,
-and its 108 ``aclk`` registers between 577.7 and 579.8 ps. In shift mode its 1,168 registers lie
-between 535.4 and 619.6 ps, the 84.2 ps that the report gives as the tree's skew. In the final
-revision the ``clk`` registers lie between 545.3 and 618.2 ps at SS, the ``aclk`` registers
-between 585.3 and 586.6 ps, and in shift mode all 1,168 between 544.4 and 618.2 ps (73.8 ps).
-The slew at the clock pins is at most 27.2 ps at TT in the base revision and 22.8 ps in the
-final revision, against a limit of 60 ps.
+In the base revision the top's 1,060 ``clk`` registers lie between 627.5 and 689.5 ps at SS,
+and its 108 ``aclk`` registers between 651.3 and 653.4 ps. In the final revision they lie
+between 623.2 and 701.3 ps and between 646.0 and 649.9 ps. In shift mode ``clk`` clocks all
+1,168 registers over the same range. The slew at the clock pins is at most 24.2 ps at TT in
+the base revision and 25.1 ps in the final revision, against a limit of 60 ps.
+
+The hand-off's view script measures the mean ``clk`` arrival at the 343 registers at the top's
+own signal ports, on the flow's extraction and without a driver on ``clk``, as the timing
+views' arcs are measured. It reads 589.1, 410.2 and 307.4 ps at SS, TT and FF in the base
+revision, and 591.2, 410.4 and 306.6 ps in the final revision.
 
 In the sign-off runs the partitions are timed through their timing views, so their registers
-are not sinks of the top's tree. The flat timing times every register. Over all of them the
-mean ``clk`` arrival is 562.3 ps at SS and 299.5 ps at FF in the base revision, and 551.3 and
-292.1 ps in the final revision. The mean ``aclk`` arrival is 571.5 and 289.6 ps in the base
-revision, and 577.5 and 289.7 ps in the final revision. At SS ``clk`` reaches the hub's clock pin
-at 326.1 ps and the banks' clock pins between 285.6 and 299.0 ps in the base revision, and at
-314.0 ps and between 281.0 and 290.6 ps in the final revision. The flat timing does not cover
-TT.
+are not sinks of the top's tree. The flat timing times every register, on the flow's
+extraction. Over all of them the mean ``clk`` arrival is 634.0 ps at SS and 338.0 ps at FF in
+the base revision, and 638.3 and 337.1 ps in the final revision. The mean ``aclk`` arrival is
+647.8 and 323.5 ps in the base revision, and 645.3 and 322.5 ps in the final revision. At SS
+``clk`` reaches the hub's clock pin at 406.7 ps and the banks' clock pins between 348.1 and
+357.8 ps in the base revision, and at 406.4 ps and between 358.8 and 362.7 ps in the final
+revision. The flat timing does not cover TT.
 
 Each partition's own sign-off measures its tree from its own clock pin. The last column gives
 the mean arrival at the partition's port registers, which the flow's view stage writes beside
-each timing view and which the top's tree is balanced to. The hub is the same in both
-revisions.
+each timing view and which the top's trunk is balanced to. It is read on the flow's
+extraction. The hub's figures are the same in both revisions.
 
-.. list-table:: Partitions, from their own clock pin (ps)
+.. list-table:: Partitions from their own clock pin, clean run at 7bd481a (ps)
    :header-rows: 1
 
    * - Level and revision
-     - All registers, SS / TT / FF
-     - Port registers, SS / TT / FF
+     - All registers, SS / TT / FF (sign-off)
+     - Port registers, SS / TT / FF (flow's extraction)
+     - Port registers
    * - ``tl1_bank``, base
-     - 273.0 / 193.8 / 148.9
-     - 275.8 / 194.8 / 149.2
-   * - ``tl1_hub``, base
-     - 242.2 / 169.2 / 128.4
-     - 220.4 / 155.6 / 119.4
+     - 281.1 / 199.7 / 153.6
+     - 276.3 / 197.1 / 152.2
+     - 507
    * - ``tl1_bank``, final
-     - 271.7 / 191.1 / 146.5
-     - 259.9 / 183.4 / 141.1
+     - 278.2 / 194.8 / 148.0
+     - 276.4 / 193.9 / 147.5
+     - 507
+   * - ``tl1_hub``, base
+     - 242.0 / 170.1 / 129.8
+     - 230.0 / 162.0 / 123.9
+     - 5513
    * - ``tl1_hub``, final
-     - 242.2 / 169.2 / 128.4
-     - 220.4 / 155.6 / 119.4
-
-The register figures of the base partitions were read from the rerun of ``make release`` on
-the same layouts. Every figure in this table equals that of the clean run at d1dbbd2.
+     - 242.0 / 170.1 / 129.8
+     - 230.0 / 162.0 / 123.9
+     - 5513
 
 How the budgets count
 ^^^^^^^^^^^^^^^^^^^^^
@@ -202,18 +330,27 @@ other side of an interface are clocked at the block's mean arrival gets the whol
 chip register clocked earlier or later than that mean gains or loses the difference. Before
 the block's clock tree is built, the delays count from the ideal edge at the port.
 
-In the sign-off runs the mean is taken over the top's own registers (583.4 ps for ``clk`` at
-SS in the base revision). The flat timing takes it over every register, partitions included,
-which puts it 21.1 ps earlier at SS on the same layout (562.3 ps), and 38.9 ps earlier in the
-final revision (551.3 against 590.2 ps). The timing views carry each level's insertion delay in
-their arcs and no source latency, so a chip that times the block through its views needs no
-figure from this section. The figures serve a chip that balances its tree by hand.
+The sign-off command picks the reference register at each corner alone, and the hand-off's
+standalone constraints name the register of their own corner. The flow's final report loads
+SS and FF in one session, in which a port's reference register is one pin for both corners,
+so it picks the register nearest the mean at both at once. The layout is repaired to the
+flow's pick, and sign-off's pick is the one that decides. The two can differ by a few ps at a
+port. In run 2 of the run record "Clock trunk of the top and closure of the final revision"
+they differed by about 5 ps at FF at the ``au_quad`` inputs of the hub, which the top's hold
+margin of 10 ps in the flow (5 ps in the partitions) covers.
+
+The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` (section Resets and
+sequencing) are fitted between hold and setup by hand and left to sign-off, since the flow reads
+them far from sign-off. In the clean run at 7bd481a the flow's final report gives −23.8 ps of
+setup at ``l2_req_valid`` in the base revision and −3.9 ps in the final revision, where sign-off
+gives +64.4 and +77.2 ps.
 
 The sign-off command holds the top's port registers within 5% of the period (58.8 ps) of the
-mean at every corner in functional mode. In the base revision it reads 36.2 ps for ``clk`` and
-1.3 ps for ``aclk`` at SS, and 43.7 ps for ``clk`` in shift mode, whose limit is 500 ps. In the
-final revision it reads 38.7, 0.7 and 41.7 ps. The flat timing holds the same registers to the
-mean of every register and reads 45.5 ps at SS in the base revision and 50.2 ps in the final
+mean at every corner in functional mode, and within 500 ps in shift mode. In the clean run at
+7bd481a it reads, in the base revision, 28.1 ps for ``clk`` and 1.1 ps for ``aclk`` at SS, and
+27.6 ps for ``clk`` in shift mode. In the final revision it reads 23.0, 2.0 and 23.8 ps. The
+flat timing holds the registers at the top's ports to the mean of every register of their clock,
+on the flow's extraction, and reads 38.0 ps at SS in the base revision and 32.5 ps in the final
 revision.
 
 Resets and sequencing
@@ -264,10 +401,13 @@ The chip must keep to the following sequence:
 - After shift mode, apply both resets before functional use, because the chains leave every
   register in an arbitrary state.
 
-``rst_n`` gates ``l2_req_valid`` in the same cycle, as the interface requires, so a path runs
-through the block from an ``aclk``-timed input to a ``clk``-timed output. It has +84.8 ps of
-setup slack at SS and +38.0 ps of hold slack at FF in the base revision, and +86.7 and +42.9 ps
-in the final revision.
+``rst_n`` gates ``l2_req_valid``, ``au_ready`` and ``flt_valid`` in the same cycle, as the
+interface requires, so paths run through the block from an ``aclk``-timed input to ``clk``-timed
+outputs. In the clean run at 7bd481a the tightest of them ends at ``l2_req_valid``, with +64.4
+ps of setup slack at SS and +49.4 ps of hold slack at FF in the base revision, and +77.2 and
++41.4 ps in the final revision. ``rst_n`` also reaches the counters' clock-gate enables. That
+path is the base top's worst setup path (+19.2 ps at SS), and the final top's worst after the
+scan lockup latch (+36.7 ps).
 
 Port budgets
 ------------
@@ -367,10 +507,12 @@ In shift mode every port is timed against ``clk`` at the 10 ns period. Every inp
 resets included, arrives 4,000 ps after the reference edge, and every output leaves
 5,000 ps to the tester.
 
-The top met these budgets in both revisions. In functional mode the base revision has +21.3 ps
-of setup slack at SS and +3.3 ps of hold slack at FF, and the final revision +24.1 and +5.0 ps.
-In shift mode the setup slack at SS is +634.2 ps in the base revision and +624.1 ps in the final
-revision. The base revision's least hold slack, +0.6 ps, is in shift mode at FF.
+The top met these budgets in both revisions in the clean run at 7bd481a. In functional mode the
+base revision has +19.2 ps of setup slack at SS and +15.5 ps of hold slack at FF. The final
+revision's worst setup path ends at the scan lockup latch ``scan_lockup_0``, which borrows time
+and so reads exactly 0.0 ps, and the next path has +36.7 ps. Its hold slack is +15.4 ps at FF.
+In shift mode the setup slack at SS is +682.3 ps in the base revision and +692.6 ps in the final
+revision, and hold is the same as in functional mode.
 
 Test mode and scan chains
 -------------------------
@@ -404,7 +546,7 @@ most 1,500 flip-flops. Some chains invert, since the stitching takes each flip-f
 inverted output, and the test patterns must allow for it. The lengths and inversions below
 were traced from the routed netlists of both revisions in the shift run.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, traced in the clean run at 7bd481a
    :header-rows: 1
 
    * - Chains
@@ -448,18 +590,19 @@ The partitions' chains have no lockup latch. The top has one, ``scan_lockup_0`` 
 registers and the ``clk`` registers. In shift mode both are clocked by ``clk``, and the latch
 keeps the chain safe against the skew between the two trees.
 
-The shift run simulated the top's routed netlist with every partition's routed netlist of the
-same revision, zero delay, with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It
-drove a pseudo-random bit stream into every ``scan_in`` and compared every ``scan_out`` with the
-stream sent one chain length earlier, with the traced inversion, for 256 to 1,228 bits a chain
-in the base revision and 256 to 1,252 in the final revision. All 26 chains of each revision gave
-0 wrong bits. This proves that every chain is connected from its input to its output in the
-traced length and inversion, that every clock gate opens in shift mode, and that the mux clocks
-the front end from ``clk``. It does not prove shift timing. Shift timing rests on the sign-off
-command, which met setup and hold in shift mode at every level of both revisions (top setup
-+634.2 ps at SS in the base revision and +624.1 ps in the final, partitions over +3,600 ps),
-and on the flat timing, which meets hold in shift mode with +5.8 ps at SS and +5.1 ps at FF in
-the base revision and +2.3 and +1.5 ps in the final revision.
+In the clean run at 7bd481a the shift run simulated the top's routed netlist with every
+partition's routed netlist of the same revision, zero delay, with ``test_mode`` and ``scan_en``
+at 1 and ``clk`` at 100 MHz. It drove a pseudo-random bit stream into every ``scan_in`` and
+compared every ``scan_out`` with the stream sent one chain length earlier, with the traced
+inversion, for 256 to 1,228 bits a chain in the base revision and 256 to 1,252 in the final
+revision. All 26 chains of each revision gave 0 wrong bits. This proves that every chain is
+connected from its input to its output in the traced length and inversion, that every clock gate
+opens in shift mode, and that the mux clocks the front end from ``clk``. It does not prove shift
+timing. Shift timing rests on the sign-off command, which met setup and hold in shift mode at
+every level of both revisions (top setup +682.3 ps at SS in the base revision and +692.6 ps in
+the final, partitions over +3,600 ps), and on the flat timing, which meets hold in shift mode
+with +29.5 ps at SS and +7.2 ps at FF in the base revision and +27.5 and +7.2 ps in the final
+revision.
 
 Power
 -----
@@ -501,11 +644,11 @@ grid:
   half the pitch
 - a 16 µm pad on each bump that lands on every M9 strap of its net beneath it, two or three
 
-The sign-off configuration names four points on each such strap, 4 µm apart, as ideal
-sources, 400 points a rail. The analysis therefore leaves out the package, the bumps and the
-chip's grid, and their drop comes on top of the block's. At the base revision's 283.5 mW and
-0.7 V a bump carries about 11.6 mA on average. A chip whose bumps fall elsewhere must repeat
-the analysis.
+The sign-off configuration names four points on each such strap, 4 µm apart, as ideal sources,
+400 points a rail. The analysis therefore leaves out the package, the bumps and the chip's grid,
+and their drop comes on top of the block's. At the base revision's 285.0 mW in the clean run at
+7bd481a and 0.7 V a bump carries about 11.6 mA on average. A chip whose bumps fall elsewhere
+must repeat the analysis.
 
 Power of each level
 ^^^^^^^^^^^^^^^^^^^
@@ -515,24 +658,24 @@ comes from a run without cell delays, so glitch power is left out. The SRAMs' po
 their views and the specification's figures state, so every power and drop figure is an
 estimate. At the top each partition copy counts with the power of its own run.
 
-.. list-table::
+.. list-table:: Power at TT, clean run at 7bd481a
    :header-rows: 1
 
    * - Level
      - Base (mW)
      - Final (mW)
    * - ``tl1_bank``, each copy
-     - 64.1
+     - 64.2
      - 64.5
    * - ``tl1_hub``
      - 24.4
      - 24.9
    * - ``naartjie_tl1``, with its partitions
-     - 283.5
-     - 285.7
+     - 285.0
+     - 286.7
    * - ``naartjie_tl1``, its own cells
-     - 2.8
-     - 2.9
+     - 3.6
+     - 3.7
 
 The top's own cells are the total less the partitions' power.
 
@@ -543,7 +686,7 @@ The static drop limit of 3% per rail is shared out between the levels, because t
 add. The top takes 2%, measured from the bumps to the partitions' pins and its own cells, and
 each partition 1%, measured from its own M6 pins.
 
-.. list-table:: Static drop, worst point
+.. list-table:: Static drop at the worst point, clean run at 7bd481a
    :header-rows: 1
 
    * - Level and revision
@@ -552,79 +695,41 @@ each partition 1%, measured from its own M6 pins.
      - ``VSS``
    * - ``naartjie_tl1``, base
      - 2%
-     - 1.52% (10.6 mV at ``u_bank0``)
-     - 1.93% (13.5 mV at ``u_bank3``)
+     - 1.52% (10.7 mV at ``u_bank0``)
+     - 1.94% (13.6 mV at ``u_bank3``)
    * - ``tl1_bank``, base
      - 1%
      - 0.73%
      - 0.74%
    * - ``tl1_hub``, base
      - 1%
-     - 0.65%
-     - 0.58%
+     - 0.54%
+     - 0.46%
    * - ``naartjie_tl1``, final
      - 2%
      - 1.53% (10.7 mV at ``u_bank0``)
-     - 1.94% (13.6 mV at ``u_bank3``)
+     - 1.95% (13.6 mV at ``u_bank3``)
    * - ``tl1_bank``, final
      - 1%
      - 0.73%
      - 0.74%
    * - ``tl1_hub``, final
      - 1%
-     - 0.66%
-     - 0.59%
+     - 0.54%
+     - 0.47%
 
-The drops of the two base partitions were read from the rerun of ``make release`` on the same
-layouts. A cell in a bank sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and 1.93% + 0.74% =
-2.67% on ``VSS`` in the base revision, and 2.26% and 2.68% in the final revision, inside the 3%.
-
-The project's split script divides the top's worst drop by layer. It was not run on the clean
-run at 50769e1, so the split below is that of the clean run at d1dbbd2, whose worst drops were
-the same to 0.1 mV at the same points. On that run it rebuilds the run's terminal voltages within 0.002 mV over 193,110 terminals and gives the
-split below. The steepest path walks from the worst point back to a source, taking the
-largest step of drop at each node. The current-weighted split averages, at each node, the
-splits of the nodes that feed it by the current that each branch carries.
-
-.. list-table:: Top's worst drop by layer, clean run at d1dbbd2 (mV)
-   :header-rows: 1
-
-   * - Segment
-     - ``VDD`` at ``u_bank0``, steepest path
-     - ``VDD`` at ``u_bank0``, current-weighted
-     - ``VSS`` at ``u_bank3``, current-weighted
-   * - source points and M9
-     - 0.0
-     - 0.8
-     - 1.3
-   * - V8 and M8
-     - 0.0
-     - 5.8
-     - 4.9
-   * - V7, M7 and V6
-     - 0.0
-     - 2.3
-     - 2.0
-   * - the partitions' M6 pin straps
-     - 10.6
-     - 1.7
-     - 5.3
-   * - total
-     - 10.6
-     - 10.6
-     - 13.5
-
-On ``VDD`` the M8 straps and their vias carry the largest share. On ``VSS`` the partitions' pin
-straps carry slightly more, since the midpoints of the banks' ``VSS`` pin straps stand 0.69 to
-2.13 µm from the nearest V6 array.
+A cell in a bank sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and 1.94% + 0.74% = 2.68% on
+``VSS`` in the base revision, and 2.26% and 2.69% in the final revision, inside the 3%. The
+project's split script, which divides the top's worst drop by layer, is not part of ``make
+signoff`` and was not run on the clean run at 7bd481a.
 
 Pins and outline
 ----------------
 
 The die is 305.478 µm by 228.960 µm, fixed at RTL freeze (the specification's section RTL
 freeze). The top routes signals on M2 to M7 and power on M8 and M9, so the chip routes no
-wire across the block. The positions below are the pin centres in the routed DEF of the base
-revision, measured from the die's lower left corner.
+wire across the block. The positions below are the pin centres that the top's floorplan
+places, measured from the die's lower left corner. Both revisions use them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -667,17 +772,18 @@ and M8, where the grid's straps end. The M9 straps that the bumps land on are sp
 the nets and are not declared as pins.
 
 Both revisions must keep every pin in the same place. The project's pin check compares two
-layouts of a level and fails on any difference in the outline or in any pin's shapes, layers
-or positions. It compares the routed DEF of every level, base against final, and the LEF
-abstracts of both partitions. The pin check found 0 differences in each, over 520 pins in the
-bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the check.
+layouts of a level and fails on any difference in the outline or in any pin's shapes, layers or
+positions. It compares the routed DEF of every level, base against final, and the LEF abstracts
+of both partitions. In the clean run at 7bd481a it found 0 differences in each, over 520 pins in
+the bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the
+check.
 
 The west street between banks 0 and 1 holds a repeater bay of 16 µm at its middle, from x 67.6
-to 83.6 µm, with one repeater on each of the L2 link's 269 wires into the hub. The L2 link's
-registers and drivers stand in the west strip at the mouth of the street, beside the ``l2_*``
-pins. The bay lies inside the outline and changes nothing at the pins. The pin positions above
-are unchanged, and the pin check still compares the final revision's layouts with the base
-revision's. The specification's section Floorplan gives the channels and what each holds.
+to 83.6 µm. It holds one repeater on each of the L2 link's 334 wires between the west strip and
+the hub, in both directions, and the tap of the hub's clock branch. The L2 link's registers and
+drivers stand in the west strip at the mouth of the street, beside the ``l2_*`` pins. The bay
+lies inside the outline and changes nothing at the pins. The specification's section Floorplan
+gives the channels and what each holds.
 
 Revisions
 ---------
@@ -709,16 +815,15 @@ a flat use of the block also needs the partitions' netlists and SPEF of the same
        partitions' GDS. The SRAM macros have no layout in the kit and stay empty cells.
    * - LEF abstract
      - ``LEVEL.lef``
-     - the final database, with the occupied layers obstructed. A partition's abstract is the
-       one that the top level was built with. The top's abstract is written for the hand-off
-       by the same script.
+     - the final database, with the occupied layers obstructed, by the layout's abstract
+       script. A partition's abstract is the one that the top level was built with, and the
+       top's is written for the hand-off.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - the final database on its extracted wires, one corner (SS, TT, FF) a session, with the
-       tree's insertion delay in the arcs. A partition's views are those that the top level
-       was built with. No layout step reads the top's views, so the hand-off writes them from
-       the top's final database as the layout writes a partition's, without the last step,
-       which measures the clock at a partition's port registers.
+       tree's insertion delay in the arcs, by the layout's view script, which serves every
+       level. A partition's views are those that the top level was built with, and the top's
+       are written for the hand-off.
    * - Netlist, with scan
      - ``LEVEL.v``
      - the final database without filler and tap cells. The top's netlist instantiates the
@@ -736,7 +841,18 @@ a flat use of the block also needs the partitions' netlists and SPEF of the same
 
 Every level's constraints leave out the input drivers when its timing views are written, so
 no view counts the clock port's driving cell into its arcs. The standalone constraints keep
-the driving cell and the output load with which the block was signed off.
+the driving cell and the output load with which the block was signed off. The view script also
+writes the mean ``clk`` arrival at the level's port registers beside each view, which the top's
+trunk reads for the partitions. That file is not handed over, and the top's figures are given
+in section Insertion delay.
+
+Every partition input but the clock drives one buffer that stands at its pin, and no later step
+buffers the wire from the pin to it, so a partition's view shows that buffer's input at each
+pin. In the clean run at 7bd481a the slow views show at most 0.99 fF at a bank's data input and
+1.28 fF at the hub's, and 1.6 fF at the bank's clock pin and 2.15 fF at the hub's. The top's own
+inputs have no such buffer. Its slow view shows up to 3.0 fF at a data input
+(``l2_fill_data[21]``) in the base revision and 2.4 fF in the final revision, and 9.8 fF at
+``clk`` and 8.9 fF at ``aclk`` (10.8 and 9.1 fF in the final revision).
 
 The committed constraints take the port budgets from the mean clock arrival through a helper
 of the sign-off installation, so they do not stand alone. For each clock the helper picks the
@@ -761,12 +877,12 @@ file, a failed session or a missing figure fails the case. ``make check-handoff-
 moves the bank's reset input delay 50 ps later in one standalone file, and the comparison must
 fail on that line.
 
-``make signoff`` builds the hand-off views and runs both checks. In the clean run at 50769e1
+``make signoff`` builds the hand-off views and runs both checks. In the clean run at 7bd481a
 it built the views of every level of both revisions, all 24 cases passed, and the comparison
-failed the moved reset delay, as it must. The table gives the slacks of each case. The
-committed and the standalone constraints gave the same figures to 0.01 ps in every case.
+failed the moved reset delay, as it must. The committed and the standalone constraints gave
+the slacks below alike to 0.01 ps in every case.
 
-.. list-table:: Comparison of the standalone constraints, clean run at 50769e1
+.. list-table:: Comparison of the standalone constraints, clean run at 7bd481a, flow's extraction
    :header-rows: 1
 
    * - Level and revision
@@ -776,128 +892,129 @@ committed and the standalone constraints gave the same figures to 0.01 ps in eve
      - Constraint lines compared
    * - ``tl1_bank``, base
      - func, SS
-     - +38.64
-     - +33.47
+     - +99.07
+     - +29.51
      - 1,564
    * - ``tl1_bank``, base
      - func, FF
-     - +271.00
-     - +7.37
+     - +280.65
+     - +7.94
      - 1,564
    * - ``tl1_bank``, base
      - shift, SS
-     - +3,606.79
-     - +39.52
+     - +3,682.15
+     - +36.29
      - 1,564
    * - ``tl1_bank``, base
      - shift, FF
-     - +3,801.48
-     - +14.58
+     - +3,818.77
+     - +13.32
      - 1,564
    * - ``tl1_bank``, final
      - func, SS
-     - +98.93
-     - +26.45
+     - +93.63
+     - +23.78
      - 1,564
    * - ``tl1_bank``, final
      - func, FF
-     - +273.45
-     - +6.46
+     - +274.70
+     - +5.43
      - 1,564
    * - ``tl1_bank``, final
      - shift, SS
-     - +3,715.47
-     - +33.03
+     - +3,718.70
+     - +47.68
      - 1,564
    * - ``tl1_bank``, final
      - shift, FF
-     - +3,856.14
-     - +6.31
+     - +3,855.72
+     - +15.33
      - 1,564
    * - ``tl1_hub``, base
      - func, SS
-     - +135.00
-     - +25.69
+     - +97.67
+     - +34.69
      - 7,691
    * - ``tl1_hub``, base
      - func, FF
-     - +263.06
-     - +10.03
+     - +261.36
+     - +7.23
      - 7,691
    * - ``tl1_hub``, base
      - shift, SS
-     - +3,681.76
-     - +51.48
+     - +3,651.95
+     - +50.85
      - 7,691
    * - ``tl1_hub``, base
      - shift, FF
-     - +3,820.34
-     - +17.42
+     - +3,806.38
+     - +17.89
      - 7,691
    * - ``tl1_hub``, final
      - func, SS
-     - +135.00
-     - +25.69
+     - +97.67
+     - +34.69
      - 7,691
    * - ``tl1_hub``, final
      - func, FF
-     - +263.06
-     - +10.03
+     - +261.36
+     - +7.23
      - 7,691
    * - ``tl1_hub``, final
      - shift, SS
-     - +3,681.76
-     - +51.48
+     - +3,651.95
+     - +50.85
      - 7,691
    * - ``tl1_hub``, final
      - shift, FF
-     - +3,820.34
-     - +17.42
+     - +3,806.38
+     - +17.89
      - 7,691
    * - ``naartjie_tl1``, base
      - func, SS
-     - +31.29
-     - +17.50
+     - +15.45
+     - +41.89
      - 3,661
    * - ``naartjie_tl1``, base
      - func, FF
-     - +145.27
-     - +5.57
+     - +133.39
+     - +15.55
      - 3,661
    * - ``naartjie_tl1``, base
      - shift, SS
-     - +637.33
-     - +5.32
+     - +680.50
+     - +41.89
      - 3,657
    * - ``naartjie_tl1``, base
      - shift, FF
-     - +749.08
-     - −4.48
+     - +805.73
+     - +15.55
      - 3,657
    * - ``naartjie_tl1``, final
      - func, SS
-     - +11.90
-     - +22.18
+     - 0.00
+     - +41.14
      - 3,661
    * - ``naartjie_tl1``, final
      - func, FF
-     - +139.91
-     - +5.44
+     - +91.60
+     - +15.70
      - 3,661
    * - ``naartjie_tl1``, final
      - shift, SS
-     - +623.94
-     - +12.61
+     - +695.61
+     - +41.14
      - 3,657
    * - ``naartjie_tl1``, final
      - shift, FF
-     - +786.58
-     - +2.46
+     - +790.39
+     - +15.70
      - 3,657
 
-These sessions read the flow's own extraction, not the sign-off command's, so their slacks differ
-from the sign-off figures. The base top's hold in shift mode at FF is −4.48 ps here against
-+0.6 ps at sign-off, so the margin of that check depends on the extraction.
+These sessions read the flow's own extraction, not the sign-off command's, so their slacks
+differ from the sign-off figures by a few ps. The base top's setup at SS in functional mode
+is +15.45 ps here against +19.2 ps at sign-off. The final top's 0.00 ps at SS is the time
+that the scan lockup latch borrows (section Port budgets).
 
 To regenerate the views and check them::
 
@@ -908,8 +1025,8 @@ To regenerate the views and check them::
 Known limits and open items
 ---------------------------
 
-Each item below stands in the sign-off pending list, the README's open list, or a sign-off
-report. None is waived.
+The sign-off pending list is empty after the clean run at 7bd481a. The items below are the
+limits that remain, from the sign-off reports and the layout's logs. None is waived.
 
 .. list-table::
    :header-rows: 1
@@ -917,53 +1034,33 @@ report. None is waived.
    * - Item
      - Figure
      - Run
-   * - The final revision's top misses one slew. The final bank's placement moved the first
-       buffer of ``fill_data[226]`` 56 µm inside the partition, so the pin carries 13.8 fF of
-       the bank's own wire, and the final bank's timing view allows less slew there than the
-       base bank's. Keeping every port's wire whole in the partitions mended the pin, but the
-       base top's clock tree then failed port skew, and the change was taken back (run record
-       Top-level closure of the base revision, section Repeater bay).
-     - ``u_bank3/fill_data[226]`` 176.9 ps at SS against 174.7 ps, in both modes
-     - clean run at 50769e1, ``naartjie_tl1``, final
-   * - Flat timing of the final revision misses hold at SS in functional mode, from
-       ``l2_fill_valid`` to the L2 link's fill clock gate, whose clock arrives 42 ps after the
-       flat reference register in ``u_bank2``. It passes at FF and in shift mode. The flat
-       timing also notes four pins over the 200 ps slew limit at SS, the data inputs of
-       ``u_fill.beat_data[254]`` in each bank.
-     - −3.0 ps at SS, +1.8 ps at FF, +2.3 and +1.5 ps in shift mode, port skew 50.2 ps at SS
-       against 58.8 ps, slew 204.3 ps at the four pins
-     - clean run at 50769e1, flat timing, final
-   * - The top's clock tree moves with the partitions' views. Its registers stand in an L in
-       the north-west corner, so the tree's branch points fall over the partitions, and the
-       padding for the partitions' insertion delay runs inside the same tree for up to 17
-       levels. A tree built from a placed trunk closed the final top in trial runs, but left
-       the base top one slew over. It is kept on the branch ``top-clock-trunk`` and was not
-       run end to end (run record Top-level closure of the base revision, section Clock tree
-       of the top).
-     - base top port skew 94.9 ps and hold −7.9 ps with the partitions' port wires held
-       whole, and with the trunk port skew 26.8 ps and 202 ps at ``link_branch337/A`` against
-       200 ps
-     - trial runs of the same record
-   * - The base top's hold margin in shift mode at FF rests on the extraction. The hand-off's
-       timing session, on the flow's own extraction, reads a negative slack where the
-       sign-off command passes.
-     - +0.6 ps at sign-off, −4.48 ps in the hand-off's session
-     - clean run at 50769e1, ``naartjie_tl1``, base
-   * - Two mutants survive at the top within the bars of 85% of the full draw and 70% of the
-       control draw. The survivor in the draw inverts the window register file's write
-       clock, and an earlier draw of the final revision also left counter 9's clock-gate
-       enable held at 1. Neither changes anything at the ports. Bench checks inside the design
-       caught both, but the sign-off command's design check does not allow a bench to reach
-       inside the design, so they were taken out again (run record Bench checks for the
-       surviving mutants).
-     - caught, top 29 of 30 and 20 of 20 in both revisions, bank 27 of 30 and 19 of 20 (base)
-       and 28 of 30 and 19 of 20 (final), hub 29 of 30 and 18 of 20
-     - clean run at 50769e1, every level
-   * - The top's DRC deck ran on part of the die, and layout against schematic was checked
-       by tracing metal to the cells' pins, since the kit has no deck for it. The partitions
-       were traced to their pins only.
-     - 143 of 713 windows in each revision
-     - clean run at 50769e1, ``naartjie_tl1``
+   * - The flow picks the port budgets' reference register with SS and FF loaded together,
+       and sign-off at each corner alone (section How the budgets count). The layout is
+       repaired to the flow's pick, and the top's hold margin of 10 ps covers the difference.
+       The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` are
+       fitted by hand and left to sign-off, since the flow reads them far from sign-off.
+     - about 5 ps at FF at the hub's ``au_quad`` inputs. Setup at ``l2_req_valid`` −23.8 ps
+       (base) and −3.9 ps (final) in the flow's final report, +64.4 and +77.2 ps at sign-off
+     - run 2 of the run record Clock trunk of the top and closure of the final revision, and
+       the clean run at 7bd481a, ``naartjie_tl1``
+   * - The final top's worst setup path ends at the scan lockup latch ``scan_lockup_0``, which
+       borrows time and so reads exactly zero at sign-off and in the flat timing.
+     - 0.0 ps at SS, +36.7 ps on the next path
+     - clean run at 7bd481a, ``naartjie_tl1``, final
+   * - Mutants survive at every level within the bars of 85% of the full draw and 70% of the
+       control draw. At the top the one survivor inverts the window register file's write
+       clock, which changes nothing at the ports. Bench checks inside the design caught it,
+       but the sign-off command's design check does not allow a bench to reach inside the
+       design (run record Bench checks for the surviving mutants).
+     - caught, top 29 of 30 and 20 of 20 in both revisions, bank 27 of 30 and 19 of 20
+       (base) and 28 of 30 and 19 of 20 (final), hub 29 of 30 and 18 of 20
+     - clean run at 7bd481a, every level
+   * - The DRC deck ran on part of each die, and layout against schematic was checked by
+       tracing metal to the cells' pins, since the kit has no deck for it. At the top the
+       partitions were traced to their pins only.
+     - 143 of 713 windows at the top, 36 of 130 in the bank and 36 of 84 in the hub, in each
+       revision
+     - clean run at 7bd481a, every level
    * - The SRAMs have no layout in the kit, timing views at the typical corner only (derated
        10%), and the power that the specification assigns. Every figure that rests on them
        is an estimate.
@@ -976,16 +1073,10 @@ report. None is waived.
      - not measured, taken as zero in sign-off
      - none
    * - The top's supply pins are stubs at the die edge, and the M9 straps are not declared
-       as pins.
-     - 0 pin shapes on M9
-     - clean run at 50769e1, ``naartjie_tl1``, base
+       as pins. The sign-off drop analysis feeds the bump plan's points directly.
+     - 400 source points a rail
+     - clean run at 7bd481a, ``naartjie_tl1``
 
-Three items of the clean run at d1dbbd2 have been closed since. The two slews at the hub's L2
-fill pins, 219.7 and 204.7 ps against 200 ps, were closed by the repeater bay. In the clean run
-at 50769e1 the base top's worst slew is 171.8 ps at ``u_bank3/fill_data[217]`` against
-182.2 ps. The flat timing's port skew (65.7 ps at SS) and hold misses (−16.6 ps at SS and
-−11.1 ps at FF in functional mode) were closed by the same layout, on which the flat timing
-puts the top's port registers 45.5 ps from the mean at SS and meets hold with +8.0 ps at SS and
-+5.6 ps at FF (run record Top-level closure of the base revision, section Repeater bay). The
-fault of a make rule that stopped ``make signoff`` in its own checks at d1dbbd2 was mended, and
-the clean run at 50769e1 ran every step to its end.
+The final top's slew at a bank's fill input and the final revision's flat hold miss, open in
+release 1.0 (commit 50769e1), were closed by the partitions' pin buffers and the top's clock
+trunk (run record Clock trunk of the top and closure of the final revision).
