@@ -105,7 +105,7 @@ proc failing_endpoints {delay} {
 
 # the paths between ports that are fitted by hand are left to sign-off: with SS and FF loaded
 # together the flow counts their budgets from another reference register than sign-off does at
-# each corner, and reads them up to 25 ps apart
+# each corner, and the two read l2_req_valid's setup up to 88 ps apart
 proc routing_misses {} {
   set misses [expr {[failing_endpoints max] + [failing_endpoints min]}]
   # sign-off derates slews by 5%, so the constraints' 200 ps is judged as 190
