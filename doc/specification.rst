@@ -870,7 +870,7 @@ arrival plus the latency of the partition's port registers that its routed timin
 The last buffer of each chain is sized to bring its branch closest at SS and FF together. The
 layout measures the branches again on the extracted wires and corrects a branch only where it
 is out by more than 25 ps, since each routing moves the branches by 10 to 20 ps. On the
-layouts of the clean run, every branch lies within about 20 ps of the others at SS, the top's
+layouts of the clean run, every branch lies within about 27 ps of the others at SS, the top's
 port skew is about 30 to 40 ps at sign-off against the 58.8 ps bound, and the deepest
 register is 17 cells from the port.
 
