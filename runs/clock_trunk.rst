@@ -409,6 +409,24 @@ SS and 18.8 ps at FF against 58.8, no pin over a slew or capacitance limit. The 
 at FF and +29.5 ps at SS, port skew 38.0 ps at SS and 17.8 ps at FF against 58.8, no pin over a
 slew or capacitance limit.
 
+Release runs
+------------
+
+``make release`` then ran the sign-off command with ``--release`` on every level of both
+revisions of the same build, against the figures that the clean run recorded, in 3,386 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naartjie_tl1-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tl1_bank-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naartjie_tl1-final: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make release: every level of both revisions passed the release bars
+
+Release 1.1 is commit 7bd481a, whose RTL, constraints and scripts these two runs built.
+
 The worst five paths of each level in functional mode, setup at SS and hold at FF, from the
 clean run's sign-off reports (written by ``scripts/worst_paths.py``). The final top's first
 setup path ends at the lockup latch that borrows time:

@@ -425,7 +425,7 @@ stage does not give. The records beside this table describe the runs that decide
      - −
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``tl1_bank`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +109.1
      - 0
      - +8.3 (FF)
@@ -434,7 +434,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 3,563.8 routed
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``tl1_hub`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +102.1
      - 0
      - +6.7 (FF)
@@ -443,7 +443,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 4,284.4 routed
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``naartjie_tl1`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +19.2
      - 0
      - +15.5 (FF)
@@ -452,7 +452,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 1,507.7 routed
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``tl1_bank`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +105.7
      - 0
      - +6.6 (FF)
@@ -461,7 +461,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 3,703.7 routed
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``tl1_hub`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +102.1
      - 0
      - +6.7 (FF)
@@ -470,7 +470,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 4,284.4 routed
    * - Routed at commit 7bd481a, clean ``make signoff``
      - ``naartjie_tl1`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - 0.0 (a lockup latch borrowing time; +36.7 on flip-flops)
      - 0
      - +15.4 (FF)
