@@ -157,10 +157,13 @@ Closed:
 
 Open:
 
-- the two surviving mutants (the window write clock inverted, a counter's clock gate held
-  open) change nothing at the ports; bench checks inside the design caught them but the
-  sign-off command's design check does not allow them, so they were taken out and the
-  survivors stay; the mutant bars are met (run record "Bench checks for the surviving mutants")
+- surviving mutants: every level meets the mutant bars in the clean run (full draw: bank 90.0%
+  base and 93.3% final, hub 96.7%, top 96.7%; control draw 90% to 100%), but survivors remain
+  at every level and the sign-off logs list them; none got a better test in this work. At the
+  top the survivor inverts the window register file's write clock, which changes nothing at the
+  ports; bench checks inside the design caught such mutants, but the sign-off command's design
+  check does not allow a bench to reach inside (run record "Bench checks for the surviving
+  mutants")
 - the flow's final report counts the port budgets from a reference register picked with SS and
   FF loaded together, and sign-off picks one at each corner, so the two read the hand-fitted
   port paths differently (the flow reads `l2_req_valid`'s setup at −23.8 ps in the base top
