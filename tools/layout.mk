@@ -19,7 +19,7 @@ layout_dir = build/$(1)-$(2)/layout
 # NETLIST_level_revision names another netlist for a trial
 layout_netlist = $(or $(NETLIST_$(1)_$(2)),build/$(1)-$(2)/synth/synth.v)
 layout_sdc = constraints/$(1).func.sdc
-layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl
+layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 
 # the top reads each partition's abstract and timing view of the same revision
 layout_block_lefs = $(if $(filter naartjie_tl1,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call layout_dir,$(part),$(2))/$(part).lef))
