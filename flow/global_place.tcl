@@ -7,19 +7,24 @@ read_stage scan
 # a first placement by wire length alone gives the locations that the chains follow
 global_placement -density $place_density -overflow $place_overflow -skip_routability
 
+# spare clusters over the placed logic, off the chains but on the enable and the clock
+set spares [insert_spares]
+
 # chains by location, then the enable's buffer tree over the placed sinks
 scan_stitch $scan_chains $scan_clocks $scan_max_length $scan_lockup $scan_buffer
 scan_enable_tree scan_en $scan_buffer $scan_fanout
 
 join_level_group
 
-# the partitions' inputs, each through a buffer held at its pin
+# the spares, and the partitions' inputs each through a buffer at its pin, are legalized and held
+# before placement by timing
+set held $spares
 if {$hold_input_buffers} {
-  set held [buffer_inputs_at_pins $input_buffer]
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus FIRM
-  }
+  lappend held {*}[buffer_inputs_at_pins $input_buffer]
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
 }
 
 # placement by timing and congestion, from there

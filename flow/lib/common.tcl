@@ -323,6 +323,9 @@ proc report_stage {stage} {
   puts [format "figure %s core_um %.3f x %.3f" $stage [um [$core dx]] [um [$core dy]]]
   puts [format "figure %s cell_area_um2 %.1f" $stage $cells]
   puts [format "figure %s utilization_pct %.2f" $stage [expr {100.0 * $cells / $free}]]
+  if {[spare_area] > 0} {
+    report_spares $stage
+  }
 }
 
 # every input but the clocks drives one buffer at its pin, held there for the rest of the flow, so
@@ -366,3 +369,5 @@ proc buffer_inputs_at_pins {buffer} {
   puts "figure input_buffers held [llength $held]"
   return $held
 }
+
+source $::env(FLOW_DIR)/lib/spares.tcl

@@ -38,6 +38,24 @@ set place_options {-routability_driven}
 # the top's inputs are buffered at detailed placement, like its outputs
 set hold_input_buffers 0
 
+# spare cells
+# one cluster in each square of the grid that holds at least ten logic cells, at their middle; the
+# library has no two-input multiplexer, so AO22 with an inverter stands in for one
+set spare_pitch 40
+set spare_min_cells 10
+set spare_clock clk
+set spare_mix {INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1}
+# the squares beside the register file, where a tenth or more of their cells belong to it, take a
+# larger mix, sized for changes to the registers and counters
+set spare_large_pattern u_register_file*
+set spare_large_share 0.1
+set spare_large_mix {INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 6 AND3x1_ASAP7_75t_R 2 NAND3x1_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2 OR3x1_ASAP7_75t_R 2
+  AO21x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 6 OA21x2_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2}
+
 # scan
 set scan_chains 4
 set scan_clocks {aclk clk}

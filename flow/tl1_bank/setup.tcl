@@ -30,6 +30,19 @@ set place_options {-timing_driven -routability_driven}
 set hold_input_buffers 1
 set input_buffer BUFx2_ASAP7_75t_R
 
+# spare cells
+# one cluster in each square of the grid that holds at least ten logic cells, at their middle; the
+# library has no two-input multiplexer, so AO22 with an inverter stands in for one
+set spare_pitch 33
+set spare_min_cells 10
+set spare_clock clk
+set spare_mix {INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1}
+set spare_large_pattern ""
+set spare_large_share 1.0
+set spare_large_mix {}
+
 # scan
 set scan_chains 4
 set scan_clocks {clk}
@@ -42,5 +55,6 @@ set scan_lockup DLLx1_ASAP7_75t_R
 set port_paths {}
 
 # clock tree
-# hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
-set hold_margin 5
+# hold is repaired to 10 ps over the limit: with the spare cells in, the final bank's flow read
+# 0.6 ps on its own extraction after repairing to 5, and sign-off read -0.5 ps on the same path
+set hold_margin 10

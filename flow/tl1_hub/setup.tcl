@@ -27,6 +27,19 @@ set place_options {-timing_driven -routability_driven}
 set hold_input_buffers 1
 set input_buffer BUFx2_ASAP7_75t_R
 
+# spare cells
+# one cluster in each square of the grid that holds at least ten logic cells, at their middle; the
+# library has no two-input multiplexer, so AO22 with an inverter stands in for one
+set spare_pitch 17
+set spare_min_cells 10
+set spare_clock clk
+set spare_mix {INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1}
+set spare_large_pattern ""
+set spare_large_share 1.0
+set spare_large_mix {}
+
 # scan
 set scan_chains 6
 set scan_clocks {clk}
