@@ -12,6 +12,9 @@ include scripts/handoff/rules.mk
 SIGNOFF ?= signoff
 
 netlist = build/$(1)-$(2)/synth/synth.v
+
+# the sign-off command's variables for a level and revision; the top also names its partitions'
+signoff_defines = -D variant=$(2)$(if $(filter naartjie_tl1,$(1)), -D partitions=$(2))
 netlists := $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(call netlist,$(level),$(revision))))
 
 # protocol models
@@ -21,12 +24,12 @@ model:
 # the testbench on the RTL, both revisions
 bench:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench -D variant=final -D partitions=final
 
 # the bench, its line and branch coverage, and its mutants, both revisions
 bench-mutants:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants -D variant=final
+	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants -D variant=final -D partitions=final
 
 # constraints of every mode held to the limits, on the placed design where the layout
 # include names it in EARLY_INPUT_LEVEL_REVISION, else on the synthesized netlist
@@ -34,7 +37,7 @@ early_input = $(or $(EARLY_INPUT_$(1)_$(2)),$(call netlist,$(1),$(2)))
 
 define early_rules
 early-$(1)-$(2): $(call early_input,$(1),$(2))
-	$(SIGNOFF) run signoff/$(1).toml --early $(call early_input,$(1),$(2)) -D variant=$(2)
+	$(SIGNOFF) run signoff/$(1).toml --early $(call early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
 
 .PHONY: early-$(1)-$(2)
 endef
@@ -48,7 +51,7 @@ ci_early_input = $(if $(filter tl1_bank-base,$(1)-$(2)),$(call early_input,$(1),
 
 define ci_early_rules
 ci-early-$(1)-$(2): $(call ci_early_input,$(1),$(2))
-	$(SIGNOFF) run signoff/$(1).toml --early $(call ci_early_input,$(1),$(2)) -D variant=$(2)
+	$(SIGNOFF) run signoff/$(1).toml --early $(call ci_early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
 
 .PHONY: ci-early-$(1)-$(2)
 endef
@@ -81,6 +84,9 @@ check-cells: $(netlists)
 check-cases:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 	python3 scripts/cell_count.py --level tl1_bank --revision base tests/cases/bank_short.v | grep '^FAIL cell_count'
+	python3 scripts/check_floorplan.py --level tl1_bank --revision final --def tests/cases/floorplan_spare_bank.def \
+	  --area tests/cases/floorplan_spare_bank.area.tcl --plan tests/cases/floorplan_bad_bank.plan.tcl \
+	  | grep -F 'FAIL utilization:netlist: 56.01% after scan with spares (55.97% without), at most 56.0% wanted'
 	python3 scripts/ir_split.py --run tests/cases/ir_split_missing_via --net VDD \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 >/dev/null \
 	  | grep -F 'via cuts that match no resistor: none, and resistors without a value: V7 1 (first at 14.000 10.000)'
@@ -110,7 +116,7 @@ signoff_failed := build/signoff.failed
 
 define signoff_level_rules
 signoff-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
-	$(SIGNOFF) run signoff/$(1).toml -D variant=$(2) $(SIGNOFF_FLAGS) || echo "sign-off of $(1)-$(2)" >> $(signoff_failed)
+	$(SIGNOFF) run signoff/$(1).toml $(call signoff_defines,$(1),$(2)) $(SIGNOFF_FLAGS) || echo "sign-off of $(1)-$(2)" >> $(signoff_failed)
 
 .PHONY: signoff-$(1)-$(2)
 endef
@@ -157,7 +163,7 @@ release_failed := build/release.failed
 
 define release_level_rules
 release-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
-	$(SIGNOFF) run signoff/$(1).toml -D variant=$(2) --release || echo "release run of $(1)-$(2)" >> $(release_failed)
+	$(SIGNOFF) run signoff/$(1).toml $(call signoff_defines,$(1),$(2)) --release || echo "release run of $(1)-$(2)" >> $(release_failed)
 
 .PHONY: release-$(1)-$(2)
 endef

@@ -38,14 +38,17 @@ def main():
               f"no module {arguments.level} (modules: {' '.join(modules) or 'none'})")
         return 1
 
+    # the plan counts the logic; spare cells are added in the layout and counted apart
     count = sum(cells(arguments.netlist).values())
+    spares = sum(cells(arguments.netlist, spares=True).values())
     plan = PLAN[arguments.level, arguments.revision]
     low = round(plan * (1.0 - TOLERANCE))
     high = round(plan * (1.0 + TOLERANCE))
     verdict = "PASS" if low <= count <= high else "FAIL"
     print(f"{verdict} cell_count {arguments.level} {arguments.revision} {arguments.netlist}: "
-          f"{count} cells, plan {plan} ({low} to {high}), {100.0 * (count / plan - 1.0):+.1f}%; "
+          f"{count} logic cells, plan {plan} ({low} to {high}), {100.0 * (count / plan - 1.0):+.1f}%; "
           f"estimate {ESTIMATES[arguments.level]} placed")
+    print(f"note cell_count {arguments.level} {arguments.revision} {arguments.netlist}: {spares} spare cells")
     return 0 if verdict == "PASS" else 1
 
 

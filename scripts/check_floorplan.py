@@ -272,6 +272,11 @@ def main():
               if component[0].startswith("fake") or component[0].startswith("tl1_")}
     cells = {name: component for name, component in components.items()
              if name not in macros and component[1] is not None and component[0] in sizes}
+    spares = {name: component for name, component in cells.items() if name.startswith("spare_")}
+    spare_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in spares.values())
+    spare_flops = sum(1 for component in spares.values() if component[0].startswith("SDF"))
+    print(f"note spares:cells {len(spares)} spare cells, {spare_flops} of them scan flip-flops")
+    print(f"note spares:area {spare_area:.1f} um2 of spare cells")
 
     if level == "tl1_bank":
         data = sorted((name for name in macros if macros[name][0] == "fakeram_256x128"), key=lambda name: macros[name][1])
@@ -344,23 +349,26 @@ def main():
                      and any(overlaps(box_of(name, components, sizes), street) for street in streets)]
         check.item(not in_street, "keepout:streets", f"{len(in_street)} cells in the streets outside the repeater bay, {len(in_bay)} in it")
 
-    # utilization: cell area after scan over the core less macros, in the outline of the base revision
+    # utilization: cell area after scan and the placed spare cells over the core less macros, in the
+    # outline of the base revision; the netlist's area holds no spares, which the layout adds
     if level != "naartjie_tl1":
         area_file = arguments.area or f"{build}/area.tcl"
         cell_area = float(re.search(r"set cell_area (\S+)", open(area_file).read()).group(1))
         core = (max(row[2] for row in rows) - min(row[0] for row in rows)) * (max(row[3] for row in rows) - min(row[1] for row in rows))
         macro_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in macros.values())
-        utilization = 100.0 * cell_area / (core - macro_area)
+        logic = 100.0 * cell_area / (core - macro_area)
+        utilization = 100.0 * (cell_area + spare_area) / (core - macro_area)
         if arguments.revision == "base":
             low_bound, high_bound = UTILIZATION_BASE
             check.item(low_bound <= utilization <= high_bound, "utilization:netlist",
-                       f"{utilization:.2f}% after scan, {low_bound}-{high_bound}% wanted")
+                       f"{utilization:.2f}% after scan with spares ({logic:.2f}% without), {low_bound}-{high_bound}% wanted")
         else:
             check.item(utilization <= UTILIZATION_FINAL, "utilization:netlist",
-                       f"{utilization:.2f}% after scan, at most {UTILIZATION_FINAL}% wanted")
+                       f"{utilization:.2f}% after scan with spares ({logic:.2f}% without), at most {UTILIZATION_FINAL}% wanted")
         placed = sum(sizes[component[0]][0] * sizes[component[0]][1] for name, component in cells.items()
-                     if not component[0].startswith("TAPCELL"))
-        print(f"note utilization:placed {100.0 * placed / (core - macro_area):.2f}% with the flow's buffers and sizing")
+                     if not component[0].startswith("TAPCELL") and name not in spares)
+        print(f"note utilization:placed {100.0 * placed / (core - macro_area):.2f}% with the flow's buffers and sizing, "
+              f"and {100.0 * spare_area / (core - macro_area):.2f}% of spares")
         outline = [float(value) for value in plan[f"{'bank' if level == 'tl1_bank' else 'hub'}_die"].split()]
         check.item(all(abs(a - b) < 0.002 for a, b in zip(outline, die)), "outline:die",
                    f"die {die}, outline {outline}")
@@ -396,7 +404,8 @@ def main():
     check.item(len(inputs) == CHAINS[level] and int(settings["scan_chains"]) == CHAINS[level], "scan:count",
                f"{len(inputs)} own chains, flow sets {settings['scan_chains']}, {CHAINS[level]} wanted")
     chains = trace_chains(components, nets, inputs)
-    flops = sum(1 for component in components.values() if component[0].startswith("SDF"))
+    # the spare flip-flops stay off the chains
+    flops = sum(1 for name, component in components.items() if component[0].startswith("SDF") and name not in spares)
     lengths = [chains[port][0] for port in inputs] or [0]
     ends = [chains[port][1] for port in inputs]
     check.item(bool(inputs) and ends == [port.replace("scan_in", "scan_out") for port in inputs], "scan:chains",

@@ -13,6 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     arguments = parser.parse_args()
+    # the spare cells stay out of the share, which would otherwise fall as they are added
     found = cells(arguments.netlist)
     total = sum(found.values())
     if total == 0:
@@ -20,7 +21,10 @@ def main():
     slvt = sum(count for cell, count in found.items() if threshold(cell) == "SL")
     share = 100.0 * slvt / total
     verdict = "PASS" if share <= LIMIT_PERCENT else "FAIL"
-    print(f"{verdict} slvt_share {arguments.netlist}: {slvt} of {total} cells, {share:.1f}% (limit {LIMIT_PERCENT:.0f}%)")
+    print(f"{verdict} slvt_share {arguments.netlist}: {slvt} of {total} logic cells, {share:.1f}% (limit {LIMIT_PERCENT:.0f}%)")
+    spares = cells(arguments.netlist, spares=True)
+    spare_slvt = sum(count for cell, count in spares.items() if threshold(cell) == "SL")
+    print(f"note slvt_share {arguments.netlist}: {sum(spares.values())} spare cells, {spare_slvt} of them SLVT")
     return 0 if verdict == "PASS" else 1
 
 
