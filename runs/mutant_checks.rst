@@ -171,3 +171,252 @@ checks alone and so did not see it. The two checks and their binds were taken ou
 the bench is again the one of commit 449033a. The two mutants survive as before: no check
 at the ports can tell them from the design, and a check inside the design is not allowed in
 the bench. The mutant bars are met without them (29 of 30 and 20 of 20 at the top).
+
+Survivors of the clean run
+==========================
+
+The clean sign-off run at 7bd481a met the mutant bars at every level but left survivors in
+each draw. The bank and the hub are signed off with the top's bench, which tests them where
+they stand (``dut.u_bank0``, ``dut.u_hub``), so a test at a partition's own ports belongs in
+its unit bench (``tests/bank``, ``tests/hub``). The sign-off configurations do not run the unit
+benches. Every new test was therefore confirmed twice: by building the unit bench on the
+mutant check's own mutated netlist of the clean run and selecting the mutant with its
+plusarg, and by a sign-off run on a copy of the partition's configuration that adds the unit
+bench as an extra bench. The RTL, the top's bench and the draw are those of the clean run.
+
+Four survivors are killed by new tests, and four change nothing at any port under the inputs
+that the specification allows. The top's survivor is one of the latter, so ``tb/`` was left
+as it is.
+
+New tests
+---------
+
+Both partitions' benches now hold their stall events to the definitions of the counters
+(Naartjie-TL1 interface, Registers). A stall event must stand for something that waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Test
+     - Property
+   * - ``tests/bank``
+     - every run
+     - An ``ev_stall_lock`` or ``ev_stall_queue`` pulse while every lookup sent has been
+       decided (counted by ``ev_hit``, ``ev_miss`` and ``ev_sector_miss``) fails, because a
+       stall counts a cycle in which a lookup waits.
+   * - ``tests/bank``
+     - ``full``
+     - 38 hits fill the return credits (6) and the retire queue (32) exactly while the hub
+       model takes no return. Every lookup must be decided, and no stall may follow.
+   * - ``tests/bank``
+     - ``isolation``
+     - For each of the 80 pairs of sets that differ in one bit, each set takes a miss in the
+       same way, and the L2 model holds back the second set's beat for the looked-up sector.
+       The second lookup must not return before that beat, and must return its own data.
+       Sixteen rounds a pair give every way with every sector.
+   * - ``tests/hub``
+     - every run
+     - An ``ev_stall_credit`` pulse while every request taken from the banks has reached
+       ``l2_req_valid`` fails.
+   * - ``tests/hub``
+     - credits used up
+     - 16 misses with the L2 credits held back send exactly 16 requests and count no credit
+       stall.
+   * - ``tests/hub``
+     - window filled
+     - 64 quads with the banks' reads held fill the window and count no window stall. A 65th
+       quad then counts more than 90 in 100 cycles.
+
+The bank's isolation test follows the specification, The replacement loop and line locks (a
+lookup holds the line's lock until the data it asked for has arrived). The bank's run grew
+from 22,776 to 83,835 cycles in the base revision and from 21,174 to 77,550 in the final
+revision, under a second of simulation. The hub's run stays under a tenth of a second.
+
+Arguments
+---------
+
+Bank mutant 3 holds bit 3 of the lock distance of set 15, way 3 at 1 in the compare against
+64. It changes the outcome only at a distance of exactly 64, where the lock is then kept. The
+specification (The replacement loop and line locks) states that a locked line's number is
+never more than 63 ahead of the bank's head copy, and that the head advances one number at a
+time. A locked line's
+distance therefore starts at 0 or from 65 to 127 and reaches 1, where the lock clears, before
+it could reach 64. A B2 write in that cycle starts again from the new number.
+
+Bank mutant 12 inverts the last ``locked_above`` term of the victim search, so the most
+recently used position is picked (or picked as well) when it is unlocked and the position
+after it is locked. That order of locks never arises. Lookups reach a bank in the order of
+their numbers (Partition interfaces, and The replacement loop and line locks), a hit or an
+allocation locks its way and makes it the most recently used, and the head passes the
+numbers in order. The locked ways are thus always the most recently used ones, and an
+unlocked way is never more recent than a locked one. Reset and invalidation unlock every way.
+
+Hub mutant 12 holds the read enable of the window's low register file at 1, so it reads in
+every cycle. The window takes the register file's output only in the cycle after a read that
+the design issued (``pending_q``). In other cycles the output reaches the head and next-entry
+registers only while their valid bits are low, and the data stage and output register load
+nothing from an invalid head. A read of the row being written returns unknown data in the
+model, in such a cycle only. Held at 1, ``scan_en`` opens every clock gate in the RTL and lets
+the output register show the invalid head, but in shift mode (Scan and clock gating) the
+netlist's flip-flops take their chains' bits, and the register files hold no chain.
+
+Top mutant 13 inverts the write clock of the window's low register file. Every write pin
+comes from a register on the rising edge, so the same writes happen half a cycle early, and
+an entry is read no sooner than two cycles after its write (Memories). The record Top-level
+closure of the base revision, section Mutants, gives the same reasoning, with a partial proof.
+In shift mode the writes follow the chains' bits in both, and no chain reads the register file.
+
+The sign-off command's proof gives every port any value. It cannot use these input rules, so
+it leaves the four mutants as survivors.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Survivor
+     - Test or argument
+     - Run
+   * - ``tl1_bank``
+     - base, final
+     - 3, ``tl1_bank_lock_clear.sv:27``, ``distance`` bit 3 of set 15, way 3 stuck at 1 in
+       the compare with 64
+     - Argument (the head advances one number at a time)
+     - −
+   * - ``tl1_bank``
+     - base, final
+     - 12, ``tl1_bank_set_state.sv:158``, ``locked_above && position_lock[i]`` inverted
+     - Argument (the locked ways are the most recently used)
+     - −
+   * - ``tl1_bank``
+     - base
+     - 26, ``tl1_bank_set_state.sv:198``, ``fill_set`` bit 0 stuck at 1 in the compare with
+       set 27
+     - ``isolation``, in which set 27's lookup returned before its sector 2 beat, with wrong data
+     - ``h2/tl1_bank-base``
+   * - ``tl1_bank``
+     - base, final
+     - 97, ``tl1_bank_set_state.sv:286``, ``b2_valid`` stuck at 1 in ``ev_stall_queue``
+     - Stall check of every run, and ``full``
+     - ``h2/tl1_bank-base``, ``h2/tl1_bank-final``
+   * - ``tl1_hub``
+     - base, final
+     - 12, ``tl1_window_ram.sv:11``, ``read_enable`` stuck at 1 at ``u_low``
+     - Argument (the window takes the register file's output only after its own reads)
+     - −
+   * - ``tl1_hub``
+     - base, final
+     - 90, ``tl1_hub_link.sv:107``, ``|buffered`` stuck at 1 in ``ev_stall_credit``
+     - Credit stall check, and credits used up
+     - ``h2/tl1_hub-base``, ``h2/tl1_hub-final``
+   * - ``tl1_hub``
+     - base, final
+     - 108, ``tl1_hub_split.sv:139``, ``quad_valid & ~entered_q`` stuck at 1 in
+       ``ev_stall_window``
+     - Window filled
+     - ``h2/tl1_hub-base``, ``h2/tl1_hub-final``
+   * - ``naartjie_tl1``
+     - base, final
+     - 13, ``tl1_window_ram.sv:11``, write clock of ``u_hub.u_window.u_ram.u_low`` inverted
+     - Argument (every write comes half a cycle early, and is read two cycles later at the
+       soonest)
+     - −
+
+Results
+-------
+
+Each partition and revision was run with ``--only lock,design,bench,coverage,mutants`` on a
+copy of its configuration with one extra bench, the unit bench with all its tests. Every check
+passed, with 100% of lines and branches. The draws are those of the clean run. The sign-off
+command counts an extra bench in the mutant check but not at a release, where the figures of
+the top's bench alone (the clean run's) still bind.
+
+.. list-table:: Mutants caught (full draw of 30, control draw of 20)
+   :header-rows: 1
+
+   * - Level
+     - Clean run
+     - With the unit bench
+     - Survivors left
+     - Run (s)
+   * - ``tl1_bank`` base
+     - 27 (90.0%) and 19 (95%)
+     - 28 (93.3%) and 20 (100%)
+     - 3, 12
+     - 276
+   * - ``tl1_bank`` final
+     - 28 (93.3%) and 19 (95%)
+     - 28 (93.3%) and 20 (100%)
+     - 3, 12
+     - 218
+   * - ``tl1_hub`` base
+     - 29 (96.7%) and 18 (90%)
+     - 29 (96.7%) and 20 (100%)
+     - 12
+     - 229
+   * - ``tl1_hub`` final
+     - 29 (96.7%) and 18 (90%)
+     - 29 (96.7%) and 20 (100%)
+     - 12
+     - 167
+   * - ``naartjie_tl1`` base, final
+     - 29 (96.7%) and 20 (100%)
+     - not run, as neither the top's bench nor the RTL changed
+     - 13
+     - −
+
+Every killed mutant was also rebuilt by hand. The unit bench was built on the mutated netlist
+of the clean run's mutant check, with the kit's and the register file's models, and run with
+``+signoff_mutant=N``. Without a mutant every build passed. With each of the killed mutants
+the first failure was:
+
+.. code-block:: text
+
+   bank base 26:   cycle 13875: set 27 tag 000070693 chunk 4 seq 19 returned wrong data
+   bank base 97:   cycle 2844: a stall counted with no lookup waiting
+   bank final 97:  cycle 1032: a stall counted with no lookup waiting
+   hub base 90:    cycle 7460: a credit stall counted with no request waiting
+   hub final 90:   cycle 7460: a credit stall counted with no request waiting
+   hub base 108:   cycle 3080: window filled: 233 window stalls with no quad waiting
+   hub final 108:  cycle 3080: window filled: 233 window stalls with no quad waiting
+
+Mutants 3 and 12 of the bank and 12 of the hub pass the new benches, as the arguments above
+expect. The bank's mutant 97 is first caught by the stall check in an earlier test. Run alone,
+``full`` catches it at cycle 84.
+
+Not checked
+-----------
+
+The extra benches stand only in the copies of the configurations that these runs read. Their
+kills count in the sign-off command's mutant check once each partition's configuration names
+its unit bench as an extra bench, and never at a release. The top's bench was not changed, so
+the release figures are the clean run's. The gate-level runs were not repeated for the unit
+benches. The four arguments rest on the specification's input rules, and no proof was run
+under them.
+
+.. code-block:: text
+
+   signoff run /var/cache/naartjie/h2/cfg/tl1_bank.toml -D variant=base --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_bank-base
+   signoff run /var/cache/naartjie/h2/cfg/tl1_hub.toml -D variant=base --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_hub-base
+   signoff run /var/cache/naartjie/h2/cfg/tl1_bank.toml -D variant=final --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_bank-final
+   signoff run /var/cache/naartjie/h2/cfg/tl1_hub.toml -D variant=final --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_hub-final
+
+The copies add these entries to ``signoff/tl1_bank.toml`` and ``signoff/tl1_hub.toml``:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "tl1_bank_tb"
+   files = ["tests/bank/tl1_bank_tb.sv"]
+   timescale = "1ns/1ps"
+   plusargs = ["+test=all +seed=1"]
+
+   [[extra_bench]]
+   top = "tl1_hub_tb"
+   files = ["tests/hub/tl1_hub_tb_pkg.sv", "tests/hub/tl1_hub_tb_bank.sv", "tests/hub/tl1_hub_tb_l2.sv", "tests/hub/tl1_hub_tb.sv"]
+   timescale = "1ns/1ps"
+   plusargs = ["+test=all"]

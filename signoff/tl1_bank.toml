@@ -47,6 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+# the bank's own bench at its ports, for the faults that the top's bench cannot reach in a bank
+[[extra_bench]]
+top = "tl1_bank_tb"
+files = ["tests/bank/tl1_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=all +seed=1"]
+
 [files]
 synth = "build/tl1_bank-$variant/synth/synth.v"
 def = "build/tl1_bank-$variant/layout/final.def"

@@ -47,6 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+# the hub's own bench at its ports, for the faults that the top's bench cannot reach in the hub
+[[extra_bench]]
+top = "tl1_hub_tb"
+files = ["tests/hub/tl1_hub_tb_pkg.sv", "tests/hub/tl1_hub_tb_bank.sv", "tests/hub/tl1_hub_tb_l2.sv", "tests/hub/tl1_hub_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=all"]
+
 [files]
 synth = "build/tl1_hub-$variant/synth/synth.v"
 def = "build/tl1_hub-$variant/layout/final.def"

@@ -103,6 +103,8 @@ module tl1_bank_tb;
   bit          head_stop = 1'b0;
   logic [6:0]  head_stop_seq = '0;
   logic [7:0]  version = '0;
+  int          held_set = -1;
+  int          held_sector = 0;
 
   // model state
   int unsigned cycle = 0;
@@ -123,6 +125,7 @@ module tl1_bank_tb;
   logic [6:0]  next_seq = '0;
   logic [6:0]  quad_seq = '0;
   int          lookups_sent = 0;
+  int          decided = 0;
   int          returns = 0;
   int          hits = 0;
   int          misses = 0;
@@ -256,7 +259,9 @@ module tl1_bank_tb;
       fill_valid <= 1'b0;
       due_beats.delete();
       for (int i = 0; i < beats.size(); i++) begin
-        if (beats[i].due <= cycle) due_beats.push_back(i);
+        if (beats[i].due <= cycle && !(int'(beats[i].set) == held_set && int'(beats[i].sector) == held_sector)) begin
+          due_beats.push_back(i);
+        end
       end
       if (due_beats.size() > 0) begin
         int pick;
@@ -278,6 +283,8 @@ module tl1_bank_tb;
       if (ev_sector_miss) sector_misses++;
       if (ev_stall_lock) stall_lock_cycles++;
       if (ev_stall_queue) stall_queue_cycles++;
+      decided += int'(ev_hit) + int'(ev_miss) + int'(ev_sector_miss);
+      if ((ev_stall_lock || ev_stall_queue) && decided >= lookups_sent) fail("a stall counted with no lookup waiting");
       if (ev_hit + ev_miss + ev_sector_miss > 1) fail("two lookup events in one cycle");
       if (ev_sector_miss && !SECTORED) fail("sector miss in the base revision");
     end
@@ -305,6 +312,7 @@ module tl1_bank_tb;
     head = '0;
     next_seq = '0;
     lookups_sent = 0;
+    decided = 0;
     returns = 0;
     hits = 0;
     misses = 0;
@@ -312,6 +320,7 @@ module tl1_bank_tb;
     stall_lock_cycles = 0;
     stall_queue_cycles = 0;
     head_stop = 1'b0;
+    held_set = -1;
     step(2);
     rst_n = 1'b1;
   endtask
@@ -628,6 +637,61 @@ module tl1_bank_tb;
     expect_count("queue: lookups", hits + misses + sector_misses, 90);
   endtask
 
+  // the retire queue and the return fifo filled exactly, with no lookup behind them
+  task automatic test_queue_full_idle();
+    int lookups_before;
+    reset_all();
+    delay_min = 1;
+    delay_max = 4;
+    for (int t = 0; t < WAYS; t++) lookup(17, 64'hB00 + t, 0);
+    wait_idle("full queue warm-up");
+    pop_percent = 0;
+    lookups_before = lookups_sent;
+    for (int i = 0; i < RET_FIFO_DEPTH + RETIRE_QUEUE_DEPTH; i++) lookup(17, 64'hB00 + i % WAYS, i % 2);
+    step(150);
+    expect_count("full queue: lookups decided", decided - lookups_before, RET_FIFO_DEPTH + RETIRE_QUEUE_DEPTH);
+    expect_count("full queue: returns taken", return_fifo.size(), RET_FIFO_DEPTH);
+    pop_percent = 100;
+    wait_idle("full queue");
+  endtask
+
+  // a line one set bit away from a filled line still waits for its own sector
+  task automatic test_fill_isolation();
+    for (int b = 0; b < SET_W; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        int partner;
+        if ((s >> b) % 2 == 1) continue;
+        partner = s + (1 << b);
+        reset_all();
+        delay_min = 1;
+        delay_max = 4;
+        // misses after reset take ways 0 to 3 in turn, so each way meets each sector once
+        for (int r = 0; r < WAYS * SECTORS; r++) begin
+          int returns_before;
+          int guard;
+          longint tag;
+          tag = 64'h7_0000 + 64 * (SETS * b + s) + 2 * r;
+          held_set = partner;
+          held_sector = r / WAYS;
+          returns_before = returns;
+          lookup(s, tag, 2 * held_sector);
+          lookup(partner, tag + 1, 2 * held_sector);
+          guard = 0;
+          while (returns == returns_before && guard < 200) begin
+            step();
+            guard++;
+          end
+          step(16);
+          expect_count($sformatf("isolation: returns while set %0d sector %0d is held", partner, held_sector), returns,
+                       returns_before + 1);
+          held_set = -1;
+          wait_idle("isolation");
+        end
+        expect_count("isolation: misses", misses, 2 * WAYS * SECTORS);
+      end
+    end
+  endtask
+
   // invalidation clears every line, and the L2 may then change
   task automatic test_invalidate();
     reset_all();
@@ -712,6 +776,8 @@ module tl1_bank_tb;
     if (test == "all" || test == "sector") test_sector_miss();
     if (test == "all" || test == "hazard") test_tag_hazards();
     if (test == "all" || test == "queue") test_queue_stall();
+    if (test == "all" || test == "full") test_queue_full_idle();
+    if (test == "all" || test == "isolation") test_fill_isolation();
     if (test == "all" || test == "invalidate") test_invalidate();
     if (test == "all" || test == "reset") test_reset_in_traffic();
     if (test == "all" || test == "random") test_random(3000);

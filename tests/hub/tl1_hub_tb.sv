@@ -285,6 +285,8 @@ module tl1_hub_tb;
   int                stall_window_cycles = 0;
   int                stall_bank_cycles = 0;
   int                stall_credit_cycles = 0;
+  int                requests_taken = 0;
+  int                requests_sent = 0;
   int                invalidations = 0;
   int                busy_while_invalidating = 0;
   int                first_delivery = 0;
@@ -327,6 +329,8 @@ module tl1_hub_tb;
       in_flight_2 = 0;
       held_valid = 1'b0;
       idle_run = 0;
+      requests_taken = 0;
+      requests_sent = 0;
     end
     else begin
       // outputs held at their reset values while the hub is in reset
@@ -428,6 +432,13 @@ module tl1_hub_tb;
           end
         end
       end
+
+      // a credit stall needs a request waiting in the link
+      if (ev_stall_credit && requests_sent + int'(l2_req_valid) >= requests_taken) begin
+        fail("a credit stall counted with no request waiting");
+      end
+      requests_taken += $countones(bk_req_valid);
+      requests_sent += int'(l2_req_valid);
 
       // requests, fills and invalidation
       if (l2_req_valid && record_requests) begin
@@ -551,6 +562,8 @@ module tl1_hub_tb;
     int misses_before;
     int lookups_before;
     int return_loop_rate;
+    int stalls_before;
+    int sent_before;
 
     // quads with several slots in one bank, in the first cycle after reset
     return_loop_rate = RET_FIFO_DEPTH >= 5 ? 1000 : 200 * RET_FIFO_DEPTH;
@@ -604,6 +617,23 @@ module tl1_hub_tb;
     drain();
     figure_latency = first_delivery - start;
     $display("FIGURE hub_hit_latency_cycles %0d", figure_latency);
+
+    // window filled exactly while the banks hold their data, with no quad waiting until one more comes
+    hold_reads = 1'b1;
+    stalls_before = stall_window_cycles;
+    repeat (WINDOW_DEPTH) begin
+      send_queue.push_back(distinct_quad(4));
+    end
+    wait_cycles(300);
+    check(status_in_flight == 8'(WINDOW_DEPTH), $sformatf("window filled: %0d quads in flight", status_in_flight));
+    check(stall_window_cycles == stalls_before, $sformatf("window filled: %0d window stalls with no quad waiting",
+                                                          stall_window_cycles - stalls_before));
+    send_queue.push_back(distinct_quad(4));
+    wait_cycles(100);
+    check(stall_window_cycles - stalls_before > 90, $sformatf("window filled: %0d window stalls with a quad waiting",
+                                                              stall_window_cycles - stalls_before));
+    hold_reads = 1'b0;
+    drain();
 
     // window fills to 64 quads while the banks hold their data, with lookups at full rate
     hold_reads = 1'b1;
@@ -664,6 +694,23 @@ module tl1_hub_tb;
       check(request_banks[k] == request_banks[k-1] + 2'd1, $sformatf("request %0d went to bank %0d after bank %0d", k, request_banks[k], request_banks[k-1]));
     end
     $display("step round-robin: %0d quads returned", delivered_count);
+
+    // the L2 credits used up exactly, with no request left waiting
+    hold_credits = 1'b1;
+    stalls_before = stall_credit_cycles;
+    sent_before = requests_sent;
+    for (int index = 0; index < L2_REQ_CREDITS / BANKS; index++) begin
+      send_queue.push_back(make_quad(make_slot(1'b1, make_line(2'd0, SET_W'(16 + index), 34'h3100), 3'd0),
+                                     make_slot(1'b1, make_line(2'd1, SET_W'(16 + index), 34'h3100), 3'd0),
+                                     make_slot(1'b1, make_line(2'd2, SET_W'(16 + index), 34'h3100), 3'd0),
+                                     make_slot(1'b1, make_line(2'd3, SET_W'(16 + index), 34'h3100), 3'd0)));
+    end
+    wait_cycles(200);
+    check(requests_sent - sent_before == L2_REQ_CREDITS, $sformatf("credits used up: %0d requests sent", requests_sent - sent_before));
+    check(stall_credit_cycles == stalls_before, $sformatf("credits used up: %0d credit stalls with no request waiting",
+                                                          stall_credit_cycles - stalls_before));
+    hold_credits = 1'b0;
+    drain();
 
     // invalidation when idle, then under traffic
     invalidate_request = 1'b1;
