@@ -162,3 +162,13 @@ check-own-cases: check-fourstate-case check-scan-shift-case check-pin-check-case
 
 .PHONY: fourstate scan-shift pin-check check-own-cases check-fourstate-case check-scan-shift-case \
   check-pin-check-case
+
+# the metal revision eco1 of the top: the four-state run of its patched RTL, and the scan shift of
+# its routed top through the final partitions' chains
+$(eval $(call fourstate_rules,eco1))
+fourstate-eco1: eco1-sources
+
+scan-shift-routed-naartjie_tl1-eco1: build/naartjie_tl1-eco1/layout/final.v $(foreach part,tl1_hub tl1_bank,$(call routed_netlist,$(part),final)) $(scan_cells)
+	@$(call scan_shift_command,naartjie_tl1,$(checks_dir)/scan_shift/naartjie_tl1-eco1-routed,$(filter-out $(scan_cells),$^),$(scan_macros_naartjie_tl1))
+
+.PHONY: scan-shift-routed-naartjie_tl1-eco1

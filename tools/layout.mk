@@ -241,3 +241,79 @@ street-slews-$(1): $(call layout_dir,naartjie_tl1,$(1))/final.odb $(call layout_
 endef
 
 $(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call street_slew_rules,$(revision))))
+
+# the metal-only change eco1 on the routed final top: the spares' connections planned from its DEF,
+# made and routed on the free layers with every net wired above them held, the held nets put back,
+# then the parasitics, netlist and GDS of the changed top; it reads the final partitions
+eco_revision := eco1
+# the layers that the change may draw on, with the vias between them: the signal layers; held at
+# M1 to M4 the counters' gate enables missed setup by 98 ps, and at M1 to M6 by 37 ps
+ECO_FREE_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
+eco_frozen := $(call layout_dir,naartjie_tl1,final)
+eco_dir := $(call layout_dir,naartjie_tl1,$(eco_revision))
+eco_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=naartjie_tl1 LAYOUT_DIR=$(eco_dir) \
+  NETLIST=$(eco_frozen)/final.v SDC=$(call layout_sdc,naartjie_tl1) PLAN=flow/plan.tcl THREADS=$(LAYOUT_THREADS) \
+  BLOCK_LEFS="$(call layout_block_lefs,naartjie_tl1,final)" BLOCK_LIBS="$(call layout_block_libs,naartjie_tl1,final)"
+eco_plan_inputs := $(eco_frozen)/final.def scripts/eco/plan_eco1.py scripts/eco/netlist.py $(eco_dir)/free_layers.txt
+eco_route_inputs := $(eco_dir)/plan.tcl $(eco_dir)/free_layers.txt flow/metal_eco.tcl flow/naartjie_tl1/setup.tcl $(layout_common) $(eco_frozen)/final.odb \
+  $(call layout_block_lefs,naartjie_tl1,final) $(call layout_block_libs,naartjie_tl1,final)
+eco_final_inputs := $(eco_dir)/spliced.def flow/metal_eco_final.tcl flow/naartjie_tl1/setup.tcl $(call layout_sdc,naartjie_tl1) \
+  $(layout_common) $(call layout_block_libs,naartjie_tl1,final) $(call layout_block_views,naartjie_tl1,final)
+
+# the free layers as a file, rewritten only when they change, so that the stamps see them
+$(eco_dir)/free_layers.txt: layout-force
+	@mkdir -p $(@D)
+	@echo "$(ECO_FREE_LAYERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_dir)/plan.hash: $(eco_plan_inputs) layout-force
+	$(call layout_stamp,$@,$(eco_plan_inputs))
+
+$(eco_dir)/plan.tcl: $(eco_dir)/plan.hash
+	@echo "layout: naartjie_tl1 $(eco_revision) plan"
+	@python3 scripts/eco/plan_eco1.py --def $(eco_frozen)/final.def --platform $(PLATFORM_DIR) --free $(ECO_FREE_LAYERS) --tcl $@.new \
+	  --table $(eco_dir)/plan.tsv > $(eco_dir)/plan.log 2>&1 || { cat $(eco_dir)/plan.log; rm -f $<; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(figure|note)' $(eco_dir)/plan.log
+
+$(eco_dir)/metal_eco.hash: $(eco_route_inputs) layout-force
+	$(call layout_stamp,$@,$(eco_route_inputs))
+
+$(eco_dir)/metal_eco_routed.def: $(eco_dir)/metal_eco.hash
+	@echo "layout: naartjie_tl1 $(eco_revision) metal_eco"
+	@start=$$(date +%s); $(eco_env) FROZEN_DB=$(eco_frozen)/final.odb ECO_PLAN=$(eco_dir)/plan.tcl ECO_FREE_LAYERS="$(ECO_FREE_LAYERS)" \
+	  laypnr -exit flow/metal_eco.tcl > $(eco_dir)/metal_eco.log 2>&1 || { tail -30 $(eco_dir)/metal_eco.log; rm -f $<; exit 1; }; \
+	  echo "figure metal_eco wall_s $$(( $$(date +%s) - start ))" >> $(eco_dir)/metal_eco.log
+	@grep -E '^(figure|warning:)' $(eco_dir)/metal_eco.log
+
+$(eco_dir)/spliced.def: $(eco_dir)/metal_eco_routed.def $(eco_frozen)/final.def scripts/eco/splice_def.py
+	@python3 scripts/eco/splice_def.py --frozen $(eco_frozen)/final.def --routed $< --held $(eco_dir)/held_nets.txt --out $@
+
+$(eco_dir)/final.hash: $(eco_final_inputs) layout-force
+	$(call layout_stamp,$@,$(eco_final_inputs))
+
+$(eco_dir)/final.odb $(eco_dir)/final.def $(eco_dir)/final.v $(eco_dir)/final.spef &: $(eco_dir)/final.hash
+	@echo "layout: naartjie_tl1 $(eco_revision) final"
+	@$(eco_env) laypnr -exit flow/metal_eco_final.tcl > $(eco_dir)/final.log 2>&1 || { tail -30 $(eco_dir)/final.log; rm -f $<; exit 1; }
+	@grep -E '^(figure|warning:)' $(eco_dir)/final.log
+
+$(eco_dir)/final.gds: $(eco_dir)/final.def $(call layout_block_gds,naartjie_tl1,final)
+	@echo "layout: naartjie_tl1 $(eco_revision) gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(eco_dir)/klayout.lyt --lef-files $(call layout_gds_lefs,naartjie_tl1,final) \
+	  --reference-dir $(eco_dir) > $(eco_dir)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=naartjie_tl1 -rd in_def=$(eco_dir)/final.def \
+	  -rd in_files="$(layout_cell_gds) $(call layout_block_gds,naartjie_tl1,final)" -rd seal_file="" \
+	  -rd out_file=$(eco_dir)/final.tmp.gds -rd tech_file=$(eco_dir)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(eco_dir)/gds.log 2>&1 \
+	  || { tail -20 $(eco_dir)/gds.log; exit 1; }
+	@mv $(eco_dir)/final.tmp.gds $@
+
+layout-naartjie_tl1-$(eco_revision): $(eco_dir)/final.gds
+picture-naartjie_tl1-$(eco_revision): $(eco_dir)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call layout_block_lefs,naartjie_tl1,final))" \
+	  DEF=$(abspath $<) PICTURE=$(abspath $(eco_dir)/final.png) \
+	  openroad -exit -no_init flow/picture.tcl > $(eco_dir)/picture.log 2>&1 || { tail -20 $(eco_dir)/picture.log; exit 1; }
+	@echo "picture: $(eco_dir)/final.png"
+
+.PHONY: layout-naartjie_tl1-$(eco_revision) picture-naartjie_tl1-$(eco_revision)

@@ -75,6 +75,9 @@ space := $(empty) $(empty)
 $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call synth_rules,$(level),$(revision)))))
 $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_rules,$(level),$(revision)))))
 
+# the top's metal revision eco1, from its patched RTL
+$(eval $(call synth_rules,naartjie_tl1,eco1))
+
 synth: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),synth-$(level)-$(revision)))
 equiv: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),equiv-$(level)-$(revision)))
 .PHONY: synth equiv
