@@ -8,6 +8,8 @@ include tools/synth.mk
 include tools/checks.mk
 include scripts/flat_timing/rules.mk
 include scripts/handoff/rules.mk
+include eco/rules.mk
+include scripts/eco/rules.mk
 
 SIGNOFF ?= signoff
 
@@ -91,8 +93,9 @@ check-cases:
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 >/dev/null \
 	  | grep -F 'via cuts that match no resistor: none, and resistors without a value: V7 1 (first at 14.000 10.000)'
 
-# what CI runs on every landing, before the layout steps and the early sign-off
-ci: bench-mutants synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final
+# what CI runs on every landing, before the layout steps and the early sign-off; the patched bench of
+# eco1 too
+ci: bench-mutants bench-eco1 synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final
 
 # the project's test command: CI's checks, the bank placed and held to its floorplan, every
 # level's constraints judged early, and the own checks' failing cases
@@ -139,6 +142,44 @@ endef
 $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call signoff_level_rules,$(level),$(revision)))))
 $(foreach revision,$(REVISIONS),$(eval $(call signoff_revision_rules,$(revision))))
 
+# the metal revision eco1 of the top, on the final partitions: its sign-off run, with the frozen
+# final top as its start, then its own checks, the pin check against the final top and the
+# comparison of its masks with the final top's
+eco_defines := -D variant=eco1 -D partitions=final
+eco_layout := build/naartjie_tl1-eco1/layout
+eco_frozen_layers := --free M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+signoff-eco1: signoff-naartjie_tl1-final layout-naartjie_tl1-eco1 eco1-sources build/naartjie_tl1-eco1/synth/synth.v
+	$(SIGNOFF) run signoff/naartjie_tl1-eco1.toml $(eco_defines) $(SIGNOFF_FLAGS) || echo "sign-off of naartjie_tl1-eco1" >> $(signoff_failed)
+
+check-slvt-routed-eco1: $(eco_layout)/final.v
+	python3 scripts/slvt_share.py $<
+
+check-floorplan-naartjie_tl1-eco1: $(eco_layout)/final.def
+	python3 scripts/check_floorplan.py --level naartjie_tl1 --revision final --def $<
+
+flat-timing-eco1: $(eco_layout)/final.v $(eco_layout)/final.spef
+	$(flat_timing) --revision final --top-netlist $(eco_layout)/final.v --spef naartjie_tl1=$(eco_layout)/final.spef \
+	  --out $(flat_timing_dir)-eco1
+
+pin-check-eco1: $(eco_layout)/final.def
+	python3 scripts/pin_check.py build/naartjie_tl1-final/layout/final.def $<
+
+check-masks-eco1: $(eco_layout)/final.gds
+	$(ECO_PYTHON) scripts/eco/compare_layers.py build/naartjie_tl1-final/layout/final.gds $< $(eco_frozen_layers)
+
+own-checks-eco1: signoff-eco1
+	$(MAKE) fourstate-eco1 || echo "four-state run of eco1" >> $(signoff_failed)
+	$(MAKE) scan-shift-routed-naartjie_tl1-eco1 || echo "scan shift of the routed eco1 netlists" >> $(signoff_failed)
+	$(MAKE) check-floorplan-naartjie_tl1-eco1 || echo "floorplan check of eco1" >> $(signoff_failed)
+	$(MAKE) check-slvt-routed-eco1 || echo "SLVT share of the routed eco1 netlist" >> $(signoff_failed)
+	$(MAKE) flat-timing-eco1 || echo "flat timing of eco1" >> $(signoff_failed)
+	$(MAKE) pin-check-eco1 || echo "pin check of eco1 against the final top" >> $(signoff_failed)
+	$(MAKE) check-masks-eco1 || echo "masks of eco1 against the final top" >> $(signoff_failed)
+
+.PHONY: signoff-eco1 check-slvt-routed-eco1 check-floorplan-naartjie_tl1-eco1 flat-timing-eco1 pin-check-eco1 \
+  check-masks-eco1 own-checks-eco1
+
 own-checks: own-checks-base own-checks-final
 	$(MAKE) check-slvt || echo "SLVT share of the synthesized netlists" >> $(signoff_failed)
 	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=final || echo "pin check" >> $(signoff_failed)
@@ -146,14 +187,14 @@ own-checks: own-checks-base own-checks-final
 	$(MAKE) check-handoff-sdc || echo "hand-off constraints against the flow's" >> $(signoff_failed)
 
 own-cases:
-	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails \
+	$(MAKE) check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails check-eco-compare-fails \
 	  || echo "an own check's failing case" >> $(signoff_failed)
 
 signoff-start:
 	@mkdir -p build
 	@rm -f $(signoff_failed)
 
-signoff: signoff-start signoff-base signoff-final own-checks own-cases
+signoff: signoff-start signoff-base signoff-final signoff-eco1 own-checks-eco1 own-checks own-cases
 	@if [ -s $(signoff_failed) ]; then echo "failed:"; cat $(signoff_failed); exit 1; fi
 	@echo "make signoff: every sign-off run and own check passed"
 
@@ -174,8 +215,11 @@ release-start:
 	@mkdir -p build
 	@rm -f $(release_failed)
 
-release: release-start $(foreach revision,$(REVISIONS),release-tl1_bank-$(revision) release-tl1_hub-$(revision) release-naartjie_tl1-$(revision))
+release-eco1: layout-naartjie_tl1-eco1 eco1-sources build/naartjie_tl1-eco1/synth/synth.v
+	$(SIGNOFF) run signoff/naartjie_tl1-eco1.toml $(eco_defines) --release || echo "release run of naartjie_tl1-eco1" >> $(release_failed)
+
+release: release-start $(foreach revision,$(REVISIONS),release-tl1_bank-$(revision) release-tl1_hub-$(revision) release-naartjie_tl1-$(revision)) release-eco1
 	@if [ -s $(release_failed) ]; then echo "failed:"; cat $(release_failed); exit 1; fi
 	@echo "make release: every level of both revisions passed the release bars"
 
-.PHONY: signoff signoff-start own-checks own-cases release release-start
+.PHONY: signoff signoff-start own-checks own-cases release release-start release-eco1

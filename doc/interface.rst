@@ -237,7 +237,8 @@ Registers
      - ``0x1``
      - Bit 0 ``ENABLE``: quads are accepted. Bit 1 ``INVALIDATE``: writing 1 starts an
        invalidation, and the bit reads 1 until it is complete. Writing 0 has no effect.
-       Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Other bits read 0.
+       Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Other bits read 0, and
+       writes to them have no effect (bit 3 is ``FREEZE`` in eco1).
    * - ``0x004``
      - ``STATUS``
      - read-only
@@ -250,7 +251,8 @@ Registers
      - read-only
      - see text
      - Bits 5 to 0: the miss-queue depth of each bank. Bits 12 to 8: the L2 request
-       credits after reset. Bit 16 ``SECTORED``: 1 in the final revision.
+       credits after reset. Bit 16 ``SECTORED``: 1 in the final revision. Bits 23 to 20
+       ``METAL_REVISION``: 0 in the base and final revisions, 1 in eco1.
    * - ``0x100 + 8k``
      - ``COUNTk_LO``
      - read-write
@@ -374,6 +376,63 @@ Requests that meet
      - The read returns the value from before the write.
    * - Counter write or clear against its event
      - The write or clear wins, and that cycle's event is not counted.
+
+Metal revision eco1
+-------------------
+
+Eco1 is the final revision with a freeze of the event counters, made in metal on spare cells.
+Its ports, timing and other registers are those of the final revision.
+
+.. list-table:: Registers changed in eco1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - ``0x000``
+     - ``CTRL``
+     - 3 ``FREEZE``
+     - read-write
+     - 0
+     - While 1, no counter counts an event. The events are lost, not deferred.
+   * - ``0x008``
+     - ``CONFIG``
+     - 23 to 20 ``METAL_REVISION``
+     - read-only
+     - 1
+     - The metal revision.
+
+The core reset returns ``FREEZE`` to 0 with the rest of ``CTRL``, and a write sets it with
+the other bits of byte 0. A write of ``CTRL`` with byte 0 disabled changes none of
+``ENABLE``, ``INVALIDATE``, ``CLEAR`` and ``FREEZE``. While ``FREEZE`` is 1, writes of
+``COUNTk_LO`` and ``CTRL.CLEAR`` take effect as before, and a counter then holds the written
+or cleared value until ``FREEZE`` returns to 0. Reads are not affected.
+
+A write of ``CTRL`` is performed in the ``clk`` cycle that follows the edge at which the
+later of its AW and W transfers completes, with neither reset active. If a write that
+changes ``FREEZE`` is performed in cycle w, a counter's events up to and including cycle w
+are counted or lost as the old value says, and its events from cycle w+1 on as the new value
+says. The event of a cycle is meant as for counter writes and clears (see Registers). A write
+that sets ``FREEZE`` together with ``CLEAR`` therefore leaves every counter at 0, and a
+write of ``CLEAR`` that returns ``FREEZE`` to 0 counts from cycle w+1. For the counters of
+port events this gives:
+
+.. list-table:: First event that a ``FREEZE`` write governs
+   :header-rows: 1
+
+   * - Counters
+     - Event
+   * - ``QUADS``, ``LOOKUPS``
+     - A quad accepted at the edge at which the write's later AW or W transfer completes
+   * - ``STALL_FILTER``
+     - A cycle ending at that edge with ``flt_valid`` high and ``flt_ready`` low
+   * - ``FILL_BEATS``
+     - A beat that arrives at the edge before it
+
+In the base and final revisions ``CTRL`` bit 3 reads 0 and writes to it have no effect.
 
 Test
 ----
