@@ -125,6 +125,14 @@ proc eco_connect {inst_name pin net_name} {
   $inst setDoNotTouch $held_inst
 }
 
+proc eco_rename {inst_name name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "metal eco: no cell $inst_name"
+  }
+  $inst rename $name
+}
+
 source $::env(ECO_PLAN)
 
 foreach name [lsort -unique $redrawn] {

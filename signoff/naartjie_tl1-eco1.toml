@@ -11,3 +11,7 @@ start = "build/naartjie_tl1-final/layout/final.def"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the metal-only change eco1 (CTRL.FREEZE and CONFIG.METAL_REVISION) on the frozen final top's spares"
+# the spare scan flip-flop that becomes the FREEZE register takes the name that synthesis gives the
+# patched RTL's register, so that the equivalence checks pair the two; the clock tree keeps it as
+# the same sink in the same place, and reads the new name as one sink removed and one added
+except = ["spare_c*_sdfhx1_*", "u_register_file.freeze_q$*"]

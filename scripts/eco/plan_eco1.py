@@ -36,6 +36,7 @@ class Plan:
         self.high = {net for net, layers in self.design.routed.items()
                      if any(layer.startswith("M") and layer not in free for layer in layers)}
         self.connections = []
+        self.renames = []
         self.new_nets = []
         self.table = []
 
@@ -50,11 +51,17 @@ class Plan:
     def output(self, register):
         return self.design.insts[register][1]["QN"]
 
-    def bias(self):
+    def bias(self, counter_page=False):
         chances = {}
         for bit in range(12):
             for bus in ("read_address_q", "write_address_q"):
-                chances[self.output(self.register(f"u_axi_frontend.{bus}[{bit}]"))] = 0.92
+                # the outputs are inverted: a chance of 1 is an address bit of 0
+                zero = 0.92
+                if counter_page and bit == 8:
+                    zero = 0.08
+                elif counter_page and 3 <= bit <= 6:
+                    zero = 0.5
+                chances[self.output(self.register(f"u_axi_frontend.{bus}[{bit}]"))] = zero
         chances[self.output(self.register("u_register_file.rst_q"))] = 0.08
         chances[self.output(self.register("u_axi_frontend.reset_q"))] = 0.08
         chances[self.output(self.register("u_axi_frontend.write_strobe_q[0]"))] = 0.2
@@ -65,7 +72,15 @@ class Plan:
         return chances
 
     def simulate(self):
-        self.values = self.design.simulate(patterns=PATTERNS, seed=7, bias=self.bias())
+        """Three runs: the decodes biased towards address 0, every source even, and the decodes biased
+        towards the counter page, so that a net that only looks equal under one bias is told apart."""
+        runs = [self.bias(), {}, self.bias(counter_page=True)]
+        self.values = {}
+        for seed, bias in enumerate(runs, start=7):
+            values = self.design.simulate(patterns=PATTERNS, seed=seed, bias=bias)
+            for net, words in values.items():
+                self.values.setdefault(net, []).extend(words)
+        self.patterns = PATTERNS * len(runs)
 
     def value(self, register):
         return [~word & MASK for word in self.values[self.output(self.register(register))]]
@@ -149,14 +164,18 @@ class Plan:
         flipped = self.nearest_net(candidates, other, point)
         usable = [(self.reach(candidate, point), candidate, sign) for candidate, sign in ((net, polarity), (flipped, other))
                   if candidate and candidate not in self.high]
-        usable.sort()
+        # the tap's own polarity within reach comes first, then the nearer of the two
+        usable.sort(key=lambda item: (not (item[2] == polarity and item[0] <= REACH), item[0]))
         # a tap farther than the reach of one spare's stage is rebuilt nearby from its driver's inputs
         if usable and (usable[0][0] <= REACH or depth >= 3):
             _, candidate, sign = usable[0]
             if sign == polarity:
                 return candidate
+            # the inverter stands by the tap's driver and drives the wire itself, so that the tap's
+            # own load grows by one pin only
             made = self.new_net(f"eco1_{label}_{'n' if polarity == '-' else 'p'}")
-            self.gate("INVx1", f"{label}, inverted", [("A", candidate)], made, point)
+            self.gate("INVx1", f"{label}, inverted", [("A", candidate)], made,
+                      self.design.place[self.design.driver[candidate][0]])
             return made
         rebuilt = self.rebuild(candidates, polarity, point, label, depth) if depth < 3 else None
         if rebuilt:
@@ -235,6 +254,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--synth", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--free", nargs="+", required=True, help="metal layers that the change may draw on")
     args = parser.parse_args()
 
@@ -246,7 +266,7 @@ def main():
         return plan.value(name)
 
     def words(fn):
-        return [fn(k) & MASK for k in range(PATTERNS)]
+        return [fn(k) & MASK for k in range(plan.patterns)]
 
     rst_q = value("u_register_file.rst_q")
     reset_q = value("u_axi_frontend.reset_q")
@@ -277,8 +297,12 @@ def main():
 
     # the freeze register: the spare scan flip-flop nearest the control registers
     # that shares its clock leaf with a flip-flop of a chain, so that the chain passes through it
-    # without a hold miss between two leaves
-    anchor = plan.centre([plan.output(plan.register("u_register_file.enable_q"))])
+    # without a hold miss between two leaves; it joins the shortest chain, before that flip-flop,
+    # so that the chains stay within one flip-flop of each other
+    sources = [plan.register(name) for name in ("u_register_file.enable_q", "u_register_file.rst_q",
+                                                 "u_axi_frontend.write_data_q[3]")]
+    anchor = (sum(design.place[name][0] for name in sources) / len(sources),
+              sum(design.place[name][1] for name in sources) / len(sources))
     chained = {}
     for inst, (master, pins) in design.insts.items():
         if not master.startswith("SDF") or inst.startswith("spare_") or "CLK" not in pins:
@@ -289,12 +313,42 @@ def main():
             if pin == "QN" and design.insts[driver][0].startswith("SDF") and not driver.startswith("spare_") \
                     and design.insts[driver][1].get("CLK") == pins["CLK"]:
                 chained.setdefault(pins["CLK"], []).append(inst)
-    flops = sorted((inst for inst, (master, pins) in design.insts.items()
-                    if inst.startswith("spare_c") and master.startswith("SDFHx1_") and pins.get("CLK") in chained),
-                   key=lambda name: distance(design.place[name], anchor))
-    if not flops:
-        sys.exit("plan: no spare flip-flop shares a clock leaf with a chain")
-    freeze = flops[0]
+
+    def chain_head(inst):
+        seen = 0
+        while seen < 100000:
+            pins = design.insts[inst][1]
+            source = pins.get("SI") or pins.get("D") or pins.get("A")
+            if source not in design.driver:
+                return source
+            inst = design.driver[source][0]
+            seen += 1
+        sys.exit("plan: a scan chain does not end")
+
+    lengths = {}
+    heads = {}
+    for inst, (master, pins) in design.insts.items():
+        if master.startswith("SDF") and not inst.startswith("spare_") and "SI" in pins:
+            heads[inst] = chain_head(inst)
+            lengths[heads[inst]] = lengths.get(heads[inst], 0) + 1
+    shortest = min(lengths.values())
+    spares = [inst for inst, (master, pins) in design.insts.items()
+              if inst.startswith("spare_c") and master.startswith("SDFHx1_") and distance(design.place[inst], anchor) <= REACH]
+    # a flip-flop of the shortest chain on the spare's own leaf, else one of that chain beside the
+    # spare on a gated leaf of the same clock, whose earlier clock two buffers on the new scan path
+    # into the spare cover
+    pairs = [(distance(design.place[spare], anchor), spare, chain_flop, 0)
+             for spare in spares for chain_flop in chained.get(design.insts[spare][1].get("CLK"), [])
+             if lengths[heads[chain_flop]] == shortest]
+    if not pairs:
+        pairs = [(distance(design.place[spare], anchor) + distance(design.place[chain_flop], design.place[spare]),
+                  spare, chain_flop, 2)
+                 for spare in spares for chain_flop, head in heads.items()
+                 if head is not None and lengths[head] == shortest
+                 and distance(design.place[chain_flop], design.place[spare]) <= 10.0]
+    if not pairs:
+        sys.exit("plan: no spare flip-flop lies beside the shortest chain")
+    _, freeze, best, hold_buffers = min(pairs)
     plan.used.add(freeze)
     here = design.place[freeze]
     # the register drives its chain's next scan input and one buffer beside it, which drives the
@@ -356,15 +410,22 @@ def main():
     # FREEZE is inverted again in each cluster that holds counter gates, to keep its wires short
     local = {freeze_inverter.split("_")[1]: freeze_p}
 
-    # the inverted FREEZE reaches each cluster through a buffer in that cluster, fed from the nearest
-    # cluster that has it, so that no wire of it runs past one cluster's reach
+    # the inverted FREEZE reaches each other cluster on a wire of its own, from a buffer beside the
+    # register
     feeds = {freeze.split("_")[1]: freeze_n}
 
     def feed(cluster, point):
         if cluster not in feeds:
-            source = min(feeds, key=lambda other: distance(plan.centres[other], plan.centres[cluster]))
             feeds[cluster] = plan.new_net(f"eco1_freeze_n_{cluster}")
-            plan.gate("BUFx2", "FREEZE, inverted, repeated", [("A", feeds[source])], feeds[cluster], point)
+            beside = plan.spare("BUFx2", design.place[freeze])
+            plan.used.discard(beside)
+            if distance(design.place[beside], design.place[freeze]) <= 10.0:
+                plan.gate("BUFx2", f"FREEZE, inverted, to cluster {cluster}", [("A", scan_out)], feeds[cluster],
+                          design.place[freeze])
+            else:
+                # no buffer left beside the register: the cluster's own repeats the first buffer's net
+                plan.gate("BUFx2", f"FREEZE, inverted, repeated in cluster {cluster}", [("A", freeze_n)],
+                          feeds[cluster], point)
         return feeds[cluster]
 
     # where the gate's idle term is one AND of the no-forced-update term and the three inverted event
@@ -435,11 +496,22 @@ def main():
                   [("A1", tap("read_perform", "+", point)), ("A2", selected), ("B", data)], merged, point)
         plan.connect(register, "D", merged)
 
-    # the freeze register joins the chain before the nearest chained flip-flop of its clock leaf,
-    # whose scan input comes from another flip-flop of that leaf
-    best = min(chained[design.insts[freeze][1]["CLK"]], key=lambda name: distance(design.place[name], here))
-    plan.connect(freeze, "SI", design.insts[best][1]["SI"])
+    print(f"note eco1: chain from {heads[best]} takes the freeze register, {lengths[heads[best]]} flip-flops before")
+    chain_in = design.insts[best][1]["SI"]
+    for index in range(hold_buffers):
+        delayed = plan.new_net(f"eco1_freeze_scan_{index}")
+        plan.gate("BUFx2", "scan path delay from the earlier clock of a gated leaf", [("A", chain_in)], delayed,
+                  design.place[freeze])
+        chain_in = delayed
+    plan.connect(freeze, "SI", chain_in)
     plan.connect(best, "SI", scan_out)
+
+    # the spare takes the name that synthesis gives the patched RTL's register, so that the
+    # equivalence checks pair them
+    names = re.findall(r"\\?(u_register_file\.freeze_q\S*)\s", open(args.synth).read())
+    if len(set(names)) != 1:
+        sys.exit(f"plan: the patched netlist names the freeze register {len(set(names))} times")
+    plan.renames.append((freeze, escaped(names[0])))
     plan.table.append((freeze, design.insts[freeze][0], "FREEZE register, on the scan chain before " + best,
                        f"D=eco1_freeze_next, SI={design.insts[best][1]['SI']}, QN={scan_out}"))
 
@@ -455,6 +527,8 @@ def main():
             out.write(f"eco_net {{{net}}}\n")
         for inst, pin, net in plan.connections:
             out.write(f"eco_connect {{{inst}}} {pin} {{{net}}}\n")
+        for inst, name in plan.renames:
+            out.write(f"eco_rename {{{inst}}} {{{name}}}\n")
     with open(args.table, "w") as out:
         for row in plan.table:
             out.write("\t".join(row) + "\n")

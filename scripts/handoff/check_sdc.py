@@ -45,7 +45,9 @@ def session(case, which, sdc, options):
     folder = os.path.join(options.out, "-".join(case))
     os.makedirs(folder, exist_ok=True)
     handoff = os.path.join(options.handoff, f"{level}-{revision}")
-    blocks = [os.path.join(options.handoff, f"{part}-{revision}") for part in PARTITIONS] if level == "naartjie_tl1" else []
+    # the top's metal revision stands on the final partitions
+    parts = "final" if revision == "eco1" else revision
+    blocks = [os.path.join(options.handoff, f"{part}-{parts}") for part in PARTITIONS] if level == "naartjie_tl1" else []
     needed = [sdc, os.path.join(handoff, f"{level}.v"), os.path.join(handoff, f"{level}.spef")]
     for block, part in zip(blocks, PARTITIONS):
         needed += [os.path.join(block, f"{part}.lef"), os.path.join(block, f"{part}_{VIEWS[corner]}.lib")]

@@ -7,6 +7,7 @@ check_handoff_sdc = python3 scripts/handoff/check_sdc.py
 
 check-handoff-sdc:
 	$(check_handoff_sdc) --out $(handoff_check_dir)
+	$(check_handoff_sdc) --levels naartjie_tl1 --revisions eco1 --out $(handoff_check_dir)-eco1
 
 # the bank's functional constraints at SS with the reset's input delay 50 ps later must fail
 handoff_case := tests/cases/handoff_port_delay.sed
