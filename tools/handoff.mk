@@ -13,13 +13,15 @@ handoff_corner_fast := FF
 handoff_dir = build/handoff/$(1)-$(2)
 handoff_work = build/handoff/work/$(1)-$(2)
 handoff_top = $(filter naartjie_tl1,$(1))
+# the revision of the partitions under a revision of the top: the final one under the metal revision
+handoff_parts = $(if $(filter eco1,$(1)),final,$(1))
 
 # the partitions' views of the same revision as the hand-off holds them; the sessions that
 # read them map the slow view to the corner's own
-handoff_block_lefs = $(if $(call handoff_top,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call handoff_dir,$(part),$(2))/$(part).lef))
-handoff_block_libs = $(if $(call handoff_top,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call handoff_dir,$(part),$(2))/$(part)_slow.lib))
+handoff_block_lefs = $(if $(call handoff_top,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call handoff_dir,$(part),$(call handoff_parts,$(2)))/$(part).lef))
+handoff_block_libs = $(if $(call handoff_top,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),$(call handoff_dir,$(part),$(call handoff_parts,$(2)))/$(part)_slow.lib))
 handoff_block_views = $(if $(call handoff_top,$(1)),$(foreach part,$(LAYOUT_PARTITIONS),\
-  $(foreach view,$(handoff_views),$(call handoff_dir,$(part),$(2))/$(part)_$(view).lib)))
+  $(foreach view,$(handoff_views),$(call handoff_dir,$(part),$(call handoff_parts,$(2)))/$(part)_$(view).lib)))
 
 handoff_sdcs = $(foreach mode,$(handoff_modes),$(foreach view,$(handoff_views),$(1).$(mode).$(view).sdc))
 handoff_names = $(1).gds $(1).lef $(foreach view,$(handoff_views),$(1)_$(view).lib) $(1).v $(1).spef $(call handoff_sdcs,$(1))
@@ -61,10 +63,11 @@ endef
 # scripts
 handoff_top_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call handoff_work,$(1),$(2)) \
   SDC=$(call layout_sdc,$(1)) THREADS=$(HANDOFF_THREADS) \
-  BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
+  BLOCK_LEFS="$(call layout_block_lefs,$(1),$(call handoff_parts,$(2)))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(call handoff_parts,$(2)))"
 handoff_top_inputs = flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
   $(call handoff_work,$(1),$(2))/final.odb $(call handoff_work,$(1),$(2))/final.spef \
-  $(call layout_block_lefs,$(1),$(2)) $(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2))
+  $(call layout_block_lefs,$(1),$(call handoff_parts,$(2))) $(call layout_block_libs,$(1),$(call handoff_parts,$(2))) \
+  $(call layout_block_views,$(1),$(call handoff_parts,$(2)))
 
 # level, revision, script, log name, and more variables
 define handoff_top_run
@@ -141,6 +144,9 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_level_rules,$(level),$(revision)))))
 
-handoff: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),handoff-$(level)-$(revision)))
+# the top's metal revision eco1, on the final partitions
+$(eval $(call handoff_level_rules,naartjie_tl1,eco1))
+
+handoff: $(foreach level,$(LAYOUT_LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),handoff-$(level)-$(revision))) handoff-naartjie_tl1-eco1
 
 .PHONY: handoff

@@ -254,7 +254,8 @@ eco_dir := $(call layout_dir,naartjie_tl1,$(eco_revision))
 eco_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=naartjie_tl1 LAYOUT_DIR=$(eco_dir) \
   NETLIST=$(eco_frozen)/final.v SDC=$(call layout_sdc,naartjie_tl1) PLAN=flow/plan.tcl THREADS=$(LAYOUT_THREADS) \
   BLOCK_LEFS="$(call layout_block_lefs,naartjie_tl1,final)" BLOCK_LIBS="$(call layout_block_libs,naartjie_tl1,final)"
-eco_plan_inputs := $(eco_frozen)/final.def scripts/eco/plan_eco1.py scripts/eco/netlist.py $(eco_dir)/free_layers.txt
+eco_synth := build/naartjie_tl1-$(eco_revision)/synth/synth.v
+eco_plan_inputs := $(eco_frozen)/final.def $(eco_synth) scripts/eco/plan_eco1.py scripts/eco/netlist.py $(eco_dir)/free_layers.txt
 eco_route_inputs := $(eco_dir)/plan.tcl $(eco_dir)/free_layers.txt flow/metal_eco.tcl flow/naartjie_tl1/setup.tcl $(layout_common) $(eco_frozen)/final.odb \
   $(call layout_block_lefs,naartjie_tl1,final) $(call layout_block_libs,naartjie_tl1,final)
 eco_final_inputs := $(eco_dir)/spliced.def flow/metal_eco_final.tcl flow/naartjie_tl1/setup.tcl $(call layout_sdc,naartjie_tl1) \
@@ -271,7 +272,7 @@ $(eco_dir)/plan.hash: $(eco_plan_inputs) layout-force
 
 $(eco_dir)/plan.tcl: $(eco_dir)/plan.hash
 	@echo "layout: naartjie_tl1 $(eco_revision) plan"
-	@python3 scripts/eco/plan_eco1.py --def $(eco_frozen)/final.def --platform $(PLATFORM_DIR) --free $(ECO_FREE_LAYERS) --tcl $@.new \
+	@python3 scripts/eco/plan_eco1.py --def $(eco_frozen)/final.def --platform $(PLATFORM_DIR) --free $(ECO_FREE_LAYERS) --synth $(eco_synth) --tcl $@.new \
 	  --table $(eco_dir)/plan.tsv > $(eco_dir)/plan.log 2>&1 || { cat $(eco_dir)/plan.log; rm -f $<; exit 1; }
 	@mv $@.new $@
 	@grep -E '^(figure|note)' $(eco_dir)/plan.log
