@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it, and each finding below is
 one that they could show. A second review of the plan added cases C1 to C4. Rows D1 to D9
 are the departures from the plan and the faults found while the specification was written,
-each with the case that led to it, and rows D10 to D12 are faults that layout runs showed. Sections named below are those of the Naartjie-TL1 specification.
+each with the case that led to it, and rows D10 to D12 are faults that layout runs showed. Rows
+E1 to E5 are the findings of the review of the plan for spare cells and the metal-only change,
+and E6 to E9 the faults of that change that its runs showed. Sections named below are those of
+the Naartjie-TL1 specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
 the title and section of its run record. Where a row's run does not exist, the row says so.
@@ -294,6 +297,91 @@ the title and section of its run record. Where a row's run does not exist, the r
      - The top's clocks check in ``make signoff`` for both revisions and the flat timing's
        port skew (Clock trunk of the top and closure of the final revision, sections Clock
        trunk and Clean run).
+   * - E1
+     - A ``[frozen]`` table in the top's own configuration would run with both revisions,
+       since no key can be set for one revision alone. The final run would compare the layout
+       with itself, and the base run would fail every kept item.
+     - high
+     - The metal revision has a configuration of its own, which includes the top's and adds
+       ``[frozen]``, run with ``variant=eco1`` and ``partitions=final``.
+     - The sign-off run of ``naartjie_tl1-eco1`` in ``make signoff`` beside those of base and
+       final (Spare cells and the metal-only change eco1, section Clean run)
+   * - E2
+     - Partitions that the change does not touch would need runs under the change's name,
+       frozen against the same database, which fail the same way.
+     - medium
+     - The changed top reads the final partitions' views, and its levels check cites their
+       final runs.
+     - The levels check of ``naartjie_tl1-eco1`` in the clean run
+   * - E3
+     - The change would edit the released RTL, and a switch in the revision package would
+       also change the base and final netlists. CONFIG is a constant, so its upper bits hold
+       no cells to reconnect.
+     - high
+     - ``rtl/`` and ``tb/`` stay as released, the patches live in ``eco/``, and
+       ``METAL_REVISION`` is one spare AO21 on the next state of read data bit 20, proved by
+       equivalence.
+     - The bench, coverage and mutants of the patched copy, and the equiv and rtl checks of
+       ``naartjie_tl1-eco1``
+   * - E4
+     - The cycle rule was fixed before the patch was counted. Masking every raw event takes 36
+       gates and breaks the fanout limit of 32, and a specification that freezes at another
+       point would differ from the patch by a cycle.
+     - medium
+     - The freeze is specified at the counter's registered event term and its clock gate's
+       enable (interface, Metal revision eco1), and the clusters beside the register file hold
+       an AO31 for each counter's event term.
+     - ``test=freeze`` at both edges of the freeze write, on every counter
+   * - E5
+     - Plain spare flip-flops have no scan pins, so the new register would leave full scan
+       with no check failing. A spare flip-flop left free for the tree builder is already a
+       clock sink.
+     - high
+     - The spare flip-flops are scan flip-flops with their clock on the tree and their scan
+       enable on ``scan_en``. The change stitches the FREEZE register into the shortest chain
+       of its clock, before a flip-flop beside it.
+     - The scan shift run of ``naartjie_tl1-eco1``, 26 chains with the top's four at 292
+       flip-flops each
+   * - E6
+     - A late change whose logic no spare cluster reaches within its stage's budget. At the
+       top, a tap of a net more than 40 µm from its spare loaded the net's register with a
+       long wire, and the tap of ``write_data[3]``'s register output drove 0.29 ns of slew.
+     - medium
+     - The plan takes a tap within 40 µm, an inverted copy beside the tap's source, or the
+       signal rebuilt from its driver's inputs on spares nearby. FREEZE reaches each far
+       cluster on a wire of its own from a buffer beside the register.
+     - The electrical and slack checks of ``naartjie_tl1-eco1`` (Spare cells and the
+       metal-only change eco1, section Attempts)
+   * - E7
+     - A router that moves wires on a frozen mask. With every other net held as special
+       wires, the router stopped with 196 markers in the top's west strip. With the nets
+       wired above M4 held it routed clean, but the counters' enable and event nets run on
+       M5 to M7, so the change had to tap copies far away and missed setup by 98 ps.
+     - high
+     - The nets wired above the change's free layers are held as special wires of their own
+       and put back from the frozen DEF after routing. The free layers are M1 to M7, and the
+       base layers and the supply layers M8 and M9 stay frozen.
+     - The frozen check of ``naartjie_tl1-eco1`` (base_layers and the layers V7 to Pad), and
+       the layout's own comparison of the two GDS, seen to fail on a moved M5 strap
+       (``check-eco-compare-fails``)
+   * - E8
+     - A new register left off the scan chains, or joined to a chain so that the chains no
+       longer lie within one flip-flop of each other, or across a clock leaf whose earlier
+       clock breaks hold on the new scan path.
+     - medium
+     - The FREEZE register joins the shortest chain, and two spare buffers on its scan input
+       cover the earlier clock of the gated leaf that feeds it.
+     - The floorplan check (scan balance) and scan shift run of ``naartjie_tl1-eco1``, and
+       its hold in shift mode at FF
+   * - E9
+     - The changed netlist against its RTL: a tap that only looks equal to its target under
+       the plan's simulation, or a register that the checks cannot pair.
+     - high
+     - The taps are found by three simulations with different biases, and the FREEZE
+       register takes the name that synthesis gives the patched RTL's register; the frozen
+       check lets its clock-tree sink change name.
+     - The equiv check against the patched RTL's synthesized netlist and the rtl check
+       against the patched RTL, both of ``naartjie_tl1-eco1``
 
 Directed tests
 --------------

@@ -4,20 +4,25 @@ Naartjie-TL1 integration notes
 Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1``, which holds
 one hub partition (``u_hub``) and four copies of one bank partition (``u_bank0`` to
 ``u_bank3``). It ships in two revisions, ``base`` and ``final``, with the same outline, ports
-and pin positions. The ports, registers and ordering rules are given in the Naartjie-TL1
+and pin positions, and in the metal revision eco1 of the final top (section Revisions). The ports, registers and ordering rules are given in the Naartjie-TL1
 interface, and the design, floorplan and budgets in the Naartjie-TL1 specification. These
 notes give what the chip must provide, what it receives, and the measured figures behind
 both.
 
-Both revisions are signed off. In the clean run at 7bd481a every level of both revisions gave
-SIGNOFF PASS, every check of the project's own passed, and ``make signoff`` ended with exit
-status 0. The limits that remain are listed under Known limits and open items.
+Both revisions and eco1 are signed off. In the clean run at 4ba898e (release 1.2, with spare
+cells at every level) every level of both revisions and eco1 gave SIGNOFF PASS, every check of
+the project's own passed, and ``make signoff`` ended with exit status 0 (run record Spare cells
+and the metal-only change eco1). The limits that remain are listed under Known limits and open
+items.
 
 Runs behind the figures
 -----------------------
 
-The figures in these notes come from the clean run at 7bd481a, which was ``make signoff`` of a
-clean checkout of commit 7bd481a with an empty build folder. It built every level of both
+The clock, budget and power figures in these notes come from the clean run at 7bd481a
+(release 1.1), before the spare cells, and were not measured again for these tables at
+4ba898e. With the spares the tops' worst setup at sign-off is +7.8 ps (base) and +13.1 ps
+(final), their hold +12.3 and +13.4 ps, and the top's port skew 22.0 and 32.4 ps against 58.8. The clean run at 7bd481a was
+``make signoff`` of a clean checkout of commit 7bd481a with an empty build folder. It built every level of both
 revisions to GDS, ran the sign-off command on each, ran the project's own checks of each
 revision, the pin check and the hand-off, and ended after 7,789 s.
 
@@ -232,10 +237,16 @@ Insertion delay
 A chip that times the block through its timing views needs no figure from this section, since
 the views carry each level's insertion delay in their arcs and no source latency. A chip that
 balances its tree by hand must clock its registers on the other side of each interface at the
-block's mean arrival, which the table gives. The sign-off command measures it over the top's
-own registers, midway between early and late arrival and counted from the edge at the port,
-and the port budgets of its runs count from it. The figures include the ``BUFx2_ASAP7_75t_R``
-with which the sign-off runs drive ``clk``.
+arrival of ``clk`` at the top's port registers. It takes its own arrival at the ``clk`` pin,
+last buffer included, from its timer and adds the hand-off view's port-register latency, which
+counts from the pin (589.1 ps at SS in the base revision, 591.2 ps in the final revision). The
+sign-off figures below must not be used for this, since they also count the driver that the
+sign-off runs place at the pin in place of the chip's.
+
+The sign-off command measures the mean arrival over the registers on the top's port paths,
+midway between early and late arrival, and the port budgets of its runs count from the register
+nearest the mean. Its figures count from the input of the ``BUFx2_ASAP7_75t_R`` with which the
+sign-off runs drive ``clk``.
 
 .. list-table:: Mean clock arrival at the top's registers, clean run at 7bd481a, sign-off (ps)
    :header-rows: 1
@@ -276,9 +287,46 @@ between 623.2 and 701.3 ps and between 646.0 and 649.9 ps. In shift mode ``clk``
 the base revision and 25.1 ps in the final revision, against a limit of 60 ps.
 
 The hand-off's view script measures the mean ``clk`` arrival at the 343 registers at the top's
-own signal ports, on the flow's extraction and without a driver on ``clk``, as the timing
-views' arcs are measured. It reads 589.1, 410.2 and 307.4 ps at SS, TT and FF in the base
-revision, and 591.2, 410.4 and 306.6 ps in the final revision.
+own signal ports, on the flow's extraction and from an ideal edge at the ``clk`` pin, as the
+timing views' arcs are measured. It reads 589.1, 410.2 and 307.4 ps at SS, TT and FF in the base
+revision, and 591.2, 410.4 and 306.6 ps in the final revision. The sign-off figure is 62.2 ps
+later at SS in the base revision and 57.2 ps later in the final revision. Neither counts a
+source latency (the constraints set none) or the partitions' registers, which the top times
+through their views. The table takes the view's figure to sign-off's in steps. Every step but
+the last is measured on the flow's extraction.
+
+.. list-table:: Hand-off view to sign-off, mean ``clk`` arrival at SS, clean run at 7bd481a (ps)
+   :header-rows: 1
+
+   * - Step
+     - Base
+     - Final
+   * - View script: 343 registers at the signal ports, ideal edge at the pin
+     - 589.1
+     - 591.2
+   * - Sign-off's 990 port registers, which add those that only ``rst_n`` reaches
+     - 588.0
+     - 582.0
+   * - ``BUFx2_ASAP7_75t_R`` at the pin, its delay to the root buffer added
+     - 619.8
+     - 616.7
+   * - The same, with the root buffer and the tree slowed by the driver's slew
+     - 647.5
+     - 646.4
+   * - Sign-off, on its own extraction
+     - 651.3
+     - 648.4
+
+The driver's share, 59.5 ps (64.4 ps in the final revision), belongs to the chip, whose timer
+counts its last buffer into the arrival at the pin. At TT and FF it gives 35.9 and 23.3 ps in
+the base revision. Part of it depends on the transition at the pin, not on the driver. The root
+buffer takes 27.8 ps behind an ideal edge and 54.7 ps behind the driver's 77 ps slew at SS in
+the base revision, so a chip whose edge at the pin is slower than ideal must add the root
+buffer's growth to the view's figure. The view counts the registers at the signal ports because
+the interface paths start and end at them. The budgets' reference register lies nearest the mean
+of all the top's ``clk`` registers, which from an ideal edge is 587.0 ps at SS in the base
+revision and 581.8 ps in the final revision, 2.1 and 9.4 ps before the view's figure. That is
+well inside the 58.8 ps that the sign-off command allows between a port register and the mean.
 
 In the sign-off runs the partitions are timed through their timing views, so their registers
 are not sinks of the top's tree. The flat timing times every register, on the flow's
@@ -793,11 +841,56 @@ whole line, and in the final revision for exactly one sector, so the L2 that the
 with the block must answer the revision that it receives. The miss port carries the sector
 mask in both revisions.
 
+The metal revision eco1 is the final revision with ``CTRL.FREEZE``, which stops the event
+counters, made in metal on the top's spare cells. Software tells it apart by
+``CONFIG.METAL_REVISION`` (bits 23 to 20), which reads 1 in eco1 and 0 in base and final. Its
+ports, pins, outline, timing budgets and partitions are those of the final revision, so a chip
+built for the final revision takes eco1 without change. In base and final ``CTRL`` bit 3 reads
+0 and ignores writes, so software that sets ``FREEZE`` must read ``METAL_REVISION`` first if it
+relies on the freeze.
+
+Spare cells
+-----------
+
+Every level holds spare gates and spare scan flip-flops for later changes in metal, in
+clusters over its logic (specification, Spare cells). Their inputs are tied low, their
+outputs open, and the flip-flops are clock sinks of the level's tree with their scan enable on
+``scan_en``, off every chain. They draw leakage only, and they are in every view and netlist of
+the hand-off under names that start with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells, tie cells included
+     - Used by eco1
+   * - ``tl1_bank``
+     - 12 of 23 cells each, 2.0 µm²
+     - 276, of which 12 scan flip-flops
+     - none
+   * - ``tl1_hub``
+     - 26 of 23 cells each
+     - 598, of which 26 scan flip-flops
+     - none
+   * - ``naartjie_tl1``
+     - 6 of 23 cells, and 3 of 76 cells beside the register file
+     - 366, of which 12 scan flip-flops
+     - 25 gates and 1 scan flip-flop, in the three large clusters
+
+A change is planned by ``scripts/eco/plan_eco1.py``, which finds the nets that it taps in the
+frozen layout by simulation, and made by the layout stage ``flow/metal_eco.tcl`` on the routed
+database, which connects the spares and routes the changed nets with the router's incremental
+mode. eco1 redrew signal wires on M1 to M7 and their vias in the register file's region of the
+top. Every base layer and M8 and M9 are those of the final revision.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every level in both revisions into
 ``build/handoff/LEVEL-REVISION/``, and ``make handoff-LEVEL-REVISION`` gathers one level. The
+top's metal revision is in ``build/handoff/naartjie_tl1-eco1/``, and reads the partitions'
+views of the final revision. The
 rules depend on the layout's own rules, so a missing layout or partition view is built first,
 and a view that cannot be built stops the run. Each folder also holds a ``README``, which lists
 its files, and ``SHA256SUMS``. The top's netlist and SPEF hold its own cells and wires only, so
@@ -1025,7 +1118,7 @@ To regenerate the views and check them::
 Known limits and open items
 ---------------------------
 
-The sign-off pending list is empty after the clean run at 7bd481a. The items below are the
+The sign-off pending list is empty after the clean run at 4ba898e. The items below are the
 limits that remain, from the sign-off reports and the layout's logs. None is waived.
 
 .. list-table::
@@ -1039,28 +1132,30 @@ limits that remain, from the sign-off reports and the layout's logs. None is wai
        repaired to the flow's pick, and the top's hold margin of 10 ps covers the difference.
        The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` are
        fitted by hand and left to sign-off, since the flow reads them far from sign-off.
-     - about 5 ps at FF at the hub's ``au_quad`` inputs. Setup at ``l2_req_valid`` −23.8 ps
-       (base) and −3.9 ps (final) in the flow's final report, +64.4 and +77.2 ps at sign-off
+     - about 5 ps at FF at the hub's ``au_quad`` inputs. Setup at ``l2_req_valid`` −13.6 ps
+       (base) and −16.2 ps (final) in the flow's final report, where sign-off passes both
+       tops (+7.8 and +13.1 ps worst)
      - run 2 of the run record Clock trunk of the top and closure of the final revision, and
-       the clean run at 7bd481a, ``naartjie_tl1``
-   * - The final top's worst setup path ends at the scan lockup latch ``scan_lockup_0``, which
-       borrows time and so reads exactly zero at sign-off and in the flat timing.
-     - 0.0 ps at SS, +36.7 ps on the next path
-     - clean run at 7bd481a, ``naartjie_tl1``, final
+       the clean run at 4ba898e, ``naartjie_tl1``
    * - Mutants survive at every level within the bars of 85% of the full draw and 70% of the
-       control draw. At the top the one survivor inverts the window register file's write
-       clock, which changes nothing at the ports. Bench checks inside the design caught it,
-       but the sign-off command's design check does not allow a bench to reach inside the
-       design (run record Bench checks for the surviving mutants).
-     - caught, top 29 of 30 and 20 of 20 in both revisions, bank 27 of 30 and 19 of 20
-       (base) and 28 of 30 and 19 of 20 (final), hub 29 of 30 and 18 of 20
-     - clean run at 7bd481a, every level
+       control draw: bank 3 and 12, hub 12 and the top's 13, which inverts the window register
+       file's write clock. None changes anything at the ports under the specification's rules
+       for the inputs, as the run record Bench checks for the surviving mutants argues for
+       each in its section Survivors of the clean run; no proof covers the arguments.
+     - caught, top 29 of 30 and 20 of 20 in both revisions, bank 28 of 30 and 20 of 20 with
+       its own bench (27 of 30 in the base revision by the top's bench alone), hub 29 of 30
+       and 20 of 20
+     - clean run at 4ba898e, every level
+   * - eco1 redraws signal wires on M5 to M7 as well as M1 to M4, so a chip that had committed
+       its M5 to M7 masks for the final revision cannot take eco1 without them.
+     - M2 to M7 and V1 to V6 differ in the register file's corner
+     - clean run at 4ba898e, ``naartjie_tl1-eco1``
    * - The DRC deck ran on part of each die, and layout against schematic was checked by
        tracing metal to the cells' pins, since the kit has no deck for it. At the top the
        partitions were traced to their pins only.
      - 143 of 713 windows at the top, 36 of 130 in the bank and 36 of 84 in the hub, in each
        revision
-     - clean run at 7bd481a, every level
+     - clean run at 4ba898e, every level
    * - The SRAMs have no layout in the kit, timing views at the typical corner only (derated
        10%), and the power that the specification assigns. Every figure that rests on them
        is an estimate.

@@ -703,8 +703,9 @@ the LRU stacks as they are.
 Floorplan
 ---------
 
-Utilization is the standard-cell area of the synthesized netlist after scan insertion,
-without fill or decap, over the core area less the macro footprints. The partition outlines
+Utilization is the standard-cell area of the synthesized netlist after scan insertion, with
+the spare cells and without fill or decap, over the core's whole rows less the macro
+footprints. The rows stop short of the core's height by less than a row. The partition outlines
 are fixed at RTL freeze from the measured standard-cell area S of each partition's base
 revision, so that the base revision is at 52%. The final revision must then be at most 56% in
 the same outline, so its standard-cell area may be at most 56/52 = 1.077 times the base
@@ -840,6 +841,92 @@ pair's channel. The tag SRAMs, the set state and the loop sit near the hub edge,
 port pins. In the hub the quad input and the split are at the north end and the output
 register at the south end. The return FIFOs and the data stage sit where the four banks'
 return pins meet, and the window SRAMs and the link unit between them.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level holds spare cells, so that a late change can be made in metal alone. They are
+placed in clusters, one in each square of a grid over the core that holds at least ten logic
+cells, at the middle of that logic, after the first global placement. A cluster's gate inputs
+are tied low through tie cells of at most four loads each, so that taking an input off its tie
+redraws only a short net. Outputs are left open. The gates and tie cells are dont_touch. Each
+spare scan flip-flop has its clock on its level's ``clk`` net, so that the tree builder takes
+it as a sink, its scan enable on ``scan_en``, and its data and scan inputs tied. It stays off
+the chains, so that a change can stitch it into one. The spares are legalized and held with the
+partitions' pin buffers before the timing-driven placement. The library has no two-input
+multiplexer, so an AO22 with an inverter stands in for one.
+
+.. list-table:: Spare cluster mixes (ASAP7 RVT cells)
+   :header-rows: 1
+
+   * - Mix
+     - Cells
+     - Area
+   * - Every level
+     - 2 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, AO21x1, AOI21x1, OA21x2, AO22x1,
+       XOR2x1, SDFHx1, and 8 TIELOx1
+     - 2.0 µm²
+   * - The top's squares where a tenth or more of the cells belong to the register file
+     - 4 INVx1, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, 6 AND2x2, 2 AND3x1, 2 NAND3x1, 2 OR2x2,
+       2 OR3x1, 4 AO21x1, 4 AOI21x1, 4 OA21x2, 2 AO22x1, 5 AO31x2, XOR2x1, 2 SDFHx1, and 30
+       TIELOx1
+     - about 6.9 µm²
+
+The larger mix is sized for a change to the control registers and the twelve counters (about
+20 gates and two flip-flops, with one gate for each counter's clock gate) with margin, and
+serves the change of the metal revision eco1 (Metal revision eco1).
+
+The pitch follows from the wire that a spare can drive within a stage's budget. A spare gets
+a quarter of the period at SS, 294 ps, for itself and its wire. On the platform's signal wire
+(about 32 Ω and 0.17 fF a µm), a NAND2x1 at SS takes about 80 ps to drive 60 µm and a gate
+input, and about 150 ps for 120 µm, so a spare reaches any cell within 120 µm inside that
+budget. In the partitions, whose logic fills the core, the pitch is set so that the spares'
+area is about 1% of the standard-cell area, and the farthest logic cell lies within 31 µm. In
+the final bank the floorplan limit of 56% leaves 0.53 points, or about 0.9% of its cell area,
+so its pitch is set wider. The top's logic lies in strips along the west and north edges, and a
+pitch of 40 µm puts a cluster in every square of the register file's region.
+
+.. list-table:: Spares by level
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Clusters
+     - Cells (scan flip-flops)
+     - Area
+     - Share of cell area
+     - Farthest logic cell
+     - Utilization with spares (without), base / final
+   * - ``tl1_bank``
+     - 33 µm
+     - 12
+     - 276 (12)
+     - 24.1 µm²
+     - 0.7%
+     - 31.0 µm
+     - 52.40% (51.97%) / 55.90% (55.47%)
+   * - ``tl1_hub``
+     - 17 µm
+     - 26
+     - 598 (26)
+     - 52.3 µm²
+     - 1.2%
+     - 20.3 µm
+     - 52.75% (51.92%) / 52.75% (51.92%)
+   * - ``naartjie_tl1``
+     - 40 µm
+     - 9, of which 3 large
+     - 366 (12)
+     - 32.8 µm²
+     - 2.1%
+     - 120.1 µm
+     - −
+
+The figures are those of the layout at the frozen design's commit (runs, spare cells and the
+metal-only change). The floorplan check counts the spares in the utilization that it holds to
+the limits, and the cell count and SLVT checks report them apart from the logic. The top's
+share is twice the partitions' because its three large clusters serve the one late change that
+the plan foresees, in a level whose own logic is small.
 
 Clocking
 --------
@@ -1051,6 +1138,49 @@ Clock gates are instantiated only through the wrapper ``tl1_clock_gate``, with
 queue entries, the fill and return registers). Synthesis may infer more. In shift mode
 ``scan_en`` opens every gate, so every chain shifts on every ``clk`` edge.
 
+Metal revision eco1
+-------------------
+
+The metal revision eco1 is the final revision with ``CTRL.FREEZE`` and
+``CONFIG.METAL_REVISION`` (interface, Metal revision eco1), made at the top on the spare cells
+of the frozen final layout. The partitions are those of the final revision. The RTL and
+testbench changes are patches in ``eco/eco1`` that make applies to copies of ``rtl/`` and
+``tb/``. The released sources stay as they are, so make rebuilds the frozen layout from them.
+
+The change is mapped by hand onto the patched RTL's function, gate by gate, and a script finds
+the nets that it taps in the frozen layout by simulating the netlist from its registers and
+ports. Each counter's clock gate enable is the inverse of one AND of the term that no write,
+clear or reset forces an update and the three inverted event bits. The change replaces those
+three bits with one AO31 of them and FREEZE, so that the AND reads the event bits as idle while
+FREEZE is 1. The forced terms' paths from the reset and the register writes, which are the
+counters' critical paths, keep their cells and wires.
+
+.. list-table:: The change on spares
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - FREEZE register, on the top's shortest scan chain
+     - SDFHx1, with two BUFx2 on its scan input
+   * - Next state: 0 in reset, else ``write_data[3]`` on a CTRL write of byte 0, else held
+     - AO22x1, AND2x2
+   * - FREEZE to the three clusters beside the counters, and to the next state
+     - three BUFx2 and three INVx1
+   * - Each counter's event term
+     - AO31x2, twelve in all
+   * - CTRL bit 3 and CONFIG bits 23 to 20 on the read data registers' next state
+     - NOR2x1, two AO21x1
+
+The changed nets are routed on the signal layers M1 to M7 with the router's incremental mode,
+so that nets which only gain a pin keep their wires. The base layers, and the supply layers M8
+and M9 with the vias to them, keep every shape of the frozen layout. M5 to M7 could not be held
+as well, because the counters' event and forced-update nets run on them across the register
+file's strip and a change that left them whole missed setup by 37 to 98 ps (runs, Spare cells
+and the metal-only change eco1). The revision's sign-off configuration includes the top's, adds
+``[frozen]`` with the frozen final top's DEF as its start, and runs with ``variant=eco1`` and
+``partitions=final``. Its equivalence checks are held to the patched RTL's synthesized netlist
+and to the patched RTL.
+
 RTL freeze
 ----------
 
@@ -1071,17 +1201,24 @@ it.
      - 121.284 x 99.528
      - 119.124 x 97.368, from (1.080, 1.080)
      - 2,956.5 / 3,155.7
-     - 51.79% / 55.28%
+     - 51.97% / 55.47%
    * - ``tl1_hub``
      - 34.884 x 209.016
      - 32.724 x 206.856, from (1.080, 1.080)
      - 3,270.7 / 3,270.7
-     - 51.91% / 51.91%
+     - 51.92% / 51.92%
    * - ``naartjie_tl1``
      - 305.478 x 228.960
      - 305.478 x 226.800, from (0, 1.080)
      - −
      - −
+
+The utilization is the floorplan check's reading in the clean run at 7bd481a. It counts the
+synthesized netlist with every flip-flop taken as its scan twin, before placement, over the
+core's whole rows in the detail-placed layout less the macros. The rows stop short of the
+core's height by less than a row (97.2 of 97.368 µm in the bank, 206.82 of 206.856 µm in the
+hub). The check also counts the spare cells that the layout places, which that run did not
+have.
 
 The top's die is 69,942 µm² with an aspect ratio of 1.334. Its rows stop four rows short of
 the north and south edges, where the edge pins meet the first rails. The final revision's

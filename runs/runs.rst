@@ -477,6 +477,69 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,542.0 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``tl1_bank`` base
+     - GDS, SIGNOFF PASS
+     - +119.4
+     - 0
+     - +8.8 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,586.6 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``tl1_hub`` base
+     - GDS, SIGNOFF PASS
+     - +82.8
+     - 0
+     - +7.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,334.4 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +12.3 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,533.2 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS
+     - +102.8
+     - 0
+     - +8.7 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,792.9 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS
+     - +82.8
+     - 0
+     - +7.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,334.4 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``naartjie_tl1`` final
+     - GDS, SIGNOFF PASS
+     - +13.1
+     - 0
+     - +13.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,577.9 routed
+   * - Routed with spares at commit 4ba898e, clean ``make signoff``
+     - ``naartjie_tl1`` eco1
+     - GDS, SIGNOFF PASS
+     - +9.7
+     - 0
+     - +10.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,577.9 routed, metal only
 
 Records
 -------
@@ -491,3 +554,4 @@ Records
 - Top-level closure of the base revision
 - Bench checks for the surviving mutants
 - Clock trunk of the top and closure of the final revision
+- Spare cells and the metal-only change eco1

@@ -1,85 +1,99 @@
 name,figure,value
 naartjie_tl1-base,bench_hit_latency_cycles,10
 naartjie_tl1-base,bench_hit_quads_per_kcycle,1000
-naartjie_tl1-base,cell_area_um2,1507.73
+naartjie_tl1-base,cell_area_um2,1533.22
 naartjie_tl1-base,core_area_um2,69282.4
 naartjie_tl1-base,die_area_um2,69942.2
 naartjie_tl1-base,excepted_endpoints,0
 naartjie_tl1-base,exceptions,4
-naartjie_tl1-base,hold_slack_ns,0.015468
+naartjie_tl1-base,hold_slack_ns,0.012298
 naartjie_tl1-base,period_ns,1.176
-naartjie_tl1-base,power_mw,284.956
-naartjie_tl1-base,setup_slack_ns,0.019185
+naartjie_tl1-base,power_mw,284.913
+naartjie_tl1-base,setup_slack_ns,0.007832
 naartjie_tl1-base,synth_cells,4229
 naartjie_tl1-base,timed_endpoints,10988
-naartjie_tl1-base,wire_length_um,175888
+naartjie_tl1-base,wire_length_um,174335
+naartjie_tl1-eco1,bench_hit_latency_cycles,10
+naartjie_tl1-eco1,bench_hit_quads_per_kcycle,1000
+naartjie_tl1-eco1,cell_area_um2,1577.95
+naartjie_tl1-eco1,core_area_um2,69282.4
+naartjie_tl1-eco1,die_area_um2,69942.2
+naartjie_tl1-eco1,excepted_endpoints,0
+naartjie_tl1-eco1,exceptions,4
+naartjie_tl1-eco1,hold_slack_ns,0.010641
+naartjie_tl1-eco1,period_ns,1.176
+naartjie_tl1-eco1,power_mw,287.148
+naartjie_tl1-eco1,setup_slack_ns,0.009713
+naartjie_tl1-eco1,synth_cells,4248
+naartjie_tl1-eco1,timed_endpoints,10992
+naartjie_tl1-eco1,wire_length_um,175267
 naartjie_tl1-final,bench_hit_latency_cycles,10
 naartjie_tl1-final,bench_hit_quads_per_kcycle,1000
-naartjie_tl1-final,cell_area_um2,1542.01
+naartjie_tl1-final,cell_area_um2,1577.95
 naartjie_tl1-final,core_area_um2,69282.4
 naartjie_tl1-final,die_area_um2,69942.2
 naartjie_tl1-final,excepted_endpoints,0
 naartjie_tl1-final,exceptions,4
-naartjie_tl1-final,hold_slack_ns,0.015438
+naartjie_tl1-final,hold_slack_ns,0.01339
 naartjie_tl1-final,period_ns,1.176
-naartjie_tl1-final,power_mw,286.673
-naartjie_tl1-final,setup_slack_ns,0
+naartjie_tl1-final,power_mw,287.144
+naartjie_tl1-final,setup_slack_ns,0.013098
 naartjie_tl1-final,synth_cells,4226
 naartjie_tl1-final,timed_endpoints,10988
-naartjie_tl1-final,wire_length_um,175569
+naartjie_tl1-final,wire_length_um,174427
 tl1_bank-base,bench_hit_latency_cycles,10
 tl1_bank-base,bench_hit_quads_per_kcycle,1000
-tl1_bank-base,cell_area_um2,3563.79
+tl1_bank-base,cell_area_um2,3586.59
 tl1_bank-base,core_area_um2,11578.9
 tl1_bank-base,die_area_um2,12071.2
 tl1_bank-base,excepted_endpoints,0
 tl1_bank-base,exceptions,2
-tl1_bank-base,hold_slack_ns,0.008298
+tl1_bank-base,hold_slack_ns,0.008843
 tl1_bank-base,period_ns,1.176
-tl1_bank-base,power_mw,64.2446
-tl1_bank-base,setup_slack_ns,0.10911
+tl1_bank-base,power_mw,64.2103
+tl1_bank-base,setup_slack_ns,0.119423
 tl1_bank-base,synth_cells,15076
 tl1_bank-base,timed_endpoints,22558
-tl1_bank-base,wire_length_um,201705
+tl1_bank-base,wire_length_um,197229
 tl1_bank-final,bench_hit_latency_cycles,10
 tl1_bank-final,bench_hit_quads_per_kcycle,1000
-tl1_bank-final,cell_area_um2,3703.66
+tl1_bank-final,cell_area_um2,3792.86
 tl1_bank-final,core_area_um2,11578.9
 tl1_bank-final,die_area_um2,12071.2
 tl1_bank-final,excepted_endpoints,0
 tl1_bank-final,exceptions,2
-tl1_bank-final,hold_slack_ns,0.006584
+tl1_bank-final,hold_slack_ns,0.008675
 tl1_bank-final,period_ns,1.176
-tl1_bank-final,power_mw,64.5158
-tl1_bank-final,setup_slack_ns,0.105707
+tl1_bank-final,power_mw,64.6093
+tl1_bank-final,setup_slack_ns,0.102786
 tl1_bank-final,synth_cells,16807
 tl1_bank-final,timed_endpoints,22950
-tl1_bank-final,wire_length_um,200038
+tl1_bank-final,wire_length_um,215781
 tl1_hub-base,bench_hit_latency_cycles,10
 tl1_hub-base,bench_hit_quads_per_kcycle,1000
-tl1_hub-base,cell_area_um2,4284.36
+tl1_hub-base,cell_area_um2,4334.39
 tl1_hub-base,core_area_um2,6767.98
 tl1_hub-base,die_area_um2,7291.31
 tl1_hub-base,excepted_endpoints,0
 tl1_hub-base,exceptions,2
-tl1_hub-base,hold_slack_ns,0.006748
+tl1_hub-base,hold_slack_ns,0.007643
 tl1_hub-base,period_ns,1.176
-tl1_hub-base,power_mw,24.4264
-tl1_hub-base,setup_slack_ns,0.102072
+tl1_hub-base,power_mw,24.5407
+tl1_hub-base,setup_slack_ns,0.082842
 tl1_hub-base,synth_cells,15173
 tl1_hub-base,timed_endpoints,29898
-tl1_hub-base,wire_length_um,212750
+tl1_hub-base,wire_length_um,215886
 tl1_hub-final,bench_hit_latency_cycles,10
 tl1_hub-final,bench_hit_quads_per_kcycle,1000
-tl1_hub-final,cell_area_um2,4284.36
+tl1_hub-final,cell_area_um2,4334.39
 tl1_hub-final,core_area_um2,6767.98
 tl1_hub-final,die_area_um2,7291.31
 tl1_hub-final,excepted_endpoints,0
 tl1_hub-final,exceptions,2
-tl1_hub-final,hold_slack_ns,0.006748
+tl1_hub-final,hold_slack_ns,0.007643
 tl1_hub-final,period_ns,1.176
-tl1_hub-final,power_mw,24.9151
-tl1_hub-final,setup_slack_ns,0.102072
+tl1_hub-final,power_mw,25.0323
+tl1_hub-final,setup_slack_ns,0.082842
 tl1_hub-final,synth_cells,15173
 tl1_hub-final,timed_endpoints,29898
-tl1_hub-final,wire_length_um,212750
+tl1_hub-final,wire_length_um,215886

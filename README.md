@@ -15,56 +15,71 @@ strips, and the L2 link crossing the west street, with its repeater bay as the g
 middle of the street. It was drawn by `make picture-naartjie_tl1-final` from the layout of the
 clean run below; `doc/images/` holds the routed bank, hub and top of both revisions.
 
-**Sign-off:** one unattended `make signoff` of a clean checkout at commit 7bd481a, with an
+**Sign-off:** one unattended `make signoff` of a clean checkout at commit 4ba898e, with an
 empty build folder, gave `SIGNOFF PASS` for `tl1_bank`, `tl1_hub` and `naartjie_tl1` in both
-revisions, and every own check of both revisions passed, with the pin check, the hand-off and
-its constraints comparison (7,789 s). `signoff/pending` is empty. Both revisions are signed
-off.
+revisions and for the metal revision `naartjie_tl1-eco1`, and every own check passed: those of
+both revisions and of eco1, the pin checks (final against base, eco1 against final), the
+comparison of eco1's masks with the final top's, the hand-off with eco1's views, its
+constraints comparison, and each own check's failing case (run record "Spare cells and the
+metal-only change eco1", section Clean run). `signoff/pending` is empty.
 
-**Release 1.1** is commit 7bd481a: its RTL, constraints and layout scripts are those of the
-clean run, and the commits after it add records and documents and correct one comment in the
-ECO stage's script. `make release` ran the
-sign-off command with `--release` on every level of both revisions, against the clean run's
-recorded figures: `SIGNOFF PASS` at all six (3,386 s). Both revisions are released signed off.
+**Release 1.2** is commit 4ba898e: its RTL, the patches of eco1, the constraints and the layout
+scripts are those of the clean run, and the commits after it add records and documents. Its
+layouts hold spare cells at every level, and the metal revision eco1 (`CTRL.FREEZE` and
+`CONFIG.METAL_REVISION`, in the interface's section Metal revision eco1) is made on the final
+top's spares. The frozen design of eco1 is commit 4aab0a8, the last change to the layout
+scripts before it: make rebuilds that layout from the released `rtl/`, and eco1 from it by the
+patches in `eco/` and the layout stage `flow/metal_eco.tcl`. `make release`, the sign-off
+command with `--release` on every level of both revisions and on eco1, has not run yet on this
+build.
 
-**Release 1.0** was commit 50769e1's RTL, constraints and layout scripts. It signed off the
-base revision at every level and the final revision's partitions; the final top was open on
-one slew.
+**What eco1 changed.** 26 spare cells of the final top (25 gates and one scan flip-flop, in its
+three clusters beside the register file) were connected in metal: the FREEZE register on the
+shortest scan chain, its next state, an AO31 on each of the twelve counters' event terms, and
+the two read-back bits. No cell was added, removed, moved or resized; the sign-off command's
+frozen check kept the base layers, pins, outline, ports and clock tree, and reads the one
+renamed flip-flop as one cell added and one removed. The change redrew signal wires on M2 to M7
+and vias V1 to V6 in the register file's region; M1, M8, M9, V7 to V9 and every base layer are
+those of the final top. Holding M5 and above as well was tried and missed setup by 37 to 98 ps
+(section Attempts). Spares left: 276 cells in each bank, 598 in the hub, and 340 at the top.
+
+**Release 1.1** was commit 7bd481a, which signed off both revisions at every level without
+spare cells. **Release 1.0** was commit 50769e1's RTL, constraints and layout scripts.
 
 ## Targets and results
 
-Figures come from the clean `make signoff` at commit 7bd481a (run record "Clock trunk of the
-top and closure of the final revision", section Clean run, and `runs/signoff.csv`). Slack is at
-SS for setup and FF for hold, with 5% derates, 35 ps of setup and 8 ps of hold uncertainty, on
-extracted wires with propagated clocks.
+Figures come from the clean `make signoff` at commit 4ba898e (run record "Spare cells and the
+metal-only change eco1", section Clean run, and `runs/signoff.csv`). Slack is at SS for setup
+and FF for hold, with 5% derates, 35 ps of setup and 8 ps of hold uncertainty, on extracted
+wires with propagated clocks. eco1 is the top alone, on the final partitions.
 
-| Target | Limit | Base revision | Final revision |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +109.1 ps, hub +102.1 ps, top +19.2 ps | bank +105.7 ps, hub +102.1 ps, top 0.0 ps at a scan lockup latch that borrows time (+36.7 ps on the worst flip-flop path) |
-| Hold at FF (worst of both modes) | met | bank +8.3 ps, hub +6.7 ps, top +15.5 ps | bank +6.6 ps, hub +6.7 ps, top +15.4 ps |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level |
-| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +15.5 ps, hold +7.2 ps (FF) and +29.5 ps (SS), port skew 38.0 ps (SS), no pin over a limit | passes: setup 0.0 ps at the lockup latch that borrows time, hold +7.2 ps (FF) and +27.5 ps (SS), port skew 32.5 ps (SS), no pin over a limit |
-| Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles |
-| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 |
-| Cells, SRAMs | planned 79,706 synthesized (final 86,627), each level within 0.5%, from a first estimate of about 114,000 placed, and 34 SRAMs | 79,706 synthesized, 126,320 placed, 34 SRAMs | 86,627 synthesized, 131,086 placed, 34 SRAMs |
-| Partition utilization after scan | 52% base, at most 56% final | bank 51.79%, hub 51.91% | bank 55.28%, hub 51.91% |
-| SLVT cells | at most 28% | synthesized 2.1% to 9.3%, routed 0.2% to 5.1% | synthesized 2.2% to 9.3%, routed 0.2% to 6.1% |
-| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.54%, top 1.94% (worse rail) | bank 0.74%, hub 0.54%, top 1.95% (worse rail) |
-| Power at the workload, TT | − | bank 64.2 mW, hub 24.4 mW, top 285.0 mW with the partitions | bank 64.5 mW, hub 24.9 mW, top 286.7 mW with the partitions |
-| Clocks at every level | the sign-off command's clocks check | passed; top port skew 28.1 ps at SS, clock slew 24.2 ps | passed; top port skew 23.8 ps at SS, clock slew 25.1 ps |
-| Slew, capacitance, fanout | the sign-off command's electrical check | passed; worst top slew 186.2 ps at `u_bank0/scan_in[3]` against 199.9 | passed; worst top slew 170.8 ps at `rebuffer2140/A` against 200 |
-| Partition input load | each view's inputs under 3 fF | at most 0.98 fF (bank) and 1.30 fF (hub), scan enable 0.70 and 0.67 fF | at most 0.99 fF (bank) and 1.30 fF (hub), scan enable 0.73 and 0.67 fF |
-| Channels between partitions | at most 10 µm | 8 to 10 µm | 8 to 10 µm |
-| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; the shift run flushes all 26 chains of the routed netlists | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
-| Router and DRC markers | none | none at any level; the DRC deck ran on 36 of 130 windows (bank), 36 of 84 (hub) and 143 of 713 (top), as the command samples them | none at any level, on the same samples |
-| Pin positions, base against final | identical | identical at every level, routed DEF and LEF (520 bank, 2,563 hub, 1,220 top pins) | |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS |
+| Target | Limit | Base revision | Final revision | eco1 (top) |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +119.4 ps, hub +82.8 ps, top +7.8 ps | bank +102.8 ps, hub +82.8 ps, top +13.1 ps | top +9.7 ps |
+| Hold at FF (worst of both modes) | met | bank +8.8 ps, hub +7.6 ps, top +12.3 ps | bank +8.7 ps, hub +7.6 ps, top +13.4 ps | top +10.6 ps |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | met |
+| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +4.7 ps, hold +7.4 ps (FF) and +24.1 ps (SS), port skew 31.0 ps (SS), no pin over a limit | passes: setup +13.8 ps, hold +7.4 ps (FF) and +30.8 ps (SS), port skew 34.3 ps (SS), no pin over a limit | passes: setup +12.0 ps, hold +7.4 ps (FF) and +30.8 ps (SS), port skew 33.8 ps (SS), no pin over a limit |
+| Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles | 10 cycles |
+| Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 | 1,000 |
+| Cells, SRAMs | planned 79,706 synthesized (final 86,627), each level within 0.5%, from a first estimate of about 114,000 placed, and 34 SRAMs | 79,706 synthesized, 129,918 placed with spares, 34 SRAMs | 86,627 synthesized, 135,869 placed with spares, 34 SRAMs | top 13,681 placed, as in final |
+| Partition utilization after scan, spares counted | 52% base, at most 56% final | bank 52.40%, hub 52.75% | bank 55.90%, hub 52.75% | − |
+| Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | top 340 left |
+| SLVT cells | at most 28% | routed 0.3% to 5.6%, spares aside | routed 0.3% to 5.6%, spares aside | top 5.6% |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.70%, top 1.94% (worse rail) | bank 0.74%, hub 0.71%, top 1.95% (worse rail) | top 1.95% |
+| Power at the workload, TT | − | bank 64.2 mW, hub 24.5 mW, top 284.9 mW with the partitions | bank 64.6 mW, hub 25.0 mW, top 287.1 mW with the partitions | top 287.1 mW |
+| Clocks at every level | the sign-off command's clocks check | passed; top port skew 22.0 ps at SS, clock slew 22.7 ps | passed; top port skew 32.4 ps at SS, clock slew 19.3 ps | passed; port skew 31.6 ps |
+| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | passed |
+| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | top 292 in each chain, with the FREEZE register; all 26 chains flushed |
+| Router and DRC markers | none | none at any level, on the DRC deck's samples (36 of 130 windows in the bank, 36 of 84 in the hub, 143 of 713 at the top) | none at any level, on the same samples | none |
+| Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) | | identical to the final top (1,220 pins) |
+| Masks of eco1 against the final top | only the change's layers | | | M2 to M7 and V1 to V6 differ; M1, M8, M9, V7 to V9 and all base layers equal |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | PASS, with `[frozen]` |
 
 The planned cell counts were corrected to the synthesized counts of each level and revision,
 with every unit at full size and the miss-queue depth at its largest accepted value (32).
-`make check-cells` holds each netlist within 0.5% of them. The first estimate, about 114,000,
-counts placed cells, which include the clock trees and the buffers that the layout adds. The
-specification's section Levels and revisions gives both per level.
+`make check-cells` holds each netlist within 0.5% of them, spares aside. The first estimate,
+about 114,000, counts placed cells, which include the clock trees and the buffers that the
+layout adds. The specification's section Levels and revisions gives both per level.
 
 ## RTL freeze
 
@@ -75,11 +90,15 @@ RTL freeze:
 
 | Level | Die (µm) | Core (µm) | Utilization base / final |
 |---|---|---|---|
-| `tl1_bank` | 121.284 x 99.528 | 119.124 x 97.368 | 51.79% / 55.28% |
-| `tl1_hub` | 34.884 x 209.016 | 32.724 x 206.856 | 51.91% / 51.91% |
+| `tl1_bank` | 121.284 x 99.528 | 119.124 x 97.368 | 51.97% / 55.47% |
+| `tl1_hub` | 34.884 x 209.016 | 32.724 x 206.856 | 51.92% / 51.92% |
 | `naartjie_tl1` | 305.478 x 228.960 (69,942 µm²) | 305.478 x 226.800 | − |
 
-Utilization is the synthesized standard-cell area after scan over the core less the macros.
+Utilization is the floorplan check's reading in the clean run at 7bd481a. It counts the
+synthesized netlist with every flip-flop taken as its scan twin, so the layout's buffers,
+sizing, clock tree and repair are not in it, over the whole rows of the detail-placed core less
+the macros. The check also counts the spare cells that the layout places, which that run did
+not have.
 
 ## Build, test, sign off and hand off
 
@@ -89,7 +108,7 @@ make check
 
 `make check` is the test command and what CI runs (`.ci/run` installs the packages first): the
 testbench, its line and branch coverage and its mutants in both revisions through the sign-off
-command, synthesis and equivalence of the bank, the bank placed and held to its floorplan and
+command, the patched bench of eco1 on eco1, base and final, synthesis and equivalence of the bank, the bank placed and held to its floorplan and
 scan targets, its placed netlist proved equal to the RTL, every level's constraints judged
 early, and the own checks on their failing inputs.
 
@@ -100,12 +119,16 @@ shift through every chain of the routed netlists, the floorplan and utilization 
 SLVT share, and flat timing across the hierarchy at SS and FF in both modes. It ends with the
 SLVT share of the synthesized netlists, the pin check of the final revision against the base
 (routed DEF and LEF of every level), `make handoff`, the check of the standalone constraints
-against the flow's, and each own check's failing case. Every step runs whatever an earlier one
-gave, each failure is listed in `build/signoff.failed`, and make fails at the end if any is.
-`make release` then runs the sign-off command with `--release` on every level of both
-revisions, against the recorded figures.
+against the flow's, and each own check's failing case. It also builds the metal revision eco1
+from the final top's routed layout (`make layout-naartjie_tl1-eco1`), runs the sign-off command
+on it with its `[frozen]` table (`signoff/naartjie_tl1-eco1.toml`, run with `-D variant=eco1 -D
+partitions=final`), and its own checks, the pin check against the final top and the comparison
+of its masks with the final top's. Every step runs whatever an earlier one gave, each failure
+is listed in `build/signoff.failed`, and make fails at the end if any is. `make release` then
+runs the sign-off command with `--release` on every level of both revisions and on eco1,
+against the recorded figures.
 
-`make handoff` gathers the hand-off views of both revisions into `build/handoff/`: GDS, LEF
+`make handoff` gathers the hand-off views of both revisions and of eco1 into `build/handoff/`: GDS, LEF
 abstracts, Liberty at SS, TT and FF, the routed netlists with scan, SPEF, and standalone
 constraints per mode and corner, which `make check-handoff-sdc` compares with the flow's.
 `make model` runs the protocol models.
@@ -130,45 +153,47 @@ and the protocol models need the Debian package `rumur`.
 
 ## Status
 
-Figures and verdicts below come from the clean `make signoff` at commit 7bd481a and the release
-runs after it (run record "Clock trunk of the top and closure of the final revision").
+Figures and verdicts below come from the clean `make signoff` at commit 4ba898e and the release
+runs after it, when they have run (run record "Spare cells and the metal-only change eco1").
 
 Closed:
 
-- port contract, specification, protocol models, design review table and integration notes
+- port contract, specification, protocol models, design review table and integration notes,
+  with the spare plan, the metal revision eco1 and the review rows E1 to E9
 - RTL of every level in both revisions at full size, frozen at commit c414712; the testbench
   passes every run in both revisions with 100% line and branch coverage and the mutant bars
   met; cell counts held to the corrected plan by `make check-cells`
-- layout of every level of both revisions to GDS from `make`, with no router marker; the ECO
-  stage ends on a routing that it has judged against the limits
-- sign-off of both revisions: `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and `naartjie_tl1` from
-  one clean `make signoff`, with nothing pending
-- the top's clock tree, built from a placed trunk with delay chains at the root, the same script
-  for both revisions (top port skew 28.1 and 23.8 ps at sign-off against 58.8)
-- partition inputs buffered at the pin (worst view input 1.30 fF, was 18.3 fF), which closed the
-  final top's slew at `u_bank3/fill_data[226]`; the hub's L2 outputs take repeaters in the west
-  street's bay
-- own checks of both revisions: flat timing (now failing on any slew or capacitance over its
-  limit), four-state run, scan shift through every chain of the routed netlists, floorplan and
-  utilization, SLVT share; pin check of every level, final against base; hand-off views of
-  both revisions with standalone constraints equal to the project's
-- release runs (`make release`): `SIGNOFF PASS` at every level of both revisions
-- CI green at commit 7bd481a (778 s, empty HOME)
+- spare cells at every level of both revisions (bank 276, hub 598, top 366 cells), counted by
+  the floorplan check (final bank 55.90% against 56%) and reported apart from the logic
+- sign-off of both revisions with spares: `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and
+  `naartjie_tl1` from one clean `make signoff`, with nothing pending; the frozen design of eco1
+  is commit 4aab0a8
+- the metal revision eco1: its patches and bench (12 runs, 100% line and branch coverage, mutant
+  bars met), made on 26 of the final top's spares with every base layer and M8 and M9 kept,
+  `SIGNOFF PASS` with `[frozen]`, equivalence with the patched RTL's netlist and with the patched
+  RTL, its own checks, the pin check against the final top with 0 differences, and its hand-off
+  views
+- own checks of both revisions: flat timing, four-state run, scan shift through every chain of
+  the routed netlists, floorplan and utilization, SLVT share; pin check of every level, final
+  against base; hand-off views with standalone constraints equal to the project's
+- four of the nine surviving mutants of release 1.1 killed by the partitions' own benches at
+  their ports (bank 26 and 97, hub 90 and 108), which the partitions' sign-off runs as extra
+  benches; the other four argued one by one in the run record "Bench checks for the surviving
+  mutants", section Survivors of the clean run
+- the top's hand-off timing view against sign-off's mean latency: explained in the integration
+  notes (section Insertion delay), with the figure that an integrator balances to
 
 Open:
 
-- surviving mutants: every level meets the mutant bars in the clean run (full draw: bank 90.0%
-  base and 93.3% final, hub 96.7%, top 96.7%; control draw 90% to 100%), but survivors remain
-  at every level and the sign-off logs list them; none got a better test in this work. At the
-  top the survivor inverts the window register file's write clock, which changes nothing at the
-  ports; bench checks inside the design caught such mutants, but the sign-off command's design
-  check does not allow a bench to reach inside (run record "Bench checks for the surviving
-  mutants")
+- eco1 holds the base layers and M8 and M9 but redraws M5 to M7 as well as M1 to M4: holding M5
+  and above missed setup at the counters' clock gate enables by 37 to 98 ps in three attempts
+  (run record "Spare cells and the metal-only change eco1", section Attempts)
+- surviving mutants that no port shows: bank 3 and 12 and hub 12 in the partitions, and the
+  top's 13, which inverts the window register file's write clock; each is argued, not proved,
+  and the release bars count the design's own bench alone (bank base 90.0%)
 - the flow's final report counts the port budgets from a reference register picked with SS and
   FF loaded together, and sign-off picks one at each corner, so the two read the hand-fitted
-  port paths differently (the flow reads `l2_req_valid`'s setup at −23.8 ps in the base top
-  where sign-off reads +64.4 ps);
-  the layout is repaired to the flow's pick, with a hold margin of 10 ps at the top, and
-  sign-off's decides
-- the final top's worst setup figure is 0.0 ps at a scan lockup latch that borrows time; the
-  timer reports any borrowing latch so, and its next path has slack
+  port paths differently (the flow reads `l2_req_valid`'s setup at −15.7 ps in the final top
+  where sign-off passes it); sign-off's decides
+- the spares that eco1 used keep their `spare_` names, so eco1's own reports still count 25 of
+  them as spares
