@@ -178,11 +178,12 @@ Survivors of the clean run
 The clean sign-off run at 7bd481a met the mutant bars at every level but left survivors in
 each draw. The bank and the hub are signed off with the top's bench, which tests them where
 they stand (``dut.u_bank0``, ``dut.u_hub``), so a test at a partition's own ports belongs in
-its unit bench (``tests/bank``, ``tests/hub``). The sign-off configurations do not run the unit
-benches. Every new test was therefore confirmed twice: by building the unit bench on the
-mutant check's own mutated netlist of the clean run and selecting the mutant with its
-plusarg, and by a sign-off run on a copy of the partition's configuration that adds the unit
-bench as an extra bench. The RTL, the top's bench and the draw are those of the clean run.
+its unit bench (``tests/bank``, ``tests/hub``), which each partition's sign-off configuration
+now names as an extra bench. Every new test was confirmed twice before that: by building the
+unit bench on the mutant check's own mutated netlist of the clean run and selecting the mutant
+with its plusarg, and by a sign-off run on a copy of the partition's configuration that added
+the unit bench as an extra bench. The RTL, the top's bench and the draw are those of the clean
+run.
 
 Four survivors are killed by new tests, and four change nothing at any port under the inputs
 that the specification allows. The top's survivor is one of the latter, so ``tb/`` was left
@@ -391,21 +392,15 @@ expect. The bank's mutant 97 is first caught by the stall check in an earlier te
 Not checked
 -----------
 
-The extra benches stand only in the copies of the configurations that these runs read. Their
-kills count in the sign-off command's mutant check once each partition's configuration names
-its unit bench as an extra bench, and never at a release. The top's bench was not changed, so
-the release figures are the clean run's. The gate-level runs were not repeated for the unit
-benches. The four arguments rest on the specification's input rules, and no proof was run
-under them.
+The partitions' sign-off configurations name the unit benches as extra benches since release
+1.2. In its clean run at 4ba898e the mutant check read 28 of 30 of the full draw and 20 of 20
+of the control draw in the bank (both revisions) and 29 of 30 and 20 of 20 in the hub, with
+survivors bank 3 and 12 and hub 12, as the arguments above expect. An extra bench's kills
+never count at a release, so the release bars read the top's bench alone (bank base 90.0%).
+The top's bench was not changed. The gate-level runs were not repeated for the unit benches.
+The four arguments rest on the specification's input rules, and no proof was run under them.
 
-.. code-block:: text
-
-   signoff run /var/cache/naartjie/h2/cfg/tl1_bank.toml -D variant=base --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_bank-base
-   signoff run /var/cache/naartjie/h2/cfg/tl1_hub.toml -D variant=base --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_hub-base
-   signoff run /var/cache/naartjie/h2/cfg/tl1_bank.toml -D variant=final --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_bank-final
-   signoff run /var/cache/naartjie/h2/cfg/tl1_hub.toml -D variant=final --only lock,design,bench,coverage,mutants --out /var/cache/naartjie/h2/tl1_hub-final
-
-The copies add these entries to ``signoff/tl1_bank.toml`` and ``signoff/tl1_hub.toml``:
+The configurations add these entries to ``signoff/tl1_bank.toml`` and ``signoff/tl1_hub.toml``:
 
 .. code-block:: toml
 
