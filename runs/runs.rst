@@ -479,7 +479,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 1,542.0 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``tl1_bank`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +119.4
      - 0
      - +8.8 (FF)
@@ -488,7 +488,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 3,586.6 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``tl1_hub`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +82.8
      - 0
      - +7.6 (FF)
@@ -497,7 +497,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 4,334.4 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``naartjie_tl1`` base
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +7.8
      - 0
      - +12.3 (FF)
@@ -506,7 +506,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 1,533.2 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``tl1_bank`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +102.8
      - 0
      - +8.7 (FF)
@@ -515,7 +515,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 3,792.9 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``tl1_hub`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +82.8
      - 0
      - +7.6 (FF)
@@ -524,7 +524,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 4,334.4 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``naartjie_tl1`` final
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +13.1
      - 0
      - +13.4 (FF)
@@ -533,7 +533,7 @@ stage does not give. The records beside this table describe the runs that decide
      - 1,577.9 routed
    * - Routed with spares at commit 4ba898e, clean ``make signoff``
      - ``naartjie_tl1`` eco1
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS; release PASS
      - +9.7
      - 0
      - +10.6 (FF)

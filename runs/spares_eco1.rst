@@ -205,6 +205,24 @@ the hub; the spares account for 0.43, 0.43 and 0.83 points. The hub's setup slac
 longer ends its worst path at the borrowing lockup latch. Power and leakage moved by under 1%,
 and the final top's leakage fell where the layout chose other cells.
 
+Release runs
+------------
+
+``make release`` on the clean run's build ran the sign-off command with ``--release`` on every
+level of both revisions and on eco1, against the figures that the clean run recorded in
+``runs/signoff.csv``: ``SIGNOFF PASS`` at all seven, and ``make release`` ended with exit
+status 0 after 4,549 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naartjie_tl1-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tl1_bank-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tl1_hub-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS naartjie_tl1-final: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS naartjie_tl1-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 The patch
 ---------
 

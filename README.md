@@ -29,9 +29,10 @@ layouts hold spare cells at every level, and the metal revision eco1 (`CTRL.FREE
 `CONFIG.METAL_REVISION`, in the interface's section Metal revision eco1) is made on the final
 top's spares. The frozen design of eco1 is commit 4aab0a8, the last change to the layout
 scripts before it: make rebuilds that layout from the released `rtl/`, and eco1 from it by the
-patches in `eco/` and the layout stage `flow/metal_eco.tcl`. `make release`, the sign-off
-command with `--release` on every level of both revisions and on eco1, has not run yet on this
-build.
+patches in `eco/` and the layout stage `flow/metal_eco.tcl`. `make release` then ran the
+sign-off command with `--release` on every level of both revisions and on eco1, on the same
+build, against the clean run's recorded figures: `SIGNOFF PASS` at all seven (4,549 s; section
+Release runs of the same record). Both revisions and eco1 are released signed off.
 
 **What eco1 changed.** 26 spare cells of the final top (25 gates and one scan flip-flop, in its
 three clusters beside the register file) were connected in metal: the FREEZE register on the
@@ -154,7 +155,7 @@ and the protocol models need the Debian package `rumur`.
 ## Status
 
 Figures and verdicts below come from the clean `make signoff` at commit 4ba898e and the release
-runs after it, when they have run (run record "Spare cells and the metal-only change eco1").
+runs after it (run record "Spare cells and the metal-only change eco1").
 
 Closed:
 
@@ -182,6 +183,9 @@ Closed:
   mutants", section Survivors of the clean run
 - the top's hand-off timing view against sign-off's mean latency: explained in the integration
   notes (section Insertion delay), with the figure that an integrator balances to
+- release runs (`make release`): `SIGNOFF PASS` at every level of both revisions and at eco1
+- CI green at commit c24376a (782 s, empty HOME); the commits after it change documents,
+  records and the tools README
 
 Open:
 
