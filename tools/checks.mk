@@ -8,6 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 checks_dir := build/checks
 checks_levels := tl1_bank tl1_hub naartjie_tl1
 checks_revisions := base final
+# the speed grades have the four-state run and the routed scan shift too
+checks_grades := 950
 
 # four-state run: both resets from an unknown start, then quads and AXI4-Lite accesses
 fourstate_models := models/ICGx1_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv \
@@ -28,7 +30,7 @@ fourstate-$(1):
 .PHONY: fourstate-$(1)
 endef
 
-$(foreach revision,$(checks_revisions),$(eval $(call fourstate_rules,$(revision))))
+$(foreach revision,$(checks_revisions) $(checks_grades),$(eval $(call fourstate_rules,$(revision))))
 
 fourstate: $(foreach revision,$(checks_revisions),fourstate-$(revision))
 
@@ -108,7 +110,7 @@ scan-shift-routed-$(1)-$(2): $(foreach part,$(scan_parts_$(1)),$(call routed_net
 .PHONY: scan-shift-routed-$(1)-$(2)
 endef
 
-$(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),$(eval $(call scan_shift_routed_rules,$(level),$(revision)))))
+$(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions) $(checks_grades),$(eval $(call scan_shift_routed_rules,$(level),$(revision)))))
 
 scan-shift: $(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),scan-shift-$(level)-$(revision)))
 

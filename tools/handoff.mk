@@ -62,9 +62,9 @@ endef
 # them itself from the routed database in a folder of its own, with the layout's abstract and view
 # scripts
 handoff_top_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call handoff_work,$(1),$(2)) \
-  SDC=$(call layout_sdc,$(1)) THREADS=$(HANDOFF_THREADS) \
+  SDC=$(call layout_sdc,$(1),$(2)) THREADS=$(HANDOFF_THREADS) \
   BLOCK_LEFS="$(call layout_block_lefs,$(1),$(call handoff_parts,$(2)))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(call handoff_parts,$(2)))"
-handoff_top_inputs = flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+handoff_top_inputs = $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) \
   $(call handoff_work,$(1),$(2))/final.odb $(call handoff_work,$(1),$(2))/final.spef \
   $(call layout_block_lefs,$(1),$(call handoff_parts,$(2))) $(call layout_block_libs,$(1),$(call handoff_parts,$(2))) \
   $(call layout_block_views,$(1),$(call handoff_parts,$(2)))
@@ -105,14 +105,14 @@ handoff_session_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYO
   NETLIST=$(call handoff_dir,$(1),$(2))/$(1).v SPEF=$(call handoff_dir,$(1),$(2))/$(1).spef
 
 define handoff_sdc_rules
-$(call handoff_work,$(1),$(2))/$(3)_$(4).picks: scripts/handoff/resolve.tcl scripts/handoff/load.tcl constraints/$(1).$(3).sdc \
-  flow/lib/common.tcl flow/$(1)/setup.tcl $(call handoff_dir,$(1),$(2))/$(1).v $(call handoff_dir,$(1),$(2))/$(1).spef \
+$(call handoff_work,$(1),$(2))/$(3)_$(4).picks: scripts/handoff/resolve.tcl scripts/handoff/load.tcl $(call mode_sdc,$(1),$(2),$(3)) \
+  flow/lib/common.tcl $(call layout_setup,$(1),$(2)) $(call handoff_dir,$(1),$(2))/$(1).v $(call handoff_dir,$(1),$(2))/$(1).spef \
   $(call handoff_block_lefs,$(1),$(2)) $(call handoff_block_views,$(1),$(2))
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) $(3) $(handoff_corner_$(4)) reference registers"
 	@rm -f $$@
 	@$(call handoff_session_env,$(1),$(2)) CORNER=$(handoff_corner_$(4)) REVISION=$(2) MODE=$(3) \
-	  SDC=constraints/$(1).$(3).sdc PICKS=$$@ openroad -no_init -exit -threads $(HANDOFF_THREADS) \
+	  SDC=$(call mode_sdc,$(1),$(2),$(3)) PICKS=$$@ openroad -no_init -exit -threads $(HANDOFF_THREADS) \
 	  scripts/handoff/resolve.tcl > $(call handoff_work,$(1),$(2))/$(3)_$(4).log 2>&1 \
 	  || { tail -30 $(call handoff_work,$(1),$(2))/$(3)_$(4).log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "handoff: no registers recorded in $$@"; exit 1; }

@@ -2,7 +2,7 @@
 # content of its inputs changes, which a hash stamp beside its database records
 
 LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
-LAYOUT_REVISIONS := base final
+LAYOUT_REVISIONS := base final $(GRADES)
 LAYOUT_STAGES := floorplan power scan global_place detail_place cts global_route detail_route eco final
 LAYOUT_PARTITIONS := tl1_bank tl1_hub
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,7 +18,9 @@ endif
 layout_dir = build/$(1)-$(2)/layout
 # NETLIST_level_revision names another netlist for a trial
 layout_netlist = $(or $(NETLIST_$(1)_$(2)),build/$(1)-$(2)/synth/synth.v)
-layout_sdc = constraints/$(1).func.sdc
+layout_sdc = $(call func_sdc,$(1),$(2))
+# a grade's settings, sourced after the level's own
+layout_setup = flow/$(1)/setup.tcl $(if $(filter $(GRADES),$(2)),flow/$(1)/setup-$(2).tcl)
 layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 
 # the top reads each partition's abstract and timing view of the same revision
@@ -46,12 +48,12 @@ layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/e
 layout_extra_final = flow/lib/repair.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2)) $(call layout_block_libs,$(1),$(2))
-layout_inputs = flow/$(3).tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) $(call layout_extra_$(3),$(1)) \
+layout_inputs = flow/$(3).tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) $(call layout_extra_$(3),$(1)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1),$(2)) \
-  NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1)) PLAN=flow/plan.tcl \
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow LEVEL=$(1) REVISION=$(2) LAYOUT_DIR=$(call layout_dir,$(1),$(2)) \
+  NETLIST=$(call layout_netlist,$(1),$(2)) SDC=$(call layout_sdc,$(1),$(2)) PLAN=flow/plan.tcl \
   THREADS=$(LAYOUT_THREADS) BLOCK_LEFS="$(call layout_block_lefs,$(1),$(2))" BLOCK_LIBS="$(call layout_block_libs,$(1),$(2))"
 
 # a stamp holds the hash of its inputs' content, and is rewritten only when that changes; a failed
@@ -111,7 +113,7 @@ layout_view_TT := typical
 layout_view_FF := fast
 
 define layout_view_rules
-$(call layout_dir,$(1),$(2))/view_$(3).hash: flow/view.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+$(call layout_dir,$(1),$(2))/view_$(3).hash: flow/view.tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) \
   $(call layout_dir,$(1),$(2))/final.odb $(call layout_dir,$(1),$(2))/final.spef layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 
@@ -153,7 +155,7 @@ $(call layout_dir,$(1),$(2))/$(1).gds: $(call layout_dir,$(1),$(2))/final.gds
 endef
 
 define layout_abstract_rules
-$(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(layout_common) \
+$(call layout_dir,$(1),$(2))/abstract.hash: flow/abstract.tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) \
   $(call layout_dir,$(1),$(2))/final.odb $(call layout_dir,$(1),$(2))/final.spef layout-force
 	$$(call layout_stamp,$$@,$$(filter-out layout-force,$$^))
 

@@ -6,6 +6,10 @@ SYNTH_THREADS ?= 4
 
 LEVELS := tl1_bank tl1_hub naartjie_tl1
 REVISIONS := base final
+# the speed grade of the final revision, which has constraints of its own
+GRADES := 950
+func_sdc = constraints/$(1)$(if $(filter $(GRADES),$(2)),-$(2)).func.sdc
+mode_sdc = constraints/$(1)$(if $(filter $(GRADES),$(2)),-$(2)).$(3).sdc
 
 # libraries
 cell_dir := $(PLATFORM_DIR)/lib/NLDM
@@ -26,13 +30,13 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # build/LEVEL-REVISION/synth: netlist, the constraints it was built for, cell and timing reports
 define synth_rules
-build/$(1)-$(2)/synth/synth.v: $(call design_json,$(1),$(2)) $(call design_files,$(1),$(2)) constraints/$(1).func.sdc constraints/$(1).shift.sdc tools/synth.tcl tools/synth.mk
+build/$(1)-$(2)/synth/synth.v: $(call design_json,$(1),$(2)) $(call design_files,$(1),$(2)) $(call func_sdc,$(1),$(2)) constraints/$(1).shift.sdc tools/synth.tcl tools/synth.mk
 	rm -rf build/$(1)-$(2)/synth
 	mkdir -p build/$(1)-$(2)/synth
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/$(1)-$(2)/synth/
+	cp $(call func_sdc,$(1),$(2)) constraints/$(1).shift.sdc build/$(1)-$(2)/synth/
 	SYNTH_TOP=$(1) \
 	SYNTH_OUT=build/$(1)-$(2)/synth \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=$(call func_sdc,$(1),$(2)) \
 	SYNTH_SOURCES="$(call design_files,$(1),$(2))" \
 	SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
 	SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
@@ -77,6 +81,22 @@ $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_
 
 # the top's metal revision eco1, from its patched RTL
 $(eval $(call synth_rules,naartjie_tl1,eco1))
+
+# the 950 MHz grade: the hub and the top at the grade's period; the bank keeps the final
+# revision's netlist, since synthesis at the shorter period grows what its outline must hold
+$(foreach level,tl1_hub naartjie_tl1,$(eval $(call synth_rules,$(level),950)))
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level),950)))
+
+build/tl1_bank-950/synth/synth.v: build/tl1_bank-final/synth/synth.v $(call design_json,tl1_bank,950) $(call design_files,tl1_bank,950)
+	rm -rf build/tl1_bank-950/synth
+	mkdir -p build/tl1_bank-950/synth
+	cp -r build/tl1_bank-final/synth/. build/tl1_bank-950/synth/
+	cp $(call func_sdc,tl1_bank,950) build/tl1_bank-950/synth/
+
+synth-tl1_bank-950: build/tl1_bank-950/synth/synth.v
+synth-950: $(foreach level,$(LEVELS),synth-$(level)-950)
+equiv-950: $(foreach level,$(LEVELS),equiv-$(level)-950)
+.PHONY: synth-tl1_bank-950 synth-950 equiv-950
 
 synth: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),synth-$(level)-$(revision)))
 equiv: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),equiv-$(level)-$(revision)))
