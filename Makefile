@@ -15,9 +15,17 @@ SIGNOFF ?= signoff
 
 netlist = build/$(1)-$(2)/synth/synth.v
 
-# the sign-off command's variables for a level and revision; the top also names its partitions'
-signoff_defines = -D variant=$(2)$(if $(filter naartjie_tl1,$(1)), -D partitions=$(2))
-netlists := $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(call netlist,$(level),$(revision))))
+# the sign-off configuration of a level and revision, and the command's variables for it; the top
+# also names its partitions' revision, and a speed grade has a configuration of its own
+signoff_config = signoff/$(1)$(if $(filter $(GRADES),$(2)),-$(2)).toml
+signoff_defines = $(if $(filter $(GRADES),$(2)),,-D variant=$(2)$(if $(filter naartjie_tl1,$(1)), -D partitions=$(2)))
+
+# a run passes only with the verdict SIGNOFF PASS: a run whose failures are all on the pending list
+# ends SIGNOFF OPEN with exit 0, and counts as failed here; arguments: the run's name, then the
+# command's arguments
+signoff_pass = mkdir -p build/signoff && { $(SIGNOFF) run $(2) > build/signoff/$(1).log 2>&1; tail -n 3 build/signoff/$(1).log; \
+  tail -n 1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS '; }
+netlists := $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),$(call netlist,$(level),$(revision))))
 
 # protocol models
 model:
@@ -39,28 +47,28 @@ early_input = $(or $(EARLY_INPUT_$(1)_$(2)),$(call netlist,$(1),$(2)))
 
 define early_rules
 early-$(1)-$(2): $(call early_input,$(1),$(2))
-	$(SIGNOFF) run signoff/$(1).toml --early $(call early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
+	$(SIGNOFF) run $(call signoff_config,$(1),$(2)) --early $(call early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
 
 .PHONY: early-$(1)-$(2)
 endef
 
-$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call early_rules,$(level),$(revision)))))
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call early_rules,$(level),$(revision)))))
 
-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),early-$(level)-$(revision)))
+early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),early-$(level)-$(revision)))
 
 # CI places only the base bank, so every other level and revision is judged on its netlist
 ci_early_input = $(if $(filter tl1_bank-base,$(1)-$(2)),$(call early_input,$(1),$(2)),$(call netlist,$(1),$(2)))
 
 define ci_early_rules
 ci-early-$(1)-$(2): $(call ci_early_input,$(1),$(2))
-	$(SIGNOFF) run signoff/$(1).toml --early $(call ci_early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
+	$(SIGNOFF) run $(call signoff_config,$(1),$(2)) --early $(call ci_early_input,$(1),$(2)) $(call signoff_defines,$(1),$(2))
 
 .PHONY: ci-early-$(1)-$(2)
 endef
 
-$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call ci_early_rules,$(level),$(revision)))))
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call ci_early_rules,$(level),$(revision)))))
 
-ci-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),ci-early-$(level)-$(revision)))
+ci-early: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),ci-early-$(level)-$(revision)))
 
 # own checks: SLVT share and cell counts of every synthesized netlist
 check-slvt: $(netlists)
@@ -75,7 +83,7 @@ check-slvt-routed-$(1): $(call routed_netlists,$(1))
 .PHONY: check-slvt-routed-$(1)
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call slvt_routed_rules,$(revision))))
+$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call slvt_routed_rules,$(revision))))
 
 check-slvt-routed: check-slvt-routed-base
 
@@ -119,7 +127,8 @@ signoff_failed := build/signoff.failed
 
 define signoff_level_rules
 signoff-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
-	$(SIGNOFF) run signoff/$(1).toml $(call signoff_defines,$(1),$(2)) $(SIGNOFF_FLAGS) || echo "sign-off of $(1)-$(2)" >> $(signoff_failed)
+	$(call signoff_pass,$(1)-$(2),$(call signoff_config,$(1),$(2)) $(call signoff_defines,$(1),$(2)) $(SIGNOFF_FLAGS)) \
+	  || echo "sign-off of $(1)-$(2)" >> $(signoff_failed)
 
 .PHONY: signoff-$(1)-$(2)
 endef
@@ -139,8 +148,8 @@ signoff-$(1): signoff-tl1_bank-$(1) signoff-tl1_hub-$(1) signoff-naartjie_tl1-$(
 .PHONY: signoff-$(1) own-checks-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call signoff_level_rules,$(level),$(revision)))))
-$(foreach revision,$(REVISIONS),$(eval $(call signoff_revision_rules,$(revision))))
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call signoff_level_rules,$(level),$(revision)))))
+$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call signoff_revision_rules,$(revision))))
 
 # the metal revision eco1 of the top, on the final partitions: its sign-off run, with the frozen
 # final top as its start, then its own checks, the pin check against the final top and the
@@ -150,7 +159,8 @@ eco_layout := build/naartjie_tl1-eco1/layout
 eco_frozen_layers := --free M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 signoff-eco1: signoff-naartjie_tl1-final layout-naartjie_tl1-eco1 eco1-sources build/naartjie_tl1-eco1/synth/synth.v
-	$(SIGNOFF) run signoff/naartjie_tl1-eco1.toml $(eco_defines) $(SIGNOFF_FLAGS) || echo "sign-off of naartjie_tl1-eco1" >> $(signoff_failed)
+	$(call signoff_pass,naartjie_tl1-eco1,signoff/naartjie_tl1-eco1.toml $(eco_defines) $(SIGNOFF_FLAGS)) \
+	  || echo "sign-off of naartjie_tl1-eco1" >> $(signoff_failed)
 
 check-slvt-routed-eco1: $(eco_layout)/final.v
 	python3 scripts/slvt_share.py $<
@@ -180,6 +190,24 @@ own-checks-eco1: signoff-eco1
 .PHONY: signoff-eco1 check-slvt-routed-eco1 check-floorplan-naartjie_tl1-eco1 flat-timing-eco1 pin-check-eco1 \
   check-masks-eco1 own-checks-eco1
 
+# the 950 MHz grade: its own checks, and the pin check of every level, supply pins included, and of
+# each partition's abstract against the final revision's
+grade_pin_pairs = $(foreach level,$(LEVELS),build/$(level)-final/layout/final.def:build/$(level)-$(1)/layout/final.def) \
+  $(foreach level,tl1_bank tl1_hub,build/$(level)-final/layout/$(level).lef:build/$(level)-$(1)/layout/$(level).lef)
+
+define grade_rules
+pin-check-$(1): $(foreach pair,$(call grade_pin_pairs,$(1)),$(subst :, ,$(pair)))
+	@status=0; for pair in $(call grade_pin_pairs,$(1)); do \
+	  python3 scripts/pin_check.py $$$${pair%%:*} $$$${pair#*:} || status=1; done; exit $$$$status
+
+own-checks-$(1)-grade: own-checks-$(1)
+	$$(MAKE) pin-check-$(1) || echo "pin check of $(1) against the final revision" >> $(signoff_failed)
+
+.PHONY: pin-check-$(1) own-checks-$(1)-grade
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
 own-checks: own-checks-base own-checks-final
 	$(MAKE) check-slvt || echo "SLVT share of the synthesized netlists" >> $(signoff_failed)
 	$(MAKE) pin-check PIN_CHECK_STAGE=final PIN_CHECK_AGAINST=final || echo "pin check" >> $(signoff_failed)
@@ -194,7 +222,8 @@ signoff-start:
 	@mkdir -p build
 	@rm -f $(signoff_failed)
 
-signoff: signoff-start signoff-base signoff-final signoff-eco1 own-checks-eco1 own-checks own-cases
+signoff: signoff-start signoff-base signoff-final signoff-eco1 own-checks-eco1 \
+  $(foreach grade,$(GRADES),signoff-$(grade) own-checks-$(grade)-grade) own-checks own-cases
 	@if [ -s $(signoff_failed) ]; then echo "failed:"; cat $(signoff_failed); exit 1; fi
 	@echo "make signoff: every sign-off run and own check passed"
 
@@ -204,22 +233,24 @@ release_failed := build/release.failed
 
 define release_level_rules
 release-$(1)-$(2): layout-$(1)-$(2) $(if $(filter naartjie_tl1,$(1)),,views-$(1)-$(2))
-	$(SIGNOFF) run signoff/$(1).toml $(call signoff_defines,$(1),$(2)) --release || echo "release run of $(1)-$(2)" >> $(release_failed)
+	$(call signoff_pass,$(1)-$(2).release,$(call signoff_config,$(1),$(2)) $(call signoff_defines,$(1),$(2)) --release) \
+	  || echo "release run of $(1)-$(2)" >> $(release_failed)
 
 .PHONY: release-$(1)-$(2)
 endef
 
-$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call release_level_rules,$(level),$(revision)))))
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call release_level_rules,$(level),$(revision)))))
 
 release-start:
 	@mkdir -p build
 	@rm -f $(release_failed)
 
 release-eco1: layout-naartjie_tl1-eco1 eco1-sources build/naartjie_tl1-eco1/synth/synth.v
-	$(SIGNOFF) run signoff/naartjie_tl1-eco1.toml $(eco_defines) --release || echo "release run of naartjie_tl1-eco1" >> $(release_failed)
+	$(call signoff_pass,naartjie_tl1-eco1.release,signoff/naartjie_tl1-eco1.toml $(eco_defines) --release) \
+	  || echo "release run of naartjie_tl1-eco1" >> $(release_failed)
 
-release: release-start $(foreach revision,$(REVISIONS),release-tl1_bank-$(revision) release-tl1_hub-$(revision) release-naartjie_tl1-$(revision)) release-eco1
+release: release-start $(foreach revision,$(REVISIONS) $(GRADES),release-tl1_bank-$(revision) release-tl1_hub-$(revision) release-naartjie_tl1-$(revision)) release-eco1
 	@if [ -s $(release_failed) ]; then echo "failed:"; cat $(release_failed); exit 1; fi
-	@echo "make release: every level of both revisions passed the release bars"
+	@echo "make release: every level of both revisions, the 950 MHz grade and eco1 passed the release bars"
 
 .PHONY: signoff signoff-start own-checks own-cases release release-start release-eco1

@@ -90,3 +90,8 @@ set port_paths {l2_req_valid au_ready flt_valid}
 # better at sign-off than on the layout's own extraction (+0.6 against -4.5 ps at FF), and the two
 # extractions disagree in either direction by about that much
 set hold_margin 10
+
+# the 950 MHz grade changes only what its own file sets
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "950"} {
+  source $::env(FLOW_DIR)/$level/setup-950.tcl
+}

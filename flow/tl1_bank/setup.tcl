@@ -58,3 +58,8 @@ set port_paths {}
 # hold is repaired to 10 ps over the limit: with the spare cells in, the final bank's flow read
 # 0.6 ps on its own extraction after repairing to 5, and sign-off read -0.5 ps on the same path
 set hold_margin 10
+
+# the 950 MHz grade changes only what its own file sets
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "950"} {
+  source $::env(FLOW_DIR)/$level/setup-950.tcl
+}

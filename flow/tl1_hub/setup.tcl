@@ -54,3 +54,8 @@ set port_paths {}
 # clock tree
 # hold is repaired to a few ps over the limit, since the fast corner is checked at sign-off
 set hold_margin 5
+
+# the 950 MHz grade changes only what its own file sets
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "950"} {
+  source $::env(FLOW_DIR)/$level/setup-950.tcl
+}

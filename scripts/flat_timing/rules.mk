@@ -11,6 +11,11 @@ flat-timing-base:
 flat-timing-final:
 	$(flat_timing) --revision final --out $(flat_timing_dir)-final
 
+# the 950 MHz grade, with its own constraints
+flat-timing-950:
+	$(flat_timing) --revision 950 --sdc func=constraints/naartjie_tl1-950.func.sdc --sdc shift=constraints/naartjie_tl1-950.shift.sdc \
+	  --out $(flat_timing_dir)-950
+
 flat-timing: flat-timing-base
 
 # the functional constraints with the period cut to 600 ps must fail on setup, the top's netlist
@@ -53,4 +58,4 @@ flat-timing-fails:
 	    echo "flat timing failed the parasitics with flt_tag[9] loaded, as it must"; \
 	  else echo "flat timing did not fail the parasitics with flt_tag[9] loaded"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-base flat-timing-final flat-timing-fails
+.PHONY: flat-timing flat-timing-base flat-timing-final flat-timing-950 flat-timing-fails

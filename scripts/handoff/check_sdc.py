@@ -98,7 +98,9 @@ def session(case, which, sdc, options):
 def compare(case, options, overrides):
     level, revision, mode, corner = case
     name = "-".join(case)
-    project = os.path.join("constraints", f"{level}.{mode}.sdc")
+    # a speed grade has constraints of its own
+    grade = f"-{revision}" if revision.isdigit() else ""
+    project = os.path.join("constraints", f"{level}{grade}.{mode}.sdc")
     standalone = overrides.get(name, os.path.join(options.handoff, f"{level}-{revision}", f"{level}.{mode}.{VIEWS[corner]}.sdc"))
     faults = []
 

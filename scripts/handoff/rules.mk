@@ -8,6 +8,7 @@ check_handoff_sdc = python3 scripts/handoff/check_sdc.py
 check-handoff-sdc:
 	$(check_handoff_sdc) --out $(handoff_check_dir)
 	$(check_handoff_sdc) --levels naartjie_tl1 --revisions eco1 --out $(handoff_check_dir)-eco1
+	$(check_handoff_sdc) --revisions 950 --out $(handoff_check_dir)-950
 
 # the bank's functional constraints at SS with the reset's input delay 50 ps later must fail
 handoff_case := tests/cases/handoff_port_delay.sed

@@ -1,0 +1,1 @@
+# the 950 MHz grade

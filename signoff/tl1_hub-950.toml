@@ -1,0 +1,58 @@
+# the 950 MHz grade of the final revision
+include = "signoff/tl1_hub-950.limits.toml"
+name = "tl1_hub-950"
+design = "designs/tl1_hub-950.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_hub-950.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_hub-950.shift.sdc"]
+
+# boundary budgets: each side of a partition boundary takes at most 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4210]
+output_ns = [0.0, 0.6316]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 30
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# the top level's bench, in which the hub is tested, holds the banks' SRAMs too
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+# the hub's own bench at its ports, for the faults that the top's bench cannot reach in the hub
+[[extra_bench]]
+top = "tl1_hub_tb"
+files = ["tests/hub/tl1_hub_tb_pkg.sv", "tests/hub/tl1_hub_tb_bank.sv", "tests/hub/tl1_hub_tb_l2.sv", "tests/hub/tl1_hub_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=all"]
+
+[files]
+synth = "build/tl1_hub-950/synth/synth.v"
+def = "build/tl1_hub-950/layout/final.def"
+gds = "build/tl1_hub-950/layout/final.gds"
