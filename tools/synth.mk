@@ -41,6 +41,7 @@ build/$(1)-$(2)/synth/synth.v: $(call design_json,$(1),$(2)) $(call design_files
 	SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
 	SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SETUP_UNCERTAINTY=$(synth_setup_uncertainty_$(1)_$(2)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > build/$(1)-$(2)/synth/synth.log 2>&1 || { tail -30 build/$(1)-$(2)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' build/$(1)-$(2)/synth/synth.log
@@ -82,8 +83,11 @@ $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_
 # the top's metal revision eco1, from its patched RTL
 $(eval $(call synth_rules,naartjie_tl1,eco1))
 
-# the 950 MHz grade: the hub and the top at the grade's period; the bank keeps the final
+# the 950 MHz grade: the hub and the top at the grade's period, the top with 50 ps of setup
+# uncertainty more than the constraints', since at theirs its counters' carry chains came out of
+# synthesis 50 ps longer and missed setup by 24 ps at sign-off; the bank keeps the final
 # revision's netlist, since synthesis at the shorter period grows what its outline must hold
+synth_setup_uncertainty_naartjie_tl1_950 := 85
 $(foreach level,tl1_hub naartjie_tl1,$(eval $(call synth_rules,$(level),950)))
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level),950)))
 

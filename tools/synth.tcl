@@ -44,6 +44,11 @@ foreach module $blackboxes {
 read_rtl {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# a setup uncertainty of synthesis's own, over the constraints', leaves room for what layout loses
+if {[info exists env(SYNTH_SETUP_UNCERTAINTY)] && $env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+  set_clock_uncertainty -setup $env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
+
 # synthesis
 synthesize -stages $out/stages
 
