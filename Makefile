@@ -41,6 +41,10 @@ bench-mutants:
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/naartjie_tl1.toml --only lock,design,bench,coverage,mutants -D variant=final -D partitions=final
 
+# the 950 MHz grade's RTL: the bench, coverage and mutants
+bench-950:
+	$(SIGNOFF) run signoff/naartjie_tl1-950.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench/naartjie_tl1-950
+
 # constraints of every mode held to the limits, on the placed design where the layout
 # include names it in EARLY_INPUT_LEVEL_REVISION, else on the synthesized netlist
 early_input = $(or $(EARLY_INPUT_$(1)_$(2)),$(call netlist,$(1),$(2)))
@@ -102,8 +106,8 @@ check-cases:
 	  | grep -F 'via cuts that match no resistor: none, and resistors without a value: V7 1 (first at 14.000 10.000)'
 
 # what CI runs on every landing, before the layout steps and the early sign-off; the patched bench of
-# eco1 too
-ci: bench-mutants bench-eco1 synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final
+# eco1 and the bench of the 950 MHz grade too
+ci: bench-mutants bench-eco1 bench-950 synth-tl1_bank-base synth-tl1_bank-final equiv-tl1_bank-base equiv-tl1_bank-final
 
 # the project's test command: CI's checks, the bank placed and held to its floorplan, every
 # level's constraints judged early, and the own checks' failing cases
@@ -115,7 +119,7 @@ ci-placed-equiv:
 	$(MAKE) placed-netlist-tl1_bank-base
 	$(MAKE) equiv-tl1_bank-base NETLIST=build/checks/netlists/tl1_bank-base.v
 
-.PHONY: all model bench bench-mutants early ci-early check-slvt check-slvt-routed check-cells check-cases ci check ci-placed-equiv
+.PHONY: all model bench bench-mutants bench-950 early ci-early check-slvt check-slvt-routed check-cells check-cases ci check ci-placed-equiv
 
 # sign-off of both revisions: every level from a clean checkout to GDS, the sign-off command on
 # each (partitions first, since the top's run reads their reports), then the project's own checks

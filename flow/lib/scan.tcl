@@ -285,7 +285,17 @@ proc scan_stitch {count clocks max_length lockup buffer} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [inst_xy [lindex $members 0]] fx fy
     lassign [inst_xy [lindex $members end]] lx ly
-    if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
+    set forward [expr {abs($fx - $px) + abs($fy - $py)}]
+    set backward [expr {abs($lx - $px) + abs($ly - $py)}]
+    # where a level asks, the scan output's wire counts too
+    if {[info exists ::scan_orient_both_ends] && $::scan_orient_both_ends} {
+      set box [[[ord::get_db_block] findBTerm [lindex $outputs $chain]] getBBox]
+      set ox [expr {([$box xMin] + [$box xMax]) / 2}]
+      set oy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set forward [expr {$forward + abs($lx - $ox) + abs($ly - $oy)}]
+      set backward [expr {$backward + abs($fx - $ox) + abs($fy - $oy)}]
+    }
+    if {$backward < $forward} {
       set members [lreverse $members]
     }
 

@@ -28,6 +28,11 @@ set m7_start [expr {0.032 * round(([lindex $centres 0] - $m7_width - $m7_spacing
 set m7_offset [expr {0.032 * round(fmod($m7_start, $m7_pitch) / 0.032)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
+# straps that a revision's settings add to the pattern
+if {[llength [info procs extra_m7_straps]] > 0} {
+  extra_m7_straps
+}
+
 # M8 and M9 carry power only, so their straps are as wide and as close as the layer rules allow
 # (2 um at most, 1 um apart); M9 keeps a pitch that divides the bump pitch of 43.2 um
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0

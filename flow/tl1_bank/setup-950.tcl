@@ -1,1 +1,1 @@
-# the 950 MHz grade
+# the 950 MHz grade lays the bank out with the final revision's settings
