@@ -7,8 +7,9 @@ one that they could show. A second review of the plan added cases C1 to C4. Rows
 are the departures from the plan and the faults found while the specification was written,
 each with the case that led to it, and rows D10 to D12 are faults that layout runs showed. Rows
 E1 to E5 are the findings of the review of the plan for spare cells and the metal-only change,
-and E6 to E9 the faults of that change that its runs showed. Sections named below are those of
-the Naartjie-TL1 specification.
+and E6 to E9 the faults of that change that its runs showed. Rows G1 to G5 are the findings of
+the review of the plan for the 950 MHz speed grade, and G6 to G9 the faults of the grade that
+its runs showed. Sections named below are those of the Naartjie-TL1 specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
 the title and section of its run record. Where a row's run does not exist, the row says so.
@@ -382,6 +383,97 @@ the title and section of its run record. Where a row's run does not exist, the r
        check lets its clock-tree sink change name.
      - The equiv check against the patched RTL's synthesized netlist and the rtl check
        against the patched RTL, both of ``naartjie_tl1-eco1``
+   * - G1
+     - At 950 MHz the SRAM power scales by 950/850, and the top's worse rail of release 1.2,
+       13.6 mV (1.95%) on ``VSS``, becomes about 15.2 mV (2.18%) against 14.0 mV, with a bank's
+       0.74% at about 0.83%, so a rail would reach 3.01%. The top's drop has no lever on the
+       M8 mesh, which already has the layer's greatest width and least spacing and holds the
+       top's supply pins, or on the partitions' M6 straps, which are their pins.
+     - high
+     - The split stays 2% for the top and 1% for each partition, and the top's grid gains
+       the 1.2 mV on M7: VSS straps in the middle of each gap of the pattern over the banks,
+       and at the middles of the partitions' VSS pin straps, each with its V6 and V7 arrays
+       (Speed grade 950 MHz). Every pin stays.
+     - The top's split of the drop by layer on a trial at the grade's power, then the ir check
+       of ``naartjie_tl1-950``
+   * - G2
+     - The final bank reads 55.90% with spares against 56%, which leaves 6 µm², about 16 scan
+       flip-flops. One 32-bit register gives 56.10%.
+     - high
+     - The grade's bank takes no RTL change and takes the final revision's synthesized
+       netlist as it is, and only its layout runs at the grade's constraints. The hub
+       (52.75%) and the top have room and are synthesized again at the grade's period.
+     - The floorplan check of ``tl1_bank-950``, held to 56% with spares
+   * - G3
+     - The lookup and return links hold one credit more than their loops, and a stage added
+       in a loop costs it one credit. Two stages in the five-cycle return loop with six
+       entries give 6/7, or 857 hit quads per 1,000 cycles.
+     - medium
+     - At most one stage per loop, unless that loop's FIFO gains an entry for each further
+       stage, which the hub's return FIFOs can and the bank's input FIFO cannot. The grade
+       adds no stage to any loop, so the rule is met with no change.
+     - ``test=workload`` of the locked testbench on the grade, ``FIGURE
+       hit_quads_per_kcycle``, which must read 1000
+   * - G4
+     - The requirements give the port budgets as absolute times, and the grade keeps their
+       share of the period, which takes 31 to 124 ps from the chip at each port. Kept
+       absolute, the L2 link's 650 ps would leave 1,052.6 - 35 - 263 - 650 = 104.6 ps inside
+       for the gate from ``rst_n`` to ``l2_req_valid``, which took about 120 ps in the final
+       revision (197 ps less its +77.2 ps of slack in the clean run at 7bd481a), so that
+       path would miss by about 15 ps.
+     - medium
+     - The budgets keep their share of the period, and the integration notes give them as
+       the grade's own figures (integration notes, Speed grade 950 MHz).
+     - The sign-off of ``naartjie_tl1-950`` against the locked port budgets
+   * - G5
+     - The testbench is locked for the grade with a locked pending list of one row ``*``,
+       which lets base, final and eco1 list any item, and a run whose failures are all
+       pending ends SIGNOFF OPEN with exit status 0.
+     - low
+     - ``make signoff`` and ``make release`` count every verdict other than SIGNOFF PASS,
+       SIGNOFF OPEN included, as a failure, so base, final and eco1 keep nothing pending. The
+       project's open items are listed in ``tb/pending``, which replaced the sign-off
+       folder's list, since the sign-off command reads one list.
+     - The clean ``make signoff`` of the release that holds the grade
+   * - G6
+     - At 950 MHz ``rst_n`` reached every counter's clock-gate enable through the register
+       file's write decode, about 17 levels, since a counter's load and clear were qualified by
+       the write handshake that holds the raw ``rst_n``. Sign-off read -46.4 ps of setup at SS
+       on the grade's first top, with 34 endpoints missed.
+     - high
+     - The grade's register file writes its counters without the raw ``rst_n``. A counter
+       written in the first cycle of a core reset is cleared by ``rst_q`` in the next, before
+       a read can see it, and the access is performed again after the reset (The register file
+       of the top).
+     - The slack check of ``naartjie_tl1-950``, and the locked testbench's reset tests
+       (``test=reset_core``, ``test=reset_both``) on the grade
+   * - G7
+     - The top's inputs from the address unit count from the top's mean clock arrival, which
+       at FF, with the early derate on the launch and the late one on the hub's clock pin,
+       stands about 50 ps before the hub's registers. The top's hold repair ran out of rows
+       for the buffers on 193 ``au_quad`` paths into the hub, and sign-off read -24 ps at FF.
+     - high
+     - The hub's layout repairs those inputs' hold as if they arrived 50 ps before its edge;
+       its sign-off constraints stay as they are (Layout of the grade).
+     - The slack check of ``naartjie_tl1-950`` at FF, and the electrical check of
+       ``tl1_hub-950``
+   * - G8
+     - A scan chain of the top was turned by the distance from its scan input alone, so one
+       chain of the grade's top ended in the AXI4-Lite front end, 17 buffers from its scan
+       output, and missed that output's functional budget by 337 ps.
+     - medium
+     - The grade's top turns each chain so that the wires from its scan input and to its scan
+       output are shortest together.
+     - The slack check of ``naartjie_tl1-950``, and the scan shift of the grade's routed
+       netlists
+   * - G9
+     - Synthesis at the constraints' 35 ps of setup uncertainty built each 48-bit event
+       counter's carry as a chain of some twenty OR gates, which its estimate of the layout
+       placed within the period while sign-off found it 10 to 24 ps short.
+     - medium
+     - The grade's top is synthesized with 85 ps of setup uncertainty, which shortened the
+       chain by 50 ps in the estimate; the counters' RTL is the final revision's.
+     - The slack check of ``naartjie_tl1-950``
 
 Directed tests
 --------------

@@ -4,10 +4,11 @@ Naartjie-TL1 integration notes
 Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1``, which holds
 one hub partition (``u_hub``) and four copies of one bank partition (``u_bank0`` to
 ``u_bank3``). It ships in two revisions, ``base`` and ``final``, with the same outline, ports
-and pin positions, and in the metal revision eco1 of the final top (section Revisions). The ports, registers and ordering rules are given in the Naartjie-TL1
-interface, and the design, floorplan and budgets in the Naartjie-TL1 specification. These
-notes give what the chip must provide, what it receives, and the measured figures behind
-both.
+and pin positions, and in the metal revision eco1 of the final top (section Revisions). The
+final revision also ships as a speed grade at 950 MHz (section Speed grade 950 MHz). The
+ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
+floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
+provide, what it receives, and the measured figures behind both.
 
 Both revisions and eco1 are signed off. In the clean run at 4ba898e (release 1.2, with spare
 cells at every level) every level of both revisions and eco1 gave SIGNOFF PASS, every check of
@@ -18,9 +19,9 @@ items.
 Runs behind the figures
 -----------------------
 
-The clock, budget and power figures in these notes come from the clean run at 7bd481a
-(release 1.1), before the spare cells, and were not measured again for these tables at
-4ba898e. With the spares the tops' worst setup at sign-off is +7.8 ps (base) and +13.1 ps
+The clock, budget and power figures in these notes, apart from those of section Speed grade
+950 MHz, come from the clean run at 7bd481a (release 1.1), before the spare cells, and were not
+measured again for these tables at 4ba898e. With the spares the tops' worst setup at sign-off is +7.8 ps (base) and +13.1 ps
 (final), their hold +12.3 and +13.4 ps, and the top's port skew 22.0 and 32.4 ps against 58.8. The clean run at 7bd481a was
 ``make signoff`` of a clean checkout of commit 7bd481a with an empty build folder. It built every level of both
 revisions to GDS, ran the sign-off command on each, ran the project's own checks of each
@@ -461,7 +462,8 @@ Port budgets
 ------------
 
 The budgets below are those of the specification's section Budgets, as the top's functional
-constraints set them. A budget is the part of the period that the chip takes outside the
+constraints set them for base, final and eco1. The 950 MHz grade has budgets of its own
+(section Speed grade 950 MHz). A budget is the part of the period that the chip takes outside the
 block. For an input it is the latest arrival at the pin after the reference edge, and for an
 output the time that the chip needs before the next edge. The specification's section Budgets
 gives what each budget leaves inside.
@@ -849,6 +851,142 @@ built for the final revision takes eco1 without change. In base and final ``CTRL
 0 and ignores writes, so software that sets ``FREEZE`` must read ``METAL_REVISION`` first if it
 relies on the freeze.
 
+Speed grade 950 MHz
+-------------------
+
+The final revision also ships as a speed grade at 950 MHz, the revision ``950`` of every level
+(``tl1_bank-950``, ``tl1_hub-950`` and ``naartjie_tl1-950``). Its outline, signal and supply
+pins, ports, registers and cycle behaviour are those of the final revision, and it does not
+carry the change of eco1, so software cannot tell it from the final revision by its registers.
+The pin check compares every level of the grade with the final revision, supply pins included.
+A chip built for the final revision takes the grade with the clocks and budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 1,052.6 ps (950 MHz)
+     - 10 ns (100 MHz)
+   * - ``aclk``
+     - 2,105.2 ps (475 MHz)
+     - not used
+
+``aclk`` is ``clk`` divided by two outside the block, as in section Clocks, and every path
+between the two clocks is timed as a synchronous path of one ``clk`` period. The constraints
+carry the same 35 ps of setup and 8 ps of hold uncertainty.
+
+The units beyond the ports run on the same clocks, so each budget keeps its share of the
+period. The grade's budgets are therefore 31 to 124 ps shorter than those of section Port
+budgets, and the chip must meet them as the grade's own figures. The reference register,
+the minimum delays of zero, the input driver, the output load and the design rules are those
+of section Port budgets, and so are the budgets in shift mode.
+
+.. list-table:: Port budgets of the grade in functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction
+     - Budget at 950 MHz
+     - At 850 MHz
+     - Reference
+   * - Address unit
+     - ``au_valid``, ``au_quad``
+     - in
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Address unit
+     - ``au_ready``
+     - out
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Filter
+     - ``flt_ready``
+     - in
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Filter
+     - ``flt_valid``, ``flt_data``, ``flt_tag``
+     - out
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - L2 link
+     - ``l2_req_credit``, ``l2_fill_valid``, ``l2_fill_id``, ``l2_fill_sector``,
+       ``l2_fill_data``
+     - in
+     - 582 ps
+     - 650 ps
+     - ``clk``, mean arrival
+   * - L2 link
+     - ``l2_req_valid``, ``l2_req_data``
+     - out
+     - 582 ps
+     - 650 ps
+     - ``clk``, mean arrival
+   * - AXI4-Lite
+     - ``axi_awvalid``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``,
+       ``axi_bready``, ``axi_arvalid``, ``axi_araddr``, ``axi_rready``
+     - in
+     - 1,056 ps
+     - 1,180 ps
+     - ``aclk``, mean arrival
+   * - AXI4-Lite
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``,
+       ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - out
+     - 1,056 ps
+     - 1,180 ps
+     - ``aclk``, mean arrival
+   * - Resets
+     - ``rst_n``
+     - in
+     - 263 ps
+     - 294 ps
+     - ``aclk``, mean arrival
+   * - Resets
+     - ``aresetn``
+     - in
+     - 526 ps
+     - 588 ps
+     - ``aclk``, mean arrival
+   * - Scan
+     - ``scan_in``
+     - in
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Scan
+     - ``scan_out``
+     - out
+     - 421 ps
+     - 470 ps
+     - ``clk``, mean arrival
+   * - Test
+     - ``test_mode``, ``scan_en``
+     - in
+     - not timed
+     - not timed
+     - constant in each mode
+
+The grade's bank is the final revision's synthesized netlist laid out at the grade's
+constraints, and its hub and top are synthesized again at the grade's period, so its netlists,
+parasitics and timing views are its own. ``make handoff`` gathers them in
+``build/handoff/LEVEL-950/``, and the grade's top reads the views of the grade's partitions.
+
+The drop analysis of the grade takes the SRAM power at 950/850 of the specification's
+figures, 8.94 mW per ``fakeram_256x128``, 2.24 mW per ``fakeram_32x46`` and 3.35 mW per
+``fakeregfile_64x64``, because dynamic power scales with the clock. The static drop limit of 3%
+per rail is split as in section IR drop between levels, 2% for the top and 1% for each
+partition, and the bump plan is that of section Bump plan. The grade's power and drop figures
+are those of its own sign-off runs.
+
 Spare cells
 -----------
 
@@ -1118,8 +1256,11 @@ To regenerate the views and check them::
 Known limits and open items
 ---------------------------
 
-The sign-off pending list is empty after the clean run at 4ba898e. The items below are the
-limits that remain, from the sign-off reports and the layout's logs. None is waived.
+The project's pending list, ``tb/pending``, holds only the locked row ``*`` of the testbench,
+which is locked for the 950 MHz grade, and ``make signoff`` counts a run that ends SIGNOFF OPEN
+as failed, so base, final and eco1 keep nothing pending. Nothing was pending in the clean run at
+4ba898e. The items below are the limits that remain, from the sign-off reports and the layout's
+logs. None is waived.
 
 .. list-table::
    :header-rows: 1

@@ -434,6 +434,32 @@ port events this gives:
 
 In the base and final revisions ``CTRL`` bit 3 reads 0 and writes to it have no effect.
 
+Speed grade 950 MHz
+-------------------
+
+The speed grade 950 MHz is the final revision with a shorter clock period. Its ports,
+registers and cycle behaviour are those of the final revision, and it does not carry the
+freeze of eco1, so ``CTRL`` bit 3 reads 0 and ``CONFIG.METAL_REVISION`` reads 0. Only the
+clock periods and the port budgets differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Final revision
+     - Speed grade 950 MHz
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - 950 MHz (1.0526 ns)
+   * - ``aclk``
+     - 425 MHz (2.352 ns)
+     - 475 MHz (2.1052 ns)
+
+``aclk`` is still divided from ``clk`` outside the block, and the shift mode still runs at
+100 MHz. The port budgets keep their share of the period and are given in the integration
+notes. Every latency is counted in ``clk`` edges and does not change, so a hit quad in an idle
+cache is still returned 10 edges after it is accepted, within the bound of 14.
+
 Test
 ----
 

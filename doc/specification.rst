@@ -7,7 +7,7 @@ set-interleaved banks, fetches what is missing from the L2 over a credit link, a
 512 bits per quad to the filter in the order in which the quads arrived. Configuration,
 status and event counters are reached over AXI4-Lite at half the core clock. The block is
 built in ASAP7 at 850 MHz as a top level that holds one hub partition and four copies of one
-bank partition.
+bank partition, and its final revision also as a speed grade at 950 MHz (Speed grade 950 MHz).
 
 What is seen at the ports and in the registers is given in the Naartjie-TL1 interface, and
 is not repeated here. This document gives the design behind it, its floorplan and clocking,
@@ -1181,6 +1181,240 @@ and the metal-only change eco1). The revision's sign-off configuration includes 
 ``partitions=final``. Its equivalence checks are held to the patched RTL's synthesized netlist
 and to the patched RTL.
 
+Speed grade 950 MHz
+-------------------
+
+The speed grade ``950`` is the final revision at 950 MHz, built as a revision of every level
+(``tl1_bank-950``, ``tl1_hub-950`` and ``naartjie_tl1-950``). It keeps the final revision's
+outlines, signal and supply pin positions, macros, partitions, corners, 5% OCV derates and
+uncertainties (35 ps setup, 8 ps hold), and does not carry the change of the metal revision
+eco1. The 850 MHz revisions base and final, and eco1, stay as released and are signed off
+beside it. Each level of the grade has a design file ``designs/LEVEL-950.json``, constraints by
+mode in ``constraints/LEVEL-950.func.sdc`` and ``constraints/LEVEL-950.shift.sdc``, and a
+sign-off configuration ``signoff/LEVEL-950.toml`` that includes the limits of its own name. It
+builds in ``build/LEVEL-950``, and its hand-off views are gathered in
+``build/handoff/LEVEL-950``.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 1.0526 ns (950 MHz)
+     - 10 ns (100 MHz)
+   * - ``aclk``
+     - 2.1052 ns (475 MHz), ``clk`` divided by two
+     - not used
+
+The clocks are synchronous as in the final revision (Clocks, resets and modes), and the shift
+mode's constraints are the final revision's. With the derate and the setup uncertainty,
+(1,052.6 - 35) / 1.05 = 969 ps of path remain in a cycle, and the period is 123.4 ps shorter
+than at 850 MHz.
+
+Budgets at 950 MHz
+~~~~~~~~~~~~~~~~~~
+
+The units beyond the ports run on the same clocks, so every port budget keeps its share of the
+period. The top's other ports take a quarter of the period at their inputs (263 ps) and 40% at
+their outputs (421 ps). Against the figures of the requirements these budgets take 31 to
+124 ps from the chip at each port, so the integration notes give them as the grade's own
+(design review, G4).
+
+.. list-table:: Port budgets in functional mode at 950 MHz
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Left inside
+   * - ``au_*``
+     - ``clk``
+     - 421 ps
+     - 596.6 ps
+   * - ``flt_*``
+     - ``clk``
+     - 421 ps
+     - 596.6 ps
+   * - ``l2_*``
+     - ``clk``
+     - 582 ps
+     - 435.6 ps
+   * - ``axi_*``
+     - ``aclk``
+     - 1,056 ps
+     - 1,014.2 ps
+   * - ``rst_n``
+     - ``aclk``
+     - 263 ps input
+     - see below
+   * - ``aresetn``
+     - ``aclk``
+     - 526 ps input
+     - see below
+
+"Left inside" is reckoned as under Budgets. ``rst_n`` leaves 421 - 263 = 158 ps for the wire
+to the farthest partition, and 1,052.6 - 35 - 263 - 582 = 172.6 ps for its gate on
+``l2_req_valid``, against 197 ps at 850 MHz. ``aresetn`` leaves 1,014.2 - 526 = 488.2 ps for
+its gates on the AXI4-Lite outputs.
+
+Each side of a partition boundary keeps at most 40% of the period. The partitions' inputs
+arrive 421 ps after the edge and their outputs leave 631.6 ps for the other side, so the
+top's wire between two partitions has 1,052.6 - 2 x 421 - 35 = 175.6 ps.
+
+Closure
+~~~~~~~
+
+The final revision's setup slack in the clean run at 4ba898e (release 1.2), less the 123.4 ps
+that the period loses, gives where each level of the grade starts. Hold starts unchanged.
+
+.. list-table:: Setup at SS where the grade starts
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Estimate at 950 MHz
+     - Worst paths
+   * - ``tl1_bank``
+     - +102.8 ps
+     - about −20 ps
+     - the tag stage
+   * - ``tl1_hub``
+     - +82.8 ps
+     - about −40 ps
+     - the window's ``head_valid`` into a clock gate's enable
+   * - ``naartjie_tl1``
+     - +13.1 ps
+     - about −110 ps
+     - the carry of the 48-bit event counters, and ``rst_n`` into the counters' clock-gate
+       enables
+
+A failing path is closed by the first of these levers that serves it:
+
+1. SLVT cells on the failing paths, within the limit of 28% of the cells of every level;
+2. placement, sizing and hold-buffer repair in the layout;
+3. an RTL change, for a path short by more than about a tenth of its delay, made in files of
+   the grade's own and with its reason from a report.
+
+A stage added on the hit path uses the latency headroom (10 cycles against the limit of 14)
+and is entered in the hit path table (Pipeline). The replacement loop stays one cycle.
+
+The final bank reads 55.90% with spares against the limit of 56%, which leaves 6 µm², about 16
+scan flip-flops, and one 32-bit register would take it to 56.10% (design review, G2). The
+grade's bank therefore takes no RTL change. It takes the final revision's synthesized netlist
+as it is (make copies ``build/tl1_bank-final/synth`` into ``build/tl1_bank-950/synth``), and
+only its layout runs at the grade's constraints. The hub (52.75%) and the top have room, and
+are synthesized again from their RTL at the grade's period. The floorplan check holds the
+grade's partitions to the final revision's limit of 56%.
+
+The lookup and return links hold one credit more than the cycles of their loops (Partition
+interfaces). A stage added in such a loop costs it one credit, so a loop takes at most one
+stage unless its FIFO gains an entry for each further stage. The hub's return FIFOs can gain
+entries, and the bank's input FIFO cannot. Two stages in the five-cycle return loop with six
+entries would give 6/7, or 857 hit quads per 1,000 cycles (design review, G3). The grade adds
+no stage to any loop, so the rule holds with no change, and the workload measures it
+(``FIGURE hit_quads_per_kcycle`` must read 1000).
+
+The register file of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's one RTL change is at the top. ``rtl/grade_950/tl1_register_file.sv`` (module
+``tl1_register_file``) replaces ``rtl/top/tl1_register_file.sv`` in the grade's file lists.
+The first sign-off timing run of the grade's top, before the change (``naartjie_tl1-950`` with
+the slack and electrical checks only), read −46.4 ps of setup in functional mode at SS from
+``rst_n`` to ``u_register_file.g_counter[3].u_counter.u_clock_gate.u_icg/ENA``. Of 4,836
+endpoints 34 missed, all from ``rst_n`` into the counters' clock-gate enables and count
+registers, apart from one event capture register at −8.8 ps. The path ran through the write
+decode, about 17 levels, because the counters' loads and clear were qualified by
+``write_perform``, which also holds the raw ``rst_n``.
+
+The counters' loads and their clear now use ``counter_write``, the pending write request
+qualified by ``rst_q`` and ``front_reset_n`` alone. The control and holding registers keep
+``write_perform``. After the change the same check read +7.0 ps of setup and +6.2 ps of hold.
+
+A counter written or cleared in the first cycle of a core reset takes the value, and ``rst_q``
+clears it in the next cycle, before any read can see it, since a read needs both ``rst_n`` and
+``rst_q``. The access is not acknowledged, so it is performed again once the reset ends, as in
+the final revision. Nothing differs at the ports. The hit latency stays 10 cycles and the
+workload 1,000 hit quads per 1,000 cycles, which is 60.8 GB/s at 950 MHz, and the locked
+testbench runs on the grade's RTL and netlists unchanged.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Each level is laid out by the final revision's scripts at the grade's constraints. A level's
+settings for the grade stand in ``flow/LEVEL/setup-950.tcl``, which the level's own settings
+source last when the layout runs the grade, so the 850 MHz revisions build from the same
+scripts as before and are unchanged.
+
+The bank needs none: at the grade's constraints its layout met setup without a change.
+
+The top's own inputs from the address unit reach the hub's registers launched from the top's
+mean clock arrival. With the early derate that launch stands about 50 ps before the hub's own
+registers at FF, so the top must add delay on every ``au_quad`` and ``au_valid`` path into the
+hub, and its repair ran out of rows for those buffers (sign-off read -24 ps on ``au_quad``).
+The hub's layout therefore repairs the hold of those inputs as if they arrived 50 ps before its
+edge. Its sign-off keeps the constraints, in which they arrive at the edge. Padding every short
+path of the hub to 35 ps instead put 253 ps slews on the L2 link's buffers.
+
+At the top, synthesis takes 85 ps of setup uncertainty in place of the constraints' 35 ps.
+With 35 ps it built each event counter's carry as a chain of some twenty OR gates, which its
+estimate of the layout placed within the period while sign-off found it 10 to 24 ps short on
+the routed layout. A scan chain of the top is turned so that the wires from its scan input and
+to its scan output are shortest together: turned by the input alone, one chain ended in the
+AXI4-Lite front end, 17 buffers from its output, and missed that output's functional budget.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so the SRAM power for the drop analysis scales by
+950/850, to 8.94 mW per ``fakeram_256x128``, 2.24 mW per ``fakeram_32x46`` and 3.35 mW per
+``fakeregfile_64x64``. A bank then draws 4 x 8.94 + 4 x 2.24 = 44.72 mW in its SRAMs and the
+hub 6.7 mW, so the top's grid carries 185.6 mW of SRAM power. The split of the 3% per rail
+stays 2% for the top and 1% for each partition.
+
+At release 1.2 the final top's worse rail read 13.6 mV (1.95%) on ``VSS``. Scaled, that is
+about 15.2 mV (2.18%) against 14.0 mV, and a bank's 0.74% becomes about 0.83%, so a rail would
+reach 3.01% and the top's grid must gain about 1.2 mV (design review, G1). The M8 straps
+already have the layer's greatest width and least spacing and hold the top's supply pins, and
+the partitions' M6 straps are their pins, so both stay. The lever is the top's M7 straps and
+the V6 and V7 via arrays onto the partitions' pin straps. Any change to them keeps every pin,
+supply pins included, where the final revision has it.
+
+The drop analysis draws each partition's current from the middle of each of its M6 pin straps.
+The top's M7 pattern puts a VDD strap on each bank column's centre line, where the middles of
+the banks' long pin straps lie, and the nearest VSS strap 0.7 µm to one side, and 2.0 to 2.1
+µm from the middles of the shorter straps. On a trial at the grade's power the top's VSS drop
+read 15.2 mV (2.17%), of which 6.0 mV lay on that step along the pin straps and 5.1 mV in M8,
+weighted by current. The grade's top therefore adds VSS straps on M7: one in the middle of
+each gap of the pattern over the banks, 44 in all, which doubles the V6 arrays onto the banks'
+VSS pins and the M7 under the M8 mesh there, and one at each middle of a partition's VSS pin
+strap that lies farther than 0.4 µm from a VSS strap, four in all. With the second kind alone
+the drop read 14.6 mV (2.09%), and with both 13.5 mV (1.93%) (runs, Speed grade 950 MHz). The
+straps are M7 only, and every pin stays where the final revision has it.
+
+Spares, scan and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has release 1.2's spare plan (Spare cells) and full scan on the same 26 chains. A
+spare's quarter of the period is 263 ps at SS, which still covers the 150 ps of a NAND2x1
+driving 120 µm. Every own check runs on the grade: flat timing in both modes at SS and
+FF, the four-state run, the scan shift through every chain, the floorplan and utilization
+check, the SLVT share, and the pin check of every level against the final revision, supply
+pins included, which must find 0 differences (``make pin-check-950``). ``make signoff`` signs
+off the grade after the released revisions, and ``make release`` and ``make handoff`` cover it
+too. CI runs the grade's bench with coverage and mutants (``make bench-950``) and the early
+check of every level on its synthesized netlist, and leaves the grade's layouts and sign-off
+to ``make signoff``.
+
+The testbench is locked for the grade with a locked pending list, ``tb/pending``, of one row
+``*``, which would let any level list any item. ``make signoff`` and ``make release`` therefore
+count every verdict other than SIGNOFF PASS, SIGNOFF OPEN included, as a failure, and base,
+final and eco1 keep nothing pending (design review, G5). The project's open items are listed in
+``tb/pending``, which replaced the sign-off folder's pending list, since the sign-off command
+reads one list.
+
 RTL freeze
 ----------
 
@@ -1243,3 +1477,5 @@ Open points
      - in the runs' records, from the routed layouts and the sign-off runs
    * - The final revision's routed layout
      - not built; the final revision is placed only
+   * - Slack, power and IR drop of the 950 MHz grade
+     - taken from the grade's own sign-off runs, with the plan under Speed grade 950 MHz
