@@ -987,6 +987,35 @@ per rail is split as in section IR drop between levels, 2% for the top and 1% fo
 partition, and the bump plan is that of section Bump plan. The grade's power and drop figures
 are those of its own sign-off runs.
 
+.. list-table:: Power and static drop of the grade, clean run at c2f82ec
+   :header-rows: 1
+
+   * - Level
+     - Power at TT on the workload
+     - Drop on VDD
+     - Drop on VSS
+     - Limit
+   * - ``tl1_bank-950``
+     - 72.0 mW
+     - 5.71 mV (0.82%)
+     - 5.78 mV (0.83%)
+     - 1%
+   * - ``tl1_hub-950``
+     - 28.4 mW
+     - 3.97 mV (0.57%)
+     - 4.28 mV (0.61%)
+     - 1%
+   * - ``naartjie_tl1-950``
+     - 320.2 mW with the partitions
+     - 12.0 mV (1.71%)
+     - 13.5 mV (1.93%)
+     - 2%
+
+A cell in a bank sees at most 2.52% on VDD and 2.76% on VSS, within 3%. The top carries 48 VSS
+straps on M7 more than the final revision (specification, Speed grade 950 MHz), which a chip
+that reads the top's abstract sees only as M7 blockage over the banks. Every pin, supply pins
+included, is where the final revision has it.
+
 Spare cells
 -----------
 

@@ -540,6 +540,132 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,577.9 routed, metal only
+   * - Grade 950, first development layout
+     - ``tl1_bank`` 950
+     - GDS, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +9.7 (FF)
+     - 31 edges at global route, 0 markers after the detailed route
+     - 0 markers
+     - 3,773.1 routed
+   * - Grade 950, first development layout
+     - ``tl1_hub`` 950
+     - GDS, SIGNOFF PASS
+     - +58.5
+     - 0
+     - +7.5 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,226.8 routed
+   * - Grade 950, top attempt 1 (final RTL)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only
+     - −46.4
+     - −
+     - −
+     - 0 markers after the detailed route
+     - −
+     - −
+   * - Grade 950, top attempt 2 (register file)
+     - ``naartjie_tl1`` 950
+     - GDS, whole sign-off FAIL on the drop (VSS 2.17%)
+     - +7.0
+     - −
+     - +6.2 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - −
+   * - Grade 950, top attempt 3 (5 VSS straps)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack and drop (VSS 2.09%)
+     - −23.9
+     - −
+     - +12.1 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 4 (48 VSS straps)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack and drop (VSS 1.93%)
+     - −9.9
+     - −
+     - +4.9 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 5 (synthesis at 85 ps)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only
+     - +11.4
+     - −
+     - −24.1 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 6 (hub padded to 25 ps)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only
+     - −336.8
+     - −
+     - +8.3 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 7 (chain direction)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only
+     - +17.9
+     - −
+     - −1.0 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 8 (hub padded to 35 ps)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only; hub's slews fail
+     - +5.2
+     - −
+     - +1.5 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950, top attempt 9 (hub pads its address unit inputs)
+     - ``naartjie_tl1`` 950
+     - GDS, sign-off slack only
+     - +14.4
+     - −
+     - +3.4 (FF)
+     - −
+     - −
+     - −
+   * - Grade 950 at commit c2f82ec, clean ``make signoff``
+     - ``tl1_bank`` 950
+     - GDS, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +9.7 (FF)
+     - 31 edges at global route, 0 markers after the detailed route
+     - 0 markers
+     - 3,773.1 routed
+   * - Grade 950 at commit c2f82ec, clean ``make signoff``
+     - ``tl1_hub`` 950
+     - GDS, SIGNOFF PASS
+     - +70.2
+     - 0
+     - +7.5 (FF)
+     - 9 edges at global route, 0 markers after the detailed route
+     - 0 markers
+     - 4,495.5 routed
+   * - Grade 950 at commit c2f82ec, clean ``make signoff``
+     - ``naartjie_tl1`` 950
+     - GDS, SIGNOFF PASS
+     - +14.4
+     - 0
+     - +3.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,394.2 routed
 
 Records
 -------
@@ -555,3 +681,4 @@ Records
 - Bench checks for the surviving mutants
 - Clock trunk of the top and closure of the final revision
 - Spare cells and the metal-only change eco1
+- Speed grade 950 MHz
