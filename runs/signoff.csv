@@ -1,4 +1,18 @@
 name,figure,value
+naartjie_tl1-950,bench_hit_latency_cycles,10
+naartjie_tl1-950,bench_hit_quads_per_kcycle,1000
+naartjie_tl1-950,cell_area_um2,1394.17
+naartjie_tl1-950,core_area_um2,69282.4
+naartjie_tl1-950,die_area_um2,69942.2
+naartjie_tl1-950,excepted_endpoints,0
+naartjie_tl1-950,exceptions,4
+naartjie_tl1-950,hold_slack_ns,0.003434
+naartjie_tl1-950,period_ns,1.0526
+naartjie_tl1-950,power_mw,320.219
+naartjie_tl1-950,setup_slack_ns,0.014414
+naartjie_tl1-950,synth_cells,4248
+naartjie_tl1-950,timed_endpoints,10988
+naartjie_tl1-950,wire_length_um,168108
 naartjie_tl1-base,bench_hit_latency_cycles,10
 naartjie_tl1-base,bench_hit_quads_per_kcycle,1000
 naartjie_tl1-base,cell_area_um2,1533.22
@@ -41,6 +55,20 @@ naartjie_tl1-final,setup_slack_ns,0.013098
 naartjie_tl1-final,synth_cells,4226
 naartjie_tl1-final,timed_endpoints,10988
 naartjie_tl1-final,wire_length_um,174427
+tl1_bank-950,bench_hit_latency_cycles,10
+tl1_bank-950,bench_hit_quads_per_kcycle,1000
+tl1_bank-950,cell_area_um2,3773.1
+tl1_bank-950,core_area_um2,11578.9
+tl1_bank-950,die_area_um2,12071.2
+tl1_bank-950,excepted_endpoints,0
+tl1_bank-950,exceptions,2
+tl1_bank-950,hold_slack_ns,0.009663
+tl1_bank-950,period_ns,1.0526
+tl1_bank-950,power_mw,72.0157
+tl1_bank-950,setup_slack_ns,0.046541
+tl1_bank-950,synth_cells,16807
+tl1_bank-950,timed_endpoints,22950
+tl1_bank-950,wire_length_um,212204
 tl1_bank-base,bench_hit_latency_cycles,10
 tl1_bank-base,bench_hit_quads_per_kcycle,1000
 tl1_bank-base,cell_area_um2,3586.59
@@ -69,6 +97,20 @@ tl1_bank-final,setup_slack_ns,0.102786
 tl1_bank-final,synth_cells,16807
 tl1_bank-final,timed_endpoints,22950
 tl1_bank-final,wire_length_um,215781
+tl1_hub-950,bench_hit_latency_cycles,10
+tl1_hub-950,bench_hit_quads_per_kcycle,1000
+tl1_hub-950,cell_area_um2,4495.47
+tl1_hub-950,core_area_um2,6767.98
+tl1_hub-950,die_area_um2,7291.31
+tl1_hub-950,excepted_endpoints,0
+tl1_hub-950,exceptions,2
+tl1_hub-950,hold_slack_ns,0.007507
+tl1_hub-950,period_ns,1.0526
+tl1_hub-950,power_mw,28.4353
+tl1_hub-950,setup_slack_ns,0.07025
+tl1_hub-950,synth_cells,15185
+tl1_hub-950,timed_endpoints,29898
+tl1_hub-950,wire_length_um,215445
 tl1_hub-base,bench_hit_latency_cycles,10
 tl1_hub-base,bench_hit_quads_per_kcycle,1000
 tl1_hub-base,cell_area_um2,4334.39
