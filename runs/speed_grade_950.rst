@@ -158,7 +158,9 @@ Clean run
 
 ``make signoff`` of a fresh clone of commit c2f82ec, with an empty build folder and 8 layout
 threads, rebuilt every level of base, final, eco1 and the grade and ran the sign-off command and
-the own checks on each. Every sign-off run ended ``SIGNOFF PASS``:
+the own checks on each. It ended after 11,421 s with exit 0 and "make signoff: every sign-off run
+and own check passed" (CI and development runs shared the machine for part of that time).
+Every sign-off run ended ``SIGNOFF PASS``:
 
 ::
 
@@ -169,7 +171,9 @@ the own checks on each. Every sign-off run ended ``SIGNOFF PASS``:
 and so did ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1`` in base and final, and
 ``naartjie_tl1-eco1`` (30 passed, with ``[frozen]``). The grade's own checks all passed: the
 four-state run, the scan shift through every chain of the routed netlists, the floorplan check
-of each level, the SLVT share, flat timing, and the pin check against the final revision:
+of each level, the SLVT share, flat timing, the hand-off views with their standalone
+constraints (``check_handoff_sdc``, 12 cases of the grade, each equal to the project's), and the
+pin check against the final revision:
 
 ::
 
@@ -327,8 +331,11 @@ The buffers were counted by their names in the routed netlists, not traced to th
 Not run or not closed
 ---------------------
 
-- ``make release`` was not run on the clean run's build for the grade: the release runs of
-  release 1.2 stand for base, final and eco1, whose layouts are the same files.
+- On the clean run's build, after it, the sign-off command ran with ``--release`` on the
+  grade's three levels, as ``make release`` runs them, and each ended ``SIGNOFF PASS`` (29, 29 and
+  30 passed, against the recorded figures; 356, 454 and 960 s). ``make release`` as a whole was
+  not run again: the release runs of release 1.2 stand for base, final and eco1, whose netlists
+  and layouts are the same files.
 - The grade's top keeps +3.4 ps of hold at FF and +14.4 ps of setup at SS, the thinnest margins
   of any level; the hub's padding of the address unit's inputs is a layout margin, which the
   hub's own sign-off does not see.
