@@ -9,6 +9,7 @@ include tools/checks.mk
 include scripts/flat_timing/rules.mk
 include scripts/handoff/rules.mk
 include eco/rules.mk
+include stepping/rules.mk
 include scripts/eco/rules.mk
 
 SIGNOFF ?= signoff

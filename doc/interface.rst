@@ -238,7 +238,7 @@ Registers
      - Bit 0 ``ENABLE``: quads are accepted. Bit 1 ``INVALIDATE``: writing 1 starts an
        invalidation, and the bit reads 1 until it is complete. Writing 0 has no effect.
        Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Other bits read 0, and
-       writes to them have no effect (bit 3 is ``FREEZE`` in eco1).
+       writes to them have no effect (bit 3 is ``FREEZE`` in eco1 and lp).
    * - ``0x004``
      - ``STATUS``
      - read-only
@@ -252,7 +252,8 @@ Registers
      - see text
      - Bits 5 to 0: the miss-queue depth of each bank. Bits 12 to 8: the L2 request
        credits after reset. Bit 16 ``SECTORED``: 1 in the final revision. Bits 23 to 20
-       ``METAL_REVISION``: 0 in the base and final revisions, 1 in eco1.
+       ``METAL_REVISION``: 0 in the base and final revisions, 1 in eco1. Bits 27 to 24
+       ``STEPPING``: 1 in the low-power stepping lp, 0 in every other revision.
    * - ``0x100 + 8k``
      - ``COUNTk_LO``
      - read-write
@@ -459,6 +460,48 @@ clock periods and the port budgets differ.
 100 MHz. The port budgets keep their share of the period and are given in the integration
 notes. Every latency is counted in ``clk`` edges and does not change, so a hit quad in an idle
 cache is still returned 10 edges after it is accepted, within the bound of 14.
+
+Low-power stepping lp
+---------------------
+
+The low-power stepping lp is a new mask set of the final revision. Each SRAM's clock is
+stopped in the cycles in which the SRAM is neither read nor written, and the freeze of eco1
+is part of it. Its ports, pin positions, timing and cycle behaviour are those of eco1: every
+latency, ordering rule and counter event is unchanged, ``CTRL.FREEZE`` behaves as in the
+section Metal revision eco1, and only ``CONFIG`` tells lp from eco1.
+
+.. list-table:: ``CONFIG`` fields that tell the revisions apart
+   :header-rows: 1
+
+   * - Revision
+     - Bit 16 ``SECTORED``
+     - Bits 23 to 20 ``METAL_REVISION``
+     - Bits 27 to 24 ``STEPPING``
+     - ``CTRL`` bit 3
+   * - base
+     - 0
+     - 0
+     - 0
+     - reads 0
+   * - final, speed grade 950 MHz
+     - 1
+     - 0
+     - 0
+     - reads 0
+   * - eco1
+     - 1
+     - 1
+     - 0
+     - ``FREEZE``
+   * - lp
+     - 1
+     - 0
+     - 1
+     - ``FREEZE``
+
+The stopped clocks are not seen at the ports. A lookup, a fill or a window read that follows
+any number of cycles in which its SRAM was idle returns the data last written, as in the final
+revision. In shift mode (``scan_en`` high) every SRAM is clocked at each ``clk`` edge.
 
 Test
 ----
