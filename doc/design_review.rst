@@ -9,7 +9,9 @@ each with the case that led to it, and rows D10 to D12 are faults that layout ru
 E1 to E5 are the findings of the review of the plan for spare cells and the metal-only change,
 and E6 to E9 the faults of that change that its runs showed. Rows G1 to G5 are the findings of
 the review of the plan for the 950 MHz speed grade, and G6 to G9 the faults of the grade that
-its runs showed. Sections named below are those of the Naartjie-TL1 specification.
+its runs showed. Rows LP1 and LP2 are the findings of the review of the plan for the low-power
+stepping lp, and later LP rows the faults of the stepping that its runs showed. Sections named
+below are those of the Naartjie-TL1 specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
 the title and section of its run record. Where a row's run does not exist, the row says so.
@@ -474,6 +476,30 @@ the title and section of its run record. Where a row's run does not exist, the r
      - The grade's top is synthesized with 85 ps of setup uncertainty, which shortened the
        chain by 50 ps in the estimate; the counters' RTL is the final revision's.
      - The slack check of ``naartjie_tl1-950``
+
+   * - LP1
+     - The layout's clock step takes each SRAM clock pin off its net before the tree is built
+       and hangs it on the feed of a register leaf reached through buffers from that net. With
+       a gate in the wrapper the net is the gate's output, which feeds only the SRAM, so the
+       step stops with no register leaf in the bank and the hub. An ICGx1 driving the pin's
+       25 fF directly gives about 370 ps of slew at SS and takes about 198 ps from the enable,
+       which would leave the data SRAMs' enable about 85 ps short.
+     - high
+     - lp has a clock step of its own, which hangs each gate where its macro was hung, places
+       it beside its macro and drives the macro's pin through a buffer. The other SRAM enables
+       are timed on the placed layout (Low-power stepping lp, Clocking).
+     - The placed and routed ``tl1_bank-lp`` and ``tl1_hub-lp``, with the SRAM clock offsets
+       reported, and their slack and electrical checks
+   * - LP2
+     - The locked testbench writes 0xffff_fff8 to ``CTRL`` with every strobe and expects 0 to
+       be read back, then 0 again after writes with no byte or without byte 0. With FREEZE in
+       the RTL all three read 0x8, and the partitions' runs use the same bench, so no level of
+       lp could pass its bench, gate-level runs or mutants.
+     - high
+     - lp runs on eco1's bench, the locked testbench with eco1's patch, and a patch of lp's
+       own that changes only how the bench learns the stepping from ``CONFIG``.
+     - The bench of lp, twelve runs with ``test=freeze``, on lp's RTL and netlists at every
+       level, and the locked testbench unchanged on base, final and the grade
 
 Directed tests
 --------------

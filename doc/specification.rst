@@ -1415,6 +1415,65 @@ final and eco1 keep nothing pending (design review, G5). The project's open item
 ``tb/pending``, which replaced the sign-off folder's pending list, since the sign-off command
 reads one list.
 
+Low-power stepping lp
+---------------------
+
+The stepping ``lp`` is the next full-mask set of the final revision, built as a revision of
+every level (``tl1_bank-lp``, ``tl1_hub-lp`` and ``naartjie_tl1-lp``) at 850 MHz. It keeps the
+final revision's outlines, signal and supply pin positions, macros, partitions, constraints and
+limits, and is signed off with the final revision's configurations under ``variant=lp`` (the top
+also under ``partitions=lp``). It changes two things in the RTL:
+
+1. Each SRAM's clock pin is driven by a clock gate in its wrapper, of the kind that every other
+   gate uses (``tl1_clock_gate``), enabled in the cycles that read or write that macro and held
+   open by ``scan_en``. Each port of the window's register files has a gate of its own, enabled
+   by that port's access.
+2. The freeze of eco1 is in the RTL, with ``CONFIG.STEPPING`` telling lp from final and eco1
+   (interface, Low-power stepping lp). The spares return to the spare plan.
+
+The changes are a patch, ``stepping/lp/rtl.patch``, that make applies after eco1's patch to a
+copy of ``rtl/`` in ``build/lp/rtl``, so that base, final, eco1 and the grade build from their
+released sources. The bench of lp is the locked testbench with eco1's patch and a patch of lp's
+own, ``stepping/lp/tb.patch``, that changes only how the bench learns the stepping from
+``CONFIG``. Every expectation of its runs is eco1's.
+
+Power
+~~~~~
+
+The SRAM macros' views charge 1.345 pJ on every rising edge of their clock pin, whether
+``ce_in`` is high or not, which is 2.29 mW per macro at 850 MHz. The data SRAMs hold chunk c of
+a line in memory c mod 4, so a retire reads one of the four and a fill beat writes two. At the
+workload's rate of one hit quad per cycle, three data macros in four are idle in a cycle, which
+saves about 4 x 2.29 x 3/4 = 6.9 mW per bank and 27 mW at the top with its partitions, about
+9.6% of the final revision's 287 mW. The tag SRAMs, which are all read on every lookup, and the
+register files, written once per quad and read once per retire, save little at full rate and
+all of their clock power when the block is idle. The saving is the views' estimate. An SRAM that
+already stops its clock inside when ``ce_in`` is low would spend little on idle edges, and the
+gates would save less.
+
+Clocking
+~~~~~~~~
+
+The layout's clock step of the released revisions takes each SRAM clock pin off the tree and
+hangs it, through a BUFx4, on the feed of the nearest register leaf (Clocking). In lp the gate
+takes the macro's place. Its clock pin is taken off before the tree is built and hung on the
+feed of the nearest register leaf, the gate is placed beside its macro, and it drives the
+macro's clock pin through a buffer. An ICGx1 driving the pin's 25 fF directly would give about
+370 ps of slew at SS. lp's clock step is a file of its own, read only by lp's layout, so that the
+released revisions' layouts stay as they are.
+
+The gate's enable is the macro's ``ce_in`` of the final revision, which now has to meet the
+gate's setup at the gate's clock pin, about 85 ps before its arrival at the macro in the final
+revision. The enables are timed on the placed layout at SS. In shift mode ``scan_en`` holds
+every gate open, so the macros clock as in the final revision. The four-state run and the
+gate-level runs start the gates' latches unknown.
+
+Area
+~~~~
+
+The final bank has 6 µm² left below 56% with its spares, and eight ICGx1 take 2.1 µm², which
+puts the bank at about 55.94%. The hub, with four gates, and the top have room.
+
 RTL freeze
 ----------
 
