@@ -231,7 +231,7 @@ def trace_chains(components, nets, inputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["tl1_bank", "tl1_hub", "naartjie_tl1"])
-    parser.add_argument("--revision", required=True, choices=["base", "final", "950"])
+    parser.add_argument("--revision", required=True, choices=["base", "final", "950", "lp"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--area", help="cell area after scan; default: the flow's figure for the level")
     parser.add_argument("--plan", help="outlines; default: the outlines frozen in flow/plan.tcl")
