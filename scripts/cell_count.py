@@ -15,6 +15,11 @@ PLAN = {
     ("tl1_hub", "final"): 15173,
     ("naartjie_tl1", "base"): 4229,
     ("naartjie_tl1", "final"): 4226,
+    # the low-power stepping: the final bank's netlist with its eight SRAM clock gates, the hub with
+    # its four, and the top from lp's RTL, which holds the freeze
+    ("tl1_bank", "lp"): 16815,
+    ("tl1_hub", "lp"): 15177,
+    ("naartjie_tl1", "lp"): 4192,
 }
 
 # final-drop estimates, in placed cells
@@ -28,7 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--level", required=True, choices=sorted(ESTIMATES))
-    parser.add_argument("--revision", required=True, choices=["base", "final"])
+    parser.add_argument("--revision", required=True, choices=["base", "final", "lp"])
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as netlist:
