@@ -2,7 +2,8 @@
 # content of its inputs changes, which a hash stamp beside its database records
 
 LAYOUT_LEVELS := tl1_bank tl1_hub naartjie_tl1
-LAYOUT_REVISIONS := base final $(GRADES)
+# lp: the low-power stepping of the final revision, with a clock step of its own
+LAYOUT_REVISIONS := base final $(GRADES) lp
 LAYOUT_STAGES := floorplan power scan global_place detail_place cts global_route detail_route eco final
 LAYOUT_PARTITIONS := tl1_bank tl1_hub
 FLOW_HOME ?= /opt/orfs/flow
@@ -41,14 +42,21 @@ layout_previous_detail_route = global_route
 layout_previous_eco = detail_route
 layout_previous_final = eco
 layout_extra_power = $(wildcard flow/$(1)/grid.tcl)
-layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/trunk.tcl)
+layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/trunk.tcl) \
+  $(if $(layout_script_$(2)_cts_$(1)),flow/lib/clock_lp.tcl)
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
 layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl) $(wildcard flow/$(1)/trunk.tcl)
 layout_extra_final = flow/lib/repair.tcl
 layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
   flow/$(1)/floorplan.tcl $(call layout_block_lefs,$(1),$(2)) $(call layout_block_libs,$(1),$(2))
-layout_inputs = flow/$(3).tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) $(call layout_extra_$(3),$(1)) \
+# a stage's script, where a level's revision has one of its own: lp's partitions gate their SRAMs'
+# clocks, and hang the gates on the register tree where the other revisions hang the SRAMs
+layout_script = $(or $(layout_script_$(2)_$(3)_$(1)),$(3))
+layout_script_lp_cts_tl1_bank := cts_lp
+layout_script_lp_cts_tl1_hub := cts_lp
+layout_inputs = flow/$(call layout_script,$(1),$(2),$(3)).tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) \
+  $(call layout_extra_$(3),$(1),$(2)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
 
@@ -79,7 +87,7 @@ $(call layout_dir,$(1),$(2))/$(3).hash: $(call layout_inputs,$(1),$(2),$(3)) lay
 	$$(call layout_stamp,$$@,$(call layout_inputs,$(1),$(2),$(3)))
 
 $(call layout_dir,$(1),$(2))/$(3).odb $(call layout_dir,$(1),$(2))/$(3).def &: $(call layout_dir,$(1),$(2))/$(3).hash
-	$$(call layout_run,$(1),$(2),$(3))
+	$$(call layout_run,$(1),$(2),$(call layout_script,$(1),$(2),$(3)),$(3))
 
 $(3)-$(1)-$(2): $(call layout_dir,$(1),$(2))/$(3).odb
 .PHONY: $(3)-$(1)-$(2)

@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 4
 
 LEVELS := tl1_bank tl1_hub naartjie_tl1
-REVISIONS := base final
+REVISIONS := base final lp
 # the speed grade of the final revision, which has constraints of its own
 GRADES := 950
 func_sdc = constraints/$(1)$(if $(filter $(GRADES),$(2)),-$(2)).func.sdc
@@ -77,7 +77,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call synth_rules,$(level),$(revision)))))
+# netlists that are not synthesized from their RTL, but made from another revision's
+copied_netlists := tl1_bank-lp
+
+$(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),\
+  $(if $(filter $(copied_netlists),$(level)-$(revision)),,$(eval $(call synth_rules,$(level),$(revision))))))
 $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(eval $(call eqcheck_rules,$(level),$(revision)))))
 
 # the top's metal revision eco1, from its patched RTL
@@ -101,6 +105,20 @@ synth-tl1_bank-950: build/tl1_bank-950/synth/synth.v
 synth-950: $(foreach level,$(LEVELS),synth-$(level)-950)
 equiv-950: $(foreach level,$(LEVELS),equiv-$(level)-950)
 .PHONY: synth-tl1_bank-950 synth-950 equiv-950
+
+# lp's bank: the final revision's netlist with a clock gate in front of each SRAM clock pin, as lp's
+# wrappers have, enabled by that SRAM's ce_in; a synthesis of lp's RTL came out 14.4 um2 larger
+# than the final bank after scan, where the outline had 6 um2 left below 56% with the spares
+build/tl1_bank-lp/synth/synth.v: build/tl1_bank-final/synth/synth.v scripts/gate_sram_clocks.py \
+  $(call design_json,tl1_bank,lp) $(call design_files,tl1_bank,lp)
+	rm -rf build/tl1_bank-lp/synth
+	mkdir -p build/tl1_bank-lp/synth
+	cp -r build/tl1_bank-final/synth/. build/tl1_bank-lp/synth/
+	python3 scripts/gate_sram_clocks.py build/tl1_bank-final/synth/synth.v --out build/tl1_bank-lp/synth/synth.v \
+	  --macros $(macros_tl1_bank) --count 8
+
+synth-tl1_bank-lp: build/tl1_bank-lp/synth/synth.v
+.PHONY: synth-tl1_bank-lp
 
 synth: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),synth-$(level)-$(revision)))
 equiv: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),equiv-$(level)-$(revision)))
