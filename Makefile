@@ -102,6 +102,9 @@ check-cases:
 	python3 scripts/check_floorplan.py --level tl1_bank --revision final --def tests/cases/floorplan_spare_bank.def \
 	  --area tests/cases/floorplan_spare_bank.area.tcl --plan tests/cases/floorplan_bad_bank.plan.tcl \
 	  | grep -F 'FAIL utilization:netlist: 56.01% after scan with spares (55.97% without), at most 56.0% wanted'
+	test "$$(python3 scripts/check_floorplan.py --level tl1_bank --revision final --def tests/cases/floorplan_spare_used_bank.def \
+	  --area tests/cases/floorplan_spare_bank.area.tcl | grep -c -F -e 'note spares:used spare_c001_nand2x1_0 NAND2x1_ASAP7_75t_R drives head_next' \
+	  -e 'FAIL scan:coverage: 3 of 4 scan flip-flops on the chains')" = 2
 	python3 scripts/ir_split.py --run tests/cases/ir_split_missing_via --net VDD \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 >/dev/null \
 	  | grep -F 'via cuts that match no resistor: none, and resistors without a value: V7 1 (first at 14.000 10.000)'

@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+from netlist_cells import output_pins
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # targets of the specification
@@ -187,6 +189,38 @@ def enable_sinks(port, components, nets):
     return sinks
 
 
+def used_spares(spares, components, nets, outputs):
+    """Spares whose output net has a load, each with that net. A tie cell is used only where it
+    drives more than the inputs of the free spares, which every tie drives until a change."""
+    terminals_of = {}
+    for net, terminals in nets.items():
+        for inst, pin in terminals:
+            terminals_of.setdefault((inst, pin), net)
+
+    # a net's points of route read as terminals too, and name no component
+    def load_net(name, free):
+        for pin in outputs.get(spares[name][0], ()):
+            net = terminals_of.get((name, pin))
+            if net and any(inst != name and inst not in free and (inst == "PIN" or inst in components)
+                           for inst, _ in nets[net]):
+                return net
+        return None
+
+    used = {}
+    for name, component in spares.items():
+        if not component[0].startswith("TIE"):
+            net = load_net(name, ())
+            if net:
+                used[name] = net
+    free = {name for name in spares if name not in used}
+    for name, component in spares.items():
+        if component[0].startswith("TIE"):
+            net = load_net(name, free)
+            if net:
+                used[name] = net
+    return used
+
+
 def trace_chains(components, nets, inputs):
     loads = {}
     net_of = {}
@@ -235,6 +269,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--area", help="cell area after scan; default: the flow's figure for the level")
     parser.add_argument("--plan", help="outlines; default: the outlines frozen in flow/plan.tcl")
+    parser.add_argument("--start", help="the layout that a metal-only change started from, whose spares "
+                        "are found again under new names by cell and place")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -246,6 +282,7 @@ def main():
     lefs = glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_*_1x_220121a.lef") + glob.glob(f"{PLATFORM}/lef/fake*.lef")
     lefs += glob.glob(f"build/*-{arguments.revision}/layout/tl1_*.lef")
     sizes = lef_sizes(lefs)
+    outputs = output_pins(lefs)
     check = Check()
 
     # routing layers: the flow's range and every pin within the specification's top layer
@@ -274,9 +311,30 @@ def main():
              if name not in macros and component[1] is not None and component[0] in sizes}
     spares = {name: component for name, component in cells.items() if name.startswith("spare_")}
     spare_area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in spares.values())
-    spare_flops = sum(1 for component in spares.values() if component[0].startswith("SDF"))
-    print(f"note spares:cells {len(spares)} spare cells, {spare_flops} of them scan flip-flops")
+
+    # a spare is used once its output drives a load, whatever its name, and counts with the logic;
+    # a change that renames a spare leaves it where the start had it
+    used = used_spares(spares, components, nets, outputs)
+    renamed = {}
+    if arguments.start:
+        start_components = read_def(arguments.start)[2]
+        places = {component: name for name, component in cells.items() if name not in spares}
+        for name, component in start_components.items():
+            if name.startswith("spare_") and name not in components and component in places:
+                renamed[places[component]] = name
+    free = {name: component for name, component in spares.items() if name not in used}
+    placed_spares = len(spares) + len(renamed)
+    placed_flops = sum(1 for component in spares.values() if component[0].startswith("SDF"))
+    placed_flops += sum(1 for name in renamed if components[name][0].startswith("SDF"))
+    free_flops = sum(1 for component in free.values() if component[0].startswith("SDF"))
+    print(f"note spares:cells {placed_spares} spare cells, {placed_flops} of them scan flip-flops")
     print(f"note spares:area {spare_area:.1f} um2 of spare cells")
+    print(f"note spares:used {len(used) + len(renamed)} spare cells used, each with a load on its output")
+    print(f"note spares:left {len(free)} spare cells left, {free_flops} of them scan flip-flops")
+    for name in sorted(used):
+        print(f"note spares:used {name} {spares[name][0]} drives {used[name]}")
+    for name in sorted(renamed):
+        print(f"note spares:used {name} {components[name][0]}, the start's {renamed[name]}")
 
     if level == "tl1_bank":
         data = sorted((name for name in macros if macros[name][0] == "fakeram_256x128"), key=lambda name: macros[name][1])
@@ -404,8 +462,8 @@ def main():
     check.item(len(inputs) == CHAINS[level] and int(settings["scan_chains"]) == CHAINS[level], "scan:count",
                f"{len(inputs)} own chains, flow sets {settings['scan_chains']}, {CHAINS[level]} wanted")
     chains = trace_chains(components, nets, inputs)
-    # the spare flip-flops stay off the chains
-    flops = sum(1 for name, component in components.items() if component[0].startswith("SDF") and name not in spares)
+    # the free spare flip-flops stay off the chains
+    flops = sum(1 for name, component in components.items() if component[0].startswith("SDF") and name not in free)
     lengths = [chains[port][0] for port in inputs] or [0]
     ends = [chains[port][1] for port in inputs]
     check.item(bool(inputs) and ends == [port.replace("scan_in", "scan_out") for port in inputs], "scan:chains",
