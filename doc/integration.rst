@@ -1316,9 +1316,9 @@ logs. None is waived.
        its own bench (27 of 30 in the base revision by the top's bench alone), hub 29 of 30
        and 20 of 20
      - clean run at 4ba898e, every level
-   * - eco1 redraws signal wires on M5 to M7 as well as M1 to M4, so a chip that had committed
-       its M5 to M7 masks for the final revision cannot take eco1 without them.
-     - M2 to M7 and V1 to V6 differ in the register file's corner
+   * - eco1 redraws signal wires on M2 to M7 and vias V1 to V6, and leaves M1 as it is, so a chip
+       that had committed its M5 to M7 masks for the final revision cannot take eco1 without them.
+     - M2 to M7 and V1 to V6 differ in the register file's corner, and M1 is equal
      - clean run at 4ba898e, ``naartjie_tl1-eco1``
    * - The DRC deck ran on part of each die, and layout against schematic was checked by
        tracing metal to the cells' pins, since the kit has no deck for it. At the top the

@@ -228,9 +228,10 @@ Open:
 - the grade's top keeps +3.4 ps of hold at FF and +14.4 ps of setup, the thinnest margins of any
   level, and the hub's padding of the address unit's inputs is a layout margin that the hub's own
   sign-off does not see (run record "Speed grade 950 MHz")
-- eco1 holds the base layers and M8 and M9 but redraws M5 to M7 as well as M1 to M4: holding M5
-  and above missed setup at the counters' clock gate enables by 37 to 98 ps in three attempts
-  (run record "Spare cells and the metal-only change eco1", section Attempts)
+- eco1 holds the base layers, M1, M8 and M9, but its masks differ from the final top's on M2 to M7
+  and V1 to V6, so M5 to M7 change too: holding M5 and above missed setup at the counters' clock
+  gate enables by 37 to 98 ps in three attempts (run record "Spare cells and the metal-only change
+  eco1", section Attempts)
 - surviving mutants that no port shows: bank 3 and 12 and hub 12 in the partitions, and the
   top's 13, which inverts the window register file's write clock; each is argued, not proved,
   and the release bars count the design's own bench alone (bank base 90.0%)
@@ -239,5 +240,3 @@ Open:
   port paths differently (the flow's final stage reads its worst setup, on those port paths, at
   −16.4 ps in the final top and −34.5 ps in the grade's top, where sign-off passes both);
   sign-off's decides
-- the spares that eco1 used keep their `spare_` names, so eco1's own reports still count 25 of
-  them as spares
