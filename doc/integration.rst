@@ -10,61 +10,62 @@ ports, registers and ordering rules are given in the Naartjie-TL1 interface, and
 floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
 provide, what it receives, and the measured figures behind both.
 
-Both revisions and eco1 are signed off. In the clean run at 4ba898e (release 1.2, with spare
-cells at every level) every level of both revisions and eco1 gave SIGNOFF PASS, every check of
-the project's own passed, and ``make signoff`` ended with exit status 0 (run record Spare cells
-and the metal-only change eco1). The limits that remain are listed under Known limits and open
-items.
+Both revisions, eco1 and the 950 MHz grade are signed off. In the clean run at c2f82ec (release
+1.3) every level of base, final, eco1 and the grade gave SIGNOFF PASS, every check of the
+project's own passed, and ``make signoff`` ended with exit status 0 (run record Speed grade
+950 MHz). The limits that remain are listed under Known limits and open items.
 
 Runs behind the figures
 -----------------------
 
-The clock, budget and power figures in these notes, apart from those of section Speed grade
-950 MHz, come from the clean run at 7bd481a (release 1.1), before the spare cells, and were not
-measured again for these tables at 4ba898e. With the spares the tops' worst setup at sign-off is +7.8 ps (base) and +13.1 ps
-(final), their hold +12.3 and +13.4 ps, and the top's port skew 22.0 and 32.4 ps against 58.8. The clean run at 7bd481a was
-``make signoff`` of a clean checkout of commit 7bd481a with an empty build folder. It built every level of both
-revisions to GDS, ran the sign-off command on each, ran the project's own checks of each
-revision, the pin check and the hand-off, and ended after 7,789 s.
+The clock, budget, power and hand-off figures in these notes come from the clean run at c2f82ec
+(release 1.3), unless a table or sentence names another run. That run was ``make signoff`` of a
+clean checkout of commit c2f82ec with an empty build folder. It built every level of base,
+final, eco1 and the 950 MHz grade to GDS, ran the sign-off command on each, ran the project's own
+checks of each revision, the pin checks and the hand-off, and ended after 11,421 s. The released
+levels of base, final and eco1 built byte for byte as in release 1.2. ``scripts/integration/collect.py``
+prints every figure of these tables from the run's build folder and fails on any output that is
+missing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the clean run at 7bd481a
+   * - Part of the clean run at c2f82ec
      - What ran
      - Levels and revision
      - Outcome
    * - Sign-off
      - the sign-off command on each level
-     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1``, base and final
-     - SIGNOFF PASS at all six
+     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1`` in base, final and 950, and
+       ``naartjie_tl1`` in eco1
+     - SIGNOFF PASS at all ten
    * - Flat timing
      - the project's flat timing of every level's routed netlist and parasitics, at SS and FF
        in both modes
-     - the whole design, base and final
-     - PASS in both, no pin over a slew, capacitance or fanout limit
+     - the whole design, base, final, eco1 and 950
+     - PASS in each, no pin over a slew, capacitance or fanout limit
    * - Shift run
      - the project's scan shift simulation of the routed netlists
-     - ``naartjie_tl1`` with every partition, base and final
+     - ``naartjie_tl1`` with every partition, base, final, eco1 and 950
      - PASS, 26 chains in each revision
    * - Four-state run
      - the project's four-state simulation of each revision
-     - ``naartjie_tl1``, base and final
+     - ``naartjie_tl1``, base, final, eco1 and 950
      - PASS, 0 unknown outputs
    * - Floorplan and SLVT checks
      - the project's check of the placed layouts against the floorplan and scan targets, and
        the SLVT share of the synthesized and routed netlists
-     - every level, base and final
-     - PASS, SLVT at most 9.3% of a level's cells
+     - every level of every revision
+     - PASS, SLVT at most 9.4% of a level's cells
    * - Pin check
      - the project's pin check of the routed layouts and the partitions' abstracts
-     - every level, base against final
+     - every level, base, eco1 and 950 against final
      - PASS, 0 differences
    * - Hand-off
-     - the hand-off views of both revisions and the comparison of their standalone
+     - the hand-off views of every revision and the comparison of their standalone
        constraints
-     - every level, base and final
-     - PASS, 24 cases
+     - every level, base, final and 950, and ``naartjie_tl1`` in eco1
+     - PASS, 40 cases
    * - Failing cases
      - each own check on its failing input
      - one case for each check
