@@ -133,105 +133,137 @@ registers. The ECO stage measures every branch again on the flow's extraction an
 branch only where it is more than 25 ps out, since each routing moves the branches by 10 to
 20 ps. ``aclk`` reaches the front end through the test clock mux and a chain of buffers after
 it, which brings the mean arrival at the front end's registers close to that of ``clk``. In the
-clean run at 7bd481a the two means at the top's registers lie within 1 ps of each other at SS,
-and ``aclk``'s is 9 to 11 ps earlier at FF (section Insertion delay).
+clean run at c2f82ec the ``aclk`` mean at the top's registers lies 2.0 ps after the ``clk`` mean at
+SS in the base revision and 2.4 ps after it in the grade, and 13.1 ps after it in the final
+revision and 12.6 ps in eco1. At FF it lies 8.1 ps before the ``clk`` mean in the base revision
+and within 1.5 ps of it in the others (section Insertion delay).
 
-.. list-table:: Trunk branches, clean run at 7bd481a, flow's extraction (mean arrival, ps)
+.. list-table:: Trunk branches, clean run at c2f82ec, flow's extraction (mean arrival, ps)
    :header-rows: 1
 
    * - Branch
-     - Registers, base / final
+     - Registers, base / final / 950
      - Base, SS
      - Base, FF
      - Final, SS
      - Final, FF
+     - 950, SS
+     - 950, FF
    * - ``north``
-     - 74 / 78
-     - 631.0
-     - 329.3
-     - 642.2
-     - 333.4
+     - 77 / 85 / 73
+     - 642.7
+     - 331.5
+     - 649.0
+     - 337.4
+     - 633.7
+     - 327.8
    * - ``north_gates_48``
-     - 576 / 288
-     - 653.2
-     - 339.4
-     - 635.1
-     - 331.1
-   * - ``south``
-     - 9 / 12
-     - 638.3
-     - 330.1
-     - 640.5
-     - 332.0
-   * - ``west``
-     - 69 / 62
-     - 631.0
-     - 323.1
-     - 633.4
-     - 337.1
-   * - ``west_gates_267``
-     - 267 / 267
-     - 653.5
-     - 333.0
-     - 657.3
-     - 333.0
-   * - ``west_gates_48``
-     - − / 288
-     - −
-     - −
-     - 638.8
-     - 327.7
-   * - ``west_gates_64``
-     - 64 / 64
-     - 636.9
-     - 323.0
-     - 643.3
-     - 325.3
-   * - ``u_bank0``
-     - pin / pin
-     - 629.3
-     - 342.2
-     - 635.5
+     - 576 / 288 / 144
+     - 654.7
      - 340.7
+     - 635.1
+     - 330.3
+     - 650.2
+     - 338.0
+   * - ``south``
+     - 10 / 9 / 10
+     - 639.9
+     - 331.9
+     - 635.7
+     - 330.5
+     - 625.3
+     - 321.9
+   * - ``west``
+     - 77 / 70 / 81
+     - 643.3
+     - 329.1
+     - 638.2
+     - 325.7
+     - 639.9
+     - 330.5
+   * - ``west_gates_267``
+     - 267 / 267 / 267
+     - 644.4
+     - 326.8
+     - 635.5
+     - 317.6
+     - 636.6
+     - 321.7
+   * - ``west_gates_48``
+     - − / 288 / 432
+     - −
+     - −
+     - 634.5
+     - 326.5
+     - 654.0
+     - 335.4
+   * - ``west_gates_64``
+     - 64 / 64 / 64
+     - 641.9
+     - 325.7
+     - 617.6
+     - 310.2
+     - 626.4
+     - 313.3
+   * - ``u_bank0``
+     - pin / pin / pin
+     - 642.4
+     - 344.5
+     - 635.0
+     - 338.6
+     - 640.5
+     - 346.2
    * - ``u_bank1``
-     - pin / pin
-     - 634.9
-     - 339.5
-     - 636.7
-     - 337.1
+     - pin / pin / pin
+     - 645.3
+     - 344.7
+     - 636.0
+     - 336.1
+     - 641.6
+     - 342.7
    * - ``u_bank2``
-     - pin / pin
-     - 630.7
-     - 340.6
-     - 634.4
+     - pin / pin / pin
+     - 642.5
+     - 344.9
+     - 635.4
      - 338.5
+     - 640.3
+     - 345.5
    * - ``u_bank3``
-     - pin / pin
-     - 626.7
-     - 336.4
-     - 633.1
-     - 334.3
+     - pin / pin / pin
+     - 641.5
+     - 341.7
+     - 627.7
+     - 332.2
+     - 636.0
+     - 340.2
    * - ``u_hub``
-     - pin / pin
-     - 636.2
+     - pin / pin / pin
+     - 643.9
+     - 339.2
+     - 637.0
      - 333.8
-     - 636.4
-     - 334.3
+     - 635.9
+     - 331.3
    * - ``aclk`` chain
-     - 108 / 108
-     - 648.5
-     - 323.8
-     - 646.7
-     - 322.9
+     - 108 / 108 / 109
+     - 649.5
+     - 324.2
+     - 636.5
+     - 319.4
+     - 646.0
+     - 326.5
 
 A branch is named after its strip, a gate branch also after its gates' fanout, and a partition
 branch after the partition, whose figure is its pin arrival plus its port registers' latency.
 The figures are the ECO stage's last measurement of the branches. The strips' registers and
 gates fall into branches by where they are placed, so the counts differ between the revisions.
-At SS the branches lie within 26.8 ps of each other in the base revision (626.7 to 653.5 ps) and
-within 24.2 ps in the final revision (633.1 to 657.3 ps), and at FF within 19.2 and 15.4 ps. The
-deepest register is 17 cells from the port in both revisions, and the ``aclk`` chain holds 10
-buffers.
+At SS the branches lie within 14.8 ps of each other in the base revision (639.9 to 654.7 ps),
+within 31.4 ps in the final revision (617.6 to 649.0 ps) and within 28.7 ps in the grade (625.3
+to 654.0 ps), and at FF within 19.2, 28.4 and 32.9 ps. The deepest register is 17 cells from
+the port in the base revision and 16 in the final revision and the grade, and the ``aclk`` chain
+holds 10 buffers in each. eco1 keeps the trunk of the final revision's routed database, on which
+it was made, and its layout does not measure the branches again.
 
 Insertion delay
 ^^^^^^^^^^^^^^^
