@@ -273,7 +273,7 @@ the views carry each level's insertion delay in their arcs and no source latency
 balances its tree by hand must clock its registers on the other side of each interface at the
 arrival of ``clk`` at the top's port registers. It takes its own arrival at the ``clk`` pin,
 last buffer included, from its timer and adds the hand-off view's port-register latency, which
-counts from the pin (589.1 ps at SS in the base revision, 591.2 ps in the final revision). The
+counts from the pin (the view script's figures in the table Hand-off view and sign-off below). The
 sign-off figures below must not be used for this, since they also count the driver that the
 sign-off runs place at the pin in place of the chip's.
 
@@ -282,54 +282,102 @@ midway between early and late arrival, and the port budgets of its runs count fr
 nearest the mean. Its figures count from the input of the ``BUFx2_ASAP7_75t_R`` with which the
 sign-off runs drive ``clk``.
 
-.. list-table:: Mean clock arrival at the top's registers, clean run at 7bd481a, sign-off (ps)
+.. list-table:: Mean clock arrival at the top's registers, clean run at c2f82ec, sign-off, SS / TT / FF (ps)
    :header-rows: 1
 
    * - Clock and mode
-     - Base, SS
-     - Base, TT
-     - Base, FF
-     - Final, SS
-     - Final, TT
-     - Final, FF
+     - Base
+     - Final
+     - eco1
+     - 950
    * - ``clk``, functional
-     - 651.3
-     - 451.3
-     - 337.4
-     - 648.4
-     - 448.6
-     - 334.6
+     - 651.8 / 451.1 / 336.7
+     - 638.0 / 440.6 / 327.7
+     - 638.8 / 441.3 / 328.3
+     - 646.9 / 446.5 / 332.1
    * - ``aclk``, functional
-     - 652.3
-     - 444.8
-     - 326.9
-     - 647.9
-     - 442.1
-     - 325.3
+     - 653.8 / 446.3 / 328.5
+     - 651.1 / 444.5 / 327.6
+     - 651.3 / 444.6 / 327.7
+     - 649.3 / 445.6 / 330.5
    * - ``clk``, shift
-     - 651.8
-     - 451.0
-     - 336.7
-     - 649.2
-     - 448.6
-     - 334.2
+     - 652.8 / 451.2 / 336.4
+     - 639.4 / 441.2 / 327.9
+     - 640.1 / 441.8 / 328.4
+     - 647.9 / 447.0 / 332.3
 
-In the base revision the top's 1,060 ``clk`` registers lie between 627.5 and 689.5 ps at SS,
-and its 108 ``aclk`` registers between 651.3 and 653.4 ps. In the final revision they lie
-between 623.2 and 701.3 ps and between 646.0 and 649.9 ps. In shift mode ``clk`` clocks all
-1,168 registers over the same range. The slew at the clock pins is at most 24.2 ps at TT in
-the base revision and 25.1 ps in the final revision, against a limit of 60 ps.
+.. list-table:: Clock pins of the top's registers, clean run at c2f82ec, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - eco1
+     - 950
+   * - ``clk`` pins at SS, functional
+     - 1,072, 635.6 to 713.6 ps
+     - 1,072, 607.1 to 703.8 ps
+     - 1,072, 608.5 to 704.3 ps
+     - 1,071, 618.8 to 681.6 ps
+   * - ``aclk`` pins at SS
+     - 108, 652.7 to 654.6 ps
+     - 108, 647.6 to 653.4 ps
+     - 108, 647.7 to 653.9 ps
+     - 109, 646.7 to 687.9 ps
+   * - ``clk`` pins at SS, shift
+     - 1,180, 635.6 to 713.6 ps
+     - 1,180, 607.1 to 703.8 ps
+     - 1,180, 608.5 to 704.3 ps
+     - 1,180, 618.8 to 692.8 ps
+   * - Worst slew at a clock pin at TT
+     - 22.7 ps
+     - 19.3 ps
+     - 19.3 ps
+     - 23.5 ps
+
+The counts include the 12 spare flip-flops and the scan lockup latch, whose clock pin is the
+latest in every revision. The grade clocks the latch with ``aclk`` in functional mode. In shift
+mode ``clk`` clocks every register. The slew limit at the clock pins is 60 ps.
 
 The hand-off's view script measures the mean ``clk`` arrival at the 343 registers at the top's
 own signal ports, on the flow's extraction and from an ideal edge at the ``clk`` pin, as the
-timing views' arcs are measured. It reads 589.1, 410.2 and 307.4 ps at SS, TT and FF in the base
-revision, and 591.2, 410.4 and 306.6 ps in the final revision. The sign-off figure is 62.2 ps
-later at SS in the base revision and 57.2 ps later in the final revision. Neither counts a
-source latency (the constraints set none) or the partitions' registers, which the top times
-through their views. The table takes the view's figure to sign-off's in steps. Every step but
-the last is measured on the flow's extraction.
+timing views' arcs are measured. Neither it nor sign-off counts a source latency (the
+constraints set none) or the partitions' registers, which the top times through their views.
 
-.. list-table:: Hand-off view to sign-off, mean ``clk`` arrival at SS, clean run at 7bd481a (ps)
+.. list-table:: Hand-off view and sign-off, mean ``clk`` arrival at the top's port registers, clean run at c2f82ec (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - eco1
+     - 950
+   * - View script, ideal edge at the pin, SS / TT / FF
+     - 583.5 / 405.6 / 303.3
+     - 572.9 / 395.3 / 293.3
+     - 573.0 / 395.4 / 293.4
+     - 571.9 / 397.0 / 296.0
+   * - Sign-off at SS, on its own extraction
+     - 651.8
+     - 638.0
+     - 638.8
+     - 646.9
+   * - Sign-off's port registers
+     - 990
+     - 990
+     - 991
+     - 416
+   * - Sign-off later than the view at SS
+     - 68.3
+     - 65.1
+     - 65.8
+     - 75.0
+
+The steps between the two figures come from no output of ``make signoff``. The clean run at
+7bd481a, before the spare cells, measured them for the base and final revisions, and the table
+below gives them from that run. Every step but the last is measured on the flow's extraction.
+
+.. list-table:: Hand-off view to sign-off in steps, mean ``clk`` arrival at SS, clean run at 7bd481a (ps)
    :header-rows: 1
 
    * - Step
@@ -351,32 +399,58 @@ the last is measured on the flow's extraction.
      - 651.3
      - 648.4
 
-The driver's share, 59.5 ps (64.4 ps in the final revision), belongs to the chip, whose timer
-counts its last buffer into the arrival at the pin. At TT and FF it gives 35.9 and 23.3 ps in
-the base revision. Part of it depends on the transition at the pin, not on the driver. The root
-buffer takes 27.8 ps behind an ideal edge and 54.7 ps behind the driver's 77 ps slew at SS in
-the base revision, so a chip whose edge at the pin is slower than ideal must add the root
-buffer's growth to the view's figure. The view counts the registers at the signal ports because
-the interface paths start and end at them. The budgets' reference register lies nearest the mean
-of all the top's ``clk`` registers, which from an ideal edge is 587.0 ps at SS in the base
-revision and 581.8 ps in the final revision, 2.1 and 9.4 ps before the view's figure. That is
-well inside the 58.8 ps that the sign-off command allows between a port register and the mean.
+In that run the driver's share, 59.5 ps (64.4 ps in the final revision), belongs to the chip,
+whose timer counts its last buffer into the arrival at the pin. At TT and FF it gives 35.9 and
+23.3 ps in the base revision. Part of it depends on the transition at the pin, not on the
+driver. The root buffer takes 27.8 ps behind an ideal edge and 54.7 ps behind the driver's 77 ps
+slew at SS in the base revision, so a chip whose edge at the pin is slower than ideal must add
+the root buffer's growth to the view's figure. The view counts the registers at the signal ports
+because the interface paths start and end at them. The budgets' reference register lies nearest
+the mean of all the top's ``clk`` registers, which from an ideal edge was 587.0 ps at SS in the
+base revision and 581.8 ps in the final revision of that run, 2.1 and 9.4 ps before the view's
+figure. That is well inside the 58.8 ps that the sign-off command allows between a port register
+and the mean.
 
 In the sign-off runs the partitions are timed through their timing views, so their registers
 are not sinks of the top's tree. The flat timing times every register, on the flow's
-extraction. Over all of them the mean ``clk`` arrival is 634.0 ps at SS and 338.0 ps at FF in
-the base revision, and 638.3 and 337.1 ps in the final revision. The mean ``aclk`` arrival is
-647.8 and 323.5 ps in the base revision, and 645.3 and 322.5 ps in the final revision. At SS
-``clk`` reaches the hub's clock pin at 406.7 ps and the banks' clock pins between 348.1 and
-357.8 ps in the base revision, and at 406.4 ps and between 358.8 and 362.7 ps in the final
-revision. The flat timing does not cover TT.
+extraction. It does not cover TT.
 
-Each partition's own sign-off measures its tree from its own clock pin. The last column gives
+.. list-table:: Clock arrival in the flat timing, clean run at c2f82ec, flow's extraction (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - eco1
+     - 950
+   * - Mean ``clk`` arrival at every register, SS / FF
+     - 648.6 / 346.7
+     - 635.2 / 335.7
+     - 635.8 / 336.1
+     - 637.7 / 336.6
+   * - Mean ``aclk`` arrival at every register, SS / FF
+     - 651.2 / 325.1
+     - 640.3 / 320.7
+     - 640.3 / 320.7
+     - 643.7 / 325.5
+   * - ``clk`` at the hub's clock pin, SS
+     - 443.2
+     - 437.4
+     - 437.4
+     - 410.0
+   * - ``clk`` at the banks' clock pins, SS
+     - 352.7 to 360.2
+     - 350.3 to 364.8
+     - 350.3 to 366.7
+     - 349.3 to 361.7
+
+Each partition's own sign-off measures its tree from its own clock pin. The third column gives
 the mean arrival at the partition's port registers, which the flow's view stage writes beside
 each timing view and which the top's trunk is balanced to. It is read on the flow's
-extraction. The hub's figures are the same in both revisions.
+extraction. The hub is one layout in the base and final revisions, so its figures are the same
+in both, and eco1 holds the final revision's partitions.
 
-.. list-table:: Partitions from their own clock pin, clean run at 7bd481a (ps)
+.. list-table:: Partitions from their own clock pin, clean run at c2f82ec (ps)
    :header-rows: 1
 
    * - Level and revision
@@ -384,20 +458,28 @@ extraction. The hub's figures are the same in both revisions.
      - Port registers, SS / TT / FF (flow's extraction)
      - Port registers
    * - ``tl1_bank``, base
-     - 281.1 / 199.7 / 153.6
-     - 276.3 / 197.1 / 152.2
+     - 289.7 / 206.7 / 159.6
+     - 286.9 / 203.0 / 155.7
      - 507
    * - ``tl1_bank``, final
-     - 278.2 / 194.8 / 148.0
-     - 276.4 / 193.9 / 147.5
+     - 277.7 / 194.4 / 147.2
+     - 280.0 / 196.0 / 148.7
+     - 507
+   * - ``tl1_bank``, 950
+     - 282.8 / 198.7 / 151.1
+     - 283.0 / 201.1 / 154.9
      - 507
    * - ``tl1_hub``, base
-     - 242.0 / 170.1 / 129.8
-     - 230.0 / 162.0 / 123.9
+     - 225.8 / 159.2 / 121.8
+     - 211.5 / 150.1 / 115.8
      - 5513
    * - ``tl1_hub``, final
-     - 242.0 / 170.1 / 129.8
-     - 230.0 / 162.0 / 123.9
+     - 225.8 / 159.2 / 121.8
+     - 211.5 / 150.1 / 115.8
+     - 5513
+   * - ``tl1_hub``, 950
+     - 238.1 / 167.9 / 128.9
+     - 230.2 / 162.5 / 124.9
      - 5513
 
 How the budgets count
