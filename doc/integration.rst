@@ -505,17 +505,43 @@ margin of 10 ps in the flow (5 ps in the partitions) covers.
 
 The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` (section Resets and
 sequencing) are fitted between hold and setup by hand and left to sign-off, since the flow reads
-them far from sign-off. In the clean run at 7bd481a the flow's final report gives −23.8 ps of
-setup at ``l2_req_valid`` in the base revision and −3.9 ps in the final revision, where sign-off
-gives +64.4 and +77.2 ps.
+them far from sign-off. In the clean run at c2f82ec the flow's final report reads the setup at
+``l2_req_valid`` below zero in every revision, where sign-off passes it (table Worst paths of the
+top in section Port budgets).
 
-The sign-off command holds the top's port registers within 5% of the period (58.8 ps) of the
-mean at every corner in functional mode, and within 500 ps in shift mode. In the clean run at
-7bd481a it reads, in the base revision, 28.1 ps for ``clk`` and 1.1 ps for ``aclk`` at SS, and
-27.6 ps for ``clk`` in shift mode. In the final revision it reads 23.0, 2.0 and 23.8 ps. The
+The sign-off command holds the top's port registers within 5% of the period (58.8 ps, 52.6 ps in
+the grade) of the mean at every corner in functional mode, and within 500 ps in shift mode. The
 flat timing holds the registers at the top's ports to the mean of every register of their clock,
-on the flow's extraction, and reads 38.0 ps at SS in the base revision and 32.5 ps in the final
-revision.
+on the flow's extraction.
+
+.. list-table:: Port registers from the mean clock arrival at SS, clean run at c2f82ec, largest offset and bound (ps)
+   :header-rows: 1
+
+   * - Clock, mode and timing
+     - Base
+     - Final
+     - eco1
+     - 950
+   * - ``clk``, functional, sign-off
+     - 22.0 of 58.8
+     - 30.9 of 58.8
+     - 30.3 of 58.8
+     - 28.1 of 52.6
+   * - ``aclk``, functional, sign-off
+     - 1.1 of 117.6
+     - 3.5 of 117.6
+     - 3.6 of 117.6
+     - 2.5 of 105.3
+   * - ``clk``, shift, sign-off
+     - 21.0 of 500
+     - 32.4 of 500
+     - 31.6 of 500
+     - 29.1 of 500
+   * - ``clk``, functional, flat timing
+     - 31.0 of 58.8
+     - 34.3 of 58.8
+     - 33.8 of 58.8
+     - 22.2 of 52.6
 
 Resets and sequencing
 ---------------------
@@ -567,11 +593,11 @@ The chip must keep to the following sequence:
 
 ``rst_n`` gates ``l2_req_valid``, ``au_ready`` and ``flt_valid`` in the same cycle, as the
 interface requires, so paths run through the block from an ``aclk``-timed input to ``clk``-timed
-outputs. In the clean run at 7bd481a the tightest of them ends at ``l2_req_valid``, with +64.4
-ps of setup slack at SS and +49.4 ps of hold slack at FF in the base revision, and +77.2 and
-+41.4 ps in the final revision. ``rst_n`` also reaches the counters' clock-gate enables. That
-path is the base top's worst setup path (+19.2 ps at SS), and the final top's worst after the
-scan lockup latch (+36.7 ps).
+outputs. In the clean run at c2f82ec the tightest of them for setup ends at ``l2_req_valid`` in
+every revision (table Worst paths of the top in section Port budgets). ``rst_n`` also reaches
+the counters' clock-gate enables. That path is the worst setup path of the top in base, final and
+eco1. The grade's register file keeps the raw ``rst_n`` out of the counters' writes, and its
+worst setup path runs from ``rst_n`` to the register file's read hold register.
 
 Port budgets
 ------------
@@ -672,12 +698,55 @@ In shift mode every port is timed against ``clk`` at the 10 ns period. Every inp
 resets included, arrives 4,000 ps after the reference edge, and every output leaves
 5,000 ps to the tester.
 
-The top met these budgets in both revisions in the clean run at 7bd481a. In functional mode the
-base revision has +19.2 ps of setup slack at SS and +15.5 ps of hold slack at FF. The final
-revision's worst setup path ends at the scan lockup latch ``scan_lockup_0``, which borrows time
-and so reads exactly 0.0 ps, and the next path has +36.7 ps. Its hold slack is +15.4 ps at FF.
-In shift mode the setup slack at SS is +682.3 ps in the base revision and +692.6 ps in the final
-revision, and hold is the same as in functional mode.
+The top met these budgets in base, final and eco1, and the grade its own, in the clean run at
+c2f82ec. The table gives the top's worst paths at sign-off, setup at SS and hold at FF, and the
+hand-fitted path from ``rst_n`` to ``l2_req_valid`` as sign-off and the flow's final report read
+it. In the grade that path is not among the worst hold paths at FF that sign-off reports, so it
+holds at least the worst output's slack.
+
+.. list-table:: Worst paths of the top, clean run at c2f82ec (ps)
+   :header-rows: 1
+
+   * - Path
+     - Base
+     - Final
+     - eco1
+     - 950
+   * - Worst setup at SS, functional
+     - +7.8, ``rst_n`` to a counter's clock-gate enable
+     - +13.1, ``rst_n`` to a counter's clock-gate enable
+     - +9.7, ``rst_n`` to a counter's clock-gate enable
+     - +14.4, ``rst_n`` to ``u_register_file.read_hold_q[12]``
+   * - Worst hold at FF, functional
+     - +12.3
+     - +13.4
+     - +10.6
+     - +3.4, ``scan_in[2]`` to ``u_hub``
+   * - ``rst_n`` to ``l2_req_valid``, setup at SS
+     - +70.4
+     - +56.8
+     - +57.8
+     - +48.0
+   * - ``rst_n`` to ``l2_req_valid``, hold at FF
+     - +48.6
+     - +56.3
+     - +55.9
+     - at least +54.3, at ``l2_req_data[45]``
+   * - ``rst_n`` to ``l2_req_valid``, setup in the flow's final report
+     - −13.6
+     - −16.4
+     - −15.7
+     - −34.5
+   * - Worst setup at SS, shift
+     - +627.1
+     - +652.1
+     - +652.7
+     - +550.6
+   * - Worst hold at FF, shift
+     - +12.3
+     - +13.4
+     - +10.6
+     - +3.7
 
 Test mode and scan chains
 -------------------------
