@@ -778,18 +778,22 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flip-flop is a scan f
 the chains were stitched by location after the first global placement. Each chain holds at
 most 1,500 flip-flops. Some chains invert, since the stitching takes each flip-flop's
 inverted output, and the test patterns must allow for it. The lengths and inversions below
-were traced from the routed netlists of both revisions in the shift run.
+were traced from the routed netlists of each revision in the shift run.
 
-.. list-table:: Scan chains, traced in the clean run at 7bd481a
+.. list-table:: Scan chains, traced in the clean run at c2f82ec, flip-flops a chain
    :header-rows: 1
 
    * - Chains
      - Level
-     - Flip-flops a chain, base
-     - Flip-flops a chain, final
+     - Base
+     - Final
+     - eco1
+     - 950
      - Inverting
    * - 0 and 1
      - ``u_hub``
+     - 1,122
+     - 1,122
      - 1,122
      - 1,122
      - no
@@ -797,19 +801,27 @@ were traced from the routed netlists of both revisions in the shift run.
      - ``u_hub``
      - 1,121
      - 1,121
+     - 1,121
+     - 1,121
      - yes
    * - 4k+6 to 4k+8
      - bank k, ``u_bank0`` to ``u_bank3``
      - 1,263
+     - 1,287
+     - 1,287
      - 1,287
      - yes
    * - 4k+9
      - bank k, ``u_bank0`` to ``u_bank3``
      - 1,262
      - 1,286
+     - 1,286
+     - 1,286
      - no
    * - 22 to 24
      - the top level
+     - 292
+     - 292
      - 292
      - 292
      - no
@@ -817,26 +829,32 @@ were traced from the routed netlists of both revisions in the shift run.
      - the top level
      - 291
      - 291
-     - yes
+     - 292
+     - 291
+     - yes, no in eco1
+
+eco1's freeze register is a spare scan flip-flop that joined chain 25, which it lengthens to 292
+and no longer inverts.
 
 The partitions' chains have no lockup latch. The top has one, ``scan_lockup_0`` (a
 ``DLLx1_ASAP7_75t_R``), where one of its chains passes between the front end's ``aclk``
 registers and the ``clk`` registers. In shift mode both are clocked by ``clk``, and the latch
 keeps the chain safe against the skew between the two trees.
 
-In the clean run at 7bd481a the shift run simulated the top's routed netlist with every
-partition's routed netlist of the same revision, zero delay, with ``test_mode`` and ``scan_en``
-at 1 and ``clk`` at 100 MHz. It drove a pseudo-random bit stream into every ``scan_in`` and
-compared every ``scan_out`` with the stream sent one chain length earlier, with the traced
-inversion, for 256 to 1,228 bits a chain in the base revision and 256 to 1,252 in the final
-revision. All 26 chains of each revision gave 0 wrong bits. This proves that every chain is
+In the clean run at c2f82ec the shift run simulated the top's routed netlist with every
+partition's routed netlist of the same revision (the final revision's for eco1), zero delay,
+with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It drove a pseudo-random bit
+stream into every ``scan_in`` and compared every ``scan_out`` with the stream sent one chain
+length earlier, with the traced inversion, for 256 to 1,228 bits a chain in the base revision,
+256 to 1,252 in the final revision and the grade, and 256 to 1,251 in eco1. All 26 chains of
+each revision gave 0 wrong bits. This proves that every chain is
 connected from its input to its output in the traced length and inversion, that every clock gate
 opens in shift mode, and that the mux clocks the front end from ``clk``. It does not prove shift
 timing. Shift timing rests on the sign-off command, which met setup and hold in shift mode at
-every level of both revisions (top setup +682.3 ps at SS in the base revision and +692.6 ps in
-the final, partitions over +3,600 ps), and on the flat timing, which meets hold in shift mode
-with +29.5 ps at SS and +7.2 ps at FF in the base revision and +27.5 and +7.2 ps in the final
-revision.
+every level of every revision (the top's setup at SS in table Worst paths of the top, the
+partitions' over +3,600 ps), and on the flat timing, which meets hold in shift mode with
++24.1 ps at SS in the base revision, +30.8 ps in the final revision and eco1 and +24.9 ps in
+the grade, and +7.4 ps at FF in each.
 
 Power
 -----
