@@ -898,9 +898,9 @@ grid:
 
 The sign-off configuration names four points on each such strap, 4 µm apart, as ideal sources,
 400 points a rail. The analysis therefore leaves out the package, the bumps and the chip's grid,
-and their drop comes on top of the block's. At the base revision's 285.0 mW in the clean run at
-7bd481a and 0.7 V a bump carries about 11.6 mA on average. A chip whose bumps fall elsewhere
-must repeat the analysis.
+and their drop comes on top of the block's. At the base revision's 284.9 mW in the clean run at
+c2f82ec and 0.7 V a bump carries about 11.6 mA on average, and at the grade's 320.2 mW about
+13.1 mA. A chip whose bumps fall elsewhere must repeat the analysis.
 
 Power of each level
 ^^^^^^^^^^^^^^^^^^^
@@ -908,25 +908,37 @@ Power of each level
 Power is measured at TT in functional mode on the testbench's workload run. The activity
 comes from a run without cell delays, so glitch power is left out. The SRAMs' power is what
 their views and the specification's figures state, so every power and drop figure is an
-estimate. At the top each partition copy counts with the power of its own run.
+estimate. At the top each partition copy counts with the power of its own run. eco1 holds the
+final revision's partitions, and the grade's SRAMs draw 950/850 of the specification's power
+(section Speed grade 950 MHz).
 
-.. list-table:: Power at TT, clean run at 7bd481a
+.. list-table:: Power at TT, clean run at c2f82ec (mW)
    :header-rows: 1
 
    * - Level
-     - Base (mW)
-     - Final (mW)
+     - Base
+     - Final
+     - eco1
+     - 950
    * - ``tl1_bank``, each copy
      - 64.2
-     - 64.5
+     - 64.6
+     - −
+     - 72.0
    * - ``tl1_hub``
-     - 24.4
-     - 24.9
+     - 24.5
+     - 25.0
+     - −
+     - 28.4
    * - ``naartjie_tl1``, with its partitions
-     - 285.0
-     - 286.7
+     - 284.9
+     - 287.1
+     - 287.1
+     - 320.2
    * - ``naartjie_tl1``, its own cells
-     - 3.6
+     - 3.5
+     - 3.7
+     - 3.7
      - 3.7
 
 The top's own cells are the total less the partitions' power.
@@ -938,7 +950,7 @@ The static drop limit of 3% per rail is shared out between the levels, because t
 add. The top takes 2%, measured from the bumps to the partitions' pins and its own cells, and
 each partition 1%, measured from its own M6 pins.
 
-.. list-table:: Static drop at the worst point, clean run at 7bd481a
+.. list-table:: Static drop at the worst point, clean run at c2f82ec
    :header-rows: 1
 
    * - Level and revision
@@ -949,31 +961,47 @@ each partition 1%, measured from its own M6 pins.
      - 2%
      - 1.52% (10.7 mV at ``u_bank0``)
      - 1.94% (13.6 mV at ``u_bank3``)
-   * - ``tl1_bank``, base
-     - 1%
-     - 0.73%
-     - 0.74%
-   * - ``tl1_hub``, base
-     - 1%
-     - 0.54%
-     - 0.46%
    * - ``naartjie_tl1``, final
      - 2%
      - 1.53% (10.7 mV at ``u_bank0``)
      - 1.95% (13.6 mV at ``u_bank3``)
+   * - ``naartjie_tl1``, eco1
+     - 2%
+     - 1.53% (10.7 mV at ``u_bank0``)
+     - 1.95% (13.6 mV at ``u_bank3``)
+   * - ``naartjie_tl1``, 950
+     - 2%
+     - 1.71% (12.0 mV at ``u_bank0``)
+     - 1.93% (13.5 mV at ``u_bank3``)
+   * - ``tl1_bank``, base
+     - 1%
+     - 0.73%
+     - 0.74%
    * - ``tl1_bank``, final
      - 1%
      - 0.73%
      - 0.74%
+   * - ``tl1_bank``, 950
+     - 1%
+     - 0.82%
+     - 0.83%
+   * - ``tl1_hub``, base
+     - 1%
+     - 0.55%
+     - 0.70%
    * - ``tl1_hub``, final
      - 1%
-     - 0.54%
-     - 0.47%
+     - 0.55%
+     - 0.71%
+   * - ``tl1_hub``, 950
+     - 1%
+     - 0.57%
+     - 0.61%
 
 A cell in a bank sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and 1.94% + 0.74% = 2.68% on
-``VSS`` in the base revision, and 2.26% and 2.69% in the final revision, inside the 3%. The
-project's split script, which divides the top's worst drop by layer, is not part of ``make
-signoff`` and was not run on the clean run at 7bd481a.
+``VSS`` in the base revision, 2.26% and 2.69% in the final revision and eco1, and 2.52% and
+2.76% in the grade, inside the 3%. The project's split script, which divides the top's worst
+drop by layer, is not part of ``make signoff`` and was not run on the clean run at c2f82ec.
 
 Pins and outline
 ----------------
@@ -1187,36 +1215,11 @@ figures, 8.94 mW per ``fakeram_256x128``, 2.24 mW per ``fakeram_32x46`` and 3.35
 ``fakeregfile_64x64``, because dynamic power scales with the clock. The static drop limit of 3%
 per rail is split as in section IR drop between levels, 2% for the top and 1% for each
 partition, and the bump plan is that of section Bump plan. The grade's power and drop figures
-are those of its own sign-off runs.
-
-.. list-table:: Power and static drop of the grade, clean run at c2f82ec
-   :header-rows: 1
-
-   * - Level
-     - Power at TT on the workload
-     - Drop on VDD
-     - Drop on VSS
-     - Limit
-   * - ``tl1_bank-950``
-     - 72.0 mW
-     - 5.71 mV (0.82%)
-     - 5.78 mV (0.83%)
-     - 1%
-   * - ``tl1_hub-950``
-     - 28.4 mW
-     - 3.97 mV (0.57%)
-     - 4.28 mV (0.61%)
-     - 1%
-   * - ``naartjie_tl1-950``
-     - 320.2 mW with the partitions
-     - 12.0 mV (1.71%)
-     - 13.5 mV (1.93%)
-     - 2%
-
-A cell in a bank sees at most 2.52% on VDD and 2.76% on VSS, within 3%. The top carries 48 VSS
-straps on M7 more than the final revision (specification, Speed grade 950 MHz), which a chip
-that reads the top's abstract sees only as M7 blockage over the banks. Every pin, supply pins
-included, is where the final revision has it.
+are those of its own sign-off runs, and sections Power of each level and IR drop between levels
+give them beside those of the other revisions. The top carries 48 VSS straps on M7 more than the
+final revision (specification, Speed grade 950 MHz), which a chip that reads the top's abstract
+sees only as M7 blockage over the banks. Every pin, supply pins included, is where the final
+revision has it.
 
 Spare cells
 -----------
