@@ -1009,7 +1009,7 @@ Pins and outline
 The die is 305.478 µm by 228.960 µm, fixed at RTL freeze (the specification's section RTL
 freeze). The top routes signals on M2 to M7 and power on M8 and M9, so the chip routes no
 wire across the block. The positions below are the pin centres that the top's floorplan
-places, measured from the die's lower left corner. Both revisions use them unchanged.
+places, measured from the die's lower left corner. Every revision uses them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1051,11 +1051,12 @@ The routed DEF declares ``VDD`` and ``VSS`` only as short stubs at the die edge,
 and M8, where the grid's straps end. The M9 straps that the bumps land on are special wires of
 the nets and are not declared as pins.
 
-Both revisions must keep every pin in the same place. The project's pin check compares two
+Every revision must keep every pin in the same place. The project's pin check compares two
 layouts of a level and fails on any difference in the outline or in any pin's shapes, layers or
 positions. It compares the routed DEF of every level, base against final, and the LEF abstracts
-of both partitions. In the clean run at 7bd481a it found 0 differences in each, over 520 pins in
-the bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the
+of both partitions, then the same for the grade against the final revision, and eco1's top
+against the final top. In the clean run at c2f82ec it found 0 differences in each, over 520 pins
+in the bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the
 check.
 
 The west street between banks 0 and 1 holds a repeater bay of 16 µm at its middle, from x 67.6
