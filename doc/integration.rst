@@ -1314,11 +1314,38 @@ in section Insertion delay.
 
 Every partition input but the clock drives one buffer that stands at its pin, and no later step
 buffers the wire from the pin to it, so a partition's view shows that buffer's input at each
-pin. In the clean run at 7bd481a the slow views show at most 0.99 fF at a bank's data input and
-1.28 fF at the hub's, and 1.6 fF at the bank's clock pin and 2.15 fF at the hub's. The top's own
-inputs have no such buffer. Its slow view shows up to 3.0 fF at a data input
-(``l2_fill_data[21]``) in the base revision and 2.4 fF in the final revision, and 9.8 fF at
-``clk`` and 8.9 fF at ``aclk`` (10.8 and 9.1 fF in the final revision).
+pin. The top's own inputs have no such buffer.
+
+.. list-table:: Input capacitance in the slow views, clean run at c2f82ec (fF)
+   :header-rows: 1
+
+   * - Level and revision
+     - Largest at a data input
+     - Clock pins
+   * - ``tl1_bank``, base
+     - 0.97 (``fill_data[215]``)
+     - 1.38 at ``clk``
+   * - ``tl1_bank``, final
+     - 1.08 (``fill_data[67]``)
+     - 2.27 at ``clk``
+   * - ``tl1_bank``, 950
+     - 1.05 (``fill_data[125]``)
+     - 1.76 at ``clk``
+   * - ``tl1_hub``, base and final
+     - 1.31 (``l2_fill_data[182]``)
+     - 2.53 at ``clk``
+   * - ``tl1_hub``, 950
+     - 1.28 (``l2_fill_data[122]``)
+     - 1.42 at ``clk``
+   * - ``naartjie_tl1``, base
+     - 2.23 (``l2_fill_data[158]``)
+     - 10.55 at ``clk``, 9.13 at ``aclk``
+   * - ``naartjie_tl1``, final and eco1
+     - 2.93 (``rst_n``)
+     - 9.99 at ``clk``, 8.84 at ``aclk``
+   * - ``naartjie_tl1``, 950
+     - 1.80 (``l2_fill_data[31]``)
+     - 10.50 at ``clk``, 8.89 at ``aclk``
 
 The committed constraints take the port budgets from the mean clock arrival through a helper
 of the sign-off installation, so they do not stand alone. For each clock the helper picks the
@@ -1343,144 +1370,110 @@ file, a failed session or a missing figure fails the case. ``make check-handoff-
 moves the bank's reset input delay 50 ps later in one standalone file, and the comparison must
 fail on that line.
 
-``make signoff`` builds the hand-off views and runs both checks. In the clean run at 7bd481a
-it built the views of every level of both revisions, all 24 cases passed, and the comparison
-failed the moved reset delay, as it must. The committed and the standalone constraints gave
-the slacks below alike to 0.01 ps in every case.
+``make signoff`` builds the hand-off views and runs both checks. In the clean run at c2f82ec it
+built the views of every level of base, final and the grade and of eco1's top, all 40 cases
+passed (24 of base and final, 4 of eco1 and 12 of the grade), and the comparison failed the
+moved reset delay, as it must. The committed and the standalone constraints gave the slacks
+below alike to 0.01 ps in every case. eco1 has no partitions of its own.
 
-.. list-table:: Comparison of the standalone constraints, clean run at 7bd481a, flow's extraction
+.. list-table:: Comparison of the standalone constraints, clean run at c2f82ec, flow's extraction, worst setup / worst hold (ps)
    :header-rows: 1
 
-   * - Level and revision
+   * - Level
      - Mode and corner
-     - Worst setup (ps)
-     - Worst hold (ps)
+     - Base
+     - Final
+     - eco1
+     - 950
      - Constraint lines compared
-   * - ``tl1_bank``, base
+   * - ``tl1_bank``
      - func, SS
-     - +99.07
-     - +29.51
+     - +106.37 / +24.07
+     - +93.99 / +29.68
+     - −
+     - +33.49 / +25.00
      - 1,564
-   * - ``tl1_bank``, base
+   * - ``tl1_bank``
      - func, FF
-     - +280.65
-     - +7.94
+     - +292.27 / +6.90
+     - +264.78 / +7.22
+     - −
+     - +222.43 / +9.13
      - 1,564
-   * - ``tl1_bank``, base
+   * - ``tl1_bank``
      - shift, SS
-     - +3,682.15
-     - +36.29
+     - +3,709.00 / +41.75
+     - +3,710.93 / +48.01
+     - −
+     - +3,708.43 / +26.04
      - 1,564
-   * - ``tl1_bank``, base
+   * - ``tl1_bank``
      - shift, FF
-     - +3,818.77
-     - +13.32
+     - +3,822.28 / +17.49
+     - +3,849.61 / +14.46
+     - −
+     - +3,847.93 / +13.40
      - 1,564
-   * - ``tl1_bank``, final
+   * - ``tl1_hub``
      - func, SS
-     - +93.63
-     - +23.78
-     - 1,564
-   * - ``tl1_bank``, final
+     - +71.54 / +30.78
+     - +71.54 / +30.78
+     - −
+     - +56.17 / +27.72
+     - 7,691
+   * - ``tl1_hub``
      - func, FF
-     - +274.70
-     - +5.43
-     - 1,564
-   * - ``tl1_bank``, final
+     - +261.87 / +7.43
+     - +261.87 / +7.43
+     - −
+     - +221.84 / +7.45
+     - 7,691
+   * - ``tl1_hub``
      - shift, SS
-     - +3,718.70
-     - +47.68
-     - 1,564
-   * - ``tl1_bank``, final
+     - +3,678.03 / +52.66
+     - +3,678.03 / +52.66
+     - −
+     - +3,668.91 / +48.43
+     - 7,691
+   * - ``tl1_hub``
      - shift, FF
-     - +3,855.72
-     - +15.33
-     - 1,564
-   * - ``tl1_hub``, base
+     - +3,811.50 / +16.45
+     - +3,811.50 / +16.45
+     - −
+     - +3,814.49 / +15.05
+     - 7,691
+   * - ``naartjie_tl1``
      - func, SS
-     - +97.67
-     - +34.69
-     - 7,691
-   * - ``tl1_hub``, base
-     - func, FF
-     - +261.36
-     - +7.23
-     - 7,691
-   * - ``tl1_hub``, base
-     - shift, SS
-     - +3,651.95
-     - +50.85
-     - 7,691
-   * - ``tl1_hub``, base
-     - shift, FF
-     - +3,806.38
-     - +17.89
-     - 7,691
-   * - ``tl1_hub``, final
-     - func, SS
-     - +97.67
-     - +34.69
-     - 7,691
-   * - ``tl1_hub``, final
-     - func, FF
-     - +261.36
-     - +7.23
-     - 7,691
-   * - ``tl1_hub``, final
-     - shift, SS
-     - +3,651.95
-     - +50.85
-     - 7,691
-   * - ``tl1_hub``, final
-     - shift, FF
-     - +3,806.38
-     - +17.89
-     - 7,691
-   * - ``naartjie_tl1``, base
-     - func, SS
-     - +15.45
-     - +41.89
+     - +4.66 / +25.44
+     - +13.80 / +32.79
+     - +12.05 / +32.20
+     - +8.42 / +25.81
      - 3,661
-   * - ``naartjie_tl1``, base
+   * - ``naartjie_tl1``
      - func, FF
-     - +133.39
-     - +15.55
+     - +136.15 / +12.42
+     - +132.33 / +13.63
+     - +132.81 / +11.47
+     - +104.68 / +8.73
      - 3,661
-   * - ``naartjie_tl1``, base
+   * - ``naartjie_tl1``
      - shift, SS
-     - +680.50
-     - +41.89
+     - +626.14 / +25.44
+     - +651.92 / +32.79
+     - +652.91 / +32.20
+     - +558.97 / +25.81
      - 3,657
-   * - ``naartjie_tl1``, base
+   * - ``naartjie_tl1``
      - shift, FF
-     - +805.73
-     - +15.55
-     - 3,657
-   * - ``naartjie_tl1``, final
-     - func, SS
-     - 0.00
-     - +41.14
-     - 3,661
-   * - ``naartjie_tl1``, final
-     - func, FF
-     - +91.60
-     - +15.70
-     - 3,661
-   * - ``naartjie_tl1``, final
-     - shift, SS
-     - +695.61
-     - +41.14
-     - 3,657
-   * - ``naartjie_tl1``, final
-     - shift, FF
-     - +790.39
-     - +15.70
+     - +786.06 / +12.42
+     - +790.97 / +13.63
+     - +791.32 / +13.40
+     - +739.57 / +9.84
      - 3,657
 
 These sessions read the flow's own extraction, not the sign-off command's, so their slacks
 differ from the sign-off figures by a few ps. The base top's setup at SS in functional mode
-is +15.45 ps here against +19.2 ps at sign-off. The final top's 0.00 ps at SS is the time
-that the scan lockup latch borrows (section Port budgets).
+is +4.66 ps here against +7.8 ps at sign-off.
 
 To regenerate the views and check them::
 
