@@ -1487,7 +1487,7 @@ Known limits and open items
 The project's pending list, ``tb/pending``, holds only the locked row ``*`` of the testbench,
 which is locked for the 950 MHz grade, and ``make signoff`` counts a run that ends SIGNOFF OPEN
 as failed, so base, final and eco1 keep nothing pending. Nothing was pending in the clean run at
-4ba898e. The items below are the limits that remain, from the sign-off reports and the layout's
+c2f82ec. The items below are the limits that remain, from the sign-off reports and the layout's
 logs. None is waived.
 
 .. list-table::
@@ -1502,10 +1502,10 @@ logs. None is waived.
        The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` are
        fitted by hand and left to sign-off, since the flow reads them far from sign-off.
      - about 5 ps at FF at the hub's ``au_quad`` inputs. Setup at ``l2_req_valid`` −13.6 ps
-       (base) and −16.2 ps (final) in the flow's final report, where sign-off passes both
-       tops (+7.8 and +13.1 ps worst)
+       (base), −16.4 ps (final), −15.7 ps (eco1) and −34.5 ps (950) in the flow's final
+       report, where sign-off passes every top (table Worst paths of the top)
      - run 2 of the run record Clock trunk of the top and closure of the final revision, and
-       the clean run at 4ba898e, ``naartjie_tl1``
+       the clean run at c2f82ec, ``naartjie_tl1``
    * - Mutants survive at every level within the bars of 85% of the full draw and 70% of the
        control draw: bank 3 and 12, hub 12 and the top's 13, which inverts the window register
        file's write clock. None changes anything at the ports under the specification's rules
@@ -1539,7 +1539,7 @@ logs. None is waived.
    * - The top's supply pins are stubs at the die edge, and the M9 straps are not declared
        as pins. The sign-off drop analysis feeds the bump plan's points directly.
      - 400 source points a rail
-     - clean run at 7bd481a, ``naartjie_tl1``
+     - clean run at c2f82ec, ``naartjie_tl1``
 
 The final top's slew at a bank's fill input and the final revision's flat hold miss, open in
 release 1.0 (commit 50769e1), were closed by the partitions' pin buffers and the top's clock
