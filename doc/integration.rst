@@ -23,9 +23,9 @@ The clock, budget, power and hand-off figures in these notes come from the clean
 clean checkout of commit c2f82ec with an empty build folder. It built every level of base,
 final, eco1 and the 950 MHz grade to GDS, ran the sign-off command on each, ran the project's own
 checks of each revision, the pin checks and the hand-off, and ended after 11,421 s. The released
-levels of base, final and eco1 built byte for byte as in release 1.2. ``scripts/integration/collect.py``
-prints every figure of these tables from the run's build folder and fails on any output that is
-missing.
+levels of base, final and eco1 built byte for byte as in release 1.2. The figures of every table
+that names this run are printed from its build folder by ``scripts/integration/collect.py``,
+which fails on any output that is missing.
 
 .. list-table::
    :header-rows: 1
