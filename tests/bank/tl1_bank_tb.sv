@@ -3,6 +3,8 @@ module tl1_bank_tb;
 
   localparam bit SECTORED = tl1_rev_pkg::SECTORED;
   localparam int MAX_CYCLES = 400000;
+  localparam int CHUNKS = 1 << CHUNK_W;
+  localparam int IDLE_SPELLS [4] = '{1, 3, 12, 80};
 
   typedef struct packed {
     logic [SET_W-1:0]   set;
@@ -692,6 +694,55 @@ module tl1_bank_tb;
     end
   endtask
 
+  // reads right after cycles in which the bank was idle: a line is allocated and filled, then each
+  // of its chunks is looked up after an idle spell, and a new line of the set takes the next way
+  task automatic test_idle_reads();
+    reset_all();
+    delay_min = 1;
+    delay_max = 4;
+    foreach (IDLE_SPELLS[k]) begin
+      int     set;
+      longint tag;
+      int     hits_before;
+      int     misses_before;
+      int     sector_misses_before;
+      int     requests_before;
+      set = 12 + k;
+      tag = 64'h5_0000 + 16 * k;
+      hits_before = hits;
+      misses_before = misses;
+      sector_misses_before = sector_misses;
+      quad_begin();
+      for (int c = 0; c < CHUNKS; c += 2) quad_add(set, tag, c);
+      quad_end();
+      wait_idle("idle reads: fill");
+      for (int c = 0; c < CHUNKS; c++) begin
+        step(IDLE_SPELLS[k]);
+        lookup(set, tag, c);
+        step();
+      end
+      wait_idle("idle reads: lookups");
+      expect_count($sformatf("idle reads after %0d cycles: misses", IDLE_SPELLS[k]), misses - misses_before, 1);
+      expect_count($sformatf("idle reads after %0d cycles: sector misses", IDLE_SPELLS[k]),
+                   sector_misses - sector_misses_before, SECTORED ? SECTORS - 1 : 0);
+      expect_count($sformatf("idle reads after %0d cycles: hits", IDLE_SPELLS[k]), hits - hits_before,
+                   CHUNKS + (SECTORED ? 0 : SECTORS - 1));
+      requests_before = request_log.size();
+      step(IDLE_SPELLS[k]);
+      lookup(set, tag + 1, 3);
+      wait_idle("idle reads: second line");
+      expect_request(requests_before, set, tag + 1, 1, line_mask(1));
+      step(IDLE_SPELLS[k]);
+      lookup(set, tag + 1, 2);
+      step(IDLE_SPELLS[k]);
+      lookup(set, tag, 5);
+      wait_idle("idle reads: both lines");
+      expect_count($sformatf("idle reads after %0d cycles: misses at the end", IDLE_SPELLS[k]), misses - misses_before, 2);
+      expect_count($sformatf("idle reads after %0d cycles: hits at the end", IDLE_SPELLS[k]), hits - hits_before,
+                   CHUNKS + 2 + (SECTORED ? 0 : SECTORS - 1));
+    end
+  endtask
+
   // invalidation clears every line, and the L2 may then change
   task automatic test_invalidate();
     reset_all();
@@ -778,6 +829,7 @@ module tl1_bank_tb;
     if (test == "all" || test == "queue") test_queue_stall();
     if (test == "all" || test == "full") test_queue_full_idle();
     if (test == "all" || test == "isolation") test_fill_isolation();
+    if (test == "all" || test == "idle") test_idle_reads();
     if (test == "all" || test == "invalidate") test_invalidate();
     if (test == "all" || test == "reset") test_reset_in_traffic();
     if (test == "all" || test == "random") test_random(3000);

@@ -11,6 +11,8 @@ module tl1_hub_tb;
     logic [SEQ_W-1:0]   seq;
   } lookup_t;
 
+  localparam int IDLE_SPELLS [4] = '{1, 3, 12, 80};
+
   // clock and reset
   real  period_ns = 1.176;
   logic clk = 1'b0;
@@ -738,6 +740,32 @@ module tl1_hub_tb;
     drain();
     check(bank_misses[0] + bank_misses[1] + bank_misses[2] + bank_misses[3] - misses_before == 64, "lines survived the invalidation");
     $display("step invalidate: %0d quads returned", delivered_count);
+
+    // window reads after idle spells: quads written one at a time after the window was idle, then
+    // entries that wait behind a held head and are read only once the banks release their data
+    foreach (IDLE_SPELLS[k]) begin
+      sent_before = delivered_count;
+      for (int n = 0; n < 4; n++) begin
+        wait_cycles(IDLE_SPELLS[k]);
+        send_queue.push_back(distinct_quad(n + 1));
+        wait_cycles(1);
+      end
+      drain();
+      check(delivered_count - sent_before == 4, $sformatf("window after %0d idle cycles: %0d quads returned",
+                                                          IDLE_SPELLS[k], delivered_count - sent_before));
+      hold_reads = 1'b1;
+      repeat (6) begin
+        send_queue.push_back(distinct_quad(4));
+      end
+      wait_cycles(IDLE_SPELLS[k] + 40);
+      check(status_in_flight == 8'd6, $sformatf("window held for %0d cycles: %0d quads in flight", IDLE_SPELLS[k],
+                                                status_in_flight));
+      hold_reads = 1'b0;
+      drain();
+      check(delivered_count - sent_before == 10, $sformatf("window held for %0d cycles: %0d quads returned",
+                                                           IDLE_SPELLS[k], delivered_count - sent_before));
+    end
+    $display("step window idle: %0d quads returned", delivered_count);
 
     // reset in mid-traffic, with a quad presented in the first cycle after it
     filter_stall_percent = 20;
