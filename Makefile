@@ -10,6 +10,7 @@ include scripts/flat_timing/rules.mk
 include scripts/handoff/rules.mk
 include eco/rules.mk
 include stepping/rules.mk
+include tools/stepping.mk
 include scripts/eco/rules.mk
 
 SIGNOFF ?= signoff
