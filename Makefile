@@ -6,6 +6,7 @@ include tools/synth.mk
 -include tools/layout.mk
 -include tools/handoff.mk
 include tools/checks.mk
+include tools/power.mk
 include scripts/flat_timing/rules.mk
 include scripts/handoff/rules.mk
 include eco/rules.mk
