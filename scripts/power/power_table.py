@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import sys
 import tomllib
@@ -110,6 +111,14 @@ def level_summary(args):
     if not report_path.exists():
         raise TableError(f"{report_path} is missing")
     report = json.loads(report_path.read_text())
+    # the sign-off run must have judged the layout that was simulated
+    recorded = report.get("inputs", {}).get(args.layout)
+    if recorded is None:
+        raise TableError(f"{report_path} names no {args.layout}")
+    if not Path(args.layout).exists():
+        raise TableError(f"{args.layout} is missing")
+    if hashlib.sha256(Path(args.layout).read_bytes()).hexdigest() != recorded:
+        raise TableError(f"{args.layout} is not the layout that {signoff} judged")
     power = report.get("figures", {}).get("power_mw")
     if power is None:
         raise TableError(f"{report_path} has no power_mw")
@@ -192,6 +201,7 @@ def main():
     level.add_argument("--run", required=True, help="folder of the project's idle run")
     level.add_argument("--signoff", required=True, help="folder of the sign-off run")
     level.add_argument("--config", required=True, help="sign-off configuration of the level")
+    level.add_argument("--layout", required=True, help="the level's routed DEF, as the sign-off report names it")
     level.add_argument("--partition", action="append", default=[], help="CELL=FOLDER of a partition's run")
     revisions = commands.add_parser("revisions", help="levels side by side over revisions")
     revisions.add_argument("--folder", required=True, help="folder that holds LEVEL-REVISION/summary.json")
