@@ -77,7 +77,8 @@ $(power_dir)/$(1)-$(2)/summary.json: $(call power_netlists,$(1),$(2)) $(scan_cel
 	  --scope $(power_bench_$(1))/$(power_instance_$(1)) --pins $(power_dir)/$(1)-$(2)/unreached.txt
 	@python3 scripts/power/power_table.py level --level $(1) --revision $(2) --run $(power_dir)/$(1)-$(2) \
 	  --signoff $(call power_signoff,$(1),$(2)) --config signoff/$(1).toml --layout build/$(1)-$(2)/layout/final.def \
-	  $(foreach part,$(power_partitions_$(1)),--partition $(part)=$(power_dir)/$(part)-$(2)) > /dev/null
+	  $(foreach part,$(power_partitions_$(1)),--partition $(part)=$(power_dir)/$(part)-$(2)) \
+	  > $(power_dir)/$(1)-$(2)/table.log || { cat $(power_dir)/$(1)-$(2)/table.log; exit 1; }
 
 idle-power-$(1)-$(2): $(power_dir)/$(1)-$(2)/summary.json
 	@cat $(power_dir)/$(1)-$(2)/table.txt
