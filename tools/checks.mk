@@ -8,8 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 checks_dir := build/checks
 checks_levels := tl1_bank tl1_hub naartjie_tl1
 checks_revisions := base final
-# the speed grades have the four-state run and the routed scan shift too
-checks_grades := 950
+# every revision and speed grade has the four-state run and the routed scan shift
+checks_routed_revisions := $(REVISIONS) $(GRADES)
 
 # four-state run: both resets from an unknown start, then quads and AXI4-Lite accesses
 fourstate_models := models/ICGx1_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv \
@@ -19,7 +19,7 @@ fourstate_sim = poppy sim --timescale 1ns/1ps --seed 1 --top fourstate_tb \
 
 # a run passes only where the simulator ends cleanly and the bench reports its pass
 define fourstate_rules
-fourstate-$(1):
+fourstate-$(1): $(call design_files,naartjie_tl1,$(1))
 	@mkdir -p $(checks_dir)/fourstate
 	@$$(call fourstate_sim,$$(call design_files,naartjie_tl1,$(1)),$(checks_dir)/fourstate/$(1).log); \
 	  status=$$$$?; grep -E '^(fourstate: |ERROR|FATAL)' $(checks_dir)/fourstate/$(1).log; \
@@ -30,7 +30,7 @@ fourstate-$(1):
 .PHONY: fourstate-$(1)
 endef
 
-$(foreach revision,$(checks_revisions) $(checks_grades),$(eval $(call fourstate_rules,$(revision))))
+$(foreach revision,$(checks_routed_revisions),$(eval $(call fourstate_rules,$(revision))))
 
 fourstate: $(foreach revision,$(checks_revisions),fourstate-$(revision))
 
@@ -82,13 +82,13 @@ scan_macros_naartjie_tl1 := $(scan_macros_tl1_bank) $(scan_macros_tl1_hub)
 define scan_shift_command
 rm -rf $(2) && mkdir -p $(2) && \
   { python3 scripts/scan_shift/scan_chains.py --top $(1) --include $(2)/chains.svh $(3) > $(2)/chains.txt \
-    || { cat $(2)/chains.txt; echo "scan shift $(1): FAIL, chains not traced"; exit 1; }; } && \
+    || { cat $(2)/chains.txt; echo "scan shift $(notdir $(2)): FAIL, chains not traced"; exit 1; }; } && \
   { poppy sim -nospecify --timescale 1ns/1ps --seed 1 --top scan_shift_tb -I $(2) \
       $(scan_cells) $(4) $(3) scripts/scan_shift/scan_shift_tb.sv > $(2)/shift.log 2>&1; \
     status=$$?; grep -E '^scan_shift: ' $(2)/shift.log; \
     if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(2)/shift.log; then \
-      grep -E '^(ERROR|FATAL)' $(2)/shift.log | head -10; echo "scan shift $(1): FAIL"; exit 1; fi; \
-    echo "scan shift $(1): PASS"; }
+      grep -E '^(ERROR|FATAL)' $(2)/shift.log | head -10; echo "scan shift $(notdir $(2)): FAIL"; exit 1; fi; \
+    echo "scan shift $(notdir $(2)): PASS"; }
 endef
 
 define scan_shift_rules
@@ -110,7 +110,7 @@ scan-shift-routed-$(1)-$(2): $(foreach part,$(scan_parts_$(1)),$(call routed_net
 .PHONY: scan-shift-routed-$(1)-$(2)
 endef
 
-$(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions) $(checks_grades),$(eval $(call scan_shift_routed_rules,$(level),$(revision)))))
+$(foreach level,$(checks_levels),$(foreach revision,$(checks_routed_revisions),$(eval $(call scan_shift_routed_rules,$(level),$(revision)))))
 
 scan-shift: $(foreach level,$(checks_levels),$(foreach revision,$(checks_revisions),scan-shift-$(level)-$(revision)))
 
