@@ -5,16 +5,19 @@ flat_timing_dir := build/flat
 flat_timing_cases := tests/cases/flat_timing
 flat_timing = python3 scripts/flat_timing/flat_timing.py
 
-flat-timing-base:
-	$(flat_timing) --revision base --out $(flat_timing_dir)
+# every revision from its routed levels, a speed grade with its own constraints
+flat_timing_sdc = $(if $(filter $(GRADES),$(1)),$(foreach mode,func shift,--sdc $(mode)=$(call mode_sdc,naartjie_tl1,$(1),$(mode))))
+flat_timing_out = $(flat_timing_dir)$(if $(filter-out base,$(1)),-$(1))
+flat_timing_inputs = $(foreach level,$(LEVELS),build/$(level)-$(1)/layout/final.v build/$(level)-$(1)/layout/final.spef)
 
-flat-timing-final:
-	$(flat_timing) --revision final --out $(flat_timing_dir)-final
+define flat_timing_rules
+flat-timing-$(1): $(call flat_timing_inputs,$(1))
+	$(flat_timing) --revision $(1) $(call flat_timing_sdc,$(1)) --out $(call flat_timing_out,$(1))
 
-# the 950 MHz grade, with its own constraints
-flat-timing-950:
-	$(flat_timing) --revision 950 --sdc func=constraints/naartjie_tl1-950.func.sdc --sdc shift=constraints/naartjie_tl1-950.shift.sdc \
-	  --out $(flat_timing_dir)-950
+.PHONY: flat-timing-$(1)
+endef
+
+$(foreach revision,$(REVISIONS) $(GRADES),$(eval $(call flat_timing_rules,$(revision))))
 
 flat-timing: flat-timing-base
 
@@ -22,7 +25,7 @@ flat-timing: flat-timing-base
 # without u_bank3 on the missing partition, the top's parasitics without the net of flt_ready
 # on its bare driver, and the top's parasitics with 200 fF added to flt_tag[9] on the port's slew
 # and its driver's load
-flat-timing-fails:
+flat-timing-fails: $(call flat_timing_inputs,base)
 	@rm -rf $(flat_timing_dir)/cases
 	@mkdir -p $(flat_timing_dir)/cases/no_bank3 $(flat_timing_dir)/cases/no_net $(flat_timing_dir)/cases/loaded_net
 	@sed -f $(flat_timing_cases)/drop_bank3.sed build/naartjie_tl1-base/layout/final.v \
@@ -58,4 +61,4 @@ flat-timing-fails:
 	    echo "flat timing failed the parasitics with flt_tag[9] loaded, as it must"; \
 	  else echo "flat timing did not fail the parasitics with flt_tag[9] loaded"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-base flat-timing-final flat-timing-950 flat-timing-fails
+.PHONY: flat-timing flat-timing-fails

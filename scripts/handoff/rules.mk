@@ -1,14 +1,23 @@
 # the hand-off's standalone constraints against the project's own, on every level, revision and
-# mode at the slow and fast corners, as make handoff left them, and the comparison on its failing
-# input
+# mode at the slow and fast corners, and the comparison on its failing input
 
 handoff_check_dir := build/handoff/check
 check_handoff_sdc = python3 scripts/handoff/check_sdc.py
 
-check-handoff-sdc:
-	$(check_handoff_sdc) --out $(handoff_check_dir)
-	$(check_handoff_sdc) --levels naartjie_tl1 --revisions eco1 --out $(handoff_check_dir)-eco1
-	$(check_handoff_sdc) --revisions 950 --out $(handoff_check_dir)-950
+# each revision in a folder of its own; eco1 has only its top, on the final partitions' views
+handoff_check_levels = $(if $(filter eco1,$(1)),naartjie_tl1,$(LAYOUT_LEVELS))
+handoff_check_out = $(handoff_check_dir)$(if $(filter-out base,$(1)),-$(1))
+
+define handoff_check_rules
+check-handoff-sdc-$(1): $(foreach level,$(call handoff_check_levels,$(1)),handoff-$(level)-$(1))
+	$(check_handoff_sdc) --levels $(call handoff_check_levels,$(1)) --revisions $(1) --out $(call handoff_check_out,$(1))
+
+.PHONY: check-handoff-sdc-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS) eco1,$(eval $(call handoff_check_rules,$(revision))))
+
+check-handoff-sdc: $(foreach revision,$(HANDOFF_REVISIONS) eco1,check-handoff-sdc-$(revision))
 
 # the bank's functional constraints at SS with the reset's input delay 50 ps later must fail
 handoff_case := tests/cases/handoff_port_delay.sed
