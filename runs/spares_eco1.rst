@@ -120,10 +120,10 @@ while the register joined the nearest chain; it joins the shortest chain, whose 
 flip-flop stands on the earlier clock of a counter's gated leaf, and two spare buffers on the
 register's scan input took its hold from −9.2 ps to +8.5 ps in the flow.
 
-The change therefore holds the base layers and M8 and M9 with V7 to V9, and redraws signal
-wires on M1 to M7. The aim of holding M5 and above was missed: the counters' event and
-forced-update nets, which the change must tap or take a pin off, run on M5 to M7 across the
-register file's strip.
+The change was therefore routed with M1 to M7 free and the base layers, M8 and M9 with V7 to
+V9 held; the masks show that it redrew M2 to M7 and V1 to V6 (section Masks). The aim of
+holding M5 and above was missed: the counters' event and forced-update nets, which the change
+must tap or take a pin off, run on M5 to M7 across the register file's strip.
 
 Clean run
 ---------
@@ -417,12 +417,107 @@ hold +7.4 ps at FF and +30.8 ps at SS, port skew 33.8 ps at SS against 58.8, and
 slew, capacitance or fanout limit, against +13.8 ps, +7.4 ps, +30.8 ps and 34.3 ps for the
 final revision.
 
+Frozen table against the masks
+------------------------------
+
+The frozen table of release 1.2 held V7 to V9, M8, M9 and Pad, although the mask comparison
+finds M1 unchanged as well, and its ``except`` entry ``spare_c*_sdfhx1_*`` let a change of any
+spare flip-flop of the top through. The table now holds M1 too, and its ``except`` names only
+``spare_c003_sdfhx1_0``, the spare that became the FREEZE register, and that register's name in
+the patched netlist, ``u_register_file.freeze_q$_SDFFE_PP0P_``. The sign-off command ran with
+``--only frozen`` on the same layout of eco1 (routed DEF SHA-256 ``85989f1c87135d5c...``):
+
+::
+
+   pass clock_tree: 0 changes
+   fail layer/M1: 129 changes: _00263_ (VIA12 new at 11.205 221.589), _00734_ (VIA12 gone from 26.919 220.473), _00741_ (VIA12 new at 47.493 220.275), _00745_ (VIA12 gone from 8.775 169.641), _00749_ (VIA12 new at 8.451 170.865) and 124 more
+   pass layer/V7: 0 changes
+   pass listed: 0 frozen.except names that match no change
+   note: clock_tree: frozen.except allows 2 changes
+   figures: cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=230
+
+Every change on M1 is an M1 to M2 via. Neither DEF holds an M1 wire in its nets, and between
+the two the change's route added 199 vias ``VIA12`` and took away 188, on the change's 115 nets
+and on 27 nets that the router moved. Each lands on a cell's M1 pin, and its M1 shape
+(0.018 by 0.022 µm) lies within the pin, so the M1 mask is equal while the layout's M1 layer is
+not. A spare's pins are on M1, so no change on the spares can connect one without such a via.
+The item stands in ``tb/pending`` with its figure and cause, and the table keeps M1. A whole
+run of the sign-off command on eco1 with the new table, on the same build, ended in 1,817 s:
+
+::
+
+   SIGNOFF OPEN naartjie_tl1-eco1 (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+Setup (+9.7 ps) and hold (+10.6 ps) read as in the clean run.
+
+.. list-table:: eco1's frozen check before and after
+   :header-rows: 1
+
+   * - Table
+     - ``except``
+     - ``layers``
+     - Result
+   * - Release 1.2
+     - ``spare_c*_sdfhx1_*``, ``u_register_file.freeze_q$*``
+     - V7, M8, V8, M9, V9, Pad
+     - pass
+   * - Now
+     - ``spare_c003_sdfhx1_0``, ``u_register_file.freeze_q$_SDFFE_PP0P_``
+     - M1, V7, M8, V8, M9, V9, Pad
+     - open, ``layer/M1`` 129 changes
+
+Spares counted by their connections
+-----------------------------------
+
+The floorplan check and the SLVT share counted every cell named ``spare_`` as a spare, so
+eco1's reports gave 365 spares and no used one. Both now take a spare as used once its output
+drives a load, and count it with the logic. A spare tie cell is used only where it drives more
+than the free spares' inputs. The floorplan check prints each used spare with the net it
+drives, and counts a used spare flip-flop among the flip-flops that the chains must cover.
+Given the start layout (``--start``), it also finds a spare that the change renamed, by its
+cell and place. Its failing case in ``make check-cases`` is a bank in which a spare gate and a
+spare flip-flop drive logic: the check lists both as used and fails the chains' coverage, 3 of
+4 flip-flops, which it passed before.
+
+.. list-table:: Spares of the routed layouts, floorplan check
+   :header-rows: 1
+
+   * - Layout
+     - Placed (scan flip-flops)
+     - Used
+     - Left (scan flip-flops)
+   * - ``naartjie_tl1`` final, base and 950 MHz
+     - 366 (12)
+     - 0
+     - 366 (12)
+   * - ``naartjie_tl1-eco1``
+     - 365 (11) by name, 366 (12) with the final top as start
+     - 25, and 26 with the start
+     - 340 (11)
+   * - ``tl1_bank``, every revision
+     - 276 (12)
+     - 0
+     - 276 (12)
+   * - ``tl1_hub`` base and final
+     - 598 (26)
+     - 0
+     - 598 (26)
+   * - ``tl1_hub`` 950 MHz
+     - 575 (25)
+     - 0
+     - 575 (25)
+
+Every check item of the released layouts reads as before. The SLVT share of eco1's routed
+netlist reads 746 of 13,341 logic cells (5.6%) with 340 spare cells, where it read 746 of
+13,316 with 365.
+
 Not run or not checked
 ----------------------
 
 - The plan's taps rest on simulation; the equiv and rtl checks are what prove the change.
-- The spares that eco1 used keep their ``spare_`` names, so the SLVT and floorplan reports of
-  eco1 count 25 of them among the spares.
+- The floorplan check of eco1 in ``make signoff`` reads eco1's DEF alone, so the spare that
+  became the FREEZE register, which took a register's name, is not among its 365 placed and 25
+  used spares. The spares left, 340, are the same either way.
 - No proof covers the four mutant survivors that the record Bench checks for the surviving
   mutants argues in its section Survivors of the clean run; those arguments rest on the
   specification's rules for the partitions' inputs.
