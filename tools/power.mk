@@ -65,7 +65,7 @@ $(power_dir)/$(1)-$(2)/summary.json: $(call power_netlists,$(1),$(2)) $(scan_cel
   $(foreach part,$(power_partitions_$(1)),$(power_dir)/$(part)-$(2)/summary.json)
 	@rm -rf $(power_dir)/$(1)-$(2)
 	@mkdir -p $(power_dir)/$(1)-$(2)
-	@poppy sim -nospecify --timescale 1ns/1ps --seed 1 --top $(power_bench_$(1)) \
+	@poppy sim -nospecify --threads $(POWER_THREADS) --timescale 1ns/1ps --seed 1 --top $(power_bench_$(1)) \
 	  $(scan_cells) $(power_models_$(1)) $(call power_netlists,$(1),$(2)) scripts/power/$(power_bench_$(1)).sv \
 	  +settle=$(POWER_SETTLE_CYCLES) +window=$(POWER_WINDOW_CYCLES) +vcd=$(power_dir)/$(1)-$(2)/idle.vcd \
 	  > $(power_dir)/$(1)-$(2)/sim.log 2>&1; \
