@@ -47,7 +47,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # address unit
 set_input_delay {*}$outside -max $arrive [get_ports {au_valid au_quad}]
-set_input_delay {*}$outside -min 0 [get_ports {au_valid au_quad}]
+# the top launches these inputs from its mean clock arrival, which at FF with the early derate
+# stands about 50 ps before the hub's registers, so the hub holds them from 50 ps before its edge
+set_input_delay {*}$outside -min -50 [get_ports {au_valid au_quad}]
 set_output_delay {*}$outside -max $leave [get_ports au_ready]
 set_output_delay {*}$outside -min 0 [get_ports au_ready]
 
