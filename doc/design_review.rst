@@ -455,10 +455,10 @@ the title and section of its run record. Where a row's run does not exist, the r
        stands about 50 ps before the hub's registers. The top's hold repair ran out of rows
        for the buffers on 193 ``au_quad`` paths into the hub, and sign-off read -24 ps at FF.
      - high
-     - The hub's layout repairs those inputs' hold as if they arrived 50 ps before its edge;
-       its sign-off constraints stay as they are (Layout of the grade).
-     - The slack check of ``naartjie_tl1-950`` at FF, and the electrical check of
-       ``tl1_hub-950``
+     - The hub's constraints of the grade give those inputs a minimum input delay of -50 ps,
+       so that its layout pads them and its sign-off judges them (Layout of the grade).
+     - The slack checks of ``naartjie_tl1-950`` and ``tl1_hub-950`` at FF, and the electrical
+       check of ``tl1_hub-950``
    * - G8
      - A scan chain of the top was turned by the distance from its scan input alone, so one
        chain of the grade's top ended in the AXI4-Lite front end, 17 buffers from its scan

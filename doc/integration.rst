@@ -1206,6 +1206,16 @@ of section Port budgets, and so are the budgets in shift mode.
      - not timed
      - constant in each mode
 
+The grade's hub has one hold budget of its own. Its constraints give ``au_valid`` and
+``au_quad`` a minimum input delay of -50 ps, so these inputs may change up to 50 ps before the
+clock edge reaches the hub's reference register. The top launches them from its own mean clock
+arrival, which at FF, with the early derate on the launch and the late one on the hub's clock
+pin, stands about 50 ps before the hub's registers. The hub's layout pads these paths for that
+time, and its sign-off judges their hold against it. A top that places the grade's hub may rely
+on this budget, which the hub's standalone constraints in the hand-off carry. Every other input
+of the hub keeps the minimum delay of zero, as do the final revision's hub and every input of
+the top.
+
 The grade's bank is the final revision's synthesized netlist laid out at the grade's
 constraints, and its hub and top are synthesized again at the grade's period, so its netlists,
 parasitics and timing views are its own. ``make handoff`` gathers them in

@@ -1354,9 +1354,9 @@ The top's own inputs from the address unit reach the hub's registers launched fr
 mean clock arrival. With the early derate that launch stands about 50 ps before the hub's own
 registers at FF, so the top must add delay on every ``au_quad`` and ``au_valid`` path into the
 hub, and its repair ran out of rows for those buffers (sign-off read -24 ps on ``au_quad``).
-The hub's layout therefore repairs the hold of those inputs as if they arrived 50 ps before its
-edge. Its sign-off keeps the constraints, in which they arrive at the edge. Padding every short
-path of the hub to 35 ps instead put 253 ps slews on the L2 link's buffers.
+The hub's constraints of the grade therefore give those inputs a minimum input delay of -50 ps,
+so that the hub's layout pads them for the 50 ps and its sign-off judges their hold against it.
+Padding every short path of the hub to 35 ps instead put 253 ps slews on the L2 link's buffers.
 
 At the top, synthesis takes 85 ps of setup uncertainty in place of the constraints' 35 ps.
 With 35 ps it built each event counter's carry as a chain of some twenty OR gates, which its
