@@ -666,6 +666,24 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,394.2 routed
+   * - Grade 950, the hub's address unit budget in its constraints
+     - ``tl1_hub`` 950
+     - GDS, SIGNOFF PASS; files as at c2f82ec
+     - +70.2
+     - 0
+     - +7.5 (FF)
+     - 9 edges at global route, 0 markers after the detailed route
+     - 0 markers
+     - 4,495.5 routed
+   * - Grade 950, the hub's address unit budget in its constraints
+     - ``naartjie_tl1`` 950
+     - GDS, SIGNOFF PASS; files as at c2f82ec
+     - +14.4
+     - 0
+     - +3.4 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,394.2 routed
 
 Records
 -------

@@ -337,7 +337,84 @@ Not run or not closed
   not run again: the release runs of release 1.2 stand for base, final and eco1, whose netlists
   and layouts are the same files.
 - The grade's top keeps +3.4 ps of hold at FF and +14.4 ps of setup at SS, the thinnest margins
-  of any level; the hub's padding of the address unit's inputs is a layout margin, which the
-  hub's own sign-off does not see.
+  of any level. The hub's padding of the address unit's inputs was a layout margin that the
+  hub's own sign-off did not see, until the budget moved into the hub's constraints (section
+  Hold budget of the address unit's inputs).
 - The grade's top mutants keep the top's survivor 13 (the window register file's write clock
   inverted), argued as in release 1.2 (run record "Bench checks for the surviving mutants").
+
+Hold budget of the address unit's inputs
+----------------------------------------
+
+The hub's layout repaired ``au_valid`` and ``au_quad`` for hold as if they arrived 50 ps before
+its edge, because the top launches them from its own mean clock arrival, about 50 ps before the
+hub's registers at FF, and relies on the hub for that time (design review, row G7). That budget
+stood in the hub's layout settings of the grade alone, so the hub's sign-off and its standalone
+hand-off constraints kept a minimum input delay of 0 and never judged it. The hub's functional
+constraints of the grade now give those two ports a minimum input delay of -50 ps, and the
+layout settings no longer change the constraints.
+
+The layout had read the same budget before, so ``make layout-tl1_hub-950 views-tl1_hub-950`` and
+``make layout-naartjie_tl1-950`` (8 layout threads) gave the same files: the hub's synthesized
+netlist, routed DEF and netlist, abstract and three timing views are byte-identical, and so is
+the top's netlist, which synthesis also built again because the checkout is newer than the
+build. The top's global placement ran again, because the hub's views had been written anew, and
+gave the same database, so every later stage of the top found its inputs unchanged. Only the GDS
+files differ, in the time stamps that they carry. The sign-off command then ran on each level in
+an output folder of its own, without ``--record``, and both ended ``SIGNOFF PASS`` (29 and 30
+passed) with the release figures. The hub's run now judges the budget, and its worst path from
+these inputs at FF reads:
+
+::
+
+    slack  min  hold  0.009528  u_input.u_head.q[64]$_DFF_P_/D  au_quad[64]
+
+.. list-table:: Sign-off in functional mode before and after the change
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Budget in the constraints
+   * - Hub setup at SS (ps)
+     - +70.2
+     - +70.2
+   * - Hub hold at FF (ps)
+     - +7.5
+     - +7.5
+   * - Hub hold from ``au_valid`` and ``au_quad`` at FF (ps)
+     - +59.5, at a minimum delay of 0
+     - +9.5, at -50 ps
+   * - Top setup at SS (ps)
+     - +14.4
+     - +14.4
+   * - Top hold at FF (ps)
+     - +3.4
+     - +3.4
+   * - Top hold from ``au_quad`` into the hub at FF (ps)
+     - +30.6
+     - +30.6
+   * - Hub ``synth/synth.v``, first 16 hex digits of SHA-256
+     - dc5f361db74a3ac3
+     - dc5f361db74a3ac3
+   * - Hub ``layout/final.def``
+     - 6031056f45f8475d
+     - 6031056f45f8475d
+   * - Top ``layout/final.def``
+     - bc3b8ce558c1c487
+     - bc3b8ce558c1c487
+
+The paths from the address unit are the same before and after, and a minimum input delay moves
+their hold slack by exactly its change, so the figure before is the one after plus 50 ps. The
+release run's report names each endpoint's worst path only, and there the lowest from these
+inputs was +59.7 ps at ``au_quad[125]``. The top's worst hold at FF remains ``scan_in[2]`` into
+the hub's scan input.
+
+Flat timing of the grade passed with the figures of the clean run (setup +8.4 ps, hold +7.4 ps at
+FF and +25.0 ps at SS, port skew 22.2 ps at SS), and the pin check of every level against the
+final revision passed with 0 differences. The hand-off of the grade's hub and top was written
+again: the hub's three functional constraint files now carry the -50 ps, every other view and
+constraint file of both levels is unchanged apart from the GDS time stamps, and
+``check_handoff_sdc`` passed its 12 cases of the grade. The early check of the hub's netlist,
+which CI runs, passed its sdc check (20 of 20). ``make signoff`` and ``make release`` were not
+run again, and the hand-off and its comparison of base, final and eco1 were not run, since none
+of their inputs changed.
