@@ -13,9 +13,6 @@ POWER_THREADS ?= 4
 # the sign-off run folder of a level and revision, POWER_SIGNOFF_level_revision where it is not
 # build/signoff/LEVEL-REVISION
 power_signoff = $(or $(POWER_SIGNOFF_$(1)_$(2)),build/signoff/$(1)-$(2))
-POWER_SIGNOFF_tl1_bank_lp ?= build/so-lp-bank
-POWER_SIGNOFF_tl1_hub_lp ?= build/so-lp-hub
-POWER_SIGNOFF_naartjie_tl1_lp ?= build/so-lp-top
 
 # a sign-off file that is missing is left to the run, which fails on it
 power_signoff_files = $(wildcard $(addprefix $(call power_signoff,$(1),$(2))/,layout/final.odb parasitics/TT.spef \
