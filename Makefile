@@ -183,7 +183,7 @@ $(foreach revision,$(REVISIONS) $(GRADES),$(eval signoff-naartjie_tl1-$(revision
 # start of its sign-off run; its pin check and the comparison of its masks are against the final top
 eco_defines := -D variant=eco1 -D partitions=final
 eco_layout := build/naartjie_tl1-eco1/layout
-eco_frozen_layers := --free M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+eco_frozen_layers := --free M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 signoff-eco1: signoff-naartjie_tl1-final layout-naartjie_tl1-eco1 eco1-sources build/naartjie_tl1-eco1/synth/synth.v
 	$(call signoff_run,naartjie_tl1-eco1,signoff/naartjie_tl1-eco1.toml $(eco_defines),signoff-eco1)
@@ -193,8 +193,9 @@ $(eval $(call signoff_listed,signoff-eco1,sign-off of naartjie_tl1-eco1))
 check-slvt-routed-eco1: $(eco_layout)/final.v
 	python3 scripts/slvt_share.py $<
 
-check-floorplan-naartjie_tl1-eco1: $(eco_layout)/final.def
-	python3 scripts/check_floorplan.py --level naartjie_tl1 --revision final --def $<
+# the spares that the change used are found by their place in the frozen final top
+check-floorplan-naartjie_tl1-eco1: $(eco_layout)/final.def build/naartjie_tl1-final/layout/final.def
+	python3 scripts/check_floorplan.py --level naartjie_tl1 --revision final --def $< --start build/naartjie_tl1-final/layout/final.def
 
 flat-timing-eco1: $(eco_layout)/final.v $(eco_layout)/final.spef $(call flat_timing_inputs,final)
 	$(flat_timing) --revision final --top-netlist $(eco_layout)/final.v --spef naartjie_tl1=$(eco_layout)/final.spef \
@@ -267,12 +268,13 @@ $(eval $(call signoff_check,check-slvt-routed-$(1),SLVT share of the routed $(1)
 $(eval $(call signoff_check,flat-timing-$(1),flat timing of $(1)))
 $(if $(pin_reference_$(1)),$(eval $(call signoff_check,pin-check-$(1),pin check of $(1) against $(pin_reference_$(1)))))
 $(if $(filter eco1,$(1)),$(eval $(call signoff_check,check-masks-eco1,masks of eco1 against the final top)))
+$(if $(filter lp,$(1)),$(eval $(call signoff_check,gated-sram-lp,bench of lp's gated SRAM wrappers)))
 $(foreach level,$(call revision_levels,$(1)),$(eval $(call signoff_check,handoff-$(level)-$(1),hand-off views of $(level)-$(1))))
 $(eval $(call signoff_check,check-handoff-sdc-$(1),hand-off constraints of $(1) against the flow's))
 
 own-checks-$(1): $(addprefix signoff-step-,fourstate-$(1) scan-shift-routed-naartjie_tl1-$(1) \
   $(foreach level,$(call revision_levels,$(1)),check-floorplan-$(level)-$(1)) check-slvt-routed-$(1) flat-timing-$(1) \
-  $(if $(pin_reference_$(1)),pin-check-$(1)) $(if $(filter eco1,$(1)),check-masks-eco1))
+  $(if $(pin_reference_$(1)),pin-check-$(1)) $(if $(filter eco1,$(1)),check-masks-eco1) $(if $(filter lp,$(1)),gated-sram-lp))
 
 handoff-steps-$(1): $(addprefix signoff-step-,$(foreach level,$(call revision_levels,$(1)),handoff-$(level)-$(1)) check-handoff-sdc-$(1))
 
@@ -293,10 +295,23 @@ $(foreach revision,$(filter-out eco1,$(signoff_tops)),$(eval $(call signoff_revi
 
 # the checks of every revision together, and each own check on its failing input
 $(eval $(call signoff_check,check-slvt,SLVT share of the synthesized netlists))
-signoff_cases := check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails check-eco-compare-fails
+signoff_cases := check-own-cases check-floorplan-fails check-cases flat-timing-fails check-handoff-sdc-fails check-eco-compare-fails \
+  check-stepping-cases check-idle-power-case
 $(foreach case,$(signoff_cases),$(eval $(call signoff_check,$(case),failing case of $(case))))
 
 own-cases: $(addprefix signoff-step-,$(signoff_cases))
+
+# idle power of the final revision and lp at every level, read with each level's sign-off run
+$(foreach revision,$(power_revisions),$(eval $(call signoff_check,idle-power-$(revision),idle power of $(revision))))
+$(eval $(call signoff_check,idle-power-compare,idle power of final against lp))
+signoff-step-idle-power-compare: | $(foreach revision,$(power_revisions),signoff-step-idle-power-$(revision))
+
+# under make signoff the power runs and the power case wait for the sign-off runs that they read
+ifneq (,$(SIGNOFF_CORES))
+$(foreach level,$(power_levels),$(foreach revision,$(power_revisions),\
+  $(eval $(power_dir)/$(level)-$(revision)/summary.json: | signoff-$(level)-$(revision))))
+check-idle-power-case: | signoff-tl1_bank-final
+endif
 
 # the order in which make starts the steps, as far as their inputs allow: the partitions of every
 # revision, the tops with eco1 right after the final top, whose run it follows, the failing cases,
@@ -307,7 +322,7 @@ signoff_order := final $(filter-out final,$(REVISIONS)) $(GRADES)
 signoff-steps: $(foreach revision,$(signoff_order),signoff-tl1_bank-$(revision) signoff-tl1_hub-$(revision)) \
   $(foreach revision,$(signoff_order),signoff-naartjie_tl1-$(revision) $(if $(filter final,$(revision)),signoff-eco1)) \
   own-cases $(foreach revision,$(signoff_order) eco1,own-checks-$(revision) handoff-steps-$(revision) signoff-ir-split-$(revision)) \
-  signoff-step-check-slvt
+  signoff-step-check-slvt signoff-step-idle-power-compare
 
 # a step that failed, or was not made since its inputs failed, is missing from the passed list, and
 # every missing step is listed as failed
