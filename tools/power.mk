@@ -33,8 +33,8 @@ power_models_tl1_hub := models/fakeregfile_64x64.sv
 power_models_naartjie_tl1 := $(power_models_tl1_bank) $(power_models_tl1_hub)
 power_partitions_naartjie_tl1 := tl1_bank tl1_hub
 
-# the routed netlists by full path, so that make compares their time but never starts a layout
-power_netlists = $(foreach part,$(power_parts_$(1)),$(CURDIR)/build/$(part)-$(2)/layout/final.v)
+# the routed netlists, which make builds where they are missing
+power_netlists = $(foreach part,$(power_parts_$(1)),build/$(part)-$(2)/layout/final.v)
 
 # Liberty at TT: every threshold voltage of the kit, the SRAMs, and at the top its partitions'
 # typical views
