@@ -684,6 +684,33 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,394.2 routed
+   * - lp, first development layout
+     - ``tl1_bank`` lp
+     - GDS; every sign-off check passed but record
+     - +140.6
+     - 0
+     - +10.6 (FF)
+     - 1 edge at global route, 0 markers after the detailed route
+     - 0 markers
+     - 3,831.4 routed
+   * - lp, first development layout
+     - ``tl1_hub`` lp
+     - GDS; every sign-off check passed but record
+     - +101.1
+     - 0
+     - +8.8 (FF)
+     - 12 edges at global route, 0 markers after the detailed route
+     - 0 markers
+     - 4,327.7 routed
+   * - lp, first development layout
+     - ``naartjie_tl1`` lp
+     - GDS; every sign-off check passed but record and levels
+     - +57.5
+     - 0
+     - +5.7 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,354.0 routed
 
 Records
 -------
@@ -700,3 +727,5 @@ Records
 - Clock trunk of the top and closure of the final revision
 - Spare cells and the metal-only change eco1
 - Speed grade 950 MHz
+- Idle power of the final revision and lp
+- Low-power stepping lp
