@@ -473,11 +473,21 @@ def ports(collection):
         for revision in collection.revisions:
             log = collection.text(f"{TOP}-{revision}/layout/final.log", f"final stage log of {TOP}-{revision}")
             slack = None
+            listed = []
             for block in re.split(r"\n(?=Startpoint: )", log or ""):
-                if re.search(r"^Endpoint: l2_req_valid\b", block, re.M) and re.search(rf"^Path Type: {kind}$", block, re.M):
-                    found = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+                if not re.search(rf"^Path Type: {kind}$", block, re.M):
+                    continue
+                found = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+                if found:
+                    listed.append(float(found.group(1)))
+                if re.search(r"^Endpoint: l2_req_valid\b", block, re.M):
                     slack = float(found.group(1)) if found else None
                     break
+
+            # a path that the report does not list holds at least the slack of its last listed path
+            if slack is None and listed:
+                row.append(f"not among the {len(listed)} listed, the last at {max(listed):+.1f}")
+                continue
             if log is not None and slack is None:
                 collection.lost(f"final stage log of {TOP}-{revision}: no {kind} path to l2_req_valid")
             row.append(number(slack, sign=True))
