@@ -5,52 +5,59 @@ Naartjie-TL1 is handed to chip integration as one hardened block, ``naartjie_tl1
 one hub partition (``u_hub``) and four copies of one bank partition (``u_bank0`` to
 ``u_bank3``). It ships in two revisions, ``base`` and ``final``, with the same outline, ports
 and pin positions, and in the metal revision eco1 of the final top (section Revisions). The
-final revision also ships as a speed grade at 950 MHz (section Speed grade 950 MHz). The
-ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
+final revision also ships as a speed grade at 950 MHz (section Speed grade 950 MHz) and as the
+low-power stepping lp (section Low-power stepping lp). The ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
 floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
 provide, what it receives, and the measured figures behind both.
 
-Both revisions, eco1 and the 950 MHz grade are signed off. In the clean run at c2f82ec (release
-1.3) every level of base, final, eco1 and the grade gave SIGNOFF PASS, every check of the
-project's own passed, and ``make signoff`` ended with exit status 0 (run record Speed grade
-950 MHz). The limits that remain are listed under Known limits and open items.
+Both revisions, the 950 MHz grade and lp are signed off. In the clean make signoff at f4eed73
+(release 1.4) every level of base, final, the grade and lp gave SIGNOFF PASS, and every check of
+the project's own that ran passed in every revision. eco1 is not signed off. Its top ended
+SIGNOFF OPEN on one item, the frozen layer M1, which ``tb/pending`` lists with its figure and
+cause (section Known limits and open items). The limits that remain are listed there too.
 
 Runs behind the figures
 -----------------------
 
-The clock, budget, power and hand-off figures in these notes come from the clean run at c2f82ec
-(release 1.3), unless a table or sentence names another run. That run was ``make signoff`` of a
-clean checkout of commit c2f82ec with an empty build folder. It built every level of base,
-final, eco1 and the 950 MHz grade to GDS, ran the sign-off command on each, ran the project's own
-checks of each revision, the pin checks and the hand-off, and ended after 11,421 s. The released
-levels of base, final and eco1 built byte for byte as in release 1.2. The figures of every table
-that names this run are printed from its build folder by ``scripts/integration/collect.py``,
-which fails on any output that is missing.
+The clock, budget, power and hand-off figures in these notes come from the clean make signoff at
+f4eed73 (release 1.4), unless a table or sentence names another run. That run was ``make
+signoff`` of a clean clone of commit f4eed73 with an empty build folder. It built every level of
+base, final, eco1, the 950 MHz grade and lp to GDS, ran the sign-off command on each, ran the
+project's own checks of each revision, the pin checks, the hand-off and the split of each top's
+static drop by layer, and ended after 8,690 s with exit status 2. It listed four steps as
+failed: eco1's sign-off, which ended SIGNOFF OPEN, and the idle power runs of final and lp and
+their comparison, which did not start, because make found no rule for the routed netlists that
+they named by full path (corrected after f4eed73). The idle power figures in section Low-power
+stepping lp therefore come from the run record "Idle power of the final revision and lp". The
+levels of base, final, eco1 and the grade built byte for byte as in release 1.3 (synthesized
+netlists and routed DEF). The figures of every table that names this run are printed from a
+copy of its build folder by ``scripts/integration/collect.py``, which fails on any output that
+is missing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the clean run at c2f82ec
+   * - Part of the clean make signoff at f4eed73
      - What ran
      - Levels and revision
      - Outcome
    * - Sign-off
      - the sign-off command on each level
-     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1`` in base, final and 950, and
+     - ``tl1_bank``, ``tl1_hub`` and ``naartjie_tl1`` in base, final, 950 and lp, and
        ``naartjie_tl1`` in eco1
-     - SIGNOFF PASS at all ten
+     - SIGNOFF PASS at twelve. SIGNOFF OPEN at eco1's top, 29 checks passed and frozen open
    * - Flat timing
      - the project's flat timing of every level's routed netlist and parasitics, at SS and FF
        in both modes
-     - the whole design, base, final, eco1 and 950
+     - the whole design, base, final, eco1, 950 and lp
      - PASS in each, no pin over a slew, capacitance or fanout limit
    * - Shift run
      - the project's scan shift simulation of the routed netlists
-     - ``naartjie_tl1`` with every partition, base, final, eco1 and 950
+     - ``naartjie_tl1`` with every partition, base, final, eco1, 950 and lp
      - PASS, 26 chains in each revision
    * - Four-state run
      - the project's four-state simulation of each revision
-     - ``naartjie_tl1``, base, final, eco1 and 950
+     - ``naartjie_tl1``, base, final, eco1, 950 and lp
      - PASS, 0 unknown outputs
    * - Floorplan and SLVT checks
      - the project's check of the placed layouts against the floorplan and scan targets, and
@@ -59,13 +66,21 @@ which fails on any output that is missing.
      - PASS, SLVT at most 9.4% of a level's cells
    * - Pin check
      - the project's pin check of the routed layouts and the partitions' abstracts
-     - every level, base, eco1 and 950 against final
+     - every level, base, eco1, 950 and lp against final
      - PASS, 0 differences
    * - Hand-off
      - the hand-off views of every revision and the comparison of their standalone
        constraints
-     - every level, base, final and 950, and ``naartjie_tl1`` in eco1
-     - PASS, 40 cases
+     - every level, base, final, 950 and lp, and ``naartjie_tl1`` in eco1
+     - PASS, 52 cases
+   * - Drop split
+     - the project's split of the top's static drop by layer, on the sign-off run's drop files
+     - ``naartjie_tl1``, base, final, eco1, 950 and lp
+     - the split of section IR drop between levels
+   * - Idle power
+     - the idle power runs of final and lp and their comparison
+     - every level, final and lp
+     - not started, make found no rule for the routed netlists named by full path
    * - Failing cases
      - each own check on its failing input
      - one case for each check
@@ -1232,6 +1247,63 @@ final revision (specification, Speed grade 950 MHz), which a chip that reads the
 sees only as M7 blockage over the banks. Every pin, supply pins included, is where the final
 revision has it.
 
+Low-power stepping lp
+---------------------
+
+The low-power stepping lp is the final revision with a clock gate in front of every SRAM clock
+pin and with eco1's freeze in its RTL (specification, Low-power stepping lp). It is the revision
+``lp`` of every level (``tl1_bank-lp``, ``tl1_hub-lp`` and ``naartjie_tl1-lp``). Its outline,
+signal and supply pins, ports, clocks and port budgets are those of the final revision, and its
+hand-off holds the same views in the same form, timing views included, made from its own
+layouts. The pin check compares every level of lp with the final revision, supply pins
+included, and found 0 differences in the clean make signoff at f4eed73. A chip built for the
+final revision therefore takes lp without change.
+
+The SRAM clocks are gated inside the partitions, at each of the bank's eight SRAMs and at the
+clock pins of the hub's two window SRAMs. Each gate is enabled by its SRAM's ``ce_in`` and held
+open by ``scan_en``, so every SRAM is clocked at each ``clk`` edge in shift mode. The top has no
+SRAM and no gate of this kind. Nothing of the gating reaches a port or a timing view's
+interface. Software tells lp apart by ``CONFIG.STEPPING`` (bits 27 to 24), which reads 1 in lp
+and 0 in every other revision, and ``CTRL.FREEZE`` behaves as in eco1 (the interface's section
+Low-power stepping lp).
+
+The workload figures below are those of the sign-off runs of the clean make signoff at
+f4eed73 (section Power of each level). The idle figures come from the run record "Idle power of
+the final revision and lp", which simulated each level's routed netlist with its ports idle
+after reset, on the final revision's released build and lp's first layouts, because the idle
+power runs of the clean make signoff did not start. At the top each partition copy counts with
+its own run, as in section Power of each level.
+
+.. list-table:: Power at TT, the final revision against lp (mW)
+   :header-rows: 1
+
+   * - Level
+     - Workload, final
+     - Workload, lp
+     - Idle, final
+     - Idle, lp
+   * - ``tl1_bank``, each copy
+     - 64.6
+     - 52.7
+     - 61.4
+     - 43.0
+   * - ``tl1_hub``
+     - 25.0
+     - 20.7
+     - 16.2
+     - 7.0
+   * - ``naartjie_tl1``, with its partitions
+     - 287.1
+     - 235.0
+     - 263.0
+     - 180.1
+
+Every figure in this table is an estimate. The SRAMs' views charge their power on every rising
+edge of the clock pin, whatever ``ce_in`` is, so the saving is what those views give, and an
+SRAM that already stops its clock inside while idle would save less. The 166 mW that the
+specification fixes for the 34 SRAM instances of the top and its partitions stay in both
+revisions.
+
 Spare cells
 -----------
 
@@ -1264,8 +1336,10 @@ the hand-off under names that start with ``spare_``.
 A change is planned by ``scripts/eco/plan_eco1.py``, which finds the nets that it taps in the
 frozen layout by simulation, and made by the layout stage ``flow/metal_eco.tcl`` on the routed
 database, which connects the spares and routes the changed nets with the router's incremental
-mode. eco1 redrew signal wires on M1 to M7 and their vias in the register file's region of the
-top. Every base layer and M8 and M9 are those of the final revision.
+mode. eco1 redrew signal wires on M2 to M7 and the vias V1 to V6 in the register file's region of
+the top. The M1 mask, every base layer and M8 and M9 are those of the final revision. The
+vias V1 that the change added or took away at cells' M1 pins lie within those pins, and the
+frozen check counts them as 129 changes on M1 (section Known limits and open items).
 
 Hand-off views
 --------------
@@ -1494,11 +1568,12 @@ To regenerate the views and check them::
 Known limits and open items
 ---------------------------
 
-The project's pending list, ``tb/pending``, holds only the locked row ``*`` of the testbench,
-which is locked for the 950 MHz grade, and ``make signoff`` counts a run that ends SIGNOFF OPEN
-as failed, so base, final and eco1 keep nothing pending. Nothing was pending in the clean run at
-c2f82ec. The items below are the limits that remain, from the sign-off reports and the layout's
-logs. None is waived.
+The project's pending list, ``tb/pending``, holds two rows: the locked row ``*`` of the
+testbench, which is locked for the 950 MHz grade, and eco1's frozen layer M1, the first item
+below. The sign-off of eco1's top ends SIGNOFF OPEN on that item, and ``make signoff`` counts a
+run that ends SIGNOFF OPEN as failed, so the clean make signoff at f4eed73 listed eco1's sign-off
+as failed. Base, final, the grade and lp keep nothing pending. The items below are the limits
+that remain, from the sign-off reports and the layout's logs. None is waived.
 
 .. list-table::
    :header-rows: 1
@@ -1506,16 +1581,22 @@ logs. None is waived.
    * - Item
      - Figure
      - Run
+   * - eco1's frozen check reads changes on M1, the one open item of its sign-off, which
+       ``tb/pending`` lists. Every change is an M1 to M2 via (V1) that the change's route added
+       at a cell's M1 pin or took away from one, and no M1 wire changed. Each via's M1 shape
+       lies within its pin, so the M1 mask equals the final top's.
+     - 129 changes on M1, SIGNOFF OPEN with 29 checks passed
+     - clean make signoff at f4eed73, ``naartjie_tl1-eco1``
    * - The flow picks the port budgets' reference register with SS and FF loaded together,
        and sign-off at each corner alone (section How the budgets count). The layout is
        repaired to the flow's pick, and the top's hold margin of 10 ps covers the difference.
        The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` are
        fitted by hand and left to sign-off, since the flow reads them far from sign-off.
      - about 5 ps at FF at the hub's ``au_quad`` inputs. Setup at ``l2_req_valid`` −13.6 ps
-       (base), −16.4 ps (final), −15.7 ps (eco1) and −34.5 ps (950) in the flow's final
-       report, where sign-off passes every top (table Worst paths of the top)
+       (base), −16.4 ps (final), −15.7 ps (eco1), −34.5 ps (950) and −22.7 ps (lp) in the
+       flow's final report, where sign-off passes every top (table Worst paths of the top)
      - run 2 of the run record Clock trunk of the top and closure of the final revision, and
-       the clean run at c2f82ec, ``naartjie_tl1``
+       the clean make signoff at f4eed73, ``naartjie_tl1``
    * - Mutants survive at every level within the bars of 85% of the full draw and 70% of the
        control draw: bank 3 and 12, hub 12 and the top's 13, which inverts the window register
        file's write clock. None changes anything at the ports under the specification's rules
@@ -1549,7 +1630,7 @@ logs. None is waived.
    * - The top's supply pins are stubs at the die edge, and the M9 straps are not declared
        as pins. The sign-off drop analysis feeds the bump plan's points directly.
      - 400 source points a rail
-     - clean run at c2f82ec, ``naartjie_tl1``
+     - clean make signoff at f4eed73, ``naartjie_tl1``
 
 The final top's slew at a bank's fill input and the final revision's flat hold miss, open in
 release 1.0 (commit 50769e1), were closed by the partitions' pin buffers and the top's clock
