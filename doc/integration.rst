@@ -148,136 +148,166 @@ registers. The ECO stage measures every branch again on the flow's extraction an
 branch only where it is more than 25 ps out, since each routing moves the branches by 10 to
 20 ps. ``aclk`` reaches the front end through the test clock mux and a chain of buffers after
 it, which brings the mean arrival at the front end's registers close to that of ``clk``. In the
-clean run at c2f82ec the ``aclk`` mean at the top's registers lies 2.0 ps after the ``clk`` mean at
-SS in the base revision and 2.4 ps after it in the grade, and 13.1 ps after it in the final
-revision and 12.6 ps in eco1. At FF it lies 8.1 ps before the ``clk`` mean in the base revision
-and within 1.5 ps of it in the others (section Insertion delay).
+clean make signoff at f4eed73 the ``aclk`` mean at the top's registers lies 2.0 ps after the
+``clk`` mean at SS in the base revision, 2.4 ps after it in the grade and 4.3 ps in lp, and
+13.1 ps after it in the final revision and 12.6 ps in eco1. At FF it lies 8.1 ps before the
+``clk`` mean in the base revision, 3.0 ps before it in lp and within 1.5 ps of it in the others
+(section Insertion delay).
 
-.. list-table:: Trunk branches, clean run at c2f82ec, flow's extraction (mean arrival, ps)
+.. list-table:: Trunk branches, clean make signoff at f4eed73, flow's extraction (mean arrival, ps)
    :header-rows: 1
 
    * - Branch
-     - Registers, base / final / 950
+     - Registers, base / final / 950 / lp
      - Base, SS
      - Base, FF
      - Final, SS
      - Final, FF
      - 950, SS
      - 950, FF
+     - lp, SS
+     - lp, FF
    * - ``north``
-     - 77 / 85 / 73
+     - 77 / 85 / 73 / 97
      - 642.7
      - 331.5
      - 649.0
      - 337.4
      - 633.7
      - 327.8
+     - 617.9
+     - 321.2
    * - ``north_gates_48``
-     - 576 / 288 / 144
+     - 576 / 288 / 144 / 576
      - 654.7
      - 340.7
      - 635.1
      - 330.3
      - 650.2
      - 338.0
+     - 617.6
+     - 322.7
    * - ``south``
-     - 10 / 9 / 10
+     - 10 / 9 / 10 / 8
      - 639.9
      - 331.9
      - 635.7
      - 330.5
      - 625.3
      - 321.9
+     - 618.1
+     - 318.6
    * - ``west``
-     - 77 / 70 / 81
+     - 77 / 70 / 81 / 60
      - 643.3
      - 329.1
      - 638.2
      - 325.7
      - 639.9
      - 330.5
+     - 618.7
+     - 317.6
    * - ``west_gates_267``
-     - 267 / 267 / 267
+     - 267 / 267 / 267 / 267
      - 644.4
      - 326.8
      - 635.5
      - 317.6
      - 636.6
      - 321.7
+     - 635.0
+     - 322.6
    * - ``west_gates_48``
-     - − / 288 / 432
+     - − / 288 / 432 / −
      - −
      - −
      - 634.5
      - 326.5
      - 654.0
      - 335.4
+     - −
+     - −
    * - ``west_gates_64``
-     - 64 / 64 / 64
+     - 64 / 64 / 64 / 64
      - 641.9
      - 325.7
      - 617.6
      - 310.2
      - 626.4
      - 313.3
+     - 625.2
+     - 317.4
    * - ``u_bank0``
-     - pin / pin / pin
+     - pin / pin / pin / pin
      - 642.4
      - 344.5
      - 635.0
      - 338.6
      - 640.5
      - 346.2
+     - 614.7
+     - 329.8
    * - ``u_bank1``
-     - pin / pin / pin
+     - pin / pin / pin / pin
      - 645.3
      - 344.7
      - 636.0
      - 336.1
      - 641.6
      - 342.7
+     - 619.3
+     - 329.0
    * - ``u_bank2``
-     - pin / pin / pin
+     - pin / pin / pin / pin
      - 642.5
      - 344.9
      - 635.4
      - 338.5
      - 640.3
      - 345.5
+     - 616.7
+     - 328.8
    * - ``u_bank3``
-     - pin / pin / pin
+     - pin / pin / pin / pin
      - 641.5
      - 341.7
      - 627.7
      - 332.2
      - 636.0
      - 340.2
+     - 613.8
+     - 325.6
    * - ``u_hub``
-     - pin / pin / pin
+     - pin / pin / pin / pin
      - 643.9
      - 339.2
      - 637.0
      - 333.8
      - 635.9
      - 331.3
+     - 619.6
+     - 327.0
    * - ``aclk`` chain
-     - 108 / 108 / 109
+     - 108 / 108 / 109 / 108
      - 649.5
      - 324.2
      - 636.5
      - 319.4
      - 646.0
      - 326.5
+     - 625.3
+     - 316.4
 
 A branch is named after its strip, a gate branch also after its gates' fanout, and a partition
 branch after the partition, whose figure is its pin arrival plus its port registers' latency.
 The figures are the ECO stage's last measurement of the branches. The strips' registers and
 gates fall into branches by where they are placed, so the counts differ between the revisions.
 At SS the branches lie within 14.8 ps of each other in the base revision (639.9 to 654.7 ps),
-within 31.4 ps in the final revision (617.6 to 649.0 ps) and within 28.7 ps in the grade (625.3
-to 654.0 ps), and at FF within 19.2, 28.4 and 32.9 ps. The deepest register is 17 cells from
-the port in the base revision and 16 in the final revision and the grade, and the ``aclk`` chain
-holds 10 buffers in each. eco1 keeps the trunk of the final revision's routed database, on which
+within 31.4 ps in the final revision (617.6 to 649.0 ps), within 28.7 ps in the grade (625.3
+to 654.0 ps) and within 21.2 ps in lp (613.8 to 635.0 ps), and at FF within 19.2, 28.4, 32.9
+and 12.4 ps. lp's top has no branch for the west strip's gates of fanout 48. The deepest
+register is 17 cells from the port in the base revision and lp and 16 in the final revision
+and the grade, and the ``aclk`` chain holds 10 buffers in each. eco1 keeps the trunk of the final revision's routed database, on which
 it was made, and its layout does not measure the branches again.
 
 Insertion delay
@@ -297,7 +327,7 @@ midway between early and late arrival, and the port budgets of its runs count fr
 nearest the mean. Its figures count from the input of the ``BUFx2_ASAP7_75t_R`` with which the
 sign-off runs drive ``clk``.
 
-.. list-table:: Mean clock arrival at the top's registers, clean run at c2f82ec, sign-off, SS / TT / FF (ps)
+.. list-table:: Mean clock arrival at the top's registers, clean make signoff at f4eed73, sign-off, SS / TT / FF (ps)
    :header-rows: 1
 
    * - Clock and mode
@@ -305,23 +335,27 @@ sign-off runs drive ``clk``.
      - Final
      - eco1
      - 950
+     - lp
    * - ``clk``, functional
      - 651.8 / 451.1 / 336.7
      - 638.0 / 440.6 / 327.7
      - 638.8 / 441.3 / 328.3
      - 646.9 / 446.5 / 332.1
+     - 625.4 / 433.1 / 323.7
    * - ``aclk``, functional
      - 653.8 / 446.3 / 328.5
      - 651.1 / 444.5 / 327.6
      - 651.3 / 444.6 / 327.7
      - 649.3 / 445.6 / 330.5
+     - 629.7 / 432.6 / 320.7
    * - ``clk``, shift
      - 652.8 / 451.2 / 336.4
      - 639.4 / 441.2 / 327.9
      - 640.1 / 441.8 / 328.4
      - 647.9 / 447.0 / 332.3
+     - 626.6 / 433.6 / 323.8
 
-.. list-table:: Clock pins of the top's registers, clean run at c2f82ec, sign-off
+.. list-table:: Clock pins of the top's registers, clean make signoff at f4eed73, sign-off
    :header-rows: 1
 
    * - Figure
@@ -329,26 +363,31 @@ sign-off runs drive ``clk``.
      - Final
      - eco1
      - 950
+     - lp
    * - ``clk`` pins at SS, functional
      - 1,072, 635.6 to 713.6 ps
      - 1,072, 607.1 to 703.8 ps
      - 1,072, 608.5 to 704.3 ps
      - 1,071, 618.8 to 681.6 ps
+     - 1,073, 596.6 to 684.9 ps
    * - ``aclk`` pins at SS
      - 108, 652.7 to 654.6 ps
      - 108, 647.6 to 653.4 ps
      - 108, 647.7 to 653.9 ps
      - 109, 646.7 to 687.9 ps
+     - 108, 628.1 to 631.2 ps
    * - ``clk`` pins at SS, shift
      - 1,180, 635.6 to 713.6 ps
      - 1,180, 607.1 to 703.8 ps
      - 1,180, 608.5 to 704.3 ps
      - 1,180, 618.8 to 692.8 ps
+     - 1,181, 596.6 to 684.9 ps
    * - Worst slew at a clock pin at TT
      - 22.7 ps
      - 19.3 ps
      - 19.3 ps
      - 23.5 ps
+     - 22.3 ps
 
 The counts include the 12 spare flip-flops and the scan lockup latch, whose clock pin is the
 latest in every revision. The grade clocks the latch with ``aclk`` in functional mode. In shift
@@ -359,7 +398,7 @@ own signal ports, on the flow's extraction and from an ideal edge at the ``clk``
 timing views' arcs are measured. Neither it nor sign-off counts a source latency (the
 constraints set none) or the partitions' registers, which the top times through their views.
 
-.. list-table:: Hand-off view and sign-off, mean ``clk`` arrival at the top's port registers, clean run at c2f82ec (ps)
+.. list-table:: Hand-off view and sign-off, mean ``clk`` arrival at the top's port registers, clean make signoff at f4eed73 (ps)
    :header-rows: 1
 
    * - Figure
@@ -367,26 +406,31 @@ constraints set none) or the partitions' registers, which the top times through 
      - Final
      - eco1
      - 950
+     - lp
    * - View script, ideal edge at the pin, SS / TT / FF
      - 583.5 / 405.6 / 303.3
      - 572.9 / 395.3 / 293.3
      - 573.0 / 395.4 / 293.4
      - 571.9 / 397.0 / 296.0
+     - 572.6 / 398.1 / 298.3
    * - Sign-off at SS, on its own extraction
      - 651.8
      - 638.0
      - 638.8
      - 646.9
+     - 625.4
    * - Sign-off's port registers
      - 990
      - 990
      - 991
      - 416
+     - 991
    * - Sign-off later than the view at SS
      - 68.3
      - 65.1
      - 65.8
      - 75.0
+     - 52.8
 
 The steps between the two figures come from no output of ``make signoff``. The clean run at
 7bd481a, before the spare cells, measured them for the base and final revisions, and the table
@@ -430,7 +474,7 @@ In the sign-off runs the partitions are timed through their timing views, so the
 are not sinks of the top's tree. The flat timing times every register, on the flow's
 extraction. It does not cover TT.
 
-.. list-table:: Clock arrival in the flat timing, clean run at c2f82ec, flow's extraction (ps)
+.. list-table:: Clock arrival in the flat timing, clean make signoff at f4eed73, flow's extraction (ps)
    :header-rows: 1
 
    * - Figure
@@ -438,34 +482,40 @@ extraction. It does not cover TT.
      - Final
      - eco1
      - 950
+     - lp
    * - Mean ``clk`` arrival at every register, SS / FF
      - 648.6 / 346.7
      - 635.2 / 335.7
      - 635.8 / 336.1
      - 637.7 / 336.6
+     - 625.3 / 332.8
    * - Mean ``aclk`` arrival at every register, SS / FF
      - 651.2 / 325.1
      - 640.3 / 320.7
      - 640.3 / 320.7
      - 643.7 / 325.5
+     - 625.8 / 316.6
    * - ``clk`` at the hub's clock pin, SS
      - 443.2
      - 437.4
      - 437.4
      - 410.0
+     - 389.9
    * - ``clk`` at the banks' clock pins, SS
      - 352.7 to 360.2
      - 350.3 to 364.8
      - 350.3 to 366.7
      - 349.3 to 361.7
+     - 350.6 to 358.5
 
 Each partition's own sign-off measures its tree from its own clock pin. The third column gives
 the mean arrival at the partition's port registers, which the flow's view stage writes beside
 each timing view and which the top's trunk is balanced to. It is read on the flow's
 extraction. The hub is one layout in the base and final revisions, so its figures are the same
-in both, and eco1 holds the final revision's partitions.
+in both, and eco1 holds the final revision's partitions. lp's partitions are laid out on their
+own, with the SRAM clock gates on their trees.
 
-.. list-table:: Partitions from their own clock pin, clean run at c2f82ec (ps)
+.. list-table:: Partitions from their own clock pin, clean make signoff at f4eed73 (ps)
    :header-rows: 1
 
    * - Level and revision
@@ -484,6 +534,10 @@ in both, and eco1 holds the final revision's partitions.
      - 282.8 / 198.7 / 151.1
      - 283.0 / 201.1 / 154.9
      - 507
+   * - ``tl1_bank``, lp
+     - 272.9 / 192.6 / 147.0
+     - 264.9 / 186.4 / 142.0
+     - 507
    * - ``tl1_hub``, base
      - 225.8 / 159.2 / 121.8
      - 211.5 / 150.1 / 115.8
@@ -495,6 +549,10 @@ in both, and eco1 holds the final revision's partitions.
    * - ``tl1_hub``, 950
      - 238.1 / 167.9 / 128.9
      - 230.2 / 162.5 / 124.9
+     - 5513
+   * - ``tl1_hub``, lp
+     - 255.4 / 178.8 / 136.1
+     - 229.8 / 162.5 / 124.9
      - 5513
 
 How the budgets count
@@ -520,8 +578,8 @@ margin of 10 ps in the flow (5 ps in the partitions) covers.
 
 The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` (section Resets and
 sequencing) are fitted between hold and setup by hand and left to sign-off, since the flow reads
-them far from sign-off. In the clean run at c2f82ec the flow's final report reads the setup at
-``l2_req_valid`` below zero in every revision, where sign-off passes it (table Worst paths of the
+them far from sign-off. In the clean make signoff at f4eed73 the flow's final report reads the
+setup at ``l2_req_valid`` below zero in every revision, where sign-off passes it (table Worst paths of the
 top in section Port budgets).
 
 The sign-off command holds the top's port registers within 5% of the period (58.8 ps, 52.6 ps in
@@ -529,7 +587,7 @@ the grade) of the mean at every corner in functional mode, and within 500 ps in 
 flat timing holds the registers at the top's ports to the mean of every register of their clock,
 on the flow's extraction.
 
-.. list-table:: Port registers from the mean clock arrival at SS, clean run at c2f82ec, largest offset and bound (ps)
+.. list-table:: Port registers from the mean clock arrival at SS, clean make signoff at f4eed73, largest offset and bound (ps)
    :header-rows: 1
 
    * - Clock, mode and timing
@@ -537,26 +595,31 @@ on the flow's extraction.
      - Final
      - eco1
      - 950
+     - lp
    * - ``clk``, functional, sign-off
      - 22.0 of 58.8
      - 30.9 of 58.8
      - 30.3 of 58.8
      - 28.1 of 52.6
+     - 28.9 of 58.8
    * - ``aclk``, functional, sign-off
      - 1.1 of 117.6
      - 3.5 of 117.6
      - 3.6 of 117.6
      - 2.5 of 105.3
+     - 1.6 of 117.6
    * - ``clk``, shift, sign-off
      - 21.0 of 500
      - 32.4 of 500
      - 31.6 of 500
      - 29.1 of 500
+     - 30.0 of 500
    * - ``clk``, functional, flat timing
      - 31.0 of 58.8
      - 34.3 of 58.8
      - 33.8 of 58.8
      - 22.2 of 52.6
+     - 33.9 of 58.8
 
 Resets and sequencing
 ---------------------
