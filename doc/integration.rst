@@ -671,11 +671,13 @@ The chip must keep to the following sequence:
 
 ``rst_n`` gates ``l2_req_valid``, ``au_ready`` and ``flt_valid`` in the same cycle, as the
 interface requires, so paths run through the block from an ``aclk``-timed input to ``clk``-timed
-outputs. In the clean run at c2f82ec the tightest of them for setup ends at ``l2_req_valid`` in
-every revision (table Worst paths of the top in section Port budgets). ``rst_n`` also reaches
+outputs. In the clean make signoff at f4eed73 the tightest of them for setup ends at
+``l2_req_valid`` in every revision (table Worst paths of the top in section Port budgets). ``rst_n`` also reaches
 the counters' clock-gate enables. That path is the worst setup path of the top in base, final and
 eco1. The grade's register file keeps the raw ``rst_n`` out of the counters' writes, and its
-worst setup path runs from ``rst_n`` to the register file's read hold register.
+worst setup path runs from ``rst_n`` to the register file's read hold register. In lp the path
+to ``l2_req_valid`` is the top's tightest setup path, and the tightest into a register runs
+between two registers of a counter.
 
 Port budgets
 ------------
@@ -776,13 +778,13 @@ In shift mode every port is timed against ``clk`` at the 10 ns period. Every inp
 resets included, arrives 4,000 ps after the reference edge, and every output leaves
 5,000 ps to the tester.
 
-The top met these budgets in base, final and eco1, and the grade its own, in the clean run at
-c2f82ec. The table gives the top's worst paths at sign-off, setup at SS and hold at FF, and the
+The top met these budgets in base, final, eco1 and lp, and the grade its own, in the clean make
+signoff at f4eed73. The table gives the top's worst paths at sign-off, setup at SS and hold at FF, and the
 hand-fitted path from ``rst_n`` to ``l2_req_valid`` as sign-off and the flow's final report read
 it. In the grade that path is not among the worst hold paths at FF that sign-off reports, so it
 holds at least the worst output's slack.
 
-.. list-table:: Worst paths of the top, clean run at c2f82ec (ps)
+.. list-table:: Worst paths of the top, clean make signoff at f4eed73 (ps)
    :header-rows: 1
 
    * - Path
@@ -790,41 +792,49 @@ holds at least the worst output's slack.
      - Final
      - eco1
      - 950
+     - lp
    * - Worst setup at SS, functional
      - +7.8, ``rst_n`` to a counter's clock-gate enable
      - +13.1, ``rst_n`` to a counter's clock-gate enable
      - +9.7, ``rst_n`` to a counter's clock-gate enable
      - +14.4, ``rst_n`` to ``u_register_file.read_hold_q[12]``
+     - +61.9, between two registers of ``u_register_file.g_counter[0]``
    * - Worst hold at FF, functional
      - +12.3
      - +13.4
      - +10.6
      - +3.4, ``scan_in[2]`` to ``u_hub``
+     - +5.7, ``au_quad[20]`` to ``u_hub``
    * - ``rst_n`` to ``l2_req_valid``, setup at SS
      - +70.4
      - +56.8
      - +57.8
      - +48.0
+     - +57.5
    * - ``rst_n`` to ``l2_req_valid``, hold at FF
      - +48.6
      - +56.3
      - +55.9
      - at least +54.3, at ``l2_req_data[45]``
+     - +56.5
    * - ``rst_n`` to ``l2_req_valid``, setup in the flow's final report
      - −13.6
      - −16.4
      - −15.7
      - −34.5
+     - −22.7
    * - Worst setup at SS, shift
      - +627.1
      - +652.1
      - +652.7
      - +550.6
+     - +684.3
    * - Worst hold at FF, shift
      - +12.3
      - +13.4
      - +10.6
      - +3.7
+     - +5.7
 
 Test mode and scan chains
 -------------------------
@@ -858,7 +868,7 @@ most 1,500 flip-flops. Some chains invert, since the stitching takes each flip-f
 inverted output, and the test patterns must allow for it. The lengths and inversions below
 were traced from the routed netlists of each revision in the shift run.
 
-.. list-table:: Scan chains, traced in the clean run at c2f82ec, flip-flops a chain
+.. list-table:: Scan chains, traced in the clean make signoff at f4eed73, flip-flops a chain
    :header-rows: 1
 
    * - Chains
@@ -867,9 +877,11 @@ were traced from the routed netlists of each revision in the shift run.
      - Final
      - eco1
      - 950
+     - lp
      - Inverting
    * - 0 and 1
      - ``u_hub``
+     - 1,122
      - 1,122
      - 1,122
      - 1,122
@@ -881,10 +893,12 @@ were traced from the routed netlists of each revision in the shift run.
      - 1,121
      - 1,121
      - 1,121
+     - 1,121
      - yes
    * - 4k+6 to 4k+8
      - bank k, ``u_bank0`` to ``u_bank3``
      - 1,263
+     - 1,287
      - 1,287
      - 1,287
      - 1,287
@@ -895,9 +909,11 @@ were traced from the routed netlists of each revision in the shift run.
      - 1,286
      - 1,286
      - 1,286
+     - 1,286
      - no
    * - 22 to 24
      - the top level
+     - 292
      - 292
      - 292
      - 292
@@ -909,30 +925,32 @@ were traced from the routed netlists of each revision in the shift run.
      - 291
      - 292
      - 291
-     - yes, no in eco1
+     - 292
+     - yes, no in eco1 and lp
 
 eco1's freeze register is a spare scan flip-flop that joined chain 25, which it lengthens to 292
-and no longer inverts.
+and no longer inverts. In lp, whose RTL holds the freeze, chain 25 also holds 292 flip-flops
+and does not invert.
 
 The partitions' chains have no lockup latch. The top has one, ``scan_lockup_0`` (a
 ``DLLx1_ASAP7_75t_R``), where one of its chains passes between the front end's ``aclk``
 registers and the ``clk`` registers. In shift mode both are clocked by ``clk``, and the latch
 keeps the chain safe against the skew between the two trees.
 
-In the clean run at c2f82ec the shift run simulated the top's routed netlist with every
+In the clean make signoff at f4eed73 the shift run simulated the top's routed netlist with every
 partition's routed netlist of the same revision (the final revision's for eco1), zero delay,
 with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 100 MHz. It drove a pseudo-random bit
 stream into every ``scan_in`` and compared every ``scan_out`` with the stream sent one chain
 length earlier, with the traced inversion, for 256 to 1,228 bits a chain in the base revision,
-256 to 1,252 in the final revision and the grade, and 256 to 1,251 in eco1. All 26 chains of
+256 to 1,252 in the final revision and the grade, and 256 to 1,251 in eco1 and lp. All 26 chains of
 each revision gave 0 wrong bits. This proves that every chain is
 connected from its input to its output in the traced length and inversion, that every clock gate
 opens in shift mode, and that the mux clocks the front end from ``clk``. It does not prove shift
 timing. Shift timing rests on the sign-off command, which met setup and hold in shift mode at
 every level of every revision (the top's setup at SS in table Worst paths of the top, the
 partitions' over +3,600 ps), and on the flat timing, which meets hold in shift mode with
-+24.1 ps at SS in the base revision, +30.8 ps in the final revision and eco1 and +24.9 ps in
-the grade, and +7.4 ps at FF in each.
++24.1 ps at SS in the base revision, +30.8 ps in the final revision and eco1, +24.9 ps in the
+grade and +18.5 ps in lp, and +7.4 ps at FF in each but lp, which holds +8.3 ps.
 
 Power
 -----
@@ -976,9 +994,9 @@ grid:
 
 The sign-off configuration names four points on each such strap, 4 µm apart, as ideal sources,
 400 points a rail. The analysis therefore leaves out the package, the bumps and the chip's grid,
-and their drop comes on top of the block's. At the base revision's 284.9 mW in the clean run at
-c2f82ec and 0.7 V a bump carries about 11.6 mA on average, and at the grade's 320.2 mW about
-13.1 mA. A chip whose bumps fall elsewhere must repeat the analysis.
+and their drop comes on top of the block's. At the base revision's 284.9 mW in the clean make
+signoff at f4eed73 and 0.7 V a bump carries about 11.6 mA on average, at the grade's 320.2 mW
+about 13.1 mA and at lp's 235.0 mW about 9.6 mA. A chip whose bumps fall elsewhere must repeat the analysis.
 
 Power of each level
 ^^^^^^^^^^^^^^^^^^^
@@ -988,9 +1006,10 @@ comes from a run without cell delays, so glitch power is left out. The SRAMs' po
 their views and the specification's figures state, so every power and drop figure is an
 estimate. At the top each partition copy counts with the power of its own run. eco1 holds the
 final revision's partitions, and the grade's SRAMs draw 950/850 of the specification's power
-(section Speed grade 950 MHz).
+(section Speed grade 950 MHz). lp's partitions stop each SRAM's clock while it is idle
+(section Low-power stepping lp).
 
-.. list-table:: Power at TT, clean run at c2f82ec (mW)
+.. list-table:: Power at TT, clean make signoff at f4eed73 (mW)
    :header-rows: 1
 
    * - Level
@@ -998,26 +1017,31 @@ final revision's partitions, and the grade's SRAMs draw 950/850 of the specifica
      - Final
      - eco1
      - 950
+     - lp
    * - ``tl1_bank``, each copy
      - 64.2
      - 64.6
      - −
      - 72.0
+     - 52.7
    * - ``tl1_hub``
      - 24.5
      - 25.0
      - −
      - 28.4
+     - 20.7
    * - ``naartjie_tl1``, with its partitions
      - 284.9
      - 287.1
      - 287.1
      - 320.2
+     - 235.0
    * - ``naartjie_tl1``, its own cells
      - 3.5
      - 3.7
      - 3.7
      - 3.7
+     - 3.3
 
 The top's own cells are the total less the partitions' power.
 
@@ -1028,7 +1052,7 @@ The static drop limit of 3% per rail is shared out between the levels, because t
 add. The top takes 2%, measured from the bumps to the partitions' pins and its own cells, and
 each partition 1%, measured from its own M6 pins.
 
-.. list-table:: Static drop at the worst point, clean run at c2f82ec
+.. list-table:: Static drop at the worst point, clean make signoff at f4eed73
    :header-rows: 1
 
    * - Level and revision
@@ -1051,6 +1075,10 @@ each partition 1%, measured from its own M6 pins.
      - 2%
      - 1.71% (12.0 mV at ``u_bank0``)
      - 1.93% (13.5 mV at ``u_bank3``)
+   * - ``naartjie_tl1``, lp
+     - 2%
+     - 1.25% (8.8 mV at ``u_bank0``)
+     - 1.59% (11.1 mV at ``u_bank3``)
    * - ``tl1_bank``, base
      - 1%
      - 0.73%
@@ -1063,6 +1091,10 @@ each partition 1%, measured from its own M6 pins.
      - 1%
      - 0.82%
      - 0.83%
+   * - ``tl1_bank``, lp
+     - 1%
+     - 0.55%
+     - 0.56%
    * - ``tl1_hub``, base
      - 1%
      - 0.55%
@@ -1075,11 +1107,128 @@ each partition 1%, measured from its own M6 pins.
      - 1%
      - 0.57%
      - 0.61%
+   * - ``tl1_hub``, lp
+     - 1%
+     - 0.67%
+     - 0.44%
 
 A cell in a bank sees at most 1.52% + 0.73% = 2.25% on ``VDD`` and 1.94% + 0.74% = 2.68% on
-``VSS`` in the base revision, 2.26% and 2.69% in the final revision and eco1, and 2.52% and
-2.76% in the grade, inside the 3%. The project's split script, which divides the top's worst
-drop by layer, is not part of ``make signoff`` and was not run on the clean run at c2f82ec.
+``VSS`` in the base revision, 2.26% and 2.69% in the final revision and eco1, 2.52% and 2.76% in
+the grade, and 1.81% and 2.15% in lp, inside the 3%. A cell in the hub sees at most 2.28% on
+``VDD`` (in the grade) and 2.65% on ``VSS`` (in the final revision and eco1). In lp the hub's
+sum on ``VDD``, 1.92%, is the larger of the two.
+
+``make signoff`` splits the top's worst drop on each rail by layer with the project's split
+script, which rebuilds the grid's resistors from the sign-off run's drop files. The table gives
+the current-weighted split, in which each node's drop is the mean of the splits of the nodes that
+feed it, weighted by their currents. Other holds the lateral M6 wires, the layers below and the
+step from the pin to the instance. The groups are rounded, so their sum may differ from the
+total by 0.01 mV. The last column is the share of the steepest path from the sources that lies
+on the banks' M6 pin straps, which carry nearly all of it.
+
+.. list-table:: The top's worst static drop by layer, clean make signoff at f4eed73 (mV)
+   :header-rows: 1
+
+   * - Revision
+     - Rail and worst point
+     - Source points, M9 and V8
+     - M8
+     - V7, M7 and V6
+     - Banks' M6 pin straps
+     - Other
+     - Total
+     - Steepest path, on the M6 pin straps
+   * - base
+     - ``VDD`` at ``u_bank0``
+     - 1.06
+     - 5.58
+     - 2.29
+     - 1.71
+     - 0.03
+     - 10.67
+     - 10.63
+   * - base
+     - ``VSS`` at ``u_bank3``
+     - 1.59
+     - 4.57
+     - 2.04
+     - 5.32
+     - 0.04
+     - 13.55
+     - 13.19
+   * - final
+     - ``VDD`` at ``u_bank0``
+     - 1.06
+     - 5.61
+     - 2.31
+     - 1.72
+     - 0.03
+     - 10.73
+     - 10.67
+   * - final
+     - ``VSS`` at ``u_bank3``
+     - 1.61
+     - 4.60
+     - 2.04
+     - 5.35
+     - 0.04
+     - 13.64
+     - 12.88
+   * - eco1
+     - ``VDD`` at ``u_bank0``
+     - 1.06
+     - 5.61
+     - 2.31
+     - 1.72
+     - 0.03
+     - 10.73
+     - 10.67
+   * - eco1
+     - ``VSS`` at ``u_bank3``
+     - 1.61
+     - 4.60
+     - 2.04
+     - 5.35
+     - 0.04
+     - 13.64
+     - 12.88
+   * - 950
+     - ``VDD`` at ``u_bank0``
+     - 1.19
+     - 6.26
+     - 2.56
+     - 1.91
+     - 0.04
+     - 11.96
+     - 11.93
+   * - 950
+     - ``VSS`` at ``u_bank3``
+     - 1.41
+     - 5.02
+     - 2.00
+     - 5.05
+     - 0.05
+     - 13.53
+     - 13.23
+   * - lp
+     - ``VDD`` at ``u_bank0``
+     - 0.87
+     - 4.59
+     - 1.88
+     - 1.40
+     - 0.02
+     - 8.77
+     - 8.75
+   * - lp
+     - ``VSS`` at ``u_bank3``
+     - 1.29
+     - 3.77
+     - 1.68
+     - 4.37
+     - 0.03
+     - 11.13
+     - 10.97
+
 
 Pins and outline
 ----------------
