@@ -6,9 +6,10 @@ one hub partition (``u_hub``) and four copies of one bank partition (``u_bank0``
 ``u_bank3``). It ships in two revisions, ``base`` and ``final``, with the same outline, ports
 and pin positions, and in the metal revision eco1 of the final top (section Revisions). The
 final revision also ships as a speed grade at 950 MHz (section Speed grade 950 MHz) and as the
-low-power stepping lp (section Low-power stepping lp). The ports, registers and ordering rules are given in the Naartjie-TL1 interface, and the design,
-floorplan and budgets in the Naartjie-TL1 specification. These notes give what the chip must
-provide, what it receives, and the measured figures behind both.
+low-power stepping lp (section Low-power stepping lp). The ports, registers and ordering rules
+are given in the Naartjie-TL1 interface, and the design, floorplan and budgets in the
+Naartjie-TL1 specification. These notes give what the chip must provide, what it receives, and
+the measured figures behind both.
 
 Both revisions, the 950 MHz grade and lp are signed off. In the clean make signoff at f4eed73
 (release 1.4) every level of base, final, the grade and lp gave SIGNOFF PASS, and every check of
@@ -303,12 +304,12 @@ branch after the partition, whose figure is its pin arrival plus its port regist
 The figures are the ECO stage's last measurement of the branches. The strips' registers and
 gates fall into branches by where they are placed, so the counts differ between the revisions.
 At SS the branches lie within 14.8 ps of each other in the base revision (639.9 to 654.7 ps),
-within 31.4 ps in the final revision (617.6 to 649.0 ps), within 28.7 ps in the grade (625.3
-to 654.0 ps) and within 21.2 ps in lp (613.8 to 635.0 ps), and at FF within 19.2, 28.4, 32.9
-and 12.4 ps. lp's top has no branch for the west strip's gates of fanout 48. The deepest
-register is 17 cells from the port in the base revision and lp and 16 in the final revision
-and the grade, and the ``aclk`` chain holds 10 buffers in each. eco1 keeps the trunk of the final revision's routed database, on which
-it was made, and its layout does not measure the branches again.
+within 31.4 ps in the final revision (617.6 to 649.0 ps), within 28.7 ps in the grade (625.3 to
+654.0 ps) and within 21.2 ps in lp (613.8 to 635.0 ps), and at FF within 19.2, 28.4, 32.9 and
+12.4 ps. lp's top has no branch for the west strip's gates of fanout 48. The deepest register is
+17 cells from the port in the base revision and lp and 16 in the final revision and the grade,
+and the ``aclk`` chain holds 10 buffers in each. eco1 keeps the trunk of the final revision's
+routed database, on which it was made, and its layout does not measure the branches again.
 
 Insertion delay
 ^^^^^^^^^^^^^^^
@@ -579,8 +580,8 @@ margin of 10 ps in the flow (5 ps in the partitions) covers.
 The paths from ``rst_n`` to ``l2_req_valid``, ``au_ready`` and ``flt_valid`` (section Resets and
 sequencing) are fitted between hold and setup by hand and left to sign-off, since the flow reads
 them far from sign-off. In the clean make signoff at f4eed73 the flow's final report reads the
-setup at ``l2_req_valid`` below zero in every revision, where sign-off passes it (table Worst paths of the
-top in section Port budgets).
+setup at ``l2_req_valid`` below zero in every revision, where sign-off passes it (table Worst
+paths of the top in section Port budgets).
 
 The sign-off command holds the top's port registers within 5% of the period (58.8 ps, 52.6 ps in
 the grade) of the mean at every corner in functional mode, and within 500 ps in shift mode. The
@@ -672,18 +673,18 @@ The chip must keep to the following sequence:
 ``rst_n`` gates ``l2_req_valid``, ``au_ready`` and ``flt_valid`` in the same cycle, as the
 interface requires, so paths run through the block from an ``aclk``-timed input to ``clk``-timed
 outputs. In the clean make signoff at f4eed73 the tightest of them for setup ends at
-``l2_req_valid`` in every revision (table Worst paths of the top in section Port budgets). ``rst_n`` also reaches
-the counters' clock-gate enables. That path is the worst setup path of the top in base, final and
-eco1. The grade's register file keeps the raw ``rst_n`` out of the counters' writes, and its
-worst setup path runs from ``rst_n`` to the register file's read hold register. In lp the path
-to ``l2_req_valid`` is the top's tightest setup path, and the tightest into a register runs
-between two registers of a counter.
+``l2_req_valid`` in every revision (table Worst paths of the top in section Port budgets).
+``rst_n`` also reaches the counters' clock-gate enables. That path is the worst setup path of
+the top in base, final and eco1. The grade's register file keeps the raw ``rst_n`` out of the
+counters' writes, and its worst setup path runs from ``rst_n`` to the register file's read hold
+register. In lp the path to ``l2_req_valid`` is the top's tightest setup path, and the tightest
+into a register runs between two registers of a counter.
 
 Port budgets
 ------------
 
 The budgets below are those of the specification's section Budgets, as the top's functional
-constraints set them for base, final and eco1. The 950 MHz grade has budgets of its own
+constraints set them for base, final, eco1 and lp. The 950 MHz grade has budgets of its own
 (section Speed grade 950 MHz). A budget is the part of the period that the chip takes outside the
 block. For an input it is the latest arrival at the pin after the reference edge, and for an
 output the time that the chip needs before the next edge. The specification's section Budgets
@@ -779,10 +780,10 @@ resets included, arrives 4,000 ps after the reference edge, and every output lea
 5,000 ps to the tester.
 
 The top met these budgets in base, final, eco1 and lp, and the grade its own, in the clean make
-signoff at f4eed73. The table gives the top's worst paths at sign-off, setup at SS and hold at FF, and the
-hand-fitted path from ``rst_n`` to ``l2_req_valid`` as sign-off and the flow's final report read
-it. In the grade that path is not among the worst hold paths at FF that sign-off reports, so it
-holds at least the worst output's slack.
+signoff at f4eed73. The table gives the top's worst paths at sign-off, setup at SS and hold at
+FF, and the hand-fitted path from ``rst_n`` to ``l2_req_valid`` as sign-off and the flow's final
+report read it. In the grade that path is not among the worst hold paths at FF that sign-off
+reports, so it holds at least the worst output's slack.
 
 .. list-table:: Worst paths of the top, clean make signoff at f4eed73 (ps)
    :header-rows: 1
@@ -996,7 +997,8 @@ The sign-off configuration names four points on each such strap, 4 µm apart, as
 400 points a rail. The analysis therefore leaves out the package, the bumps and the chip's grid,
 and their drop comes on top of the block's. At the base revision's 284.9 mW in the clean make
 signoff at f4eed73 and 0.7 V a bump carries about 11.6 mA on average, at the grade's 320.2 mW
-about 13.1 mA and at lp's 235.0 mW about 9.6 mA. A chip whose bumps fall elsewhere must repeat the analysis.
+about 13.1 mA and at lp's 235.0 mW about 9.6 mA. A chip whose bumps fall elsewhere must repeat
+the analysis.
 
 Power of each level
 ^^^^^^^^^^^^^^^^^^^
@@ -1281,10 +1283,10 @@ the nets and are not declared as pins.
 Every revision must keep every pin in the same place. The project's pin check compares two
 layouts of a level and fails on any difference in the outline or in any pin's shapes, layers or
 positions. It compares the routed DEF of every level, base against final, and the LEF abstracts
-of both partitions, then the same for the grade against the final revision, and eco1's top
-against the final top. In the clean run at c2f82ec it found 0 differences in each, over 520 pins
-in the bank, 2,563 in the hub and 1,220 at the top. The top's own abstract is not part of the
-check.
+of both partitions, then the same for the grade and for lp against the final revision, and
+eco1's top against the final top. In the clean make signoff at f4eed73 it found 0 differences in
+each, lp against final included, over 520 pins in the bank, 2,563 in the hub and 1,220 at the
+top. The top's own abstract is not part of the check.
 
 The west street between banks 0 and 1 holds a repeater bay of 16 µm at its middle, from x 67.6
 to 83.6 µm. It holds one repeater on each of the L2 link's 334 wires between the west strip and
@@ -1556,7 +1558,7 @@ frozen check counts them as 129 changes on M1 (section Known limits and open ite
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of every level in both revisions into
+``make handoff`` gathers the views of every level in every revision into
 ``build/handoff/LEVEL-REVISION/``, and ``make handoff-LEVEL-REVISION`` gathers one level. The
 top's metal revision is in ``build/handoff/naartjie_tl1-eco1/``, and reads the partitions'
 views of the final revision. The
@@ -1612,7 +1614,7 @@ Every partition input but the clock drives one buffer that stands at its pin, an
 buffers the wire from the pin to it, so a partition's view shows that buffer's input at each
 pin. The top's own inputs have no such buffer.
 
-.. list-table:: Input capacitance in the slow views, clean run at c2f82ec (fF)
+.. list-table:: Input capacitance in the slow views, clean make signoff at f4eed73 (fF)
    :header-rows: 1
 
    * - Level and revision
@@ -1627,12 +1629,18 @@ pin. The top's own inputs have no such buffer.
    * - ``tl1_bank``, 950
      - 1.05 (``fill_data[125]``)
      - 1.76 at ``clk``
+   * - ``tl1_bank``, lp
+     - 0.99 (``fill_data[119]``)
+     - 1.60 at ``clk``
    * - ``tl1_hub``, base and final
      - 1.31 (``l2_fill_data[182]``)
      - 2.53 at ``clk``
    * - ``tl1_hub``, 950
      - 1.28 (``l2_fill_data[122]``)
      - 1.42 at ``clk``
+   * - ``tl1_hub``, lp
+     - 1.34 (``l2_fill_data[162]``)
+     - 4.25 at ``clk``
    * - ``naartjie_tl1``, base
      - 2.23 (``l2_fill_data[158]``)
      - 10.55 at ``clk``, 9.13 at ``aclk``
@@ -1642,6 +1650,9 @@ pin. The top's own inputs have no such buffer.
    * - ``naartjie_tl1``, 950
      - 1.80 (``l2_fill_data[31]``)
      - 10.50 at ``clk``, 8.89 at ``aclk``
+   * - ``naartjie_tl1``, lp
+     - 2.63 (``rst_n``)
+     - 10.36 at ``clk``, 8.93 at ``aclk``
 
 The committed constraints take the port budgets from the mean clock arrival through a helper
 of the sign-off installation, so they do not stand alone. For each clock the helper picks the
@@ -1666,13 +1677,14 @@ file, a failed session or a missing figure fails the case. ``make check-handoff-
 moves the bank's reset input delay 50 ps later in one standalone file, and the comparison must
 fail on that line.
 
-``make signoff`` builds the hand-off views and runs both checks. In the clean run at c2f82ec it
-built the views of every level of base, final and the grade and of eco1's top, all 40 cases
-passed (24 of base and final, 4 of eco1 and 12 of the grade), and the comparison failed the
-moved reset delay, as it must. The committed and the standalone constraints gave the slacks
-below alike to 0.01 ps in every case. eco1 has no partitions of its own.
+``make signoff`` builds the hand-off views and runs both checks. In the clean make signoff at
+f4eed73 it built the views of every level of base, final, the grade and lp and of eco1's top,
+all 52 cases passed (24 of base and final, 4 of eco1, 12 of the grade and 12 of lp), and the
+comparison failed the moved reset delay, as it must. The committed and the standalone
+constraints gave the slacks below alike to 0.01 ps in every case. eco1 has no partitions of its
+own.
 
-.. list-table:: Comparison of the standalone constraints, clean run at c2f82ec, flow's extraction, worst setup / worst hold (ps)
+.. list-table:: Comparison of the standalone constraints, clean make signoff at f4eed73, flow's extraction, worst setup / worst hold (ps)
    :header-rows: 1
 
    * - Level
@@ -1681,6 +1693,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - Final
      - eco1
      - 950
+     - lp
      - Constraint lines compared
    * - ``tl1_bank``
      - func, SS
@@ -1688,6 +1701,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +93.99 / +29.68
      - −
      - +33.49 / +25.00
+     - +138.11 / +32.24
      - 1,564
    * - ``tl1_bank``
      - func, FF
@@ -1695,6 +1709,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +264.78 / +7.22
      - −
      - +222.43 / +9.13
+     - +289.13 / +10.87
      - 1,564
    * - ``tl1_bank``
      - shift, SS
@@ -1702,6 +1717,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +3,710.93 / +48.01
      - −
      - +3,708.43 / +26.04
+     - +3,676.47 / +38.81
      - 1,564
    * - ``tl1_bank``
      - shift, FF
@@ -1709,6 +1725,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +3,849.61 / +14.46
      - −
      - +3,847.93 / +13.40
+     - +3,821.16 / +15.26
      - 1,564
    * - ``tl1_hub``
      - func, SS
@@ -1716,6 +1733,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +71.54 / +30.78
      - −
      - +56.17 / +27.72
+     - +91.70 / +24.28
      - 7,691
    * - ``tl1_hub``
      - func, FF
@@ -1723,6 +1741,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +261.87 / +7.43
      - −
      - +221.84 / +7.45
+     - +273.51 / +8.38
      - 7,691
    * - ``tl1_hub``
      - shift, SS
@@ -1730,6 +1749,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +3,678.03 / +52.66
      - −
      - +3,668.91 / +48.43
+     - +3,667.11 / +41.88
      - 7,691
    * - ``tl1_hub``
      - shift, FF
@@ -1737,6 +1757,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +3,811.50 / +16.45
      - −
      - +3,814.49 / +15.05
+     - +3,817.21 / +14.03
      - 7,691
    * - ``naartjie_tl1``
      - func, SS
@@ -1744,6 +1765,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +13.80 / +32.79
      - +12.05 / +32.20
      - +8.42 / +25.81
+     - +52.70 / +26.26
      - 3,661
    * - ``naartjie_tl1``
      - func, FF
@@ -1751,6 +1773,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +132.33 / +13.63
      - +132.81 / +11.47
      - +104.68 / +8.73
+     - +126.00 / +10.24
      - 3,661
    * - ``naartjie_tl1``
      - shift, SS
@@ -1758,6 +1781,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +651.92 / +32.79
      - +652.91 / +32.20
      - +558.97 / +25.81
+     - +687.62 / +14.79
      - 3,657
    * - ``naartjie_tl1``
      - shift, FF
@@ -1765,6 +1789,7 @@ below alike to 0.01 ps in every case. eco1 has no partitions of its own.
      - +790.97 / +13.63
      - +791.32 / +13.40
      - +739.57 / +9.84
+     - +796.82 / +11.64
      - 3,657
 
 These sessions read the flow's own extraction, not the sign-off command's, so their slacks
