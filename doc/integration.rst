@@ -1476,8 +1476,9 @@ final revision therefore takes lp without change.
 The SRAM clocks are gated inside the partitions, at each of the bank's eight SRAMs and at the
 clock pins of the hub's two window SRAMs. Each gate is enabled by its SRAM's ``ce_in`` and held
 open by ``scan_en``, so every SRAM is clocked at each ``clk`` edge in shift mode. The top has no
-SRAM and no gate of this kind. Nothing of the gating reaches a port or a timing view's
-interface. Software tells lp apart by ``CONFIG.STEPPING`` (bits 27 to 24), which reads 1 in lp
+SRAM and no gate of this kind. The gating changes no port, but lp's partitions have timing
+views of their own, and the hub's clock pin loads 4.25 fF in lp against 2.53 fF in the final
+revision (table Input capacitance in the slow views). Software tells lp apart by ``CONFIG.STEPPING`` (bits 27 to 24), which reads 1 in lp
 and 0 in every other revision, and ``CTRL.FREEZE`` behaves as in eco1 (the interface's section
 Low-power stepping lp).
 
