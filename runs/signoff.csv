@@ -55,6 +55,20 @@ naartjie_tl1-final,setup_slack_ns,0.013098
 naartjie_tl1-final,synth_cells,4226
 naartjie_tl1-final,timed_endpoints,10988
 naartjie_tl1-final,wire_length_um,174427
+naartjie_tl1-lp,bench_hit_latency_cycles,10
+naartjie_tl1-lp,bench_hit_quads_per_kcycle,1000
+naartjie_tl1-lp,cell_area_um2,1353.97
+naartjie_tl1-lp,core_area_um2,69282.4
+naartjie_tl1-lp,die_area_um2,69942.2
+naartjie_tl1-lp,excepted_endpoints,0
+naartjie_tl1-lp,exceptions,4
+naartjie_tl1-lp,hold_slack_ns,0.005679
+naartjie_tl1-lp,period_ns,1.176
+naartjie_tl1-lp,power_mw,235.001
+naartjie_tl1-lp,setup_slack_ns,0.057528
+naartjie_tl1-lp,synth_cells,4192
+naartjie_tl1-lp,timed_endpoints,10992
+naartjie_tl1-lp,wire_length_um,166558
 tl1_bank-950,bench_hit_latency_cycles,10
 tl1_bank-950,bench_hit_quads_per_kcycle,1000
 tl1_bank-950,cell_area_um2,3773.1
@@ -97,6 +111,20 @@ tl1_bank-final,setup_slack_ns,0.102786
 tl1_bank-final,synth_cells,16807
 tl1_bank-final,timed_endpoints,22950
 tl1_bank-final,wire_length_um,215781
+tl1_bank-lp,bench_hit_latency_cycles,10
+tl1_bank-lp,bench_hit_quads_per_kcycle,1000
+tl1_bank-lp,cell_area_um2,3831.36
+tl1_bank-lp,core_area_um2,11578.9
+tl1_bank-lp,die_area_um2,12071.2
+tl1_bank-lp,excepted_endpoints,0
+tl1_bank-lp,exceptions,2
+tl1_bank-lp,hold_slack_ns,0.010608
+tl1_bank-lp,period_ns,1.176
+tl1_bank-lp,power_mw,52.7452
+tl1_bank-lp,setup_slack_ns,0.140609
+tl1_bank-lp,synth_cells,16815
+tl1_bank-lp,timed_endpoints,22966
+tl1_bank-lp,wire_length_um,206444
 tl1_hub-950,bench_hit_latency_cycles,10
 tl1_hub-950,bench_hit_quads_per_kcycle,1000
 tl1_hub-950,cell_area_um2,4495.47
@@ -139,3 +167,17 @@ tl1_hub-final,setup_slack_ns,0.082842
 tl1_hub-final,synth_cells,15173
 tl1_hub-final,timed_endpoints,29898
 tl1_hub-final,wire_length_um,215886
+tl1_hub-lp,bench_hit_latency_cycles,10
+tl1_hub-lp,bench_hit_quads_per_kcycle,1000
+tl1_hub-lp,cell_area_um2,4327.68
+tl1_hub-lp,core_area_um2,6767.98
+tl1_hub-lp,die_area_um2,7291.31
+tl1_hub-lp,excepted_endpoints,0
+tl1_hub-lp,exceptions,2
+tl1_hub-lp,hold_slack_ns,0.008755
+tl1_hub-lp,period_ns,1.176
+tl1_hub-lp,power_mw,20.7283
+tl1_hub-lp,setup_slack_ns,0.101061
+tl1_hub-lp,synth_cells,15177
+tl1_hub-lp,timed_endpoints,29906
+tl1_hub-lp,wire_length_um,217604
