@@ -120,3 +120,118 @@ was not traced. Its hold at FF is +5.7 ps against +13.4 ps, and its shift-mode h
 
 The idle power and the split by group are in the run record "Idle power of the final revision
 and lp".
+
+Clean run
+---------
+
+One ``make signoff`` of a fresh clone at commit f4eed73, with an empty build folder, three
+sign-off runs side by side on 5 cores each and 8 layout threads, took 8,690 s on this machine
+(2 h 25 min); the largest single process peaked at 9.7 GB. It ended with make's exit status 2
+and four steps listed as failed:
+
+::
+
+    sign-off of naartjie_tl1-eco1
+    idle power of final
+    idle power of lp
+    idle power of final against lp
+
+``SIGNOFF PASS`` came at all twelve levels of base, final, 950 and lp, and every other step
+passed: the own checks of every revision, the four pin checks, eco1's mask comparison with M1
+held, the hand-off views with their constraints comparison (52 cases), each top's drop split by
+layer, lp's gated SRAM bench and each own check's failing case. eco1's run ended ``SIGNOFF
+OPEN``, with 29 checks passed and its frozen table's ``layer/M1`` open, as in the run record
+"Spare cells and the metal-only change eco1". The three idle power steps did not start: their
+rule named the routed netlists by full path, for which make found no rule in a build that had
+not yet made them. Commit dcad2f9 names them by their place in the build folder, and
+``make idle-power-final idle-power-lp idle-power-compare`` then passed on the clean run's build
+in 156 s, with the figures of the run record "Idle power of the final revision and lp" to the
+last digit.
+
+The first 16 hex digits of the SHA-256 of each level's synthesized netlist and routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - ``synth/synth.v``
+     - ``layout/final.def``
+   * - ``tl1_bank`` base
+     - d783e22b3e6a42f9
+     - 6635332f5ff1db76
+   * - ``tl1_hub`` base
+     - be3fb9abd84941f7
+     - 0f488fe5af4b29e7
+   * - ``naartjie_tl1`` base
+     - 06b3d61d8e2020b1
+     - 447d1dc1aff70564
+   * - ``tl1_bank`` final
+     - 03016b729c2aee07
+     - 6ebe39de9887aa02
+   * - ``tl1_hub`` final
+     - be3fb9abd84941f7
+     - 0f488fe5af4b29e7
+   * - ``naartjie_tl1`` final
+     - 92db26c32ed5b3bd
+     - edadab0758fa1e81
+   * - ``naartjie_tl1`` eco1
+     - 8c763c595da89691
+     - 85989f1c87135d5c
+   * - ``tl1_bank`` 950
+     - 03016b729c2aee07
+     - 1a1b0bdb97965cbe
+   * - ``tl1_hub`` 950
+     - dc5f361db74a3ac3
+     - 6031056f45f8475d
+   * - ``naartjie_tl1`` 950
+     - 015e0a6b628d8971
+     - bc3b8ce558c1c487
+   * - ``tl1_bank`` lp
+     - d4a11b18284d6fba
+     - 230d90e8e42c734f
+   * - ``tl1_hub`` lp
+     - 8c7ef0c3e1ae158b
+     - c108b2e737de88db
+   * - ``naartjie_tl1`` lp
+     - fc1384588b248540
+     - 547a83c869fa7735
+
+Every released level built byte for byte as in release 1.3, the grade's hub included, whose
+constraints now carry the address unit's hold budget. lp's levels built as in the development
+runs above, and their sign-off figures are those of the table there.
+
+.. list-table:: lp in the clean run, with the final revision beside it
+   :header-rows: 1
+
+   * - Figure
+     - Final
+     - lp
+   * - Flat timing, setup at SS (ps)
+     - +13.8
+     - +52.7
+   * - Flat timing, hold at FF / SS (ps)
+     - +7.4 / +30.8
+     - +8.3 / +24.3
+   * - Port skew at SS, flat (ps)
+     - 34.3
+     - 33.9
+   * - Static drop, worse rail: bank / hub / top
+     - 0.74% / 0.71% / 1.95%
+     - 0.56% / 0.67% / 1.59%
+   * - Clock slew at the top (ps)
+     - 19.3
+     - 22.3
+   * - Scan chains
+     - 26, bank 1,287, hub 1,122, top 292
+     - 26, bank 1,287, hub 1,122, top 292
+   * - Spares placed, used
+     - bank 276, hub 598, top 366; none used
+     - the same
+
+Not run or not closed
+---------------------
+
+- eco1 stays ``SIGNOFF OPEN`` on its frozen table's M1 (``tb/pending``).
+- The saving rests on the SRAM views and on the specification's fixed power per SRAM, which does
+  not change with the gates; no silicon or characterized SRAM model was available.
+- The cause of lp's top having 1,743 fewer BUFx2 than the final top was not traced.

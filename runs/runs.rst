@@ -711,6 +711,42 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers after the detailed route
      - 0 markers
      - 1,354.0 routed
+   * - lp, clean make signoff at f4eed73
+     - ``tl1_bank`` lp
+     - GDS, SIGNOFF PASS
+     - +140.6
+     - 0
+     - +10.6 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 3,831.4 routed
+   * - lp, clean make signoff at f4eed73
+     - ``tl1_hub`` lp
+     - GDS, SIGNOFF PASS
+     - +101.1
+     - 0
+     - +8.8 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 4,327.7 routed
+   * - lp, clean make signoff at f4eed73
+     - ``naartjie_tl1`` lp
+     - GDS, SIGNOFF PASS
+     - +57.5
+     - 0
+     - +5.7 (FF)
+     - 0 markers after the detailed route
+     - 0 markers
+     - 1,354.0 routed
+   * - eco1, clean make signoff at f4eed73, M1 held
+     - ``naartjie_tl1`` eco1
+     - GDS, SIGNOFF OPEN on the frozen table's M1 (129 via changes)
+     - +9.7
+     - 0
+     - +10.6 (FF)
+     - 0 markers
+     - 0 markers
+     - 1,577.9 routed
 
 Records
 -------
