@@ -7,7 +7,7 @@ one that they could show. A second review of the plan added cases C1 to C4. Rows
 are the departures from the plan and the faults found while the specification was written,
 each with the case that led to it, and rows D10 to D12 are faults that layout runs showed. Rows
 E1 to E5 are the findings of the review of the plan for spare cells and the metal-only change,
-and E6 to E9 the faults of that change that its runs showed. Rows G1 to G5 are the findings of
+and E6 to E10 the faults of that change that its runs showed. Rows G1 to G5 are the findings of
 the review of the plan for the 950 MHz speed grade, and G6 to G9 the faults of the grade that
 its runs showed. Rows LP1 and LP2 are the findings of the review of the plan for the low-power
 stepping lp, and later LP rows the faults of the stepping that its runs showed. Sections named
@@ -385,6 +385,16 @@ the title and section of its run record. Where a row's run does not exist, the r
        check lets its clock-tree sink change name.
      - The equiv check against the patched RTL's synthesized netlist and the rtl check
        against the patched RTL, both of ``naartjie_tl1-eco1``
+   * - E10
+     - With M1 held in eco1's frozen table, as the mask comparison warrants, the frozen check
+       reads 129 changes on M1, each an M1 to M2 via that the change's routing added at or took
+       from a cell's M1 pin. The M1 mask is unchanged, but the check counts each via's M1 shape,
+       and a spare's pins are on M1, so no connection to a spare is made without such a via.
+     - medium
+     - None within a metal-only change on these spares. eco1's sign-off stays open on this item,
+       listed in the pending list with its figure and cause, and the project's mask comparison
+       holds M1.
+     - The frozen check of ``naartjie_tl1-eco1`` and ``make check-masks-eco1``
    * - G1
      - At 950 MHz the SRAM power scales by 950/850, and the top's worse rail of release 1.2,
        13.6 mV (1.95%) on ``VSS``, becomes about 15.2 mV (2.18%) against 14.0 mV, with a bank's
@@ -500,6 +510,16 @@ the title and section of its run record. Where a row's run does not exist, the r
        own that changes only how the bench learns the stepping from ``CONFIG``.
      - The bench of lp, twelve runs with ``test=freeze``, on lp's RTL and netlists at every
        level, and the locked testbench unchanged on base, final and the grade
+
+   * - LP3
+     - A synthesis of lp's bank from its RTL came out 14.4 µm² larger after scan than the final
+       bank (3,170.1 against 3,155.7 µm²), about 56.14% against the outline's 56%, where the
+       eight gates take 2.1 µm².
+     - high
+     - lp's bank is the final bank's synthesized netlist with the eight gates put in by script,
+       named and enabled as lp's wrappers give them (Low-power stepping lp).
+     - The equiv and rtl checks of ``tl1_bank-lp`` against lp's RTL, and its floorplan check
+       at 55.94% with spares
 
 Directed tests
 --------------

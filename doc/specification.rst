@@ -1472,7 +1472,16 @@ Area
 ~~~~
 
 The final bank has 6 µm² left below 56% with its spares, and eight ICGx1 take 2.1 µm², which
-puts the bank at about 55.94%. The hub, with four gates, and the top have room.
+puts the bank at about 55.94%. A synthesis of lp's bank from its RTL rebuilds logic that the
+gates do not touch and came out 14.4 µm² larger, past 56%, so lp's bank is the final bank's
+synthesized netlist with the eight gates put in by ``scripts/gate_sram_clocks.py``, proven equal
+to lp's RTL by the equivalence checks. It reads 55.94% with spares. The hub, with four gates
+(52.73%), and the top are synthesized from lp's RTL.
+
+Measured on the routed layouts, the SRAM clock pins arrive 40 to 91 ps (bank) and 79 to 80 ps
+(hub) after the registers' mean at SS, against 35 to 54 and 64 to 66 ps in the final revision,
+and the tightest gate enable, a data SRAM's, keeps +176.7 ps of setup at SS on extracted wires
+(run record "Low-power stepping lp").
 
 RTL freeze
 ----------
