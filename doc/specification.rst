@@ -1178,7 +1178,9 @@ as well, because the counters' event and forced-update nets run on them across t
 file's strip and a change that left them whole missed setup by 37 to 98 ps (runs, Spare cells
 and the metal-only change eco1). The revision's sign-off configuration includes the top's, adds
 ``[frozen]`` with the frozen final top's DEF as its start, and runs with ``variant=eco1`` and
-``partitions=final``. Its equivalence checks are held to the patched RTL's synthesized netlist
+``partitions=final``. The frozen table holds M1 as well, whose mask the change leaves as it
+was, and there the check reads each new or removed via's M1 shape at a cell's pin as a change,
+so eco1's sign-off stays open on that one item (design review, E10). Its equivalence checks are held to the patched RTL's synthesized netlist
 and to the patched RTL.
 
 Speed grade 950 MHz
