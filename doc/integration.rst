@@ -28,8 +28,9 @@ project's own checks of each revision, the pin checks, the hand-off and the spli
 static drop by layer, and ended after 8,690 s with exit status 2. It listed four steps as
 failed: eco1's sign-off, which ended SIGNOFF OPEN, and the idle power runs of final and lp and
 their comparison, which did not start, because make found no rule for the routed netlists that
-they named by full path (corrected after f4eed73). The idle power figures in section Low-power
-stepping lp therefore come from the run record "Idle power of the final revision and lp". The
+they named by full path. Commit dcad2f9 corrected the rule, and the three steps then passed on
+the same build with the figures of the run record "Idle power of the final revision and lp",
+which section Low-power stepping lp gives. The
 levels of base, final, eco1 and the grade built byte for byte as in release 1.3 (synthesized
 netlists and routed DEF). The figures of every table that names this run are printed from a
 copy of its build folder by ``scripts/integration/collect.py``, which fails on any output that
