@@ -101,3 +101,13 @@ The simulation has no cell delays, so glitches are not counted. Registers withou
 start unknown and stay constant through the window. The figures rest on the SRAM views and on
 the specification's fixed figures, so they are estimates. lp's three sign-off runs end SIGNOFF
 FAIL on the record check, and the top's also on the levels check. Their power checks pass.
+
+Clean run
+---------
+
+In the clean ``make signoff`` at f4eed73 the idle power steps did not start, because their rule
+named the routed netlists by full path and make found no rule for them in a build that had not
+made them yet. With the rule corrected at dcad2f9, ``make idle-power-final idle-power-lp
+idle-power-compare`` ran on that clean run's build, reading its sign-off runs in
+``build/signoff/LEVEL-REVISION``, and passed in 156 s. Every figure above came out the same to
+the last digit, since the clean run's routed DEFs of final and lp equal those of these runs.
