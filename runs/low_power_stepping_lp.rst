@@ -136,6 +136,10 @@ and four steps listed as failed:
     idle power of lp
     idle power of final against lp
 
+The clone stood without the locked copy beside it that the sign-off command compares with, so
+the lock check of the first six partition runs (base, final and lp) read not applicable; a copy
+was put beside the clone while they ran, and every later run passed it.
+
 ``SIGNOFF PASS`` came at all twelve levels of base, final, 950 and lp, and every other step
 passed: the own checks of every revision, the four pin checks, eco1's mask comparison with M1
 held, the hand-off views with their constraints comparison (52 cases), each top's drop split by
