@@ -185,7 +185,7 @@ runs on its build at the release commit.
 Closed:
 
 - port contract, specification, protocol models, design review table and integration notes,
-  with the sections and review rows of eco1 (E1 to E9), the grade (G1 to G9) and lp (LP1, LP2)
+  with the sections and review rows of eco1 (E1 to E10), the grade (G1 to G9) and lp (LP1 to LP3)
 - RTL of every level at full size, frozen at commit c414712, with the revisions' changes as
   patches or files of their own; the testbench passes every run with 100% line and branch
   coverage and the mutant bars met, in base, final and the grade on the locked testbench, and in
@@ -203,15 +203,15 @@ Closed:
   renamed spare (a, b; the verdict that follows is open below); the README and integration notes
   say what eco1's mask comparison shows (c); the own reports count a spare with a load on its
   output as used, so eco1 reads 26 used and 340 left (d); the integration notes' tables come from
-  a clean run and name it (e; see Open for lp's columns); the grade's hub carries the address
+  a clean run and name it (e, with lp's columns); the grade's hub carries the address
   unit's hold budget of −50 ps in its constraints, judged by its own sign-off at +9.5 ps, with
   the same layout as release 1.3 (f)
 - own checks of every revision: flat timing, four-state run (lp's gate latches start unknown),
   scan shift through every chain of the routed netlists, floorplan and utilization with spares,
   SLVT share, pin checks, hand-off views with standalone constraints equal to the project's,
   each top's static drop split by layer, and each own check's failing case
-- CI green on a clean clone with an empty HOME at commit c5a4197 (973 s), now with lp's
-  bench, coverage and mutants and its early checks
+- CI green on a clean clone with an empty HOME at commit c5a4197 (973 s, with `make release` running
+  beside it), now with lp's bench, coverage and mutants and its early checks
 
 Open:
 
@@ -232,7 +232,7 @@ Open:
   at 7bd481a, since no output of `make signoff` gives them, and their DRC sample and eco1 mask
   rows from the clean run at 4ba898e
 - surviving mutants that no port shows: bank 3 and 12 and hub 12 in the partitions, in every
-  revision, and the top's 13 in base and final; each is argued, not proved, and the release bars
+  revision, and the top's 13 in base, final and the grade; each is argued, not proved, and the release bars
   count the design's own bench alone (bank base 90.0%)
 - the flow's final report reads the hand-fitted port paths from a reference register picked with
   SS and FF loaded together, and sign-off picks one at each corner, so the two differ (the flow's
