@@ -140,7 +140,7 @@ all of which `make signoff` runs, and `make model`.
 top's routed layout, and runs the sign-off command on each level with its row in
 `runs/signoff.csv`, three runs side by side (partitions first, then the tops, eco1 after the
 final top), each on a third of the cores, with 8 layout threads, so that the released netlists
-and DEFs stay byte for byte the same. Three runs peak at about 35 GB. For each revision it then
+and DEFs stay byte for byte the same. Three runs side by side are estimated at about 35 GB from single runs' peaks (a top's 10 to 14 GB, a partition's 12 GB). For each revision it then
 runs the project's own checks on the routed layouts: the four-state run, the scan shift through
 every chain, the floorplan and utilization check with spares, the SLVT share, flat timing across
 the hierarchy at SS and FF in both modes, the pin check against the revision whose pins it keeps
