@@ -235,7 +235,16 @@ runs above, and their sign-off figures are those of the table there.
 Not run or not closed
 ---------------------
 
-- eco1 stays ``SIGNOFF OPEN`` on its frozen table's M1 (``tb/pending``).
+- eco1 stays ``SIGNOFF OPEN`` on its frozen table's M1 (``tb/pending``), and its release run fails on it.
 - The saving rests on the SRAM views and on the specification's fixed power per SRAM, which does
   not change with the gates; no silicon or characterized SRAM model was available.
 - The cause of lp's top having 1,743 fewer BUFx2 than the final top was not traced.
+
+Release runs
+------------
+
+``make release`` ran on the clean run's build at commit dcad2f9, three runs side by side, in
+5,964 s. Each level of base, final, 950 and lp ended ``SIGNOFF PASS`` with ``--release``
+against the figures that the clean run recorded. eco1's top ended ``SIGNOFF FAIL``, with 30
+checks passed and its frozen table's ``layer/M1`` failed, since a release run allows nothing
+pending, and make listed ``release run of eco1`` as its one failure.

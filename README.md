@@ -43,9 +43,10 @@ each own check's failing case. The idle power steps did not start in that run, b
 that the release commit fixes, and passed on the same build afterwards. `make signoff` therefore
 ended with exit status 2 and four steps listed as failed: eco1's sign-off and the three idle
 power steps.
-`make release`, the sign-off command with `--release` on every level against the recorded figures,
-was started on the same build after the clean run; its outcome is given under Status once it has
-ended.
+`make release` then ran the sign-off command with `--release` on every level, against the
+recorded figures, on the same build at the release commit (5,964 s, three side by side):
+`SIGNOFF PASS` at the twelve levels of base, final, 950 and lp, and `SIGNOFF FAIL` at eco1, on
+its frozen table's M1 alone, since a release run allows nothing pending.
 
 **What lp changed and saved.** Each SRAM wrapper puts a clock gate of the project's kind in
 front of its macro's clock pin, enabled in the cycles that read or write that macro and held
@@ -222,7 +223,8 @@ Open:
   The sign-off run ends `SIGNOFF OPEN` with this one item, listed in `tb/pending` (run record
   "Spare cells and the metal-only change eco1"); every other check of eco1 passes, and its own
   mask comparison holds M1
-- `make release` at the release commit: not yet ended when this was written
+- `make release` at the release commit passed at twelve of the thirteen levels; eco1's release run
+  fails on the same frozen M1 item
 - the clean run's idle power steps did not start, because their make rule named the routed
   netlists by full path and make found no rule for them; the rule was fixed at dcad2f9 and the
   idle power of final and lp was then run on the clean run's build
