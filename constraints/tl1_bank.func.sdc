@@ -31,12 +31,17 @@ set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
 # boundary budgets
-# each side of a partition boundary takes at most 40% of the period: inputs arrive
-# 0.4 period after the edge, and outputs leave 0.6 period for the other side
+# each side of a partition boundary takes at most 40% of the period, so inputs arrive
+# 0.6 period after the edge and outputs leave 0.6 period for the other side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set arrive [expr {0.4 * $period}]
+set arrive [expr {0.6 * $period}]
 set leave [expr {0.6 * $period}]
+
+# the top drives scan_in from its ports with no register between, launched from its own mean
+# clock arrival, which at FF with the early derate stands up to 50 ps before this block's
+# registers, so its hold counts from 50 ps before the edge
+set from_ports -50
 
 # reset
 set_input_delay {*}$outside -max $arrive [get_ports rst_n]
@@ -76,6 +81,6 @@ set_output_delay {*}$outside -min 0 [get_ports ev_*]
 
 # scan chains
 set_input_delay {*}$outside -max $arrive [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -min $from_ports [get_ports scan_in]
 set_output_delay {*}$outside -max $leave [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -34,12 +34,17 @@ set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
 # boundary budgets
-# each side of a partition boundary takes at most 40% of the period: inputs arrive
-# 0.4 period after the edge, and outputs leave 0.6 period for the other side
+# each side of a partition boundary takes at most 40% of the period, so inputs arrive
+# 0.6 period after the edge and outputs leave 0.6 period for the other side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set arrive [expr {0.4 * $period}]
+set arrive [expr {0.6 * $period}]
 set leave [expr {0.6 * $period}]
+
+# the top drives au_valid, au_quad, flt_ready and scan_in from its ports with no register
+# between, launched from its own mean clock arrival, which at FF with the early derate stands up
+# to 50 ps before this block's registers, so their hold counts from 50 ps before the edge
+set from_ports -50
 
 # reset
 set_input_delay {*}$outside -max $arrive [get_ports rst_n]
@@ -47,9 +52,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # address unit
 set_input_delay {*}$outside -max $arrive [get_ports {au_valid au_quad}]
-# the top launches these inputs from its mean clock arrival, which at FF with the early derate
-# stands about 50 ps before the hub's registers, so the hub holds them from 50 ps before its edge
-set_input_delay {*}$outside -min -50 [get_ports {au_valid au_quad}]
+set_input_delay {*}$outside -min $from_ports [get_ports {au_valid au_quad}]
 set_output_delay {*}$outside -max $leave [get_ports au_ready]
 set_output_delay {*}$outside -min 0 [get_ports au_ready]
 
@@ -57,7 +60,7 @@ set_output_delay {*}$outside -min 0 [get_ports au_ready]
 set_output_delay {*}$outside -max $leave [get_ports {flt_valid flt_data flt_tag}]
 set_output_delay {*}$outside -min 0 [get_ports {flt_valid flt_data flt_tag}]
 set_input_delay {*}$outside -max $arrive [get_ports flt_ready]
-set_input_delay {*}$outside -min 0 [get_ports flt_ready]
+set_input_delay {*}$outside -min $from_ports [get_ports flt_ready]
 
 # lookups to the banks
 set_output_delay {*}$outside -max $leave [get_ports {bk_lk_valid bk_lk_set bk_lk_tag bk_lk_chunk bk_lk_seq}]
@@ -103,6 +106,6 @@ set_output_delay {*}$outside -min 0 [get_ports {inv_done status_in_flight status
 
 # scan chains
 set_input_delay {*}$outside -max $arrive [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -min $from_ports [get_ports scan_in]
 set_output_delay {*}$outside -max $leave [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

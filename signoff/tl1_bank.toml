@@ -17,7 +17,7 @@ sdc = ["constraints/tl1_bank.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4704]
+input_ns = [0.0, 0.7056]
 output_ns = [0.0, 0.7056]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
@@ -25,10 +25,21 @@ load_ff = 30
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
+
+# inputs that the top drives from its ports, held from 50 ps before the edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.05, 0.7056]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.05, 6.0]
 
 [[macro]]
 name = "fakeram_32x46"
