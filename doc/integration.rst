@@ -662,8 +662,8 @@ The chip must keep to the following sequence:
 - Reset the address unit, the filter and the L2 together with ``rst_n``. A core reset drops
   every quad, request and fill in the cache and restores the 16 L2 request credits, so no beat
   or credit may be owed across it.
-- After ``rst_n`` rises, ``au_ready`` rises within four ``clk`` cycles if ``CTRL.ENABLE`` is 1,
-  and a quad may be presented in the first cycle after the release.
+- After ``rst_n`` rises, ``au_ready`` rises and the first quad may be presented as the
+  interface's section Clocks and resets states.
 - After ``aresetn`` rises with ``rst_n`` high, ``axi_awready``, ``axi_wready`` and
   ``axi_arready`` rise within two ``aclk`` cycles.
 - An AXI4-Lite reset alone leaves the cache running and drops only the accesses and responses

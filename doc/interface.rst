@@ -60,7 +60,8 @@ the reset values after the core reset ends. Its response follows then. A respons
 already waiting before the core reset can be taken during it.
 
 After ``rst_n`` rises, ``au_ready`` rises within four ``clk`` cycles if the cache is
-enabled, and the first quad can be presented in the first cycle after the release.
+enabled and no write of ``CTRL.INVALIDATE`` waits in the front end, and the first quad can
+be presented in the first cycle after the release.
 After ``aresetn`` rises (with ``rst_n`` high), ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` rise within two ``aclk`` cycles.
 
@@ -105,8 +106,8 @@ and chunk. Each valid slot is one lookup. A line's bank is line address bits 1 t
 is bits 6 to 2, and its tag is bits 40 to 7.
 
 ``au_ready`` is low while the cache is disabled (``CTRL.ENABLE`` 0), while an invalidation
-is pending or running, while the window of 64 quads is full, and while the cache is
-otherwise unable to take a quad.
+is pending or running, while the window of 64 quads is full and two more quads wait in the
+cache's input, and while the cache is otherwise unable to take a quad.
 
 Filter
 ------
@@ -354,8 +355,10 @@ Requests that meet
      - Each sees the state left by the one before it, in arrival order: a line allocated by
        one lookup is a hit for the next.
    * - More lines wanted at once in one set than it has unlocked ways
-     - The later lookup waits until a way is unlocked. A way is unlocked once every quad
-       that used it has been returned. The wait is counted in ``STALL_LOCK``.
+     - The later lookup waits until a way is unlocked. A way is unlocked once the data stage
+       has retired every quad that used it. The data stage can retire up to two quads before
+       the filter takes them, and a quad accepted after the last of them is transferred finds
+       the way unlocked. The wait is counted in ``STALL_LOCK``.
    * - A lookup of a line whose fill is in flight
      - The lookup is a hit and waits for the data. No second request is sent.
    * - Final revision: a lookup of a present line whose sector is absent
