@@ -143,7 +143,8 @@ invalidation or a core reset and before the line is fetched again.
 With ``flt_ready`` held high, the cache returns one quad per cycle when the valid slots of
 consecutive quads hit lines in distinct banks. A quad with k valid slots in one bank takes
 at least k cycles. A quad whose slots all hit, presented to an idle cache, is returned with
-``flt_valid`` high at most 14 ``clk`` edges after the edge at which it was accepted.
+``flt_valid`` high at most 14 ``clk`` edges after the edge at which it was accepted. A quad
+with no valid slot makes no lookup and may be returned sooner.
 
 L2 link
 -------
@@ -212,8 +213,10 @@ The port is an AXI4-Lite subordinate with a 12-bit address and 32-bit data, on `
 ``AWPROT`` and ``ARPROT`` are not present. Accesses are to whole 32-bit registers at
 addresses that are multiples of four, and ``axi_wstrb`` enables the bytes of a write.
 A write takes effect once both its AW and W transfers have completed, in either order.
-At most one write and one read are in progress at a time. A read and a write of the same
-register that are performed in the same cycle return the value from before the write.
+The front end takes one write and one read at a time. It takes the next AW and W after the
+B transfer of the write before, and the next AR after the R transfer of the read before. A
+read performed in the same cycle as a write returns the values from before the write,
+whatever registers the write changes.
 ``axi_bresp`` and ``axi_rresp`` are ``OKAY`` (``00``) for the addresses in the register
 table and ``SLVERR`` (``10``) for any other, whose reads return zero and whose writes have
 no effect.
@@ -238,8 +241,8 @@ Registers
      - ``0x1``
      - Bit 0 ``ENABLE``: quads are accepted. Bit 1 ``INVALIDATE``: writing 1 starts an
        invalidation, and the bit reads 1 until it is complete. Writing 0 has no effect.
-       Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Other bits read 0, and
-       writes to them have no effect (bit 3 is ``FREEZE`` in eco1 and lp).
+       Bit 2 ``CLEAR``: writing 1 clears every counter; it reads 0. Writes to the other bits
+       have no effect (bit 3 is ``FREEZE`` in eco1 and lp).
    * - ``0x004``
      - ``STATUS``
      - read-only
@@ -267,13 +270,16 @@ Registers
      - read-write
      - 0
      - A read returns the read holding register in bits 15 to 0. A write stores bits 15 to
-       0 in the write holding register. Bits 31 to 16 read 0.
+       0 in the write holding register.
+
+Bits that the table does not name read 0. An access is performed in the ``clk`` cycle that
+follows the edge at which its AR transfer, or the later of its AW and W transfers,
+completes, with neither reset active.
 
 A counter is read without tearing by reading ``COUNTk_LO`` and then ``COUNTk_HI``. The
 holding registers are shared by all counters and are cleared by the core reset. A write of
 ``COUNTk_LO`` loads all 48 bits of the counter at once; a write of ``CTRL.CLEAR`` clears
-every counter at once. In a cycle in which a counter is written or cleared, its event in
-that cycle is not counted. Byte enables apply to the written register's bytes. A write of
+every counter at once. Byte enables apply to the written register's bytes. A write of
 ``COUNTk_LO`` takes its disabled bytes as zero, and a write of ``COUNTk_HI`` leaves the
 disabled bytes of the write holding register unchanged.
 
@@ -329,16 +335,38 @@ the cache is idle their sum equals ``LOOKUPS``. Events reach the counters within
 cycles, so a counter read while the cache is idle and no fill or AXI4-Lite access has
 occurred for eight cycles is exact.
 
+If a write of ``COUNTk_LO`` or ``CTRL.CLEAR`` is performed in cycle w, the written or cleared
+value wins over the counter's event of cycle w, which is not counted, and the events from
+cycle w+1 on are added to that value. In eco1 and lp a write of ``CTRL.FREEZE`` performed in
+cycle w governs the events from cycle w+1 on in the same way (section Metal revision eco1).
+For the counters of port events, the event of cycle w+1 is the following.
+
+.. list-table:: First event that a write of ``COUNTk_LO``, ``CTRL.CLEAR`` or ``CTRL.FREEZE`` governs
+   :header-rows: 1
+
+   * - Counters
+     - Event
+   * - ``QUADS``, ``LOOKUPS``
+     - A quad accepted at the edge at which the write's later AW or W transfer completes
+   * - ``STALL_FILTER``
+     - A cycle ending at that edge with ``flt_valid`` high and ``flt_ready`` low
+   * - ``FILL_BEATS``
+     - A beat that arrives at the edge before it
+
 Invalidation
 ------------
 
-A write of 1 to ``CTRL.INVALIDATE`` stops the cache from accepting quads from the next
-``clk`` cycle on. The quads already accepted are returned normally. Once no quad is in
-flight and no request is waiting or outstanding, every line is invalidated in one cycle and
-``CTRL.INVALIDATE`` returns to 0. From then on every lookup misses until its line is
-fetched again, and quads are accepted again if ``CTRL.ENABLE`` is 1. A write of 1 while an
-invalidation is running has no further effect. A write of 0 to ``CTRL.ENABLE`` stops the
-cache from accepting quads from the next cycle on, and has no other effect.
+A write of 1 to ``CTRL.INVALIDATE`` stops the cache from accepting quads. The quads already
+accepted are returned normally. Once no quad is in flight and no request is waiting or
+outstanding, every line is invalidated in one cycle and ``CTRL.INVALIDATE`` returns to 0.
+From then on every lookup misses until its line is fetched again, and quads are accepted
+again if ``CTRL.ENABLE`` is 1. A write of 1 while an invalidation is running, its last cycle
+included, has no further effect. A write of 0 to ``CTRL.ENABLE`` stops the cache from
+accepting quads and has no other effect.
+
+For a write of ``CTRL`` whose later AW or W transfer completes at edge E, ``ENABLE`` 0 or
+``INVALIDATE`` 1 still lets a quad be accepted at edge E+1 and none after it, and
+``ENABLE`` 1 lets quads be accepted from edge E+2 where nothing else holds ``au_ready`` low.
 
 Requests that meet
 ------------------
@@ -376,8 +404,9 @@ Requests that meet
    * - AXI4-Lite against a core reset
      - No AW, W or AR transfer in a reset cycle. An access accepted before the reset is
        performed after it, on the reset values.
-   * - AXI4-Lite read and write of one register in one cycle
-     - The read returns the value from before the write.
+   * - AXI4-Lite read and write performed in one cycle
+     - The read returns the values from before the write, whatever registers the write
+       changes.
    * - Counter write or clear against its event
      - The write or clear wins, and that cycle's event is not counted.
 
@@ -415,26 +444,12 @@ the other bits of byte 0. A write of ``CTRL`` with byte 0 disabled changes none 
 ``COUNTk_LO`` and ``CTRL.CLEAR`` take effect as before, and a counter then holds the written
 or cleared value until ``FREEZE`` returns to 0. Reads are not affected.
 
-A write of ``CTRL`` is performed in the ``clk`` cycle that follows the edge at which the
-later of its AW and W transfers completes, with neither reset active. If a write that
-changes ``FREEZE`` is performed in cycle w, a counter's events up to and including cycle w
-are counted or lost as the old value says, and its events from cycle w+1 on as the new value
-says. The event of a cycle is meant as for counter writes and clears (see Registers). A write
-that sets ``FREEZE`` together with ``CLEAR`` therefore leaves every counter at 0, and a
-write of ``CLEAR`` that returns ``FREEZE`` to 0 counts from cycle w+1. For the counters of
-port events this gives:
-
-.. list-table:: First event that a ``FREEZE`` write governs
-   :header-rows: 1
-
-   * - Counters
-     - Event
-   * - ``QUADS``, ``LOOKUPS``
-     - A quad accepted at the edge at which the write's later AW or W transfer completes
-   * - ``STALL_FILTER``
-     - A cycle ending at that edge with ``flt_valid`` high and ``flt_ready`` low
-   * - ``FILL_BEATS``
-     - A beat that arrives at the edge before it
+If a write that changes ``FREEZE`` is performed in cycle w, a counter's events up to and
+including cycle w are counted or lost as the old value says, and its events from cycle w+1
+on as the new value says. A write that sets ``FREEZE`` together with ``CLEAR`` therefore
+leaves every counter at 0, and a write of ``CLEAR`` that returns ``FREEZE`` to 0 counts from
+cycle w+1. The cycle in which a write is performed, and the first event of each counter of
+port events that a ``FREEZE`` write governs, are given in the section Registers.
 
 In the base and final revisions ``CTRL`` bit 3 reads 0 and writes to it have no effect.
 
