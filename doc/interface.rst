@@ -249,7 +249,8 @@ Registers
      - ``0x100``
      - Bits 7 to 0 ``IN_FLIGHT``: quads accepted and not yet returned. Bit 8 ``IDLE``: no
        quad is in flight, no request is waiting or outstanding and no invalidation is
-       running.
+       running. Each field shows the state at one of the four ``clk`` edges before the
+       read is performed, not always the same edge for both.
    * - ``0x008``
      - ``CONFIG``
      - read-only
@@ -361,7 +362,9 @@ accepted are returned normally. Once no quad is in flight and no request is wait
 outstanding, every line is invalidated in one cycle and ``CTRL.INVALIDATE`` returns to 0.
 From then on every lookup misses until its line is fetched again, and quads are accepted
 again if ``CTRL.ENABLE`` is 1. A write of 1 while an invalidation is running, its last cycle
-included, has no further effect. A write of 0 to ``CTRL.ENABLE`` stops the cache from
+included, has no further effect. A read of ``CTRL`` performed more than six cycles after the
+last return, the last fill beat and the cycle in which the write of ``INVALIDATE`` is
+performed reads ``INVALIDATE`` 0. A write of 0 to ``CTRL.ENABLE`` stops the cache from
 accepting quads and has no other effect.
 
 For a write of ``CTRL`` whose later AW or W transfer completes at edge E, ``ENABLE`` 0 or
