@@ -402,8 +402,8 @@ Requests that meet
        after reset is way 0 least recently used, then ways 1, 2 and 3. Hits and
        allocations make their way the most recently used.
    * - Invalidation against traffic
-     - As described under Invalidation: no quad accepted after the write is affected by
-       lines fetched before it.
+     - As described under Invalidation. A quad accepted up to edge E+1 may hit lines
+       fetched before the write, and no quad accepted after edge E+1 is affected by them.
    * - AXI4-Lite against a core reset
      - No AW, W or AR transfer in a reset cycle. An access accepted before the reset is
        performed after it, on the reset values.
