@@ -38,14 +38,14 @@ set outside [at_mean_arrival clk]
 set arrive [expr {0.6 * $period}]
 set leave [expr {0.6 * $period}]
 
-# the top drives scan_in from its ports with no register between, launched from its own mean
-# clock arrival, which at FF with the early derate stands up to 50 ps before this block's
-# registers, so its hold counts from 50 ps before the edge
+# the top drives rst_n and scan_in from its ports with no register between, launched from its
+# own mean clock arrival, which at FF with the early derate stands up to 50 ps before this
+# block's reference register, so their hold counts from 50 ps before the edge
 set from_ports -50
 
 # reset
 set_input_delay {*}$outside -max $arrive [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $from_ports [get_ports rst_n]
 
 # lookups from the hub
 set_input_delay {*}$outside -max $arrive [get_ports {lk_valid lk_set lk_tag lk_chunk lk_seq}]

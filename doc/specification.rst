@@ -1034,10 +1034,22 @@ to 240 ps because their views are typical only, so every figure that rests on an
 an estimate. Their setup and hold at the pins are 50 ps.
 
 Each side of a partition boundary may use at most 40% of the period, or 470 ps. The
-partitions' SDCs take inputs as arriving 470 ps after the edge and give outputs 706 ps for
-the other side. The top's wire between two partitions therefore has 1,176 - 2 x 470 - 35 =
-201 ps. Every partition output is a register and every input has at most one gate level in
-front of a register, so each side uses far less than its share.
+partitions' SDCs take inputs as arriving 706 ps after the edge and give outputs 706 ps for
+the other side, so each partition's own sign-off holds it to 1,176 - 706 - 35 = 435 ps from
+a pin to its register or from its register to a pin, within its share. Between two
+partitions at those limits the top's wire has 1,176 - 35 - 2 x 435 = 271 ps, more than the
+1,176 - 2 x 470 - 35 = 201 ps that the shares leave. Every partition output is a register
+and every input has at most one gate level in front of a register, so each side uses far
+less than its share.
+
+The inputs that the top drives from its own ports with no register between (``rst_n`` and
+``scan_in`` of every partition, and the hub's ``au_valid``, ``au_quad`` and ``flt_ready``) are
+launched from the top's reference register. At FF, with the early derate on that launch and the
+late one on the partition's clock pin, the launch stands before the partition's own reference
+register, so the partitions' SDCs give those inputs a minimum input delay of -50 ps in every
+revision and mode. Their layouts pad these paths for that time, and their sign-off judges hold
+against it. The flat timing measures the offset on each routed top (integration notes, section
+Partition budgets). Every other partition input keeps a minimum input delay of 0.
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1
@@ -1073,12 +1085,12 @@ front of a register, so each side uses far less than its share.
 
 "Left inside" is the period less the port's delay and the setup uncertainty. ``rst_n`` is
 constrained against ``aclk`` because it changes only at ``aclk`` edges. It reaches every
-partition's ``rst_n`` pin, whose budget expects it by 470 ps, and it gates ``l2_req_valid``,
+partition's ``rst_n`` pin, whose budget expects it by 706 ps, and it gates ``l2_req_valid``,
 which has 491 ps inside. An input delay of a quarter of the ``clk`` period, 294 ps, leaves
-176 ps for the wire to the farthest partition and 197 ps for the gate on the west edge.
+412 ps for the wire to the farthest partition and 197 ps for the gate on the west edge.
 ``aresetn`` gates every AXI4-Lite output, which has 1,137 ps inside, and an input delay of a
 quarter of the ``aclk`` period, 588 ps, leaves 549 ps for that gate beside the pins. In shift
-mode every port keeps the boundary rule at the 10 ns period, so an input arrives 4 ns after
+mode every port keeps the boundary rule at the 10 ns period, so an input arrives 6 ns after
 the edge and an output leaves 6 ns for the other side.
 
 The replacement loop runs from the set-state flip-flops and the B2 register through the
@@ -1256,14 +1268,15 @@ their outputs (421 ps). Against the figures of the requirements these budgets ta
      - 526 ps input
      - see below
 
-"Left inside" is reckoned as under Budgets. ``rst_n`` leaves 421 - 263 = 158 ps for the wire
+"Left inside" is reckoned as under Budgets. ``rst_n`` leaves 631.6 - 263 = 368.6 ps for the wire
 to the farthest partition, and 1,052.6 - 35 - 263 - 582 = 172.6 ps for its gate on
 ``l2_req_valid``, against 197 ps at 850 MHz. ``aresetn`` leaves 1,014.2 - 526 = 488.2 ps for
 its gates on the AXI4-Lite outputs.
 
 Each side of a partition boundary keeps at most 40% of the period. The partitions' inputs
-arrive 421 ps after the edge and their outputs leave 631.6 ps for the other side, so the
-top's wire between two partitions has 1,052.6 - 2 x 421 - 35 = 175.6 ps.
+arrive 631.6 ps after the edge and their outputs leave 631.6 ps for the other side, so each
+side's sign-off holds it to 1,052.6 - 631.6 - 35 = 386 ps, and the top's wire between two
+partitions at those limits has 1,052.6 - 35 - 2 x 386 = 245.6 ps.
 
 Closure
 ~~~~~~~
@@ -1356,8 +1369,9 @@ The top's own inputs from the address unit reach the hub's registers launched fr
 mean clock arrival. With the early derate that launch stands about 50 ps before the hub's own
 registers at FF, so the top must add delay on every ``au_quad`` and ``au_valid`` path into the
 hub, and its repair ran out of rows for those buffers (sign-off read -24 ps on ``au_quad``).
-The hub's constraints of the grade therefore give those inputs a minimum input delay of -50 ps,
-so that the hub's layout pads them for the 50 ps and its sign-off judges their hold against it.
+The hub's constraints therefore give those inputs a minimum input delay of -50 ps, as in every
+revision (section Budgets), so that the hub's layout pads them and its sign-off judges their hold
+against it.
 Padding every short path of the hub to 35 ps instead put 253 ps slews on the L2 link's buffers.
 
 At the top, synthesis takes 85 ps of setup uncertainty in place of the constraints' 35 ps.

@@ -30,9 +30,19 @@ load_ff = 30
 
 # inputs that the top drives from its ports, held from 50 ps before the edge
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.05, 0.6316]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [-0.05, 0.6316]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.05, 6.0]
 
 [[timing.port]]
 name = "scan_in*"

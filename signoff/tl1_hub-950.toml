@@ -45,6 +45,11 @@ modes = ["func"]
 input_ns = [-0.05, 0.6316]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.05, 0.6316]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [-0.05, 0.6316]
@@ -61,6 +66,11 @@ input_ns = [-0.05, 6.0]
 
 [[timing.port]]
 name = "flt_ready"
+modes = ["shift"]
+input_ns = [-0.05, 6.0]
+
+[[timing.port]]
+name = "rst_n"
 modes = ["shift"]
 input_ns = [-0.05, 6.0]
 

@@ -47,6 +47,11 @@ modes = ["func"]
 input_ns = [-0.05, 0.7056]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.05, 0.7056]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [-0.05, 0.7056]
@@ -63,6 +68,11 @@ input_ns = [-0.05, 6.0]
 
 [[timing.port]]
 name = "flt_ready"
+modes = ["shift"]
+input_ns = [-0.05, 6.0]
+
+[[timing.port]]
+name = "rst_n"
 modes = ["shift"]
 input_ns = [-0.05, 6.0]
 
