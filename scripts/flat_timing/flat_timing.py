@@ -198,6 +198,15 @@ def judge(run, clocks, partitions, fanout_limited):
     if wireless and sum(count for count, _ in run.wireless) != wireless:
         run.fail("the drivers without wire are not listed by kind")
 
+    # the offsets of the inputs that reach a partition straight from a top port are figures
+    # for the partitions' hold budgets, read whenever the script names such a port
+    groups = run.value("port_hold_groups", "all")
+    if groups is not None:
+        for name, subject in list(run.figures):
+            if name == "port_hold_offset_ps":
+                run.value(name, subject)
+                run.value("port_hold_slack_ps", subject)
+
     if not clocks:
         run.fail("the constraints create no clock")
     for clock in clocks:
@@ -358,6 +367,17 @@ def summary(runs, partitions, sources, copied, problems, notes):
         for instance in partitions:
             lines.append(f"{run.name:<11}{instance:<10}{cell(run, 'boundary_setup_wns_ps', instance):>20}"
                          f"{cell(run, 'boundary_hold_wns_ps', instance):>19}")
+    lines.append("")
+    lines.append("inputs that reach a partition from a top port with no register between: how far the top's launch")
+    lines.append("stands before the partition's reference register at the partition, and the worst hold slack:")
+    lines.append(f"{'run':<11}{'port':<14}{'partition':<10}{'offset':>8}{'hold slack':>12}")
+    for run in runs:
+        for name, subject in sorted(run.figures):
+            if name != "port_hold_offset_ps":
+                continue
+            port, _, instance = subject.partition(":")
+            lines.append(f"{run.name:<11}{port:<14}{instance:<10}{cell(run, name, subject):>8}"
+                         f"{cell(run, 'port_hold_slack_ps', subject):>12}")
     lines.append("")
     lines.append(f"{'run':<11}{'max slew':>10}{'max cap':>10}{'max fanout':>12}{'seconds':>9}")
     for run in runs:

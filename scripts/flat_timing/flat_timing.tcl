@@ -485,6 +485,108 @@ if {[llength $boundary]} {
   }
 }
 
+# inputs that reach a partition's registers from a top port with no register between
+# The top launches them from its own reference register, and a partition's constraints count
+# their minimum delay from the partition's reference register, the one nearest the mean arrival
+# of all its registers. The partition's own sign-off holds its registers against that
+# reference's early arrival inside the partition, and the top adds the late arrival at the
+# partition's clock pin. The offset by which the launch stands before that reference is
+#   late arrival at the clock pin + early arrival of the reference from the pin - launch
+# and a minimum input delay of minus the offset makes the partition's own hold check hold at
+# the top.
+proc clock_arrival {pin side source} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $source} {
+      lappend times [$path arrival]
+    }
+  }
+  $paths finish
+  if {[llength $times] == 0} {
+    return {}
+  }
+  return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+}
+
+proc port_launch {port} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set times {}
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    lappend times [[$paths next] arrival]
+  }
+  $paths finish
+  return [tcl::mathfunc::min {*}$times]
+}
+
+set clock_name [get_name [lindex [all_clocks] 0]]
+set references {}
+if {[dict exists $latencies $clock_name] && [dict exists $entries $clock_name]} {
+  set partition_latencies {}
+  dict for {register latency} [dict get $latencies $clock_name] {
+    set group [group_of $register]
+    if {$group ne "top"} {
+      dict lappend partition_latencies $group [list $register $latency]
+    }
+  }
+  dict for {instance members} $partition_latencies {
+    if {![dict exists $entries $clock_name $instance]} {
+      continue
+    }
+    set mean [average [lmap member $members { lindex $member 1 }]]
+    set nearest [lindex [lsort -real -index 1 [lmap member $members { list [lindex $member 0] [expr {abs([lindex $member 1] - $mean)}] }]] 0 0]
+    set reference [lindex [get_pins -of_objects [get_cells $nearest] -filter "direction == input && is_clock == 1"] 0]
+    if {$reference eq ""} {
+      set reference [lindex [lsearch -all -inline [all_registers -edge_triggered -clock_pins] $nearest/*] 0]
+    }
+    set pin_early {}
+    set pin_late {}
+    foreach leaf [dict get $clock_entries $instance] {
+      lappend pin_early [clock_arrival $leaf min $clock_name]
+      lappend pin_late [clock_arrival $leaf max $clock_name]
+    }
+    set reference_early [clock_arrival [get_pins [get_full_name $reference]] min $clock_name]
+    if {$reference_early eq "" || [llength [concat {*}$pin_early]] == 0} {
+      error "no arrival of $clock_name at the reference register $nearest of $instance"
+    }
+    dict set references $instance [list [tcl::mathfunc::max {*}[concat {*}$pin_late]] \
+      [expr {$reference_early - [tcl::mathfunc::min {*}[concat {*}$pin_early]]}] $nearest]
+  }
+}
+
+set straight_offsets {}
+set straight_slacks {}
+foreach port $inputs {
+  set bus [regsub {\[\d+\]$} [get_name $port] {}]
+  foreach path_end [find_timing_paths -path_delay min -from $port -group_path_count 100000 -endpoint_path_count 1] {
+    set group [group_of [get_full_name [[[$path_end vertex] pin] instance]]]
+    if {$group eq "top" || ![dict exists $references $group]} {
+      continue
+    }
+    lassign [dict get $references $group] pin_late reference_inside
+    set offset [expr {$pin_late + $reference_inside - [port_launch $port]}]
+    set key $bus:$group
+    if {![dict exists $straight_offsets $key] || $offset > [dict get $straight_offsets $key]} {
+      dict set straight_offsets $key $offset
+    }
+    if {![dict exists $straight_slacks $key] || [$path_end slack] < [dict get $straight_slacks $key]} {
+      dict set straight_slacks $key [$path_end slack]
+    }
+  }
+}
+dict for {instance reference} $references {
+  lassign $reference pin_late reference_inside nearest
+  puts "reference register of $instance: $nearest, [picoseconds $reference_inside] ps after the early arrival at its clock pin; late arrival at the pin [picoseconds $pin_late] ps"
+}
+dict for {key offset} $straight_offsets {
+  figure port_hold_offset_ps $key [picoseconds $offset]
+  figure port_hold_slack_ps $key [picoseconds [dict get $straight_slacks $key]]
+}
+figure port_hold_groups all [dict size $straight_offsets]
+
 # slew, capacitance and fanout
 # Every violator is listed with its figure and limit, and any other line of the report that
 # is not a title or a heading stops the run. The report leaves a fanout slack of -1 blank.
