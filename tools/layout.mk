@@ -44,6 +44,7 @@ layout_previous_final = eco
 layout_extra_power = $(wildcard flow/$(1)/grid.tcl)
 layout_extra_cts = flow/$(1)/clock.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/trunk.tcl) \
   $(if $(layout_script_$(2)_cts_$(1)),flow/lib/clock_lp.tcl)
+layout_extra_detail_place = flow/lib/repair.tcl
 layout_extra_global_route = flow/lib/route.tcl
 layout_extra_detail_route = flow/lib/route.tcl
 layout_extra_eco = flow/lib/clock.tcl flow/lib/repair.tcl $(wildcard flow/$(1)/eco.tcl) $(wildcard flow/$(1)/trunk.tcl)
