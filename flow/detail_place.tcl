@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 read_stage global_place
@@ -9,6 +10,9 @@ if {$hold_input_buffers} {
   buffer_ports -outputs
 } else {
   buffer_ports -inputs -outputs
+}
+if {[llength $port_paths]} {
+  split_port_path_input $port_path_input $port_paths $port_path_buffer
 }
 repair_design
 foreach tie [get_lib_pins {*/TIELOx1_ASAP7_75t_*/L */TIEHIx1_ASAP7_75t_*/H}] {

@@ -82,6 +82,20 @@ proc cell_masters {} {
   return [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
 }
 
+# a repair that changes no cell can still take the wires off the nets that it tried
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
 route_again
 
 # the cells that repair added had no wires when it judged them: two further rounds on the new
@@ -138,7 +152,7 @@ while {$rounds < 5} {
   foreach port $port_paths {
     fit_port_path $port 1
   }
-  if {[cell_masters] eq $masters} {
+  if {[cell_masters] eq $masters && [unwired_nets] == 0} {
     set settled 1
     break
   }
@@ -152,6 +166,10 @@ while {$rounds < 5} {
 if {!$settled} {
   extracted
   set settled [expr {[routing_misses] == 0}]
+}
+set unwired [unwired_nets]
+if {$unwired > 0} {
+  error "eco: $unwired signal nets have no wires"
 }
 puts "figure eco slew_rounds $rounds"
 puts "figure eco settled $settled"

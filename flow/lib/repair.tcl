@@ -50,3 +50,40 @@ proc fit_port_path {port same_footprint} {
   puts [format "figure eco %s setup_ps %.1f hold_ps %.1f" $port $setup $hold]
 }
 
+
+# the gates of the fitted paths take the input that they share through a buffer of their own,
+# placed at the input's buffer, so that the repair's tree for the input's other loads does not
+# lie on their paths; with the gates at the far end of that tree, au_ready's path ran through
+# seventeen slew buffers and missed setup by 131 ps
+proc split_port_path_input {input ports buffer} {
+  set block [ord::get_db_block]
+  set gates {}
+  set driver NULL
+  foreach port $ports {
+    set path [lindex [find_timing_paths -from [get_ports $input] -to [get_ports $port] -path_delay max] 0]
+    set driven 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {$driven && [get_property $pin direction] eq "input"} {
+        lappend gates [get_full_name $pin]
+        break
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driven 1
+        set driver $inst
+      }
+    }
+  }
+  set gates [lsort -unique $gates]
+  if {[llength $gates] != [llength $ports] || $driver eq "NULL"} {
+    error "split_port_path_input: [llength $gates] gates found on $input for [llength $ports] ports"
+  }
+  set box [$driver getBBox]
+  insert_buffer -load_pins [get_pins $gates] -buffer_cell $buffer -location [list [um [$box xMin]] [um [$box yMin]]] \
+    -buffer_name port_path_$input -net_name port_path_$input
+  puts [format "figure detail_place port_path_gates %s %d" $input [llength $gates]]
+}

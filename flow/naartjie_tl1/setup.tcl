@@ -84,6 +84,8 @@ proc route_regions {plan} {
 # these paths run from an aclk-timed input to clk-timed outputs and are fitted between hold and
 # setup by hand
 set port_paths {l2_req_valid au_ready flt_valid}
+set port_path_input rst_n
+set port_path_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
 # hold is repaired to 10 ps over the limit: the shift-mode hold of the base revision read 5.1 ps
