@@ -51,10 +51,11 @@ proc fit_port_path {port same_footprint} {
 }
 
 
-# the gates of the fitted paths take the input that they share through a buffer of their own,
-# placed at the input's buffer, so that the repair's tree for the input's other loads does not
-# lie on their paths; with the gates at the far end of that tree, au_ready's path ran through
-# seventeen slew buffers and missed setup by 131 ps
+# the first cells of the fitted paths after the input that they share, the gates or a cell that
+# synthesis put in front of them, take it through a buffer of their own, placed at the input's
+# buffer, so that the repair's tree for the input's other loads does not lie on their paths; with
+# the gates at the far end of that tree, au_ready's path ran through seventeen slew buffers and
+# missed setup by 131 ps
 proc split_port_path_input {input ports buffer} {
   set block [ord::get_db_block]
   set gates {}
@@ -79,8 +80,8 @@ proc split_port_path_input {input ports buffer} {
     }
   }
   set gates [lsort -unique $gates]
-  if {[llength $gates] != [llength $ports] || $driver eq "NULL"} {
-    error "split_port_path_input: [llength $gates] gates found on $input for [llength $ports] ports"
+  if {[llength $gates] == 0 || $driver eq "NULL"} {
+    error "split_port_path_input: no gate found on $input for $ports"
   }
   set box [$driver getBBox]
   insert_buffer -load_pins [get_pins $gates] -buffer_cell $buffer -location [list [um [$box xMin]] [um [$box yMin]]] \
