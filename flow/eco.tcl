@@ -43,7 +43,7 @@ proc repair_shift_hold {} {
 
 # repair on the extracted wires; the cells that it adds are legalised and every signal net is
 # routed again, which the router does in a few minutes at this size
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
@@ -145,7 +145,7 @@ while {$rounds < 5} {
   if {[info procs level_eco_round] ne "" && $rounds < 2} {
     level_eco_round
   }
-  repair_design
+  repair_design {*}$repair_design_options
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   repair_shift_hold

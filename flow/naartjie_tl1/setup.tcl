@@ -87,6 +87,10 @@ set port_paths {l2_req_valid au_ready flt_valid}
 set port_path_input rst_n
 set port_path_buffer BUFx4_ASAP7_75t_R
 
+# the repair after routing buffers every wire over 150 um: sign-off read 204 ps of slew at the far
+# end of a 220 um wire whose far end the layout's own timing read at 174 ps
+set repair_design_options {-max_wire_length 150}
+
 # clock tree
 # hold is repaired to 10 ps over the limit: the shift-mode hold of the base revision read 5.1 ps
 # better at sign-off than on the layout's own extraction (+0.6 against -4.5 ps at FF), and the two

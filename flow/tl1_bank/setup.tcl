@@ -63,3 +63,6 @@ set hold_margin 10
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "950"} {
   source $::env(FLOW_DIR)/$level/setup-950.tcl
 }
+
+# the repair after routing keeps its default wire length
+set repair_design_options {}
