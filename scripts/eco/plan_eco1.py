@@ -504,7 +504,10 @@ def main():
                   design.place[freeze])
         chain_in = delayed
     plan.connect(freeze, "SI", chain_in)
-    plan.connect(best, "SI", scan_out)
+    # the chain's next flip-flop takes the register's output after the buffer beside it, the same
+    # value one buffer later: on one leaf, with the two side by side, the bare wire from the
+    # register missed hold at FF by 3 ps
+    plan.connect(best, "SI", freeze_n)
 
     # the spare takes the name that synthesis gives the patched RTL's register, so that the
     # equivalence checks pair them
