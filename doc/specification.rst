@@ -623,6 +623,11 @@ request it, and a late second beat could land in the way after it had been reuse
    * - Top
      - No AW, W or AR transfer completes in an ``aclk`` cycle in which ``rst_n`` is low.
 
+The RTL's assertions are off while ``scan_en`` is high and from then until the next core reset,
+because shift mode leaves every register in an arbitrary state. Each partition keeps that
+condition in a register that ``scan_en`` sets and ``rst_n`` clears. The register drives only
+the assertions, so synthesis removes it.
+
 L2 link
 -------
 

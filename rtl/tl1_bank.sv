@@ -52,6 +52,7 @@ module tl1_bank
 );
 
   logic                                    rst_q;
+  logic                                    shifted;
   logic                                    checks_n;
 
   logic                                    fifo_valid;
@@ -102,8 +103,13 @@ module tl1_bank
     rst_q <= rst_n;
   end
 
+  // shift mode leaves every register in an arbitrary state, so the checks stay off from then until a core reset
+  always_ff @(posedge clk) begin
+    shifted <= scan_en | (shifted & rst_n);
+  end
+
   // checks wait for the port's reset too, because rst_q itself holds no known value before the first edge
-  assign checks_n = rst_n & rst_q;
+  assign checks_n = rst_n & rst_q & ~scan_en & ~shifted;
 
   // the chains are stitched after synthesis
   assign scan_out = '0;

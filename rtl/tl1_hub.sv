@@ -82,6 +82,7 @@ module tl1_hub
   localparam int ENTRY_W = QTAG_W + SLOTS + 2 * SLOTS;
 
   logic                        reset_n;
+  logic                        shifted;
   logic                        checks_n;
   logic                        quad_valid;
   logic [QUAD_W-1:0]           quad;
@@ -111,8 +112,13 @@ module tl1_hub
     reset_n <= rst_n;
   end
 
+  // shift mode leaves every register in an arbitrary state, so the checks stay off from then until a core reset
+  always_ff @(posedge clk) begin
+    shifted <= scan_en | (shifted & rst_n);
+  end
+
   // checks wait for the port's reset too, because reset_n itself holds no known value before the first edge
-  assign checks_n = rst_n & reset_n;
+  assign checks_n = rst_n & reset_n & ~scan_en & ~shifted;
 
   assign scan_out = '0;
 

@@ -45,6 +45,7 @@ module tl1_hub_window
 
   tl1_window_ram u_ram (
     .clk           (clk),
+    .checks_n      (checks_n),
     .write_enable  (write_enable),
     .write_address (tail_seq[SEQ_W-2:0]),
     .write_data    (write_data),

@@ -1,5 +1,6 @@
 module tl1_window_ram (
   input  logic         clk,
+  input  logic         checks_n,
   input  logic         write_enable,
   input  logic [5:0]   write_address,
   input  logic [127:0] write_data,
@@ -32,10 +33,9 @@ module tl1_window_ram (
     .rdata_out (read_data[127:64])
   );
 
-  // A read of the row written at the same edge returns unknown data. The enables are compared
-  // with case equality because the wrapper has no reset and they are unknown until the logic resets.
+  // a read of the row written at the same edge returns unknown data; checks_n only qualifies the check
   no_read_of_written_row : assert property (
-    @(posedge clk) !(write_enable === 1'b1 && read_enable === 1'b1 && write_address == read_address)
+    @(posedge clk) disable iff (!checks_n) !(write_enable && read_enable && write_address == read_address)
   );
 
 endmodule
