@@ -66,6 +66,7 @@ module tl1_gated_sram_tb;
 
   tl1_window_ram u_window (
     .clk           (clk),
+    .checks_n      (rst_n),
     .scan_en       (scan_en),
     .write_enable  (window_write),
     .write_address (window_write_address),
