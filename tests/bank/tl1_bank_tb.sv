@@ -31,6 +31,7 @@ module tl1_bank_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   scan_en = 1'b0;
   logic                   lk_valid = 1'b0;
   logic [SET_W-1:0]       lk_set = '0;
   logic [TAG_W-1:0]       lk_tag = '0;
@@ -63,7 +64,7 @@ module tl1_bank_tb;
   tl1_bank dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .scan_in         (4'b0),
     .scan_out        (scan_out),
     .lk_valid        (lk_valid),
@@ -107,6 +108,8 @@ module tl1_bank_tb;
   logic [7:0]  version = '0;
   int          held_set = -1;
   int          held_sector = 0;
+  bit          partners_free = 1'b0;
+  bit          partners_quiet = 1'b0;
 
   // model state
   int unsigned cycle = 0;
@@ -158,15 +161,36 @@ module tl1_bank_tb;
     $error("cycle %0d: %s", cycle, text);
   endtask
 
+  function automatic logic [BEAT_BITS-1:0] noise();
+    for (int i = 0; i < BEAT_BITS / 32; i++) noise[32 * i +: 32] = $urandom;
+  endfunction
+
   // hub and L2 model, acting as registers on the bank's ports
   always @(posedge clk) begin
     cycle <= cycle + 1;
     hub_rst_q <= rst_n;
-    if (!hub_rst_q) begin
+    if (partners_free) begin
+      // in shift mode the hub and the L2 shift with the bank, so their outputs are free
+      lk_valid <= !partners_quiet && percent() < 50;
+      lk_set <= SET_W'($urandom);
+      lk_tag <= TAG_W'(noise());
+      lk_chunk <= CHUNK_W'($urandom);
+      lk_seq <= SEQ_W'($urandom);
+      head_seq <= SEQ_W'($urandom);
+      ret_credit <= !partners_quiet && percent() < 50;
+      req_credit <= !partners_quiet && percent() < 50;
+      fill_valid <= !partners_quiet && percent() < 50;
+      fill_set <= SET_W'($urandom);
+      fill_way <= WAY_W'($urandom);
+      fill_sector <= 2'($urandom);
+      fill_data <= noise();
+      invalidate <= !partners_quiet && percent() < 50;
+    end else if (!hub_rst_q) begin
       lk_valid <= 1'b0;
       ret_credit <= 1'b0;
       req_credit <= 1'b0;
       fill_valid <= 1'b0;
+      invalidate <= 1'b0;
       head_seq <= '0;
       lk_credits = IN_FIFO_DEPTH;
     end else begin
@@ -299,8 +323,14 @@ module tl1_bank_tb;
 
   task automatic reset_all();
     step();
+    reset_now();
+  endtask
+
+  // rst_n low for four cycles from this falling edge, its minimum
+  task automatic reset_now();
     rst_n = 1'b0;
     step(2);
+    partners_free = 1'b0;
     send_queue.delete();
     expect_queue.delete();
     sent_cycles.delete();
@@ -782,6 +812,42 @@ module tl1_bank_tb;
     test_fill_and_hit();
   endtask
 
+  // quads with random slots over four sets and lines
+  task automatic random_quads(input int quads);
+    for (int q = 0; q < quads; q++) begin
+      int slots;
+      slots = int'($urandom_range(4, 0));
+      quad_begin();
+      for (int i = 0; i < slots; i++) quad_add(8 * int'($urandom_range(3, 0)), 64'h8_0000 + $urandom_range(6, 0), int'($urandom_range(7, 0)));
+      quad_end();
+    end
+  endtask
+
+  // shift mode entered in mid traffic with the partners' outputs at random or quiet, a few cycles
+  // of functional mode, then the reset at its minimum length and traffic again
+  task automatic test_shift();
+    reset_all();
+    delay_min = 10;
+    delay_max = 40;
+    for (int round = 0; round < 8; round++) begin
+      random_quads(40);
+      step(int'($urandom_range(90, 30)));
+      while (beats.size() == 0 && send_queue.size() > 0) step();
+      if (expect_queue.size() == 0 || beats.size() == 0) fail("shift: no lookup or beat in flight");
+      partners_quiet = round % 2 == 1;
+      partners_free = 1'b1;
+      scan_en = 1'b1;
+      step(400);
+      scan_en = 1'b0;
+      step(int'($urandom_range(3, 1)));
+      reset_now();
+      random_quads(60);
+      wait_idle("after shift");
+      expect_count($sformatf("shift %0d: lookups", round), hits + misses + sector_misses, lookups_sent);
+      expect_count($sformatf("shift %0d: returns", round), returns, lookups_sent);
+    end
+  endtask
+
   // random quads over a few sets and lines, checked by data
   task automatic test_random(input int quads);
     reset_all();
@@ -833,6 +899,7 @@ module tl1_bank_tb;
     if (test == "all" || test == "invalidate") test_invalidate();
     if (test == "all" || test == "reset") test_reset_in_traffic();
     if (test == "all" || test == "random") test_random(3000);
+    if (test == "all" || test == "shift") test_shift();
     if (errors == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
