@@ -18,6 +18,7 @@ module tl1_hub_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic rst_n_next = 1'b0;
+  logic scan_en = 1'b0;
   logic rst_q1;
   logic rst_q2;
   int   cycle = 0;
@@ -87,10 +88,61 @@ module tl1_hub_tb;
   logic                        ev_stall_credit;
   logic [5:0]                  scan_out;
 
+  // in shift mode the partners shift with the hub, so their outputs are free, and their models
+  // are held in reset
+  logic                        partners_free = 1'b0;
+  logic                        partners_quiet = 1'b0;
+  logic                        model_rst_n;
+  logic                        free_au_valid = '0;
+  logic [QUAD_W-1:0]           free_au_quad = '0;
+  logic [BANKS-1:0]            free_lk_credit = '0;
+  logic [BANKS-1:0]            free_ret_valid = '0;
+  logic [BANKS*CHUNK_BITS-1:0] free_ret_data = '0;
+  logic [BANKS-1:0]            free_req_valid = '0;
+  logic [BANKS*SET_W-1:0]      free_req_set = '0;
+  logic [BANKS*TAG_W-1:0]      free_req_tag = '0;
+  logic [BANKS*WAY_W-1:0]      free_req_way = '0;
+  logic [BANKS*SECTORS-1:0]    free_req_sector_mask = '0;
+  logic                        free_req_credit = '0;
+  logic                        free_fill_valid = '0;
+  logic [FILL_ID_W-1:0]        free_fill_id = '0;
+  logic [1:0]                  free_fill_sector = '0;
+  logic [BEAT_BITS-1:0]        free_fill_data = '0;
+  logic                        free_invalidate = '0;
+
+  assign model_rst_n = rst_n & ~partners_free;
+
+  function automatic logic [BANKS*CHUNK_BITS-1:0] noise();
+    for (int i = 0; i < BANKS * CHUNK_BITS / 32; i++) begin
+      noise[32*i +: 32] = $urandom;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (partners_free) begin
+      free_au_valid <= !partners_quiet && $urandom_range(1) == 1;
+      free_au_quad <= QUAD_W'(noise());
+      free_lk_credit <= partners_quiet ? '0 : BANKS'($urandom);
+      free_ret_valid <= partners_quiet ? '0 : BANKS'($urandom);
+      free_ret_data <= noise();
+      free_req_valid <= partners_quiet ? '0 : BANKS'($urandom);
+      free_req_set <= (BANKS*SET_W)'($urandom);
+      free_req_tag <= (BANKS*TAG_W)'(noise());
+      free_req_way <= (BANKS*WAY_W)'($urandom);
+      free_req_sector_mask <= (BANKS*SECTORS)'($urandom);
+      free_req_credit <= !partners_quiet && $urandom_range(1) == 1;
+      free_fill_valid <= !partners_quiet && $urandom_range(1) == 1;
+      free_fill_id <= FILL_ID_W'($urandom);
+      free_fill_sector <= 2'($urandom);
+      free_fill_data <= BEAT_BITS'(noise());
+      free_invalidate <= !partners_quiet && $urandom_range(1) == 1;
+    end
+  end
+
   tl1_hub dut (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (1'b0),
+    .scan_en            (scan_en),
     .scan_in            (6'b0),
     .scan_out           (scan_out),
     .au_valid           (au_valid),
@@ -105,16 +157,16 @@ module tl1_hub_tb;
     .bk_lk_tag          (bk_lk_tag),
     .bk_lk_chunk        (bk_lk_chunk),
     .bk_lk_seq          (bk_lk_seq),
-    .bk_lk_credit       (bk_lk_credit),
+    .bk_lk_credit       (partners_free ? free_lk_credit : bk_lk_credit),
     .bk_head_seq        (bk_head_seq),
-    .bk_ret_valid       (bk_ret_valid),
-    .bk_ret_data        (bk_ret_data),
+    .bk_ret_valid       (partners_free ? free_ret_valid : bk_ret_valid),
+    .bk_ret_data        (partners_free ? free_ret_data : bk_ret_data),
     .bk_ret_credit      (bk_ret_credit),
-    .bk_req_valid       (bk_req_valid),
-    .bk_req_set         (bk_req_set),
-    .bk_req_tag         (bk_req_tag),
-    .bk_req_way         (bk_req_way),
-    .bk_req_sector_mask (bk_req_sector_mask),
+    .bk_req_valid       (partners_free ? free_req_valid : bk_req_valid),
+    .bk_req_set         (partners_free ? free_req_set : bk_req_set),
+    .bk_req_tag         (partners_free ? free_req_tag : bk_req_tag),
+    .bk_req_way         (partners_free ? free_req_way : bk_req_way),
+    .bk_req_sector_mask (partners_free ? free_req_sector_mask : bk_req_sector_mask),
     .bk_req_credit      (bk_req_credit),
     .bk_fill_valid      (bk_fill_valid),
     .fill_w_set         (fill_w_set),
@@ -128,12 +180,12 @@ module tl1_hub_tb;
     .bk_invalidate      (bk_invalidate),
     .l2_req_valid       (l2_req_valid),
     .l2_req_data        (l2_req_data),
-    .l2_req_credit      (l2_req_credit),
-    .l2_fill_valid      (l2_fill_valid),
-    .l2_fill_id         (l2_fill_id),
-    .l2_fill_sector     (l2_fill_sector),
-    .l2_fill_data       (l2_fill_data),
-    .cfg_invalidate     (cfg_invalidate),
+    .l2_req_credit      (partners_free ? free_req_credit : l2_req_credit),
+    .l2_fill_valid      (partners_free ? free_fill_valid : l2_fill_valid),
+    .l2_fill_id         (partners_free ? free_fill_id : l2_fill_id),
+    .l2_fill_sector     (partners_free ? free_fill_sector : l2_fill_sector),
+    .l2_fill_data       (partners_free ? free_fill_data : l2_fill_data),
+    .cfg_invalidate     (partners_free ? free_invalidate : cfg_invalidate),
     .inv_done           (inv_done),
     .status_in_flight   (status_in_flight),
     .status_idle        (status_idle),
@@ -164,7 +216,7 @@ module tl1_hub_tb;
       .BANK (b)
     ) u_bank (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (model_rst_n),
       .lk_valid           (bk_lk_valid[b]),
       .lk_set             (bk_lk_set[SET_W*b +: SET_W]),
       .lk_tag             (bk_lk_tag[TAG_W*b +: TAG_W]),
@@ -209,8 +261,8 @@ module tl1_hub_tb;
   logic [1:0]           port_fill_sector;
   logic [BEAT_BITS-1:0] port_fill_data;
 
-  assign au_valid = drive_valid & rst_n & ~cfg_invalidate;
-  assign au_quad = drive_quad;
+  assign au_valid = partners_free ? free_au_valid : drive_valid & rst_n & ~cfg_invalidate;
+  assign au_quad = partners_free ? free_au_quad : drive_quad;
   assign port_au_ready = au_ready & rst_n & ~cfg_invalidate;
   assign port_flt_valid = flt_valid & rst_n;
 
@@ -235,7 +287,7 @@ module tl1_hub_tb;
 
   tl1_hub_tb_l2 u_l2 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (model_rst_n),
     .req_valid         (port_req_valid),
     .req_data          (port_req_data),
     .req_credit        (port_req_credit),
@@ -253,7 +305,7 @@ module tl1_hub_tb;
   logic [QUAD_W-1:0] send_queue [$];
 
   always @(posedge clk) begin
-    if (!rst_n_next) begin
+    if (!rst_n_next || partners_free) begin
       drive_valid <= 1'b0;
     end
     else if (!drive_valid || port_au_ready) begin
@@ -269,7 +321,7 @@ module tl1_hub_tb;
 
   // filter
   always @(posedge clk) begin
-    flt_ready <= $urandom_range(99) >= filter_stall_percent;
+    flt_ready <= partners_free ? partners_quiet || $urandom_range(1) == 1 : $urandom_range(99) >= filter_stall_percent;
   end
 
   // scoreboard
@@ -301,7 +353,7 @@ module tl1_hub_tb;
   logic [SLOTS*CHUNK_BITS-1:0] held_data;
   logic [QTAG_W-1:0] held_tag;
 
-  // control outputs are known from the first reset on
+  // control outputs are known from the first reset on, and again from the first after shift mode
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -311,7 +363,7 @@ module tl1_hub_tb;
       $error("cycle %0d: a control output is unknown", cycle);
       errors++;
     end
-    reset_seen <= reset_seen | (rst_q1 === 1'b0);
+    reset_seen <= (reset_seen & ~partners_free) | (rst_q1 === 1'b0);
   end
 
   function automatic void fail(string message);
@@ -320,7 +372,7 @@ module tl1_hub_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!model_rst_n) begin
       expected.delete();
       for (int b = 0; b < BANKS; b++) begin
         expected_lookups[b].delete();
@@ -790,6 +842,40 @@ module tl1_hub_tb;
     end
     drain();
     $display("step reset: %0d quads returned", delivered_count);
+
+    // shift mode entered in mid traffic with the partners' outputs at random or quiet, a few
+    // cycles of functional mode, then the reset at its minimum length and traffic again
+    fill_delay = 40;
+    for (int round = 0; round < 8; round++) begin
+      repeat (40) begin
+        send_queue.push_back(random_quad());
+      end
+      wait_cycles($urandom_range(90, 30));
+      while (l2_beats == 0 && send_queue.size() != 0) begin
+        @(negedge clk);
+      end
+      check(expected.size() != 0 && l2_beats != 0, "shift: no quad or beat in flight");
+      send_queue.delete();
+      partners_quiet = round % 2 == 1;
+      partners_free = 1'b1;
+      scan_en = 1'b1;
+      wait_cycles(400);
+      scan_en = 1'b0;
+      wait_cycles($urandom_range(3, 1));
+      rst_n_next = 1'b0;
+      @(negedge clk);
+      partners_free = 1'b0;
+      wait_cycles(3);
+      rst_n_next = 1'b1;
+      sent_before = delivered_count;
+      repeat (60) begin
+        send_queue.push_back(random_quad());
+      end
+      drain();
+      check(delivered_count - sent_before == 60, $sformatf("shift %0d: %0d quads returned after the reset", round,
+                                                           delivered_count - sent_before));
+    end
+    $display("step shift: %0d quads returned", delivered_count);
 
     errors += l2_errors;
     for (int b = 0; b < BANKS; b++) begin
