@@ -10,8 +10,10 @@ E1 to E5 are the findings of the review of the plan for spare cells and the meta
 and E6 to E10 the faults of that change that its runs showed. Rows G1 to G5 are the findings of
 the review of the plan for the 950 MHz speed grade, and G6 to G9 the faults of the grade that
 its runs showed. Rows LP1 and LP2 are the findings of the review of the plan for the low-power
-stepping lp, and later LP rows the faults of the stepping that its runs showed. Sections named
-below are those of the Naartjie-TL1 specification.
+stepping lp, and later LP rows the faults of the stepping that its runs showed. Rows F1 to F3
+are faults of every released revision found after release 1.4, and F4 to F7 the faults that
+the layout runs for their fix showed. Sections named below are those of the Naartjie-TL1
+specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
 the title and section of its run record. Where a row's run does not exist, the row says so.
@@ -520,6 +522,68 @@ the title and section of its run record. Where a row's run does not exist, the r
        named and enabled as lp's wrappers give them (Low-power stepping lp).
      - The equiv and rtl checks of ``tl1_bank-lp`` against lp's RTL, and its floorplan check
        at 55.94% with spares
+   * - F1
+     - Shift mode is entered from functional traffic with both clocks low, and the partners'
+       inputs are free while ``clk`` runs. About 20 edges in, the bank's ``fill_awaited`` fails,
+       and within eight entries of 400 cycles with the valids at 0 the set state's check that no
+       set holds one tag in two ways, or the retire queue's check that no lookup waits on a line
+       being replaced, fails. The hub link's ``beats_never_negative`` fails on free fill inputs.
+       A failing assertion stops every simulation that holds the block.
+     - medium
+     - Every assertion is off while ``scan_en`` is high and from then until the next core reset,
+       in every module and revision, through each partition's ``checks_n``. The qualifier feeds
+       only assertions, so no netlist changes.
+     - The bank's and the hub's own benches, ``test=shift``, which fail on the RTL without the
+       qualifier, and the equivalence checks of every level
+   * - F2
+     - The partitions' constraints took every input as arriving 0.4 period after the edge,
+       which lets the receiving side use 1,176 - 470 - 35 = 671 ps from its pin. A bank input
+       path of 600 ps passes the bank's own sign-off while it is 130 ps over its share, and only
+       the top's sign-off or the flat timing would find a shortfall on the wire.
+     - medium
+     - Every partition input arrives 0.6 period after the edge, in every revision and mode, and
+       the partitions' sign-off port entries take that budget (Budgets).
+     - The slack and port checks of every partition
+   * - F3
+     - The top drives the hub's ``au_valid``, ``au_quad``, ``flt_ready`` and ``scan_in``, and the
+       banks' ``scan_in`` and every partition's ``rst_n``, from its ports with no register
+       between, launched from its own reference register. The grade's worst hold at the top was
+       ``scan_in[2]`` into the hub at +3.4 ps and lp's ``au_quad[20]`` at +5.7 ps, on inputs
+       that the hub's own sign-off timed from 0 ps, so a new layout of a partition could break
+       the top's hold while the partition signs off clean.
+     - medium
+     - Those inputs take a minimum input delay of -50 ps in every revision and mode, which
+       each partition's layout pads and its sign-off judges, with port entries that guard it
+       (Budgets). The flat timing measures the offset on each routed top.
+     - The flat timing's offsets of those inputs, and the hold checks of every level at FF
+   * - F4
+     - The layout's ECO stage ended its rounds once a repair changed no cell, but a repair that
+       changes no cell can still take the wires off the nets that it tried. The final top was
+       left with 115 signal nets without wires, and its extraction stopped.
+     - high
+     - The rounds end only when no signal net has lost its wires, and the stage fails if one
+       has.
+     - The final stage's extraction of every level
+   * - F5
+     - On the final top of the partitions at 0.6 period, the repair's buffer tree for ``rst_n``
+       put the gates of ``au_ready``, ``flt_valid`` and ``l2_req_valid`` after seventeen slew
+       buffers, and ``au_ready``'s path from ``rst_n`` missed setup by 131 ps in the layout.
+     - high
+     - The first cells of those paths after ``rst_n``'s input buffer take ``rst_n`` through a
+       buffer of their own at that input buffer, placed before the first repair.
+     - The slack check of every top
+   * - F6
+     - Sign-off read 203.9 ps of slew at the far end of a 220 um wire on the base top, from a
+       ``BUFx16f`` that setup repair had placed, where the layout's own timing read 173.8 ps.
+     - medium
+     - The top's repair after routing buffers every wire over 150 um.
+     - The electrical check of every top
+   * - F7
+     - In eco1 on the new final top, the freeze register and its chain's next flip-flop share a
+       leaf side by side, and the bare wire between them missed hold at FF by 3.0 ps.
+     - medium
+     - The next flip-flop takes the register's output after the buffer beside the register.
+     - The slack check of ``naartjie_tl1-eco1``
 
 Directed tests
 --------------
