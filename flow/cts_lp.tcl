@@ -11,6 +11,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # the level's own tree, with each SRAM's clock gate hung where the other revisions hang the SRAM
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/$level/clock.tcl
+centre_leaf_buffers [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 join_level_group
 detailed_placement
 

@@ -120,3 +120,37 @@ proc clock_gate_behind {iterm} {
   }
   error "clock: no clock gate behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# a leaf buffer that the tree builder left far from the sinks that it drives is moved to their
+# middle before legalisation; lp's bank had a leaf buffer of a miss entry's gate 53 um from its six
+# flip-flops, whose clock pins sign-off read at 75.7 ps of slew at TT against 60
+proc centre_leaf_buffers {reach} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [iterm_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [iterm_center [$inst findITerm Y]] here_x here_y
+    if {abs($x - $here_x) + abs($y - $here_y) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts [format "figure cts leaf_buffers_centred %d" $moved]
+}
