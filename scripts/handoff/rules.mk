@@ -19,7 +19,7 @@ $(foreach revision,$(HANDOFF_REVISIONS) eco1,$(eval $(call handoff_check_rules,$
 
 check-handoff-sdc: $(foreach revision,$(HANDOFF_REVISIONS) eco1,check-handoff-sdc-$(revision))
 
-# the bank's functional constraints at SS with the reset's input delay 50 ps later must fail
+# the bank's functional constraints at SS with the reset's input delay at 756 ps, 50.4 ps later, must fail
 handoff_case := tests/cases/handoff_port_delay.sed
 handoff_case_sdc := build/handoff/tl1_bank-base/tl1_bank.func.slow.sdc
 handoff_case_dir := $(handoff_check_dir)/cases
@@ -33,7 +33,7 @@ check-handoff-sdc-fails: $(handoff_case_sdc)
 	@$(check_handoff_sdc) --standalone tl1_bank-base-func-SS=$(handoff_case_dir)/late_reset.sdc \
 	  --out $(handoff_case_dir) > $(handoff_case_dir)/check.log; status=$$?; \
 	  grep '^FAIL' $(handoff_case_dir)/check.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL tl1_bank-base-func-SS: constraints as read differ in 1 lines, first: set_input_delay 755\.6.*-max .*rst_n' $(handoff_case_dir)/check.log \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL tl1_bank-base-func-SS: constraints as read differ in 1 lines, first: set_input_delay 756\.0.*-max .*rst_n' $(handoff_case_dir)/check.log \
 	    && grep -q '^FAIL check_handoff_sdc: 1 of 1 cases' $(handoff_case_dir)/check.log; then \
 	    echo "the comparison failed the constraints with the reset 50 ps later, as it must"; \
 	  else echo "the comparison did not fail the constraints with the reset 50 ps later"; exit 1; fi

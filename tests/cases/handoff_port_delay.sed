@@ -1,1 +1,1 @@
-s/-max 705\.6 \[get_ports rst_n\]$/-max 755.6 [get_ports rst_n]/
+s/-max 705\.6 \[get_ports rst_n\]$/-max 756 [get_ports rst_n]/
