@@ -32,20 +32,21 @@ Levels and revisions
      - none
    * - ``tl1_hub``
      - ``u_hub``
-     - 15,173 / 15,173
+     - 15,191 / 15,191
      - 20,000
      - 2 ``fakeregfile_64x64`` (window)
    * - ``tl1_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 15,076 / 16,807 each
+     - 15,076 / 16,710 each
      - 21,000 each
      - 4 ``fakeram_32x46`` (tags), 4 ``fakeram_256x128`` (data)
 
 The planned cell counts are the standard cells of each level's synthesized netlist, macros
-excluded, as ``make check-cells`` counted them at commit c9af327, whose RTL is the frozen RTL.
-The check holds each level and revision within 0.5% of its count either way (75 cells in a
+excluded, as ``make check-cells`` counted them at commit c9af327, whose RTL is the frozen RTL,
+except the final bank's and the hub's, which synthesis built again when the partitions' inputs
+moved to 0.6 period (section Budgets) and which are counted at commit 603b9bb. The check holds each level and revision within 0.5% of its count either way (75 cells in a
 bank, 21 in the top), so a netlist that loses logic fails. The whole design synthesizes to
-79,706 cells in the base revision and 86,627 in the final, of which 34,478 and 36,206 are
+79,724 cells in the base revision and 86,257 in the final, of which 34,496 and 36,127 are
 unique, with 34 SRAMs.
 
 The first estimate, about 114,000 placed cells in the final drop with 51,000 of them unique,

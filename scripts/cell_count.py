@@ -7,18 +7,20 @@ import sys
 
 from netlist_cells import cells
 
-# synthesized cells of each level's own netlist at the RTL freeze; the top's exclude its partitions
+# synthesized cells of each level's own netlist at the RTL freeze, the bank's final and lp and the
+# hub's at the partitions' input budget of 0.6 period, which synthesis times; the top's exclude
+# its partitions
 PLAN = {
     ("tl1_bank", "base"): 15076,
-    ("tl1_bank", "final"): 16807,
-    ("tl1_hub", "base"): 15173,
-    ("tl1_hub", "final"): 15173,
+    ("tl1_bank", "final"): 16710,
+    ("tl1_hub", "base"): 15191,
+    ("tl1_hub", "final"): 15191,
     ("naartjie_tl1", "base"): 4229,
     ("naartjie_tl1", "final"): 4226,
     # the low-power stepping: the final bank's netlist with its eight SRAM clock gates, the hub with
     # its four, and the top from lp's RTL, which holds the freeze
-    ("tl1_bank", "lp"): 16815,
-    ("tl1_hub", "lp"): 15177,
+    ("tl1_bank", "lp"): 16718,
+    ("tl1_hub", "lp"): 15194,
     ("naartjie_tl1", "lp"): 4192,
 }
 
