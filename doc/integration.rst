@@ -36,6 +36,20 @@ netlists and routed DEF). The figures of every table that names this run are pri
 copy of its build folder by ``scripts/integration/collect.py``, which fails on any output that
 is missing.
 
+The table Partitions from their own clock pin, the table Offset of the top's launch before the
+partition's reference register (section Partition budgets) and the rows of the table Input
+capacitance in the slow views that name no other run come from the clean make signoff at d086f62,
+as do the sentences that name it. That run was ``make signoff`` of a clean clone of commit
+d086f62 with an empty build folder. Since release 1.4 the partitions' constraints, the RTL's
+assertions in shift mode and the layout scripts changed, and every level was laid out again. The
+synthesized netlists of the bank in final, the grade and lp and of the hub in every revision
+changed with the partitions' new input budget, and the routed DEF of every level changed. The run
+had not ended when these figures were taken from its build folder. By then every partition of
+every revision and the base top had given SIGNOFF PASS, the flat timing of the base revision and
+lp and the pin checks of the final revision and lp had passed, and the rest was still running.
+The flat timing of the final revision failed on one hold path in shift mode at SS, from ``rst_n``
+to ``u_axi_frontend.awready_q``, at −1.0 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -517,7 +531,7 @@ extraction. The hub is one layout in the base and final revisions, so its figure
 in both, and eco1 holds the final revision's partitions. lp's partitions are laid out on their
 own, with the SRAM clock gates on their trees.
 
-.. list-table:: Partitions from their own clock pin, clean make signoff at f4eed73 (ps)
+.. list-table:: Partitions from their own clock pin, clean make signoff at d086f62 (ps)
    :header-rows: 1
 
    * - Level and revision
@@ -525,36 +539,36 @@ own, with the SRAM clock gates on their trees.
      - Port registers, SS / TT / FF (flow's extraction)
      - Port registers
    * - ``tl1_bank``, base
-     - 289.7 / 206.7 / 159.6
-     - 286.9 / 203.0 / 155.7
+     - 282.7 / 198.9 / 151.5
+     - 271.9 / 191.8 / 146.6
      - 507
    * - ``tl1_bank``, final
-     - 277.7 / 194.4 / 147.2
-     - 280.0 / 196.0 / 148.7
+     - 294.3 / 208.3 / 159.6
+     - 292.8 / 207.0 / 158.4
      - 507
    * - ``tl1_bank``, 950
-     - 282.8 / 198.7 / 151.1
-     - 283.0 / 201.1 / 154.9
+     - 296.0 / 211.2 / 162.9
+     - 289.4 / 207.2 / 160.5
      - 507
    * - ``tl1_bank``, lp
-     - 272.9 / 192.6 / 147.0
-     - 264.9 / 186.4 / 142.0
+     - 290.5 / 205.8 / 157.7
+     - 285.3 / 204.3 / 158.0
      - 507
    * - ``tl1_hub``, base
-     - 225.8 / 159.2 / 121.8
-     - 211.5 / 150.1 / 115.8
+     - 229.4 / 162.7 / 125.1
+     - 219.8 / 156.3 / 120.6
      - 5513
    * - ``tl1_hub``, final
-     - 225.8 / 159.2 / 121.8
-     - 211.5 / 150.1 / 115.8
+     - 229.4 / 162.7 / 125.1
+     - 219.8 / 156.3 / 120.6
      - 5513
    * - ``tl1_hub``, 950
-     - 238.1 / 167.9 / 128.9
-     - 230.2 / 162.5 / 124.9
+     - 266.7 / 186.4 / 141.3
+     - 229.2 / 163.6 / 126.4
      - 5513
    * - ``tl1_hub``, lp
-     - 255.4 / 178.8 / 136.1
-     - 229.8 / 162.5 / 124.9
+     - 227.5 / 160.0 / 121.9
+     - 213.3 / 151.0 / 116.0
      - 5513
 
 How the budgets count
@@ -838,6 +852,71 @@ reports, so it holds at least the worst output's slack.
      - +3.7
      - +5.7
 
+Partition budgets
+^^^^^^^^^^^^^^^^^
+
+The partitions' own constraints, which their sign-off and their standalone constraints in the
+hand-off carry, take every input as arriving 0.6 period after the reference edge and give every
+output 0.6 period for the other side (specification, section Budgets). A partition laid out again
+against them keeps to its 40% of the period at every pin, and the wire between two partitions
+rests on the top's sign-off and the flat timing.
+
+Every minimum delay of a partition is zero, except on the inputs that the top drives from its
+own ports with no register between: ``rst_n`` and ``scan_in`` of every partition, and the hub's
+``au_valid``, ``au_quad`` and ``flt_ready``. These take a minimum input delay of -50 ps in every
+revision and in both modes, so they may change up to 50 ps before the clock edge reaches the
+partition's reference register. The top launches them from its own reference register, which
+at FF, with the early derate on the launch and the late one on the partition's clock pin, stands
+before the partition's reference register by the offset in the table below. The partitions'
+layouts pad these paths for the budget, and their sign-off judges hold against it, so a top that
+places the partitions may rely on it while the offset stays under 50 ps.
+
+The flat timing measures the offset on each routed top as the late arrival at the partition's
+clock pin, plus the early arrival of the partition's reference register from that pin, less the
+launch.
+
+.. list-table:: Offset of the top's launch before the partition's reference register at FF, functional / shift, clean make signoff at d086f62 (ps)
+   :header-rows: 1
+
+   * - Port and partition
+     - Base
+     - Final
+     - lp
+   * - ``rst_n``, banks
+     - 44.7 / 28.0
+     - 36.9 / 31.7
+     - 48.9 / 28.0
+   * - ``rst_n``, hub
+     - 43.5 / 26.7
+     - 40.4 / 35.2
+     - 51.7 / 30.9
+   * - ``scan_in``, banks
+     - 28.5 / 28.0
+     - 27.7 / 31.7
+     - 26.4 / 28.0
+   * - ``scan_in``, hub
+     - 27.2 / 26.7
+     - 31.2 / 35.2
+     - 29.3 / 30.9
+   * - ``au_valid``, hub
+     - 27.2 / 26.7
+     - 31.2 / 35.2
+     - 29.3 / 30.9
+   * - ``au_quad``, hub
+     - 27.2 / 26.7
+     - 31.2 / 35.2
+     - 29.3 / 30.9
+   * - ``flt_ready``, hub
+     - 27.2 / 26.7
+     - 31.2 / 35.2
+     - 29.3 / 30.9
+
+Each cell gives the largest offset over the partition's copies. The flat timing of eco1 and the
+grade in that run had not ended when the table was taken, so neither has a column. The largest
+offset is 51.7 ps, at ``rst_n`` into lp's hub in functional mode, 1.7 ps beyond the budget, and
+that path still holds with +119.3 ps at FF. The worst hold slack of these paths at FF is
++42.9 ps, at ``au_quad`` into the final revision's hub in shift mode.
+
 Test mode and scan chains
 -------------------------
 
@@ -862,7 +941,9 @@ Test mode and scan chains
 and are not timed. ``scan_en`` also drives the test enable of every clock gate, so every gate
 is open in shift mode. The chip changes either input only between modes, with both clocks
 held low. No capture mode is constrained, and a capture cycle (``test_mode`` 1 and
-``scan_en`` 0) was neither timed nor simulated.
+``scan_en`` 0) was neither timed nor simulated. The RTL's assertions are off while ``scan_en``
+is high and from then until the next core reset, so a simulation of the chip may shift with the
+block's partners driving any value.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every flip-flop is a scan flip-flop, and
 the chains were stitched by location after the first global placement. Each chain holds at
@@ -1436,15 +1517,8 @@ of section Port budgets, and so are the budgets in shift mode.
      - not timed
      - constant in each mode
 
-The grade's hub has one hold budget of its own. Its constraints give ``au_valid`` and
-``au_quad`` a minimum input delay of -50 ps, so these inputs may change up to 50 ps before the
-clock edge reaches the hub's reference register. The top launches them from its own mean clock
-arrival, which at FF, with the early derate on the launch and the late one on the hub's clock
-pin, stands about 50 ps before the hub's registers. The hub's layout pads these paths for that
-time, and its sign-off judges their hold against it. A top that places the grade's hub may rely
-on this budget, which the hub's standalone constraints in the hand-off carry. Every other input
-of the hub keeps the minimum delay of zero, as do the final revision's hub and every input of
-the top.
+The grade's partitions keep the budgets of section Partition budgets at the grade's period,
+the hold budget of -50 ps included.
 
 The grade's bank is the final revision's synthesized netlist laid out at the grade's
 constraints, and its hub and top are synthesized again at the grade's period, so its netlists,
@@ -1471,15 +1545,15 @@ pin and with eco1's freeze in its RTL (specification, Low-power stepping lp). It
 signal and supply pins, ports, clocks and port budgets are those of the final revision, and its
 hand-off holds the same views in the same form, timing views included, made from its own
 layouts. The pin check compares every level of lp with the final revision, supply pins
-included, and found 0 differences in the clean make signoff at f4eed73. A chip built for the
+included, and found 0 differences in the clean make signoff at d086f62. A chip built for the
 final revision therefore takes lp without change.
 
 The SRAM clocks are gated inside the partitions, at each of the bank's eight SRAMs and at the
 clock pins of the hub's two window SRAMs. Each gate is enabled by its SRAM's ``ce_in`` and held
 open by ``scan_en``, so every SRAM is clocked at each ``clk`` edge in shift mode. The top has no
 SRAM and no gate of this kind. The gating changes no port, but lp's partitions have timing
-views of their own, and the hub's clock pin loads 4.25 fF in lp against 2.53 fF in the final
-revision (table Input capacitance in the slow views). Software tells lp apart by ``CONFIG.STEPPING`` (bits 27 to 24), which reads 1 in lp
+views of their own, and in the clean make signoff at d086f62 the hub's clock pin loads 2.77 fF in
+lp against 1.75 fF in the final revision (table Input capacitance in the slow views). Software tells lp apart by ``CONFIG.STEPPING`` (bits 27 to 24), which reads 1 in lp
 and 0 in every other revision, and ``CTRL.FREEZE`` behaves as in eco1 (the interface's section
 Low-power stepping lp).
 
@@ -1616,45 +1690,48 @@ Every partition input but the clock drives one buffer that stands at its pin, an
 buffers the wire from the pin to it, so a partition's view shows that buffer's input at each
 pin. The top's own inputs have no such buffer.
 
-.. list-table:: Input capacitance in the slow views, clean make signoff at f4eed73 (fF)
+.. list-table:: Input capacitance in the slow views, clean make signoff at d086f62 unless a row names another run (fF)
    :header-rows: 1
 
    * - Level and revision
      - Largest at a data input
      - Clock pins
    * - ``tl1_bank``, base
-     - 0.97 (``fill_data[215]``)
-     - 1.38 at ``clk``
+     - 0.96 (``fill_data[115]``)
+     - 3.04 at ``clk``
    * - ``tl1_bank``, final
-     - 1.08 (``fill_data[67]``)
-     - 2.27 at ``clk``
+     - 1.00 (``fill_data[129]``)
+     - 1.58 at ``clk``
    * - ``tl1_bank``, 950
-     - 1.05 (``fill_data[125]``)
-     - 1.76 at ``clk``
+     - 0.95 (``fill_data[175]``)
+     - 1.48 at ``clk``
    * - ``tl1_bank``, lp
-     - 0.99 (``fill_data[119]``)
-     - 1.60 at ``clk``
+     - 0.94 (``fill_data[221]``)
+     - 1.87 at ``clk``
    * - ``tl1_hub``, base and final
-     - 1.31 (``l2_fill_data[182]``)
-     - 2.53 at ``clk``
+     - 1.26 (``l2_fill_data[246]``)
+     - 1.75 at ``clk``
    * - ``tl1_hub``, 950
-     - 1.28 (``l2_fill_data[122]``)
-     - 1.42 at ``clk``
+     - 1.22 (``l2_fill_data[156]``)
+     - 6.66 at ``clk``
    * - ``tl1_hub``, lp
-     - 1.34 (``l2_fill_data[162]``)
-     - 4.25 at ``clk``
+     - 1.33 (``l2_fill_data[233]``)
+     - 2.77 at ``clk``
    * - ``naartjie_tl1``, base
-     - 2.23 (``l2_fill_data[158]``)
-     - 10.55 at ``clk``, 9.13 at ``aclk``
-   * - ``naartjie_tl1``, final and eco1
+     - 2.75 (``rst_n``)
+     - 10.26 at ``clk``, 8.68 at ``aclk``
+   * - ``naartjie_tl1``, final
+     - 2.39 (``rst_n``)
+     - 9.82 at ``clk``, 8.04 at ``aclk``
+   * - ``naartjie_tl1``, eco1, clean make signoff at f4eed73
      - 2.93 (``rst_n``)
      - 9.99 at ``clk``, 8.84 at ``aclk``
-   * - ``naartjie_tl1``, 950
+   * - ``naartjie_tl1``, 950, clean make signoff at f4eed73
      - 1.80 (``l2_fill_data[31]``)
      - 10.50 at ``clk``, 8.89 at ``aclk``
    * - ``naartjie_tl1``, lp
-     - 2.63 (``rst_n``)
-     - 10.36 at ``clk``, 8.93 at ``aclk``
+     - 1.72 (``l2_fill_data[172]``)
+     - 9.79 at ``clk``, 8.53 at ``aclk``
 
 The committed constraints take the port budgets from the mean clock arrival through a helper
 of the sign-off installation, so they do not stand alone. For each clock the helper picks the
