@@ -747,6 +747,123 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers
      - 0 markers
      - 1,577.9 routed
+   * - Partitions at 0.6 period, first layouts at 603b9bb
+     - ``naartjie_tl1`` final
+     - GDS, sign-off timing only
+     - +18.8
+     - 0
+     - +7.8 (FF)
+     - 0 markers
+     - −
+     - −
+   * - rst_n's hold budget added, 11885b0
+     - ``naartjie_tl1`` final
+     - ECO stage; extraction stopped on 115 nets without wires
+     - −131 (layout, ``au_ready``)
+     - −
+     - −
+     - −
+     - −
+     - −
+   * - rst_n split for the port gates, 2583ff1
+     - ``naartjie_tl1`` 950
+     - detail placement, stopped (one gate found for three ports)
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+   * - Port gates split at 2583ff1 and f9381c3
+     - ``naartjie_tl1`` base
+     - GDS, sign-off timing only; slew 203.9 ps over 200
+     - +8.5
+     - 0
+     - +8.5 (FF)
+     - 0 markers
+     - −
+     - −
+   * - Wires over 150 um buffered, ae47ab3
+     - ``naartjie_tl1`` base
+     - GDS, sign-off timing only
+     - +38.7
+     - 0
+     - +9.0 (FF)
+     - 0 markers
+     - −
+     - −
+   * - Wires over 150 um buffered, ae47ab3
+     - ``naartjie_tl1`` eco1
+     - GDS, sign-off timing only; hold missed at the freeze register
+     - +9.5
+     - 0
+     - −3.0 (FF)
+     - 0 markers
+     - −
+     - −
+   * - Freeze register's scan output buffered, aa92b74
+     - ``naartjie_tl1`` eco1
+     - GDS, sign-off timing only
+     - +11.7
+     - 0
+     - +9.5 (FF)
+     - 0 markers
+     - −
+     - −
+   * - make signoff at 8667155, stopped after the partitions
+     - ``tl1_bank`` lp
+     - GDS, SIGNOFF FAIL on clock slew 75.7 ps at TT
+     - −
+     - −
+     - −
+     - 0 markers
+     - 0
+     - −
+   * - make signoff at d086f62, clean run
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS
+     - +54.7
+     - 0
+     - +8.0 (FF)
+     - 0 markers
+     - 0
+     - 3,763.3 routed
+   * - make signoff at d086f62, clean run
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS
+     - +65.3
+     - 0
+     - +4.9 (FF)
+     - 0 markers
+     - 0
+     - 4,517.3 routed
+   * - make signoff at d086f62, clean run
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF PASS
+     - +38.7
+     - 0
+     - +9.0 (FF)
+     - 0 markers
+     - 0
+     - 1,366.6 routed
+   * - make signoff at d086f62, clean run
+     - ``naartjie_tl1`` final
+     - GDS, SIGNOFF PASS
+     - +22.8
+     - 0
+     - +8.3 (FF)
+     - 0 markers
+     - 0
+     - 1,417.3 routed
+   * - make signoff at d086f62, clean run
+     - ``naartjie_tl1`` lp
+     - GDS, SIGNOFF PASS
+     - +33.2
+     - 0
+     - +10.3 (FF)
+     - 0 markers
+     - 0
+     - 1,374.8 routed
 
 Records
 -------
@@ -765,3 +882,4 @@ Records
 - Speed grade 950 MHz
 - Idle power of the final revision and lp
 - Low-power stepping lp
+- Partition budgets and checks in shift mode

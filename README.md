@@ -24,29 +24,20 @@ street. It was drawn by the layout's picture script (`make picture-naartjie_tl1-
 equal to the clean run's below;
 `doc/images/` holds the routed bank, hub and top of every revision.
 
-**Release 1.4** is commit dcad2f9. It adds the low-power stepping lp (specification, section
-Low-power stepping lp) and closes the findings of the reviews of releases 1.2 and 1.3. Its RTL,
-constraints and layout scripts are those of commit f4eed73, at which the clean run below was
-made; the release commit changes only the idle power run's make rule (see Status), and the
-commits after it add records, documents, pictures and lp's figures in the integration notes'
-collection script.
+**Current state.** Since release 1.4 (commit dcad2f9) the partitions' constraints take every
+input as arriving 0.6 period after the edge, so that each side of a boundary keeps to 40% of the
+period, and give the inputs that the top drives from its own ports (`rst_n` and `scan_in` of
+every partition, the hub's `au_valid`, `au_quad` and `flt_ready`) a hold budget of −50 ps in
+every revision. The RTL's assertions are off in shift mode and until the next core reset. The
+layout scripts were changed where the new layouts showed faults (design review, rows F1 to F7),
+and every level of every revision was laid out and signed off again. No release has been made
+of this state, and `make release` was not run on it.
 
-**Sign-off:** one unattended `make signoff` of a clean checkout at commit f4eed73, with an empty
-build folder, three runs side by side, took 8,690 s (2 h 25 min) on this machine (run record "Low-power
-stepping lp", section Clean run). It gave `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and
-`naartjie_tl1` in base, final, 950 and lp, twelve levels, and `SIGNOFF OPEN` for the metal revision `naartjie_tl1-eco1`, whose frozen table now holds M1 (see Status). The synthesized netlists
-and routed DEFs of every released level are byte for byte those of release 1.3, and the grade's
-hub too, whose constraints now carry the address unit's hold budget. Every own check passed: those of each
-revision, the four pin checks (final against base, eco1, 950 and lp against final), eco1's mask
-comparison, the hand-off with its constraints comparison, each top's drop split by layer and
-each own check's failing case. The idle power steps did not start in that run, by a rule fault
-that the release commit fixes, and passed on the same build afterwards. `make signoff` therefore
-ended with exit status 2 and four steps listed as failed: eco1's sign-off and the three idle
-power steps.
-`make release` then ran the sign-off command with `--release` on every level, against the
-recorded figures, on the same build at the release commit (5,964 s, three side by side):
-`SIGNOFF PASS` at the twelve levels of base, final, 950 and lp, and `SIGNOFF FAIL` at eco1, on
-its frozen table's M1 alone, since a release run allows nothing pending.
+**Sign-off:** one unattended `make signoff` of a clean checkout at commit d086f62, with an empty
+build folder, three runs side by side, started at 18:37 UTC on this machine (run record
+"Partition budgets and checks in shift mode", section Clean run). When this README was written the run had given `SIGNOFF PASS` at all eight partition levels of base, final, 950 and lp and at the base, final and lp tops, and had not ended: the grade's top and eco1 were still in sign-off, and their own checks, the hand-off views of those two and the tops' split drops had not ended (see Status). The synthesized
+netlists of the tops and of the base bank are those of release 1.4; the final, 950 and lp banks
+and every hub were synthesized again at the new input budget, and every routed DEF is new.
 
 **What lp changed and saved.** Each SRAM wrapper puts a clock gate of the project's kind in
 front of its macro's clock pin, enabled in the cycles that read or write that macro and held
@@ -54,47 +45,51 @@ open by `scan_en`; each port of the window's register files has its own. `CONFIG
 stepping 1 and metal revision 0. lp's bank is the final bank's netlist with its eight gates put
 in, since a synthesis of it came out 14.4 µm² over the 56% that the outline holds, and its
 partitions have a clock step of their own that hangs each gate where its SRAM was hung and
-drives the SRAM's pin through a buffer. On the workload at TT, sign-off's power falls by 18.4%
-in the bank (64.6 to 52.7 mW), 17.2% in the hub (25.0 to 20.7 mW) and 18.2% at the top with its
-partitions (287.1 to 235.0 mW), against a target of 8%. Idle, with clocks running and no
-traffic, the top with its partitions falls from 263.0 to 180.1 mW in the project's own run of
-the same analysis. The saving is the SRAM views' estimate: they charge clock energy on every edge
+drives the SRAM's pin through a buffer. On the workload at TT, sign-off's power in the clean
+run at d086f62 falls by 18.3% in the bank (64.6 to 52.8 mW) and 18.4% in the hub (25.5 to
+20.8 mW), against a target of 8%, and lp's top with its partitions reads 235.4 mW. In release
+1.4's clean run the top with its partitions fell by 18.2% (287.1 to 235.0 mW), and idle, with
+clocks running and no traffic, from 263.0 to 180.1 mW in the project's own run of the same
+analysis; in the clean run at d086f62 the idle bank falls from 61.5 to 43.1 mW and the idle hub
+from 16.2 to 6.9 mW. The saving is the SRAM views' estimate: they charge clock energy on every edge
 whatever `ce_in` is, so an SRAM that gates its clock inside would save less.
 
-Earlier releases: 1.3 (c2f82ec) added the 950 MHz grade, 1.2 (4ba898e) spare cells and eco1,
+Earlier releases: 1.4 (dcad2f9) added lp, 1.3 (c2f82ec) added the 950 MHz grade, 1.2 (4ba898e) spare cells and eco1,
 1.1 (7bd481a) signed off base and final, and 1.0 was 50769e1's RTL, constraints and scripts.
 
 ## Targets and results
 
-Figures come from the clean `make signoff` at commit f4eed73 (`runs/signoff.csv`). Slack is at
-SS for setup and FF for hold, with 5% derates, 35 ps of setup and 8 ps of hold uncertainty, on
-extracted wires with propagated clocks. eco1 is the top alone, on the final partitions. The
-grade's clocks and port budgets are its own (1,052.6 ps, budgets at the same share of the
-period). Power counts each partition at its own run's total, with the specification's fixed
-figure per SRAM (166 mW at the top).
+Figures come from the clean `make signoff` at commit d086f62 (`runs/signoff.csv`) where its
+run reached them; a cell marked "not reached" names a check that the run had not reached when
+this README was written (see Status). Slack is at SS for setup and FF for hold, with 5% derates,
+35 ps of setup and 8 ps of hold uncertainty, on extracted wires with propagated clocks. eco1 is
+the top alone, on the final partitions. The grade's clocks and port budgets are its own
+(1,052.6 ps, budgets at the same share of the period). Power counts each partition at its own
+run's total, with the specification's fixed figure per SRAM (166 mW at the top).
 
 | Target | Limit | Base revision | Final revision | eco1 (top) | 950 MHz grade | lp |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +119.4 ps, hub +82.8 ps, top +7.8 ps | bank +102.8 ps, hub +82.8 ps, top +13.1 ps | top +9.7 ps | 950 MHz (1,052.6 ps): bank +46.5 ps, hub +70.2 ps, top +14.4 ps | bank +140.6 ps, hub +101.1 ps, top +57.5 ps |
-| Hold at FF (worst of both modes) | met | bank +8.8 ps, hub +7.6 ps, top +12.3 ps | bank +8.7 ps, hub +7.6 ps, top +13.4 ps | top +10.6 ps | bank +9.7 ps, hub +7.5 ps, top +3.4 ps | bank +10.6 ps, hub +8.8 ps, top +5.7 ps |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | met | 475 MHz, 100 MHz: met at every level | met at every level |
-| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +4.7 ps, hold +7.4 ps (FF) and +24.1 ps (SS), port skew 31.0 ps (SS), no pin over a limit | passes: setup +13.8 ps, hold +7.4 ps (FF) and +30.8 ps (SS), port skew 34.3 ps (SS), no pin over a limit | passes: setup +12.0 ps, hold +7.4 ps (FF) and +30.8 ps (SS), port skew 33.8 ps (SS), no pin over a limit | passes: setup +8.4 ps, hold +7.4 ps (FF) and +25.0 ps (SS), port skew 22.2 ps (SS, bound 52.6 ps), no pin over a limit | passes: setup +52.7 ps, hold +8.3 ps (FF) and +24.3 ps (SS), port skew 33.9 ps (SS), no pin over a limit |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +101.6 ps, hub +65.3 ps, top +38.7 ps | bank +54.7 ps, hub +65.3 ps, top +22.8 ps | top not reached | 950 MHz (1,052.6 ps): bank +37.4 ps, hub +27.1 ps, top not reached | bank +96.4 ps, hub +48.7 ps, top +33.2 ps |
+| Hold at FF (worst of both modes) | met | bank +12.6 ps, hub +4.9 ps, top +9.0 ps | bank +8.0 ps, hub +4.9 ps, top +8.3 ps | top not reached | bank +6.6 ps, hub +6.8 ps, top not reached | bank +8.7 ps, hub +8.9 ps, top +10.3 ps |
+| Partition input budget, hold budget of inputs from the top's ports | inputs at 0.6 period; the top's launch at most 50 ps before the partition's reference register at FF | inputs at 0.6 period; offset at most 44.7 ps (`rst_n` into bank 2), hold there +172.5 ps | inputs at 0.6 period; offset at most 40.4 ps (`rst_n` into the hub), hold there +145.2 ps; the address unit's inputs 31.2 ps | not reached | inputs at 0.6 period; offset at most 42.3 ps (`rst_n` into a bank); the address unit's inputs 25.2 ps | inputs at 0.6 period; offset at most 51.7 ps (`rst_n` into the hub, 1.7 ps over), hold there +119.3 ps; the address unit's inputs 29.3 ps |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | not reached | 475 MHz, 100 MHz: not reached | met at every level |
+| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +35.9 ps, hold +5.4 ps (FF) and +29.9 ps (SS), port skew 28.9 ps (SS), no pin over a limit | fails hold in shift mode at SS by 1.0 ps, `rst_n` to `u_axi_frontend.awready_q`, which sign-off holds at +16.6 ps; setup +17.8 ps, hold +5.4 ps (FF), port skew 40.7 ps (SS), no pin over a limit | not reached | passes: setup +15.5 ps, hold +8.0 ps (FF) and +20.1 ps (SS), port skew 14.8 ps (SS, bound 52.6 ps), no pin over a limit | passes: setup +25.2 ps, hold +8.8 ps (FF) and +28.5 ps (SS), port skew 41.1 ps (SS), no pin over a limit |
 | Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 | 1,000 | 1,000 (60.8 GB/s) | 1,000 |
-| Cells, SRAMs | planned 79,706 synthesized (final 86,627), each level within 0.5%, from a first estimate of about 114,000 placed, and 34 SRAMs | 79,706 synthesized, 129,918 placed with spares, 34 SRAMs | 86,627 synthesized, 135,869 placed with spares, 34 SRAMs | top 13,681 placed, as in final | bank as final, hub 15,185 and top 4,248 synthesized; 136,191 placed with spares, 34 SRAMs | 86,629 synthesized (bank 16,815, hub 15,177, top 4,192), 134,578 placed with spares, 34 SRAMs |
-| Partition utilization after scan, spares counted | 52% base, at most 56% final | bank 52.40%, hub 52.75% | bank 55.90%, hub 52.75% | − | bank 55.90%, hub 52.69% | bank 55.94%, hub 52.73% |
-| Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | top 26 used, 340 left | bank 276, hub 575, top 366 | bank 276, hub 598, top 366, none used |
-| SLVT cells | at most 28% | routed 0.3% to 5.6%, spares aside | routed 0.3% to 5.6%, spares aside | top 5.6% | routed 0.2% to 7.6%, spares aside | routed 0.3% to 8.2%, spares aside |
-| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.70%, top 1.94% (worse rail) | bank 0.74%, hub 0.71%, top 1.95% (worse rail) | top 1.95% | bank 0.83%, hub 0.61%, top 1.93% (VSS, worse rail), at 950/850 of the SRAM power | bank 0.56%, hub 0.67%, top 1.59% (worse rail) |
-| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.2 mW, hub 24.5 mW, top 284.9 mW with the partitions | bank 64.6 mW, hub 25.0 mW, top 287.1 mW with the partitions | top 287.1 mW | bank 72.0 mW, hub 28.4 mW, top 320.2 mW with the partitions | bank 52.7 mW (−18.4%), hub 20.7 mW (−17.2%), top 235.0 mW with the partitions (−18.2%) |
-| Idle power, TT (own run) | − | − | bank 61.4 mW, hub 16.2 mW, top 263.0 mW with the partitions | − | − | bank 43.0 mW, hub 7.0 mW, top 180.1 mW with the partitions |
-| Clocks at every level | the sign-off command's clocks check | passed; top port skew 22.0 ps at SS, clock slew 22.7 ps | passed; top port skew 32.4 ps at SS, clock slew 19.3 ps | passed; port skew 31.6 ps | passed | passed; top port skew 30.0 ps at SS, clock slew 22.3 ps; SRAM pins 40 to 91 ps (bank) and 79 to 80 ps (hub) after the registers' mean |
-| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | passed | passed | passed |
-| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | top 292 in each chain, with the FREEZE register; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
-| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | none | none at any level, on the deck's samples | none at any level, on the deck's samples |
-| Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) |  | identical to the final top (1,220 pins) | identical to the final revision at every level, supply pins included (routed DEF and LEF) | identical to the final revision at every level, supply pins included (routed DEF and LEF) |
-| Masks of eco1 against the final top | only the change's layers |  |  | M2 to M7 and V1 to V6 differ; M1, M8, M9, V7 to V9 and all base layers equal |  |  |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | OPEN: frozen `layer/M1` (129 via changes at cells' M1 pins), every other check passed | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS |
+| Synthesized cells, SRAMs | a first estimate of about 114,000 placed cells, and 34 SRAMs | bank 15,076, hub 15,191, top 4,229; 34 SRAMs | bank 16,710, hub 15,191, top 4,226; 34 SRAMs | top as in final | bank 16,710, hub 15,170, top 4,248; 34 SRAMs | bank 16,718, hub 15,194, top 4,192; 34 SRAMs |
+| Partition utilization after scan, spares counted | 52% base, at most 56% final | bank 52.40%, hub 52.71% | bank 55.89%, hub 52.71% | − | bank 55.89%, hub 52.74% | bank 55.93%, hub 52.75% |
+| Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | not reached | bank 276, hub 575, top 366 | bank 276, hub 598, top 366, none used |
+| SLVT cells, routed, spares aside | at most 28% | 0.2% to 8.1% | 0.2% to 6.5% | not reached | 1.3% to 6.9% | 0.2% to 5.4% |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.94% (VSS, worse rail) | bank 0.74%, hub 0.65%, top 1.95% (VSS, worse rail) | top not reached | bank 0.83%, hub 0.67%, top not reached | bank 0.56%, hub 0.58%, top 1.59% (VSS, worse rail) |
+| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.3 mW, hub 25.0 mW, top 285.5 mW with the partitions | bank 64.6 mW, hub 25.5 mW, top 287.0 mW with the partitions | top not reached | bank 72.1 mW, hub 27.9 mW, top not reached | bank 52.8 mW (−18.3%), hub 20.8 mW (−18.4%), top 235.4 mW with the partitions (−18.0%) |
+| Idle power, TT (own run) | − | − | bank 61.5 mW, hub 16.2 mW, top not reached | − | − | bank 43.1 mW, hub 6.9 mW, top 180.4 mW with the partitions |
+| Clocks at every level | the sign-off command's clocks check | passed; top port skew 24.3 ps at SS, clock slew 22.3 ps | passed; top port skew 32.6 ps at SS, clock slew 25.8 ps | not reached | not reached | passed; top port skew 26.3 ps at SS, clock slew 26.7 ps |
+| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | not reached | not reached | passed |
+| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | not reached | all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
+| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | not reached | not reached | none at any level, on the deck's samples |
+| Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) |  | not reached | identical to the final revision at every level (routed DEF and LEF) | identical to the final revision at every level, supply pins included (routed DEF and LEF) |
+| Masks of eco1 against the final top | only the change's layers |  |  | not reached |  |  |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | not reached | bank PASS, hub PASS, top not reached | bank PASS, hub PASS, top PASS |
 
 The planned cell counts were corrected to the synthesized counts of each level and revision,
 with every unit at full size and the miss-queue depth at its largest accepted value (32).
@@ -104,8 +99,10 @@ layout adds. The specification's section Levels and revisions gives both per lev
 
 ## RTL freeze
 
-The RTL is frozen at commit c414712, the last change of `rtl/`. Later RTL changes need a reason
-from a report, a review or a failing test, and are made as revisions of their own: eco1's and
+The RTL is frozen at commit c414712. The one later change of `rtl/`, at bd69370, keeps every
+assertion off in shift mode and touches nothing that synthesis builds, so every netlist of the
+frozen RTL is unchanged by it. Other RTL changes need a reason from a report, a review or a
+failing test, and are made as revisions of their own: eco1's and
 lp's as patches that make applies to copies (`eco/eco1`, `stepping/lp`), the grade's as a file
 of its own (`rtl/grade_950/`). The outlines at the freeze, in `flow/plan.tcl` and the
 specification's section RTL freeze:
@@ -140,8 +137,7 @@ all of which `make signoff` runs, and `make model`.
 `make signoff` rebuilds every level of every revision from the RTL to GDS, eco1 from the final
 top's routed layout, and runs the sign-off command on each level with its row in
 `runs/signoff.csv`, three runs side by side (partitions first, then the tops, eco1 after the
-final top), each on a third of the cores, with 8 layout threads, so that the released netlists
-and DEFs stay byte for byte the same. Three runs side by side are estimated at about 35 GB from single runs' peaks (a top's 10 to 14 GB, a partition's 12 GB). For each revision it then
+final top), each on a third of the cores, with 8 layout threads, so that the layouts repeat exactly. Three runs side by side are estimated at about 35 GB from single runs' peaks (a top's 10 to 14 GB, a partition's 12 GB). For each revision it then
 runs the project's own checks on the routed layouts: the four-state run, the scan shift through
 every chain, the floorplan and utilization check with spares, the SLVT share, flat timing across
 the hierarchy at SS and FF in both modes, the pin check against the revision whose pins it keeps
@@ -180,65 +176,74 @@ and the idle power analysis, and the protocol models need the Debian package `ru
 
 ## Status
 
-Figures and verdicts come from the clean `make signoff` at commit f4eed73 and, where named, from
-runs on its build at the release commit.
+Figures and verdicts come from the clean `make signoff` at commit d086f62 unless another run is
+named.
 
 Closed:
 
 - port contract, specification, protocol models, design review table and integration notes,
-  with the sections and review rows of eco1 (E1 to E10), the grade (G1 to G9) and lp (LP1 to LP3)
-- RTL of every level at full size, frozen at commit c414712, with the revisions' changes as
-  patches or files of their own; the testbench passes every run with 100% line and branch
-  coverage and the mutant bars met, in base, final and the grade on the locked testbench, and in
-  eco1 and lp on eco1's bench (lp: twelve runs, 30 of 30 mutants); cell counts held to the plan
-  by `make check-cells`
-- the low-power stepping lp at every level: `SIGNOFF PASS` at `tl1_bank-lp`, `tl1_hub-lp` and
-  `naartjie_tl1-lp` at the final revision's limits, every own check, the pin check against final
-  with 0 differences, supply pins included, its hand-off views, the bench of its gated SRAM
-  wrappers (one clock edge at a macro in each cycle that uses it and none otherwise), reads after
-  idle spells at the bank's and the hub's ports, and its power 18.4% below the final revision's
-  at the bank and 18.2% at the top with its partitions
-- sign-off of base, final and the 950 MHz grade: `SIGNOFF PASS` at every level from the clean
-  run, with their netlists and DEFs byte for byte those of release 1.3
-- review findings of releases 1.2 and 1.3: eco1's frozen table holds M1 and names only the
-  renamed spare (a, b; the verdict that follows is open below); the README and integration notes
-  say what eco1's mask comparison shows (c); the own reports count a spare with a load on its
-  output as used, so eco1 reads 26 used and 340 left (d); the integration notes' tables come from
-  a clean run and name it (e, with lp's columns); the grade's hub carries the address
-  unit's hold budget of −50 ps in its constraints, judged by its own sign-off at +9.5 ps, with
-  the same layout as release 1.3 (f)
-- own checks of every revision: flat timing, four-state run (lp's gate latches start unknown),
-  scan shift through every chain of the routed netlists, floorplan and utilization with spares,
-  SLVT share, pin checks, hand-off views with standalone constraints equal to the project's,
-  each top's static drop split by layer, and each own check's failing case
-- CI green on a clean clone with an empty HOME at commit c5a4197 (973 s, with `make release` running
-  beside it), now with lp's bench, coverage and mutants and its early checks
+  with the sections and review rows of eco1 (E1 to E10), the grade (G1 to G9), lp (LP1 to LP3)
+  and the partition budgets and shift-mode checks (F1 to F7)
+- RTL of every level at full size, with the revisions' changes as patches or files of their own;
+  every assertion is off in shift mode and until the next core reset, and the bank's and hub's
+  own benches hold a case (`test=shift`) that enters shift mode in mid-traffic with the partners'
+  inputs free, which failed on the RTL before the change; the testbench passes every run with
+  100% line and branch coverage and the mutant bars met, in base, final and the grade on the
+  locked testbench, and in eco1 and lp on eco1's bench; cell counts held to the plan by
+  `make check-cells`
+- the partitions' constraints: every input arrives 0.6 period after the edge in every revision
+  and mode, and `rst_n`, `scan_in` and the hub's `au_valid`, `au_quad` and `flt_ready` take a
+  hold budget of −50 ps, guarded by the sign-off configuration's port entries; the flat timing
+  measures the top's offset on those inputs (integration notes, section Partition budgets)
+- sign-off from the clean run at d086f62: `SIGNOFF PASS` at `tl1_bank` and `tl1_hub` in base,
+  final, 950 and lp and at `naartjie_tl1` in base, final and lp, with the partitions' own bench
+  case for shift mode in their coverage and mutant runs; every own check of base and lp that the
+  run reached passed, and of final all but its flat timing (see Open)
+- own checks that the clean run reached: four-state runs, scan shift through every chain of the
+  routed base, final, 950 and lp netlists, floorplan and utilization with spares at every level,
+  SLVT share, flat timing of base, 950 and lp, the pin checks of final against base and of 950
+  and lp against final with 0 differences, the hand-off views of the partitions and of the base
+  and final tops, the split drops of the base, final and lp tops, idle power of lp, and each own
+  check's failing case but one: the hand-off comparison's case failed on its own pattern (the
+  comparison prints 705.6 + 50 ps as 755.599976), which commit 8bcf440 mends, and the mended case
+  was run by hand on the clean run's bank and failed as it must
+- CI green on a clean clone with an empty HOME at commit 8667155 (2,530 s, run at low priority
+  beside a `make signoff`); the later commits change lp's clock step, the cell plan, the
+  hand-off comparison's failing case and documents, none of which CI runs, and CI was not run
+  again on them
 
 Open:
 
-- eco1 is not signed off: with M1 held in its `[frozen]` table, as its mask comparison warrants,
-  the frozen check reads 129 changes on M1, every one an M1 to M2 via that the change's routing
-  added at or took from a cell's M1 pin. The M1 mask is unchanged, but the check counts the vias'
-  M1 shapes, and no spare can be connected without such a via, since every cell pin is on M1.
-  The sign-off run ends `SIGNOFF OPEN` with this one item, listed in `tb/pending` (run record
-  "Spare cells and the metal-only change eco1"); every other check of eco1 passes, and its own
-  mask comparison holds M1
-- `make release` at the release commit passed at twelve of the thirteen levels; eco1's release run
-  fails on the same frozen M1 item
-- the clean run's idle power steps did not start, because their make rule named the routed
-  netlists by full path and make found no rule for them; the rule was fixed at dcad2f9 and the
-  idle power of final and lp was then run on the clean run's build
-- lp's top keeps +5.7 ps of hold at FF against the final top's +13.4 ps, and the grade's top
-  +3.4 ps, the thinnest margins of any level
+- the clean run at d086f62 had not ended when this README was written: the sign-off runs of the
+  grade's top and of eco1, their flat timing and other own checks, their hand-off views, the
+  tops' split drops and the idle power of the tops were still running, so the targets table
+  marks them "not reached"
+- eco1 is not signed off: its `[frozen]` table holds M1, and in release 1.4's clean run the frozen
+  check read 129 changes on M1, every one an M1 to M2 via that the change's routing added at or
+  took from a cell's M1 pin. The M1 mask is unchanged, but the check counts the vias' M1 shapes,
+  and no spare can be connected without such a via, since every cell pin is on M1. The item is
+  listed in `tb/pending` (run record "Spare cells and the metal-only change eco1")
+- the final revision's flat timing fails hold in shift mode at SS by 1.0 ps (two endpoints,
+  −1.4 ps in all) from `rst_n` to the AXI4-Lite front end's `awready_q`, which the top's sign-off
+  holds at +16.6 ps: the flat run counts `rst_n` from the mean of every register of `clk`, a bank
+  register 114.8 ps before the front end's, where the top's constraints count it from the top's
+  own registers; listed in `tb/pending`, since padding it needs a new layout of the final top and
+  of eco1 on it
+- lp's `rst_n` reaches the hub 51.7 ps after the top's launch at FF, 1.7 ps beyond the hub's hold
+  budget of 50 ps, on paths that hold at the top by +119.3 ps
+- no release has been made of this state; `make release` was not run on it, so the release bars
+  and the recorded figures of `runs/signoff.csv` have not been judged together
 - the integration notes' steps from the hand-off view to sign-off still come from the clean run
   at 7bd481a, since no output of `make signoff` gives them, and their DRC sample and eco1 mask
   rows from the clean run at 4ba898e
 - surviving mutants that no port shows: bank 3 and 12 and hub 12 in the partitions, in every
-  revision, and the top's 13 in base, final and the grade; each is argued, not proved, and the release bars
-  count the design's own bench alone (bank base 90.0%)
+  revision, and the top's 13 in base, final and the grade; each is argued, not proved
 - the flow's final report reads the hand-fitted port paths from a reference register picked with
-  SS and FF loaded together, and sign-off picks one at each corner, so the two differ (the flow's
-  final stage reads −16.4 ps in the final top, −22.7 ps in lp's top and −34.5 ps in the grade's
-  top on those paths, where sign-off passes all three); sign-off's decides
+  SS and FF loaded together, and sign-off picks one at each corner, so the two differ; sign-off's
+  decides
 - the layout's own spare report still counts spares by name, so eco1's layout log reads 365
-  spares where the floorplan check reads 340 left
+  spares where the floorplan check reads the spares left
+- the window RAM wrapper's assertion did not fire in the hub's shift-mode case on the RTL before
+  the change, so its new qualifier rests on the rule and not on a failing run
+- CI took 2,530 s against its aim of 20 minutes, at low priority beside a `make signoff`; alone it
+  took 973 s at release 1.4
