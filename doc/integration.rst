@@ -170,7 +170,7 @@ clean make signoff at f4eed73 the ``aclk`` mean at the top's registers lies 2.0 
 ``clk`` mean in the base revision, 3.0 ps before it in lp and within 1.5 ps of it in the others
 (section Insertion delay).
 
-.. list-table:: Trunk branches, clean make signoff at f4eed73, flow's extraction (mean arrival, ps)
+.. list-table:: Trunk branches, clean make signoff at d086f62, flow's extraction (mean arrival, ps)
    :header-rows: 1
 
    * - Branch
@@ -185,134 +185,134 @@ clean make signoff at f4eed73 the ``aclk`` mean at the top's registers lies 2.0 
      - lp, FF
    * - ``north``
      - 77 / 85 / 73 / 97
-     - 642.7
-     - 331.5
-     - 649.0
-     - 337.4
-     - 633.7
-     - 327.8
-     - 617.9
-     - 321.2
+     - 623.4
+     - 325.9
+     - 658.0
+     - 339.6
+     - 654.7
+     - 342.0
+     - 630.7
+     - 328.2
    * - ``north_gates_48``
      - 576 / 288 / 144 / 576
-     - 654.7
-     - 340.7
-     - 635.1
-     - 330.3
-     - 650.2
-     - 338.0
-     - 617.6
-     - 322.7
+     - 622.4
+     - 323.7
+     - 677.6
+     - 355.4
+     - 650.7
+     - 339.2
+     - 626.6
+     - 324.4
    * - ``south``
      - 10 / 9 / 10 / 8
-     - 639.9
-     - 331.9
-     - 635.7
-     - 330.5
-     - 625.3
-     - 321.9
-     - 618.1
-     - 318.6
+     - 600.0
+     - 311.1
+     - 646.6
+     - 333.5
+     - 646.3
+     - 334.7
+     - 639.6
+     - 331.6
    * - ``west``
      - 77 / 70 / 81 / 60
-     - 643.3
-     - 329.1
-     - 638.2
-     - 325.7
-     - 639.9
-     - 330.5
-     - 618.7
-     - 317.6
+     - 626.4
+     - 320.4
+     - 676.0
+     - 346.7
+     - 645.0
+     - 333.1
+     - 640.7
+     - 326.3
    * - ``west_gates_267``
      - 267 / 267 / 267 / 267
-     - 644.4
-     - 326.8
-     - 635.5
-     - 317.6
-     - 636.6
-     - 321.7
-     - 635.0
-     - 322.6
+     - 623.2
+     - 315.5
+     - 659.3
+     - 332.9
+     - 633.4
+     - 319.8
+     - 621.7
+     - 314.4
    * - ``west_gates_48``
      - − / 288 / 432 / −
      - −
      - −
-     - 634.5
-     - 326.5
-     - 654.0
-     - 335.4
+     - 659.5
+     - 336.3
+     - 657.3
+     - 338.7
      - −
      - −
    * - ``west_gates_64``
      - 64 / 64 / 64 / 64
-     - 641.9
-     - 325.7
-     - 617.6
-     - 310.2
-     - 626.4
-     - 313.3
-     - 625.2
-     - 317.4
+     - 628.0
+     - 319.9
+     - 658.9
+     - 332.7
+     - 649.3
+     - 328.0
+     - 619.2
+     - 311.0
    * - ``u_bank0``
      - pin / pin / pin / pin
-     - 642.4
-     - 344.5
-     - 635.0
-     - 338.6
-     - 640.5
-     - 346.2
-     - 614.7
-     - 329.8
+     - 623.1
+     - 334.3
+     - 650.8
+     - 348.0
+     - 644.5
+     - 349.6
+     - 631.7
+     - 341.9
    * - ``u_bank1``
      - pin / pin / pin / pin
-     - 645.3
-     - 344.7
-     - 636.0
-     - 336.1
-     - 641.6
-     - 342.7
-     - 619.3
-     - 329.0
+     - 622.3
+     - 332.4
+     - 661.0
+     - 349.9
+     - 645.6
+     - 348.1
+     - 639.7
+     - 344.5
    * - ``u_bank2``
      - pin / pin / pin / pin
-     - 642.5
-     - 344.9
-     - 635.4
-     - 338.5
-     - 640.3
-     - 345.5
-     - 616.7
-     - 328.8
+     - 623.2
+     - 334.2
+     - 659.1
+     - 356.3
+     - 644.9
+     - 348.6
+     - 639.7
+     - 348.6
    * - ``u_bank3``
      - pin / pin / pin / pin
-     - 641.5
-     - 341.7
-     - 627.7
-     - 332.2
-     - 636.0
-     - 340.2
-     - 613.8
-     - 325.6
+     - 621.2
+     - 331.1
+     - 647.0
+     - 344.8
+     - 644.4
+     - 347.6
+     - 633.9
+     - 342.0
    * - ``u_hub``
      - pin / pin / pin / pin
-     - 643.9
-     - 339.2
-     - 637.0
-     - 333.8
-     - 635.9
-     - 331.3
-     - 619.6
-     - 327.0
+     - 623.2
+     - 327.2
+     - 653.8
+     - 341.8
+     - 638.5
+     - 335.6
+     - 641.5
+     - 336.2
    * - ``aclk`` chain
      - 108 / 108 / 109 / 108
-     - 649.5
-     - 324.2
-     - 636.5
-     - 319.4
-     - 646.0
-     - 326.5
-     - 625.3
-     - 316.4
+     - 621.7
+     - 315.5
+     - 665.7
+     - 334.5
+     - 648.5
+     - 325.6
+     - 626.9
+     - 315.5
 
 A branch is named after its strip, a gate branch also after its gates' fanout, and a partition
 branch after the partition, whose figure is its pin arrival plus its port registers' latency.
