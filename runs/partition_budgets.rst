@@ -280,7 +280,7 @@ by +119.3 ps. At SS the offsets reach 73.4 ps, where those paths hold by over 10
      - f7a8030f44a47d36
    * - ``naartjie_tl1`` eco1
      - 8c763c595da89691
-     - not written when this record was
+     - 863d6c2fa12b9488
 
 The tops' netlists are those of release 1.4, since the top's constraints did not change, and so
 is the base bank's. Every routed DEF is new.

@@ -226,12 +226,14 @@ status 0 after 4,549 s.
 The patch
 ---------
 
-``runs/eco1/plan.tsv``, ``runs/eco1/plan.tcl`` and ``runs/eco1/nets.txt`` are the clean run's
-table, connections and changed nets, as ``scripts/eco/plan_eco1.py`` and ``flow/metal_eco.tcl``
-wrote them. The table names each spare used and its function. Its row for the FREEZE register
-gives the chain's old scan input; ``plan.tcl`` connects the register's scan input through the
-two buffers. The plan made 137 connections and 26 new nets, and the stage changed 115 nets, of
-which 90 were drawn anew and 25 kept their wires and gained a branch.
+``runs/eco1/plan.tsv``, ``runs/eco1/plan.tcl`` and ``runs/eco1/nets.txt`` are the table,
+connections and changed nets of the clean make signoff at d086f62, as ``scripts/eco/plan_eco1.py``
+and ``flow/metal_eco.tcl`` wrote them on that run's final top. The table names each spare used
+and its function. Its row for the FREEZE register gives the chain's old scan input;
+``plan.tcl`` connects the register's scan input through the two buffers, and the chain's next
+flip-flop to the output of the buffer beside the register. The plan made 137 connections and
+26 new nets, and the stage changed 116 nets, of which 90 were drawn anew and 26 kept their wires
+and gained a branch.
 
 .. list-table:: Spares used by eco1 (the clean run's plan)
    :header-rows: 1
