@@ -183,15 +183,19 @@ Clean run
 runs side by side on 5 cores each and 8 layout threads, started at 18:37:53 UTC.
 
 When these records were written the run had not ended. It had given ``SIGNOFF PASS`` at every
-partition of base, final, 950 and lp and at the base, final and lp tops:
+partition of base, final, 950 and lp and at the base, final, 950 and lp tops:
 
 ::
 
     SIGNOFF PASS naartjie_tl1-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS naartjie_tl1-lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS naartjie_tl1-final: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS naartjie_tl1-950: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The grade's top and eco1 were still in sign-off. Two steps had failed. The flat timing of the
+eco1 was still in sign-off, and its frozen table's ``layer/M1`` had been read open with 102
+changes (129 at release 1.4), the vias at the cells' M1 pins of the run record "Spare cells and
+the metal-only change eco1"; its other checks, its own checks and hand-off, the grade's hand-off
+and the split drops of the grade's and eco1's tops had not ended. Two steps had failed. The flat timing of the
 final revision reads -1.0 ps of hold in shift mode at SS from ``rst_n`` to the AXI4-Lite front
 end's ``awready_q``, which the top's own sign-off holds at +16.6 ps, since the flat run counts
 ``rst_n`` from the mean arrival of every register of ``clk``, a bank register 114.8 ps before
@@ -232,6 +236,12 @@ by +119.3 ps. At SS the offsets reach 73.4 ps, where those paths hold by over 10
      - +13.4
      - +8.3
      - 287.0
+   * - 950
+     - +14.4
+     - +21.4
+     - +3.4
+     - +11.3
+     - 320.1
    * - lp
      - +57.5
      - +33.2

@@ -864,6 +864,15 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers
      - 0
      - 1,374.8 routed
+   * - make signoff at d086f62, clean run
+     - ``naartjie_tl1`` 950
+     - GDS, SIGNOFF PASS
+     - +21.4
+     - 0
+     - +11.3 (FF)
+     - 0 markers
+     - 0
+     - 1,458.5 routed
 
 Records
 -------

@@ -35,7 +35,7 @@ of this state, and `make release` was not run on it.
 
 **Sign-off:** one unattended `make signoff` of a clean checkout at commit d086f62, with an empty
 build folder, three runs side by side, started at 18:37 UTC on this machine (run record
-"Partition budgets and checks in shift mode", section Clean run). When this README was written the run had given `SIGNOFF PASS` at all eight partition levels of base, final, 950 and lp and at the base, final and lp tops, and had not ended: the grade's top and eco1 were still in sign-off, and their own checks, the hand-off views of those two and the tops' split drops had not ended (see Status). The synthesized
+"Partition budgets and checks in shift mode", section Clean run). When this README was written the run had given `SIGNOFF PASS` at all eight partition levels of base, final, 950 and lp and at the base, final, 950 and lp tops, and had not ended: eco1 was still in sign-off, with its frozen table's `layer/M1` already read open (102 changes), and the grade's and eco1's remaining own checks, hand-off views and split drops and the final revision's idle power had not ended (see Status). The synthesized
 netlists of the tops and of the base bank are those of release 1.4; the final, 950 and lp banks
 and every hub were synthesized again at the new input budget, and every routed DEF is new.
 
@@ -69,27 +69,27 @@ run's total, with the specification's fixed figure per SRAM (166 mW at the top).
 
 | Target | Limit | Base revision | Final revision | eco1 (top) | 950 MHz grade | lp |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +101.6 ps, hub +65.3 ps, top +38.7 ps | bank +54.7 ps, hub +65.3 ps, top +22.8 ps | top not reached | 950 MHz (1,052.6 ps): bank +37.4 ps, hub +27.1 ps, top not reached | bank +96.4 ps, hub +48.7 ps, top +33.2 ps |
-| Hold at FF (worst of both modes) | met | bank +12.6 ps, hub +4.9 ps, top +9.0 ps | bank +8.0 ps, hub +4.9 ps, top +8.3 ps | top not reached | bank +6.6 ps, hub +6.8 ps, top not reached | bank +8.7 ps, hub +8.9 ps, top +10.3 ps |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +101.6 ps, hub +65.3 ps, top +38.7 ps | bank +54.7 ps, hub +65.3 ps, top +22.8 ps | top not reached | 950 MHz (1,052.6 ps): bank +37.4 ps, hub +27.1 ps, top +21.4 ps | bank +96.4 ps, hub +48.7 ps, top +33.2 ps |
+| Hold at FF (worst of both modes) | met | bank +12.6 ps, hub +4.9 ps, top +9.0 ps | bank +8.0 ps, hub +4.9 ps, top +8.3 ps | top not reached | bank +6.6 ps, hub +6.8 ps, top +11.3 ps | bank +8.7 ps, hub +8.9 ps, top +10.3 ps |
 | Partition input budget, hold budget of inputs from the top's ports | inputs at 0.6 period; the top's launch at most 50 ps before the partition's reference register at FF | inputs at 0.6 period; offset at most 44.7 ps (`rst_n` into bank 2), hold there +172.5 ps | inputs at 0.6 period; offset at most 40.4 ps (`rst_n` into the hub), hold there +145.2 ps; the address unit's inputs 31.2 ps | not reached | inputs at 0.6 period; offset at most 42.3 ps (`rst_n` into a bank); the address unit's inputs 25.2 ps | inputs at 0.6 period; offset at most 51.7 ps (`rst_n` into the hub, 1.7 ps over), hold there +119.3 ps; the address unit's inputs 29.3 ps |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | not reached | 475 MHz, 100 MHz: not reached | met at every level |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | not reached | 475 MHz, 100 MHz: met at every level | met at every level |
 | Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +35.9 ps, hold +5.4 ps (FF) and +29.9 ps (SS), port skew 28.9 ps (SS), no pin over a limit | fails hold in shift mode at SS by 1.0 ps, `rst_n` to `u_axi_frontend.awready_q`, which sign-off holds at +16.6 ps; setup +17.8 ps, hold +5.4 ps (FF), port skew 40.7 ps (SS), no pin over a limit | not reached | passes: setup +15.5 ps, hold +8.0 ps (FF) and +20.1 ps (SS), port skew 14.8 ps (SS, bound 52.6 ps), no pin over a limit | passes: setup +25.2 ps, hold +8.8 ps (FF) and +28.5 ps (SS), port skew 41.1 ps (SS), no pin over a limit |
 | Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 | 1,000 | 1,000 (60.8 GB/s) | 1,000 |
 | Synthesized cells, SRAMs | a first estimate of about 114,000 placed cells, and 34 SRAMs | bank 15,076, hub 15,191, top 4,229; 34 SRAMs | bank 16,710, hub 15,191, top 4,226; 34 SRAMs | top as in final | bank 16,710, hub 15,170, top 4,248; 34 SRAMs | bank 16,718, hub 15,194, top 4,192; 34 SRAMs |
 | Partition utilization after scan, spares counted | 52% base, at most 56% final | bank 52.40%, hub 52.71% | bank 55.89%, hub 52.71% | − | bank 55.89%, hub 52.74% | bank 55.93%, hub 52.75% |
-| Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | not reached | bank 276, hub 575, top 366 | bank 276, hub 598, top 366, none used |
+| Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | top 26 used | bank 276, hub 575, top 366 | bank 276, hub 598, top 366, none used |
 | SLVT cells, routed, spares aside | at most 28% | 0.2% to 8.1% | 0.2% to 6.5% | not reached | 1.3% to 6.9% | 0.2% to 5.4% |
-| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.94% (VSS, worse rail) | bank 0.74%, hub 0.65%, top 1.95% (VSS, worse rail) | top not reached | bank 0.83%, hub 0.67%, top not reached | bank 0.56%, hub 0.58%, top 1.59% (VSS, worse rail) |
-| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.3 mW, hub 25.0 mW, top 285.5 mW with the partitions | bank 64.6 mW, hub 25.5 mW, top 287.0 mW with the partitions | top not reached | bank 72.1 mW, hub 27.9 mW, top not reached | bank 52.8 mW (−18.3%), hub 20.8 mW (−18.4%), top 235.4 mW with the partitions (−18.0%) |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.94% (VSS, worse rail) | bank 0.74%, hub 0.65%, top 1.95% (VSS, worse rail) | top not reached | bank 0.83%, hub 0.67%, top 1.93% (VSS, worse rail) | bank 0.56%, hub 0.58%, top 1.59% (VSS, worse rail) |
+| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.3 mW, hub 25.0 mW, top 285.5 mW with the partitions | bank 64.6 mW, hub 25.5 mW, top 287.0 mW with the partitions | top not reached | bank 72.1 mW, hub 27.9 mW, top 320.1 mW with the partitions | bank 52.8 mW (−18.3%), hub 20.8 mW (−18.4%), top 235.4 mW with the partitions (−18.0%) |
 | Idle power, TT (own run) | − | − | bank 61.5 mW, hub 16.2 mW, top not reached | − | − | bank 43.1 mW, hub 6.9 mW, top 180.4 mW with the partitions |
-| Clocks at every level | the sign-off command's clocks check | passed; top port skew 24.3 ps at SS, clock slew 22.3 ps | passed; top port skew 32.6 ps at SS, clock slew 25.8 ps | not reached | not reached | passed; top port skew 26.3 ps at SS, clock slew 26.7 ps |
-| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | not reached | not reached | passed |
+| Clocks at every level | the sign-off command's clocks check | passed; top port skew 24.3 ps at SS, clock slew 22.3 ps | passed; top port skew 32.6 ps at SS, clock slew 25.8 ps | not reached | passed; top port skew 21.3 ps at SS, clock slew 23.1 ps | passed; top port skew 26.3 ps at SS, clock slew 26.7 ps |
+| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | not reached | passed | passed |
 | Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | not reached | all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
-| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | not reached | not reached | none at any level, on the deck's samples |
+| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | not reached | none at any level, on the deck's samples | none at any level, on the deck's samples |
 | Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) |  | not reached | identical to the final revision at every level (routed DEF and LEF) | identical to the final revision at every level, supply pins included (routed DEF and LEF) |
 | Masks of eco1 against the final top | only the change's layers |  |  | not reached |  |  |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | not reached | bank PASS, hub PASS, top not reached | bank PASS, hub PASS, top PASS |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | OPEN: frozen `layer/M1` (102 via changes at cells' M1 pins); the rest of its run had not ended | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS |
 
 The planned cell counts were corrected to the synthesized counts of each level and revision,
 with every unit at full size and the miss-queue depth at its largest accepted value (32).
@@ -195,9 +195,9 @@ Closed:
   and mode, and `rst_n`, `scan_in` and the hub's `au_valid`, `au_quad` and `flt_ready` take a
   hold budget of −50 ps, guarded by the sign-off configuration's port entries; the flat timing
   measures the top's offset on those inputs (integration notes, section Partition budgets)
-- sign-off from the clean run at d086f62: `SIGNOFF PASS` at `tl1_bank` and `tl1_hub` in base,
-  final, 950 and lp and at `naartjie_tl1` in base, final and lp, with the partitions' own bench
-  case for shift mode in their coverage and mutant runs; every own check of base and lp that the
+- sign-off from the clean run at d086f62: `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and
+  `naartjie_tl1` in base, final, 950 and lp, twelve levels, with the partitions' own bench case
+  for shift mode in their coverage and mutant runs; every own check of base, 950 and lp that the
   run reached passed, and of final all but its flat timing (see Open)
 - own checks that the clean run reached: four-state runs, scan shift through every chain of the
   routed base, final, 950 and lp netlists, floorplan and utilization with spares at every level,
@@ -208,19 +208,19 @@ Closed:
   comparison prints 705.6 + 50 ps as 755.599976), which commit 8bcf440 mends, and the mended case
   was run by hand on the clean run's bank and failed as it must
 - CI green on a clean clone with an empty HOME at commit 8667155 (2,530 s, run at low priority
-  beside a `make signoff`); the later commits change lp's clock step, the cell plan, the
-  hand-off comparison's failing case and documents, none of which CI runs, and CI was not run
-  again on them
+  beside a `make signoff`); the later commits change lp's clock step, the cell plan, eco1's plan,
+  the hand-off comparison's failing case and documents, none of which CI runs, and CI was not
+  run again on them
 
 Open:
 
-- the clean run at d086f62 had not ended when this README was written: the sign-off runs of the
-  grade's top and of eco1, their flat timing and other own checks, their hand-off views, the
-  tops' split drops and the idle power of the tops were still running, so the targets table
+- the clean run at d086f62 had not ended when this README was written: eco1's sign-off run, its
+  own checks and hand-off views, the grade's hand-off views, the split drops of the grade's and
+  eco1's tops and the final revision's idle power were still running, so the targets table
   marks them "not reached"
-- eco1 is not signed off: its `[frozen]` table holds M1, and in release 1.4's clean run the frozen
-  check read 129 changes on M1, every one an M1 to M2 via that the change's routing added at or
-  took from a cell's M1 pin. The M1 mask is unchanged, but the check counts the vias' M1 shapes,
+- eco1 is not signed off: its `[frozen]` table holds M1, and the frozen check reads 102 changes
+  on M1 in the clean run at d086f62 (129 at release 1.4), M1 to M2 vias that the change's routing
+  added at or took from a cell's M1 pin. The M1 mask is unchanged, but the check counts the vias' M1 shapes,
   and no spare can be connected without such a via, since every cell pin is on M1. The item is
   listed in `tb/pending` (run record "Spare cells and the metal-only change eco1")
 - the final revision's flat timing fails hold in shift mode at SS by 1.0 ps (two endpoints,
