@@ -20,6 +20,8 @@ layout_dir = build/$(1)-$(2)/layout
 # NETLIST_level_revision names another netlist for a trial
 layout_netlist = $(or $(NETLIST_$(1)_$(2)),build/$(1)-$(2)/synth/synth.v)
 layout_sdc = $(call func_sdc,$(1),$(2))
+# the ECO and final stages read the shift constraints too, so every stage counts them among its inputs
+layout_sdcs = $(call layout_sdc,$(1),$(2)) $(call mode_sdc,$(1),$(2),shift)
 # a grade's settings, sourced after the level's own
 layout_setup = flow/$(1)/setup.tcl $(if $(filter $(GRADES),$(2)),flow/$(1)/setup-$(2).tcl)
 layout_common := flow/lib/common.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/spares.tcl
@@ -56,7 +58,7 @@ layout_inputs_floorplan = $(call layout_netlist,$(1),$(2)) flow/plan.tcl \
 layout_script = $(or $(layout_script_$(2)_$(3)_$(1)),$(3))
 layout_script_lp_cts_tl1_bank := cts_lp
 layout_script_lp_cts_tl1_hub := cts_lp
-layout_inputs = flow/$(call layout_script,$(1),$(2),$(3)).tcl $(call layout_setup,$(1),$(2)) $(call layout_sdc,$(1),$(2)) $(layout_common) \
+layout_inputs = flow/$(call layout_script,$(1),$(2),$(3)).tcl $(call layout_setup,$(1),$(2)) $(call layout_sdcs,$(1),$(2)) $(layout_common) \
   $(call layout_extra_$(3),$(1),$(2)) \
   $(if $(layout_previous_$(3)),$(call layout_dir,$(1),$(2))/$(layout_previous_$(3)).odb) \
   $(if $(filter floorplan,$(3)),$(call layout_inputs_floorplan,$(1),$(2)),$(call layout_block_libs,$(1),$(2)) $(call layout_block_views,$(1),$(2)))
