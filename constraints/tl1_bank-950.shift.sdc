@@ -40,12 +40,14 @@ set leave [expr {0.6 * $period}]
 
 # the top drives rst_n and scan_in from its ports with no register between, launched from its
 # own mean clock arrival, which at FF with the early derate stands up to 50 ps before this
-# block's reference register, so their hold counts from 50 ps before the edge
+# block's reference register, and up to 70 ps for rst_n, which the top times from aclk's
+# registers; so their hold counts from 50 ps before the edge, and rst_n's from 70
 set from_ports -50
+set reset_from_port -70
 
 # reset
 set_input_delay {*}$outside -max $arrive [get_ports rst_n]
-set_input_delay {*}$outside -min $from_ports [get_ports rst_n]
+set_input_delay {*}$outside -min $reset_from_port [get_ports rst_n]
 
 # lookups from the hub
 set_input_delay {*}$outside -max $arrive [get_ports {lk_valid lk_set lk_tag lk_chunk lk_seq}]

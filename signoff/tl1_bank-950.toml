@@ -28,11 +28,11 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
 
-# inputs that the top drives from its ports, held from 50 ps before the edge
+# inputs that the top drives from its ports, held from 50 ps before the edge, rst_n from 70
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.05, 0.6316]
+input_ns = [-0.07, 0.6316]
 
 [[timing.port]]
 name = "scan_in*"
@@ -42,7 +42,7 @@ input_ns = [-0.05, 0.6316]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.05, 6.0]
+input_ns = [-0.07, 6.0]
 
 [[timing.port]]
 name = "scan_in*"
