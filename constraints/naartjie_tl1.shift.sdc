@@ -37,18 +37,28 @@ set core [at_mean_arrival clk]
 set arrive [expr {0.4 * $period}]
 set leave [expr {0.5 * $period}]
 
+# the chip counts these inputs from the mean arrival at every register of clk, the partitions'
+# included, and these constraints from the mean of the top's registers alone; in this mode the
+# front end, clocked through the test clock mux, stands late among those, so the top's mean
+# stands after the chip's at SS. Hold counts from 0 here; the layout also sets
+# port_hold_allowance, and pads these inputs' paths into registers for a launch that much earlier
+set from_ports 0
+if {[info exists ::port_hold_allowance]} {
+  set from_ports [expr {-$::port_hold_allowance}]
+}
+
 # resets
 set_input_delay {*}$core -max $arrive [get_ports {rst_n aresetn}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n aresetn}]
+set_input_delay {*}$core -min $from_ports [get_ports {rst_n aresetn}]
 
 # scan chains
 set_input_delay {*}$core -max $arrive [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_input_delay {*}$core -min $from_ports [get_ports scan_in]
 set_output_delay {*}$core -max $leave [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # functional ports, which reach flip-flops that shift in this mode
 set_input_delay {*}$core -max $arrive [get_ports {au_valid au_quad flt_ready l2_req_credit l2_fill_* axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
-set_input_delay {*}$core -min 0 [get_ports {au_valid au_quad flt_ready l2_req_credit l2_fill_* axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
+set_input_delay {*}$core -min $from_ports [get_ports {au_valid au_quad flt_ready l2_req_credit l2_fill_* axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
 set_output_delay {*}$core -max $leave [get_ports {au_ready flt_valid flt_data flt_tag l2_req_valid l2_req_data axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
 set_output_delay {*}$core -min 0 [get_ports {au_ready flt_valid flt_data flt_tag l2_req_valid l2_req_data axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]

@@ -33,11 +33,59 @@ if {[file exists $::env(FLOW_DIR)/$level/eco.tcl]} {
 
 # shift mode clocks the front end through the test clock mux, which the functional constraints
 # hold on aclk, so hold is repaired once more with the shift constraints loaded
+proc read_shift_constraints {allowance} {
+  if {$allowance} {
+    set ::port_hold_allowance $::shift_port_hold_allowance
+  }
+  read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+  unset -nocomplain ::port_hold_allowance
+  set_propagated_clock [all_clocks]
+}
+
 proc repair_shift_hold {} {
   global hold_margin
-  read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
-  set_propagated_clock [all_clocks]
+  read_shift_constraints 0
   repair_timing -hold -hold_margin $hold_margin
+  reread_constraints
+}
+
+# a level that sets shift_port_hold_allowance has the hold of its inputs' paths into registers
+# judged in shift mode at the corner that it names against a launch that much earlier, which its
+# shift constraints read as port_hold_allowance; each path under the margin there gets a buffer at
+# its register's pin, so that no part of an input's tree that other paths share is delayed
+proc allowance_misses {margin} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $::shift_allowance_corner \
+      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $path slack] < $margin && ![get_property $pin is_port]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pad_input_hold {} {
+  global hold_margin
+  if {![info exists ::shift_port_hold_allowance]} {
+    return
+  }
+  read_shift_constraints 1
+  set block [ord::get_db_block]
+  set padded 0
+  for {set step 0} {$step < 6} {incr step} {
+    set pins [allowance_misses $hold_margin]
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach name $pins {
+      set box [[$block findInst [get_full_name [[get_pins $name] instance]]] getBBox]
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $::shift_pad_buffer \
+        -location [list [um [$box xMin]] [um [$box yMin]]]
+      incr padded
+    }
+  }
+  puts [format "figure eco shift_input_pads %d left %d" $padded [llength [allowance_misses $hold_margin]]]
   reread_constraints
 }
 
@@ -47,6 +95,7 @@ repair_design {*}$repair_design_options
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
+pad_input_hold
 foreach port $port_paths {
   fit_port_path $port 0
 }
@@ -126,9 +175,12 @@ proc routing_misses {} {
   set_max_transition 190 [current_design]
   incr misses [sta::max_slew_violation_count]
   incr misses [sta::max_capacitance_violation_count]
-  read_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
-  set_propagated_clock [all_clocks]
+  read_shift_constraints 0
   incr misses [failing_endpoints min]
+  if {[info exists ::shift_port_hold_allowance]} {
+    read_shift_constraints 1
+    incr misses [llength [allowance_misses 0]]
+  }
   reread_constraints
   return $misses
 }
@@ -149,6 +201,7 @@ while {$rounds < 5} {
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   repair_shift_hold
+  pad_input_hold
   foreach port $port_paths {
     fit_port_path $port 1
   }

@@ -91,6 +91,13 @@ set port_path_buffer BUFx4_ASAP7_75t_R
 # end of a 220 um wire whose far end the layout's own timing read at 174 ps
 set repair_design_options {-max_wire_length 150}
 
+# in shift mode the chip counts the inputs from the mean arrival at every register, which stands
+# before the top's own mean at SS (the shift constraints, port budgets), so the paths from inputs
+# into registers are also judged at SS against a launch 30 ps earlier, and padded at the register
+set shift_port_hold_allowance 30
+set shift_allowance_corner SS
+set shift_pad_buffer BUFx2_ASAP7_75t_R
+
 # clock tree
 # hold is repaired to 10 ps over the limit: the shift-mode hold of the base revision read 5.1 ps
 # better at sign-off than on the layout's own extraction (+0.6 against -4.5 ps at FF), and the two
