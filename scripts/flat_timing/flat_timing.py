@@ -57,6 +57,28 @@ def netlist_instances(path):
     return found
 
 
+# the partitions' hold budgets on the inputs that the top drives from its ports: their constraints
+# count these inputs' hold from the edge less the budget, "set from_ports -BUDGET", and rst_n's
+# from "set reset_from_port -BUDGET"; the budgets are stated at FF, where hold binds
+BUDGET_CORNER = "FF"
+
+
+def sdc_port_hold_budgets(path):
+    text = Path(path).read_text()
+    budgets = {}
+    for port, variable in (("*", "from_ports"), ("rst_n", "reset_from_port")):
+        found = re.findall(rf"^set {variable} (-?\d+(?:\.\d+)?)\s*$", text, re.M)
+        if len(found) != 1:
+            return None
+        budgets[port] = -float(found[0])
+    return budgets
+
+
+def partition_sdc(module, revision, mode):
+    grade = "-950" if revision == "950" else ""
+    return ROOT / "constraints" / f"{module}{grade}.{mode}.sdc"
+
+
 def sdc_clocks(path):
     return re.findall(r"^\s*create_clock\s.*?-name\s+(\S+)", Path(path).read_text(), re.M)
 
@@ -164,7 +186,7 @@ def sdc_fanout_limited(path):
     return re.search(r"^\s*set_max_fanout\s", Path(path).read_text(), re.M) is not None
 
 
-def judge(run, clocks, partitions, fanout_limited):
+def judge(run, clocks, partitions, fanout_limited, budgets):
     run.clocks = clocks
     if run.figures.get(("complete", "all")) != "1":
         run.fail("the script did not reach its end")
@@ -200,12 +222,24 @@ def judge(run, clocks, partitions, fanout_limited):
 
     # the offsets of the inputs that reach a partition straight from a top port are figures
     # for the partitions' hold budgets, read whenever the script names such a port
+    # and the partition's own sign-off holds them at the top only while the offset stays within
+    # the partition's hold budget
     groups = run.value("port_hold_groups", "all")
     if groups is not None:
-        for name, subject in list(run.figures):
+        for name, subject in sorted(run.figures):
             if name == "port_hold_offset_ps":
-                run.value(name, subject)
+                offset = run.value(name, subject)
                 run.value("port_hold_slack_ps", subject)
+                port, _, instance = subject.partition(":")
+                if run.corner != BUDGET_CORNER:
+                    continue
+                known = budgets.get(partitions.get(instance))
+                budget = None if known is None else known.get(port, known["*"])
+                if budget is None:
+                    run.fail(f"no hold budget known for {port} into {instance}")
+                elif offset is not None and offset > budget:
+                    run.fail(f"{port} into {instance}: the top's launch stands {offset:.1f} ps before the "
+                             f"partition's reference register, over its hold budget of {budget:.1f} ps")
 
     if not clocks:
         run.fail("the constraints create no clock")
@@ -428,6 +462,8 @@ def main():
     parser.add_argument("--top-netlist", help="the top's netlist in place of its routed one")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
                         help=f"parasitics of {TOP} or a partition in place of its routed ones")
+    parser.add_argument("--port-hold-budget-ps", type=float,
+                        help="one hold budget at FF for every input from the top's ports, in place of the partitions' constraints'")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--jobs", type=int, choices=(1, 2), default=2, help="sta runs at once")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each sta run")
@@ -458,6 +494,19 @@ def main():
         sources[f"{TOP}.{mode}.sdc"] = path
 
     problems = [f"missing input {path}" for path in sources.values() if not path.is_file()]
+    budgets = {}
+    for mode in arguments.modes:
+        budgets[mode] = {}
+        for module in PARTITIONS:
+            if arguments.port_hold_budget_ps is not None:
+                budgets[mode][module] = {"*": arguments.port_hold_budget_ps}
+                continue
+            path = partition_sdc(module, arguments.revision, mode)
+            budget = sdc_port_hold_budgets(path) if path.is_file() else None
+            if budget is None:
+                problems.append(f"no single 'set from_ports' and 'set reset_from_port' line each read in {path}")
+            else:
+                budgets[mode][module] = budget
     partitions = rtl_partitions()
     if not partitions:
         problems.append(f"no partition instance found in rtl/{TOP}.sv")
@@ -473,6 +522,12 @@ def main():
 
     runs = [Run(mode, corner, inputs / f"{TOP}.{mode}.sdc", out) for mode in arguments.modes for corner in arguments.corners]
     notes = []
+    for mode in arguments.modes:
+        source = "as given" if arguments.port_hold_budget_ps is not None else "from the partitions' constraints"
+        read = ", ".join(f"{module} " + " ".join(f"{port} {budget:.1f} ps" for port, budget in sorted(entry.items()))
+                         for module, entry in sorted(budgets[mode].items()))
+        notes.append(f"hold budgets at {BUDGET_CORNER} of the inputs from the top's ports in {mode} mode, {source}: "
+                     f"{read or 'none read'}")
     if problems:
         runs = []
     else:
@@ -485,7 +540,7 @@ def main():
         clocks_by_mode = {mode: sdc_clocks(inputs / f"{TOP}.{mode}.sdc") for mode in arguments.modes}
         fanout_by_mode = {mode: sdc_fanout_limited(inputs / f"{TOP}.{mode}.sdc") for mode in arguments.modes}
         for run in runs:
-            judge(run, clocks_by_mode[run.mode], partitions, fanout_by_mode[run.mode])
+            judge(run, clocks_by_mode[run.mode], partitions, fanout_by_mode[run.mode], budgets[run.mode])
         if file_states(sources) != {name: state for name, (state, digest) in copied.items()}:
             notes.append("the layout was rewritten after it was copied; the figures are for the copy listed above")
 

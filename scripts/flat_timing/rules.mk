@@ -23,8 +23,8 @@ flat-timing: flat-timing-base
 
 # the functional constraints with the period cut to 600 ps must fail on setup, the top's netlist
 # without u_bank3 on the missing partition, the top's parasitics without the net of flt_ready
-# on its bare driver, and the top's parasitics with 200 fF added to flt_tag[9] on the port's slew
-# and its driver's load
+# on its bare driver, the top's parasitics with 200 fF added to flt_tag[9] on the port's slew
+# and its driver's load, and the partitions' hold budget cut to 10 ps on rst_n into the hub
 flat-timing-fails: $(call flat_timing_inputs,base)
 	@rm -rf $(flat_timing_dir)/cases
 	@mkdir -p $(flat_timing_dir)/cases/no_bank3 $(flat_timing_dir)/cases/no_net $(flat_timing_dir)/cases/loaded_net
@@ -60,5 +60,12 @@ flat-timing-fails: $(call flat_timing_inputs,base)
 	    && grep -Eq '^FAIL func SS: capacitance [0-9.]+ fF at [^ ]+/Y, limit [0-9.]+ fF$$' $(flat_timing_dir)/cases/loaded_net/summary.txt; then \
 	    echo "flat timing failed the parasitics with flt_tag[9] loaded, as it must"; \
 	  else echo "flat timing did not fail the parasitics with flt_tag[9] loaded"; exit 1; fi
+	@$(flat_timing) --modes func --corners FF --port-hold-budget-ps 10 \
+	  --out $(flat_timing_dir)/cases/small_budget > /dev/null; status=$$?; \
+	  grep '^FAIL' $(flat_timing_dir)/cases/small_budget/summary.txt; \
+	  if [ $$status -eq 1 ] \
+	    && grep -Eq '^FAIL func FF: rst_n into u_hub: the top.s launch stands [0-9.]+ ps before the partition.s reference register, over its hold budget of 10\.0 ps$$' $(flat_timing_dir)/cases/small_budget/summary.txt; then \
+	    echo "flat timing failed the partitions' hold budget cut to 10 ps, as it must"; \
+	  else echo "flat timing did not fail the partitions' hold budget cut to 10 ps"; exit 1; fi
 
 .PHONY: flat-timing flat-timing-fails
