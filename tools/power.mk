@@ -95,8 +95,9 @@ endef
 
 $(foreach revision,$(power_revisions),$(eval $(call power_revision_rules,$(revision))))
 
-# final and lp side by side, from the runs already made
-idle-power-compare:
+# final and lp side by side, once their runs are made; without that order make signoff ran it
+# before either run, and it failed on their missing summaries
+idle-power-compare: | $(foreach revision,$(power_revisions),idle-power-$(revision))
 	@python3 scripts/power/power_table.py revisions --folder $(power_dir) --levels $(power_levels) \
 	  --revisions $(power_revisions) --out $(power_dir)/compare.txt
 
