@@ -414,6 +414,39 @@ def flat(collection):
          ["figure", *collection.revisions], table)
 
 
+def budgets(collection):
+    groups = [("rst_n", "banks"), ("rst_n", "hub"), ("scan_in", "banks"), ("scan_in", "hub"),
+              ("au_valid", "hub"), ("au_quad", "hub"), ("flt_ready", "hub")]
+    rows = {group: [] for group in groups}
+    worst = []
+    for revision in collection.revisions:
+        folder = "flat" if revision == "base" else f"flat-{revision}"
+        text = collection.text(f"{folder}/summary.txt", f"flat timing of {revision}")
+        found = {}
+        for mode, corner, port, instance, offset, slack in re.findall(
+                r"^(func|shift) (SS|FF) +(\w+) +(u_\w+) +(-?[\d.]+) +(-?[\d.]+)$", text or "", re.M):
+            if corner != "FF":
+                continue
+            side = "hub" if instance == "u_hub" else "banks"
+            key = (port, side, mode)
+            found[key] = max(found.get(key, float("-inf")), float(offset))
+            worst.append((float(offset), float(slack), revision, mode, port, instance))
+        if text is not None and not found:
+            collection.lost(f"flat timing of {revision}: no offsets of inputs from the top's ports in {folder}/summary.txt")
+        for group in groups:
+            cells = [found.get((*group, mode)) for mode in ("func", "shift")]
+            rows[group].append(" / ".join(number(value) for value in cells))
+    table = [[f"{port}, {side}", *rows[(port, side)]] for port, side in groups]
+    emit("budgets: offset of the top's launch before the partition's reference register at FF, functional / shift, "
+         "largest over the partition's copies (ps)", ["port and partition", *collection.revisions], table)
+    if worst:
+        offset, slack, revision, mode, port, instance = max(worst)
+        print(f"  largest offset {offset:.1f} ps: {port} into {instance} of {revision}, {mode}, hold there {slack:+.1f} ps")
+        slack, offset, revision, mode, port, instance = min((entry[1], entry[0], *entry[2:]) for entry in worst)
+        print(f"  worst hold of these paths at FF {slack:+.1f} ps: {port} into {instance} of {revision}, {mode}")
+        print()
+
+
 def partitions(collection):
     rows = []
     seen = []
@@ -787,7 +820,8 @@ def handoff(collection):
 
 
 TABLES = {
-    "runs": runs, "trunk": trunk, "arrival": arrival, "view": view, "flat": flat, "partitions": partitions,
+    "runs": runs, "trunk": trunk, "arrival": arrival, "view": view, "flat": flat, "budgets": budgets,
+    "partitions": partitions,
     "ports": ports, "scan": scan, "power": power, "drop": drop, "pins": pins, "inputs": inputs, "handoff": handoff,
 }
 
