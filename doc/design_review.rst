@@ -11,8 +11,9 @@ and E6 to E10 the faults of that change that its runs showed. Rows G1 to G5 are 
 the review of the plan for the 950 MHz speed grade, and G6 to G9 the faults of the grade that
 its runs showed. Rows LP1 and LP2 are the findings of the review of the plan for the low-power
 stepping lp, and later LP rows the faults of the stepping that its runs showed. Rows F1 to F3
-are faults of every released revision found after release 1.4, and F4 to F7 the faults that
-the layout runs for their fix showed. Sections named below are those of the Naartjie-TL1
+are faults of every released revision found after release 1.4, F4 to F7 the faults that
+the layout runs for their fix showed, and F8 to F10 the faults that the clean run of that fix
+showed. Sections named below are those of the Naartjie-TL1
 specification.
 
 A testbench run is named by its plusargs (``test=directed``), and a layout or sign-off run by
@@ -552,9 +553,10 @@ the title and section of its run record. Where a row's run does not exist, the r
        that the hub's own sign-off timed from 0 ps, so a new layout of a partition could break
        the top's hold while the partition signs off clean.
      - medium
-     - Those inputs take a minimum input delay of -50 ps in every revision and mode, which
-       each partition's layout pads and its sign-off judges, with port entries that guard it
-       (Budgets). The flat timing measures the offset on each routed top.
+     - Those inputs take a minimum input delay of -50 ps in every revision and mode, and
+       ``rst_n`` one of -70 ps (F8), which each partition's layout pads and its sign-off judges,
+       with port entries that guard it (Budgets). The flat timing measures the offset on each
+       routed top and fails where it exceeds the budget at FF.
      - The flat timing's offsets of those inputs, and the hold checks of every level at FF
    * - F4
      - The layout's ECO stage ended its rounds once a repair changed no cell, but a repair that
@@ -584,6 +586,39 @@ the title and section of its run record. Where a row's run does not exist, the r
      - medium
      - The next flip-flop takes the register's output after the buffer beside the register.
      - The slack check of ``naartjie_tl1-eco1``
+   * - F8
+     - The top times ``rst_n`` from ``aclk``'s registers in functional mode, so its launch stands
+       farther before a partition's reference register than that of the top's other inputs. On
+       lp's top in the clean run at d086f62 the offset at FF was 51.7 ps into the hub, over the
+       hold budget of 50 ps that the partitions' constraints gave ``rst_n``, so the hub's own
+       sign-off did not hold that path at the top.
+     - medium
+     - ``rst_n`` takes a minimum input delay of -70 ps in every partition, revision and mode,
+       with port entries that guard it, and the flat timing fails an offset over a partition's
+       budget at FF (Budgets).
+     - The flat timing of every revision, which reads the budgets from the partitions'
+       constraints, and its failing case with a budget of 10 ps
+   * - F9
+     - In shift mode the front end is clocked through the test clock mux and its delay chain,
+       and stands late among the top's registers, so the top's mean arrival, from which its
+       constraints count every input, stands after the mean of all registers, the partitions'
+       included, that the flat timing counts from. On the final top in the clean run at d086f62
+       the flat timing read hold at SS in shift mode at -1.0 ps from ``rst_n`` to the front end's
+       ``awready_q``, which the top's sign-off held at +16.6 ps.
+     - medium
+     - The top's layout also judges its inputs' paths into registers at SS in shift mode
+       against a launch 30 ps earlier, and pads each path that falls under its hold margin
+       there with a buffer at the register's pin, so that no part of an input's tree that other
+       paths share is delayed. Padding the whole input for that launch delayed ``rst_n``'s tree
+       and broke functional setup to the register file's counters by 25 ps.
+     - The flat timing of every revision
+   * - F10
+     - The layout's stages counted the functional constraints among their inputs but not the
+       shift constraints, which the ECO and final stages read, so a change of those alone did
+       not redo a stage.
+     - low
+     - Every stage counts both modes' constraints among its inputs.
+     - A layout of every level after a change of the shift constraints
 
 Directed tests
 --------------

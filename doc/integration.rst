@@ -792,7 +792,12 @@ more weakly or loads an output more must time that port again.
 
 In shift mode every port is timed against ``clk`` at the 10 ns period. Every input, the
 resets included, arrives 4,000 ps after the reference edge, and every output leaves
-5,000 ps to the tester.
+5,000 ps to the tester. The reference is the mean arrival at the top's own registers, among
+which the front end, clocked through the test clock mux in this mode, stands late; a chip that
+counts from the mean of every register of the block, the partitions' included, as the flat
+timing does, finds that reference earlier at SS. The top's layout pads its inputs' paths into
+registers at SS for a launch 30 ps before the constraints' reference, and the flat timing
+judges their hold from the earlier one.
 
 The top met these budgets in base, final, eco1 and lp, and the grade its own, in the clean make
 signoff at f4eed73. The table gives the top's worst paths at sign-off, setup at SS and hold at
@@ -863,17 +868,21 @@ rests on the top's sign-off and the flat timing.
 
 Every minimum delay of a partition is zero, except on the inputs that the top drives from its
 own ports with no register between: ``rst_n`` and ``scan_in`` of every partition, and the hub's
-``au_valid``, ``au_quad`` and ``flt_ready``. These take a minimum input delay of -50 ps in every
-revision and in both modes, so they may change up to 50 ps before the clock edge reaches the
-partition's reference register. The top launches them from its own reference register, which
-at FF, with the early derate on the launch and the late one on the partition's clock pin, stands
-before the partition's reference register by the offset in the table below. The partitions'
-layouts pad these paths for the budget, and their sign-off judges hold against it, so a top that
-places the partitions may rely on it while the offset stays under 50 ps.
+``au_valid``, ``au_quad`` and ``flt_ready``. These take a minimum input delay of -50 ps, and
+``rst_n`` one of -70 ps, in every revision and in both modes, so they may change up to 50 ps,
+and ``rst_n`` up to 70 ps, before the clock edge reaches the partition's reference register. The
+top launches them from its own reference register, which at FF, with the early derate on the
+launch and the late one on the partition's clock pin, stands before the partition's reference
+register by the offset in the table below; ``rst_n``'s stands farther, since the top times it
+from ``aclk``'s registers in functional mode. The partitions' layouts pad these paths for the
+budget, and their sign-off judges hold against it, so a top that places the partitions may rely
+on it while the offset stays within the budget.
 
 The flat timing measures the offset on each routed top as the late arrival at the partition's
 clock pin, plus the early arrival of the partition's reference register from that pin, less the
-launch.
+launch, and fails where an offset at FF exceeds the budget that it reads from the partitions'
+constraints. At SS the offsets are larger, and those paths hold there by far more than the
+difference (the flat timing's summary of each revision).
 
 .. list-table:: Offset of the top's launch before the partition's reference register at FF, functional / shift, clean make signoff at d086f62 (ps)
    :header-rows: 1

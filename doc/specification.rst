@@ -1053,9 +1053,19 @@ The inputs that the top drives from its own ports with no register between (``rs
 launched from the top's reference register. At FF, with the early derate on that launch and the
 late one on the partition's clock pin, the launch stands before the partition's own reference
 register, so the partitions' SDCs give those inputs a minimum input delay of -50 ps in every
-revision and mode. Their layouts pad these paths for that time, and their sign-off judges hold
-against it. The flat timing measures the offset on each routed top (integration notes, section
-Partition budgets). Every other partition input keeps a minimum input delay of 0.
+revision and mode, and ``rst_n``, which the top times from ``aclk``'s registers in functional
+mode, one of -70 ps. Their layouts pad these paths for that time, and their sign-off judges hold
+against it. The flat timing measures the offset on each routed top and fails where it exceeds
+the budget at FF (integration notes, section Partition budgets). Every other partition input
+keeps a minimum input delay of 0.
+
+The top's own constraints count its inputs from the mean arrival at the top's registers, and
+the flat timing from the mean at every register, the partitions' included. In shift mode the
+front end, clocked through the test clock mux, stands late among the top's registers, so at SS
+the top's mean stands after the flat one. The top's layout therefore also judges its inputs'
+paths into registers at SS in shift mode against a launch 30 ps earlier than its constraints'
+own, and pads each path that falls under its hold margin there with a buffer at the register's
+pin; sign-off judges them against the constraints as they stand.
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

@@ -176,8 +176,8 @@ from the middle of its six flip-flops. lp's clock step now moves a leaf buffer t
 than 20 um from the middle of its sinks there before legalisation (commit d086f62). It moved
 that one buffer, and the bank's clocks check passed with +96.4 ps of setup and +8.7 ps of hold.
 
-Clean run
----------
+Clean run at d086f62
+--------------------
 
 ``make signoff`` of a fresh clone of commit d086f62, with an empty build folder, three sign-off
 runs side by side on 5 cores each and 8 layout threads, started at 18:37:53 UTC.
@@ -349,3 +349,86 @@ is the base bank's. Every routed DEF is new.
 
 The partitions lose setup at the tighter input budget, most in the final bank (48.1 ps) and the
 grade's hub (43.1 ps), and every one keeps a margin.
+
+The run was stopped at 21:31 UTC, with eco1 still in sign-off, so its hand-off, split drops and
+idle power comparison and the make's own verdict were never reached. It had also run the idle
+power comparison at its start, before either idle power run, where it failed on their missing
+summaries (fixed at 401cbe7).
+
+``rst_n``'s budget and the top's inputs in shift mode
+------------------------------------------------------
+
+The clean run at d086f62 left two faults (design review, rows F8 and F9): lp's top launched
+``rst_n`` 51.7 ps before the hub's reference register at FF, over the 50 ps that the hub's
+constraints allow, and the flat timing of the final top read -1.0 ps of hold in shift mode at SS
+from ``rst_n`` to the front end's ``awready_q``. A third fault showed on the way (row F10): the
+layout's stages did not count the shift constraints among their inputs, so a change of those
+alone redid no stage. The development runs below were made by make in one clone's build folder,
+4 layout threads and four runs side by side, from the tree of commit d6b356f and its parents as
+named.
+
+A hold budget of 80 ps at every corner, which would also have covered the offsets at SS (up to
+75.2 ps in the clean run at d086f62, on paths that hold there by over 100 ps), was tried first on
+every partition input from the top's ports. The hub's layout then padded each ``au_quad`` path
+into ``u_input.u_head`` with seven hold buffers, 280 ps at SS, and the final hub's own setup
+slack fell from +62.6 to +2.8 ps on the layout's extraction. The budgets are therefore stated at
+FF, where hold binds: 50 ps for the hub's ``au_valid``, ``au_quad``, ``flt_ready`` and every
+``scan_in``, whose offsets at FF reached 35.2 ps, and 70 ps for ``rst_n``, which the top times
+from ``aclk``'s registers in functional mode and whose offsets reached 51.7 ps (commit 5680a12).
+The flat timing now reads both budgets from the partitions' constraints and fails an offset at
+FF over its budget (commit d6b356f).
+
+The top's constraints count its inputs from the mean arrival at the top's registers, and the flat
+timing from the mean at every register. In shift mode the front end is clocked through the test
+clock mux and its delay chain, so at SS the top's reference, a register file flip-flop at 626.6 ps
+in the final top's sign-off, stood 22.0 ps after the flat one, a bank flip-flop at 604.6 ps; at
+FF the two were 0.4 ps apart. A first try gave the shift constraints a minimum input delay of
+-30 ps on every input for the layout's hold repair. The repair then padded the hand-fitted port
+paths too, and on the layout's extraction ``rst_n`` to ``l2_req_valid`` read -56.8 ps of setup
+on the base top. A second try kept the paths from inputs to outputs out of that view, and the
+repair padded ``rst_n`` at its input buffer, on the part of its tree that the register file's
+counters share: on the final top ``rst_n`` to ``count_q[15]`` of counter 0 read -25.1 ps, and
+the ECO stage of the final and grade's tops did not settle in five rounds. The layout now judges the
+paths from the top's inputs into registers at SS in shift mode against the launch 30 ps earlier,
+and gives each that falls under the hold margin of 10 ps a ``BUFx2_ASAP7_75t_R`` at its
+register's pin (commit bb5fcf6). Every top's ECO stage then settled in two rounds, with these
+pads (first round, then the two further rounds):
+
+.. list-table:: Pads of the top's inputs in shift mode and flat timing, development runs from the tree of d6b356f (ps)
+   :header-rows: 1
+
+   * - Top
+     - Pads
+     - Flat hold, shift SS
+     - Flat hold, FF
+     - Flat setup, SS
+     - Largest offset at FF
+   * - base
+     - 16, 0, 0
+     - +28.4
+     - +5.1
+     - +30.3
+     - 44.2, ``rst_n`` into bank 2
+   * - final
+     - 4, 0, 0
+     - +31.9
+     - +5.1
+     - +11.4
+     - 48.8, ``rst_n`` into the hub
+   * - 950
+     - 1, 3, 3
+     - +24.0
+     - +7.2
+     - +20.2
+     - 43.6, ``rst_n`` into the hub
+   * - lp
+     - 31, 0, 0
+     - +24.3
+     - +9.3
+     - +23.0
+     - 40.8, ``rst_n`` into the hub
+
+The flat timing passed in all four revisions, with every offset at FF within its budget; the
+offsets are functional mode's, the larger. The development build's layouts were lost to a
+deleted folder after these runs, so its other figures are not given; the clean run below
+repeats every level.
