@@ -36,10 +36,17 @@ netlists and routed DEF). The figures of every table that names this run are pri
 copy of its build folder by ``scripts/integration/collect.py``, which fails on any output that
 is missing.
 
-The table Partitions from their own clock pin, the table Offset of the top's launch before the
-partition's reference register (section Partition budgets) and the rows of the table Input
-capacitance in the slow views that name no other run come from the clean make signoff at d086f62,
-as do the sentences that name it. That run was ``make signoff`` of a clean clone of commit
+The table Offset of the top's launch before the partition's reference register (section
+Partition budgets) comes from the clean make signoff at 401cbe7, as do the sentences that name
+it. That run was ``make signoff`` of a clean clone of commit 401cbe7 with an empty build folder;
+since the run at d086f62 the partitions' hold budget of ``rst_n``, the top's layout in shift mode
+and the flat timing's budget check changed, the synthesized netlists of every level stayed byte
+for byte the same, and every routed DEF changed (run record "Partition budgets and checks in
+shift mode", section Clean run at 401cbe7).
+
+The table Partitions from their own clock pin and the rows of the table Input capacitance in the
+slow views that name no other run come from the clean make signoff at d086f62, as do the
+sentences that name it. That run was ``make signoff`` of a clean clone of commit
 d086f62 with an empty build folder. Since release 1.4 the partitions' constraints, the RTL's
 assertions in shift mode and the layout scripts changed, and every level was laid out again. The
 synthesized netlists of the bank in final, the grade and lp and of the hub in every revision
@@ -884,47 +891,64 @@ launch, and fails where an offset at FF exceeds the budget that it reads from th
 constraints. At SS the offsets are larger, and those paths hold there by far more than the
 difference (the flat timing's summary of each revision).
 
-.. list-table:: Offset of the top's launch before the partition's reference register at FF, functional / shift, clean make signoff at d086f62 (ps)
+.. list-table:: Offset of the top's launch before the partition's reference register at FF, functional / shift, clean make signoff at 401cbe7 (ps)
    :header-rows: 1
 
    * - Port and partition
      - Base
      - Final
+     - eco1
+     - 950
      - lp
    * - ``rst_n``, banks
-     - 44.7 / 28.0
-     - 36.9 / 31.7
-     - 48.9 / 28.0
+     - 44.2 / 32.4
+     - 44.1 / 29.9
+     - 43.6 / 29.7
+     - 41.9 / 29.2
+     - 34.8 / 26.8
    * - ``rst_n``, hub
-     - 43.5 / 26.7
-     - 40.4 / 35.2
-     - 51.7 / 30.9
+     - 29.2 / 17.5
+     - 48.8 / 34.6
+     - 48.8 / 34.9
+     - 43.6 / 30.8
+     - 40.8 / 32.8
    * - ``scan_in``, banks
-     - 28.5 / 28.0
-     - 27.7 / 31.7
-     - 26.4 / 28.0
+     - 33.3 / 32.4
+     - 25.8 / 29.9
+     - 25.3 / 29.7
+     - 25.1 / 29.2
+     - 23.4 / 26.8
    * - ``scan_in``, hub
-     - 27.2 / 26.7
-     - 31.2 / 35.2
-     - 29.3 / 30.9
+     - 18.4 / 17.5
+     - 30.5 / 34.6
+     - 30.5 / 34.9
+     - 26.8 / 30.8
+     - 29.4 / 32.8
    * - ``au_valid``, hub
-     - 27.2 / 26.7
-     - 31.2 / 35.2
-     - 29.3 / 30.9
+     - 18.4 / 17.5
+     - 30.5 / 34.6
+     - 30.5 / 34.9
+     - 26.8 / 30.8
+     - 29.4 / 32.8
    * - ``au_quad``, hub
-     - 27.2 / 26.7
-     - 31.2 / 35.2
-     - 29.3 / 30.9
+     - 18.4 / 17.5
+     - 30.5 / 34.6
+     - 30.5 / 34.9
+     - 26.8 / 30.8
+     - 29.4 / 32.8
    * - ``flt_ready``, hub
-     - 27.2 / 26.7
-     - 31.2 / 35.2
-     - 29.3 / 30.9
+     - 18.4 / 17.5
+     - 30.5 / 34.6
+     - 30.5 / 34.9
+     - 26.8 / 30.8
+     - 29.4 / 32.8
 
-Each cell gives the largest offset over the partition's copies. The flat timing of eco1 and the
-grade in that run had not ended when the table was taken, so neither has a column. The largest
-offset is 51.7 ps, at ``rst_n`` into lp's hub in functional mode, 1.7 ps beyond the budget, and
-that path still holds with +119.3 ps at FF. The worst hold slack of these paths at FF is
-+42.9 ps, at ``au_quad`` into the final revision's hub in shift mode.
+Each cell gives the largest offset over the partition's copies, as the integration notes'
+collection prints it (``scripts/integration/collect.py --tables budgets``). The largest is
+48.8 ps, at ``rst_n`` into the hub of the final revision and of eco1 in functional mode, within
+its budget of 70 ps; that path holds with +146.0 ps (final) and +146.1 ps (eco1) at FF. The largest of the other inputs is
+34.9 ps, within 50 ps. The worst hold slack of these paths at FF is +43.3 ps, at ``au_quad``
+into eco1's hub in shift mode.
 
 Test mode and scan chains
 -------------------------
