@@ -11,8 +11,9 @@ and signed off again once for them.
   period after the edge.
 - The inputs that the top drives from its own ports with no register between had no hold budget
   in the partitions' constraints, except ``au_valid`` and ``au_quad`` in the grade's hub (row
-  F3). ``rst_n`` and ``scan_in`` of every partition and the hub's ``au_valid``, ``au_quad`` and
-  ``flt_ready`` now take a minimum input delay of -50 ps in every revision and mode.
+  F3). ``scan_in`` of every partition and the hub's ``au_valid``, ``au_quad`` and ``flt_ready``
+  now take a minimum input delay of -50 ps in every revision and mode, and ``rst_n`` of every
+  partition one of -70 ps (row F8, section ``rst_n``'s budget and the top's inputs in shift mode).
 
 The development runs below were made by make in one clone's build folder, with 8 layout
 threads and three runs side by side, each from the commit named. A stage was made again only
@@ -432,3 +433,160 @@ The flat timing passed in all four revisions, with every offset at FF within its
 offsets are functional mode's, the larger. The development build's layouts were lost to a
 deleted folder after these runs, so its other figures are not given; the clean run below
 repeats every level.
+
+Clean run at 401cbe7
+--------------------
+
+``make signoff`` of a fresh clone of commit 401cbe7, with an empty build folder, three sign-off
+runs side by side on 5 cores each and 8 layout threads, started at 23:03:56 UTC. It ended at 02:57:50 UTC, after 14,034 s, with exit
+status 2, and listed one step as failed, eco1's sign-off, which ended ``SIGNOFF OPEN`` on its
+frozen ``layer/M1`` alone (the run record "Spare cells and the metal-only change eco1"; 111
+changes, 102 at d086f62). Every other sign-off run gave ``SIGNOFF PASS``, and every own check,
+failing case, hand-off view, split drop and idle power run passed. The verdicts, shortened to one
+line for each group of levels from the run's output:
+
+While it ran, the pictures in ``doc/images`` were drawn from its routed DEFs by
+``make picture-LEVEL-REVISION`` in its folder. Drawn at 00:58, before the run had made lp's final
+stage, the picture of lp's top made that stage by hand; its files were deleted at once, before
+the run reached it, and the run made the stage itself at 01:02.
+
+::
+
+    SIGNOFF PASS tl1_bank-final, tl1_bank-base, tl1_hub-final, tl1_bank-950, tl1_hub-base, tl1_bank-lp, tl1_hub-950, tl1_hub-lp: 28 passed each
+    SIGNOFF PASS naartjie_tl1-final, naartjie_tl1-base, naartjie_tl1-950, naartjie_tl1-lp: 29 passed each
+    SIGNOFF OPEN naartjie_tl1-eco1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+            fail layer/M1: 111 changes: _00166_ (VIA12 new at 10.287 220.095), _00748_ (VIA12 gone from 6.615 171.225), ...
+    failed:
+    sign-off of naartjie_tl1-eco1
+
+The synthesized netlists of every level are byte for byte those of the clean run at d086f62, since
+synthesis reads no minimum delay; every routed DEF is new.
+
+.. list-table:: Sign-off, clean run at 401cbe7 against the clean run at d086f62, eco1 against release 1.4 (ps, mW)
+   :header-rows: 1
+
+   * - Level and revision
+     - Setup at d086f62
+     - Setup
+     - Hold at d086f62
+     - Hold
+     - Power
+   * - ``tl1_bank`` base
+     - +101.6
+     - +65.3
+     - +12.6
+     - +11.7
+     - 64.4
+   * - ``tl1_bank`` final
+     - +54.7
+     - +52.6
+     - +8.0
+     - +7.9
+     - 64.6
+   * - ``tl1_bank`` 950
+     - +37.4
+     - +17.8
+     - +6.6
+     - +8.5
+     - 72.1
+   * - ``tl1_bank`` lp
+     - +96.4
+     - +38.8
+     - +8.7
+     - +8.1
+     - 52.8
+   * - ``tl1_hub`` base and final
+     - +65.3
+     - +59.9
+     - +4.9
+     - +5.0
+     - 25.0 / 25.5
+   * - ``tl1_hub`` 950
+     - +27.1
+     - +41.0
+     - +6.8
+     - +6.9
+     - 27.9
+   * - ``tl1_hub`` lp
+     - +48.7
+     - +28.0
+     - +8.9
+     - +7.9
+     - 20.8
+   * - ``naartjie_tl1`` base
+     - +38.7
+     - +44.0
+     - +9.0
+     - +10.5
+     - 285.6
+   * - ``naartjie_tl1`` final
+     - +22.8
+     - +18.0
+     - +8.3
+     - +8.5
+     - 287.2
+   * - ``naartjie_tl1`` 950
+     - +21.4
+     - +20.7
+     - +11.3
+     - +8.6
+     - 319.9
+   * - ``naartjie_tl1`` lp
+     - +33.2
+     - +29.3
+     - +10.3
+     - +9.5
+     - 235.3
+   * - ``naartjie_tl1`` eco1
+     - +9.7
+     - +13.5
+     - +10.6
+     - +8.6
+     - 287.2
+
+The banks' worst setup at SS now runs from ``rst_n`` into the reset register, which the hold
+budget of 70 ps pads within the input budget of 0.6 period: +17.8 ps in the grade's bank, the
+least of any level.
+
+.. list-table:: Flat timing, clean run at 401cbe7 (ps)
+   :header-rows: 1
+
+   * - Top
+     - Setup, SS
+     - Hold, FF
+     - Hold in shift mode, SS
+     - Port skew, SS
+     - Largest offset at FF
+   * - base
+     - +30.3
+     - +5.1
+     - +28.4
+     - 24.6
+     - 44.2, ``rst_n`` into bank 2, hold there +191.8
+   * - final
+     - +11.4
+     - +5.1
+     - +31.9
+     - 33.3
+     - 48.8, ``rst_n`` into the hub, hold there +146.0
+   * - 950
+     - +20.2
+     - +7.2
+     - +24.0
+     - 16.0
+     - 43.6, ``rst_n`` into the hub, hold there +146.1
+   * - lp
+     - +23.0
+     - +9.3
+     - +24.3
+     - 29.5
+     - 40.8, ``rst_n`` into the hub, hold there +140.5
+   * - eco1
+     - +7.9
+     - +5.1
+     - +31.4
+     - 34.0
+     - 48.8, ``rst_n`` into the hub, hold there +146.1
+
+The flat timing's failing case with the partitions' hold budget cut to 10 ps failed as it must,
+on every input from the top's ports, ``rst_n`` into the hub at 29.2 ps among them.

@@ -873,6 +873,69 @@ stage does not give. The records beside this table describe the runs that decide
      - 0 markers
      - 0
      - 1,458.5 routed
+   * - make signoff at 401cbe7, clean run
+     - ``tl1_bank`` final
+     - GDS, SIGNOFF PASS
+     - +52.6
+     - 0
+     - +7.9 (FF)
+     - 0 markers
+     - 0
+     - 3,767.9 routed
+   * - make signoff at 401cbe7, clean run
+     - ``tl1_hub`` final
+     - GDS, SIGNOFF PASS
+     - +59.9
+     - 0
+     - +5.0 (FF)
+     - 0 markers
+     - 0
+     - 4,523.5 routed
+   * - make signoff at 401cbe7, clean run
+     - ``naartjie_tl1`` base
+     - GDS, SIGNOFF PASS
+     - +44.0
+     - 0
+     - +10.5 (FF)
+     - 0 markers
+     - 0
+     - 1,380.0 routed
+   * - make signoff at 401cbe7, clean run
+     - ``naartjie_tl1`` final
+     - GDS, SIGNOFF PASS
+     - +18.0
+     - 0
+     - +8.5 (FF)
+     - 0 markers
+     - 0
+     - 1,471.4 routed
+   * - make signoff at 401cbe7, clean run
+     - ``naartjie_tl1`` lp
+     - GDS, SIGNOFF PASS
+     - +29.3
+     - 0
+     - +9.5 (FF)
+     - 0 markers
+     - 0
+     - 1,359.4 routed
+   * - make signoff at 401cbe7, clean run
+     - ``naartjie_tl1`` 950
+     - GDS, SIGNOFF PASS
+     - +20.7
+     - 0
+     - +8.6 (FF)
+     - 0 markers
+     - 0
+     - 1,359.9 routed
+   * - make signoff at 401cbe7, clean run
+     - ``naartjie_tl1`` eco1
+     - GDS, SIGNOFF OPEN on frozen M1
+     - +13.5
+     - 0
+     - +8.6 (FF)
+     - 0 markers
+     - 0
+     - 1,471.4 routed
 
 Records
 -------

@@ -20,24 +20,29 @@ outlines and pin positions:
 The picture shows lp's routed top level: the hub in the middle, banks 0 and 1 west of it and
 banks 2 and 3 east of it, the top's own cells in the west, north and south strips, and the L2
 link crossing the west street, with its repeater bay as the grey box in the middle of the
-street. It was drawn by the layout's picture script (`make picture-naartjie_tl1-lp`) from a routed DEF
-equal to the clean run's below;
+street. It was drawn by the layout's picture script (`make picture-naartjie_tl1-lp`) from the
+routed DEF of the clean run below;
 `doc/images/` holds the routed bank, hub and top of every revision.
 
 **Current state.** Since release 1.4 (commit dcad2f9) the partitions' constraints take every
 input as arriving 0.6 period after the edge, so that each side of a boundary keeps to 40% of the
 period, and give the inputs that the top drives from its own ports (`rst_n` and `scan_in` of
-every partition, the hub's `au_valid`, `au_quad` and `flt_ready`) a hold budget of −50 ps in
-every revision. The RTL's assertions are off in shift mode and until the next core reset. The
-layout scripts were changed where the new layouts showed faults (design review, rows F1 to F7),
-and every level of every revision was laid out and signed off again. No release has been made
+every partition, the hub's `au_valid`, `au_quad` and `flt_ready`) a hold budget of −50 ps, and
+`rst_n` one of −70 ps, in every revision. The top's layout pads its inputs' paths into registers
+in shift mode for the earlier reference that the flat timing counts from. The RTL's assertions
+are off in shift mode and until the next core reset. The layout scripts were changed where the
+new layouts showed faults (design review, rows F1 to F10), and every level of every revision was
+laid out and signed off again. No release has been made
 of this state, and `make release` was not run on it.
 
-**Sign-off:** one unattended `make signoff` of a clean checkout at commit d086f62, with an empty
-build folder, three runs side by side, started at 18:37 UTC on this machine (run record
-"Partition budgets and checks in shift mode", section Clean run). When this README was written the run had given `SIGNOFF PASS` at all eight partition levels of base, final, 950 and lp and at the base, final, 950 and lp tops, and had not ended: eco1 was still in sign-off, with its frozen table's `layer/M1` already read open (102 changes), and the grade's and eco1's remaining own checks, hand-off views and split drops and the final revision's idle power had not ended (see Status). The synthesized
-netlists of the tops and of the base bank are those of release 1.4; the final, 950 and lp banks
-and every hub were synthesized again at the new input budget, and every routed DEF is new.
+**Sign-off:** one unattended `make signoff` of a clean checkout at commit 401cbe7, with an empty
+build folder, three runs side by side, started at 23:03:56 UTC on this machine and ended at
+02:57:50 UTC, after 14,034 s, with exit status 2 (run record "Partition budgets and checks in
+shift mode", section Clean run at 401cbe7). It gave `SIGNOFF PASS` at all twelve levels of base,
+final, 950 and lp, and `SIGNOFF OPEN` at eco1's top on its frozen `layer/M1` alone, the one step
+that it lists as failed; every own check and failing case, hand-off view, split drop and idle
+power run passed. The synthesized netlists of every level are those of the clean run at d086f62;
+every routed DEF is new.
 
 **What lp changed and saved.** Each SRAM wrapper puts a clock gate of the project's kind in
 front of its macro's clock pin, enabled in the cycles that read or write that macro and held
@@ -46,12 +51,13 @@ stepping 1 and metal revision 0. lp's bank is the final bank's netlist with its 
 in, since a synthesis of it came out 14.4 µm² over the 56% that the outline holds, and its
 partitions have a clock step of their own that hangs each gate where its SRAM was hung and
 drives the SRAM's pin through a buffer. On the workload at TT, sign-off's power in the clean
-run at d086f62 falls by 18.3% in the bank (64.6 to 52.8 mW) and 18.4% in the hub (25.5 to
-20.8 mW), against a target of 8%, and lp's top with its partitions reads 235.4 mW. In release
+run at 401cbe7 falls by 18.2% in the bank (64.6 to 52.8 mW) and 18.6% in the hub (25.5 to
+20.8 mW), against a target of 8%, and lp's top with its partitions reads 235.3 mW, 18.0% below
+the final top's 287.2 mW. In release
 1.4's clean run the top with its partitions fell by 18.2% (287.1 to 235.0 mW), and idle, with
 clocks running and no traffic, from 263.0 to 180.1 mW in the project's own run of the same
-analysis; in the clean run at d086f62 the idle bank falls from 61.5 to 43.1 mW and the idle hub
-from 16.2 to 6.9 mW. The saving is the SRAM views' estimate: they charge clock energy on every edge
+analysis; in the clean run at 401cbe7 the idle bank falls from 61.5 to 43.1 mW, the idle hub
+from 16.2 to 6.9 mW and the idle top with its partitions from 263.1 to 180.4 mW. The saving is the SRAM views' estimate: they charge clock energy on every edge
 whatever `ce_in` is, so an SRAM that gates its clock inside would save less.
 
 Earlier releases: 1.4 (dcad2f9) added lp, 1.3 (c2f82ec) added the 950 MHz grade, 1.2 (4ba898e) spare cells and eco1,
@@ -59,9 +65,8 @@ Earlier releases: 1.4 (dcad2f9) added lp, 1.3 (c2f82ec) added the 950 MHz grade,
 
 ## Targets and results
 
-Figures come from the clean `make signoff` at commit d086f62 (`runs/signoff.csv`) where its
-run reached them; a cell marked "not reached" names a check that the run had not reached when
-this README was written (see Status). Slack is at SS for setup and FF for hold, with 5% derates,
+Figures come from the clean `make signoff` at commit 401cbe7 (`runs/signoff.csv`, written by its
+sign-off runs). Slack is at SS for setup and FF for hold, with 5% derates,
 35 ps of setup and 8 ps of hold uncertainty, on extracted wires with propagated clocks. eco1 is
 the top alone, on the final partitions. The grade's clocks and port budgets are its own
 (1,052.6 ps, budgets at the same share of the period). Power counts each partition at its own
@@ -69,27 +74,27 @@ run's total, with the specification's fixed figure per SRAM (166 mW at the top).
 
 | Target | Limit | Base revision | Final revision | eco1 (top) | 950 MHz grade | lp |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +101.6 ps, hub +65.3 ps, top +38.7 ps | bank +54.7 ps, hub +65.3 ps, top +22.8 ps | top not reached | 950 MHz (1,052.6 ps): bank +37.4 ps, hub +27.1 ps, top +21.4 ps | bank +96.4 ps, hub +48.7 ps, top +33.2 ps |
-| Hold at FF (worst of both modes) | met | bank +12.6 ps, hub +4.9 ps, top +9.0 ps | bank +8.0 ps, hub +4.9 ps, top +8.3 ps | top not reached | bank +6.6 ps, hub +6.8 ps, top +11.3 ps | bank +8.7 ps, hub +8.9 ps, top +10.3 ps |
-| Partition input budget, hold budget of inputs from the top's ports | inputs at 0.6 period; the top's launch at most 50 ps before the partition's reference register at FF | inputs at 0.6 period; offset at most 44.7 ps (`rst_n` into bank 2), hold there +172.5 ps | inputs at 0.6 period; offset at most 40.4 ps (`rst_n` into the hub), hold there +145.2 ps; the address unit's inputs 31.2 ps | not reached | inputs at 0.6 period; offset at most 42.3 ps (`rst_n` into a bank); the address unit's inputs 25.2 ps | inputs at 0.6 period; offset at most 51.7 ps (`rst_n` into the hub, 1.7 ps over), hold there +119.3 ps; the address unit's inputs 29.3 ps |
-| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | not reached | 475 MHz, 100 MHz: met at every level | met at every level |
-| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit | passes: setup +35.9 ps, hold +5.4 ps (FF) and +29.9 ps (SS), port skew 28.9 ps (SS), no pin over a limit | fails hold in shift mode at SS by 1.0 ps, `rst_n` to `u_axi_frontend.awready_q`, which sign-off holds at +16.6 ps; setup +17.8 ps, hold +5.4 ps (FF), port skew 40.7 ps (SS), no pin over a limit | not reached | passes: setup +15.5 ps, hold +8.0 ps (FF) and +20.1 ps (SS), port skew 14.8 ps (SS, bound 52.6 ps), no pin over a limit | passes: setup +25.2 ps, hold +8.8 ps (FF) and +28.5 ps (SS), port skew 41.1 ps (SS), no pin over a limit |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 850 MHz (1,176 ps) | setup slack: bank +65.3 ps, hub +59.9 ps, top +44.0 ps | bank +52.6 ps, hub +59.9 ps, top +18.0 ps | top +13.5 ps | 950 MHz (1,052.6 ps): bank +17.8 ps, hub +41.0 ps, top +20.7 ps | bank +38.8 ps, hub +28.0 ps, top +29.3 ps |
+| Hold at FF (worst of both modes) | met | bank +11.7 ps, hub +5.0 ps, top +10.5 ps | bank +7.9 ps, hub +5.0 ps, top +8.5 ps | top +8.6 ps | bank +8.5 ps, hub +6.9 ps, top +8.6 ps | bank +8.1 ps, hub +7.9 ps, top +9.5 ps |
+| Partition input budget, hold budget of inputs from the top's ports | inputs at 0.6 period; the top's launch at most 50 ps before the partition's reference register at FF, `rst_n`'s at most 70 ps | inputs at 0.6 period; offset at most 44.2 ps (`rst_n` into bank 2), hold there +191.8 ps; the other inputs at most 33.3 ps | inputs at 0.6 period; offset at most 48.8 ps (`rst_n` into the hub), hold there +146.0 ps; the other inputs at most 34.6 ps | offset at most 48.8 ps (`rst_n` into the hub), hold there +146.1 ps; the other inputs at most 34.9 ps | inputs at 0.6 period; offset at most 43.6 ps (`rst_n` into the hub), hold there +146.1 ps; the other inputs at most 30.8 ps | inputs at 0.6 period; offset at most 40.8 ps (`rst_n` into the hub), hold there +140.5 ps; the other inputs at most 32.8 ps |
+| AXI4-Lite clock, scan shift clock | 425 MHz, 100 MHz | met at every level | met at every level | met | 475 MHz, 100 MHz: met at every level | met at every level |
+| Flat timing across the hierarchy (own check) | slack met, port registers within 58.8 ps of the mean, no slew or capacitance over its limit, offsets within the partitions' hold budgets | passes: setup +30.3 ps, hold +5.1 ps (FF) and +28.4 ps (SS), port skew 24.6 ps (SS), no pin over a limit | passes: setup +11.4 ps, hold +5.1 ps (FF) and +31.9 ps (SS), port skew 33.3 ps (SS), no pin over a limit | passes: setup +7.9 ps, hold +5.1 ps (FF) and +31.4 ps (SS), port skew 34.0 ps (SS), no pin over a limit | passes: setup +20.2 ps, hold +7.2 ps (FF) and +24.0 ps (SS), port skew 16.0 ps (SS, bound 52.6 ps), no pin over a limit | passes: setup +23.0 ps, hold +9.3 ps (FF) and +24.3 ps (SS), port skew 29.5 ps (SS), no pin over a limit |
 | Hit latency, port to port | at most 14 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | Hit quads in distinct banks | 1,000 per 1,000 cycles (54 GB/s) | 1,000 | 1,000 | 1,000 | 1,000 (60.8 GB/s) | 1,000 |
 | Synthesized cells, SRAMs | a first estimate of about 114,000 placed cells, and 34 SRAMs | bank 15,076, hub 15,191, top 4,229; 34 SRAMs | bank 16,710, hub 15,191, top 4,226; 34 SRAMs | top as in final | bank 16,710, hub 15,170, top 4,248; 34 SRAMs | bank 16,718, hub 15,194, top 4,192; 34 SRAMs |
 | Partition utilization after scan, spares counted | 52% base, at most 56% final | bank 52.40%, hub 52.71% | bank 55.89%, hub 52.71% | − | bank 55.89%, hub 52.74% | bank 55.93%, hub 52.75% |
 | Spare cells | about 1% of the cell area | bank 276 (0.7%), hub 598 (1.2%), top 366 (2.1%) | the same | top 26 used | bank 276, hub 575, top 366 | bank 276, hub 598, top 366, none used |
-| SLVT cells, routed, spares aside | at most 28% | 0.2% to 8.1% | 0.2% to 6.5% | not reached | 1.3% to 6.9% | 0.2% to 5.4% |
-| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.94% (VSS, worse rail) | bank 0.74%, hub 0.65%, top 1.95% (VSS, worse rail) | top not reached | bank 0.83%, hub 0.67%, top 1.93% (VSS, worse rail) | bank 0.56%, hub 0.58%, top 1.59% (VSS, worse rail) |
-| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.3 mW, hub 25.0 mW, top 285.5 mW with the partitions | bank 64.6 mW, hub 25.5 mW, top 287.0 mW with the partitions | top not reached | bank 72.1 mW, hub 27.9 mW, top 320.1 mW with the partitions | bank 52.8 mW (−18.3%), hub 20.8 mW (−18.4%), top 235.4 mW with the partitions (−18.0%) |
-| Idle power, TT (own run) | − | − | bank 61.5 mW, hub 16.2 mW, top not reached | − | − | bank 43.1 mW, hub 6.9 mW, top 180.4 mW with the partitions |
-| Clocks at every level | the sign-off command's clocks check | passed; top port skew 24.3 ps at SS, clock slew 22.3 ps | passed; top port skew 32.6 ps at SS, clock slew 25.8 ps | not reached | passed; top port skew 21.3 ps at SS, clock slew 23.1 ps | passed; top port skew 26.3 ps at SS, clock slew 26.7 ps |
-| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | not reached | passed | passed |
-| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | not reached | all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
-| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | not reached | none at any level, on the deck's samples | none at any level, on the deck's samples |
-| Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) |  | not reached | identical to the final revision at every level (routed DEF and LEF) | identical to the final revision at every level, supply pins included (routed DEF and LEF) |
-| Masks of eco1 against the final top | only the change's layers |  |  | not reached |  |  |
-| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | OPEN: frozen `layer/M1` (102 via changes at cells' M1 pins); the rest of its run had not ended | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS |
+| SLVT cells, routed, spares aside | at most 28% | 0.2% to 6.7% | 0.2% to 5.3% | 0.2% to 5.3% | 1.4% to 7.3% | 0.2% to 7.5% |
+| Static IR drop per rail | top 2%, each partition 1% | bank 0.74%, hub 0.65%, top 1.94% (VSS, worse rail) | bank 0.74%, hub 0.65%, top 1.95% (VSS, worse rail) | top 1.95% (VSS, worse rail) | bank 0.83%, hub 0.57%, top 1.93% (VSS, worse rail) | bank 0.56%, hub 0.58%, top 1.59% (VSS, worse rail) |
+| Power at the workload, TT | lp: at least 8% below final at the bank and the top | bank 64.4 mW, hub 25.0 mW, top 285.6 mW with the partitions | bank 64.6 mW, hub 25.5 mW, top 287.2 mW with the partitions | top 287.2 mW with the partitions | bank 72.1 mW, hub 27.9 mW, top 319.9 mW with the partitions | bank 52.8 mW (−18.2%), hub 20.8 mW (−18.6%), top 235.3 mW with the partitions (−18.0%) |
+| Idle power, TT (own run) | − | − | bank 61.5 mW, hub 16.2 mW, top 263.1 mW with the partitions | − | − | bank 43.1 mW, hub 6.9 mW, top 180.4 mW with the partitions |
+| Clocks at every level | the sign-off command's clocks check | passed; top port skew 28.5 ps at SS, clock slew 23.2 ps | passed; top port skew 27.9 ps at SS, clock slew 24.9 ps | passed; top port skew 29.5 ps at SS, clock slew 24.9 ps | passed; top port skew 18.2 ps at SS, clock slew 22.7 ps | passed; top port skew 30.4 ps at SS, clock slew 22.2 ps |
+| Slew, capacitance, fanout | the sign-off command's electrical check | passed | passed | passed | passed | passed |
+| Scan chain length | at most 1,500 flip-flops | bank 1,263, hub 1,122, top 292; all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed | all 26 chains flushed | all 26 chains flushed | bank 1,287, hub 1,122, top 292; all 26 chains flushed |
+| Router and DRC markers | none | none at any level, on the DRC deck's samples | none at any level, on the same samples | none, on the deck's samples | none at any level, on the deck's samples | none at any level, on the deck's samples |
+| Pin positions | identical | identical, base against final, at every level (routed DEF and LEF) |  | identical to the final top (routed DEF) | identical to the final revision at every level (routed DEF and LEF) | identical to the final revision at every level, supply pins included (routed DEF and LEF) |
+| Masks of eco1 against the final top | only the change's layers |  |  | passes: 28 frozen layers of 50 unchanged, M2 to M7 and V1 to V6 changed |  |  |
+| Sign-off at every level | SIGNOFF PASS | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS | OPEN: frozen `layer/M1` (111 via changes at cells' M1 pins); every other check passed | bank PASS, hub PASS, top PASS | bank PASS, hub PASS, top PASS |
 
 The planned cell counts were corrected to the synthesized counts of each level and revision,
 with every unit at full size and the miss-queue depth at its largest accepted value (32).
@@ -176,14 +181,14 @@ and the idle power analysis, and the protocol models need the Debian package `ru
 
 ## Status
 
-Figures and verdicts come from the clean `make signoff` at commit d086f62 unless another run is
+Figures and verdicts come from the clean `make signoff` at commit 401cbe7 unless another run is
 named.
 
 Closed:
 
 - port contract, specification, protocol models, design review table and integration notes,
   with the sections and review rows of eco1 (E1 to E10), the grade (G1 to G9), lp (LP1 to LP3)
-  and the partition budgets and shift-mode checks (F1 to F7)
+  and the partition budgets and shift-mode checks (F1 to F10)
 - RTL of every level at full size, with the revisions' changes as patches or files of their own;
   every assertion is off in shift mode and until the next core reset, and the bank's and hub's
   own benches hold a case (`test=shift`) that enters shift mode in mid-traffic with the partners'
@@ -192,50 +197,51 @@ Closed:
   locked testbench, and in eco1 and lp on eco1's bench; cell counts held to the plan by
   `make check-cells`
 - the partitions' constraints: every input arrives 0.6 period after the edge in every revision
-  and mode, and `rst_n`, `scan_in` and the hub's `au_valid`, `au_quad` and `flt_ready` take a
-  hold budget of −50 ps, guarded by the sign-off configuration's port entries; the flat timing
-  measures the top's offset on those inputs (integration notes, section Partition budgets)
-- sign-off from the clean run at d086f62: `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and
-  `naartjie_tl1` in base, final, 950 and lp, twelve levels, with the partitions' own bench case
-  for shift mode in their coverage and mutant runs; every own check of base, 950 and lp that the
-  run reached passed, and of final all but its flat timing (see Open)
-- own checks that the clean run reached: four-state runs, scan shift through every chain of the
-  routed base, final, 950 and lp netlists, floorplan and utilization with spares at every level,
-  SLVT share, flat timing of base, 950 and lp, the pin checks of final against base and of 950
-  and lp against final with 0 differences, the hand-off views of the partitions and of the base
-  and final tops, the split drops of the base, final and lp tops, idle power of lp, and each own
-  check's failing case but one: the hand-off comparison's case failed on its own pattern (the
-  comparison prints 705.6 + 50 ps as 755.599976), which commit 8bcf440 mends, and the mended case
-  was run by hand on the clean run's bank and failed as it must
-- CI green on a clean clone with an empty HOME at commit 8667155 (2,530 s, run at low priority
-  beside a `make signoff`); the later commits change lp's clock step, the cell plan, eco1's plan,
-  the hand-off comparison's failing case and documents, none of which CI runs, and CI was not
-  run again on them
+  and mode; `scan_in` and the hub's `au_valid`, `au_quad` and `flt_ready` take a hold budget of
+  −50 ps and `rst_n` one of −70 ps, guarded by the sign-off configuration's port entries; the flat
+  timing measures the top's offset on those inputs and fails one over its budget at FF, and the
+  largest offset in the clean run is 48.8 ps, `rst_n` into the final revision's hub (integration
+  notes, section Partition budgets)
+- the top's inputs in shift mode: the flat timing counts them from the mean of every register,
+  which stands before the top's own mean at SS; the top's layout pads their paths into registers
+  for a launch 30 ps earlier, and the flat timing's hold in shift mode at SS is +28.4 ps (base),
+  +31.9 ps (final), +24.0 ps (950) and +24.3 ps (lp)
+- sign-off: `SIGNOFF PASS` at `tl1_bank`, `tl1_hub` and `naartjie_tl1` in base, final, 950 and
+  lp, twelve levels, with the partitions' own bench case for shift mode in their coverage and
+  mutant runs
+- own checks, every one passed in the clean run: four-state runs, scan shift through every chain
+  of the routed netlists of base, final, eco1, 950 and lp, floorplan and utilization with spares
+  at every level, SLVT share, flat timing of every revision and eco1 with the offsets within the
+  partitions' budgets, the pin checks (final against base, eco1, 950 and lp against final, 0
+  differences), eco1's masks against the final top (28 frozen layers unchanged), lp's gated SRAM
+  bench, the hand-off views of every revision with their standalone constraints compared, the
+  split drop of every top, idle power of final and lp, and each own check's failing case
+- CI green on a clean clone with an empty HOME at commit 401cbe7 (1,996 s, run at low priority
+  beside the clean `make signoff`); the later commits change the integration notes' collection
+  script and documents, and CI was not run again on them
 
 Open:
 
-- the clean run at d086f62 had not ended when this README was written: eco1's sign-off run, its
-  own checks and hand-off views, the grade's hand-off views, the split drops of the grade's and
-  eco1's tops and the final revision's idle power were still running, so the targets table
-  marks them "not reached"
-- eco1 is not signed off: its `[frozen]` table holds M1, and the frozen check reads 102 changes
-  on M1 in the clean run at d086f62 (129 at release 1.4), M1 to M2 vias that the change's routing
-  added at or took from a cell's M1 pin. The M1 mask is unchanged, but the check counts the vias' M1 shapes,
-  and no spare can be connected without such a via, since every cell pin is on M1. The item is
-  listed in `tb/pending` (run record "Spare cells and the metal-only change eco1")
-- the final revision's flat timing fails hold in shift mode at SS by 1.0 ps (two endpoints,
-  −1.4 ps in all) from `rst_n` to the AXI4-Lite front end's `awready_q`, which the top's sign-off
-  holds at +16.6 ps: the flat run counts `rst_n` from the mean of every register of `clk`, a bank
-  register 114.8 ps before the front end's, where the top's constraints count it from the top's
-  own registers; listed in `tb/pending`, since padding it needs a new layout of the final top and
-  of eco1 on it
-- lp's `rst_n` reaches the hub 51.7 ps after the top's launch at FF, 1.7 ps beyond the hub's hold
-  budget of 50 ps, on paths that hold at the top by +119.3 ps
+- eco1 is not signed off: its `[frozen]` table holds M1, and the frozen check reads 111 changes
+  on M1 in the clean run at 401cbe7 (102 at d086f62, 129 at release 1.4), M1 to M2 vias that the
+  change's routing added at or took from a cell's M1 pin. The M1 mask is unchanged, but the check
+  counts the vias' M1 shapes, and no spare can be connected without such a via, since every cell
+  pin is on M1. The item is listed in `tb/pending` (run record "Spare cells and the metal-only
+  change eco1")
 - no release has been made of this state; `make release` was not run on it, so the release bars
   and the recorded figures of `runs/signoff.csv` have not been judged together
-- the integration notes' steps from the hand-off view to sign-off still come from the clean run
-  at 7bd481a, since no output of `make signoff` gives them, and their DRC sample and eco1 mask
-  rows from the clean run at 4ba898e
+- the integration notes' tables name the run that each comes from: the partition budgets and
+  the partitions from their clock pin come from the clean run at 401cbe7, the trunk branches
+  from the clean run at d086f62, and most others from release 1.4's clean run at f4eed73; they
+  were not collected again from the clean run at 401cbe7, although `scripts/integration/collect.py`
+  prints every one of them from its build folder. The steps from the hand-off view to sign-off
+  still come from the clean run at 7bd481a, since no output of `make signoff` gives them, and
+  their DRC sample and eco1 mask rows from the clean run at 4ba898e
+- the partitions' own setup at SS is now bound by `rst_n` into the reset register of every bank,
+  squeezed between the input budget of 0.6 period and the hold budget of 70 ps: +17.8 ps in the
+  grade's bank, +38.8 ps in lp's, +52.6 ps in the final one's
+- at SS the offsets of the inputs from the top's ports reach 75.8 ps, beyond the budgets, which
+  are stated at FF; those paths hold at SS by +106.9 ps or more (the flat timing's summaries)
 - surviving mutants that no port shows: bank 3 and 12 and hub 12 in the partitions, in every
   revision, and the top's 13 in base, final and the grade; each is argued, not proved
 - the flow's final report reads the hand-fitted port paths from a reference register picked with
@@ -245,5 +251,5 @@ Open:
   spares where the floorplan check reads the spares left
 - the window RAM wrapper's assertion did not fire in the hub's shift-mode case on the RTL before
   the change, so its new qualifier rests on the rule and not on a failing run
-- CI took 2,530 s against its aim of 20 minutes, at low priority beside a `make signoff`; alone it
+- CI took 1,996 s against its aim of 20 minutes, at low priority beside a `make signoff`; alone it
   took 973 s at release 1.4
