@@ -26,9 +26,9 @@ routed DEF of the clean run below;
 
 **Current state.** Since release 1.4 (commit dcad2f9) the partitions' constraints take every
 input as arriving 0.6 period after the edge, so that each side of a boundary keeps to 40% of the
-period, and give the inputs that the top drives from its own ports (`rst_n` and `scan_in` of
-every partition, the hub's `au_valid`, `au_quad` and `flt_ready`) a hold budget of −50 ps, and
-`rst_n` one of −70 ps, in every revision. The top's layout pads its inputs' paths into registers
+period, and give the inputs that the top drives from its own ports a hold budget in every
+revision: −50 ps on `scan_in` of every partition and the hub's `au_valid`, `au_quad` and
+`flt_ready`, and −70 ps on every partition's `rst_n`. The top's layout pads its inputs' paths into registers
 in shift mode for the earlier reference that the flat timing counts from. The RTL's assertions
 are off in shift mode and until the next core reset. The layout scripts were changed where the
 new layouts showed faults (design review, rows F1 to F10), and every level of every revision was
